@@ -1,0 +1,617 @@
+Damavand-FUP interface
+======================
+
+Damavand-FUP takes 256-byte request flits from the CXL link layer on lclk and
+sends one DDR5 command per mclk cycle to the memory controller. This document
+specifies what you see at the ports and registers. It gives every rule that a
+testbench needs, including the outcome, or the freedom left, wherever two
+requests meet on one line or one resource. The internal structure is in the
+design plan.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Description
+   * - lclk
+     - in
+     - Link clock, 1.0625 GHz (941 ps), north edge
+   * - lrst_n
+     - in
+     - Link reset, active low, asynchronous to lclk, north edge
+   * - mclk
+     - in
+     - Memory clock, 800 MHz (1250 ps), asynchronous to lclk, south edge
+   * - mrst_n
+     - in
+     - Memory reset, active low, asynchronous to mclk, south edge
+   * - hclk
+     - in
+     - Fabric clock, 250 MHz (4000 ps), asynchronous to both, west edge
+   * - ahb_hresetn
+     - in
+     - AHB-Lite reset, active low, asserted and released synchronously to hclk
+
+Every clock must run while its reset is asserted. A reset pulse of any width,
+down to a single cycle of its clock, takes full effect.
+
+Link layer port (lk\_, lclk)
+----------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Width
+     - Direction
+     - Description
+   * - lk_flit_valid
+     - 1
+     - in
+     - A beat is offered
+   * - lk_flit_ready
+     - 1
+     - out
+     - The block takes the offered beat
+   * - lk_flit_data
+     - 512
+     - in
+     - Beat data
+   * - lk_flit_last
+     - 1
+     - in
+     - Marks the fourth beat of a flit
+   * - lk_credit_return
+     - 1
+     - out
+     - One-cycle pulse that returns one flit credit
+
+A beat transfers in each lclk cycle in which lk_flit_valid and lk_flit_ready
+are both high. A flit is four beats in order. Beat b carries slots 4b to 4b+3,
+and slot s lies in bits ``128*(s mod 4) + 127`` down to ``128*(s mod 4)`` of
+its beat, so slot 0 is in the low bytes of beat 0.
+
+The block keeps its own beat count, so lk_flit_last is checked and not used
+for framing. A transfer whose lk_flit_last differs from "this is the fourth
+beat" adds one to the FRAMING counter, and the flit is processed as counted.
+
+lk_flit_ready is high in every cycle in which the lclk request path is out of
+reset. It is low while that path is in reset and rises in the first cycle
+after the reset ends. The block never lowers lk_flit_ready for lack of space,
+because credits already bound the number of flits in the store.
+
+Credits
+~~~~~~~
+
+The link layer starts with 32 credits after lrst_n and spends one for each
+flit at its first beat. It must not start a flit with no credit left. The
+block returns a credit with one lk_credit_return pulse for each flit, at most
+one pulse per cycle:
+
+* in normal operation, after the extractor has taken every slot of the flit
+  out of the store (a malformed flit included),
+* after a datapath reset that lrst_n did not cause (see Resets), for every
+  flit that the block had started to receive and not yet returned.
+
+A credit is never returned for a flit that the block still holds, so the
+store (32 flits) never overflows.
+
+Flit format
+-----------
+
+Slot 0 is the flit header. Slots 1 to 15 are generic slots, each of one kind
+that the header gives.
+
+.. list-table:: Flit header (slot 0)
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Description
+   * - 3:0
+     - format
+     - 4'h1 for a request flit
+   * - 4s+3:4s
+     - kind[s]
+     - Kind of slot s, for s = 1 to 15 (bits 63:4)
+   * - 127:64
+     - reserved
+     - Ignored
+
+.. list-table:: Slot kinds
+   :header-rows: 1
+
+   * - Code
+     - Kind
+     - Contents
+   * - 0
+     - EMPTY
+     - Ignored
+   * - 1
+     - REQ
+     - Read header
+   * - 2
+     - RWD
+     - Full-line write header, followed by four DATA slots
+   * - 3
+     - RWDP
+     - Partial write header, followed by one BE slot and four DATA slots
+   * - 4
+     - BE
+     - Byte-enable field of the RWDP before it
+   * - 5
+     - DATA
+     - 16 bytes of write data
+   * - 6 to 15
+     - reserved
+     - Makes the flit malformed
+
+.. list-table:: Header slot (REQ, RWD, RWDP)
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Description
+   * - 45:0
+     - addr
+     - Line address, host address bits 51:6
+   * - 61:46
+     - tag
+     - Request tag, returned with the command
+   * - 127:62
+     - reserved
+     - Ignored
+
+A BE slot carries the 64 byte enables of its line in bits 63:0 (bit i enables
+byte i). Bits 127:64 are ignored. An RWD enables all 64 bytes.
+
+The j-th DATA slot of a write (j = 0 to 3) carries line bytes 16j to 16j+15,
+with byte 16j+i in bits 8i+7:8i of the slot.
+
+Well-formed flits
+~~~~~~~~~~~~~~~~~
+
+A flit is well formed when its header meets every rule below. The rules read
+slot 0 alone, so the block decides before it issues any request of the flit.
+
+1. format is 4'h1.
+2. No slot has a reserved kind.
+3. An RWD in slot s has DATA in slots s+1 to s+4, so s is at most 11.
+4. An RWDP in slot s has BE in slot s+1 and DATA in slots s+2 to s+5, so s is
+   at most 10.
+5. Every BE and DATA slot belongs to a write by rules 3 and 4.
+
+A malformed flit is discarded whole. It issues no command, its credit is
+returned as for any other flit, and the MALFORMED counter adds one. A flit
+carries at most 15 requests and at most three writes.
+
+Requests are taken in slot order, and slot order across flits is the order in
+which the flits arrived. The rest of this document calls this request order.
+
+Memory controller port (mc\_, mclk)
+-----------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Width
+     - Direction
+     - Description
+   * - mc_cmd_valid
+     - 1
+     - out
+     - A command is offered
+   * - mc_cmd_ready
+     - 1
+     - in
+     - The memory controller takes the command
+   * - mc_cmd_kind
+     - 3
+     - out
+     - Command kind
+   * - mc_cmd_addr
+     - 46
+     - out
+     - Line address
+   * - mc_cmd_tag
+     - 16
+     - out
+     - Request tag
+   * - mc_wdata
+     - 512
+     - out
+     - Line data, byte i in bits 8i+7:8i
+   * - mc_wmask
+     - 64
+     - out
+     - Byte i is written when bit i is set
+
+A command transfers in each mclk cycle in which mc_cmd_valid and mc_cmd_ready
+are both high. While mc_cmd_valid is high and mc_cmd_ready is low, every mc\_
+output holds its value. The block can send one command in every mclk cycle.
+
+.. list-table:: Command kinds (mc_cmd_kind)
+   :header-rows: 1
+
+   * - Code
+     - Name
+     - Sent for
+     - mc_cmd_tag
+     - mc_wdata, mc_wmask
+   * - 1
+     - RD
+     - A read
+     - The read's
+     - Zero
+   * - 2
+     - WR
+     - A line write with all 64 enables set (BL16)
+     - Tag of the write that allocated the line write
+     - Line data, all ones
+   * - 3
+     - WRC_LO
+     - A line write whose bytes 0 to 31 are all enabled and 32 to 63 none
+       (burst chop), when CTRL.BC8_EN is 1
+     - As WR
+     - Line data, enables
+   * - 4
+     - WRC_HI
+     - As WRC_LO, for bytes 32 to 63
+     - As WR
+     - Line data, enables
+   * - 5
+     - WRM
+     - Any other line write (masked write)
+     - As WR
+     - Line data, enables
+   * - 6
+     - CMP
+     - A write merged into an earlier write's line write
+     - The merged write's
+     - Zero
+
+Codes 0 and 7 are never sent. mc_wdata carries all 64 bytes of the line for
+every line write. Bytes whose enable is clear carry no defined value.
+
+Line writes and merges
+~~~~~~~~~~~~~~~~~~~~~~
+
+Writes of one flit to one line, with no read to that line between them in
+request order, are merged into one line write. The first of them gives the
+line write's tag. Its enables are the OR of all their enables, and each
+enabled byte carries the data of the last write in request order that
+enables it. Every later write of the group is sent as CMP with its own tag,
+after the line write. Writes to one line in different flits are never merged.
+
+A read between two writes of one flit to one line ends the group, so the
+second write starts a line write of its own.
+
+Ordering
+~~~~~~~~
+
+For requests to one line, the commands keep request order with these
+outcomes:
+
+* A RD is sent after the line write of every earlier write to its line, and
+  before the line write of every later write to its line. Memory therefore
+  returns exactly the data of the writes ahead of the read.
+* Line writes to one line are sent in request order.
+* A CMP is sent after its line write.
+
+The order between two reads of one line with no write between them is free.
+The order between commands for different lines is free. Every request gives
+exactly one command: a RD for a read, a line write or a CMP for a write.
+
+Latency and throughput
+~~~~~~~~~~~~~~~~~~~~~~
+
+When no earlier flit is still being worked on, the first command of a flit
+(its first line, for a flit that starts with a write) reaches the memory
+side's command queue at most 8 lclk cycles after the flit's last beat
+transfers. The command then appears at mc\_ after the clock crossing, at most
+6 mclk cycles later.
+
+With full-line writes in every flit (three per flit) and mc_cmd_ready held
+high, the block takes one beat in every lclk cycle, and sends one line in
+every mclk cycle while lines are queued for mclk.
+
+Pass-through port (rr\_, mclk)
+------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Width
+     - Direction
+     - Description
+   * - rr_in_data
+     - 544
+     - in
+     - Read-return bus from the memory controller, south edge
+   * - rr_out_data
+     - 544
+     - out
+     - The same bus, two mclk cycles later, north edge
+
+rr_out_data equals rr_in_data delayed by exactly two mclk cycles. The two
+stages have no reset, so the bus passes through during and after every reset,
+including in the first mclk cycle after mrst_n ends.
+
+Scan port (scan\_)
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Width
+     - Direction
+     - Description
+   * - scan_en
+     - 1
+     - in
+     - Shift enable, 0 in functional use
+   * - scan_in
+     - 16
+     - in
+     - Chain inputs
+   * - scan_out
+     - 16
+     - out
+     - Chain outputs
+
+In the RTL scan_out is tied low and scan_en and scan_in are unused. The chains
+are stitched in the layout. In functional use scan_en must be held at 0.
+
+AHB-Lite port (ahb\_, hclk)
+---------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Width
+     - Direction
+     - Description
+   * - ahb_hresetn
+     - 1
+     - in
+     - Reset of the register block
+   * - ahb_hsel
+     - 1
+     - in
+     - Slave select
+   * - ahb_haddr
+     - 12
+     - in
+     - Byte address
+   * - ahb_htrans
+     - 2
+     - in
+     - IDLE, BUSY, NONSEQ or SEQ
+   * - ahb_hwrite
+     - 1
+     - in
+     - Write
+   * - ahb_hsize
+     - 3
+     - in
+     - Transfer size
+   * - ahb_hwdata
+     - 32
+     - in
+     - Write data, in the data phase
+   * - ahb_hready
+     - 1
+     - in
+     - The previous transfer has ended
+   * - ahb_hreadyout
+     - 1
+     - out
+     - The slave ends the current data phase
+   * - ahb_hresp
+     - 1
+     - out
+     - 1 for ERROR
+   * - ahb_hrdata
+     - 32
+     - out
+     - Read data
+
+The slave follows AHB-Lite. It answers every transfer with zero wait states,
+so ahb_hreadyout is low only in the first cycle of an ERROR response. A
+transfer starts when ahb_hsel, ahb_hready and ahb_htrans (NONSEQ or SEQ) are
+high together. IDLE and BUSY transfers get an OKAY response with no effect.
+
+A transfer gets a two-cycle ERROR response, with no effect, when any of these
+holds:
+
+* ahb_hsize is not 3'b010 (word), or ahb_haddr[1:0] is not 0,
+* the address is not in the register map,
+* the register belongs to a clock domain whose request path is in reset
+  (the Domain column below).
+
+A write to a read-only register has no effect and gets OKAY. While
+ahb_hresetn is low, ahb_hreadyout is high and ahb_hresp is low. Because
+ahb_hresetn resets the register block directly, a transfer in the first hclk
+cycle after its release is served normally.
+
+Registers
+~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Offset
+     - Name
+     - Access
+     - Domain
+     - Reset
+     - Description
+   * - 0x000
+     - ID
+     - RO
+     - hclk
+     - 0x46555001
+     - Block identifier
+   * - 0x004
+     - CTRL
+     - RW
+     - mclk
+     - 0x00000001
+     - Bit 0 BC8_EN: send half-line writes as WRC_LO or WRC_HI. Other bits
+       read 0.
+   * - 0x008
+     - SNAP
+     - RW
+     - lclk, mclk
+     - 0x00000000
+     - A write of any value takes a snapshot of every counter. Reads give
+       bit 0 BUSY, high until the snapshot is in the counter registers.
+   * - 0x00C
+     - STATUS
+     - RO
+     - hclk
+     - 0x00000000
+     - Bit 0 LCLK_IN_RESET, bit 1 MCLK_IN_RESET (each request path in reset
+       now, through a synchronizer), bit 2 SNAP_BUSY
+   * - 0x010
+     - FLITS
+     - RO
+     - lclk
+     - 0
+     - Flits received, malformed ones included
+   * - 0x014
+     - MALFORMED
+     - RO
+     - lclk
+     - 0
+     - Malformed flits discarded
+   * - 0x018
+     - FRAMING
+     - RO
+     - lclk
+     - 0
+     - Beats whose lk_flit_last disagreed with the beat count
+   * - 0x01C
+     - READS
+     - RO
+     - lclk
+     - 0
+     - Reads looked up
+   * - 0x020
+     - WRITES
+     - RO
+     - lclk
+     - 0
+     - Writes looked up
+   * - 0x024
+     - MERGES
+     - RO
+     - lclk
+     - 0
+     - Writes merged into a line write
+   * - 0x028
+     - STALLS
+     - RO
+     - lclk
+     - 0
+     - lclk cycles in which a request waited for the lookup
+   * - 0x02C
+     - CMD_RD
+     - RO
+     - mclk
+     - 0
+     - RD commands sent
+   * - 0x030
+     - CMD_WR
+     - RO
+     - mclk
+     - 0
+     - WR commands sent
+   * - 0x034
+     - CMD_WRC
+     - RO
+     - mclk
+     - 0
+     - WRC_LO and WRC_HI commands sent
+   * - 0x038
+     - CMD_WRM
+     - RO
+     - mclk
+     - 0
+     - WRM commands sent
+   * - 0x03C
+     - CMD_CMP
+     - RO
+     - mclk
+     - 0
+     - CMP commands sent
+   * - 0x040
+     - READY_STALLS
+     - RO
+     - mclk
+     - 0
+     - mclk cycles with mc_cmd_valid high and mc_cmd_ready low
+
+The counters are 32 bits wide and wrap. Each counts in its own domain and is
+cleared by that domain's request-path reset. The registers from 0x010 on show
+the values of the last snapshot: the lclk counters are copied in one lclk
+cycle and the mclk counters in one mclk cycle, so each group is consistent in
+itself. ahb_hresetn clears them. A snapshot takes at most 16 hclk cycles. A
+write to SNAP while BUSY is high starts no second snapshot.
+
+A CTRL write takes effect on the memory side within 8 mclk cycles. A command
+classified in that window may use either value. After a request-path reset on
+the memory side, the memory side takes CTRL from the register block again
+within 8 mclk cycles of the reset's end, and uses BC8_EN = 1 until then.
+
+Resets
+------
+
+Each reset alone does the following.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Request path (lclk and mclk)
+     - Link credits
+     - Command in mid-handshake at mc\_
+     - Register access in flight
+   * - lrst_n
+     - Reset in both domains: flit store, lookup table, queues and staging
+       are emptied, and counters cleared
+     - The link layer is reset with the block and starts again with 32
+       credits, and no credit is returned for the lost flits
+     - mc_cmd_valid falls, and the command is dropped
+     - Not affected. A later access to an lclk or mclk register gets ERROR
+       until both request paths are out of reset
+   * - mrst_n
+     - As for lrst_n
+     - Every flit that the block had started to receive and not returned
+       is returned, one pulse per cycle, from the first cycle in which the
+       lclk request path is out of reset. Beats of a flit that was in
+       transfer when the reset came are taken and dropped through its fourth
+       beat, so the next flit is framed correctly
+     - mc_cmd_valid falls, and the command is dropped
+     - As for lrst_n
+   * - ahb_hresetn
+     - Not affected
+     - Not affected
+     - Not affected
+     - The transfer ends. Registers return to their reset values, and a
+       snapshot in progress is abandoned. CTRL returns to its reset value on
+       the memory side too
+     
+A request-path reset lasts at least 8 cycles of each request-path clock,
+whatever the width of the pulse. While it lasts, lk_flit_ready and
+mc_cmd_valid are low. Both request paths leave reset within 16 lclk cycles of
+each other, and the requests that the block takes after the reset are served
+as from a fresh start. rr_out_data keeps following rr_in_data throughout.
