@@ -1,0 +1,18 @@
+# Tool commands
+# Every command that names a vendor tool of this team lives here, so that a change of
+# tools touches this folder alone.
+
+THREADS ?= 8
+
+# Synthesis: gatesyn, driven by tools/synth.tcl
+SYNTH = gatesyn
+SYNTH_SCRIPT = tools/synth.tcl
+
+# Place and route: laypnr takes OpenROAD's command line and Tcl
+PNR = laypnr -no_init -no_splash -exit -threads $(THREADS)
+
+# Four-state simulator
+SIM = poppy sim
+
+# Equivalence checker
+EQUIV = eqcheck
