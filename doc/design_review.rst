@@ -1,0 +1,156 @@
+Damavand-FUP design review
+==========================
+
+The design plan was reviewed against the requirements alone, before design
+work, by working concrete cases through it: flits and resets cycle by cycle,
+area and pins against the floorplan, and timing budgets across boundaries,
+modes and corners. Each row below is a fault that such a case showed, with the
+change made to the plan and the test or run that covers it. R1 to R11 come from
+that review. R12 to R14 come from a second reading of the changed plan.
+
+A run name in the last column is a run of the top-level testbench
+(``+test=NAME``). The message model and the cycle model are the Murphi models
+of the hazard rules, described in the design plan, section Verification. Every
+fix is in the plan. R12 is open, because the run that covers it does not exist
+yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 31 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R1
+     - The issue list was released only at the end of a flit, and the lookup
+       takes two requests a cycle. A flit with a write in slots 1 to 5 and ten
+       reads ended its lookups in cycle 6 and wrote the line write into the
+       command FIFO in cycle 9. A flit of 15 reads wrote its first read in
+       cycle 11. Both miss the 8-cycle limit.
+     - Serious
+     - Commands leave the issue list in slot order as soon as each is
+       complete. An idle extractor takes the beat from the beat register. A
+       lookup reaches the FIFO within two cycles.
+     - dense, workload (first_line_lclk_cycles)
+   * - R2
+     - With mc_cmd_ready registered, the block learns one cycle late that a
+       command was taken. It either sends the command twice or idles a cycle
+       after each one, which gives 0.4 lines per ns against 0.797 arriving.
+     - Serious
+     - mc_cmd_ready drives the load enable of the mc\_ output registers
+       directly, within a 712 ps budget.
+     - ready, workload (mclk_lines_per_mille)
+   * - R3
+     - With ahb_hsel and ahb_htrans registered before the response,
+       ahb_hreadyout either ends a read with stale data or adds a wait state
+       to every IDLE transfer.
+     - Serious
+     - The address-phase inputs feed the response registers directly, within
+       1,880 ps.
+     - regs (back-to-back reads and writes, IDLE and BUSY)
+   * - R4
+     - Read-only flits with no pending line add two commands per lclk cycle,
+       while mclk sends 0.8 per ns. Once the command FIFO was full nothing
+       stopped the extractor, and the issue list overflowed.
+     - Serious
+     - The extractor stalls when the issue list cannot take two more
+       commands.
+     - full (read-only flits, mc_cmd_ready low for long stretches)
+   * - R5
+     - A write of flit N+1 to line A merged into flit N's OPEN entry for A.
+       The link then paused, the entry was released and drained, and the late
+       DATA slots of N+1 were staged into a row that had already been sent or
+       given to another line.
+     - Serious
+     - Only writes of the flit that allocated an entry merge into it. A line
+       write is released only after its data is staged.
+     - merges (one line in consecutive flits, gaps in lk_flit_valid), cycle
+       model
+   * - R6
+     - W1, R1 and W2 to line A in one flit. In the cycle in which W1's entry
+       drained, W2 saw R1's mask empty, allocated and queued its line write
+       ahead of R1, so R1 would have returned W2's data. A read put back into
+       the issue list after its flit had ended was never released.
+     - Serious
+     - A read leaving the wait queue goes straight into the command FIFO,
+       ahead of issue-list releases. A write stalled on it is looked up again
+       only in the next cycle.
+     - waits (write, read, write to one line), message model, cycle model
+   * - R7
+     - ahb_hresetn is released synchronously to hclk, and ahb_hreadyout is
+       high during reset. A two-flop synchronizer kept the slave in reset for
+       two more cycles, so a write in the first cycle after the release ended
+       with OKAY and was lost.
+     - Serious
+     - ahb_hresetn is timed as an ahb\_ input and resets the slave directly.
+     - hreset (write and read in the first hclk cycle after the reset)
+   * - R8
+     - A one-cycle lrst_n pulse is missed by the mclk synchronizer in about a
+       quarter of its phases. The lclk half of the command FIFO restarted
+       with empty pointers while the mclk half sent stale commands.
+     - Serious
+     - Each domain stretches its synchronized reset to 8 cycles of its own
+       clock before it crosses.
+     - lreset, mreset (one-cycle pulses at several phases in mid-traffic)
+   * - R9
+     - OpenSTA passes no clock edge through a clock gate whose test enable is
+       held at 1, so the flow repaired no shift hold behind clock gates. A
+       chain step from an early offset group to an on-time flop is about
+       125 ps short of hold at FF for a 150 ps offset, and the chain rule
+       guarded only the opposite step.
+     - Serious
+     - The flow's constraints leave scan_en free, and sign-off's shift mode
+       holds it at 1. A chain leaves an early group only where hold is
+       repaired.
+     - Sign-off shift mode at FF, the chain script's count of early-to-late
+       steps, the scan shift simulation
+   * - R10
+     - About 9,600 flip-flops take 3,500 um2 as scan flip-flops, which left
+       about 0.056 um2 for each other cell, less than the smallest gate. At a
+       realistic 7,800 um2 of cells the planned core would have run at 61%
+       utilization.
+     - Serious
+     - The outline is set from the first synthesis and placement. The plan
+       derives the expected size from a flip-flop count by unit.
+     - First synthesis (cell count and area), the utilization script
+   * - R11
+     - The lookup loop starts and ends at table registers, so an offset on
+       the request registers recovers only the request fan-out and cannot
+       close the loop.
+     - Minor
+     - The loop closes by logic depth and Vt choice (estimated 850 ps with
+       OCV against 913 ps). Offsets are credited only to paths that start or
+       end in another group.
+     - Placed timing report of the loop path at SS
+   * - R12
+     - Shift-mode timing with scan_en held at 1 by case analysis never times
+       the scan flip-flops behind clock gates, because OpenSTA passes no edge
+       through such a gate. A chain step from an early offset group into a
+       gated register loses about 125 ps of hold at FF, and nothing reports
+       it.
+     - Serious
+     - A project timing run on the final extracted netlist at SS and FF, with
+       the shift clocks and scan_en free.
+     - That timing run. Not built yet, so this row is open.
+   * - R13
+     - mrst_n alone, in the middle of a flit. The request-path reset cleared
+       the beat position, so the next beat was decoded as a flit header, and
+       the credits of the flits in the store were neither returned nor kept.
+       The link layer lost them.
+     - Serious
+     - The beat position and the credit counts answer to lrst_n alone. The
+       rest of a flit in transfer is dropped, and every held credit is
+       returned.
+     - mreset
+   * - R14
+     - W1 and W2 of one flit write line A, and W2 merges. The beats pause
+       before W2's DATA slots. W2's lookup closes the entry, and W1's last
+       DATA slot is already staged, so the line write was released without
+       W2's bytes.
+     - Serious
+     - Each entry counts the writes whose last DATA slot is not staged yet. A
+       line write is complete only when its entry is closed and that count
+       is 0.
+     - review (pauses between all beats), cycle model

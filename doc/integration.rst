@@ -1,0 +1,257 @@
+Damavand-FUP integration notes
+==============================
+
+Damavand-FUP sits between one x8 CXL port's link layer and its DDR5-6400 memory
+controller. It takes request flits from the link layer on the north edge, sends
+line commands to the memory controller on the south edge, and carries the
+memory controller's read-return bus from south to north. The controller uses
+two copies, one per x8 port, and the copies share nothing. You place each copy
+as one hard macro, ``fup``, with its link layer to the north and its memory
+controller to the south.
+
+The ports, registers and protocols are defined in the interface specification.
+These notes cover what you need to connect, time and power the block in the
+chip.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pin
+     - Edge
+     - Source
+     - Period in func
+     - Period in shift
+   * - lclk
+     - North
+     - Link layer
+     - 941 ps (1.0625 GHz)
+     - 10 ns
+   * - mclk
+     - South
+     - Memory controller
+     - 1,250 ps (800 MHz)
+     - 10 ns
+   * - hclk
+     - West
+     - Fabric
+     - 4,000 ps (250 MHz)
+     - 10 ns
+
+The three clocks are asynchronous to each other, and all crossings inside the
+block are synchronized. You must keep each clock running while its reset is
+asserted. The block divides no clock and forwards none. Every port is timed
+against the clock pin of its own domain. Each clock has its own tree inside the
+block, with insertion delay up to 350 ps and skew within 80 ps. Some internal
+groups, the macro clock pins among them, are clocked up to 150 ps early by
+design, as the offset table lists. Port registers carry no such offset. The
+port budgets count from the mean clock arrival at the port registers, which the
+Liberty view gives for each corner.
+
+Resets
+------
+
+lrst_n (north) and mrst_n (south) are active low and asynchronous. They are
+synchronized inside, and a pulse of any width, down to one clock cycle, takes
+full effect. ahb_hresetn (west) must be asserted and released synchronously to
+hclk, as AHB-Lite requires. At power-up you must assert all three once, with
+the clocks running, in any order. Later each may be asserted alone at any time.
+Their effect on the link layer, the memory controller and the register bus is
+given in the interface specification, section Resets. For sequencing, note
+these points:
+
+* lrst_n must reset the link layer's credit count together with the block,
+  because the block restarts with all 32 flit slots free and returns no credit
+  for the flits that it drops.
+* mrst_n alone does not touch the link layer. The block returns each held
+  credit afterwards, so the link layer must keep counting returns during and
+  after it.
+* Either reset puts both request paths in reset, and they leave it within 16
+  lclk cycles of each other. lk_flit_ready stays low until the lclk request
+  path is out of reset, and mc_cmd_valid until the mclk one is.
+* While a request path is in reset, an access to its registers gets an ERROR
+  response. Your software should poll STATUS (bits 0 and 1) after a reset and
+  access the lclk and mclk registers only when both bits are 0.
+* ahb_hresetn touches neither request path. A transfer in the first hclk
+  cycle after its release is served.
+
+Port timing
+-----------
+
+The budgets below are the specification's. The delays are outside the block,
+against the mean clock arrival at the block's port registers. The minimum input
+and output delays are 0. Your logic may change an input right at the clock
+edge, and an output of the block may change at any time after the edge. All
+ports are characterized with a BUFx4_ASAP7_75t_R driver and a
+5 fF load.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Edge
+     - Clock
+     - Input delay
+     - Output delay
+   * - lk\_
+     - North
+     - lclk
+     - 380 ps
+     - 420 ps
+   * - mc\_
+     - South
+     - mclk
+     - 500 ps
+     - 500 ps
+   * - rr_in_data
+     - South
+     - mclk
+     - 625 ps
+     -
+   * - rr_out_data
+     - North
+     - mclk
+     -
+     - 625 ps
+   * - ahb\_ and ahb_hresetn
+     - West
+     - hclk
+     - 2.0 ns
+     - 2.0 ns
+   * - scan\_ (shift mode only)
+     - East
+     - Each chain's clock
+     - 4.0 ns
+     - 4.0 ns
+
+Each output comes straight from a flip-flop, and all inputs but two are
+registered at its pin. The two exceptions have long paths inside, and their
+input delay must not grow:
+
+* mc_cmd_ready drives the load enable of about 640 mc\_ output registers, so
+  that the block can send one command in every mclk cycle.
+* The AHB address-phase inputs (ahb_hsel, ahb_haddr, ahb_htrans, ahb_hwrite,
+  ahb_hsize, ahb_hready) feed the response registers, so that every transfer
+  ends without a wait state.
+
+Credits at start-up
+-------------------
+
+After lrst_n the link layer holds 32 credits, one for each flit slot of the
+block's store. It spends one at the first beat of each flit and must not start
+a flit without a credit. The block returns a credit with a one-cycle pulse on
+lk_credit_return when every slot of the flit has left its store, at most one
+pulse per cycle. lk_flit_ready is low while the lclk request path is in reset
+and high in every other cycle, because the credits already bound the store. A
+beat offered while lk_flit_ready is low is not taken, and you can let the link
+layer start at once after its own reset. The rules for lk_flit_last and for a
+malformed flit are in the interface specification, sections Link layer port and
+Well-formed flits.
+
+Read-return pass-through
+------------------------
+
+rr_in_data enters on the south edge, passes two mclk flip-flop stages and
+leaves as rr_out_data on the north edge, two mclk cycles later. The stages have
+no reset, and the bus passes during and right after any reset. Because both
+ends are on mclk, the consumer north of the block must be clocked by the memory
+controller's mclk or cross from it. The rr\_ pins take the east part of both
+edges, with bit i at the same x on the north and south edges. Keep the same bit
+order on both sides in the chip to avoid crossing 544 wires over the block.
+
+Scan
+----
+
+The block has 16 scan chains, from scan_in[i] to scan_out[i], which are
+stitched in the layout. Each chain is clocked by one clock, and the planned
+split is eleven chains on lclk, four on mclk and one on hclk. Shift runs at
+100 MHz on all three clocks, with scan_en at 1 and 4.0 ns of input and output
+delay at the scan ports. Clock gates inside take scan_en as their test enable,
+so they pass the clock during shift. In functional use scan_en must be held at
+0, and scan_out carries nothing then. Note that the block is signed off in
+func and shift modes only. A capture cycle at speed is not timed.
+
+The chain map below is filled in from the stitched netlist.
+
+.. list-table:: Chain map (filled in from the stitched netlist)
+   :header-rows: 1
+
+   * - Chains
+     - Clock
+     - Flip-flops per chain
+     - Output inverted
+   * - 11 chains
+     - lclk
+     - not measured
+     - not measured
+   * - 4 chains
+     - mclk
+     - not measured
+     - not measured
+   * - 1 chain
+     - hclk
+     - not measured
+     - not measured
+
+Power
+-----
+
+The block has one supply pair (VDD and VSS). Its supply pins are the top straps
+on M7, which run north-south over the whole core. Connect them from your grid
+on M8 with vias along each strap. The block routes no signal above M7.
+
+The block's static IR drop is held to 3% of the supply on each rail (21 mV at
+0.7 V), measured from its M7 pins, with 2 mW counted for each flit-store macro
+and 1.2 mW for each staging or enable macro. The drop of your grid down to
+those pins adds to it, so your chip-level budget must leave the block its 3%.
+The block's total power in the sustained write workload is recorded with the
+sign-off results. It is not known before the first routed run.
+
+Hand-off views
+--------------
+
+The Makefile builds all views from the routed database. Timing views rest on
+the macros' typical-only Liberty, derated by 10%, and their figures for macro
+paths are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Corners or modes
+     - Use
+   * - GDS
+     - One
+     - Chip assembly, DRC and LVS. The ASAP7 register-file macros have no
+       layout, so they appear as empty cells.
+   * - LEF
+     - One
+     - Chip floorplan and routing: outline, pins by edge and layer, and
+       obstructions
+   * - Liberty
+     - SS, TT and FF, one file each
+     - Chip timing with the block as a cell. Each view is written with one
+       corner loaded and without driving cells on the ports, so your drivers
+       are counted once.
+   * - Gate-level netlist
+     - One, with scan
+     - Chip LVS, gate-level simulation, equivalence and flat timing
+   * - SPEF
+     - SS, TT and FF
+     - Flat chip timing, read for the block's instance path
+   * - SDC
+     - func and shift
+     - The block's own constraints. Check that your chip constraints agree
+       with them, and use them for flat timing.
+   * - Routed database
+     - One
+     - Engineering changes and checks on the block's layout
+   * - Offset table
+     - One, with measured arrivals
+     - The scheduled clock offsets and the arrivals measured on the routed
+       tree
+
+Flat timing with the netlist and SPEF is more exact than the Liberty view for
+hold across the boundary. Use it for sign-off of the chip where you can.

@@ -1,0 +1,997 @@
+Damavand-FUP design plan
+========================
+
+Damavand-FUP unpacks CXL request flits into DDR5 line commands. It takes
+256-byte flits from the link layer on lclk, keeps them in a flit store, pulls
+the memory requests out of their slots in slot order and tracks pending lines,
+so that writes to one line merge and reads wait behind the writes ahead of
+them. Whole lines go to the memory controller on mclk, one command per cycle.
+The memory controller's 544-bit read-return bus passes through the block on
+mclk, and an AHB-Lite slave on hclk carries configuration and counters. The
+block is hardened flat as one level, ``fup``, in the ASAP7 PDK, with 17 SRAM
+macros and about 50,000 standard cells.
+
+What you see at the ports and registers is defined in the interface
+specification, and this plan does not repeat it.
+
+Data flow
+---------
+
+A beat that the link layer offers is taken into the beat register and written
+into the flit store in the next cycle. The extractor reads the beats of each
+flit in order, decodes the flit header and hands the hazard tracker up to two
+requests per cycle. The data and byte-enable slots of the same window go to the
+staging writer. The hazard tracker looks both requests up in one cycle against
+the pending-line table, merges writes into pending lines or allocates new
+entries, and parks reads to a pending line in the wait queue. Line writes,
+completions and reads leave for the command FIFO in slot order.
+
+The command FIFO crosses to mclk. For a line write the burst builder reads the
+line's data and enables from the staging macros, classifies the write and sends
+it at mc\_. It then returns the entry to the hazard tracker through the drain
+FIFO, which frees it. Data flows from the north edge to the south edge of the
+die in this order, and the floorplan follows it.
+
+Clocks, modes and resets
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Source and edge
+     - Period in func
+     - Period in shift
+     - Setup uncertainty
+   * - lclk
+     - Link layer, north
+     - 941 ps
+     - 10 ns
+     - 28 ps
+   * - mclk
+     - Memory controller, south
+     - 1,250 ps
+     - 10 ns
+     - 38 ps
+   * - hclk
+     - Fabric, west
+     - 4,000 ps
+     - 10 ns
+     - 120 ps
+
+The three clocks are asynchronous to each other, and lclk is the main clock.
+Hold uncertainty is 8 ps on all clocks in both modes. In ``func`` mode scan_en
+is held at 0 by case analysis, and the paths to scan_out are false paths
+because scan_out carries nothing then. In ``shift`` mode scan_en is held at 1,
+all clocks run at 100 MHz and all ports have 4.0 ns of input and output delay.
+
+No flip-flop has an asynchronous reset, because the ASAP7 scan flip-flops have
+no reset pin. lrst_n and mrst_n are synchronized by two flip-flops in their own
+domain (fup_sync). The other flip-flops reset synchronously from a synchronized
+reset or, for data that a valid bit qualifies, has no reset. The clocks must
+run while a reset is asserted. The three resets act as follows.
+
+Link reset
+~~~~~~~~~~
+
+The synchronized lrst_n resets the link-side state of fup_link_in, and nothing
+else resets it: the beat position, the count of flits held (started and not yet
+returned), the count of credit returns due and the discard flag. The same reset
+starts the lclk request-path reset described below. The link layer is reset
+together with the block and starts again with 32 credits. No credit is returned
+for the flits that were lost.
+
+Memory reset
+~~~~~~~~~~~~
+
+The synchronized mrst_n starts the mclk request-path reset, which crosses into
+lclk. The link-side state is kept, so that the block can settle its account
+with the link layer. While the lclk request path is in reset and lrst_n is not,
+the returns due are set to the number of flits held, which counts a flit in
+transfer too. Every held credit is then returned, one pulse per cycle, from the
+first cycle after the request path leaves reset. When the reset came in the
+middle of a flit the discard flag is set, and the remaining beats of that flit
+are accepted and dropped through its fourth beat. The next flit is therefore
+framed correctly.
+
+Request-path reset
+~~~~~~~~~~~~~~~~~~
+
+Each domain stretches its own synchronized reset to 8 cycles of its own clock
+and sends the stretched reset to the other domain through a synchronizer. The
+request-path reset of a domain rises when it sees either stretched reset and
+lasts at least 8 cycles of its own clock, and longer while either is still
+seen. A domain applies its own stretched reset one cycle after sending it
+across. The far half of each crossing FIFO is then in reset at least one cycle
+before the pointers on the near side return to zero, and it cannot take a
+stale word. Only the stretch of a domain's own reset is sent across, so the two
+domains cannot hold each other in reset.
+
+A pulse of any width, down to one clock cycle, therefore resets both request
+paths for at least 8 cycles of each clock, and both halves of every crossing
+are in reset together for some cycles. The two halves of the command and drain
+FIFOs, the pending-line table and the staging bookkeeping always restart
+together. After a one-cycle pulse of either reset the two request paths leave
+reset within about five lclk cycles of each other, well inside the 16 that the
+interface specification allows (section Resets). The request-path reset clears
+the flit-store pointers, the extractor, the hazard tracker with its queues, the
+staging writer, both FIFOs, the burst builder and the counters of its domain.
+lk_flit_ready and mc_cmd_valid stay low while it lasts.
+
+AHB reset
+~~~~~~~~~
+
+Because ahb_hresetn is released synchronously to hclk, it is timed as an ahb\_
+input and resets the register block directly, without a synchronizer. A
+transfer in the first hclk cycle after the release is therefore served. Its
+synchronized copies in lclk and mclk reset the lclk and mclk halves of the
+register handshakes, and a snapshot in progress is abandoned. These halves
+answer to the AHB reset alone, and a request-path reset does not break a
+snapshot or a CTRL update in flight.
+
+Note that a SNAP or CTRL write takes effect at the end of its data phase, at
+least two hclk cycles (8 ns) after the release. The lclk and mclk halves leave
+reset within three cycles of their own clock (3.75 ns at most) and are ready
+for it. The mclk copy of CTRL returns to BC8_EN = 1 on the mclk request-path
+reset and on the AHB reset, and the register block sends CTRL again after each.
+
+Register accesses
+~~~~~~~~~~~~~~~~~
+
+The register block sees each request-path reset through a synchronizer into
+hclk (STATUS bits 0 and 1). An access to a register of a domain that is in
+reset gets an ERROR response, as the interface specification describes in
+section AHB-Lite port.
+
+Units
+-----
+
+Each unit is one module in one file. The macros, clock gates and synchronizers
+sit behind the wrappers fup_ram_flit, fup_ram_stage, fup_clock_gate and
+fup_sync.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Clock
+     - Function
+   * - fup_link_in
+     - lclk
+     - Beat register, flit-slot allocation, flit-store writes, credit return,
+       discard of a flit cut by a reset
+   * - fup_flit_store
+     - lclk
+     - Eight 128x64 macros, one beat per row
+   * - fup_extractor
+     - lclk
+     - Reads beats in flit order, checks the flit header, forms windows,
+       loads the request registers, steers data and byte-enable slots to the
+       staging writer
+   * - fup_hazard
+     - lclk
+     - Pending-line table (PENDING_LINES entries), one-cycle lookup, merge or
+       allocate, free-entry pick, issue list, 16-entry wait queue
+   * - fup_stage_write
+     - lclk write, mclk read
+     - Writes line data into eight staging macros with the byte enables as
+       bit mask, and accumulates the enables in a ninth
+   * - fup_cmd_cdc
+     - lclk and mclk
+     - 16-entry command FIFO from lclk to mclk, 16-entry drain FIFO from mclk
+       to lclk, Gray-coded pointers
+   * - fup_burst
+     - mclk
+     - Reads the staging rows of a line write, classifies it, sends one
+       command per cycle and returns drained entries
+   * - fup_passthru
+     - mclk
+     - Two flip-flop stages for the 544-bit read-return bus, without reset
+   * - fup_regs
+     - hclk, with lclk and mclk halves
+     - AHB-Lite slave, CTRL, counter snapshots by toggle handshake
+   * - fup_reset
+     - all
+     - Reset synchronizers, stretches and the request-path resets
+
+PENDING_LINES is a parameter of fup and fup_hazard, 64 by default. The design
+must work at any value from 40 to 64, and entry indices are always 6 bits wide.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Macro
+     - Count
+     - Clocks
+     - Organization
+   * - Flit store
+     - fakeregfile_128x64
+     - 8
+     - wclk and rclk on lclk
+     - Row {flit slot[4:0], beat[1:0]}, macro k holds bytes 8k to 8k+7 of the
+       beat, write mask tied high
+   * - Line staging
+     - fakeregfile_64x64
+     - 8
+     - wclk on lclk, rclk on mclk
+     - Row = pending-line entry, macro k holds line bytes 8k to 8k+7, write
+       mask = byte enables, each repeated 8 times
+   * - Enable staging
+     - fakeregfile_64x64
+     - 1
+     - wclk on lclk, rclk on mclk
+     - Row = entry, 64 byte enables, written with all mask bits on allocation
+       and OR-ed on a merge (data all ones, mask = the new enables)
+
+The project writes its own simulation models for these macros, because the PDK
+ships no usable one. Their Liberty is typical only (218 ps from clock to read
+data,
+50 ps setup and hold on each input). Sign-off derates them by 10%, which
+gives 240 ps from clock to read data in the budgets below, and any figure that
+rests on these views is an estimate.
+
+No macro row is read and written in the same cycle. The extractor never reads a
+flit-store row in the cycle in which it is written. The lclk side writes a
+staging row only until its entry is released, and the mclk side reads it only
+after the entry's line write has crossed.
+
+Extractor windows
+-----------------
+
+The extractor keeps the current beat in its window register and presents one
+window of it per cycle. A window starts at the cursor slot and holds up to two
+headers (REQ, RWD or RWDP) and every non-header slot after them, up to the
+third header or the end of the beat. Slots in front of the first header belong
+to the write carried in from earlier windows. A window without a header needs
+no lookup, but its slots still pass through the lookup stage to staging.
+
+Beat 0 also carries the flit header, and the kinds and the well-formedness
+check are taken from slot 0 in the same cycle. A malformed flit is skipped beat
+by beat, issues nothing and counts in MALFORMED. For each write header the
+extractor marks whether it is the last write header of the flit, because that
+lookup closes the flit's OPEN entries.
+
+The request registers are loaded at the end of the window cycle. The hazard
+tracker answers in the next cycle with take (first request taken, or both). The
+extractor prepares its next state for 0, 1 and 2 taken headers while the lookup
+runs and selects with take at the end, because take is the lookup's latest
+output. When only the first request is taken, the next window starts at the
+second header, and only the slots that belong to taken headers are staged.
+
+DATA slot j of a write goes to staging macros 2j and 2j+1. In one window, two
+writes' DATA slots never share a macro, because the earlier write's slots have
+j of 2 or 3 and the later write's slots have j of 0 or 1. The enable macro is
+written once per write, in the window with its RWD header or its RWDP
+byte-enable slot, and a window holds at most one of these.
+
+A flit of three full-line writes gives one window per beat, and the extractor
+keeps up with one beat per lclk cycle:
+
+====  ========================  ==================================  ========
+Beat  Slots                     Window                              Requests
+====  ========================  ==================================  ========
+0     header, RWD, DATA, DATA   W1 with its DATA 0 and 1            W1
+1     DATA, DATA, RWD, DATA     W1's DATA 2 and 3, W6 with DATA 0   W6
+2     DATA, DATA, DATA, RWD     W6's DATA 1 to 3, W11               W11
+3     DATA, DATA, DATA, DATA    W11's DATA 0 to 3                   none
+====  ========================  ==================================  ========
+
+Hazard tracking
+---------------
+
+Each entry of the pending-line table holds a state (FREE, OPEN or ISSUED), a
+closed bit, the line address and a two-bit pending-data counter. The counter
+holds the number of writes looked up for the entry whose last DATA slot is not
+staged yet. It never exceeds 2, because a flit carries at most three writes and
+the first write's data is staged before the third write's header can be looked
+up.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - State before
+     - Effect
+   * - A write finds no OPEN, unclosed entry for its line
+     - FREE
+     - OPEN, counter 1, a line write is appended to the issue list
+   * - A write finds an OPEN, unclosed entry for its line
+     - OPEN
+     - Counter plus 1, a CMP with the write's tag is appended
+   * - A read hits the entry, or the flit's last write header is looked up
+     - OPEN
+     - Closed bit set
+   * - The last DATA slot of a write to the entry is staged
+     - OPEN
+     - Counter minus 1
+   * - The entry's line write leaves the issue list
+     - OPEN, closed, counter 0
+     - ISSUED
+   * - The burst builder returns the entry through the drain FIFO
+     - ISSUED
+     - FREE, and its bit clears in every wait mask
+
+The lookup takes one lclk cycle. Both requests of the cycle are compared with
+every entry that is not FREE and with each other. The merge-or-allocate choice
+follows for the first request, then for the second, which sees the first one's
+outcome. The first and second FREE entries are picked from the registered state
+in parallel with the compares. The rules are these:
+
+* Only writes of the flit that allocated an OPEN entry merge into it. OPEN
+  entries always belong to the flit being looked up, because the last write
+  header of a flit closes all OPEN entries, and the RTL asserts this.
+* A read to a line with any OPEN or ISSUED entry joins the wait queue with a
+  mask of those entries and closes the OPEN ones it hits. A read to no pending
+  line is appended to the issue list.
+* The issue list holds line writes, CMPs and reads in slot order. Each leaves
+  for the command FIFO as soon as it is complete and everything ahead of it has
+  left. A read or CMP is complete after its lookup. A line write is complete
+  only when its entry is closed and the last DATA slot of every write merged
+  into it is staged, that is when the counter is 0.
+* A read whose mask is empty leaves the wait queue straight into the command
+  FIFO, ahead of any issue-list release in that cycle. The order between
+  waiting reads is free.
+* A drain in the same cycle as a lookup counts as done for that lookup.
+
+These rules keep each read behind all earlier writes to its line, keep line
+writes to one line in request order and send each CMP after its line write, as
+section Ordering of the interface specification requires.
+
+Stalls
+~~~~~~
+
+The extractor is stalled (take is 0 for a request) in these cases:
+
+* The registered counts show fewer than two FREE entries, fewer than two free
+  wait-queue places or fewer than two free issue-list places. Both requests
+  then wait.
+* A write's line has a read in the wait queue, or a read of the same cycle
+  joins the queue for it. The write is looked up again in the cycle after that
+  read has entered the command FIFO, not earlier, so that it cannot overtake
+  the read.
+* The first request is not taken. The second is never taken without the
+  first.
+
+No stall can deadlock. Every stall waits for entries to drain. An entry of an
+earlier flit is closed and its data is staged, and it drains as soon as the
+memory controller takes commands. A write of the current flit can wait on a
+read that waits on an entry of the current flit, and that entry is closed by
+the read itself. Its line write can be held up only by an OPEN, unclosed line
+write of the same flit ahead of it in the issue list, and that entry closes
+only when the flit's last write header is looked up. A deadlock therefore needs
+a write to line B, a write to line A, a read of line A and a later write to
+line A in one flit. Three writes and a read take at least 5 + 5 + 1 + 5 = 16
+slots, and a flit has 15, so the case cannot occur. The issue list cannot stay
+full behind such a line write either. Once the earlier flits' commands have
+left, it holds at most the 14 requests of the current flit that come before its
+last write header, which leaves two of its 16 places free.
+
+Commands
+--------
+
+The burst builder sends the commands in command-FIFO order, one per mclk cycle.
+A read is sent as RD. A line write is classified from its enable row: WR (BL16)
+when all 64 enables are set, WRC_LO or WRC_HI (burst chop) when exactly one
+32-byte half is fully enabled, the other is empty and CTRL.BC8_EN is 1, and WRM
+(masked write) otherwise. A merged write needs no memory access and is sent as
+CMP with its own tag after its line's write. The codes and the values of the
+mc\_ field are in the interface specification, section Memory controller port.
+
+mc_cmd_ready drives the load enable of the mc\_ output registers directly,
+because a registered ready would allow only one command every two mclk cycles.
+Nothing else depends on mc_cmd_ready within the cycle. A holding stage of two
+commands ahead of the output registers keeps the pop decision on registered
+occupancy.
+
+Pipeline and latency
+--------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Cycle
+     - Work
+   * - Port
+     - t
+     - The beat transfers at lk\_
+   * - Beat register
+     - t+1
+     - The beat is written into the flit store. An idle extractor takes it
+       from the beat register in this cycle (bypass).
+   * - Window
+     - t+1 or later
+     - Window formed, request registers loaded
+   * - Lookup
+     - c
+     - Compare, decide, table update, issue list or wait queue, take
+   * - Staging
+     - c+1
+     - DATA and BE slots written into the staging macros
+   * - Release
+     - c+1 for a read or CMP, c+2 for a line write whose last DATA slot passed
+       the lookup stage in c
+     - Issue-list head written into the command FIFO, once complete
+
+The bypass means that the flit store's read latency is paid only under backlog.
+A beat that the extractor cannot take from the beat register is read from the
+store, which costs one cycle when the store read cannot be issued ahead. Later
+beats of a backlog are read during the last window of the beat before and cost
+nothing. The command FIFO takes one command per cycle.
+
+The first command of a flit (its first line, for a flit that starts with a
+write) must enter the command FIFO at most 8 lclk cycles after the flit's last
+beat is registered, when no earlier flit is still being worked on. In the two
+schedules below, cycle 1 is the first cycle with the last beat in the beat
+register, and a command is counted at the end of the cycle in which it is
+written into the FIFO, so the limit is the end of cycle 8. The flit's beats
+arrive in consecutive cycles.
+
+Fifteen reads give two windows per beat:
+
+=====  =============  ======================  ==========  =============
+Cycle  Beat register  Window                  Lookup      FIFO write
+=====  =============  ======================  ==========  =============
+-2     beat 0         R1 R2 (bypass)
+-1     beat 1         R3                      R1 R2
+0      beat 2         none, beat 1 read       R3          R1
+1      beat 3         R4 R5                               R2
+2                     R6 R7, beat 2 read      R4 R5       R3
+3                     R8 R9                   R6 R7       R4
+4                     R10 R11, beat 3 read    R8 R9       R5
+5                     R12 R13                 R10 R11     R6
+6                     R14 R15                 R12 R13     R7
+7                                             R14 R15     R8
+=====  =============  ======================  ==========  =============
+
+The first command is written at the end of cycle 0, and the last lookup is in
+cycle 7. The reads leave one per cycle, and R15 is written in cycle 14. The
+issue list holds at most seven commands on the way and never stalls the
+extractor.
+
+Ten reads then a write (RWD in slot 11, its data in slots 12 to 15):
+
+=====  =============  ======================  ============  ============  ==========
+Cycle  Beat register  Window                  Lookup        Staging       FIFO write
+=====  =============  ======================  ============  ============  ==========
+-2     beat 0         R1 R2 (bypass)
+-1     beat 1         R3                      R1 R2
+0      beat 2         none, beat 1 read       R3                          R1
+1      beat 3         R4 R5                                               R2
+2                     R6 R7, beat 2 read      R4 R5                       R3
+3                     R8 R9                   R6 R7                       R4
+4                     R10 W11, beat 3 read    R8 R9                       R5
+5                     W11's DATA 0 to 3       R10 W11                     R6
+6                                             (data only)   W11 enables   R7
+7                                                           W11 DATA      R8
+8                                                                         R9
+9                                                                         R10
+10                                                                        WR of W11
+=====  =============  ======================  ============  ============  ==========
+
+The first command is again written in cycle 0. W11's lookup allocates and
+closes its entry in cycle 5, and its last DATA slot is staged in cycle 7, so
+the line write is complete from cycle 8. It leaves in cycle 10, behind the ten
+reads that are ahead of it in slot order.
+
+A flit that starts with a write and ends with ten reads takes each beat from
+the beat register. The write is looked up in cycle -1, its last DATA slot (slot
+5) is staged in cycle 1, and its line write is written in cycle 2. A line write
+never waits for a lookup later than its flit's last write header, which lies in
+beat 2 at the latest (slot 11 for an RWD).
+
+On the mclk side the command is seen after two edges of pointer
+synchronization. One more edge reads the staging rows, one loads the holding
+stage and one the output registers. The command therefore appears at mc\_ after
+about five mclk edges, within the six that the interface specification allows
+(section Latency and throughput).
+
+Throughput
+----------
+
+One beat per lclk cycle is 64 bytes x 1.0625 GHz = 68 GB/s in, and one line per
+mclk cycle is 64 bytes x 800 MHz = 51.2 GB/s out. A full-line write takes five
+slots, and a flit carries three of them. Flits arrive at 1.0625 / 4 = 0.2656
+per ns, which gives 0.797 lines per ns against the 0.8 lines per ns that mclk
+can send. With a margin of 0.4%, the mclk side must send one command in every
+cycle while lines are queued, and the lclk side must not stall a flit of
+full-line writes. Reads are at most 15 per flit, and a read-only stream is
+limited by mclk, not by the two lookups per lclk cycle.
+
+Sizes and margins
+-----------------
+
+Flip-flops
+~~~~~~~~~~
+
+The count below follows the module interfaces at PENDING_LINES = 64. Counters
+are 32 bits.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Main registers
+     - Flip-flops
+   * - fup_link_in
+     - Beat register (520), pointer, link state, two counters
+     - 610
+   * - fup_extractor
+     - Window register (533), request registers (130), kinds and roles, four
+       counters
+     - 910
+   * - fup_hazard
+     - Table 64 x 51 (3,264), issue list 16 x 70 (1,120), wait queue 16 x 127
+       (2,032), MERGES
+     - 6,470
+   * - fup_stage_write
+     - Staging register (548), carried write context (71)
+     - 630
+   * - fup_cmd_cdc
+     - Command FIFO 16 x 70, drain FIFO 16 x 6, pointers and synchronizers
+     - 1,300
+   * - fup_burst
+     - Output registers (642), holding stage 2 x 642, six counters
+     - 2,200
+   * - fup_passthru
+     - Two stages of 544
+     - 1,088
+   * - fup_regs
+     - 13 snapshot registers, lclk and mclk holding registers, response
+     - 900
+   * - fup_reset
+     - Synchronizers and stretch counters
+     - 40
+   * - Total
+     -
+     - about 14,150
+
+The lclk domain holds about 10,000 of these, mclk about 3,650 and hclk about
+500. The pending-line count moves the size most. At 40 entries the table loses
+24 x 51 flip-flops and the wait masks 16 x 24, about 1,600 in all, and the
+compare logic shrinks by the same 37%.
+
+Cell area and core
+~~~~~~~~~~~~~~~~~~
+
+As scan flip-flops (SDFHx1, 0.365 um2) the registers take about 5,150 um2. The
+remaining 36,000 or so cells, at an average of 0.09 um2, add about 3,250 um2,
+so the synthesized scan netlist is near 8,400 um2. Clock trees, hold buffers,
+taps and timing repair are expected to add 8 to 24%, which gives 9,100 to
+10,400 um2 of placed cells (9,700 um2 at the middle).
+
+The macros take 8 x 8.36 x 33.6 + 9 x 8.36 x 28 = 2,247 + 2,107 = 4,354 um2. At
+52% utilization by cells and macros, and 1.4 times as wide as tall, the core
+becomes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Placed cells
+     - Core area
+     - Core outline
+   * - 9,100 um2
+     - 25,800 um2
+     - 190 x 136 um
+   * - 9,700 um2
+     - 26,900 um2
+     - 194 x 139 um
+   * - 10,400 um2
+     - 28,400 um2
+     - 199 x 142 um
+
+The outline is set from the first synthesis and placement, not from this
+estimate.
+
+Pins
+~~~~
+
+The north edge carries 1,062 signal pins (516 lk\_, 544 rr_out_data, lclk and
+lrst_n) and the south edge 1,189 (643 mc\_, 544 rr_in_data, mclk and mrst_n).
+At two M5 tracks (96 nm) per pin, the north edge needs 102 um and the south
+edge 114 um of the 194 um core width. The rr\_ pins alone take 52 um at the east
+end of both edges. The west edge carries 88 pins (ahb\_ and hclk) on M4 and the
+east edge 33 (scan\_).
+
+Table depth
+~~~~~~~~~~~
+
+An entry is held from its lookup until its drain returns. At full rate that is
+about 10 lclk cycles: two to release, five mclk edges (about five lclk cycles)
+to reach mc\_, and three lclk cycles for the drain to cross back. At 0.75 line
+writes per lclk cycle this keeps about 8 entries busy. The rest of the table
+absorbs stretches of low mc_cmd_ready. 64 entries hold the lines of 21 flits of
+full-line writes, and 40 entries those of 13.
+
+Hold buffers
+~~~~~~~~~~~~
+
+Hold buffers must stay under 10% of the standard-cell area, about 970 um2 at
+9,700 um2. The macros need 50 ps of hold on each input, and about 1,900 macro
+inputs are timed (the flit store's 512 mask inputs are tied). At up to five
+small delay buffers an input (0.058 um2 each) that alone would cost about
+560 um2. The early clock offsets on the macros (see Clock trees and scheduled
+offsets) are planned to remove most of it.
+
+Timing budgets
+~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Budget
+     - Note
+   * - Table to table through the lookup
+     - 913 ps (941 - 28)
+     - Estimated at 850 ps with OCV. Launch and capture are both table
+       registers, so no offset helps. Closed by logic depth and Vt choice.
+   * - Request registers through take back to the request registers
+     - 913 ps
+     - Starts and ends in the request-register group, so its offset does not
+       help
+   * - Flit store read into the request registers
+     - 913 ps less 240 ps from clock to read data
+     - Early flit-store clock
+   * - Staging read into the holding stage
+     - 1,212 ps (1,250 - 38) less 240 ps
+     - Early staging rclk
+   * - mc_cmd_ready to the load enables of about 640 mc\_ registers
+     - 712 ps (1,250 - 500 - 38), less setup and OCV
+     - Buffer tree from the south pin
+   * - AHB address phase to the response registers
+     - 1,880 ps (4,000 - 2,000 - 120)
+     - AHB-Lite needs a zero-wait answer
+   * - Clock crossings
+     - 941 ps maximum delay
+     - One period of the fastest clock
+
+Setup uses the SS corner (0.63 V, 100 C) and hold uses SS and FF, with 5% OCV
+on cells and nets. The lookup loop is the block's critical path. Its estimate
+leaves 63 ps. You should check it after each placement and keep its registers
+close together.
+
+Each crossing (Gray pointers, FIFO words read through the mux of the reading
+side, reset stretches, handshake toggles with their held data, CTRL and the
+status bits) and each asynchronous reset input (lrst_n, mrst_n) is bounded by
+a maximum delay of 941 ps that ignores clock latency, with its hold check
+removed. One period of the fastest clock keeps the bits of a Gray pointer
+within one sample of each other at any destination, and held data settles long
+before its synchronized qualifier selects it.
+
+Port budgets
+~~~~~~~~~~~~
+
+The budgets count from the mean clock arrival at the port registers. The
+minimum input and output delays are 0, which gives hold at the ports no credit
+from outside.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Input delay
+     - Output delay
+     - Inside, in
+     - Inside, out
+   * - lk\_
+     - lclk
+     - 380 ps
+     - 420 ps
+     - 533 ps
+     - 493 ps
+   * - mc\_
+     - mclk
+     - 500 ps
+     - 500 ps
+     - 712 ps
+     - 712 ps
+   * - rr\_
+     - mclk
+     - 625 ps
+     - 625 ps
+     - 587 ps
+     - 587 ps
+   * - ahb\_
+     - hclk
+     - 2,000 ps
+     - 2,000 ps
+     - 1,880 ps
+     - 1,880 ps
+   * - all, in shift
+     - all
+     - 4,000 ps
+     - 4,000 ps
+     - 5,880 ps or more
+     - 5,880 ps or more
+
+All ports are driven by BUFx4_ASAP7_75t_R and loaded with 5 fF. Each output
+comes from a flip-flop placed near its pin, and every input except mc_cmd_ready
+and the AHB address phase is registered at its pin. No path runs from an input
+to an output without a flip-flop. The pass-through's middle path, from the
+first stage on the south edge to the second on the north edge, has the whole
+1,212 ps for about 140 um of M7.
+
+IR drop
+~~~~~~~
+
+Static drop must stay within 3% of the supply on each rail, 21 mV at the
+typical corner's 0.7 V. The macros count 8 x 2 mW + 9 x 1.2 mW = 26.8 mW, about
+38 mA. The standard cells' share comes from the workload's activity and is not
+known before the first routed run.
+
+Floorplan
+---------
+
+The core is a rectangle 1.4 times as wide as it is tall, and signals and power
+use M1 to M7. Data flows north to south:
+
+* The lk\_ port registers and the beat register lie under the north edge, west
+  of the rr\_ band.
+* The flit store is a row of eight macros below them.
+* The extractor, the hazard tracker and the staging writer fill the middle.
+* The nine staging and enable macros form a row above the south edge, with the
+  burst builder and the mc\_ port registers between them and the mc\_ pins.
+* fup_regs lies at the west edge, by the ahb\_ pins. The scan pins are on the
+  east edge.
+
+Each macro has its signal and supply pins on M4 along its west edge, and
+obstructs M1 to M4 only. The macros are therefore placed in pairs, the first of
+each pair mirrored, with their pin edges facing a shared channel of 10 um that
+holds the pin buffers and hold buffers. The backs of neighbouring pairs abut.
+The flit-store row is four pairs, 67 um of macros and 107 um with channels. The
+staging row is four pairs and a ninth macro with a channel of its own, 75 um of
+macros and 125 um with channels. Both rows are centred on the core. An 8 um
+band above the flit store holds the lk\_ port registers and the second
+pass-through stage, and a 14 um band below the staging row holds the burst
+builder, the mc\_ port registers and the first pass-through stage.
+
+The pass-through and the datapath compete for north-south tracks. The rr\_
+pins take the east end of both edges, with bit i at the same x on both edges.
+The first stage lies along the south edge and the second along the north edge,
+and the 544 wires between them run straight north, on M7 where they cross the
+core. The datapath uses M7 only for short hops in that band. Cells and macros
+may lie under the band, because the macros block only M1 to M4.
+
+Power grid
+----------
+
+Rails on M1 and M2 follow the cell rows, and straps on M5 and M6 (5.4 um
+pitch) tie them together. The top straps on M7 run north-south, 0.544 um wide
+at a pitch of 10.8 um, and are the block's supply pins. Each 10.8 um of width
+leaves about 150 free M7 tracks between straps, against 112 rr\_ bits at the
+96 nm pin pitch, so each rr\_ bit keeps a straight M7 track. The macros carry
+their supplies on M4 stripes and join the grid through M5 straps at 2.7 um
+pitch across them. The drop is checked from the M7 pins, as the IR budget
+above assumes.
+
+Clock trees and scheduled offsets
+---------------------------------
+
+Each clock gets its own tree from its pin, with insertion delay at most 350 ps
+and skew within 80 ps, apart from the endpoint groups below, which get a
+scheduled offset. Each offset has a target of at most 150 ps, and the routed
+tree must meet it within 15 ps. No port register is in an offset group, because
+port budgets count from the mean arrival at the port registers. Clock gates
+(fup_clock_gate) serve the wide register banks that load rarely: the table
+entries, the wait-queue and issue-list words and the FIFO words. The mc\_
+output registers and the pass-through have no clock gate.
+
+The macros' clock pins are kept off the tree builder's separate macro tree and
+are taken from the register tree at the point that gives their offset. An
+offset is credited only to paths that start or end outside its group.
+
+The values below are a first table of candidate groups. The targets will be set
+from placed timing, and the final table is kept in one file that the clock-tree
+script and the measuring script both read.
+
+.. list-table:: Candidate offset groups (targets to be set from placed timing)
+   :header-rows: 1
+
+   * - Group
+     - Clock
+     - Endpoints
+     - Direction
+     - Paths served
+     - Target
+   * - Flit store
+     - lclk
+     - wclk and rclk of the 8 flit-store macros
+     - Early
+     - Store read into the window logic, hold at the store inputs
+     - Not set, at most 150 ps
+   * - Staging write
+     - lclk
+     - wclk of the 9 staging and enable macros
+     - Early
+     - Hold at about 1,280 macro inputs
+     - Not set, at most 150 ps
+   * - Staging read
+     - mclk
+     - rclk of the 9 staging and enable macros
+     - Early
+     - Row read into classification and the holding stage
+     - Not set, at most 150 ps
+   * - Request registers
+     - lclk
+     - The extractor's request registers (130)
+     - Early
+     - Request fan-out into the compares and the free-entry pick
+     - Not set, at most 150 ps
+
+Note that an early request-register group takes the same time from the paths
+that load it, so the flit-store offset and the request-register offset must be
+set together. The offsets raise hold risk at FF and in shift mode. Hold is
+closed with buffers inside the 10% budget and without changing the offsets.
+
+Scan and test
+-------------
+
+Scan flip-flops replace all flip-flops except the first stages of the
+synchronizers. They are stitched into 16 chains after the first placement,
+ordered by location, and no chain mixes clocks or ends on a synchronizer. The
+planned split by flop count is eleven chains on lclk, four on mclk and one on
+hclk, about 900 flops each. scan_en is the test enable of all clock gates and
+gets its own buffer tree.
+
+In shift mode the chains must hold timing at 100 MHz at SS and FF with the
+offsets in place. A chain step from an early group to a later one loses hold
+(about 125 ps at FF for a 150 ps offset). A chain therefore leaves an early
+group only where hold is repaired, preferably at the chain's end. The flow's
+constraints leave scan_en free, so that shift paths and the registers behind
+clock gates get hold repair. OpenSTA passes no clock edge through a clock gate
+whose test enable is held at 1, so a shift-mode timing run that holds scan_en
+at 1 by case analysis leaves those registers untimed. A project timing run on
+the final extracted netlist at SS and FF, with the shift clocks and scan_en
+free, covers them.
+
+Verification
+------------
+
+The interface specification and a reference model come before the RTL. The
+self-checking testbench is written from the specification by someone other than
+the RTL's author, and it compares each command at mc\_ with the model. It has
+these runs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Traffic
+     - Checked
+   * - slots
+     - Every slot kind, reserved kinds, malformed flits, lk_flit_last
+       mismatches
+     - Commands, credits, MALFORMED and FRAMING
+   * - merges
+     - Writes of one flit to one line (RWD and RWDP), the same line in
+       consecutive flits with gaps in lk_flit_valid
+     - Merged enables and data, CMP after its line write, no merge across
+       flits
+   * - waits
+     - Reads behind pending writes, write, read, write to one line
+     - Read data order and line-write order
+   * - full
+     - Full table, wait queue, issue list and FIFOs, read-only flits with
+       mc_cmd_ready low for long stretches
+     - No loss, no overflow, progress after each stall
+   * - ready
+     - mc_cmd_ready low for single cycles and for runs
+     - Held outputs, no lost or repeated command, one command per cycle
+   * - dense
+     - 15 reads, ten reads then a write, a write then ten reads
+     - First command within 8 lclk cycles
+   * - lreset
+     - lrst_n pulses of one cycle and longer at several phases in mid-traffic
+     - Reset table, a beat in the first cycle after the reset
+   * - mreset
+     - mrst_n the same way, also in mid-flit
+     - Credits returned, the cut flit dropped, the next flit framed
+   * - hreset
+     - ahb_hresetn in mid-transfer and mid-snapshot
+     - A transfer in the first hclk cycle after the reset
+   * - regs
+     - Every register, ERROR cases, IDLE and BUSY, back-to-back transfers,
+       snapshots, BC8_EN changes
+     - Register map and responses
+   * - review
+     - The cases of the design review, with pauses between all beats
+     - As each case states
+   * - workload
+     - Sustained full-line writes, three per flit, mc_cmd_ready high
+     - Throughput and first-line latency, activity for power
+
+The workload prints FIGURE lclk_beats_per_mille, FIGURE mclk_lines_per_mille
+(lines sent per mclk cycle while the command FIFO holds a line) and FIGURE
+first_line_lclk_cycles (the worst over the run). The limits are at least 1000,
+at least 1000 and at most 8.
+
+The hazard rules are model-checked in Murphi before fup_hazard is written, in
+two models at the smallest sizes at which requests collide: two lines, three
+table entries, two or three wait-queue places, four issue-list places and two
+places in each FIFO, with flits of at most three requests and two writes. The
+message model treats each request, lookup, release and drain as a message, and
+a message that a state does not expect is an error. The cycle model follows
+the lookup pipeline cycle by cycle, with all its tables and only the stalls
+and bypasses stated here. Both check ownership of entries, the data that a read
+returns, command order and deadlock. They leave out tags, byte enables (a write
+is one value for its line), the data width and the classification on the mclk
+side. Because their flits are shorter than the four requests of the deadlock
+case above, the argument against that case rests on the slot count, not on the
+models. Each counterexample becomes a testbench case.
+
+Sign-off also checks mutants (26 of 30 over all modules caught, 14 of 20 in
+control logic), coverage of 90% of lines and branches from RTL freeze on, every
+run on the synthesized and final netlists from random starts, and equivalence
+between the netlists and the RTL. The project's own scripts add a short
+four-state simulation in which no control output is unknown after reset, a
+shift simulation through each scan chain, the project timing run in shift mode,
+and the targets that sign-off does not measure: utilization, insertion delay
+and skew per clock, the offsets on the routed tree, hold-buffer area, SLVT
+share (at most 25% of cells), the chains and the pin sides.
+
+Estimates and measured results
+------------------------------
+
+The cell count, the flip-flop count, the cell area, the core outline, the
+lookup-loop delay and the table depth above are estimates. Every figure that
+rests on the macros' typical-only Liberty (read paths, macro hold and macro
+power) is an estimate as well. The table below is filled in from the runs. A
+field that reads "not measured" has not been run yet.
+
+.. list-table:: Measured
+   :header-rows: 1
+
+   * - Item
+     - Plan
+     - Measured
+   * - PENDING_LINES as built
+     - 64
+     - not measured
+   * - Flip-flops after synthesis
+     - about 14,150
+     - not measured
+   * - Standard cells after synthesis
+     - about 50,000
+     - not measured
+   * - Cell area, synthesized and placed
+     - 8,400 and 9,700 um2
+     - not measured
+   * - Core outline and utilization
+     - 194 x 139 um, 52%
+     - not measured
+   * - Lookup-loop slack at SS, placed
+     - about +63 ps
+     - not measured
+   * - Worst setup slack per clock, placed
+     - 0 ps or more
+     - not measured
+   * - Offsets on the routed tree
+     - Within 15 ps of target
+     - not measured
+   * - Insertion delay and skew per clock
+     - 350 ps and 80 ps at most
+     - not measured
+   * - Hold-buffer area
+     - Under 10% of cell area
+     - not measured
+   * - SLVT share
+     - 25% of cells at most
+     - not measured
+   * - Power in the workload
+     - Macros 26.8 mW
+     - not measured
+   * - Static IR drop, VDD and VSS
+     - 3% at most
+     - not measured
+   * - lclk_beats_per_mille, mclk_lines_per_mille, first_line_lclk_cycles
+     - 1000, 1000, 8 at most
+     - not measured
+   * - Message and cycle models
+     - No violation, no deadlock
+     - not run
