@@ -1,0 +1,318 @@
+Hazard protocol models
+======================
+
+The pending-line protocol of the hazard tracker (fup_hazard) is checked with
+two Murphi models before its RTL is final. The message model
+(model/fup_messages.m) treats every unit as an independent agent that
+exchanges messages, so it explores every order in which lookups, staging,
+releases, commands and drains can happen. The cycle model
+(model/fup_lookup.m) follows the lclk lookup pipeline cycle by cycle, with
+the request window, the stalls and the same-cycle bypasses of the design plan
+(sections Hazard tracking, Commands, and Pipeline and latency). Both check the
+outcomes that the interface specification requires (sections Line writes and
+merges, and Ordering).
+
+Running the models
+------------------
+
+You need Rumur (Debian package ``rumur``). Run::
+
+   make model
+
+The target is defined in mk/model.mk. It generates each verifier with
+``rumur --threads 4 --deadlock-detection stuttering``, compiles it with
+``cc -O2 -mcx16 -pthread`` and runs it in build/model/, where the full output
+of each run is kept as NAME.log. A model fails when the verifier reports an
+error or runs past 300 seconds (MODEL_TIME_LIMIT). The target is not part of
+CI.
+
+Message model
+-------------
+
+A request is looked up as one atomic step, in request order. Its kind (read
+or write), line, flit boundary and the mark of the flit's last write are
+chosen freely within the flit limits below. The model holds the pending-line
+table, the wait queue, the issue list, an in-order queue of data still to be
+staged, the command FIFO, the drain FIFO and a memory that applies each line
+write. Staging, issue-list release, wait-queue release, command sending and
+drains are separate rules, so each can lag behind the lookup. Staging can
+fall up to two writes behind, which is more than the design allows.
+
+A message that its receiver does not expect stops the model with an error:
+
+* a drain for an entry that is not ISSUED,
+* a line write sent for an entry that is not ISSUED,
+* data staged into a row whose entry is not OPEN, or is OPEN for another line
+  write,
+* a line write released for an entry that it does not own,
+* a merge into an entry of an earlier flit.
+
+The lookup applies the plan's rules one request at a time. A write stalls
+while a read of its line waits in the queue, and a request stalls when it
+needs a free entry, a queue place or an issue-list place that is not there.
+
+Cycle model
+-----------
+
+Each firing of the rule ``lclk`` is one lclk cycle. In that cycle the two
+request registers are looked up against every entry and against each other,
+with merge or allocation, the free-entry pick from registered state, closing
+by a read or by the flit's last write, the issue-list release, the wait-queue
+release (which has priority for the single command FIFO write), staging of
+the data registered in the previous cycle, the pending-data counter and a
+drain, which may arrive in any cycle. The memory side (command sending and
+the drain push) is a separate rule, so it runs at any rate against lclk.
+
+The model keeps the stalls and bypasses of the plan and no others:
+
+* The pair is looked up only with at least two free entries, two free queue
+  places and two free issue-list places, all from registered counts.
+* A write whose line has a read in the registered wait queue, or a read that
+  joins the queue as the first request of the same cycle, is not taken. It is
+  looked up again in the cycle after that read entered the command FIFO.
+* The second request is never taken without the first (partial take). The
+  data of the first request and the data carried from the previous window
+  are still staged, and the next window starts at the second header.
+* A drain in the lookup cycle counts as done for the lookup, but its entry is
+  not picked as free until the next cycle.
+* A waiting read is released from its registered mask, so it leaves the
+  queue in the cycle after the drain that emptied the mask.
+
+Windows follow the slot layout of the interface specification. A write
+header and its four data slots never fit into one beat, so the last data slot
+of every write lies in a later window, which carries it. That window is
+either a data-only window or one that also holds the next headers, and the
+carried data is staged one cycle after that window is taken. A window holds
+at most one write header, always as its last header. The beats can pause
+between any two windows.
+
+Sizes
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Parameter
+     - Message model
+     - Cycle model
+     - Design
+   * - Lines
+     - 2
+     - 2
+     - any
+   * - Pending-line entries
+     - 3
+     - 3
+     - 40 to 64
+   * - Wait queue places
+     - 2
+     - 3
+     - 16
+   * - Issue list places
+     - 4
+     - 4
+     - 16
+   * - Command FIFO, drain FIFO
+     - 2, 2
+     - 2, 2
+     - 16, 16
+   * - Staging queue
+     - 2
+     - one register
+     - one register
+   * - Requests in one run
+     - 6
+     - 5
+     - unbounded
+   * - Requests, writes per flit
+     - 3, 2
+     - 3, 2
+     - 15, 3
+
+The cycle model has three queue places because the pair needs two free
+places, so with two places a single waiting read would hold the extractor and
+no lookup could ever meet a waiting read. A run of the cycle model with two
+places also passed (46,873 states at four requests). Once every request of a
+run has given its command and the block is idle, the model starts again from
+reset, so the state graph has no dead end of its own.
+
+The flit limits keep the model's sizes in the same relation to the flit as
+the design's sizes. The rules behind them are derived under Counterexamples.
+
+Properties
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Property
+     - Check
+   * - Ownership
+     - Every staged write lands in an OPEN entry allocated for its own line
+       write. At most one entry per line takes merges, and only writes of the
+       current flit merge. An ISSUED entry is closed and has no pending data.
+       Every wait mask names only pending entries.
+   * - Data
+     - Memory holds, per line, the number of the last write applied. A read
+       must see exactly the last write before it in request order. A line
+       write must carry the data of the last write merged into it.
+   * - Order
+     - Line writes of one line are sent in request order, and a CMP only
+       after its line write. Every request gives exactly one command.
+   * - Deadlock
+     - Rumur's stuttering deadlock detection (no rule leads to another state)
+       and the liveness property that, from every state, a state is
+       reachable in which every request of the run has given its command.
+
+Results
+-------
+
+Both models pass with the plan's rules at the sizes above. The figures come
+from ``make model`` on 4 threads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Model
+     - States
+     - Rules fired
+     - Time
+     - Result
+   * - fup_messages
+     - 3,006,105
+     - 8,342,040
+     - 81 s
+     - No error, liveness proved
+   * - fup_lookup
+     - 302,955
+     - 1,044,917
+     - 141 s
+     - No error, liveness proved
+
+The cycle model explores its states in about 30 seconds and spends the rest
+proving the liveness property, mostly on one thread.
+
+To confirm that the properties catch real faults, each of these rules was
+weakened in a copy of a model, and the copy failed as expected.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Weakened rule
+     - Model
+     - Reported
+   * - No stall of a write behind a waiting read of its line
+     - messages
+     - read does not see exactly the writes before it
+   * - Line write released without waiting for its pending data
+     - messages, cycle
+     - invariant "issued entries are complete"
+   * - Second request not stalled by a read that the first request puts into
+       the queue
+     - cycle
+     - read does not see exactly the writes before it
+
+A fourth copy let a write stall only on waiting reads whose mask is not yet
+empty, so that it was looked up in the cycle that the read left the queue.
+It found no error at four requests, because the waiting read still enters the
+command FIFO ahead of every issue-list release, and the line write of the
+new write can only follow it. The plan's one-cycle delay is therefore a
+second guard, and the model does not depend on it.
+
+Counterexamples
+---------------
+
+The plan's rules produced no counterexample at the sizes above. Two deadlocks
+appeared while the sizes were chosen. Neither breaks a rule of the plan at
+the design's sizes, but each gives a sizing rule that the specification must
+state, because a smaller table or issue list would deadlock in silicon.
+
+Issue list too short for one flit
+   Cycle model with three issue-list places. One flit carries W1 to line A
+   (not its last write), R to line B, and W2 to line A (its last write).
+   W1 allocates in cycle 2, its data is staged from a data-only window, and R
+   goes to the issue list as RD in cycle 4. The list then holds two commands,
+   so from cycle 5 on the pair rule holds W2. The list head is W1's line
+   write, which completes only when its entry is closed, and only W2 can
+   close it. The rule that an issue list which cannot take two more commands
+   stalls the extractor, together with in-order release, needs an issue list
+   of at least two places more than the commands that one flit can queue
+   ahead of its last write header. A flit can carry a first write, at most
+   five reads and its last write, so the design needs 8 places and has 16.
+
+Table too small for three writes in one flit
+   Cycle model with three entries and three writes per flit. One flit
+   carries W1 to line A, W2 to line B and W3 to line A (its last write). W1
+   and W2 allocate, which leaves one free entry, so the pair rule holds W3 in
+   every later cycle, although W3 would merge. The two OPEN entries close
+   only when W3 is looked up. The table therefore needs at least two entries
+   more than the OPEN entries that one flit can hold before its last write
+   header (two), so PENDING_LINES must be at least 4. The accepted range of
+   40 to 64 meets it. With four entries, the same model with three writes per
+   flit passed (76,145 states at four requests).
+
+Decisions for the specification
+-------------------------------
+
+These points were open in the plan and were fixed in the models.
+
+* A window never holds two write headers, and a write header is always the
+  last header of its window, because a write and its data slots span two
+  beats. The second free-entry pick of the plan is never used by a
+  well-formed flit, and the pair rules are checked only for the pairs read
+  then read, and read then write.
+* The pending-data counter stays within 0 to 2 only when the increment of a
+  lookup and the decrement of the staging writer in the same cycle are added
+  together. Applied one after the other, a third merged write would overflow
+  a counter of that width for an instant.
+* A waiting read is released from its registered mask. A release in the same
+  cycle as the draining of its last entry would also be correct, but it is
+  not modelled.
+* The write stall compares against the registered wait queue, which still
+  holds a read that leaves in the same cycle.
+
+Testbench cases
+---------------
+
+The top-level testbench must replay these request sequences (lines A and B,
+full-line writes). Each must end with exactly one command per request. The
+order is checked only where the interface specification fixes it, that is
+between commands of one line.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Flits
+     - Expected commands
+   * - Issue list ahead of the last write
+     - One flit: W1 A, five reads to lines with no pending write, W2 A (last
+       write)
+     - WR A with W2's data, five RD, CMP W2 after the WR
+   * - Three writes in one flit
+     - One flit: W1 A, W2 B, W3 A
+     - WR A with W3's data, WR B, CMP W3 after WR A
+   * - Read then write to a pending line in one window
+     - Flit 1: W0 A. Flit 2: R A and W1 A in one beat
+     - WR A (W0), RD A, WR A (W1), with the RD returning W0's data
+   * - Read between two writes of one flit
+     - One flit: W1 A, R A, W2 A
+     - WR A (W1), RD A, WR A (W2)
+
+What the models leave out
+-------------------------
+
+* Byte enables and partial writes. A row or line holds the number of the
+  last write applied, so the merging of enables and the choice among WR,
+  WRC_LO, WRC_HI and WRM are not checked.
+* The first data slots of a write, which are staged one cycle after its
+  lookup. Only the last data slot, which releases the line write, is
+  modelled.
+* Resets, credits, malformed flits and the AHB-Lite registers.
+* The clock crossings themselves. A command or drain is visible to the other
+  side as soon as it is written, and the memory side sends one command per
+  step with mc_cmd_ready always high.
+* The order between reads released from the wait queue, which is free. The
+  cycle model always takes the lowest index.
+* Runs longer than six requests (messages) or five requests (cycle), more
+  than two lines, and flits of more than three requests or two writes.
