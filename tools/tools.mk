@@ -16,3 +16,8 @@ SIM = poppy sim
 
 # Equivalence checker
 EQUIV = eqcheck
+
+# Check that the four tools are installed
+.PHONY: tool-check
+tool-check:
+	@for tool in gatesyn laypnr poppy eqcheck; do command -v $$tool >/dev/null 2>&1 || { echo "missing tool $$tool"; exit 1; }; done

@@ -1,0 +1,33 @@
+# Synthesis
+
+lassign $argv out_dir top sdc_file
+set rtl_files [lrange $argv 3 end]
+file mkdir $out_dir
+set_thread_count $::env(THREADS)
+
+# Read the slow corner, standard cells first
+foreach lib $::env(SS_LIB_FILES) {
+  read_liberty $lib
+}
+foreach lib $::env(MACRO_LIB_FILES) {
+  read_liberty $lib
+}
+
+# Bar cells without a scan twin or a use here
+# DFFHQx4 and the Q-output, set-reset and falling-edge flip-flops have no rising-edge scan
+# twin. Scan flip-flops and clock gates come only from the scan step and the RTL. The fractional
+# drive strengths (xp, x1p) stay out, as in the platform, to ease routing.
+set_dont_use {DFFHQx4_* DFFLQ* DFFASRHQN* SDF* ICG* DHL* DLL* *x1p*_ASAP7* *xp*_ASAP7*}
+
+# Keep registers by name and polarity
+set_register_policy keep
+set_keep_registers
+set_design_rules -same_polarity
+
+read_rtl -top $top {*}$rtl_files
+read_sdc -read_dir /opt/signoff $sdc_file
+
+synthesize -stages $out_dir/stages
+report_results
+report_cell_usage > $out_dir/cells.rpt
+write_netlist $out_dir/fup.v
