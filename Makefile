@@ -1,0 +1,27 @@
+# Damavand-FUP build
+
+include tools/tools.mk
+-include mk/bench.mk
+-include mk/model.mk
+-include flow/flow.mk
+
+SIGNOFF_CONFIG = signoff/fup.toml
+SIGNOFF_OUT = build/signoff-runs
+
+.PHONY: ci check-function check-early signoff lock
+
+# Run the landing checks
+ci: check-function place eqcheck check-floorplan check-early
+	@echo "ci: all landing checks passed"
+
+# Check lock, design and bench with the sign-off command
+check-function:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/function
+
+# Check constraints and taps on the placed design
+check-early: place
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out $(SIGNOFF_OUT)/early
+
+# Compare the lock
+lock:
+	signoff run $(SIGNOFF_CONFIG) --only lock --out $(SIGNOFF_OUT)/lock

@@ -1,0 +1,115 @@
+# Layout flow through detailed placement
+
+FLOW_DIR ?= build/flow
+FLOW_TOP ?= $(shell python3 -c 'import json; print(json.load(open("design.json"))["top"])')
+FLOW_RTL ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+FLOW_SDC = constraints/fup_flow.sdc
+FLOW_SDC_PARTS = constraints/fup_common.sdc constraints/fup_scan_chains.sdc /opt/signoff/sdc.tcl
+
+# Kit views: slow corner, three thresholds, typical-only register files
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+FLOW_LIB_DIR = $(PLATFORM_DIR)/lib/NLDM
+FLOW_VTS = RVT LVT SLVT
+SS_LIB_FILES = $(foreach vt,$(FLOW_VTS),\
+  $(FLOW_LIB_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
+  $(FLOW_LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+  $(FLOW_LIB_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
+  $(FLOW_LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
+  $(FLOW_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib)
+MACRO_LIB_FILES = $(FLOW_LIB_DIR)/fakeregfile_128x64.lib $(FLOW_LIB_DIR)/fakeregfile_64x64.lib
+TECH_LEF = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+CELL_LEF_FILES = $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+MACRO_LEF_FILES = $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
+RC_FILE = $(PLATFORM_DIR)/setRC.tcl
+
+export FLOW_DIR FLOW_TOP FLOW_SDC PLATFORM_DIR SS_LIB_FILES MACRO_LIB_FILES TECH_LEF CELL_LEF_FILES \
+  MACRO_LEF_FILES RC_FILE THREADS
+
+PLACED_DEF = $(FLOW_DIR)/fup_placed.def
+
+FLOW_STAGES = floorplan pins macros pdn scan_swap gpl scan_stitch dpl
+FLOW_COMMON = flow/flow.mk flow/load.tcl $(FLOW_SDC) $(FLOW_SDC_PARTS)
+
+# Stage digests
+# Each stage keeps the digest of its inputs beside its checkpoint and runs again when that digest
+# changes or the checkpoint is gone. Build dates are not used, since the build folder may come
+# from another session.
+# $(1) stage, $(2) input files, $(3) command, $(4) checkpoint
+define flow_stage
+	@mkdir -p $(FLOW_DIR)/logs
+	@digest=$$(cat $(2) | sha256sum | cut -c1-64); \
+	if [ -f $(4) ] && [ -f $(FLOW_DIR)/$(1).digest ] && [ "$$(cat $(FLOW_DIR)/$(1).digest)" = "$$digest" ]; then \
+	  echo "flow: $(1) is up to date"; \
+	else \
+	  rm -f $(FLOW_DIR)/$(1).digest; \
+	  echo "flow: $(1) running, log in $(FLOW_DIR)/logs/$(1).log"; \
+	  start=$$(date +%s); \
+	  if ( $(3) ) > $(FLOW_DIR)/logs/$(1).log 2>&1; then \
+	    echo "$$digest" > $(FLOW_DIR)/$(1).digest; \
+	    echo "flow: $(1) done in $$(( $$(date +%s) - start )) s"; \
+	  else \
+	    tail -n 20 $(FLOW_DIR)/logs/$(1).log; echo "flow: $(1) FAILED"; exit 1; \
+	  fi; \
+	fi
+endef
+
+.PHONY: synth place $(FLOW_STAGES)
+
+synth:
+	$(call flow_stage,synth,$(SYNTH_SCRIPT) $(FLOW_RTL) $(FLOW_SDC) $(FLOW_SDC_PARTS) flow/flow.mk,\
+	  $(SYNTH) $(SYNTH_SCRIPT) $(FLOW_DIR)/synth $(FLOW_TOP) $(FLOW_SDC) $(FLOW_RTL),$(FLOW_DIR)/synth/fup.v)
+
+floorplan: synth
+	$(call flow_stage,floorplan,$(FLOW_DIR)/synth.digest flow/floorplan.tcl $(FLOW_COMMON),$(PNR) flow/floorplan.tcl,$(FLOW_DIR)/floorplan.odb)
+
+pins: floorplan
+	$(call flow_stage,pins,$(FLOW_DIR)/floorplan.digest flow/pins.tcl $(FLOW_COMMON),$(PNR) flow/pins.tcl,$(FLOW_DIR)/pins.odb)
+
+macros: pins
+	$(call flow_stage,macros,$(FLOW_DIR)/pins.digest flow/macros.tcl $(FLOW_COMMON),$(PNR) flow/macros.tcl,$(FLOW_DIR)/macros.odb)
+
+pdn: macros
+	$(call flow_stage,pdn,$(FLOW_DIR)/macros.digest flow/pdn.tcl $(FLOW_COMMON),$(PNR) flow/pdn.tcl,$(FLOW_DIR)/pdn.odb)
+
+scan_swap: pdn
+	$(call flow_stage,scan_swap,$(FLOW_DIR)/pdn.digest flow/scan_swap.tcl $(FLOW_COMMON),$(PNR) flow/scan_swap.tcl,$(FLOW_DIR)/scan_swap.odb)
+
+gpl: scan_swap
+	$(call flow_stage,gpl,$(FLOW_DIR)/scan_swap.digest flow/gpl.tcl $(FLOW_COMMON),$(PNR) flow/gpl.tcl,$(FLOW_DIR)/gpl.odb)
+
+scan_stitch: gpl
+	$(call flow_stage,scan_stitch,$(FLOW_DIR)/gpl.digest flow/scan_stitch.tcl $(FLOW_COMMON),$(PNR) flow/scan_stitch.tcl,$(FLOW_DIR)/scan_stitch.odb)
+
+dpl: scan_stitch
+	$(call flow_stage,dpl,$(FLOW_DIR)/scan_stitch.digest flow/dpl.tcl flow/image.tcl $(FLOW_COMMON),\
+	  $(PNR) flow/dpl.tcl && QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/image.tcl,\
+	  $(FLOW_DIR)/dpl.odb)
+
+place: dpl
+
+# Equivalence of the placed netlist with the RTL
+EQUIV_DIR = $(FLOW_DIR)/equiv
+
+.PHONY: eqcheck
+eqcheck: dpl
+	@echo "eqcheck: placed netlist against the RTL"
+	@rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)
+	tclsh tools/equiv.tcl $(EQUIV_DIR) $(FLOW_TOP) $(FLOW_DIR)/fup_placed.v $(FLOW_DIR)/synth/stages $(FLOW_RTL)
+	cd $$(realpath $(EQUIV_DIR)) && $(EQUIV) --config job.yaml
+	@echo "eqcheck: passed"
+
+# Floorplan and scan check of the placed design
+.PHONY: check-floorplan check-floorplan-bad
+check-floorplan: dpl
+	$(PNR) flow/check_floorplan.tcl
+
+# The same check must catch a pin moved off its edge
+check-floorplan-bad: dpl
+	@echo "check-floorplan-bad: moving lk_flit_valid to the east edge"
+	@$(PNR) tests/cases/floorplan_pin_moved.tcl > $(FLOW_DIR)/logs/floorplan_pin_moved.log 2>&1
+	@if CHECK_DEF=$(FLOW_DIR)/cases/floorplan_pin_moved.def $(PNR) flow/check_floorplan.tcl \
+	    > $(FLOW_DIR)/logs/check_floorplan_bad.log 2>&1; then \
+	  echo "check-floorplan-bad: the moved pin was not caught"; exit 1; \
+	fi
+	@grep "^FAIL pin lk_flit_valid" $(FLOW_DIR)/logs/check_floorplan_bad.log
+	@echo "check-floorplan-bad: the moved pin was caught, as it should be"
