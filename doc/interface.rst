@@ -437,8 +437,9 @@ holds:
 * the register belongs to a clock domain whose request path is in reset
   (the Domain column below).
 
-A write to a read-only register has no effect and gets OKAY. While
-ahb_hresetn is low, ahb_hreadyout is high and ahb_hresp is low. Because
+A write to a read-only register has no effect and gets OKAY. From the first
+hclk edge at which ahb_hresetn is low until it is released, ahb_hreadyout is
+high and ahb_hresp is low. Because
 ahb_hresetn resets the register block directly, a transfer in the first hclk
 cycle after its release is served normally.
 
@@ -591,8 +592,8 @@ Each reset alone does the following.
      - The link layer is reset with the block and starts again with 32
        credits, and no credit is returned for the lost flits
      - mc_cmd_valid falls, and the command is dropped
-     - Not affected. A later access to an lclk or mclk register gets ERROR
-       until both request paths are out of reset
+     - Not affected. An access to a register of a domain whose request path
+       is in reset gets ERROR (Registers, Domain column)
    * - mrst_n
      - As for lrst_n
      - Every flit that the block had started to receive and not returned
@@ -612,6 +613,24 @@ Each reset alone does the following.
      
 A request-path reset lasts at least 8 cycles of each request-path clock,
 whatever the width of the pulse. While it lasts, lk_flit_ready and
-mc_cmd_valid are low. Both request paths leave reset within 16 lclk cycles of
+mc_cmd_valid are low, so no beat or command transfers in any of its cycles.
+The reset reaches the ports through synchronizers:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - lk_flit_ready low at the latest
+     - mc_cmd_valid low at the latest
+   * - lrst_n falls
+     - 4 lclk cycles later
+     - 12 mclk cycles later
+   * - mrst_n falls
+     - 12 lclk cycles later
+     - 6 mclk cycles later
+
+A beat or command that transfers before the reset reaches its port is lost
+with the rest of the request path. Its flit's credit is returned as the
+Credits section says. Both request paths leave reset within 16 lclk cycles of
 each other, and the requests that the block takes after the reset are served
 as from a fresh start. rr_out_data keeps following rr_in_data throughout.

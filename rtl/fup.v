@@ -1,7 +1,7 @@
 // Flit-to-line request unpacker
 
 module fup #(
-  parameter PENDING_LINES = 64
+  parameter PENDING_LINES = 40
 ) (
   // Clocks and resets
   input          lclk,
@@ -55,7 +55,9 @@ module fup #(
   // Resets
   wire l_link_rst;
   wire l_dp_rst;
+  wire l_dp_rst_next;
   wire m_dp_rst;
+  wire m_dp_rst_next;
   wire l_ahb_rst;
   wire m_ahb_rst;
   wire h_l_dp_rst;
@@ -70,7 +72,9 @@ module fup #(
     .ahb_hresetn (ahb_hresetn),
     .l_link_rst  (l_link_rst),
     .l_dp_rst    (l_dp_rst),
+    .l_dp_rst_next (l_dp_rst_next),
     .m_dp_rst    (m_dp_rst),
+    .m_dp_rst_next (m_dp_rst_next),
     .l_ahb_rst   (l_ahb_rst),
     .m_ahb_rst   (m_ahb_rst),
     .h_l_dp_rst  (h_l_dp_rst),
@@ -93,6 +97,7 @@ module fup #(
     .lclk             (lclk),
     .link_rst         (l_link_rst),
     .rst              (l_dp_rst),
+    .rst_next         (l_dp_rst_next),
     .lk_flit_valid    (lk_flit_valid),
     .lk_flit_ready    (lk_flit_ready),
     .lk_flit_data     (lk_flit_data),
@@ -306,6 +311,7 @@ module fup #(
   fup_burst u_burst (
     .mclk             (mclk),
     .rst              (m_dp_rst),
+    .rst_next         (m_dp_rst_next),
     .bc8_enable       (bc8_enable),
     .cmd_valid        (m_cmd_valid),
     .cmd_kind         (m_cmd_kind),

@@ -3,6 +3,7 @@
 module fup_burst (
   input mclk,
   input rst,
+  input rst_next,
   input bc8_enable,
 
   input cmd_valid,
@@ -224,7 +225,7 @@ module fup_burst (
   wire out_load = ~out_valid | mc_cmd_ready;
 
   always @(posedge mclk) begin
-    if (rst)
+    if (rst | rst_next)
       out_valid <= 1'b0;
     else if (out_load)
       out_valid <= offer_valid;
@@ -240,9 +241,7 @@ module fup_burst (
     end
   end
 
-  // Gate valid with the reset itself, because the synchronous clear of
-  // out_valid lands one cycle after the reset rises.
-  assign mc_cmd_valid = out_valid & ~rst;
+  assign mc_cmd_valid = out_valid;
   assign mc_cmd_kind = out_kind;
   assign mc_cmd_addr = out_addr;
   assign mc_cmd_tag = out_tag;

@@ -4,6 +4,7 @@ module fup_link_in (
   input          lclk,
   input          link_rst,
   input          rst,
+  input          rst_next,
   input          lk_flit_valid,
   output         lk_flit_ready,
   input  [511:0] lk_flit_data,
@@ -88,7 +89,7 @@ module fup_link_in (
 
   // Drive the port
   always @(posedge lclk) begin
-    ready_q <= !(link_rst | rst | restart);
+    ready_q <= !(link_rst | rst | rst_next | restart);
     credit_q <= credit_now;
   end
 

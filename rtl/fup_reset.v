@@ -9,7 +9,9 @@ module fup_reset (
   input  ahb_hresetn,
   output l_link_rst,
   output l_dp_rst,
+  output l_dp_rst_next,
   output m_dp_rst,
+  output m_dp_rst_next,
   output l_ahb_rst,
   output m_ahb_rst,
   output h_l_dp_rst,
@@ -96,6 +98,8 @@ module fup_reset (
   reg [2:0] l_remote_hold;
   reg       m_dp_rst_q;
   reg [2:0] m_remote_hold;
+  wire      l_dp_rst_d = l_stretch_delay | l_remote_rst | (l_remote_hold != 3'd0);
+  wire      m_dp_rst_d = m_stretch_delay | m_remote_rst | (m_remote_hold != 3'd0);
 
   always @(posedge lclk) begin
     if (l_remote_rst) begin
@@ -103,7 +107,7 @@ module fup_reset (
     end else if (l_remote_hold != 3'd0) begin
       l_remote_hold <= l_remote_hold - 3'd1;
     end
-    l_dp_rst_q <= l_stretch_delay | l_remote_rst | (l_remote_hold != 3'd0);
+    l_dp_rst_q <= l_dp_rst_d;
   end
 
   always @(posedge mclk) begin
@@ -112,23 +116,38 @@ module fup_reset (
     end else if (m_remote_hold != 3'd0) begin
       m_remote_hold <= m_remote_hold - 3'd1;
     end
-    m_dp_rst_q <= m_stretch_delay | m_remote_rst | (m_remote_hold != 3'd0);
+    m_dp_rst_q <= m_dp_rst_d;
   end
 
   assign l_link_rst = l_local_rst;
   assign l_dp_rst = l_dp_rst_q;
   assign m_dp_rst = m_dp_rst_q;
 
+  // Tell the port registers one cycle ahead
+  // lk_flit_ready and mc_cmd_valid are plain flip-flops, so they must fall at the edge
+  // where the datapath reset rises to accept no transfer in its first cycle.
+  assign l_dp_rst_next = l_dp_rst_d;
+  assign m_dp_rst_next = m_dp_rst_d;
+
+  // Register the AHB reset on hclk
+  // The port's 2.0 ns budget leaves no room inside the 941 ps bound on a crossing, so the
+  // synchronizers take a registered copy and the far halves leave reset one hclk cycle later.
+  reg h_ahb_rst;
+
+  always @(posedge hclk) begin
+    h_ahb_rst <= ~ahb_hresetn;
+  end
+
   // Copy the AHB reset into lclk and mclk
   fup_sync u_l_ahb_sync (
     .clk (lclk),
-    .d   (~ahb_hresetn),
+    .d   (h_ahb_rst),
     .q   (l_ahb_rst)
   );
 
   fup_sync u_m_ahb_sync (
     .clk (mclk),
-    .d   (~ahb_hresetn),
+    .d   (h_ahb_rst),
     .q   (m_ahb_rst)
   );
 
