@@ -1,0 +1,72 @@
+Runs
+====
+
+Every layout run that reached a stage is listed here with its figures at that
+stage. Slack is the worst of setup at SS with 5% OCV and the specified
+uncertainties. At placement the clocks are ideal. Area counts standard cells
+without taps. A record with the diagnosis stands beside this table for each
+run that decided something.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit or change
+     - Stage
+     - WNS lclk / mclk / hclk (ps)
+     - TNS (ps)
+     - Hold WNS (ps)
+     - Overflow
+     - DRC
+     - Cells
+     - Cell area (um2)
+   * - p01
+     - PENDING_LINES 64, first complete RTL
+     - detailed placement
+     - -113.8 / +265.0 / +972.8
+     - -8240
+     - -6.5
+     - not routed
+     - not routed
+     - 64,789
+     - not recorded
+   * - p02
+     - p01 with the AHB reset crossing left out of synthesis
+     - detailed placement
+     - -0.1 / +290.5 / +857.7
+     - -2177
+     - -6.5
+     - not routed
+     - not routed
+     - 59,114
+     - not recorded
+   * - p03
+     - p02, die rather than core at 1.4:1
+     - detailed placement
+     - -10.5 / +272.8 / +870.5
+     - -2327
+     - -6.5
+     - not routed
+     - not routed
+     - 59,031
+     - not recorded
+   * - p04
+     - p03 with PENDING_LINES 48
+     - detailed placement
+     - +54.2 / +239.5 / +862.0
+     - 0
+     - -6.5
+     - not routed
+     - not routed
+     - 52,390
+     - 8,628
+   * - p05
+     - p03 with PENDING_LINES 40
+     - detailed placement
+     - +52.1 / +323.4 / +806.2
+     - 0
+     - -6.5
+     - not routed
+     - not routed
+     - 50,046
+     - 8,226
