@@ -21,3 +21,6 @@ EQUIV = eqcheck
 .PHONY: tool-check
 tool-check:
 	@for tool in gatesyn laypnr poppy eqcheck; do command -v $$tool >/dev/null 2>&1 || { echo "missing tool $$tool"; exit 1; }; done
+
+# Run one simulation in four states: $(1) file list, $(2) top, $(3) cache folder
+sim_run = $(SIM) -f $(1) --top $(2) --timescale 1ns/1ps --cache $(3) --threads $(THREADS)
