@@ -19,29 +19,83 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "lclk", "period_ns": 0.941, "target_ns": 0.941},
-    {"port": "mclk", "period_ns": 1.25, "target_ns": 1.25},
-    {"port": "hclk", "period_ns": 4.0, "target_ns": 4.0}
+    {
+      "port": "lclk",
+      "period_ns": 0.941,
+      "target_ns": 0.941
+    },
+    {
+      "port": "mclk",
+      "period_ns": 1.25,
+      "target_ns": 1.25
+    },
+    {
+      "port": "hclk",
+      "period_ns": 4.0,
+      "target_ns": 4.0
+    }
   ],
-  "reset": {"port": "lrst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "lrst_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "mrst_n", "active": "low", "sync": false},
-    {"port": "ahb_hresetn", "active": "low", "sync": true}
+    {
+      "port": "mrst_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "ahb_hresetn",
+      "active": "low",
+      "sync": true
+    }
   ],
   "bench": {
     "top": "fup_tb",
-    "files": ["model/fup_ref.sv", "tb/fup_tb.sv"],
+    "files": [
+      "model/fup_ref.sv",
+      "tb/fup_tb.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=slots",
+      "+test=malformed",
+      "+test=merge",
+      "+test=cases",
+      "+test=full",
+      "+test=ready",
+      "+test=dense",
+      "+test=lrst",
+      "+test=mrst",
+      "+test=hrst",
+      "+test=regs",
+      "+test=workload"
+    ]
   },
   "spec": "doc/interface.rst",
   "model": "model/fup_ref.sv",
-  "macros": ["fakeregfile_128x64", "fakeregfile_64x64"],
+  "macros": [
+    "fakeregfile_128x64",
+    "fakeregfile_64x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/flow.mk", "sdc": ["constraints/fup_flow.sdc"]},
-  "goal": {"figure": null, "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/flow.mk",
+    "sdc": [
+      "constraints/fup_flow.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

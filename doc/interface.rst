@@ -100,6 +100,14 @@ one pulse per cycle:
 A credit is never returned for a flit that the block still holds, so the
 store (32 flits) never overflows.
 
+The link layer is reset by lrst_n together with the block. Because the block
+sees lrst_n through a synchronizer, lk_flit_ready can still be high in the
+first lclk cycles of a short lrst_n pulse. After lrst_n the link layer must
+therefore start its first flit only once it has seen lk_flit_ready low and
+then high again. lk_flit_ready is low from the fourth lclk edge after lrst_n
+falls until the request path leaves reset, at least 8 lclk cycles later (see
+Resets).
+
 Flit format
 -----------
 
@@ -629,8 +637,11 @@ The reset reaches the ports through synchronizers:
      - 12 lclk cycles later
      - 6 mclk cycles later
 
-A beat or command that transfers before the reset reaches its port is lost
-with the rest of the request path. Its flit's credit is returned as the
-Credits section says. Both request paths leave reset within 16 lclk cycles of
+A beat that transfers before the reset reaches lk_flit_ready is lost with
+the rest of the request path, and its flit's credit is returned as the Credits
+section says (not after lrst_n, which resets the link layer's credits too). A
+command that the memory controller takes before the reset reaches
+mc_cmd_valid has been sent, and no command for a request that the reset
+dropped appears after the request path leaves reset. Both request paths leave reset within 16 lclk cycles of
 each other, and the requests that the block takes after the reset are served
 as from a fresh start. rr_out_data keeps following rr_in_data throughout.

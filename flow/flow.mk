@@ -16,13 +16,14 @@ SS_LIB_FILES = $(foreach vt,$(FLOW_VTS),\
   $(FLOW_LIB_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
   $(FLOW_LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
   $(FLOW_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib)
+FF_LIB_FILES = $(subst _SS_,_FF_,$(SS_LIB_FILES))
 MACRO_LIB_FILES = $(FLOW_LIB_DIR)/fakeregfile_128x64.lib $(FLOW_LIB_DIR)/fakeregfile_64x64.lib
 TECH_LEF = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 CELL_LEF_FILES = $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 MACRO_LEF_FILES = $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
 RC_FILE = $(PLATFORM_DIR)/setRC.tcl
 
-export FLOW_DIR FLOW_TOP FLOW_SDC PLATFORM_DIR SS_LIB_FILES MACRO_LIB_FILES TECH_LEF CELL_LEF_FILES \
+export FLOW_DIR FLOW_TOP FLOW_SDC PLATFORM_DIR SS_LIB_FILES FF_LIB_FILES MACRO_LIB_FILES TECH_LEF CELL_LEF_FILES \
   MACRO_LEF_FILES RC_FILE THREADS
 
 PLACED_DEF = $(FLOW_DIR)/fup_placed.def
@@ -53,7 +54,7 @@ define flow_stage
 	fi
 endef
 
-.PHONY: synth place $(FLOW_STAGES)
+.PHONY: synth place cts $(FLOW_STAGES)
 
 synth:
 	$(call flow_stage,synth,$(SYNTH_SCRIPT) $(FLOW_RTL) $(FLOW_SDC) $(FLOW_SDC_PARTS) flow/flow.mk,\
@@ -87,16 +88,20 @@ dpl: scan_stitch
 
 place: dpl
 
+# Clock trees, routing and layout
+cts: dpl
+	$(call flow_stage,cts,$(FLOW_DIR)/dpl.digest flow/cts.tcl flow/offsets.tcl flow/clock_offsets.tsv flow/report.tcl $(FLOW_COMMON),$(PNR) flow/cts.tcl,$(FLOW_DIR)/cts.odb)
+
 # Equivalence of the placed netlist with the RTL
 EQUIV_DIR = $(FLOW_DIR)/equiv
 
-.PHONY: eqcheck
-eqcheck: dpl
-	@echo "eqcheck: placed netlist against the RTL"
+.PHONY: equivalence
+equivalence: dpl
+	@echo "equivalence: placed netlist against the RTL"
 	@rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)
 	tclsh tools/equiv.tcl $(EQUIV_DIR) $(FLOW_TOP) $(FLOW_DIR)/fup_placed.v $(FLOW_DIR)/synth/stages $(FLOW_RTL)
 	cd $$(realpath $(EQUIV_DIR)) && $(EQUIV) --config job.yaml
-	@echo "eqcheck: passed"
+	@echo "equivalence: passed"
 
 # Floorplan and scan check of the placed design
 .PHONY: check-floorplan check-floorplan-bad

@@ -1,0 +1,70 @@
+# Top-level testbench
+
+BENCH_DIR := build/bench
+BENCH_JSON = python3 -c 'import json, sys; bench = json.load(open("design.json")); $(1)'
+
+BENCH_TOP := $(shell $(call BENCH_JSON,print(bench["bench"]["top"])))
+BENCH_PERIOD := $(shell $(call BENCH_JSON,print(bench["clocks"][0]["period_ns"])))
+BENCH_SOURCES := $(shell $(call BENCH_JSON,print(" ".join(bench["bench"]["files"]))))
+BENCH_MODELS := $(wildcard tb/models/*.v)
+
+# The design's own files; BENCH_RTL=FILE runs the bench against another model of fup
+BENCH_RTL ?= $(shell $(call BENCH_JSON,print(" ".join(bench["files"]))))
+BENCH_ALL := $(BENCH_RTL) $(BENCH_MODELS) $(BENCH_SOURCES)
+
+# Runs as design.json lists them, one plusargs entry a line; BENCH_TESTS=a,b runs +test=a and +test=b instead
+BENCH_TESTS ?=
+BENCH_LIST = $(call BENCH_JSON,wanted = [name for name in "$(BENCH_TESTS)".split(",") if name]; \
+  [print(args) for args in (["+test=" + name for name in wanted] or bench["bench"]["plusargs"])])
+
+BENCH_VERILATOR_FLAGS := --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
+  --timescale 1ns/1ps --x-assign unique --x-initial unique -O1 --build-jobs 4
+
+# Judge one log: exit status, then the last line that the simulator itself did not print
+BENCH_VERDICT = verdict=$$(grep -v -E '^(- |FIGURE |[a-z]+: (warning|note)|\s*$$)' $$log | tail -n 1); \
+  if [ $$status -eq 0 ] && [ "$$verdict" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $$log; then \
+    passed=$$((passed + 1)); echo "  PASS  $$name ($$(( $$(date +%s) - start )) s)"; \
+  else \
+    failed=$$((failed + 1)); echo "  FAIL  $$name: $$verdict (see $$log)"; \
+  fi
+
+$(BENCH_DIR)/verilator/$(BENCH_TOP): $(BENCH_ALL) design.json mk/bench.mk
+	@mkdir -p $(BENCH_DIR)/verilator
+	@echo "Building the testbench with $(words $(BENCH_ALL)) files"
+	verilator $(BENCH_VERILATOR_FLAGS) --top-module $(BENCH_TOP) --Mdir $(BENCH_DIR)/verilator \
+	  -o $(BENCH_TOP) $(BENCH_ALL) > $(BENCH_DIR)/verilator.log 2>&1 \
+	  || { tail -n 30 $(BENCH_DIR)/verilator.log; exit 1; }
+
+.PHONY: bench bench-four-state
+
+bench: $(BENCH_DIR)/verilator/$(BENCH_TOP)
+	@mkdir -p $(BENCH_DIR)/logs
+	@passed=0; failed=0; \
+	$(BENCH_LIST) > $(BENCH_DIR)/runs.txt; \
+	while read -r args; do \
+	  name=$$(echo "$$args" | sed 's/^+//; s/ +/,/g'); log=$(BENCH_DIR)/logs/$$name.log; start=$$(date +%s); \
+	  echo "Running $$name"; \
+	  $(BENCH_DIR)/verilator/$(BENCH_TOP) +verilator+seed+1 $$args +period_ns=$(BENCH_PERIOD) > $$log 2>&1; \
+	  status=$$?; \
+	  $(BENCH_VERDICT); \
+	  grep '^FIGURE ' $$log | sed 's/^/        /'; \
+	done < $(BENCH_DIR)/runs.txt; \
+	echo "$$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ] && [ $$passed -gt 0 ]
+
+# The same runs in the four-state simulator
+bench-four-state: $(BENCH_ALL) design.json
+	@mkdir -p $(BENCH_DIR)/four-state/logs
+	@printf '%s\n' $(BENCH_ALL) > $(BENCH_DIR)/four-state/files.f
+	@passed=0; failed=0; \
+	$(BENCH_LIST) > $(BENCH_DIR)/four-state/runs.txt; \
+	while read -r args; do \
+	  name=$$(echo "$$args" | sed 's/^+//; s/ +/,/g'); log=$(BENCH_DIR)/four-state/logs/$$name.log; start=$$(date +%s); \
+	  echo "Running $$name in four states"; \
+	  $(call sim_run,$(BENCH_DIR)/four-state/files.f,$(BENCH_TOP),$(BENCH_DIR)/four-state/cache) \
+	    $$args +period_ns=$(BENCH_PERIOD) > $$log 2>&1; \
+	  status=$$?; \
+	  $(BENCH_VERDICT); \
+	done < $(BENCH_DIR)/four-state/runs.txt; \
+	echo "$$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ] && [ $$passed -gt 0 ]

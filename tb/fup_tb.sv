@@ -1,0 +1,2192 @@
+// Request unpacker testbench
+
+package fup_tb_pkg;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  import fup_ref_pkg::*;
+
+  function automatic slot_t random_slot();
+    return {$urandom, $urandom, $urandom, $urandom};
+  endfunction
+
+  function automatic line_data_t random_line();
+    line_data_t value;
+    for (int w = 0; w < 16; w++)
+      value[32 * w +: 32] = $urandom;
+    return value;
+  endfunction
+
+  function automatic bit [45:0] random_address();
+    bit [63:0] value;
+    value = {$urandom, $urandom};
+    return value[45:0];
+  endfunction
+
+  // Enable patterns for partial writes
+  localparam int EN_FULL = 0;
+  localparam int EN_LOW = 1;
+  localparam int EN_HIGH = 2;
+  localparam int EN_NONE = 3;
+  localparam int EN_RANDOM = 4;
+  localparam int EN_ONE_BYTE = 5;
+  localparam int EN_LOW_BUT_ONE = 6;
+  localparam int EN_LOW_AND_ONE = 7;
+  localparam int EN_HIGH_BUT_ONE = 8;
+  localparam int EN_STYLES = 9;
+
+  function automatic line_mask_t enables_of(int style);
+    line_mask_t mask;
+    case (style)
+      EN_FULL: mask = MASK_ALL;
+      EN_LOW: mask = MASK_LOW;
+      EN_HIGH: mask = MASK_HIGH;
+      EN_NONE: mask = '0;
+      EN_ONE_BYTE: mask = 64'd1 << $urandom_range(63);
+      EN_LOW_BUT_ONE: mask = MASK_LOW & ~(64'd1 << $urandom_range(31));
+      EN_LOW_AND_ONE: mask = MASK_LOW | (64'd1 << $urandom_range(63, 32));
+      EN_HIGH_BUT_ONE: mask = MASK_HIGH & ~(64'd1 << $urandom_range(63, 32));
+      default: mask = {$urandom, $urandom};
+    endcase
+    return mask;
+  endfunction
+
+  // One flit as the link layer sends it
+  class tb_flit;
+    slot_t slots[16];
+    int next_slot;
+    bit last_flag[4];
+    int pause[4];
+    int serial;
+    int epoch;
+    int model_number;
+    bit expect_malformed;
+    longint first_beat_cycle;
+    longint last_beat_cycle;
+    realtime last_beat_time;
+
+    function new();
+      for (int s = 0; s < 16; s++)
+        slots[s] = random_slot();
+      slots[0][63:0] = 64'h1;
+      next_slot = 1;
+      for (int b = 0; b < 4; b++) begin
+        last_flag[b] = b == 3;
+        pause[b] = 0;
+      end
+      serial = 0;
+      epoch = 0;
+      model_number = -1;
+      expect_malformed = 0;
+      first_beat_cycle = 0;
+      last_beat_cycle = 0;
+      last_beat_time = 0;
+    endfunction
+
+    function int room();
+      return 16 - next_slot;
+    endfunction
+
+    function void set_kind(int slot, int kind);
+      slots[0][4 * slot +: 4] = kind[3:0];
+    endfunction
+
+    function void set_format(bit [3:0] format);
+      slots[0][3:0] = format;
+    endfunction
+
+    function void make_room(int count);
+      if (next_slot + count > 16)
+        $fatal(1, "bench: flit %0d has no room for %0d slots from slot %0d", serial, count, next_slot);
+    endfunction
+
+    function void header(int kind, bit [45:0] addr, bit [15:0] tag);
+      set_kind(next_slot, kind);
+      slots[next_slot][61:0] = {tag, addr};
+      next_slot++;
+    endfunction
+
+    function void data_slots(line_data_t data, int count);
+      for (int j = 0; j < count; j++) begin
+        set_kind(next_slot, SLOT_DATA);
+        slots[next_slot] = data[128 * j +: 128];
+        next_slot++;
+      end
+    endfunction
+
+    function void read(bit [45:0] addr, bit [15:0] tag);
+      make_room(1);
+      header(SLOT_REQ, addr, tag);
+    endfunction
+
+    function void write(bit [45:0] addr, bit [15:0] tag, line_data_t data);
+      make_room(5);
+      header(SLOT_RWD, addr, tag);
+      data_slots(data, 4);
+    endfunction
+
+    function void partial(bit [45:0] addr, bit [15:0] tag, line_mask_t enables, line_data_t data);
+      make_room(6);
+      header(SLOT_RWDP, addr, tag);
+      set_kind(next_slot, SLOT_BE);
+      slots[next_slot][63:0] = enables;
+      next_slot++;
+      data_slots(data, 4);
+    endfunction
+
+    function void skip(int count);
+      next_slot += count;
+    endfunction
+
+    function beat_t beat(int index);
+      return {slots[4 * index + 3], slots[4 * index + 2], slots[4 * index + 1], slots[4 * index]};
+    endfunction
+
+    function void pauses(int before_1, int before_2, int before_3);
+      pause[1] = before_1;
+      pause[2] = before_2;
+      pause[3] = before_3;
+    endfunction
+  endclass
+
+  // One AHB-Lite transfer as the master drives it
+  class ahb_transfer;
+    bit select;
+    bit [1:0] trans;
+    bit write;
+    bit [2:0] size;
+    bit [11:0] addr;
+    bit [31:0] wdata;
+    int other_wait;
+    bit done;
+    bit aborted;
+    bit error;
+    bit [31:0] rdata;
+    int low_cycles;
+    longint done_cycle;
+
+    function new(bit write_in, bit [11:0] addr_in, bit [31:0] wdata_in);
+      select = 1;
+      trans = 2'b10;
+      write = write_in;
+      size = 3'b010;
+      addr = addr_in;
+      wdata = wdata_in;
+      other_wait = 0;
+      done = 0;
+      aborted = 0;
+      error = 0;
+      rdata = '0;
+      low_cycles = 0;
+      done_cycle = 0;
+    endfunction
+  endclass
+
+endpackage
+
+module fup_tb;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  import fup_ref_pkg::*;
+  import fup_tb_pkg::*;
+
+  // Register map
+  localparam bit [11:0] REG_ID = 12'h000;
+  localparam bit [11:0] REG_CTRL = 12'h004;
+  localparam bit [11:0] REG_SNAP = 12'h008;
+  localparam bit [11:0] REG_STATUS = 12'h00C;
+  localparam bit [11:0] REG_FLITS = 12'h010;
+  localparam bit [11:0] REG_MALFORMED = 12'h014;
+  localparam bit [11:0] REG_FRAMING = 12'h018;
+  localparam bit [11:0] REG_READS = 12'h01C;
+  localparam bit [11:0] REG_WRITES = 12'h020;
+  localparam bit [11:0] REG_MERGES = 12'h024;
+  localparam bit [11:0] REG_STALLS = 12'h028;
+  localparam bit [11:0] REG_CMD_RD = 12'h02C;
+  localparam bit [11:0] REG_CMD_WR = 12'h030;
+  localparam bit [11:0] REG_CMD_WRC = 12'h034;
+  localparam bit [11:0] REG_CMD_WRM = 12'h038;
+  localparam bit [11:0] REG_CMD_CMP = 12'h03C;
+  localparam bit [11:0] REG_READY_STALLS = 12'h040;
+  localparam bit [31:0] ID_VALUE = 32'h4655_5001;
+
+  // Pattern of mc_cmd_ready
+  localparam int READY_HIGH = 0;
+  localparam int READY_LOW = 1;
+  localparam int READY_RANDOM = 2;
+  localparam int READY_DROPS = 3;
+  localparam int READY_BURSTS = 4;
+  localparam int READY_ALTERNATE = 5;
+
+  // State of the lclk request path as the link sees it
+  localparam int PATH_START = 0;
+  localparam int PATH_RUN = 1;
+  localparam int PATH_FALLING = 2;
+  localparam int PATH_LOW = 3;
+
+  localparam int TAG_POISON = 16'hF000;
+
+  // Clocks, resets and ports
+  logic lclk = 0;
+  logic mclk = 0;
+  logic hclk = 0;
+  logic lrst_n = 1;
+  logic mrst_n = 1;
+  logic ahb_hresetn = 1;
+
+  wire lk_flit_valid;
+  wire lk_flit_ready;
+  logic [511:0] lk_flit_data = '0;
+  logic lk_flit_last = 0;
+  wire lk_credit_return;
+
+  wire mc_cmd_valid;
+  logic mc_cmd_ready = 0;
+  wire [2:0] mc_cmd_kind;
+  wire [45:0] mc_cmd_addr;
+  wire [15:0] mc_cmd_tag;
+  wire [511:0] mc_wdata;
+  wire [63:0] mc_wmask;
+
+  logic [543:0] rr_in_data = '0;
+  wire [543:0] rr_out_data;
+
+  logic scan_en = 0;
+  logic [15:0] scan_in = '0;
+  wire [15:0] scan_out;
+
+  logic ahb_hsel = 0;
+  logic [11:0] ahb_haddr = '0;
+  logic [1:0] ahb_htrans = '0;
+  logic ahb_hwrite = 0;
+  logic [2:0] ahb_hsize = 3'b010;
+  logic [31:0] ahb_hwdata = '0;
+  wire ahb_hready;
+  wire ahb_hreadyout;
+  wire ahb_hresp;
+  wire [31:0] ahb_hrdata;
+
+  fup dut (
+    .lclk(lclk),
+    .lrst_n(lrst_n),
+    .mclk(mclk),
+    .mrst_n(mrst_n),
+    .hclk(hclk),
+    .ahb_hresetn(ahb_hresetn),
+    .lk_flit_valid(lk_flit_valid),
+    .lk_flit_ready(lk_flit_ready),
+    .lk_flit_data(lk_flit_data),
+    .lk_flit_last(lk_flit_last),
+    .lk_credit_return(lk_credit_return),
+    .mc_cmd_valid(mc_cmd_valid),
+    .mc_cmd_ready(mc_cmd_ready),
+    .mc_cmd_kind(mc_cmd_kind),
+    .mc_cmd_addr(mc_cmd_addr),
+    .mc_cmd_tag(mc_cmd_tag),
+    .mc_wdata(mc_wdata),
+    .mc_wmask(mc_wmask),
+    .rr_in_data(rr_in_data),
+    .rr_out_data(rr_out_data),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out),
+    .ahb_hsel(ahb_hsel),
+    .ahb_haddr(ahb_haddr),
+    .ahb_htrans(ahb_htrans),
+    .ahb_hwrite(ahb_hwrite),
+    .ahb_hsize(ahb_hsize),
+    .ahb_hwdata(ahb_hwdata),
+    .ahb_hready(ahb_hready),
+    .ahb_hreadyout(ahb_hreadyout),
+    .ahb_hresp(ahb_hresp),
+    .ahb_hrdata(ahb_hrdata)
+  );
+
+  fup_ref model = new();
+
+  string test_name = "";
+  real lclk_period = 0.941;
+  real mclk_period = 1.25;
+  real hclk_period = 4.0;
+  int errors = 0;
+  bit finishing = 0;
+  real watchdog_us = 100.0;
+  bit trace = 0;
+
+  // Reporting
+  function automatic void fail(string what);
+    if (finishing)
+      return;
+    errors++;
+    $display("ERROR at %0.3f ns: %s", $realtime, what);
+    if (errors >= 20) begin
+      finishing = 1;
+      $display("Stopping after %0d errors", errors);
+      $display("BENCH FAIL");
+      $finish;
+    end
+  endfunction
+
+  function automatic void note(string what);
+    $display("[%0.3f ns] %s: %s", $realtime, test_name, what);
+  endfunction
+
+  // Clocks
+  initial begin : clocks
+    real lclk_high;
+    void'($value$plusargs("period_ns=%f", lclk_period));
+    lclk_high = $floor(lclk_period * 500.0) / 1000.0;
+    fork
+      forever begin
+        #(lclk_period - lclk_high) lclk = 1;
+        #(lclk_high) lclk = 0;
+      end
+      begin
+        #0.3;
+        forever #(mclk_period / 2.0) mclk = ~mclk;
+      end
+      begin
+        #0.7;
+        forever #(hclk_period / 2.0) hclk = ~hclk;
+      end
+    join_none
+  end
+
+  // Request stream
+  int next_tag = 1;
+  int flit_serial = 0;
+  bit [45:0] pool[$];
+  bit used_lines[bit [45:0]];
+
+  function automatic bit [15:0] new_tag();
+    if (next_tag >= TAG_POISON)
+      fail("the bench ran out of request tags");
+    return next_tag++;
+  endfunction
+
+  function automatic bit [45:0] distinct_line();
+    bit [45:0] addr;
+    do
+      addr = random_address();
+    while (used_lines.exists(addr));
+    used_lines[addr] = 1;
+    return addr;
+  endfunction
+
+  function automatic bit [45:0] pick_line();
+    if (pool.size() == 0)
+      return distinct_line();
+    return pool[$urandom_range(pool.size() - 1)];
+  endfunction
+
+  // Fill the pool with lines, some a single bit apart
+  function automatic void make_pool(int size);
+    pool.delete();
+    for (int i = 0; i < size; i++) begin
+      if (i > 0 && $urandom_range(2) == 0)
+        pool.push_back(pool[i - 1] ^ (46'd1 << $urandom_range(45)));
+      else
+        pool.push_back(distinct_line());
+    end
+  endfunction
+
+  function automatic tb_flit new_flit();
+    tb_flit flit;
+    flit = new();
+    flit.serial = flit_serial++;
+    return flit;
+  endfunction
+
+  // Random well-formed flit from weights of read, full write, partial write and empty slot
+  function automatic tb_flit random_flit(int read_weight, int full_weight, int partial_weight,
+                                         int empty_weight, int gap_percent);
+    tb_flit flit;
+    int total;
+    int pick;
+    flit = new_flit();
+    total = read_weight + full_weight + partial_weight + empty_weight;
+    while (flit.room() > 0) begin
+      pick = $urandom_range(total - 1);
+      if (pick < read_weight)
+        flit.read(pick_line(), new_tag());
+      else if (pick < read_weight + full_weight && flit.room() >= 5)
+        flit.write(pick_line(), new_tag(), random_line());
+      else if (pick < read_weight + full_weight + partial_weight && flit.room() >= 6)
+        flit.partial(pick_line(), new_tag(), enables_of($urandom_range(EN_STYLES - 1)), random_line());
+      else
+        flit.skip(1);
+      if ($urandom_range(19) == 0)
+        break;
+    end
+    for (int b = 0; b < 4; b++)
+      if ($urandom_range(99) < gap_percent)
+        flit.pause[b] = $urandom_range(1, 12);
+    return flit;
+  endfunction
+
+  function automatic tb_flit three_writes();
+    tb_flit flit;
+    flit = new_flit();
+    for (int w = 0; w < 3; w++)
+      flit.write(distinct_line(), new_tag(), random_line());
+    return flit;
+  endfunction
+
+  // Memory controller
+  int ready_mode = READY_HIGH;
+  int ready_percent = 70;
+  int ready_run = 0;
+  bit ready_level = 1;
+  int ready_stalls = 0;
+  int commands_taken = 0;
+  longint mclk_cycle = 0;
+  realtime mclk_previous = 0;
+  realtime shown_time = 0;
+  bit previous_valid = 0;
+  bit previous_ready = 0;
+  bit [2:0] previous_kind = '0;
+  bit [45:0] previous_addr = '0;
+  bit [15:0] previous_tag = '0;
+  bit [511:0] previous_wdata = '0;
+  bit [63:0] previous_wmask = '0;
+  bit rate_armed = 0;
+  bit rate_counting = 0;
+  bit rate_done = 0;
+  int rate_cycles = 0;
+  int rate_commands = 0;
+  bit [543:0] rr_history[2];
+  int rr_count = 0;
+
+  bit [31:0] stalls_seen = 0;
+
+  // Link layer
+  tb_flit link_queue[$];
+  tb_flit link_flit = null;
+  bit link_active = 0;
+  logic ready_seen = 0;
+  int link_beat = 0;
+  int link_wait = 0;
+  logic link_valid = 0;
+  bit link_hold = 0;
+  int credits = 32;
+  int flits_started = 0;
+  int flits_done = 0;
+  int credits_back = 0;
+  int flits_cut = 0;
+  int flits_loose = 0;
+  int framing_count = 0;
+  longint lclk_cycle = 0;
+  longint last_credit_cycle = 0;
+  longint ready_rise_cycle = 0;
+  longint first_beat_after_reset = -1;
+
+  assign lk_flit_valid = link_valid & lrst_n;
+
+  // Request-path reset as the link sees it
+  int lpath = PATH_START;
+  int lpath_count = 0;
+  int lpath_released = 0;
+  int lpath_limit = 3;
+  bit lpath_event = 0;
+  bit lpath_link_reset = 0;
+  int path_resets = 0;
+  realtime lrst_time = -1000.0;
+  realtime mrst_time = -1000.0;
+
+  function automatic void request_path_reset(int fall_limit, bit link_reset);
+    lpath_event = 1;
+    if (lpath == PATH_RUN)
+      lpath_link_reset = 0;
+    lpath_link_reset |= link_reset;
+    if (lpath == PATH_RUN || fall_limit > lpath_limit)
+      lpath_limit = fall_limit;
+    model.begin_reset($realtime + 4.0 * lclk_period + 6.0 * mclk_period);
+  endfunction
+
+  always @(negedge lrst_n) begin
+    if (trace)
+      $display("[%0.3f ns] lrst_n asserted", $realtime);
+    lrst_time = $realtime;
+    request_path_reset(4, 1);
+  end
+
+  always @(posedge lrst_n or posedge mrst_n)
+    if (trace)
+      $display("[%0.3f ns] lrst_n %b mrst_n %b", $realtime, lrst_n, mrst_n);
+
+  always @(negedge mrst_n) begin
+    if (trace)
+      $display("[%0.3f ns] mrst_n asserted", $realtime);
+    mrst_time = $realtime;
+    request_path_reset(10, 0);
+  end
+
+  function automatic void deliver(tb_flit flit);
+    beat_t beats[4];
+    string fault;
+    for (int b = 0; b < 4; b++)
+      beats[b] = flit.beat(b);
+    flit.model_number = model.add_flit(beats, flit.epoch, fault);
+    if (flit.expect_malformed && flit.model_number >= 0)
+      fail($sformatf("bench: flit %0d was built malformed but meets every rule", flit.serial));
+    if (!flit.expect_malformed && flit.model_number < 0)
+      fail($sformatf("bench: flit %0d was built well formed but has %s", flit.serial, fault));
+  endfunction
+
+  always @(posedge lclk) begin : link_layer
+    lclk_cycle++;
+
+    // Track the request path through lk_flit_ready
+    if (lpath_event) begin
+      lpath_event = 0;
+      if (lpath == PATH_RUN) begin
+        lpath = PATH_FALLING;
+        lpath_count = 0;
+      end
+    end
+    if (trace && lk_flit_ready !== ready_seen)
+      $display("[%0.3f ns] lk_flit_ready %b", $realtime, lk_flit_ready);
+    ready_seen = lk_flit_ready;
+    case (lpath)
+      PATH_START: begin
+        // Judge nothing until the first reset has had time to act
+        if (lclk_cycle > 6) begin
+          if (lk_flit_ready !== 1'b0)
+            fail($sformatf("lk_flit_ready is %b six cycles into the first reset", lk_flit_ready));
+          lpath = PATH_LOW;
+          lpath_count = 1;
+          lpath_released = 0;
+        end
+      end
+      PATH_RUN: begin
+        if (lk_flit_ready !== 1'b1)
+          fail($sformatf("lk_flit_ready is %b outside reset", lk_flit_ready));
+      end
+      PATH_FALLING: begin
+        if (lk_flit_ready === 1'b0) begin
+          lpath = PATH_LOW;
+          lpath_count = 1;
+          lpath_released = 0;
+          if (link_active && link_beat > 0)
+            flits_cut++;
+        end else begin
+          lpath_count++;
+          if (lpath_count == lpath_limit)
+            fail($sformatf("lk_flit_ready still high %0d lclk cycles after a reset was asserted", lpath_count));
+        end
+      end
+      default: begin
+        if (lk_flit_ready === 1'b1) begin
+          if (!lrst_n || !mrst_n)
+            fail("lk_flit_ready rose while a request-path reset is asserted");
+          if (lpath_count < 8)
+            fail($sformatf("lclk request path left reset after %0d cycles, expected at least 8", lpath_count));
+          lpath = PATH_RUN;
+          path_resets++;
+          model.end_reset();
+          framing_count = 0;
+          ready_stalls = 0;
+          flits_loose = link_active && link_beat > 0;
+          ready_rise_cycle = lclk_cycle;
+          first_beat_after_reset = -1;
+        end else begin
+          lpath_count++;
+          if (lrst_n && mrst_n) begin
+            lpath_released++;
+            if (lpath_released == 64)
+              fail("lk_flit_ready still low 64 lclk cycles after the resets were released");
+          end
+        end
+      end
+    endcase
+
+    if (!lrst_n) begin
+      // The link layer is reset with the block
+      link_active = 0;
+      link_valid <= 0;
+      credits = 32;
+      flits_started = 0;
+      flits_done = 0;
+      credits_back = 0;
+      flits_cut = 0;
+    end else begin
+      // Beat taken at this edge
+      if (lk_flit_valid === 1'b1 && lk_flit_ready === 1'b1) begin
+        if (trace)
+          $display("[%0.3f ns] beat %0d of flit %0d taken, %0d credits", $realtime, link_beat, link_flit.serial,
+                   credits - (link_beat == 0));
+        if (lpath == PATH_FALLING && lpath_link_reset)
+          fail("beat taken after lrst_n was asserted and before lk_flit_ready fell: the block drops it in its reset");
+        if (first_beat_after_reset < 0)
+          first_beat_after_reset = lclk_cycle;
+        if (link_beat == 0) begin
+          if (credits <= 0)
+            fail("bench: the link started a flit without a credit");
+          credits--;
+          flits_started++;
+          link_flit.epoch = model.epoch;
+          link_flit.first_beat_cycle = lclk_cycle;
+
+          // The block may issue a request as soon as its slot arrives
+          deliver(link_flit);
+        end
+        if (lk_flit_last != (link_beat == 3))
+          framing_count++;
+        if (link_beat == 3) begin
+          flits_done++;
+          link_flit.last_beat_time = $realtime;
+          link_flit.last_beat_cycle = lclk_cycle;
+          link_active = 0;
+        end else begin
+          link_beat++;
+          link_wait = link_flit.pause[link_beat];
+        end
+      end
+
+      // Credit returned at this edge
+      if (lk_credit_return === 1'b1) begin
+        if (trace)
+          $display("[%0.3f ns] credit returned, %0d credits", $realtime, credits + 1);
+        credits++;
+        credits_back++;
+        last_credit_cycle = lclk_cycle;
+        if (credits_back > flits_started)
+          fail($sformatf("credit returned with all credits at the link (%0d returned for %0d flits started)",
+                         credits_back, flits_started));
+        else if (credits_back > flits_done + flits_cut)
+          fail($sformatf("credit returned for a flit not fully received (%0d returned, %0d flits received)",
+                         credits_back, flits_done));
+      end else if (lk_credit_return !== 1'b0 && lpath != PATH_START) begin
+        fail($sformatf("lk_credit_return is %b", lk_credit_return));
+      end
+
+      // Next beat to offer
+      if (!link_active && !link_hold && link_queue.size() > 0 && credits > 0) begin
+        link_flit = link_queue.pop_front();
+        link_active = 1;
+        link_beat = 0;
+        link_wait = link_flit.pause[0];
+      end
+      if (link_active && link_wait == 0) begin
+        link_valid <= 1;
+        lk_flit_data <= link_flit.beat(link_beat);
+        lk_flit_last <= link_flit.last_flag[link_beat];
+      end else begin
+        if (link_active)
+          link_wait--;
+        link_valid <= 0;
+        lk_flit_data <= {random_line()};
+        lk_flit_last <= $urandom_range(1);
+      end
+    end
+  end
+
+  function automatic bit next_ready();
+    case (ready_mode)
+      READY_HIGH: return 1;
+      READY_LOW: return 0;
+      READY_RANDOM: return $urandom_range(99) < ready_percent;
+      READY_DROPS: begin
+        if (ready_run > 0) begin
+          ready_run--;
+          return 1;
+        end
+        ready_run = $urandom_range(1, 8);
+        return 0;
+      end
+      READY_ALTERNATE: return !mc_cmd_ready;
+      default: begin
+        if (ready_run > 0) begin
+          ready_run--;
+          return ready_level;
+        end
+        ready_level = !ready_level;
+        ready_run = $urandom_range(1, 40);
+        return ready_level;
+      end
+    endcase
+  endfunction
+
+  function automatic bit [543:0] random_return();
+    bit [543:0] value;
+    for (int w = 0; w < 17; w++)
+      value[32 * w +: 32] = $urandom;
+    return value;
+  endfunction
+
+  function automatic bit resets_quiet();
+    return lrst_n && mrst_n && !lpath_event && lpath == PATH_RUN;
+  endfunction
+
+  always @(posedge mclk) begin : memory_controller
+    string fault;
+    bit valid;
+    bit ready;
+    mclk_cycle++;
+    valid = mc_cmd_valid === 1'b1;
+    ready = mc_cmd_ready;
+
+    // Outputs defined once out of reset
+    if (path_resets > 0 && $isunknown(mc_cmd_valid))
+      fail("mc_cmd_valid is unknown");
+    if (valid && ($isunknown(mc_cmd_kind) || $isunknown(mc_cmd_addr) || $isunknown(mc_cmd_tag)
+                  || $isunknown(mc_wmask)))
+      fail("mc_ command fields unknown while mc_cmd_valid is high");
+
+    // Nothing offered while a request-path reset is asserted
+    if (valid && !mrst_n && $realtime - mrst_time > 3.0 * mclk_period)
+      fail("mc_cmd_valid high while mrst_n is asserted");
+    if (valid && !lrst_n && $realtime - lrst_time > 3.0 * lclk_period + 4.0 * mclk_period)
+      fail("mc_cmd_valid high while lrst_n is asserted");
+
+    // Command held while not taken
+    if (previous_valid && !previous_ready && resets_quiet()) begin
+      if (!valid)
+        fail("mc_cmd_valid fell before the command was taken");
+      else if (mc_cmd_kind != previous_kind || mc_cmd_addr != previous_addr || mc_cmd_tag != previous_tag
+               || mc_wdata != previous_wdata || mc_wmask != previous_wmask)
+        fail($sformatf("mc_ outputs changed while mc_cmd_ready was low (tag %04h to %04h)", previous_tag,
+                       mc_cmd_tag));
+    end
+    if (valid && (!previous_valid || previous_ready))
+      shown_time = mclk_previous;
+    if (trace && valid != previous_valid)
+      $display("[%0.3f ns] mc_cmd_valid %b", $realtime, valid);
+
+    // Command taken at this edge
+    if (valid && ready) begin
+      if (trace)
+        $display("[%0.3f ns] %s tag %04h line %012h taken", $realtime, command_name(mc_cmd_kind), mc_cmd_tag,
+                 mc_cmd_addr);
+      commands_taken++;
+      fault = model.check_command(mc_cmd_kind, mc_cmd_addr, mc_cmd_tag, mc_wdata, mc_wmask, $realtime,
+                                  shown_time);
+      if (fault != "")
+        fail(fault);
+    end
+    if (valid && !ready)
+      ready_stalls++;
+
+    // Rate from the rise of mc_cmd_ready until mc_cmd_valid falls
+    if (rate_armed && ready) begin
+      rate_armed = 0;
+      rate_counting = 1;
+    end
+    if (rate_counting) begin
+      if (valid) begin
+        rate_cycles++;
+        if (ready)
+          rate_commands++;
+      end else begin
+        rate_counting = 0;
+        rate_done = 1;
+      end
+    end
+
+    previous_valid = valid;
+    previous_ready = ready;
+    previous_kind = mc_cmd_kind;
+    previous_addr = mc_cmd_addr;
+    previous_tag = mc_cmd_tag;
+    previous_wdata = mc_wdata;
+    previous_wmask = mc_wmask;
+    mclk_previous = $realtime;
+    mc_cmd_ready <= next_ready();
+
+    // Read-return pass-through, two mclk cycles, through every reset
+    if (rr_count >= 2 && rr_out_data !== rr_history[1])
+      fail("rr_out_data differs from rr_in_data two mclk cycles earlier");
+    rr_history[1] = rr_history[0];
+    rr_history[0] = rr_in_data;
+    rr_count++;
+    rr_in_data <= random_return();
+  end
+
+  // AHB-Lite master, with a second slave on the bus for wait states
+  ahb_transfer ahb_queue[$];
+  ahb_transfer ahb_address = new(0, '0, '0);
+  ahb_transfer ahb_data = new(0, '0, '0);
+  int ahb_reset_left = 10;
+  int other_left = 0;
+  logic other_active = 0;
+  logic other_ready = 1;
+  longint hclk_cycle = 0;
+
+  assign ahb_hready = other_active ? other_ready : ahb_hreadyout;
+
+  function automatic void ahb_finish(ahb_transfer transfer, bit error);
+    transfer.done = 1;
+    transfer.error = error;
+    transfer.rdata = ahb_hrdata;
+    transfer.done_cycle = hclk_cycle;
+  endfunction
+
+  function automatic void ahb_abort(ahb_transfer transfer);
+    if (!transfer.done) begin
+      transfer.done = 1;
+      transfer.aborted = 1;
+      transfer.done_cycle = hclk_cycle;
+    end
+  endfunction
+
+  function automatic ahb_transfer ahb_idle();
+    ahb_transfer idle;
+    idle = new(0, '0, '0);
+    idle.select = 0;
+    idle.trans = 2'b00;
+    idle.done = 1;
+    return idle;
+  endfunction
+
+  function automatic void ahb_next_address();
+    ahb_transfer idle;
+    if (ahb_queue.size() > 0) begin
+      ahb_address = ahb_queue.pop_front();
+    end else begin
+      idle = new($urandom_range(1), $urandom, $urandom);
+      idle.select = $urandom_range(1);
+      idle.trans = 2'b00;
+      idle.size = $urandom;
+      ahb_address = idle;
+    end
+    ahb_hsel <= ahb_address.select;
+    ahb_htrans <= ahb_address.trans;
+    ahb_haddr <= ahb_address.addr;
+    ahb_hwrite <= ahb_address.write;
+    ahb_hsize <= ahb_address.size;
+  endfunction
+
+  function automatic void ahb_step();
+    bit ready;
+    ready = ahb_hready === 1'b1;
+
+    // Data phase
+    if (!ahb_data.done) begin
+      if (ahb_data.select && ahb_data.trans[1]) begin
+        if (ahb_hreadyout === 1'b0) begin
+          if (ahb_hresp !== 1'b1)
+            fail("ahb_hreadyout low without ahb_hresp: the slave must have no wait states");
+          ahb_data.low_cycles++;
+          if (ahb_data.low_cycles > 1)
+            fail("ahb_hreadyout low for a second cycle");
+        end else if (ahb_hreadyout === 1'b1) begin
+          if (ahb_data.low_cycles == 1 && ahb_hresp !== 1'b1)
+            fail("ERROR response without ahb_hresp in its second cycle");
+          if (ahb_data.low_cycles == 0 && ahb_hresp !== 1'b0)
+            fail("ahb_hresp high without a first ERROR cycle");
+          if (!ahb_data.write && ahb_data.low_cycles == 0 && $isunknown(ahb_hrdata))
+            fail($sformatf("ahb_hrdata unknown for a read of %03h", ahb_data.addr));
+          ahb_finish(ahb_data, ahb_data.low_cycles == 1);
+        end else begin
+          fail("ahb_hreadyout is unknown");
+        end
+      end else begin
+        if (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0)
+          fail($sformatf("%s transfer not answered OKAY at once (hreadyout %b hresp %b)",
+                         !ahb_data.select ? "unselected" : ahb_data.trans == 2'b01 ? "BUSY" : "IDLE",
+                         ahb_hreadyout, ahb_hresp));
+        if (ready)
+          ahb_finish(ahb_data, 0);
+      end
+    end
+
+    // Address phase taken at this edge
+    if (ready) begin
+      ahb_data = ahb_address;
+      ahb_hwdata <= ahb_data.write ? ahb_data.wdata : $urandom;
+      if (!ahb_data.select && ahb_data.trans[1]) begin
+        other_active <= 1;
+        other_left = ahb_data.other_wait;
+        other_ready <= ahb_data.other_wait == 0;
+      end else begin
+        other_active <= 0;
+        other_ready <= 1;
+      end
+      ahb_next_address();
+    end else if (other_active) begin
+      other_left--;
+      other_ready <= other_left <= 0;
+    end
+  endfunction
+
+  always @(posedge hclk) begin : ahb_master
+    hclk_cycle++;
+    if (!ahb_hresetn) begin
+      if (hclk_cycle > 2 && (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0))
+        fail($sformatf("ahb_hreadyout %b ahb_hresp %b while ahb_hresetn is low", ahb_hreadyout, ahb_hresp));
+      if (ahb_reset_left > 0) begin
+        ahb_reset_left--;
+      end else begin
+        ahb_hresetn <= 1;
+        ahb_data = ahb_idle();
+        ahb_next_address();
+      end
+    end else if (ahb_reset_left > 0) begin
+      ahb_reset_left--;
+      ahb_hresetn <= 0;
+      ahb_abort(ahb_address);
+      ahb_abort(ahb_data);
+      ahb_address = ahb_idle();
+      ahb_data = ahb_idle();
+      ahb_hsel <= 0;
+      ahb_htrans <= 2'b00;
+      other_active <= 0;
+      other_ready <= 1;
+    end else begin
+      if ($isunknown(ahb_hresp) || $isunknown(ahb_hreadyout))
+        fail("ahb_hreadyout or ahb_hresp is unknown");
+      ahb_step();
+    end
+  end
+
+  // Waits
+  task automatic lclk_cycles(int count);
+    repeat (count) @(posedge lclk);
+  endtask
+
+  task automatic mclk_cycles(int count);
+    repeat (count) @(posedge mclk);
+  endtask
+
+  task automatic hclk_cycles(int count);
+    repeat (count) @(posedge hclk);
+  endtask
+
+  // Register access
+  function automatic ahb_transfer ahb_push(bit write, bit [11:0] addr, bit [31:0] wdata);
+    ahb_transfer transfer;
+    transfer = new(write, addr, wdata);
+    ahb_queue.push_back(transfer);
+    return transfer;
+  endfunction
+
+  task automatic ahb_wait(ahb_transfer transfer);
+    int waited;
+    waited = 0;
+    while (!transfer.done) begin
+      @(posedge hclk);
+      waited++;
+      if (waited == 2000) begin
+        fail($sformatf("AHB transfer to %03h never completed", transfer.addr));
+        return;
+      end
+    end
+  endtask
+
+  task automatic reg_read(bit [11:0] addr, output bit [31:0] data, output bit error);
+    ahb_transfer transfer;
+    transfer = ahb_push(0, addr, '0);
+    ahb_wait(transfer);
+    data = transfer.rdata;
+    error = transfer.error;
+  endtask
+
+  task automatic reg_write(bit [11:0] addr, bit [31:0] data, output bit error);
+    ahb_transfer transfer;
+    transfer = ahb_push(1, addr, data);
+    ahb_wait(transfer);
+    error = transfer.error;
+  endtask
+
+  task automatic expect_read(bit [11:0] addr, bit [31:0] expected, string name);
+    bit [31:0] data;
+    bit error;
+    reg_read(addr, data, error);
+    if (error)
+      fail($sformatf("read of %s got ERROR", name));
+    else if (data !== expected)
+      fail($sformatf("%s reads %08h, expected %08h", name, data, expected));
+  endtask
+
+  task automatic expect_write(bit [11:0] addr, bit [31:0] data, string name);
+    bit error;
+    reg_write(addr, data, error);
+    if (error)
+      fail($sformatf("write of %s got ERROR", name));
+  endtask
+
+  task automatic expect_error(bit write, bit [11:0] addr, bit [2:0] size, string why);
+    ahb_transfer transfer;
+    transfer = ahb_push(write, addr, $urandom);
+    transfer.size = size;
+    ahb_wait(transfer);
+    if (!transfer.error)
+      fail($sformatf("%s of %03h (%s) got OKAY, expected ERROR", write ? "write" : "read", addr, why));
+  endtask
+
+  // Snapshot of every counter, with the 16-cycle bound
+  task automatic take_snapshot();
+    ahb_transfer start;
+    ahb_transfer poll;
+    start = ahb_push(1, REG_SNAP, $urandom);
+    ahb_wait(start);
+    if (start.error) begin
+      fail("write of SNAP got ERROR");
+      return;
+    end
+    for (int i = 0; i < 24; i++) begin
+      poll = ahb_push(0, REG_SNAP, '0);
+      ahb_wait(poll);
+      if (poll.error) begin
+        fail("read of SNAP got ERROR");
+        return;
+      end
+      if (!poll.rdata[0]) begin
+        if (poll.done_cycle - start.done_cycle > 17)
+          fail($sformatf("snapshot took %0d hclk cycles", poll.done_cycle - start.done_cycle - 1));
+        return;
+      end
+    end
+    fail("SNAP.BUSY still high 24 reads after the snapshot started");
+  endtask
+
+  function automatic void compare_counter(string name, bit [31:0] seen, int low, int high);
+    if (seen < low || seen > high)
+      fail(low == high ? $sformatf("counter %s is %0d, expected %0d", name, seen, low)
+                       : $sformatf("counter %s is %0d, expected %0d to %0d", name, seen, low, high));
+  endfunction
+
+  // Counters against what the bench sent and saw
+  task automatic check_counters(string what);
+    ahb_transfer reads[$];
+    bit [31:0] value[17];
+    note($sformatf("counters %s", what));
+    take_snapshot();
+    for (int r = 4; r <= 16; r++)
+      reads.push_back(ahb_push(0, 12'(4 * r), '0));
+    foreach (reads[i]) begin
+      ahb_wait(reads[i]);
+      if (reads[i].error)
+        fail($sformatf("read of counter %03h got ERROR", reads[i].addr));
+      value[i + 4] = reads[i].rdata;
+    end
+    compare_counter("FLITS", value[4], model.flits, model.flits + flits_loose);
+    compare_counter("MALFORMED", value[5], model.malformed, model.malformed);
+    compare_counter("FRAMING", value[6], framing_count, framing_count);
+    compare_counter("READS", value[7], model.reads, model.reads);
+    compare_counter("WRITES", value[8], model.writes, model.writes);
+    compare_counter("MERGES", value[9], model.merges, model.merges);
+    compare_counter("CMD_RD", value[11], model.commands[CMD_RD], model.commands[CMD_RD]);
+    compare_counter("CMD_WR", value[12], model.commands[CMD_WR], model.commands[CMD_WR]);
+    compare_counter("CMD_WRC", value[13], model.commands[CMD_WRC_LO] + model.commands[CMD_WRC_HI],
+                    model.commands[CMD_WRC_LO] + model.commands[CMD_WRC_HI]);
+    compare_counter("CMD_WRM", value[14], model.commands[CMD_WRM], model.commands[CMD_WRM]);
+    compare_counter("CMD_CMP", value[15], model.commands[CMD_CMP], model.commands[CMD_CMP]);
+    compare_counter("READY_STALLS", value[16], ready_stalls, ready_stalls);
+    stalls_seen = value[10];
+    note($sformatf("FLITS %0d MALFORMED %0d FRAMING %0d READS %0d WRITES %0d MERGES %0d STALLS %0d",
+                   value[4], value[5], value[6], value[7], value[8], value[9], value[10]));
+    note($sformatf("CMD_RD %0d CMD_WR %0d CMD_WRC %0d CMD_WRM %0d CMD_CMP %0d READY_STALLS %0d",
+                   value[11], value[12], value[13], value[14], value[15], value[16]));
+  endtask
+
+  // Wait until every flit is served and every credit is back
+  task automatic drain(string what, real limit_us = 10.0);
+    realtime start;
+    start = $realtime;
+    while (link_queue.size() != 0 || link_active || credits != 32 || model.pending() != 0
+           || mc_cmd_valid === 1'b1) begin
+      @(posedge lclk);
+      if ($realtime - start > limit_us * 1000.0) begin
+        fail($sformatf("%s: not drained after %0.1f us: %0d flits queued, %0d of 32 credits, %0d requests without a command",
+                       what, limit_us, link_queue.size() + link_active, credits, model.pending()));
+        model.show_pending(8);
+        return;
+      end
+    end
+    mclk_cycles(40);
+    model.retire();
+    note($sformatf("%s drained, %0d commands so far", what, commands_taken));
+  endtask
+
+  task automatic send(tb_flit flit);
+    link_queue.push_back(flit);
+  endtask
+
+  // Wait until the link has no credit and none comes back for a while
+  task automatic wait_stall(string what, int quiet_cycles);
+    longint start;
+    start = lclk_cycle;
+    while (!(credits == 0 && lclk_cycle - last_credit_cycle >= quiet_cycles)) begin
+      @(posedge lclk);
+      if (lclk_cycle - start > 50000) begin
+        fail($sformatf("%s: the block never stalled the link (%0d credits)", what, credits));
+        return;
+      end
+    end
+    note($sformatf("%s: link stalled after %0d flits, %0d credits returned", what, flits_started, credits_back));
+  endtask
+
+  task automatic wait_path_up(string what);
+    int waited;
+    waited = 0;
+    while (lpath != PATH_RUN || lpath_event) begin
+      @(posedge lclk);
+      waited++;
+      if (waited == 400) begin
+        fail($sformatf("%s: the request path did not leave reset", what));
+        return;
+      end
+    end
+  endtask
+
+  // Latency of a flit's first command, less the 6-mclk crossing allowance
+  function automatic int first_line_cycles(tb_flit flit);
+    real span;
+    if (flit.model_number < 0 || !model.first_command.exists(flit.model_number))
+      return 1000;
+    span = model.first_command[flit.model_number] - flit.last_beat_time - 6.0 * mclk_period;
+    return int'($ceil(span / lclk_period - 0.001));
+  endfunction
+
+  task automatic set_bc8(bit value);
+    expect_write(REG_CTRL, {31'd0, value}, "CTRL");
+    model.bc8_mode = BC8_EITHER;
+    mclk_cycles(12);
+    model.bc8_mode = value ? BC8_ON : BC8_OFF;
+  endtask
+
+  // Reset pulses
+  task automatic pulse_lrst(real offset, real width);
+    @(posedge lclk);
+    #(offset);
+    lrst_n = 0;
+    #(width);
+    lrst_n = 1;
+  endtask
+
+  task automatic pulse_mrst(real offset, real width);
+    @(posedge mclk);
+    #(offset);
+    mrst_n = 0;
+    #(width);
+    mrst_n = 1;
+  endtask
+
+  // Runs
+
+  task automatic run_slots();
+    tb_flit flit;
+    note("every slot kind");
+    ready_mode = READY_RANDOM;
+    ready_percent = 75;
+
+    flit = new_flit();
+    for (int i = 0; i < 15; i++)
+      flit.read(distinct_line(), new_tag());
+    send(flit);
+
+    flit = new_flit();
+    for (int i = 0; i < 3; i++)
+      flit.write(distinct_line(), new_tag(), random_line());
+    send(flit);
+
+    flit = new_flit();
+    flit.partial(distinct_line(), new_tag(), MASK_ALL, random_line());
+    flit.partial(distinct_line(), new_tag(), MASK_LOW, random_line());
+    flit.read(distinct_line(), new_tag());
+    flit.read(distinct_line(), new_tag());
+    flit.read(distinct_line(), new_tag());
+    send(flit);
+
+    flit = new_flit();
+    flit.partial(distinct_line(), new_tag(), MASK_HIGH, random_line());
+    flit.partial(distinct_line(), new_tag(), '0, random_line());
+    send(flit);
+
+    flit = new_flit();
+    send(flit);
+
+    flit = new_flit();
+    flit.skip(1);
+    flit.read(distinct_line(), new_tag());
+    flit.skip(1);
+    flit.write(distinct_line(), new_tag(), random_line());
+    flit.skip(1);
+    flit.partial(distinct_line(), new_tag(), enables_of(EN_RANDOM), random_line());
+    send(flit);
+
+    flit = new_flit();
+    flit.partial(distinct_line(), new_tag(), enables_of(EN_ONE_BYTE), random_line());
+    flit.partial(distinct_line(), new_tag(), enables_of(EN_LOW_AND_ONE), random_line());
+    flit.read(distinct_line(), new_tag());
+    flit.read(distinct_line(), new_tag());
+    flit.read(distinct_line(), new_tag());
+    send(flit);
+
+    flit = new_flit();
+    flit.skip(10);
+    flit.write(distinct_line(), new_tag(), random_line());
+    send(flit);
+
+    flit = new_flit();
+    flit.skip(9);
+    flit.partial(distinct_line(), new_tag(), enables_of(EN_HIGH_BUT_ONE), random_line());
+    send(flit);
+
+    flit = new_flit();
+    flit.partial(distinct_line(), new_tag(), enables_of(EN_LOW_BUT_ONE), random_line());
+    flit.skip(4);
+    flit.read(distinct_line(), new_tag());
+    flit.skip(4);
+    send(flit);
+    drain("fixed flits");
+
+    note("random flits of every kind");
+    make_pool(12);
+    for (int i = 0; i < 200; i++)
+      send(random_flit(4, 2, 2, 2, 20));
+    drain("random flits");
+    check_counters("after every slot kind");
+  endtask
+
+  task automatic malformed_flit(int rule, int variant);
+    tb_flit flit;
+    flit = new_flit();
+    flit.expect_malformed = 1;
+    flit.read(distinct_line(), new_tag());
+    case (rule)
+      1: begin
+        flit.read(distinct_line(), new_tag());
+        flit.set_format(variant == 0 ? 4'h0 : variant == 1 ? 4'h2 : 4'hF);
+      end
+      2: begin
+        flit.read(distinct_line(), new_tag());
+        flit.set_kind(variant == 0 ? 3 : variant == 1 ? 15 : 9,
+                      variant == 0 ? $urandom_range(6, 9) : variant == 1 ? $urandom_range(10, 13) : $urandom_range(14, 15));
+      end
+      3: begin
+        if (variant == 0) begin
+          flit.skip(10);
+          flit.header(SLOT_RWD, distinct_line(), new_tag());
+          flit.data_slots(random_line(), 3);
+        end else if (variant == 1) begin
+          flit.header(SLOT_RWD, distinct_line(), new_tag());
+          flit.data_slots(random_line(), 3);
+          flit.read(distinct_line(), new_tag());
+        end else begin
+          flit.header(SLOT_RWD, distinct_line(), new_tag());
+          flit.set_kind(flit.next_slot, SLOT_BE);
+          flit.skip(1);
+          flit.data_slots(random_line(), 3);
+        end
+      end
+      4: begin
+        if (variant == 0) begin
+          flit.skip(9);
+          flit.header(SLOT_RWDP, distinct_line(), new_tag());
+          flit.set_kind(flit.next_slot, SLOT_BE);
+          flit.skip(1);
+          flit.data_slots(random_line(), 3);
+        end else if (variant == 1) begin
+          flit.header(SLOT_RWDP, distinct_line(), new_tag());
+          flit.data_slots(random_line(), 4);
+        end else begin
+          flit.header(SLOT_RWDP, distinct_line(), new_tag());
+          flit.set_kind(flit.next_slot, SLOT_BE);
+          flit.skip(1);
+          flit.data_slots(random_line(), 3);
+          flit.read(distinct_line(), new_tag());
+        end
+      end
+      default: begin
+        if (variant == 0) begin
+          flit.read(distinct_line(), new_tag());
+          flit.data_slots(random_line(), 1);
+        end else if (variant == 1) begin
+          flit.write(distinct_line(), new_tag(), random_line());
+          flit.set_kind(flit.next_slot, SLOT_BE);
+          flit.skip(1);
+        end else begin
+          flit.write(distinct_line(), new_tag(), random_line());
+          flit.data_slots(random_line(), 1);
+          flit.read(distinct_line(), new_tag());
+        end
+      end
+    endcase
+    send(flit);
+  endtask
+
+  task automatic run_malformed();
+    tb_flit flit;
+    note("malformed flits, each rule");
+    ready_mode = READY_DROPS;
+    make_pool(6);
+    for (int rule = 1; rule <= 5; rule++)
+      for (int variant = 0; variant < 3; variant++) begin
+        malformed_flit(rule, variant);
+        send(random_flit(3, 1, 1, 1, 10));
+      end
+    drain("malformed flits");
+    check_counters("after malformed flits");
+
+    note("lk_flit_last disagreeing with the beat count");
+    for (int pattern = 0; pattern < 6; pattern++) begin
+      flit = random_flit(3, 1, 1, 1, 10);
+      case (pattern)
+        0: flit.last_flag[1] = 1;
+        1: flit.last_flag[3] = 0;
+        2: flit.last_flag = '{1, 1, 1, 1};
+        3: flit.last_flag = '{1, 0, 0, 0};
+        4: flit.last_flag = '{0, 0, 1, 1};
+        default: flit.last_flag = '{1, 1, 1, 0};
+      endcase
+      send(flit);
+      send(random_flit(3, 1, 1, 1, 0));
+    end
+    malformed_flit(2, 1);
+    link_queue[$].last_flag[2] = 1;
+    send(random_flit(3, 1, 1, 1, 0));
+    drain("framing");
+    check_counters("after framing faults");
+  endtask
+
+  task automatic run_merge();
+    tb_flit flit;
+    bit [45:0] line_a;
+    bit [45:0] line_b;
+    note("merges of one flit");
+    ready_mode = READY_RANDOM;
+    ready_percent = 60;
+    line_a = distinct_line();
+    line_b = distinct_line();
+
+    flit = new_flit();
+    flit.partial(line_a, new_tag(), enables_of(EN_RANDOM), random_line());
+    flit.partial(line_a, new_tag(), enables_of(EN_RANDOM), random_line());
+    send(flit);
+
+    flit = new_flit();
+    flit.write(line_a, new_tag(), random_line());
+    flit.partial(line_a, new_tag(), enables_of(EN_LOW), random_line());
+    send(flit);
+
+    flit = new_flit();
+    flit.partial(line_b, new_tag(), MASK_LOW, random_line());
+    flit.partial(line_b, new_tag(), MASK_HIGH, random_line());
+    send(flit);
+
+    flit = new_flit();
+    flit.partial(line_a, new_tag(), MASK_LOW, random_line());
+    flit.write(line_b, new_tag(), random_line());
+    send(flit);
+    flit = new_flit();
+    flit.read(line_a, new_tag());
+    flit.read(line_b, new_tag());
+    flit.write(line_a, new_tag(), random_line());
+    flit.partial(line_b, new_tag(), enables_of(EN_ONE_BYTE), random_line());
+    send(flit);
+    drain("merges");
+
+    note("read waits and write stalls on a small pool");
+    for (int round = 0; round < 4; round++) begin
+      make_pool(round < 2 ? 2 : 4);
+      ready_mode = round == 0 ? READY_RANDOM : round == 1 ? READY_BURSTS : round == 2 ? READY_DROPS : READY_HIGH;
+      for (int i = 0; i < 100; i++)
+        send(random_flit(4, 2, 3, 1, round * 10));
+      drain($sformatf("collision round %0d", round));
+    end
+    check_counters("after merges");
+  endtask
+
+  // Review cases, then counterexamples of the protocol model
+
+  task automatic case_write_read_write(int delay, bit partial);
+    tb_flit flit;
+    bit [45:0] line;
+    line = distinct_line();
+    flit = new_flit();
+    if (partial) begin
+      flit.partial(line, new_tag(), enables_of(EN_RANDOM), random_line());
+      flit.read(line, new_tag());
+      flit.partial(line, new_tag(), enables_of(EN_RANDOM), random_line());
+    end else begin
+      flit.write(line, new_tag(), random_line());
+      flit.read(line, new_tag());
+      flit.write(line, new_tag(), random_line());
+      flit.read(line, new_tag());
+    end
+    ready_mode = READY_LOW;
+    send(flit);
+    while (link_active || link_queue.size() > 0)
+      @(posedge lclk);
+    mclk_cycles(delay);
+    ready_mode = delay % 3 == 2 ? READY_ALTERNATE : READY_HIGH;
+    drain($sformatf("W1 R1 W2, ready after %0d mclk cycles", delay));
+  endtask
+
+  task automatic case_consecutive_flits(int gap);
+    tb_flit flit;
+    bit [45:0] line;
+    line = distinct_line();
+    ready_mode = READY_HIGH;
+    flit = new_flit();
+    flit.partial(line, new_tag(), enables_of(EN_RANDOM), random_line());
+    flit.pauses(gap % 3, gap % 5, gap % 2);
+    send(flit);
+    flit = new_flit();
+    flit.read(distinct_line(), new_tag());
+    flit.partial(line, new_tag(), enables_of(EN_RANDOM), random_line());
+    flit.partial(distinct_line(), new_tag(), enables_of(EN_RANDOM), random_line());
+    flit.pause[0] = gap / 4;
+    flit.pauses(gap, gap, gap);
+    send(flit);
+    flit = new_flit();
+    flit.write(line, new_tag(), random_line());
+    flit.pauses(gap / 2, 0, gap);
+    send(flit);
+    drain($sformatf("one line in consecutive flits, gaps of %0d", gap));
+  endtask
+
+  task automatic case_paused_second_write(int before_1, int before_3);
+    tb_flit flit;
+    bit [45:0] line;
+    line = distinct_line();
+    ready_mode = READY_HIGH;
+    flit = new_flit();
+    flit.write(line, new_tag(), random_line());
+    flit.write(line, new_tag(), random_line());
+    flit.read(distinct_line(), new_tag());
+    flit.pauses(before_1, 20, before_3);
+    send(flit);
+    drain($sformatf("W1 W2 with W2's data in beat 2 after a pause (%0d, 20, %0d)", before_1, before_3));
+  endtask
+
+  task automatic run_cases();
+    note("W1 R1 W2 to one line in one flit");
+    for (int delay = 0; delay < 14; delay++)
+      case_write_read_write(delay, delay % 2);
+
+    note("one line written in consecutive flits with gaps in lk_flit_valid");
+    for (int gap = 0; gap < 32; gap += 3)
+      case_consecutive_flits(gap);
+
+    note("two full writes to one line, pause before beat 2");
+    case_paused_second_write(20, 20);
+    case_paused_second_write(0, 0);
+    case_paused_second_write(7, 13);
+
+    // Counterexamples of the protocol model go below, one task call each
+
+    check_counters("after the review cases");
+  endtask
+
+  task automatic fill_until_stall(string what);
+    ready_mode = READY_LOW;
+    for (int i = 0; i < 80; i++)
+      send(three_writes());
+    wait_stall(what, 300);
+    link_queue.delete();
+    ready_mode = READY_HIGH;
+    drain(what, 20.0);
+  endtask
+
+  task automatic run_full();
+    tb_flit flit;
+    pool.delete();
+    note("full table: line writes with mc_cmd_ready low until the link stalls");
+    fill_until_stall("full table");
+    check_counters("after the full table");
+    if (stalls_seen == 0)
+      fail("STALLS stayed 0 through a full table");
+
+    note("full wait queue: reads of pending lines with mc_cmd_ready low");
+    make_pool(3);
+    ready_mode = READY_LOW;
+    flit = new_flit();
+    foreach (pool[i])
+      flit.write(pool[i], new_tag(), random_line());
+    send(flit);
+    for (int i = 0; i < 3; i++) begin
+      flit = new_flit();
+      for (int r = 0; r < 15; r++)
+        flit.read(pool[r % 3], new_tag());
+      send(flit);
+    end
+    flit = new_flit();
+    flit.write(pool[0], new_tag(), random_line());
+    flit.read(pool[0], new_tag());
+    flit.partial(pool[1], new_tag(), enables_of(EN_RANDOM), random_line());
+    send(flit);
+    lclk_cycles(400);
+    note($sformatf("wait queue held %0d flits with mc_cmd_ready low", flits_started));
+    ready_mode = READY_HIGH;
+    drain("full wait queue");
+
+    note("reads only, mc_cmd_ready low for long stretches");
+    pool.delete();
+    ready_mode = READY_BURSTS;
+    for (int i = 0; i < 40; i++) begin
+      flit = new_flit();
+      for (int r = 0; r < 15; r++)
+        flit.read(distinct_line(), new_tag());
+      send(flit);
+    end
+    ready_mode = READY_LOW;
+    lclk_cycles(600);
+    ready_mode = READY_BURSTS;
+    drain("read flood", 20.0);
+    check_counters("after the full queues");
+  endtask
+
+  task automatic run_ready();
+    note("mc_cmd_ready dropping for single cycles");
+    make_pool(16);
+    ready_mode = READY_DROPS;
+    for (int i = 0; i < 120; i++)
+      send(random_flit(3, 2, 2, 1, 10));
+    drain("single-cycle drops");
+    note("mc_cmd_ready alternating");
+    ready_mode = READY_ALTERNATE;
+    for (int i = 0; i < 40; i++)
+      send(random_flit(3, 2, 2, 1, 0));
+    drain("alternating ready");
+    ready_mode = READY_RANDOM;
+    ready_percent = 30;
+    for (int i = 0; i < 30; i++)
+      send(random_flit(3, 2, 2, 1, 30));
+    drain("sparse ready");
+    check_counters("after ready patterns");
+  endtask
+
+  task automatic dense_flit(int shape, output tb_flit flit);
+    flit = new_flit();
+    case (shape)
+      0: for (int r = 0; r < 15; r++) flit.read(distinct_line(), new_tag());
+      1: begin
+        for (int r = 0; r < 10; r++)
+          flit.read(distinct_line(), new_tag());
+        flit.write(distinct_line(), new_tag(), random_line());
+      end
+      2: begin
+        flit.write(distinct_line(), new_tag(), random_line());
+        for (int r = 0; r < 10; r++)
+          flit.read(distinct_line(), new_tag());
+      end
+      3: begin
+        flit.partial(distinct_line(), new_tag(), enables_of(EN_RANDOM), random_line());
+        flit.partial(distinct_line(), new_tag(), enables_of(EN_RANDOM), random_line());
+        flit.read(distinct_line(), new_tag());
+        flit.read(distinct_line(), new_tag());
+        flit.read(distinct_line(), new_tag());
+      end
+      4: begin
+        flit.skip(10);
+        flit.write(distinct_line(), new_tag(), random_line());
+      end
+      default: begin
+        flit.skip(9);
+        flit.partial(distinct_line(), new_tag(), enables_of(EN_RANDOM), random_line());
+      end
+    endcase
+  endtask
+
+  task automatic run_dense();
+    tb_flit flit;
+    int figure;
+    int worst;
+    string shapes[6] = '{"15 reads", "ten reads then a write", "a write then ten reads", "two partial writes, three reads",
+                         "one write with its data in the last beat", "one partial write with its data in the last beat"};
+    worst = -1000;
+    ready_mode = READY_HIGH;
+    for (int shape = 0; shape < 6; shape++)
+      for (int repeat_index = 0; repeat_index < 3; repeat_index++) begin
+        dense_flit(shape, flit);
+        send(flit);
+        drain(shapes[shape]);
+        figure = first_line_cycles(flit);
+        note($sformatf("%s: first command at mc_ %0.3f ns after the last beat, %0d lclk cycles beyond the crossing",
+                       shapes[shape], model.first_command[flit.model_number] - flit.last_beat_time, figure));
+        if (figure > 8)
+          fail($sformatf("%s: first command %0d lclk cycles after the last beat beyond the crossing, limit 8",
+                         shapes[shape], figure));
+        if (figure > worst)
+          worst = figure;
+        lclk_cycles(10 + repeat_index * 7);
+      end
+    $display("FIGURE dense_first_line_lclk_cycles %0d", worst);
+
+    note("header-dense flits back to back");
+    ready_mode = READY_DROPS;
+    for (int i = 0; i < 30; i++) begin
+      dense_flit(i % 6, flit);
+      send(flit);
+    end
+    drain("header-dense stream");
+    check_counters("after header-dense flits");
+  endtask
+
+  // Reset runs
+
+  task automatic registers_in_reset(string what);
+    bit [31:0] status;
+    bit error;
+    expect_read(REG_ID, ID_VALUE, $sformatf("ID during %s", what));
+    reg_read(REG_STATUS, status, error);
+    if (error || status[1:0] != 2'b11)
+      fail($sformatf("STATUS during %s reads %08h (error %b), expected both paths in reset", what, status, error));
+    expect_error(0, REG_FLITS, 3'b010, $sformatf("lclk register during %s", what));
+    expect_error(0, REG_CTRL, 3'b010, $sformatf("mclk register during %s", what));
+    expect_error(1, REG_SNAP, 3'b010, $sformatf("SNAP during %s", what));
+    expect_error(0, REG_CMD_RD, 3'b010, $sformatf("mclk counter during %s", what));
+  endtask
+
+  // Poll STATUS until both paths are out of reset, then access at once
+  task automatic registers_after_reset(string what, bit [31:0] ctrl);
+    ahb_transfer status;
+    ahb_transfer first;
+    ahb_transfer second;
+    for (int i = 0; i < 60; i++) begin
+      status = ahb_push(0, REG_STATUS, '0);
+      first = ahb_push(0, REG_CTRL, '0);
+      second = ahb_push(0, REG_FLITS, '0);
+      ahb_wait(second);
+      if (!status.error && status.rdata[1:0] == 2'b00) begin
+        if (first.error || second.error)
+          fail($sformatf("register access right after STATUS cleared (%s) got ERROR", what));
+        else if (first.rdata != ctrl)
+          fail($sformatf("CTRL reads %08h after %s, expected %08h", first.rdata, what, ctrl));
+        return;
+      end
+    end
+    fail($sformatf("STATUS still shows a path in reset long after %s", what));
+  endtask
+
+  task automatic backlog(int flits);
+    ready_mode = READY_LOW;
+    for (int i = 0; i < flits; i++)
+      send(random_flit(3, 2, 2, 1, 10));
+    lclk_cycles(60);
+    ready_mode = READY_RANDOM;
+    ready_percent = 50;
+    lclk_cycles($urandom_range(5, 30));
+  endtask
+
+  task automatic after_reset(string what);
+    if (first_beat_after_reset >= 0 && first_beat_after_reset != ready_rise_cycle)
+      fail($sformatf("%s: first beat after the reset taken %0d cycles after lk_flit_ready rose", what,
+                     first_beat_after_reset - ready_rise_cycle));
+  endtask
+
+  task automatic run_lrst();
+    real offsets[5] = '{0.05, 0.27, 0.45, 0.66, 0.88};
+    note("lrst_n held in mid-traffic");
+    make_pool(8);
+    backlog(12);
+    fork
+      pulse_lrst(0.3, 120.0 * lclk_period);
+      begin
+        #(16.0 * lclk_period);
+        registers_in_reset("lrst_n");
+      end
+    join
+    wait_path_up("long lrst_n");
+    after_reset("long lrst_n");
+    registers_after_reset("lrst_n", 32'h1);
+    make_pool(8);
+    for (int i = 0; i < 10; i++)
+      send(random_flit(3, 2, 2, 1, 10));
+    drain("after a long lrst_n");
+    check_counters("after lrst_n");
+
+    note("single-cycle lrst_n pulses at several phases");
+    foreach (offsets[i]) begin
+      make_pool(6);
+      backlog(6);
+      pulse_lrst(offsets[i] * lclk_period, lclk_period);
+      for (int f = 0; f < 4; f++)
+        send(random_flit(3, 2, 2, 1, 0));
+      wait_path_up("lrst_n pulse");
+      after_reset($sformatf("lrst_n pulse at %0.2f of lclk", offsets[i]));
+      make_pool(6);
+      ready_mode = READY_HIGH;
+      for (int f = 0; f < 6; f++)
+        send(random_flit(3, 2, 2, 1, 5));
+      drain($sformatf("lrst_n pulse at %0.2f of lclk", offsets[i]));
+    end
+    check_counters("after lrst_n pulses");
+    registers_after_reset("lrst_n pulses", 32'h1);
+  endtask
+
+  // mrst_n after beats 0 and 1 of a write flit whose later slots look like headers
+  task automatic case_reset_between_beats(int pause);
+    tb_flit flit;
+    tb_flit next;
+    slot_t fake;
+    note(pause == 0 ? "mrst_n between beats 1 and 2 of a write flit, beat 2 offered during the reset"
+                    : $sformatf("mrst_n between beats 1 and 2 of a write flit, beat 2 offered %0d cycles after it", pause));
+    make_pool(4);
+    backlog(8);
+    ready_mode = READY_LOW;
+    flit = new_flit();
+    flit.write(distinct_line(), new_tag(), random_line());
+    flit.write(distinct_line(), new_tag(), random_line());
+    flit.write(distinct_line(), new_tag(), random_line());
+    fake = random_slot();
+    fake[63:0] = 64'h1111_1111_1111_1111;
+    flit.slots[8] = fake;
+    for (int s = 9; s < 16; s++)
+      if (s != 11) begin
+        fake = random_slot();
+        fake[61:0] = {16'(TAG_POISON + s), distinct_line()};
+        flit.slots[s] = fake;
+      end
+    flit.pauses(0, 100000, 3);
+    send(flit);
+    next = new_flit();
+    for (int r = 0; r < 6; r++)
+      next.read(distinct_line(), new_tag());
+    next.write(distinct_line(), new_tag(), random_line());
+    send(next);
+    while (!(link_active && link_flit == flit && link_beat == 2))
+      @(posedge lclk);
+    lclk_cycles(2);
+    pulse_mrst(0.4, mclk_period);
+
+    // Offer beat 2 while the block is in reset, or a while after it
+    while (lpath != PATH_LOW)
+      @(posedge lclk);
+    if (pause == 0)
+      link_wait = 0;
+    wait_path_up("mrst_n between beats");
+    if (pause > 0)
+      link_wait = pause;
+    after_reset("mrst_n between beats");
+    ready_mode = READY_HIGH;
+    drain("mrst_n between beats");
+    if (next.model_number < 0 || !model.first_command.exists(next.model_number))
+      fail("the flit after the cut one was not served");
+  endtask
+
+  task automatic run_mrst();
+    real offsets[5] = '{0.1, 0.3, 0.5, 0.7, 0.9};
+    tb_flit flit;
+    note("mrst_n held in mid-traffic, CTRL.BC8_EN cleared");
+    make_pool(8);
+    set_bc8(0);
+    backlog(12);
+    fork
+      pulse_mrst(0.2, 100.0 * mclk_period);
+      begin
+        #(12.0 * mclk_period);
+        registers_in_reset("mrst_n");
+      end
+    join
+    model.bc8_mode = BC8_EITHER;
+    wait_path_up("long mrst_n");
+    after_reset("long mrst_n");
+    registers_after_reset("mrst_n", 32'h0);
+    drain("flits queued across mrst_n");
+
+    // The memory side takes CTRL again after its reset
+    model.bc8_mode = BC8_OFF;
+    make_pool(8);
+    ready_mode = READY_RANDOM;
+    for (int i = 0; i < 10; i++) begin
+      flit = new_flit();
+      flit.partial(distinct_line(), new_tag(), MASK_LOW, random_line());
+      flit.partial(distinct_line(), new_tag(), MASK_HIGH, random_line());
+      flit.read(pick_line(), new_tag());
+      send(flit);
+      send(random_flit(3, 2, 2, 1, 10));
+    end
+    drain("after a long mrst_n");
+    check_counters("after mrst_n");
+    set_bc8(1);
+
+    note("single-cycle mrst_n pulses at several phases");
+    foreach (offsets[i]) begin
+      make_pool(6);
+      backlog(6);
+      pulse_mrst(offsets[i] * mclk_period, mclk_period);
+      for (int f = 0; f < 4; f++)
+        send(random_flit(3, 2, 2, 1, 0));
+      wait_path_up("mrst_n pulse");
+      after_reset($sformatf("mrst_n pulse at %0.2f of mclk", offsets[i]));
+      make_pool(6);
+      ready_mode = READY_HIGH;
+      for (int f = 0; f < 6; f++)
+        send(random_flit(3, 2, 2, 1, 5));
+      drain($sformatf("mrst_n pulse at %0.2f of mclk", offsets[i]));
+    end
+    check_counters("after mrst_n pulses");
+
+    case_reset_between_beats(60);
+    case_reset_between_beats(0);
+    check_counters("after the cut flits");
+  endtask
+
+  // Queue transfers behind an ahb_hresetn pulse, so that the first starts in the first cycle after it
+  task automatic hresetn_then(int cycles, output ahb_transfer first, output ahb_transfer second,
+                              output ahb_transfer third, input bit [31:0] ctrl);
+    ahb_reset_left = cycles;
+    first = ahb_push(1, REG_CTRL, ctrl);
+    second = ahb_push(0, REG_CTRL, '0);
+    third = ahb_push(0, REG_ID, '0);
+    ahb_wait(third);
+    if (first.aborted || first.error)
+      fail($sformatf("write in the first cycle after ahb_hresetn was %s", first.aborted ? "lost" : "refused"));
+    if (second.error || second.rdata != ctrl)
+      fail($sformatf("CTRL reads %08h after a write of %08h in the first cycle after ahb_hresetn", second.rdata,
+                     ctrl));
+    if (third.error || third.rdata != ID_VALUE)
+      fail("ID read after ahb_hresetn failed");
+  endtask
+
+  task automatic run_hrst();
+    ahb_transfer first;
+    ahb_transfer second;
+    ahb_transfer third;
+    tb_flit flit;
+    note("ahb_hresetn in mid-traffic");
+    make_pool(10);
+    ready_mode = READY_RANDOM;
+    ready_percent = 60;
+    set_bc8(0);
+    model.bc8_mode = BC8_EITHER;
+    for (int i = 0; i < 40; i++)
+      send(random_flit(3, 2, 2, 1, 10));
+    lclk_cycles(50);
+
+    // Snapshot abandoned by the reset, reads in the first cycle after it
+    void'(ahb_push(1, REG_SNAP, '1));
+    hclk_cycles(2);
+    ahb_reset_left = 3;
+    first = ahb_push(0, REG_CTRL, '0);
+    second = ahb_push(0, REG_FLITS, '0);
+    third = ahb_push(0, REG_SNAP, '0);
+    ahb_wait(third);
+    if (first.error || first.rdata != 32'h1)
+      fail($sformatf("CTRL reads %08h (error %b) in the first cycle after ahb_hresetn, expected 1", first.rdata,
+                     first.error));
+    if (second.error || second.rdata != 0)
+      fail($sformatf("FLITS reads %08h (error %b) after ahb_hresetn, expected the cleared snapshot",
+                     second.rdata, second.error));
+    if (third.error || third.rdata != 0)
+      fail("SNAP.BUSY still high after ahb_hresetn");
+
+    note("ahb_hresetn pulses at several points of a transfer");
+    for (int point = 0; point < 8; point++) begin
+      void'(ahb_push(point % 2, point < 4 ? REG_CTRL : 12'h0F0, 32'h0));
+      void'(ahb_push(1, REG_SNAP, 32'h0));
+      hclk_cycles(point % 4);
+      hresetn_then(point < 4 ? 1 : 2, first, second, third, {31'd0, point[0]});
+    end
+    drain("traffic across ahb_hresetn", 20.0);
+    check_counters("after ahb_hresetn");
+
+    note("CTRL returns to its reset value on the memory side");
+    set_bc8(0);
+    ahb_reset_left = 2;
+    hclk_cycles(4);
+    mclk_cycles(12);
+    model.bc8_mode = BC8_ON;
+    for (int i = 0; i < 4; i++) begin
+      flit = new_flit();
+      flit.partial(distinct_line(), new_tag(), MASK_LOW, random_line());
+      flit.partial(distinct_line(), new_tag(), MASK_HIGH, random_line());
+      flit.read(distinct_line(), new_tag());
+      send(flit);
+    end
+    drain("half-line writes after ahb_hresetn");
+    expect_read(REG_CTRL, 32'h1, "CTRL after ahb_hresetn");
+    check_counters("at the end");
+  endtask
+
+  task automatic run_regs();
+    ahb_transfer list[$];
+    ahb_transfer transfer;
+    ahb_transfer snap_status;
+    ahb_transfer snap_second;
+    tb_flit flit;
+    bit [31:0] flits_before;
+    bit error;
+    note("reset values");
+    expect_read(REG_ID, ID_VALUE, "ID");
+    expect_read(REG_CTRL, 32'h1, "CTRL");
+    expect_read(REG_SNAP, 32'h0, "SNAP");
+    expect_read(REG_STATUS, 32'h0, "STATUS");
+    for (int r = 4; r <= 16; r++)
+      expect_read(12'(4 * r), 32'h0, $sformatf("counter %03h", 4 * r));
+
+    note("back-to-back reads and writes");
+    list.push_back(ahb_push(1, REG_CTRL, 32'hFFFF_FFFE));
+    list.push_back(ahb_push(0, REG_CTRL, '0));
+    list.push_back(ahb_push(1, REG_CTRL, 32'h0000_0003));
+    list.push_back(ahb_push(0, REG_CTRL, '0));
+    list.push_back(ahb_push(0, REG_ID, '0));
+    list.push_back(ahb_push(1, REG_ID, 32'h1234_5678));
+    list.push_back(ahb_push(0, REG_ID, '0));
+    list.push_back(ahb_push(1, REG_STATUS, 32'hFFFF_FFFF));
+    list.push_back(ahb_push(0, REG_STATUS, '0));
+    list.push_back(ahb_push(1, REG_FLITS, 32'hFFFF_FFFF));
+    list.push_back(ahb_push(0, REG_FLITS, '0));
+    list[4].trans = 2'b11;
+    list[6].trans = 2'b11;
+    foreach (list[i]) ahb_wait(list[i]);
+    foreach (list[i])
+      if (list[i].error)
+        fail($sformatf("back-to-back transfer %0d got ERROR", i));
+    if (list[1].rdata != 32'h0)
+      fail($sformatf("CTRL reads %08h right after a write of FFFFFFFE", list[1].rdata));
+    if (list[3].rdata != 32'h1)
+      fail($sformatf("CTRL reads %08h right after a write of 3", list[3].rdata));
+    if (list[4].rdata != ID_VALUE || list[6].rdata != ID_VALUE)
+      fail("ID changed by a write");
+    if (list[8].rdata != 32'h0)
+      fail("STATUS changed by a write");
+    if (list[10].rdata != 32'h0)
+      fail("FLITS changed by a write");
+
+    note("IDLE, BUSY and unselected transfers have no effect");
+    list.delete();
+    list.push_back(ahb_push(1, REG_CTRL, 32'h0));
+    list[0].trans = 2'b00;
+    list.push_back(ahb_push(1, REG_CTRL, 32'h0));
+    list[1].trans = 2'b01;
+    list.push_back(ahb_push(1, REG_CTRL, 32'h0));
+    list[2].select = 0;
+    list[2].other_wait = 3;
+    list.push_back(ahb_push(0, REG_CTRL, '0));
+    list.push_back(ahb_push(1, REG_CTRL, 32'h0));
+    list[4].select = 0;
+    list.push_back(ahb_push(0, REG_CTRL, '0));
+    list.push_back(ahb_push(1, 12'h0F0, 32'h0));
+    list[6].trans = 2'b01;
+    list.push_back(ahb_push(0, REG_CTRL, '0));
+    foreach (list[i]) ahb_wait(list[i]);
+    if (list[3].error || list[3].rdata != 32'h1 || list[5].error || list[5].rdata != 32'h1
+        || list[7].error || list[7].rdata != 32'h1)
+      fail($sformatf("CTRL reads %08h, %08h, %08h after IDLE, BUSY and unselected writes of 0", list[3].rdata,
+                     list[5].rdata, list[7].rdata));
+
+    note("ERROR cases");
+    for (int size = 0; size < 8; size++)
+      if (size != 2) begin
+        expect_error(0, REG_ID, size[2:0], $sformatf("hsize %0d", size));
+        expect_error(1, REG_CTRL, size[2:0], $sformatf("hsize %0d", size));
+      end
+    for (int offset = 1; offset < 4; offset++) begin
+      expect_error(0, REG_ID + 12'(offset), 3'b010, "unaligned");
+      expect_error(1, REG_CTRL + 12'(offset), 3'b010, "unaligned");
+    end
+    expect_error(0, 12'h044, 3'b010, "unmapped");
+    expect_error(1, 12'h048, 3'b010, "unmapped");
+    expect_error(0, 12'h080, 3'b010, "unmapped");
+    expect_error(0, 12'h400, 3'b010, "unmapped");
+    expect_error(1, 12'hFFC, 3'b010, "unmapped");
+    expect_read(REG_CTRL, 32'h1, "CTRL after refused writes");
+
+    note("ERROR followed at once by other transfers");
+    list.delete();
+    list.push_back(ahb_push(1, REG_CTRL, 32'h0));
+    list[0].size = 3'b000;
+    list.push_back(ahb_push(0, REG_ID, '0));
+    list.push_back(ahb_push(0, 12'h100, '0));
+    list.push_back(ahb_push(1, REG_CTRL, 32'h0));
+    list.push_back(ahb_push(0, REG_CTRL, '0));
+    list.push_back(ahb_push(0, 12'h002, '0));
+    list.push_back(ahb_push(1, REG_CTRL, 32'h1));
+    list.push_back(ahb_push(0, REG_CTRL, '0));
+    foreach (list[i]) ahb_wait(list[i]);
+    if (!list[0].error || list[1].error || !list[2].error || list[3].error || list[4].error || !list[5].error
+        || list[6].error || list[7].error)
+      fail("wrong responses in a mix of ERROR and OKAY transfers");
+    if (list[1].rdata != ID_VALUE || list[4].rdata != 32'h0 || list[7].rdata != 32'h1)
+      fail($sformatf("wrong data around ERROR responses: ID %08h CTRL %08h %08h", list[1].rdata, list[4].rdata,
+                     list[7].rdata));
+
+    note("CTRL.BC8_EN both ways");
+    ready_mode = READY_HIGH;
+    for (int round = 0; round < 3; round++) begin
+      set_bc8(round != 1);
+      for (int i = 0; i < 4; i++) begin
+        flit = new_flit();
+        flit.partial(distinct_line(), new_tag(), MASK_LOW, random_line());
+        flit.partial(distinct_line(), new_tag(), MASK_HIGH, random_line());
+        flit.read(distinct_line(), new_tag());
+        send(flit);
+        flit = new_flit();
+        flit.write(distinct_line(), new_tag(), random_line());
+        flit.partial(distinct_line(), new_tag(), enables_of(EN_HIGH_BUT_ONE), random_line());
+        flit.read(distinct_line(), new_tag());
+        flit.read(distinct_line(), new_tag());
+        flit.read(distinct_line(), new_tag());
+        flit.read(distinct_line(), new_tag());
+        send(flit);
+        flit = new_flit();
+        flit.partial(distinct_line(), new_tag(), enables_of(EN_LOW_BUT_ONE), random_line());
+        flit.partial(distinct_line(), new_tag(), enables_of(EN_LOW_AND_ONE), random_line());
+        flit.read(distinct_line(), new_tag());
+        flit.read(distinct_line(), new_tag());
+        flit.read(distinct_line(), new_tag());
+        send(flit);
+      end
+      drain($sformatf("BC8_EN %0d", round != 1));
+      expect_read(REG_CTRL, {31'd0, round != 1}, "CTRL");
+    end
+    check_counters("after BC8_EN both ways");
+
+    note("snapshot holds until the next one");
+    reg_read(REG_FLITS, flits_before, error);
+    make_pool(4);
+    ready_mode = READY_DROPS;
+    for (int i = 0; i < 8; i++)
+      send(random_flit(3, 2, 2, 1, 10));
+    drain("traffic after the snapshot");
+    expect_read(REG_FLITS, flits_before, "FLITS before a new snapshot");
+    transfer = ahb_push(1, REG_SNAP, 32'h0);
+    snap_status = ahb_push(0, REG_STATUS, '0);
+    snap_second = ahb_push(1, REG_SNAP, 32'h1);
+    ahb_wait(snap_second);
+    if (snap_status.error || snap_status.rdata[2] != 1'b1)
+      fail($sformatf("STATUS reads %08h right after SNAP was written, expected SNAP_BUSY", snap_status.rdata));
+    if (transfer.error || snap_second.error)
+      fail("SNAP write got ERROR");
+    for (int i = 0; i < 20; i++) begin
+      transfer = ahb_push(0, REG_SNAP, '0);
+      ahb_wait(transfer);
+      if (!transfer.rdata[0])
+        break;
+    end
+    if (transfer.rdata[0] || transfer.done_cycle - snap_second.done_cycle > 17)
+      fail("a second SNAP write while BUSY extended the snapshot");
+    check_counters("after the second snapshot");
+    expect_read(REG_STATUS, 32'h0, "STATUS when idle");
+  endtask
+
+  task automatic run_workload();
+    tb_flit flit;
+    tb_flit spaced[$];
+    tb_flit sustained[$];
+    int worst;
+    int figure;
+    longint cycles;
+    int per_mille;
+    ready_mode = READY_HIGH;
+
+    note("spaced flits for the first-line latency");
+    worst = -1000;
+    for (int i = 0; i < 8; i++) begin
+      flit = three_writes();
+      spaced.push_back(flit);
+      send(flit);
+      drain("spaced flit");
+      figure = first_line_cycles(flit);
+      if (figure > worst)
+        worst = figure;
+      lclk_cycles(5 + 3 * i);
+    end
+    $display("FIGURE first_line_lclk_cycles %0d", worst);
+    if (worst > 8)
+      fail($sformatf("first line %0d lclk cycles after the last beat beyond the crossing, limit 8", worst));
+
+    note("backlog with mc_cmd_ready low, then one line per mclk cycle");
+    ready_mode = READY_LOW;
+    for (int i = 0; i < 60; i++)
+      send(three_writes());
+    wait_stall("backlog", 200);
+    link_hold = 1;
+    @(posedge mclk);
+    rate_done = 0;
+    rate_cycles = 0;
+    rate_commands = 0;
+    rate_armed = 1;
+    ready_mode = READY_HIGH;
+    while (!rate_done)
+      @(posedge mclk);
+    per_mille = rate_cycles == 0 ? 0 : rate_commands * 1000 / rate_cycles;
+    $display("FIGURE mclk_lines_per_mille %0d", per_mille);
+    $display("FIGURE mclk_window_commands %0d", rate_commands);
+    if (per_mille < 1000 || rate_commands < 16)
+      fail($sformatf("%0d commands in %0d mclk cycles after mc_cmd_ready rose, expected one per cycle for at least 16",
+                     rate_commands, rate_cycles));
+    link_hold = 0;
+    drain("backlog", 20.0);
+
+    note("sustained full-line writes");
+    $display("FIGURE workload_start_ns %0d", int'($realtime));
+    for (int i = 0; i < 300; i++) begin
+      flit = three_writes();
+      sustained.push_back(flit);
+      send(flit);
+    end
+    drain("sustained writes", 20.0);
+    $display("FIGURE workload_end_ns %0d", int'($realtime));
+    cycles = sustained[$].last_beat_cycle - sustained[0].first_beat_cycle + 1;
+    per_mille = int'(longint'(4 * sustained.size()) * 1000 / cycles);
+    $display("FIGURE lclk_beats_per_mille %0d", per_mille);
+    if (per_mille < 1000)
+      fail($sformatf("%0d beats took %0d lclk cycles, expected one beat per cycle", 4 * sustained.size(), cycles));
+    check_counters("after the workload");
+  endtask
+
+  // Run selection, reset and verdict
+  initial begin : watchdog
+    real limit;
+    void'($value$plusargs("watchdog_us=%f", watchdog_us));
+    limit = watchdog_us * 1000.0;
+    #(limit);
+    fail($sformatf("watchdog: run %s still going after %0.1f us", test_name, watchdog_us));
+    finishing = 1;
+    $display("BENCH FAIL");
+    $finish;
+  end
+
+  initial begin : main
+    int seed;
+    seed = 1;
+    trace = $test$plusargs("trace");
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "slots";
+    if ($value$plusargs("seed=%d", seed))
+      void'($urandom(seed));
+    $display("[0.000 ns] %s: lclk %0.3f ns, mclk %0.3f ns, hclk %0.3f ns", test_name, lclk_period, mclk_period,
+             hclk_period);
+
+    // Assert the resets with an edge, release them apart, the AHB one on its own
+    #0.2;
+    lrst_n = 0;
+    mrst_n = 0;
+    #(12.0 * lclk_period);
+    mrst_n = 1;
+    #(3.3);
+    lrst_n = 1;
+    wait_path_up("first reset");
+    while (!ahb_hresetn)
+      @(posedge hclk);
+    note("out of reset");
+
+    case (test_name)
+      "slots": run_slots();
+      "malformed": run_malformed();
+      "merge": run_merge();
+      "cases": run_cases();
+      "full": run_full();
+      "ready": run_ready();
+      "dense": run_dense();
+      "lrst": run_lrst();
+      "mrst": run_mrst();
+      "hrst": run_hrst();
+      "regs": run_regs();
+      "workload": run_workload();
+      default: fail($sformatf("no run named %s", test_name));
+    endcase
+
+    ready_mode = READY_HIGH;
+    drain("end of run");
+    if (!finishing) begin
+      note($sformatf("%0d commands checked, %0d flits sent", commands_taken, flit_serial));
+      finishing = 1;
+      if (errors == 0)
+        $display("BENCH PASS");
+      else
+        $display("BENCH FAIL");
+      $finish;
+    end
+  end
+
+endmodule
