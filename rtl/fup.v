@@ -148,7 +148,6 @@ module fup #(
   wire [1:0]   win_head_write;
   wire [3:0]   win_carried;
   wire [3:0]   win_first;
-  wire [3:0]   win_second;
   wire [3:0]   win_data_slot;
   wire [7:0]   win_data_index;
   wire [3:0]   win_be_slot;
@@ -176,7 +175,6 @@ module fup #(
     .win_head_write (win_head_write),
     .win_carried    (win_carried),
     .win_first      (win_first),
-    .win_second     (win_second),
     .win_data_slot  (win_data_slot),
     .win_data_index (win_data_index),
     .win_be_slot    (win_be_slot),
@@ -246,7 +244,6 @@ module fup #(
     .win_head_write (win_head_write),
     .win_carried    (win_carried),
     .win_first      (win_first),
-    .win_second     (win_second),
     .win_data_slot  (win_data_slot),
     .win_data_index (win_data_index),
     .win_be_slot    (win_be_slot),
