@@ -27,6 +27,14 @@ export FLOW_DIR FLOW_TOP FLOW_SDC PLATFORM_DIR SS_LIB_FILES FF_LIB_FILES MACRO_L
   MACRO_LEF_FILES RC_FILE THREADS
 
 PLACED_DEF = $(FLOW_DIR)/fup_placed.def
+ROUTED_DEF = $(FLOW_DIR)/fup_routed.def
+
+# Pictures come from the open timer's viewer, which reads the DEF
+IMAGE = QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/image.tcl
+
+# The router's result depends on its thread count
+ROUTE_THREADS ?= 8
+export ROUTE_THREADS
 
 FLOW_STAGES = floorplan pins macros pdn scan_swap gpl scan_stitch dpl
 FLOW_COMMON = flow/flow.mk flow/load.tcl $(FLOW_SDC) $(FLOW_SDC_PARTS)
@@ -54,7 +62,7 @@ define flow_stage
 	fi
 endef
 
-.PHONY: synth place cts $(FLOW_STAGES)
+.PHONY: synth place cts grt drt route gds layout $(FLOW_STAGES)
 
 synth:
 	$(call flow_stage,synth,$(SYNTH_SCRIPT) $(FLOW_RTL) $(FLOW_SDC) $(FLOW_SDC_PARTS) flow/flow.mk,\
@@ -83,14 +91,64 @@ scan_stitch: gpl
 
 dpl: scan_stitch
 	$(call flow_stage,dpl,$(FLOW_DIR)/scan_stitch.digest flow/dpl.tcl flow/image.tcl $(FLOW_COMMON),\
-	  $(PNR) flow/dpl.tcl && QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/image.tcl,\
+	  $(PNR) flow/dpl.tcl && IMAGE_DEF=$(PLACED_DEF) IMAGE_PNG=$(FLOW_DIR)/fup_placed.png $(IMAGE),\
 	  $(FLOW_DIR)/dpl.odb)
 
 place: dpl
 
 # Clock trees, routing and layout
+FLOW_REPORT = flow/offsets.tcl flow/clock_offsets.tsv flow/report.tcl
+
 cts: dpl
-	$(call flow_stage,cts,$(FLOW_DIR)/dpl.digest flow/cts.tcl flow/offsets.tcl flow/clock_offsets.tsv flow/report.tcl $(FLOW_COMMON),$(PNR) flow/cts.tcl,$(FLOW_DIR)/cts.odb)
+	$(call flow_stage,cts,$(FLOW_DIR)/dpl.digest flow/cts.tcl $(FLOW_REPORT) $(FLOW_COMMON),$(PNR) flow/cts.tcl,$(FLOW_DIR)/cts.odb)
+
+grt: cts
+	$(call flow_stage,grt,$(FLOW_DIR)/cts.digest flow/grt.tcl $(FLOW_REPORT) $(FLOW_COMMON),$(PNR) flow/grt.tcl,$(FLOW_DIR)/grt.odb)
+
+drt: grt
+	$(call flow_stage,drt,$(FLOW_DIR)/grt.digest flow/drt.tcl flow/image.tcl $(FLOW_REPORT) $(FLOW_COMMON),\
+	  $(PNR) flow/drt.tcl && IMAGE_DEF=$(ROUTED_DEF) IMAGE_PNG=$(FLOW_DIR)/fup_routed.png $(IMAGE),\
+	  $(FLOW_DIR)/drt.odb)
+
+route: drt
+
+# GDS merge with the kit's cells
+# The register files have no drawn layout, so their cells are left empty.
+ROUTED_GDS = $(FLOW_DIR)/fup.gds
+CELL_GDS_FILES = $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+GDS_ALLOW_EMPTY = fakeregfile_*
+export CELL_GDS_FILES GDS_ALLOW_EMPTY
+
+gds: drt
+	$(call flow_stage,gds,$(FLOW_DIR)/drt.digest flow/gds.py $(FLOW_COMMON),\
+	  klayout -zz -r flow/gds.py -rd def_file=$(ROUTED_DEF) -rd gds_out=$(ROUTED_GDS),$(ROUTED_GDS))
+
+layout: gds
+
+# Hand-off views
+# Liberty and SPEF for each corner, each from a session with that corner alone, and the SDC of
+# both modes as read on the routed tree.
+VIEWS_DIR = build/views
+VIEW_CORNERS = slow:_SS_ typical:_TT_ fast:_FF_
+export VIEWS_DIR
+
+.PHONY: views
+views: gds
+	@mkdir -p $(VIEWS_DIR) $(FLOW_DIR)/logs
+	@for entry in $(VIEW_CORNERS); do \
+	  corner=$${entry%%:*}; tag=$${entry#*:}; \
+	  echo "views: $$corner Liberty and SPEF, log in $(FLOW_DIR)/logs/views_$$corner.log"; \
+	  VIEW_CORNER=$$corner VIEW_LIB_TAG=$$tag $(PNR) flow/views.tcl > $(FLOW_DIR)/logs/views_$$corner.log 2>&1 \
+	    || { tail -n 20 $(FLOW_DIR)/logs/views_$$corner.log; exit 1; }; \
+	done
+	@for mode in func shift; do \
+	  echo "views: $$mode constraints, log in $(FLOW_DIR)/logs/views_$$mode.log"; \
+	  VIEW_CORNER=slow VIEW_LIB_TAG=_SS_ VIEW_MODE=$$mode $(PNR) flow/views.tcl > $(FLOW_DIR)/logs/views_$$mode.log 2>&1 \
+	    || { tail -n 20 $(FLOW_DIR)/logs/views_$$mode.log; exit 1; }; \
+	done
+	cp $(ROUTED_GDS) $(VIEWS_DIR)/fup.gds
+	@ls $(VIEWS_DIR)
+	@echo "views: written to $(VIEWS_DIR)"
 
 # Equivalence of the placed netlist with the RTL
 EQUIV_DIR = $(FLOW_DIR)/equiv

@@ -8,8 +8,20 @@ read_lef $::env(TECH_LEF)
 foreach lef [concat $::env(CELL_LEF_FILES) $::env(MACRO_LEF_FILES)] {
   read_lef $lef
 }
-foreach lib [concat $::env(SS_LIB_FILES) $::env(MACRO_LIB_FILES)] {
-  read_liberty $lib
+# Stages after placement set flow_corners to {slow fast} before this file, so that repairs see
+# both corners at once. The register files have a typical view only, which serves both.
+if {[info exists flow_corners]} {
+  define_corners {*}$flow_corners
+  foreach lib [concat $::env(SS_LIB_FILES) $::env(MACRO_LIB_FILES)] {
+    read_liberty -corner slow $lib
+  }
+  foreach lib [concat $::env(FF_LIB_FILES) $::env(MACRO_LIB_FILES)] {
+    read_liberty -corner fast $lib
+  }
+} else {
+  foreach lib [concat $::env(SS_LIB_FILES) $::env(MACRO_LIB_FILES)] {
+    read_liberty $lib
+  }
 }
 
 # Keep the fractional drive strengths (xp, x1p) out of repairs, as in synthesis, to ease routing.

@@ -35,8 +35,21 @@ if {[llength $flit_macros] != 8 || [llength $stage_macros] != 9} {
 # macro starts on a site.
 # Rows are taken in steps of eight (2.16 um), the least step that also puts every macro pin on
 # an M4 track.
+#
+# Each macro also starts on a site whose index gives a fixed phase against the M5 tracks
+# (0.048 um pitch, from a core edge on the track grid). The router reaches the edge pins by an
+# M5 track just outside the macro, and where that track fell 0.042 to 0.048 um from the edge it
+# left hundreds of M4 faults. Site index 3 modulo 8 for R0 and 6 for MY put the nearest track
+# 0.006 and 0.016 um outside the pin edge, which the router passes by for the next one.
 set halo 1.0
 set channel 10.0
+proc on_phase {x phase} {
+  set site [expr {int(ceil(($x - $::core_left) / $::site_width - 1e-6))}]
+  while {$site % 8 != $phase} {
+    incr site
+  }
+  expr {$::core_left + $site * $::site_width}
+}
 proc place_row {macros y} {
   set width [ord::dbu_to_microns [[[lindex $macros 0] getMaster] getWidth]]
   set count [llength $macros]
@@ -49,12 +62,14 @@ proc place_row {macros y} {
     set inst [lindex $macros $index]
     set x [expr {$::core_left + ceil(($x - $::core_left) / $::site_width - 1e-6) * $::site_width}]
     if {$index % 2 == 0 && $index + 1 < $count} {
+      set x [on_phase $x 6]
       place_macro -macro_name [$inst getName] -location [list $x $y] -orientation MY -exact
       set x [expr {$x + $width + $::channel}]
     } else {
       if {$index % 2 == 0} {
         set x [expr {$::core_left + ceil(($x + $::channel - $::core_left) / $::site_width - 1e-6) * $::site_width}]
       }
+      set x [on_phase $x 3]
       place_macro -macro_name [$inst getName] -location [list $x $y] -orientation R0 -exact
       set x [expr {$x + $width}]
     }
@@ -107,7 +122,10 @@ puts "macros: [llength $placed] placed, inside the core, on the grid, without ov
 
 # Cut rows and place taps
 # ASAP7 needs a tap within 30 um of every cell, and the rows stop a halo short of each macro.
+# Beside the pin columns the rows stop 2 um short, because cells within 1 um of the pins left
+# the router hundreds of M4 spacing faults there.
+set pin_side_halo 2.0
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
-  -halo_width_x $halo -halo_width_y $halo
+  -halo_width_x $pin_side_halo -halo_width_y $halo
 
 write_db $flow_dir/macros.odb

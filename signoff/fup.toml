@@ -5,7 +5,8 @@ design = "design.json"
 
 [files]
 synth = "build/flow/synth/fup.v"
-def = "build/flow/fup_placed.def"
+def = "build/flow/fup_routed.def"
+gds = "build/flow/fup.gds"
 
 # Functional mode first, as the main one
 [[mode]]
@@ -30,9 +31,11 @@ lib = { slow = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_64x64.lib", typi
 model = ["tb/models/fakeregfile_64x64.v"]
 
 # Supply feeds
-# The block is fed from above through bumps on a 50 um lattice, VDD and VSS alternating, each
-# landing on the nearest M7 strap of its net. The points sit on the straps of the present die
-# (VSS at x = 3.24 + 10.8k um, VDD at x = 4.328 + 10.8k um) and move with it.
+# The block has no bumps of its own. It is assumed to be fed from the chip's grid above at points
+# about 50 um apart, VDD and VSS alternating, three rows (y = 20, 70 and 120 um) of two or
+# three points each. Each point lands on the nearest M7 strap of its net on the routed die
+# (187.0 x 133.65 um): VSS at x = 3.24 + 10.8k um and VDD at x = 4.328 + 10.8k um. A new
+# outline or strap pitch moves them.
 [power]
 sources.VDD = [["M7", 25.928, 20.0], ["M7", 25.928, 120.0], ["M7", 79.928, 70.0], ["M7", 123.128, 20.0], ["M7", 123.128, 120.0], ["M7", 177.128, 70.0]]
 sources.VSS = [["M7", 24.840, 70.0], ["M7", 78.840, 20.0], ["M7", 78.840, 120.0], ["M7", 122.040, 70.0], ["M7", 176.040, 20.0], ["M7", 176.040, 120.0]]
