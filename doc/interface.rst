@@ -104,7 +104,10 @@ The link layer is reset by lrst_n together with the block. Because the block
 sees lrst_n through a synchronizer, lk_flit_ready can still be high in the
 first lclk cycles of a short lrst_n pulse. After lrst_n the link layer must
 therefore start its first flit only once it has seen lk_flit_ready low and
-then high again. lk_flit_ready is low from the fourth lclk edge after lrst_n
+then high again. For the same reason a credit pulse can still come in those
+cycles for a flit received before the reset: the link layer ignores
+lk_credit_return from the fall of lrst_n until it sees lk_flit_ready low. No
+pulse comes after that until the block has received a flit again. lk_flit_ready is low from the fourth lclk edge after lrst_n
 falls until the request path leaves reset, at least 8 lclk cycles later (see
 Resets).
 

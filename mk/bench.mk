@@ -1,6 +1,6 @@
 # Top-level testbench
 
-BENCH_DIR := build/bench
+BENCH_DIR ?= build/bench
 BENCH_JSON = python3 -c 'import json, sys; bench = json.load(open("design.json")); $(1)'
 
 BENCH_TOP := $(shell $(call BENCH_JSON,print(bench["bench"]["top"])))
@@ -17,8 +17,9 @@ BENCH_TESTS ?=
 BENCH_LIST = $(call BENCH_JSON,wanted = [name for name in "$(BENCH_TESTS)".split(",") if name]; \
   [print(args) for args in (["+test=" + name for name in wanted] or bench["bench"]["plusargs"])])
 
+BENCH_BUILD_JOBS ?= 4
 BENCH_VERILATOR_FLAGS := --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
-  --timescale 1ns/1ps --x-assign unique --x-initial unique -O1 --build-jobs 4
+  --timescale 1ns/1ps --x-assign unique --x-initial unique -O1 --build-jobs $(BENCH_BUILD_JOBS)
 
 # Judge one log: exit status, then the last line that the simulator itself did not print
 BENCH_VERDICT = verdict=$$(grep -v -E '^(- |FIGURE |[a-z]+: (warning|note)|\s*$$)' $$log | tail -n 1); \

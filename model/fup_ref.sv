@@ -200,10 +200,11 @@ package fup_ref_pkg;
       return lines[key];
     endfunction
 
-    // Mark requests not yet served as possibly lost in a reset
+    // Mark requests not yet served as lost, though still sendable until the deadline
     function void begin_reset(realtime deadline);
+      if (!reset_open || !lost_deadline.exists(epoch) || deadline < lost_deadline[epoch])
+        lost_deadline[epoch] = deadline;
       reset_open = 1;
-      lost_deadline[epoch] = deadline;
       foreach (order[i])
         if (order[i].epoch == epoch && !order[i].seen)
           order[i].lost = 1;

@@ -97,8 +97,12 @@ package fup_tb_pkg;
     endfunction
 
     function void make_room(int count);
-      if (next_slot + count > 16)
-        $fatal(1, "bench: flit %0d has no room for %0d slots from slot %0d", serial, count, next_slot);
+      if (next_slot + count > 16) begin
+        $display("ERROR at %0.3f ns: bench: flit %0d has no room for %0d slots from slot %0d", $realtime, serial,
+                 count, next_slot);
+        $display("BENCH FAIL");
+        $finish;
+      end
     endfunction
 
     function void header(int kind, bit [45:0] addr, bit [15:0] tag);
@@ -330,7 +334,14 @@ module fup_tb;
     end
   endfunction
 
+  function automatic void print_figure(string name, longint value);
+    if (!finishing)
+      $display("FIGURE %s %0d", name, value);
+  endfunction
+
   function automatic void note(string what);
+    if (finishing)
+      return;
     $display("[%0.3f ns] %s: %s", $realtime, test_name, what);
   endfunction
 
@@ -481,6 +492,8 @@ module fup_tb;
   longint lclk_cycle = 0;
   longint last_credit_cycle = 0;
   longint ready_rise_cycle = 0;
+  longint first_offer_cycle = 0;
+  longint link_rearm_cycle = -1;
   longint first_beat_after_reset = -1;
 
   assign lk_flit_valid = link_valid & lrst_n;
@@ -489,28 +502,52 @@ module fup_tb;
   int lpath = PATH_START;
   int lpath_count = 0;
   int lpath_released = 0;
-  int lpath_limit = 3;
+  longint lpath_deadline = 0;
+  int lpath_limit = 0;
+  string lpath_cause = "";
+  bit lpath_reported = 0;
   bit lpath_event = 0;
   bit lpath_link_reset = 0;
   int path_resets = 0;
-  realtime lrst_time = -1000.0;
-  realtime mrst_time = -1000.0;
 
-  function automatic void request_path_reset(int fall_limit, bit link_reset);
+  // Latest mclk edge at which mc_cmd_valid may still be high after a reset
+  bit mc_quiet = 0;
+  bit mc_quiet_reported = 0;
+  longint mc_deadline = 0;
+  int mc_limit = 0;
+  string mc_cause = "";
+
+  // The link waits for lk_flit_ready low and then high after lrst_n
+  bit link_rearm = 0;
+  bit link_seen_low = 0;
+
+  // Each bound counts the clock edges after the reset input falls, and the earliest bound wins
+  function automatic void request_path_reset(string cause, int lclk_limit, int mclk_limit, bit link_reset);
+    if ((lpath == PATH_RUN && !lpath_event) || lclk_cycle + lclk_limit < lpath_deadline) begin
+      lpath_deadline = lclk_cycle + lclk_limit;
+      lpath_limit = lclk_limit;
+      lpath_cause = cause;
+    end
     lpath_event = 1;
     if (lpath == PATH_RUN)
       lpath_link_reset = 0;
     lpath_link_reset |= link_reset;
-    if (lpath == PATH_RUN || fall_limit > lpath_limit)
-      lpath_limit = fall_limit;
-    model.begin_reset($realtime + 4.0 * lclk_period + 6.0 * mclk_period);
+    if (!mc_quiet || mclk_cycle + mclk_limit < mc_deadline) begin
+      mc_deadline = mclk_cycle + mclk_limit;
+      mc_limit = mclk_limit;
+      mc_cause = cause;
+    end
+    mc_quiet = 1;
+    mc_quiet_reported = 0;
+    model.begin_reset($realtime + mclk_limit * mclk_period);
   endfunction
 
   always @(negedge lrst_n) begin
     if (trace)
       $display("[%0.3f ns] lrst_n asserted", $realtime);
-    lrst_time = $realtime;
-    request_path_reset(4, 1);
+    link_rearm = 1;
+    link_seen_low = 0;
+    request_path_reset("lrst_n", 4, 12, 1);
   end
 
   always @(posedge lrst_n or posedge mrst_n)
@@ -520,8 +557,7 @@ module fup_tb;
   always @(negedge mrst_n) begin
     if (trace)
       $display("[%0.3f ns] mrst_n asserted", $realtime);
-    mrst_time = $realtime;
-    request_path_reset(10, 0);
+    request_path_reset("mrst_n", 12, 6, 0);
   end
 
   function automatic void deliver(tb_flit flit);
@@ -545,6 +581,7 @@ module fup_tb;
       if (lpath == PATH_RUN) begin
         lpath = PATH_FALLING;
         lpath_count = 0;
+        lpath_reported = 0;
       end
     end
     if (trace && lk_flit_ready !== ready_seen)
@@ -574,8 +611,11 @@ module fup_tb;
             flits_cut++;
         end else begin
           lpath_count++;
-          if (lpath_count == lpath_limit)
-            fail($sformatf("lk_flit_ready still high %0d lclk cycles after a reset was asserted", lpath_count));
+          if (lclk_cycle > lpath_deadline && !lpath_reported) begin
+            lpath_reported = 1;
+            fail($sformatf("lk_flit_ready high after lclk edge %0d from the fall of %s, expected low from edge %0d",
+                           lclk_cycle - 1 - lpath_deadline + lpath_limit, lpath_cause, lpath_limit));
+          end
         end
       end
       default: begin
@@ -591,6 +631,7 @@ module fup_tb;
           ready_stalls = 0;
           flits_loose = link_active && link_beat > 0;
           ready_rise_cycle = lclk_cycle;
+          first_offer_cycle = lclk_cycle + link_rearm;
           first_beat_after_reset = -1;
         end else begin
           lpath_count++;
@@ -602,6 +643,16 @@ module fup_tb;
         end
       end
     endcase
+
+    // Rearm the link after lrst_n once lk_flit_ready was low and then high
+    if (link_rearm) begin
+      if (lk_flit_ready === 1'b0) begin
+        link_seen_low = 1;
+      end else if (lk_flit_ready === 1'b1 && link_seen_low) begin
+        link_rearm = 0;
+        link_rearm_cycle = lclk_cycle;
+      end
+    end
 
     if (!lrst_n) begin
       // The link layer is reset with the block
@@ -623,6 +674,8 @@ module fup_tb;
         if (first_beat_after_reset < 0)
           first_beat_after_reset = lclk_cycle;
         if (link_beat == 0) begin
+          if (lpath == PATH_RUN)
+            mc_quiet = 0;
           if (credits <= 0)
             fail("bench: the link started a flit without a credit");
           credits--;
@@ -663,12 +716,12 @@ module fup_tb;
         fail($sformatf("lk_credit_return is %b", lk_credit_return));
       end
 
-      // Next beat to offer
-      if (!link_active && !link_hold && link_queue.size() > 0 && credits > 0) begin
+      // Next beat to offer, the first after lrst_n without its pause
+      if (!link_active && !link_hold && !link_rearm && link_queue.size() > 0 && credits > 0) begin
         link_flit = link_queue.pop_front();
         link_active = 1;
         link_beat = 0;
-        link_wait = link_flit.pause[0];
+        link_wait = lclk_cycle == link_rearm_cycle ? 0 : link_flit.pause[0];
       end
       if (link_active && link_wait == 0) begin
         link_valid <= 1;
@@ -718,7 +771,7 @@ module fup_tb;
   endfunction
 
   function automatic bit resets_quiet();
-    return lrst_n && mrst_n && !lpath_event && lpath == PATH_RUN;
+    return lrst_n && mrst_n && !lpath_event && lpath == PATH_RUN && mclk_cycle > mc_deadline + 1;
   endfunction
 
   always @(posedge mclk) begin : memory_controller
@@ -736,11 +789,12 @@ module fup_tb;
                   || $isunknown(mc_wmask)))
       fail("mc_ command fields unknown while mc_cmd_valid is high");
 
-    // Nothing offered while a request-path reset is asserted
-    if (valid && !mrst_n && $realtime - mrst_time > 3.0 * mclk_period)
-      fail("mc_cmd_valid high while mrst_n is asserted");
-    if (valid && !lrst_n && $realtime - lrst_time > 3.0 * lclk_period + 4.0 * mclk_period)
-      fail("mc_cmd_valid high while lrst_n is asserted");
+    // Nothing offered from the reset's bound until the link sends again
+    if (valid && mc_quiet && mclk_cycle > mc_deadline && !mc_quiet_reported) begin
+      mc_quiet_reported = 1;
+      fail($sformatf("mc_cmd_valid high after mclk edge %0d from the fall of %s, expected low from edge %0d (tag %04h)",
+                     mclk_cycle - 1 - mc_deadline + mc_limit, mc_cause, mc_limit, mc_cmd_tag));
+    end
 
     // Command held while not taken
     if (previous_valid && !previous_ready && resets_quiet()) begin
@@ -814,6 +868,7 @@ module fup_tb;
   logic other_active = 0;
   logic other_ready = 1;
   longint hclk_cycle = 0;
+  bit ahb_reset_sampled = 0;
 
   assign ahb_hready = other_active ? other_ready : ahb_hreadyout;
 
@@ -914,9 +969,14 @@ module fup_tb;
 
   always @(posedge hclk) begin : ahb_master
     hclk_cycle++;
+
+    // Reset values from the first edge that samples ahb_hresetn low
+    if (ahb_reset_sampled && (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0))
+      fail($sformatf("ahb_hreadyout %b ahb_hresp %b after an hclk edge with ahb_hresetn low", ahb_hreadyout,
+                     ahb_hresp));
+    ahb_reset_sampled = !ahb_hresetn;
+
     if (!ahb_hresetn) begin
-      if (hclk_cycle > 2 && (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0))
-        fail($sformatf("ahb_hreadyout %b ahb_hresp %b while ahb_hresetn is low", ahb_hreadyout, ahb_hresp));
       if (ahb_reset_left > 0) begin
         ahb_reset_left--;
       end else begin
@@ -1093,7 +1153,8 @@ module fup_tb;
       if ($realtime - start > limit_us * 1000.0) begin
         fail($sformatf("%s: not drained after %0.1f us: %0d flits queued, %0d of 32 credits, %0d requests without a command",
                        what, limit_us, link_queue.size() + link_active, credits, model.pending()));
-        model.show_pending(8);
+        if (!finishing)
+          model.show_pending(8);
         return;
       end
     end
@@ -1455,6 +1516,117 @@ module fup_tb;
     drain($sformatf("W1 W2 with W2's data in beat 2 after a pause (%0d, 20, %0d)", before_1, before_3));
   endtask
 
+  // Send the flits of one model case under one of seven mc_cmd_ready and pause patterns
+  localparam int CASE_VARIANTS = 7;
+
+  task automatic play_case(tb_flit flits[$], int variant, string what);
+    tb_flit ahead;
+    case (variant)
+      0: ready_mode = READY_HIGH;
+      3: ready_mode = READY_RANDOM;
+      5: ready_mode = READY_BURSTS;
+      default: ready_mode = READY_LOW;
+    endcase
+    ready_percent = 50;
+
+    // Fill the command queues with reads, or the table with line writes, ahead of the case
+    if (variant == 4) begin
+      ahead = new_flit();
+      for (int r = 0; r < 15; r++)
+        ahead.read(distinct_line(), new_tag());
+      send(ahead);
+    end
+    if (variant == 6)
+      for (int i = 0; i < 13; i++)
+        send(three_writes());
+
+    foreach (flits[i]) begin
+      if (variant == 3)
+        flits[i].pauses(3, 7, 2);
+      if (variant == 5)
+        flits[i].pauses(0, 20, 0);
+      send(flits[i]);
+    end
+
+    // Release mc_cmd_ready once the link has sent every beat
+    if (ready_mode == READY_LOW) begin
+      while (link_active || link_queue.size() > 0)
+        @(posedge lclk);
+      mclk_cycles(variant == 1 ? 4 : 30);
+      ready_mode = variant == 2 ? READY_ALTERNATE : READY_HIGH;
+    end
+    drain($sformatf("%s, pattern %0d", what, variant));
+  endtask
+
+  task automatic case_reads_before_last_write();
+    tb_flit flits[$];
+    bit [45:0] line_a;
+    note("W1 A, five reads to other lines, W2 A as the last write of one flit");
+    for (int variant = 0; variant < CASE_VARIANTS; variant++) begin
+      line_a = distinct_line();
+      flits.delete();
+      flits.push_back(new_flit());
+      flits[0].write(line_a, new_tag(), random_line());
+      for (int r = 0; r < 5; r++)
+        flits[0].read(distinct_line(), new_tag());
+      flits[0].write(line_a, new_tag(), random_line());
+      play_case(flits, variant, "W1 A, five reads, W2 A");
+    end
+  endtask
+
+  task automatic case_three_writes_two_lines();
+    tb_flit flits[$];
+    bit [45:0] line_a;
+    bit [45:0] line_b;
+    note("W1 A, W2 B, W3 A in one flit");
+    for (int variant = 0; variant < CASE_VARIANTS; variant++) begin
+      line_a = distinct_line();
+      line_b = distinct_line();
+      flits.delete();
+      flits.push_back(new_flit());
+      flits[0].write(line_a, new_tag(), random_line());
+      flits[0].write(line_b, new_tag(), random_line());
+      flits[0].write(line_a, new_tag(), random_line());
+      play_case(flits, variant, "W1 A, W2 B, W3 A");
+    end
+  endtask
+
+  // Beat 0 carries R A in slot 1 and W1 A in slot 2, beat 1 carries them in slots 4 and 5
+  task automatic case_read_write_one_beat();
+    tb_flit flits[$];
+    bit [45:0] line_a;
+    note("W0 A in one flit, then R A and W1 A in one beat of the next");
+    for (int beat = 0; beat < 2; beat++)
+      for (int variant = 0; variant < CASE_VARIANTS; variant++) begin
+        line_a = distinct_line();
+        flits.delete();
+        flits.push_back(new_flit());
+        flits[0].write(line_a, new_tag(), random_line());
+        flits.push_back(new_flit());
+        if (beat == 1)
+          for (int r = 0; r < 3; r++)
+            flits[1].read(distinct_line(), new_tag());
+        flits[1].read(line_a, new_tag());
+        flits[1].write(line_a, new_tag(), random_line());
+        play_case(flits, variant, $sformatf("W0 A, then R A and W1 A in beat %0d", beat));
+      end
+  endtask
+
+  task automatic case_read_between_writes();
+    tb_flit flits[$];
+    bit [45:0] line_a;
+    note("W1 A, R A, W2 A in one flit");
+    for (int variant = 0; variant < CASE_VARIANTS; variant++) begin
+      line_a = distinct_line();
+      flits.delete();
+      flits.push_back(new_flit());
+      flits[0].write(line_a, new_tag(), random_line());
+      flits[0].read(line_a, new_tag());
+      flits[0].write(line_a, new_tag(), random_line());
+      play_case(flits, variant, "W1 A, R A, W2 A");
+    end
+  endtask
+
   task automatic run_cases();
     note("W1 R1 W2 to one line in one flit");
     for (int delay = 0; delay < 14; delay++)
@@ -1470,6 +1642,10 @@ module fup_tb;
     case_paused_second_write(7, 13);
 
     // Counterexamples of the protocol model go below, one task call each
+    case_reads_before_last_write();
+    case_three_writes_two_lines();
+    case_read_write_one_beat();
+    case_read_between_writes();
 
     check_counters("after the review cases");
   endtask
@@ -1607,7 +1783,7 @@ module fup_tb;
           worst = figure;
         lclk_cycles(10 + repeat_index * 7);
       end
-    $display("FIGURE dense_first_line_lclk_cycles %0d", worst);
+    print_figure("dense_first_line_lclk_cycles", worst);
 
     note("header-dense flits back to back");
     ready_mode = READY_DROPS;
@@ -1665,10 +1841,14 @@ module fup_tb;
     lclk_cycles($urandom_range(5, 30));
   endtask
 
+  // After lrst_n the link offers its first beat one cycle after it sees lk_flit_ready rise
   task automatic after_reset(string what);
-    if (first_beat_after_reset >= 0 && first_beat_after_reset != ready_rise_cycle)
-      fail($sformatf("%s: first beat after the reset taken %0d cycles after lk_flit_ready rose", what,
-                     first_beat_after_reset - ready_rise_cycle));
+    if (first_offer_cycle > ready_rise_cycle)
+      while (lclk_cycle <= first_offer_cycle)
+        @(posedge lclk);
+    if (first_beat_after_reset >= 0 && first_beat_after_reset != first_offer_cycle)
+      fail($sformatf("%s: first beat after the reset taken %0d cycles after lk_flit_ready rose, expected %0d", what,
+                     first_beat_after_reset - ready_rise_cycle, first_offer_cycle - ready_rise_cycle));
   endtask
 
   task automatic run_lrst();
@@ -2080,7 +2260,7 @@ module fup_tb;
         worst = figure;
       lclk_cycles(5 + 3 * i);
     end
-    $display("FIGURE first_line_lclk_cycles %0d", worst);
+    print_figure("first_line_lclk_cycles", worst);
     if (worst > 8)
       fail($sformatf("first line %0d lclk cycles after the last beat beyond the crossing, limit 8", worst));
 
@@ -2099,8 +2279,8 @@ module fup_tb;
     while (!rate_done)
       @(posedge mclk);
     per_mille = rate_cycles == 0 ? 0 : rate_commands * 1000 / rate_cycles;
-    $display("FIGURE mclk_lines_per_mille %0d", per_mille);
-    $display("FIGURE mclk_window_commands %0d", rate_commands);
+    print_figure("mclk_lines_per_mille", per_mille);
+    print_figure("mclk_window_commands", rate_commands);
     if (per_mille < 1000 || rate_commands < 16)
       fail($sformatf("%0d commands in %0d mclk cycles after mc_cmd_ready rose, expected one per cycle for at least 16",
                      rate_commands, rate_cycles));
@@ -2108,17 +2288,17 @@ module fup_tb;
     drain("backlog", 20.0);
 
     note("sustained full-line writes");
-    $display("FIGURE workload_start_ns %0d", int'($realtime));
+    print_figure("workload_start_ns", int'($realtime));
     for (int i = 0; i < 300; i++) begin
       flit = three_writes();
       sustained.push_back(flit);
       send(flit);
     end
     drain("sustained writes", 20.0);
-    $display("FIGURE workload_end_ns %0d", int'($realtime));
+    print_figure("workload_end_ns", int'($realtime));
     cycles = sustained[$].last_beat_cycle - sustained[0].first_beat_cycle + 1;
     per_mille = int'(longint'(4 * sustained.size()) * 1000 / cycles);
-    $display("FIGURE lclk_beats_per_mille %0d", per_mille);
+    print_figure("lclk_beats_per_mille", per_mille);
     if (per_mille < 1000)
       fail($sformatf("%0d beats took %0d lclk cycles, expected one beat per cycle", 4 * sustained.size(), cycles));
     check_counters("after the workload");
