@@ -11,7 +11,7 @@ SIGNOFF_OUT = build/signoff-runs
 .PHONY: ci check-function check-early signoff lock
 
 # Run the landing checks
-ci: check-function place equivalence check-floorplan check-early
+ci: check-function place equivalence check-floorplan check-floorplan-bad check-early
 	@echo "ci: all landing checks passed"
 
 # Check lock, design and bench with the sign-off command

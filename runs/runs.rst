@@ -70,3 +70,53 @@ run that decided something.
      - not routed
      - 50,046
      - 8,226
+   * - p06
+     - PENDING_LINES 40, scheduled offsets in the flow (commit 6320ba1)
+     - detailed placement
+     - +27.9 / +242.5 / +886.7
+     - 0
+     - -6.5
+     - not routed
+     - not routed
+     - 50,445
+     - 8,226
+   * - c01
+     - p06
+     - clock trees, hold repair
+     - +21.5 / +227 / +447
+     - 0
+     - +9.9
+     - not routed
+     - not routed
+     - 54,225
+     - not recorded
+   * - g01
+     - c01
+     - global route
+     - +13.1 / +252 / +459
+     - 0
+     - +10
+     - 0 (8 edges over the adjusted capacity)
+     - not routed
+     - 55,482
+     - not recorded
+   * - r01
+     - g01
+     - detailed route
+     - not extracted
+     - not extracted
+     - not extracted
+     - 0
+     - 680
+     - 55,482
+     - not recorded
+   * - r02
+     - g01, macros at a fixed site phase against the M5 tracks
+     - detailed route
+     - +58.6 / +346.7 / +632.8
+     - 0
+     - -30.1
+     - 0
+     - 18
+     - 55,482
+     - not recorded
