@@ -6,13 +6,15 @@ work, by working concrete cases through it: flits and resets cycle by cycle,
 area and pins against the floorplan, and timing budgets across boundaries,
 modes and corners. Each row below is a fault that such a case showed, with the
 change made to the plan and the test or run that covers it. R1 to R11 come from
-that review. R12 to R14 come from a second reading of the changed plan.
+that review and R12 to R14 from a second reading of the changed plan. R15
+records a change of the architecture's free-entry rule that the hazard tracker
+made as built, with the argument that it is safe.
 
-A run name in the last column is a run of the top-level testbench
-(``+test=NAME``). The message model and the cycle model are the Murphi models
-of the hazard rules, described in the design plan, section Verification. Every
-fix is in the plan. R12 is open, because the run that covers it does not exist
-yet.
+In the last column a lower-case name such as ``cases`` is a run of the
+top-level testbench (``+test=cases``), and p01 to r02 are layout runs. The
+message model and the cycle model are the Murphi models of the hazard rules,
+described in the document Hazard protocol models. Every fix is in the plan.
+R12 is open, because no whole sign-off run has been made yet.
 
 .. list-table::
    :header-rows: 1
@@ -66,7 +68,7 @@ yet.
      - Serious
      - Only writes of the flit that allocated an entry merge into it. A line
        write is released only after its data is staged.
-     - merges (one line in consecutive flits, gaps in lk_flit_valid), cycle
+     - cases (one line in consecutive flits, gaps in lk_flit_valid), cycle
        model
    * - R6
      - W1, R1 and W2 to line A in one flit. In the cycle in which W1's entry
@@ -77,7 +79,8 @@ yet.
      - A read leaving the wait queue goes straight into the command FIFO,
        ahead of issue-list releases. A write stalled on it is looked up again
        only in the next cycle.
-     - waits (write, read, write to one line), message model, cycle model
+     - cases (W1 R1 W2 to one line), merge (reads waiting on a small pool),
+       message model, cycle model
    * - R7
      - ahb_hresetn is released synchronously to hclk, and ahb_hreadyout is
        high during reset. A two-flop synchronizer kept the slave in reset for
@@ -85,7 +88,10 @@ yet.
        with OKAY and was lost.
      - Serious
      - ahb_hresetn is timed as an ahb\_ input and resets the slave directly.
-     - hreset (write and read in the first hclk cycle after the reset)
+       The lclk and mclk halves take a copy registered on hclk, because the
+       pin's 2.0 ns budget does not fit the 941 ps bound on a crossing (run
+       p01).
+     - hrst (transfers in the first hclk cycle after the reset)
    * - R8
      - A one-cycle lrst_n pulse is missed by the mclk synchronizer in about a
        quarter of its phases. The lclk half of the command FIFO restarted
@@ -93,7 +99,7 @@ yet.
      - Serious
      - Each domain stretches its synchronized reset to 8 cycles of its own
        clock before it crosses.
-     - lreset, mreset (one-cycle pulses at several phases in mid-traffic)
+     - lrst, mrst (one-cycle pulses at five phases in mid-traffic)
    * - R9
      - OpenSTA passes no clock edge through a clock gate whose test enable is
        held at 1, so the flow repaired no shift hold behind clock gates. A
@@ -114,7 +120,7 @@ yet.
      - Serious
      - The outline is set from the first synthesis and placement. The plan
        derives the expected size from a flip-flop count by unit.
-     - First synthesis (cell count and area), the utilization script
+     - Runs p01 to p06 (cell count and area), the utilization script
    * - R11
      - The lookup loop starts and ends at table registers, so an offset on
        the request registers recovers only the request fan-out and cannot
@@ -123,7 +129,7 @@ yet.
      - The loop closes by logic depth and Vt choice (estimated 850 ps with
        OCV against 913 ps). Offsets are credited only to paths that start or
        end in another group.
-     - Placed timing report of the loop path at SS
+     - Placed timing at SS (lclk worst +27.9 ps, run p06)
    * - R12
      - Shift-mode timing with scan_en held at 1 by case analysis never times
        the scan flip-flops behind clock gates, because OpenSTA passes no edge
@@ -131,9 +137,12 @@ yet.
        gated register loses about 125 ps of hold at FF, and nothing reports
        it.
      - Serious
-     - A project timing run on the final extracted netlist at SS and FF, with
-       the shift clocks and scan_en free.
-     - That timing run. Not built yet, so this row is open.
+     - Sign-off's shift mode times the registers behind such gates, as the
+       sign-off command's own help states for ASAP7 (topic closing). A
+       project timing run is needed only if a sign-off run leaves them
+       untimed.
+     - Sign-off shift mode at SS and FF. Open, because no whole sign-off run
+       has confirmed it yet.
    * - R13
      - mrst_n alone, in the middle of a flit. The request-path reset cleared
        the beat position, so the next beat was decoded as a flit header, and
@@ -143,7 +152,7 @@ yet.
      - The beat position and the credit counts answer to lrst_n alone. The
        rest of a flit in transfer is dropped, and every held credit is
        returned.
-     - mreset
+     - mrst (mrst_n between beats 1 and 2 of a write flit)
    * - R14
      - W1 and W2 of one flit write line A, and W2 merges. The beats pause
        before W2's DATA slots. W2's lookup closes the entry, and W1's last
@@ -153,4 +162,20 @@ yet.
      - Each entry counts the writes whose last DATA slot is not staged yet. A
        line write is complete only when its entry is closed and that count
        is 0.
-     - review (pauses between all beats), cycle model
+     - cases (two writes to one line, pause before the second write's
+       data), cycle model
+   * - R15
+     - The architecture picks a first and a second FREE entry for each pair
+       and stalls a pair with fewer than two. A write header is always the
+       last header of its window, because its DATA slots fill the rest of its
+       beat, so a pair never allocates twice. The second pick is logic that
+       no well-formed flit uses, and a pair with one FREE entry stalled
+       needlessly.
+     - Minor
+     - One free-entry pick, and a pair needs one FREE entry. A write that
+       follows a read of its own line in one pair always waits one cycle, so
+       take never depends on the table compares. Drains are registered, and
+       a lookup in the cycle after the pop already treats the entry as free.
+     - Unit testbench of fup_hazard (full table, lookups in the cycle of a
+       drain, read and write to one line in one pair), cycle model (which
+       keeps the two-entry room rule), merge, cases, full

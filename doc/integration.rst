@@ -45,8 +45,8 @@ block are synchronized. You must keep each clock running while its reset is
 asserted. The block divides no clock and forwards none. Every port is timed
 against the clock pin of its own domain. Each clock has its own tree inside the
 block, with insertion delay up to 350 ps and skew within 80 ps. Some internal
-groups, the macro clock pins among them, are clocked up to 150 ps early by
-design, as the offset table lists. Port registers carry no such offset. The
+groups, the macro clock pins among them, are clocked early by design, by up to
+80 ps, as the offset table lists. Port registers carry no such offset. The
 port budgets count from the mean clock arrival at the port registers, which the
 Liberty view gives for each corner.
 
@@ -68,14 +68,38 @@ these points:
 * mrst_n alone does not touch the link layer. The block returns each held
   credit afterwards, so the link layer must keep counting returns during and
   after it.
-* Either reset puts both request paths in reset, and they leave it within 16
-  lclk cycles of each other. lk_flit_ready stays low until the lclk request
-  path is out of reset, and mc_cmd_valid until the mclk one is.
+* Either reset puts both request paths in reset for at least 8 cycles of each
+  clock, and they leave it within 16 lclk cycles of each other. lk_flit_ready
+  and mc_cmd_valid fall no later than the edge where their request path
+  enters reset, so no beat or command transfers in any reset cycle, and they
+  stay low until that path is out of reset.
 * While a request path is in reset, an access to its registers gets an ERROR
   response. Your software should poll STATUS (bits 0 and 1) after a reset and
   access the lclk and mclk registers only when both bits are 0.
 * ahb_hresetn touches neither request path. A transfer in the first hclk
   cycle after its release is served.
+
+The reset inputs reach the ports through synchronizers, so lk_flit_ready and
+mc_cmd_valid fall a few cycles after a reset input falls:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - lk_flit_ready low at the latest
+     - mc_cmd_valid low at the latest
+   * - lrst_n falls
+     - 4 lclk cycles later
+     - 12 mclk cycles later
+   * - mrst_n falls
+     - 12 lclk cycles later
+     - 6 mclk cycles later
+
+A beat that transfers before the reset reaches lk_flit_ready is lost with the
+rest of the request path. Its credit is returned after mrst_n and written off
+after lrst_n. A command that the memory controller takes before the reset
+reaches mc_cmd_valid has been sent, and no command for a request that the reset
+dropped appears afterwards.
 
 Port timing
 -----------
@@ -144,11 +168,21 @@ block's store. It spends one at the first beat of each flit and must not start
 a flit without a credit. The block returns a credit with a one-cycle pulse on
 lk_credit_return when every slot of the flit has left its store, at most one
 pulse per cycle. lk_flit_ready is low while the lclk request path is in reset
-and high in every other cycle, because the credits already bound the store. A
-beat offered while lk_flit_ready is low is not taken, and you can let the link
-layer start at once after its own reset. The rules for lk_flit_last and for a
-malformed flit are in the interface specification, sections Link layer port and
-Well-formed flits.
+and high in every other cycle, because the credits already bound the store.
+
+Because the block sees lrst_n through a synchronizer, lk_flit_ready can still
+be high, and a credit pulse for a flit from before the reset can still come,
+in the first lclk cycles of a short lrst_n pulse. After lrst_n your link layer
+must therefore:
+
+* start its first flit only once it has seen lk_flit_ready low and then high
+  again,
+* ignore lk_credit_return from the fall of lrst_n until it sees lk_flit_ready
+  low.
+
+No pulse comes after that until the block has received a flit again. The rules
+for lk_flit_last and for a malformed flit are in the interface specification,
+sections Link layer port and Well-formed flits.
 
 Read-return pass-through
 ------------------------
@@ -165,35 +199,33 @@ Scan
 ----
 
 The block has 16 scan chains, from scan_in[i] to scan_out[i], which are
-stitched in the layout. Each chain is clocked by one clock, and the planned
-split is eleven chains on lclk, four on mclk and one on hclk. Shift runs at
+stitched in the layout. Each chain is clocked by one clock. Shift runs at
 100 MHz on all three clocks, with scan_en at 1 and 4.0 ns of input and output
 delay at the scan ports. Clock gates inside take scan_en as their test enable,
 so they pass the clock during shift. In functional use scan_en must be held at
 0, and scan_out carries nothing then. Note that the block is signed off in
 func and shift modes only. A capture cycle at speed is not timed.
 
-The chain map below is filled in from the stitched netlist.
-
-.. list-table:: Chain map (filled in from the stitched netlist)
+.. list-table:: Chain map (stitched netlist of run p06)
    :header-rows: 1
 
    * - Chains
      - Clock
      - Flip-flops per chain
-     - Output inverted
-   * - 11 chains
+   * - 0 to 10
      - lclk
-     - not measured
-     - not measured
-   * - 4 chains
+     - 782 or 783
+   * - 11 to 14
      - mclk
-     - not measured
-     - not measured
-   * - 1 chain
+     - 908 or 909
+   * - 15
      - hclk
-     - not measured
-     - not measured
+     - 461
+
+The scan flip-flops drive QN alone, so each step of a chain inverts. A chain
+of odd length delivers the shifted data inverted at scan_out, and one of even
+length delivers it true. The stitching step lists the flip-flops of each chain
+in order (build/flow/scan_chains.txt), which gives the exact lengths.
 
 Power
 -----
@@ -207,14 +239,16 @@ The block's static IR drop is held to 3% of the supply on each rail (21 mV at
 and 1.2 mW for each staging or enable macro. The drop of your grid down to
 those pins adds to it, so your chip-level budget must leave the block its 3%.
 The block's total power in the sustained write workload is recorded with the
-sign-off results. It is not known before the first routed run.
+sign-off results. It has not been measured yet.
 
 Hand-off views
 --------------
 
-The Makefile builds all views from the routed database. Timing views rest on
-the macros' typical-only Liberty, derated by 10%, and their figures for macro
-paths are estimates.
+``make views`` builds the views from the routed database and writes them to
+build/views. The routed database and the offset table are handed over beside
+them. Timing views rest on the macros' typical-only Liberty, derated by 10%,
+and their figures for macro paths are estimates. No recorded run has built
+the views yet, because runs r01 and r02 stop at detailed routing.
 
 .. list-table::
    :header-rows: 1
@@ -249,9 +283,10 @@ paths are estimates.
      - One
      - Engineering changes and checks on the block's layout
    * - Offset table
-     - One, with measured arrivals
-     - The scheduled clock offsets and the arrivals measured on the routed
-       tree
+     - One
+     - The offset groups with their targets and reasons
+       (flow/clock_offsets.tsv). The arrivals measured on the routed tree are
+       given in the run records.
 
 Flat timing with the netlist and SPEF is more exact than the Liberty view for
 hold across the boundary. Use it for sign-off of the chip where you can.

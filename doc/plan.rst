@@ -8,8 +8,8 @@ so that writes to one line merge and reads wait behind the writes ahead of
 them. Whole lines go to the memory controller on mclk, one command per cycle.
 The memory controller's 544-bit read-return bus passes through the block on
 mclk, and an AHB-Lite slave on hclk carries configuration and counters. The
-block is hardened flat as one level, ``fup``, in the ASAP7 PDK, with 17 SRAM
-macros and about 50,000 standard cells.
+block is hardened flat as one level, ``fup``, in the ASAP7 PDK, with 17
+register-file macros and about 50,000 standard cells.
 
 What you see at the ports and registers is defined in the interface
 specification, and this plan does not repeat it.
@@ -68,18 +68,28 @@ all clocks run at 100 MHz and all ports have 4.0 ns of input and output delay.
 No flip-flop has an asynchronous reset, because the ASAP7 scan flip-flops have
 no reset pin. lrst_n and mrst_n are synchronized by two flip-flops in their own
 domain (fup_sync). The other flip-flops reset synchronously from a synchronized
-reset or, for data that a valid bit qualifies, has no reset. The clocks must
-run while a reset is asserted. The three resets act as follows.
+reset or, for data that a valid bit qualifies, have no reset. The clocks must
+run while a reset is asserted. The latest cycles at which lk_flit_ready and
+mc_cmd_valid fall after each reset input are given in the interface
+specification, section Resets. They follow from the two synchronizer stages,
+the stretch register and, for the other domain, one more synchronizer, with a
+cycle of phase uncertainty at each crossing.
 
 Link reset
 ~~~~~~~~~~
 
 The synchronized lrst_n resets the link-side state of fup_link_in, and nothing
 else resets it: the beat position, the count of flits held (started and not yet
-returned), the count of credit returns due and the discard flag. The same reset
-starts the lclk request-path reset described below. The link layer is reset
-together with the block and starts again with 32 credits. No credit is returned
-for the flits that were lost.
+returned), the count of credit returns due and the discard flag. It also starts
+the lclk request-path reset described below. lk_flit_ready falls one cycle
+after the synchronizer's output rises, and a restart flag keeps the port closed
+until the request-path reset has arrived. Completions in that interval are
+ignored, because the link reset has already written off those flits.
+
+The link layer is reset together with the block and starts again with 32
+credits, and no credit is returned for the flits that were lost. Because the
+block sees lrst_n only through its synchronizer, the link layer follows the
+start-up rules of the interface specification, section Credits.
 
 Memory reset
 ~~~~~~~~~~~~
@@ -97,43 +107,51 @@ framed correctly.
 Request-path reset
 ~~~~~~~~~~~~~~~~~~
 
-Each domain stretches its own synchronized reset to 8 cycles of its own clock
-and sends the stretched reset to the other domain through a synchronizer. The
-request-path reset of a domain rises when it sees either stretched reset and
-lasts at least 8 cycles of its own clock, and longer while either is still
-seen. A domain applies its own stretched reset one cycle after sending it
-across. The far half of each crossing FIFO is then in reset at least one cycle
-before the pointers on the near side return to zero, and it cannot take a
-stale word. Only the stretch of a domain's own reset is sent across, so the two
-domains cannot hold each other in reset.
+Each domain stretches its own synchronized reset to at least 8 cycles of its
+own clock and sends the stretched reset to the other domain through a
+synchronizer. It applies the stretch to itself one cycle after sending it. The
+far half of each crossing FIFO is then in reset at least one cycle before the
+pointers on the near side return to zero, and it cannot take a stale word. A
+reset that arrives from the other domain can be shorter than 8 local cycles,
+so it is held for 8 more cycles of the local clock after it falls. Only the
+stretch of a domain's own reset is sent across, so the two domains cannot hold
+each other in reset.
 
 A pulse of any width, down to one clock cycle, therefore resets both request
 paths for at least 8 cycles of each clock, and both halves of every crossing
 are in reset together for some cycles. The two halves of the command and drain
 FIFOs, the pending-line table and the staging bookkeeping always restart
-together. After a one-cycle pulse of either reset the two request paths leave
-reset within about five lclk cycles of each other, well inside the 16 that the
-interface specification allows (section Resets). The request-path reset clears
-the flit-store pointers, the extractor, the hazard tracker with its queues, the
-staging writer, both FIFOs, the burst builder and the counters of its domain.
-lk_flit_ready and mc_cmd_valid stay low while it lasts.
+together, and the two request paths leave reset within the 16 lclk cycles of
+each other that the interface specification allows. The request-path reset
+clears the flit-store pointers, the extractor, the hazard tracker with its
+queues, the staging writer, both FIFOs, the burst builder and the counters of
+its domain.
+
+lk_flit_ready and mc_cmd_valid are plain flip-flops. Each takes the next state
+of its domain's request-path reset, so it falls at the edge where that reset
+rises and no transfer is accepted in the reset's first cycle. Both stay low
+while the reset lasts.
 
 AHB reset
 ~~~~~~~~~
 
 Because ahb_hresetn is released synchronously to hclk, it is timed as an ahb\_
-input and resets the register block directly, without a synchronizer. A
-transfer in the first hclk cycle after the release is therefore served. Its
-synchronized copies in lclk and mclk reset the lclk and mclk halves of the
-register handshakes, and a snapshot in progress is abandoned. These halves
-answer to the AHB reset alone, and a request-path reset does not break a
-snapshot or a CTRL update in flight.
+input and resets the hclk side of the register block directly, without a
+synchronizer. A transfer in the first hclk cycle after the release is
+therefore served. For the lclk and mclk halves of the register handshakes the
+reset is first registered on hclk, and that register is synchronized into each
+domain. A synchronizer fed straight from the pin would put the port's 2.0 ns
+input budget inside the 941 ps bound on a crossing, which no netlist can meet
+(run p01). The halves leave reset one hclk cycle after the register block, and
+a snapshot in progress is abandoned. They answer to the AHB reset alone, and a
+request-path reset does not break a snapshot or a CTRL update in flight.
 
-Note that a SNAP or CTRL write takes effect at the end of its data phase, at
-least two hclk cycles (8 ns) after the release. The lclk and mclk halves leave
-reset within three cycles of their own clock (3.75 ns at most) and are ready
-for it. The mclk copy of CTRL returns to BC8_EN = 1 on the mclk request-path
-reset and on the AHB reset, and the register block sends CTRL again after each.
+A SNAP or CTRL write takes effect at the end of its data phase, at least one
+hclk cycle after the registered reset falls, and it crosses through the same
+kind of synchronizer. It therefore reaches each half after that half has left
+reset. The mclk copy of CTRL returns to BC8_EN = 1 on the mclk request-path
+reset and on the AHB reset, and it takes the synchronized CTRL level again as
+soon as the reset ends.
 
 Register accesses
 ~~~~~~~~~~~~~~~~~
@@ -171,7 +189,7 @@ fup_sync.
    * - fup_hazard
      - lclk
      - Pending-line table (PENDING_LINES entries), one-cycle lookup, merge or
-       allocate, free-entry pick, issue list, 16-entry wait queue
+       allocate, one free-entry pick, 16-entry issue list, 16-entry wait queue
    * - fup_stage_write
      - lclk write, mclk read
      - Writes line data into eight staging macros with the byte enables as
@@ -194,8 +212,11 @@ fup_sync.
      - all
      - Reset synchronizers, stretches and the request-path resets
 
-PENDING_LINES is a parameter of fup and fup_hazard, 64 by default. The design
-must work at any value from 40 to 64, and entry indices are always 6 bits wide.
+PENDING_LINES is a parameter of fup and fup_hazard, and the block is built with
+40, the default of fup. The design must work at any value from 40 to 64, and
+entry indices are always 6 bits wide. The table costs about 280 placed cells an
+entry. At 64, 48 and 40 entries the design placed 59,031, 52,390 and 50,046
+cells (runs p03, p04 and p05), so 40 comes nearest the planned 50,000.
 
 Memories
 --------
@@ -229,8 +250,7 @@ Memories
 
 The project writes its own simulation models for these macros, because the PDK
 ships no usable one. Their Liberty is typical only (218 ps from clock to read
-data,
-50 ps setup and hold on each input). Sign-off derates them by 10%, which
+data, 50 ps setup and hold on each input). Sign-off derates them by 10%, which
 gives 240 ps from clock to read data in the budgets below, and any figure that
 rests on these views is an estimate.
 
@@ -249,6 +269,11 @@ third header or the end of the beat. Slots in front of the first header belong
 to the write carried in from earlier windows. A window without a header needs
 no lookup, but its slots still pass through the lookup stage to staging.
 
+A write header is always the last header of its window, because the write's
+DATA slots fill the rest of its beat and run into the next. A window therefore
+never holds two write headers, and the pair that the hazard tracker sees is two
+reads, a read then a write, or a single request.
+
 Beat 0 also carries the flit header, and the kinds and the well-formedness
 check are taken from slot 0 in the same cycle. A malformed flit is skipped beat
 by beat, issues nothing and counts in MALFORMED. For each write header the
@@ -258,8 +283,8 @@ lookup closes the flit's OPEN entries.
 The request registers are loaded at the end of the window cycle. The hazard
 tracker answers in the next cycle with take (first request taken, or both). The
 extractor prepares its next state for 0, 1 and 2 taken headers while the lookup
-runs and selects with take at the end, because take is the lookup's latest
-output. When only the first request is taken, the next window starts at the
+runs and selects with take at the end, because take comes late in the
+cycle. When only the first request is taken, the next window starts at the
 second header, and only the slots that belong to taken headers are staged.
 
 DATA slot j of a write goes to staging macros 2j and 2j+1. In one window, two
@@ -288,7 +313,8 @@ closed bit, the line address and a two-bit pending-data counter. The counter
 holds the number of writes looked up for the entry whose last DATA slot is not
 staged yet. It never exceeds 2, because a flit carries at most three writes and
 the first write's data is staged before the third write's header can be looked
-up.
+up. The increment of a lookup and the decrement of the staging writer in the
+same cycle are applied together.
 
 .. list-table::
    :header-rows: 1
@@ -311,15 +337,17 @@ up.
    * - The entry's line write leaves the issue list
      - OPEN, closed, counter 0
      - ISSUED
-   * - The burst builder returns the entry through the drain FIFO
+   * - The drain FIFO returns the entry
      - ISSUED
-     - FREE, and its bit clears in every wait mask
+     - FREE at the end of the cycle after the pop, and its bit clears in
+       every wait mask
 
 The lookup takes one lclk cycle. Both requests of the cycle are compared with
 every entry that is not FREE and with each other. The merge-or-allocate choice
 follows for the first request, then for the second, which sees the first one's
-outcome. The first and second FREE entries are picked from the registered state
-in parallel with the compares. The rules are these:
+outcome. Because a window never holds two write headers, a pair allocates at
+most one entry. A single FREE entry, the lowest in index order, is picked from
+the registered state in parallel with the compares. The rules are these:
 
 * Only writes of the flit that allocated an OPEN entry merge into it. OPEN
   entries always belong to the flit being looked up, because the last write
@@ -332,10 +360,13 @@ in parallel with the compares. The rules are these:
   left. A read or CMP is complete after its lookup. A line write is complete
   only when its entry is closed and the last DATA slot of every write merged
   into it is staged, that is when the counter is 0.
-* A read whose mask is empty leaves the wait queue straight into the command
-  FIFO, ahead of any issue-list release in that cycle. The order between
-  waiting reads is free.
-* A drain in the same cycle as a lookup counts as done for that lookup.
+* A waiting read is released from its registered mask, so it leaves in the
+  cycle after the drain that emptied the mask. It goes straight into the
+  command FIFO, ahead of any issue-list release in that cycle. The order
+  between waiting reads is free.
+* Drains are registered. A lookup in the cycle after the pop already treats
+  the entry as free, so a read does not wait on it, but the entry can be
+  allocated only from the cycle after that.
 
 These rules keep each read behind all earlier writes to its line, keep line
 writes to one line in request order and send each CMP after its line write, as
@@ -346,15 +377,18 @@ Stalls
 
 The extractor is stalled (take is 0 for a request) in these cases:
 
-* The registered counts show fewer than two FREE entries, fewer than two free
-  wait-queue places or fewer than two free issue-list places. Both requests
-  then wait.
-* A write's line has a read in the wait queue, or a read of the same cycle
-  joins the queue for it. The write is looked up again in the cycle after that
-  read has entered the command FIFO, not earlier, so that it cannot overtake
-  the read.
-* The first request is not taken. The second is never taken without the
-  first.
+* The registered counts show no FREE entry, fewer than two free wait-queue
+  places or fewer than two free issue-list places. Both requests then wait.
+* A write's line has a read in the registered wait queue. The write is looked
+  up again in the cycle after that read has entered the command FIFO, not
+  earlier, so that it cannot overtake the read.
+* The second request is a write to the line of a first request that is a
+  read. The write waits one cycle even when the read does not wait, so take
+  never depends on the table compares. If the read waits, the write then finds
+  it in the wait queue.
+* The first request is not taken, or it is a write. The second is never taken
+  without the first, and never behind a write, which a well-formed flit does
+  not present.
 
 No stall can deadlock. Every stall waits for entries to drain. An entry of an
 earlier flit is closed and its data is staged, and it drains as soon as the
@@ -365,27 +399,19 @@ write of the same flit ahead of it in the issue list, and that entry closes
 only when the flit's last write header is looked up. A deadlock therefore needs
 a write to line B, a write to line A, a read of line A and a later write to
 line A in one flit. Three writes and a read take at least 5 + 5 + 1 + 5 = 16
-slots, and a flit has 15, so the case cannot occur. The issue list cannot stay
-full behind such a line write either. Once the earlier flits' commands have
-left, it holds at most the 14 requests of the current flit that come before its
-last write header, which leaves two of its 16 places free.
+slots, and a flit has 15, so the case cannot occur.
 
-Commands
---------
+Two sizes must hold for the last write header to be looked up at all, and the
+cycle model deadlocked when either was too small (Hazard protocol models,
+section Counterexamples):
 
-The burst builder sends the commands in command-FIFO order, one per mclk cycle.
-A read is sent as RD. A line write is classified from its enable row: WR (BL16)
-when all 64 enables are set, WRC_LO or WRC_HI (burst chop) when exactly one
-32-byte half is fully enabled, the other is empty and CTRL.BC8_EN is 1, and WRM
-(masked write) otherwise. A merged write needs no memory access and is sent as
-CMP with its own tag after its line's write. The codes and the values of the
-mc\_ field are in the interface specification, section Memory controller port.
-
-mc_cmd_ready drives the load enable of the mc\_ output registers directly,
-because a registered ready would allow only one command every two mclk cycles.
-Nothing else depends on mc_cmd_ready within the cycle. A holding stage of two
-commands ahead of the output registers keeps the pop decision on registered
-occupancy.
+* The issue list needs two places more than the commands that one flit can
+  queue behind its first line write and ahead of its last write header. That
+  is the line write and at most five reads, so 8 places are needed and 16 are
+  built.
+* The table needs at least four entries, two more than the OPEN entries that
+  one flit can hold ahead of its last write header. PENDING_LINES is at least
+  40.
 
 Pipeline and latency
 --------------------
@@ -508,8 +534,9 @@ Sizes and margins
 Flip-flops
 ~~~~~~~~~~
 
-The count below follows the module interfaces at PENDING_LINES = 64. Counters
-are 32 bits.
+The counts below are those of the placed netlist at PENDING_LINES = 40 (run
+p06). They are the 12,706 scan flip-flops of the chains and the 33 first
+stages of the synchronizers, which stay plain flip-flops. Counters are 32 bits.
 
 .. list-table::
    :header-rows: 1
@@ -518,74 +545,52 @@ are 32 bits.
      - Main registers
      - Flip-flops
    * - fup_link_in
-     - Beat register (520), pointer, link state, two counters
-     - 610
+     - Beat register (513), store pointer, link state, two counters
+     - 605
    * - fup_extractor
-     - Window register (533), request registers (130), kinds and roles, four
+     - Window register (512), request registers (130), slot roles, three
        counters
-     - 910
+     - 947
    * - fup_hazard
-     - Table 64 x 51 (3,264), issue list 16 x 70 (1,120), wait queue 16 x 127
-       (2,032), MERGES
-     - 6,470
+     - Table 40 x 52 (2,080), issue list 16 x 70 (1,120), wait queue
+       16 x 103 (1,648), MERGES
+     - 4,923
    * - fup_stage_write
-     - Staging register (548), carried write context (71)
-     - 630
+     - Staging register (512 data, 64 enables), carried write context
+     - 747
    * - fup_cmd_cdc
      - Command FIFO 16 x 70, drain FIFO 16 x 6, pointers and synchronizers
-     - 1,300
+     - 1,298
    * - fup_burst
-     - Output registers (642), holding stage 2 x 642, six counters
-     - 2,200
+     - Output registers, holding stage of two commands, six counters
+     - 2,211
    * - fup_passthru
      - Two stages of 544
      - 1,088
    * - fup_regs
-     - 13 snapshot registers, lclk and mclk holding registers, response
-     - 900
+     - Snapshot registers, lclk and mclk holding registers, response
+     - 885
    * - fup_reset
-     - Synchronizers and stretch counters
-     - 40
+     - Synchronizers, stretches and holds
+     - 35
    * - Total
      -
-     - about 14,150
+     - 12,739
 
-The lclk domain holds about 10,000 of these, mclk about 3,650 and hclk about
-500. The pending-line count moves the size most. At 40 entries the table loses
-24 x 51 flip-flops and the wait masks 16 x 24, about 1,600 in all, and the
-compare logic shrinks by the same 37%.
+The lclk domain holds 8,625 of these, mclk 3,649 and hclk 465. The table and
+the wait masks grow by 52 and 16 flip-flops for each entry above 40.
 
 Cell area and core
 ~~~~~~~~~~~~~~~~~~
 
-As scan flip-flops (SDFHx1, 0.365 um2) the registers take about 5,150 um2. The
-remaining 36,000 or so cells, at an average of 0.09 um2, add about 3,250 um2,
-so the synthesized scan netlist is near 8,400 um2. Clock trees, hold buffers,
-taps and timing repair are expected to add 8 to 24%, which gives 9,100 to
-10,400 um2 of placed cells (9,700 um2 at the middle).
-
-The macros take 8 x 8.36 x 33.6 + 9 x 8.36 x 28 = 2,247 + 2,107 = 4,354 um2. At
-52% utilization by cells and macros, and 1.4 times as wide as tall, the core
-becomes:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Placed cells
-     - Core area
-     - Core outline
-   * - 9,100 um2
-     - 25,800 um2
-     - 190 x 136 um
-   * - 9,700 um2
-     - 26,900 um2
-     - 194 x 139 um
-   * - 10,400 um2
-     - 28,400 um2
-     - 199 x 142 um
-
-The outline is set from the first synthesis and placement, not from this
-estimate.
+The macros take 8 x 8.36 x 33.6 + 9 x 8.36 x 28 = 2,247 + 2,107 = 4,354 um2.
+The floorplan sizes the core so that the synthesized cells, each flip-flop
+counted as its scan twin, and the macros fill 52% of it. The die adds a
+2.16 um margin on each side and is 1.4 times as wide as it is tall. At
+PENDING_LINES = 40 this gives a die of 187.0 x 133.65 um and a core of
+182.7 x 129.3 um. Placement adds buffers and repair, and the placed design of
+run p06 has 50,445 standard cells with 8,226 um2 of cell area, which fill
+53.3% of the core together with the macros.
 
 Pins
 ~~~~
@@ -593,7 +598,7 @@ Pins
 The north edge carries 1,062 signal pins (516 lk\_, 544 rr_out_data, lclk and
 lrst_n) and the south edge 1,189 (643 mc\_, 544 rr_in_data, mclk and mrst_n).
 At two M5 tracks (96 nm) per pin, the north edge needs 102 um and the south
-edge 114 um of the 194 um core width. The rr\_ pins alone take 52 um at the east
+edge 114 um of the 187 um die width. The rr\_ pins alone take 52 um at the east
 end of both edges. The west edge carries 88 pins (ahb\_ and hclk) on M4 and the
 east edge 33 (scan\_).
 
@@ -604,18 +609,19 @@ An entry is held from its lookup until its drain returns. At full rate that is
 about 10 lclk cycles: two to release, five mclk edges (about five lclk cycles)
 to reach mc\_, and three lclk cycles for the drain to cross back. At 0.75 line
 writes per lclk cycle this keeps about 8 entries busy. The rest of the table
-absorbs stretches of low mc_cmd_ready. 64 entries hold the lines of 21 flits of
-full-line writes, and 40 entries those of 13.
+absorbs stretches of low mc_cmd_ready, and 40 entries hold the lines of 13
+flits of full-line writes.
 
 Hold buffers
 ~~~~~~~~~~~~
 
-Hold buffers must stay under 10% of the standard-cell area, about 970 um2 at
-9,700 um2. The macros need 50 ps of hold on each input, and about 1,900 macro
+Hold buffers must stay under 10% of the standard-cell area, about 820 um2 at
+8,226 um2. The macros need 50 ps of hold on each input, and about 1,900 macro
 inputs are timed (the flit store's 512 mask inputs are tied). At up to five
 small delay buffers an input (0.058 um2 each) that alone would cost about
 560 um2. The early clock offsets on the macros (see Clock trees and scheduled
-offsets) are planned to remove most of it.
+offsets) remove most of it. Hold buffers took 3.5% of the cell area at global
+routing (run g01).
 
 Timing budgets
 ~~~~~~~~~~~~~~
@@ -639,7 +645,7 @@ Timing budgets
      - Early flit-store clock
    * - Staging read into the holding stage
      - 1,212 ps (1,250 - 38) less 240 ps
-     - Early staging rclk
+     - Met without an offset, so the staging rclk target is 0
    * - mc_cmd_ready to the load enables of about 640 mc\_ registers
      - 712 ps (1,250 - 500 - 38), less setup and OCV
      - Buffer tree from the south pin
@@ -651,9 +657,10 @@ Timing budgets
      - One period of the fastest clock
 
 Setup uses the SS corner (0.63 V, 100 C) and hold uses SS and FF, with 5% OCV
-on cells and nets. The lookup loop is the block's critical path. Its estimate
-leaves 63 ps. You should check it after each placement and keep its registers
-close together.
+on cells and nets. The lookup loop was planned as the block's critical path,
+with an estimate that leaves 63 ps. After placement lclk as a whole kept
++27.9 ps (run p06). You should check the loop after each placement and keep
+its registers close together.
 
 Each crossing (Gray pointers, FIFO words read through the mux of the reading
 side, reset stretches, handshake toggles with their held data, CTRL and the
@@ -715,7 +722,7 @@ comes from a flip-flop placed near its pin, and every input except mc_cmd_ready
 and the AHB address phase is registered at its pin. No path runs from an input
 to an output without a flip-flop. The pass-through's middle path, from the
 first stage on the south edge to the second on the north edge, has the whole
-1,212 ps for about 140 um of M7.
+1,212 ps for about 130 um of M7.
 
 IR drop
 ~~~~~~~
@@ -723,12 +730,12 @@ IR drop
 Static drop must stay within 3% of the supply on each rail, 21 mV at the
 typical corner's 0.7 V. The macros count 8 x 2 mW + 9 x 1.2 mW = 26.8 mW, about
 38 mA. The standard cells' share comes from the workload's activity and is not
-known before the first routed run.
+measured yet.
 
 Floorplan
 ---------
 
-The core is a rectangle 1.4 times as wide as it is tall, and signals and power
+The die is a rectangle 1.4 times as wide as it is tall, and signals and power
 use M1 to M7. Data flows north to south:
 
 * The lk\_ port registers and the beat register lie under the north edge, west
@@ -776,68 +783,91 @@ Clock trees and scheduled offsets
 Each clock gets its own tree from its pin, with insertion delay at most 350 ps
 and skew within 80 ps, apart from the endpoint groups below, which get a
 scheduled offset. Each offset has a target of at most 150 ps, and the routed
-tree must meet it within 15 ps. No port register is in an offset group, because
-port budgets count from the mean arrival at the port registers. Clock gates
-(fup_clock_gate) serve the wide register banks that load rarely: the table
-entries, the wait-queue and issue-list words and the FIFO words. The mc\_
-output registers and the pass-through have no clock gate.
+tree must meet it within 15 ps. No port register is in an offset group,
+because port budgets count from the mean arrival at the port registers. The
+104 clock gates (fup_clock_gate) serve the wide register banks that load
+rarely: the table entries' line addresses, the issue-list and wait-queue words
+and the FIFO words. The mc\_ output registers and the pass-through have no
+clock gate.
 
-The macros' clock pins are kept off the tree builder's separate macro tree and
-are taken from the register tree at the point that gives their offset. An
-offset is credited only to paths that start or end outside its group.
+The tree builder would put the macros on a separate macro tree, clocked well
+before the registers. Every macro clock pin therefore belongs to a group, and
+each group's pins are taken off the clock net before the trees are built. Each
+group is then hung on a small tree of its own: a leaf buffer for each cluster
+of pins, a root buffer and a tap buffer. The tap is tied to the tree net whose
+arrival, with the group's own delay, comes nearest the target without passing
+it, and delay buffers at the root make up the rest. An offset is credited only
+to paths that start or end outside its group.
 
-The values below are a first table of candidate groups. The targets will be set
-from placed timing, and the final table is kept in one file that the clock-tree
-script and the measuring script both read.
+The groups and their targets are kept in one table (flow/clock_offsets.tsv),
+which the clock-tree script and its reports both read. The targets were set
+from placed timing with ideal clocks:
 
-.. list-table:: Candidate offset groups (targets to be set from placed timing)
+.. list-table:: Offset groups (all early)
    :header-rows: 1
 
    * - Group
      - Clock
      - Endpoints
-     - Direction
-     - Paths served
      - Target
-   * - Flit store
+     - Reason
+   * - flit_store
      - lclk
      - wclk and rclk of the 8 flit-store macros
-     - Early
-     - Store read into the window logic, hold at the store inputs
-     - Not set, at most 150 ps
-   * - Staging write
+     - 80 ps
+     - Hold at FF on 462 of the 576 store write inputs was within 25 ps of
+       zero. 80 ps (about 45 ps at FF) clears it, and the read address keeps
+       207 of its 287 ps of setup.
+   * - staging_write
      - lclk
      - wclk of the 9 staging and enable macros
-     - Early
-     - Hold at about 1,280 macro inputs
-     - Not set, at most 150 ps
-   * - Staging read
+     - 50 ps
+     - Hold at FF on 904 of the 1,215 write inputs was within 25 ps of zero.
+       The row lies 120 um from the lclk pin, and its own tree reaches it at
+       best 60 ps before the mean.
+   * - staging_read
      - mclk
      - rclk of the 9 staging and enable macros
-     - Early
-     - Row read into classification and the holding stage
-     - Not set, at most 150 ps
-   * - Request registers
+     - 0 ps
+     - The row read keeps 378 ps of setup and the read address 78 ps of hold
+       at FF without an offset. The group only keeps the pins off the macro
+       tree.
+   * - requests
      - lclk
-     - The extractor's request registers (130)
-     - Early
-     - Request fan-out into the compares and the free-entry pick
-     - Not set, at most 150 ps
+     - The extractor's 130 request registers
+     - 20 ps
+     - Paths out of the request registers held the worst lclk slack (19.5 ps)
+       and paths into them 48 ps. 20 ps balances the two.
 
 Note that an early request-register group takes the same time from the paths
 that load it, so the flit-store offset and the request-register offset must be
-set together. The offsets raise hold risk at FF and in shift mode. Hold is
-closed with buffers inside the 10% budget and without changing the offsets.
+set together.
+
+After the trees were built, every group was within 3.2 ps of its target (run
+c01), and insertion delay was about 223 ps. Detailed routing and extraction
+then shortened the clock insertion to about 60% of the estimate at global
+routing (lclk mean 146 ps against 235 ps), while the groups' small trees
+shrank less. The groups arrived 37.6, 31.8, -25.3 and 6.2 ps early, up to
+42 ps off target, and hold missed by up to 30 ps on about 500 endpoints. Skew,
+the groups aside, was 27.5, 14.5 and 2.1 ps on lclk, mclk and hclk (run r02).
+The targets stand. The next step calibrates the clock wire RC to the
+extracted figures and repairs hold on the routed database, as the run record
+"r01 and r02: first detailed routes" describes.
+
+The offsets raise hold risk at FF and in shift mode. Hold is closed with
+buffers inside the 10% budget and without changing the offsets.
 
 Scan and test
 -------------
 
 Scan flip-flops replace all flip-flops except the first stages of the
-synchronizers. They are stitched into 16 chains after the first placement,
-ordered by location, and no chain mixes clocks or ends on a synchronizer. The
-planned split by flop count is eleven chains on lclk, four on mclk and one on
-hclk, about 900 flops each. scan_en is the test enable of all clock gates and
-gets its own buffer tree.
+synchronizers (33 bits). The 12,706 scan flip-flops are stitched into 16
+chains after global placement, ordered by location, and no chain mixes clocks
+or ends on a synchronizer. The chains are split by flop count: eleven on
+lclk with 782 or 783 flip-flops each, four on mclk with 908 or 909 and one on
+hclk with 461 (run p06). The ASAP7 scan flip-flop drives QN alone, so every
+step inverts and a chain of odd length delivers its data inverted. scan_en is
+the test enable of all clock gates and gets its own buffer tree.
 
 In shift mode the chains must hold timing at 100 MHz at SS and FF with the
 offsets in place. A chain step from an early group to a later one loses hold
@@ -845,18 +875,18 @@ offsets in place. A chain step from an early group to a later one loses hold
 group only where hold is repaired, preferably at the chain's end. The flow's
 constraints leave scan_en free, so that shift paths and the registers behind
 clock gates get hold repair. OpenSTA passes no clock edge through a clock gate
-whose test enable is held at 1, so a shift-mode timing run that holds scan_en
-at 1 by case analysis leaves those registers untimed. A project timing run on
-the final extracted netlist at SS and FF, with the shift clocks and scan_en
-free, covers them.
+whose test enable is held at 1, so the flow's own timer leaves those registers
+untimed when scan_en is held at 1. The sign-off command times them, as its own
+help states for ASAP7 (topic closing). No whole sign-off run has confirmed
+this yet, and the design review keeps it open (R12).
 
 Verification
 ------------
 
 The interface specification and a reference model come before the RTL. The
 self-checking testbench is written from the specification by someone other than
-the RTL's author, and it compares each command at mc\_ with the model. It has
-these runs:
+the RTL's author, and it compares each command at mc\_ with the model. Each run
+is selected with ``+test=NAME``:
 
 .. list-table::
    :header-rows: 1
@@ -865,84 +895,89 @@ these runs:
      - Traffic
      - Checked
    * - slots
-     - Every slot kind, reserved kinds, malformed flits, lk_flit_last
-       mismatches
-     - Commands, credits, MALFORMED and FRAMING
-   * - merges
-     - Writes of one flit to one line (RWD and RWDP), the same line in
-       consecutive flits with gaps in lk_flit_valid
-     - Merged enables and data, CMP after its line write, no merge across
-       flits
-   * - waits
-     - Reads behind pending writes, write, read, write to one line
-     - Read data order and line-write order
+     - Every slot kind, partial writes of every enable pattern, skipped
+       slots, random flits of every kind
+     - Commands, credits and counters
+   * - malformed
+     - Each malformed-flit rule, lk_flit_last disagreeing with the beat count
+     - Nothing issued for a malformed flit, MALFORMED and FRAMING
+   * - merge
+     - Writes of one flit to one line (RWD and RWDP), reads waiting behind
+       pending writes and write stalls on a small pool of lines under four
+       mc_cmd_ready patterns
+     - Merged enables and data, CMP after its line write, read data order
+   * - cases
+     - W1 R1 W2 to one line, one line written in consecutive flits with gaps
+       in lk_flit_valid, two writes to one line with a pause before the second
+       write's data, and the protocol model's counterexamples
+     - As each case states, and no merge across flits
    * - full
-     - Full table, wait queue, issue list and FIFOs, read-only flits with
-       mc_cmd_ready low for long stretches
+     - Full table, full wait queue, read-only flits with mc_cmd_ready low for
+       long stretches
      - No loss, no overflow, progress after each stall
    * - ready
-     - mc_cmd_ready low for single cycles and for runs
-     - Held outputs, no lost or repeated command, one command per cycle
+     - mc_cmd_ready low for single cycles, alternating and sparse
+     - Held outputs, no lost or repeated command
    * - dense
-     - 15 reads, ten reads then a write, a write then ten reads
+     - Six header-dense flit shapes (15 reads, ten reads then a write, a write
+       then ten reads and others), alone and back to back
      - First command within 8 lclk cycles
-   * - lreset
-     - lrst_n pulses of one cycle and longer at several phases in mid-traffic
-     - Reset table, a beat in the first cycle after the reset
-   * - mreset
-     - mrst_n the same way, also in mid-flit
-     - Credits returned, the cut flit dropped, the next flit framed
-   * - hreset
-     - ahb_hresetn in mid-transfer and mid-snapshot
-     - A transfer in the first hclk cycle after the reset
+   * - lrst
+     - lrst_n held in mid-traffic and pulsed for one cycle at five phases
+     - Reset latencies, ERROR during the reset, traffic afterwards
+   * - mrst
+     - mrst_n the same way, also between beats 1 and 2 of a write flit
+     - Credits returned, the cut flit dropped, the next flit served
+   * - hrst
+     - ahb_hresetn in mid-traffic, in mid-snapshot and at several points of a
+       transfer
+     - Transfers in the first hclk cycle after the reset, CTRL on the memory
+       side
    * - regs
      - Every register, ERROR cases, IDLE and BUSY, back-to-back transfers,
        snapshots, BC8_EN changes
      - Register map and responses
-   * - review
-     - The cases of the design review, with pauses between all beats
-     - As each case states
    * - workload
-     - Sustained full-line writes, three per flit, mc_cmd_ready high
+     - Spaced flits, a backlog released at once, sustained full-line writes
+       (three per flit, 300 flits) with mc_cmd_ready high
      - Throughput and first-line latency, activity for power
 
-The workload prints FIGURE lclk_beats_per_mille, FIGURE mclk_lines_per_mille
-(lines sent per mclk cycle while the command FIFO holds a line) and FIGURE
-first_line_lclk_cycles (the worst over the run). The limits are at least 1000,
-at least 1000 and at most 8.
+The workload prints FIGURE lclk_beats_per_mille (over the sustained writes),
+FIGURE mclk_lines_per_mille (lines sent per mclk cycle from the backlog once
+mc_cmd_ready rises) and FIGURE first_line_lclk_cycles. The last is the time
+from a flit's last beat to its first command at mc\_, less the six mclk cycles
+that the crossing is allowed, in lclk cycles and the worst over the run. The
+limits are at least 1000, at least 1000 and at most 8. The dense run prints
+the same latency for its shapes as FIGURE dense_first_line_lclk_cycles.
 
 The hazard rules are model-checked in Murphi before fup_hazard is written, in
-two models at the smallest sizes at which requests collide: two lines, three
-table entries, two or three wait-queue places, four issue-list places and two
-places in each FIFO, with flits of at most three requests and two writes. The
-message model treats each request, lookup, release and drain as a message, and
-a message that a state does not expect is an error. The cycle model follows
-the lookup pipeline cycle by cycle, with all its tables and only the stalls
-and bypasses stated here. Both check ownership of entries, the data that a read
-returns, command order and deadlock. They leave out tags, byte enables (a write
-is one value for its line), the data width and the classification on the mclk
-side. Because their flits are shorter than the four requests of the deadlock
-case above, the argument against that case rests on the slot count, not on the
-models. Each counterexample becomes a testbench case.
+a message model and a cycle model at the smallest sizes at which requests
+collide. The sizes, the properties and what the models leave out are given in
+the document Hazard protocol models. Because the models' flits are shorter
+than the four requests of the deadlock case above, the argument against that
+case rests on the slot count, not on the models. Each counterexample is
+replayed in the cases run. fup_hazard also has a unit testbench of its own,
+which fills every table entry, meets drains with lookups of their own line and
+pairs a read with a write to its line.
 
 Sign-off also checks mutants (26 of 30 over all modules caught, 14 of 20 in
 control logic), coverage of 90% of lines and branches from RTL freeze on, every
 run on the synthesized and final netlists from random starts, and equivalence
 between the netlists and the RTL. The project's own scripts add a short
 four-state simulation in which no control output is unknown after reset, a
-shift simulation through each scan chain, the project timing run in shift mode,
-and the targets that sign-off does not measure: utilization, insertion delay
-and skew per clock, the offsets on the routed tree, hold-buffer area, SLVT
-share (at most 25% of cells), the chains and the pin sides.
+shift simulation through each scan chain, and the targets that sign-off does
+not measure: utilization, insertion delay and skew per clock, the offsets on
+the routed tree, hold-buffer area, SLVT share (at most 25% of cells), the
+chains and the pin sides.
 
 Estimates and measured results
 ------------------------------
 
-The cell count, the flip-flop count, the cell area, the core outline, the
-lookup-loop delay and the table depth above are estimates. Every figure that
-rests on the macros' typical-only Liberty (read paths, macro hold and macro
-power) is an estimate as well. The table below is filled in from the runs. A
-field that reads "not measured" has not been run yet.
+The lookup-loop delay and the table depth above are estimates. Every figure
+that rests on the macros' typical-only Liberty (read paths, macro hold and
+macro power) is an estimate as well. The table below gives what the runs have
+measured, with the run that measured it. A field that reads "not measured" has
+not been run yet.
 
 .. list-table:: Measured
    :header-rows: 1
@@ -950,39 +985,51 @@ field that reads "not measured" has not been run yet.
    * - Item
      - Plan
      - Measured
-   * - PENDING_LINES as built
-     - 64
-     - not measured
-   * - Flip-flops after synthesis
-     - about 14,150
-     - not measured
-   * - Standard cells after synthesis
-     - about 50,000
-     - not measured
-   * - Cell area, synthesized and placed
-     - 8,400 and 9,700 um2
-     - not measured
+   * - PENDING_LINES
+     - 64, accepted 40 to 64
+     - 40 (p03 to p05)
+   * - Flip-flops
+     - About 14,150 at 64 entries
+     - 12,739 at 40 entries, of which 12,706 are scan flip-flops in 16 chains
+       (p06)
+   * - Standard cells, placed
+     - About 50,000
+     - 50,445 (p06)
+   * - Cell area, placed
+     - 9,700 um2
+     - 8,226 um2 (p05 and p06)
    * - Core outline and utilization
-     - 194 x 139 um, 52%
-     - not measured
+     - 1.4 to 1, 52%
+     - Die 187.0 x 133.65 um, core 182.7 x 129.3 um, 53.3% (p06)
    * - Lookup-loop slack at SS, placed
-     - about +63 ps
-     - not measured
+     - About +63 ps
+     - At least +27.9 ps, the worst of lclk (p06)
    * - Worst setup slack per clock, placed
      - 0 ps or more
+     - +27.9, +242.5 and +886.7 ps on lclk, mclk and hclk (p06)
+   * - Setup and hold, routed and extracted, func mode
+     - 0 ps or more at SS and FF
+     - Setup +58.6, +346.7 and +632.8 ps, hold -30.1 ps at SS and -22.1 ps at
+       FF, by the flow's own timer (r02)
+   * - Setup and hold in shift mode
+     - 0 ps or more at SS and FF
      - not measured
+   * - Router violations
+     - 0
+     - 18 (r02)
    * - Offsets on the routed tree
-     - Within 15 ps of target
-     - not measured
+     - Within 15 ps of 80, 50, 0 and 20 ps
+     - 37.6, 31.8, -25.3 and 6.2 ps (r02), within 3.2 ps before routing (c01)
    * - Insertion delay and skew per clock
      - 350 ps and 80 ps at most
-     - not measured
+     - Insertion about 223 ps (c01), lclk mean 146 ps after extraction
+       (r02). Skew 27.5, 14.5 and 2.1 ps on lclk, mclk and hclk (r02)
    * - Hold-buffer area
      - Under 10% of cell area
-     - not measured
+     - 3.5% (g01)
    * - SLVT share
      - 25% of cells at most
-     - not measured
+     - 15.3% (p06)
    * - Power in the workload
      - Macros 26.8 mW
      - not measured
@@ -991,7 +1038,11 @@ field that reads "not measured" has not been run yet.
      - not measured
    * - lclk_beats_per_mille, mclk_lines_per_mille, first_line_lclk_cycles
      - 1000, 1000, 8 at most
-     - not measured
+     - 1000, 1000 and 0 (workload), 1 for the header-dense shapes (dense)
    * - Message and cycle models
      - No violation, no deadlock
-     - not run
+     - No error, liveness proved (``make model``, figures in the document
+       Hazard protocol models)
+   * - Sign-off
+     - SIGNOFF PASS in both modes at both corners
+     - not measured
