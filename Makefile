@@ -4,11 +4,12 @@ include tools/tools.mk
 -include mk/bench.mk
 -include mk/model.mk
 -include flow/flow.mk
+-include mk/checks.mk
 
 SIGNOFF_CONFIG = signoff/fup.toml
 SIGNOFF_OUT = build/signoff-runs
 
-.PHONY: ci check-function check-early signoff lock
+.PHONY: ci check-function check-early lock
 
 # Run the landing checks
 ci: check-function place equivalence check-floorplan check-floorplan-bad check-early

@@ -1,0 +1,50 @@
+# Core utilization
+
+source [file join [file dirname [info script]] common.tcl]
+
+set def_file [input_file UTILIZATION_DEF]
+set window [input UTILIZATION_WINDOW]
+if {[llength $window] != 2 || ![string is double -strict [lindex $window 0]] ||
+    ![string is double -strict [lindex $window 1]]} {
+  error "UTILIZATION_WINDOW must be two percentages, not '$window'"
+}
+lassign $window low high
+puts "utilization: reading $def_file"
+set block [read_layout $def_file]
+
+# Sum cells and macros
+set cell_area 0.0
+set macro_area 0.0
+set cells 0
+set macros 0
+foreach inst [$block getInsts] {
+  set kind [cell_kind $inst]
+  if {$kind eq "cell"} {
+    set cell_area [expr {$cell_area + [area_um2 [$inst getMaster]]}]
+    incr cells
+  } elseif {$kind eq "macro"} {
+    set macro_area [expr {$macro_area + [area_um2 [$inst getMaster]]}]
+    incr macros
+  }
+}
+
+# Compare with the core
+set core [$block getCoreArea]
+set width [ord::dbu_to_microns [$core dx]]
+set height [ord::dbu_to_microns [$core dy]]
+set core_area [expr {$width * $height}]
+if {$core_area <= 0} {
+  error "$def_file has no core area"
+}
+set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
+puts [format "utilization: core %.2f x %.2f um, %.1f um2" $width $height $core_area]
+puts [format "utilization: %d cells %.1f um2, %d macros %.1f um2" $cells $cell_area $macros $macro_area]
+puts [format "FIGURE utilization_pct %.2f" $utilization]
+
+set faults {}
+if {$utilization < $low || $utilization > $high} {
+  lappend faults [format "%.2f%% lies outside %.1f%% to %.1f%%" $utilization $low $high]
+} else {
+  puts [format "utilization: %.2f%% lies within %.1f%% to %.1f%%" $utilization $low $high]
+}
+verdict utilization $faults

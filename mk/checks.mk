@@ -1,0 +1,227 @@
+# Project checks
+
+CHECKS_DIR ?= build/checks
+CHECK_TIMER = openroad -no_init -no_splash -exit
+CHECKS_MAKE := $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
+
+# The routed design by default
+CHECK_DEF ?= $(FLOW_DIR)/fup_routed.def
+CHECK_NETLIST ?= $(FLOW_DIR)/fup_routed.v
+CHECK_CHAINS ?= $(FLOW_DIR)/scan_chains.txt
+CHECK_OFFSETS ?= flow/clock_offsets.tsv
+
+# Limits of the specification
+UTILIZATION_WINDOW ?= 51.5 56
+HOLD_BUFFERS_LIMIT = 10
+HOLD_BUFFERS_PATTERN ?= hold*
+SLVT_SHARE_LIMIT = 25
+CLOCK_TREE_INSERTION_LIMIT = 350
+CLOCK_TREE_SKEW_LIMIT = 80
+CLOCK_TREE_OFFSET_LIMIT = 150
+CLOCK_TREE_OFFSET_TOLERANCE = 15
+
+# Views at each corner
+# The register files have one typical view, which serves every corner.
+CHECK_LIBS_SS = $(SS_LIB_FILES) $(MACRO_LIB_FILES)
+CHECK_LIBS_TT = $(subst _SS_,_TT_,$(SS_LIB_FILES)) $(MACRO_LIB_FILES)
+CHECK_LIBS_FF = $(subst _SS_,_FF_,$(SS_LIB_FILES)) $(MACRO_LIB_FILES)
+
+CHECK_RTL ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+CHECK_MODELS = $(wildcard tb/models/*.v)
+
+CHECKS = utilization hold-buffers slvt-share clock-tree scan-shift xprop
+
+.PHONY: checks checks-bad $(CHECKS:%=check-%) $(CHECKS:%=check-%-bad)
+
+# Run every check and list the failures
+checks:
+	@failed=""; \
+	for check in $(CHECKS); do \
+	  echo "checks: $$check"; \
+	  $(CHECKS_MAKE) check-$$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "checks: FAIL:$$failed"; exit 1; fi; \
+	echo "checks: all passed"
+
+# Show that every check fails on its bad input
+checks-bad:
+	@failed=""; \
+	for check in $(CHECKS); do \
+	  $(CHECKS_MAKE) check-$$check-bad || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "checks-bad: not caught:$$failed"; exit 1; fi; \
+	echo "checks-bad: every planted fault was caught"
+
+# Run a timer script and show its own lines: $(1) check, $(2) script
+define timer_check
+	@mkdir -p $(CHECKS_DIR)
+	@echo "$(1): log in $(CHECKS_DIR)/$(1).log"
+	@$(CHECK_TIMER) $(2) > $(CHECKS_DIR)/$(1).log 2>&1; status=$$?; \
+	grep -E '^($(1):|FIGURE |Error|\[ERROR)' $(CHECKS_DIR)/$(1).log; \
+	if [ $$status -ne 0 ] && ! grep -q '^$(1): FAIL' $(CHECKS_DIR)/$(1).log; then \
+	  echo "$(1): FAIL, the check did not finish"; \
+	fi; \
+	exit $$status
+endef
+
+# Expect a check to fail with a given line: $(1) check, $(2) make arguments, $(3) expected line
+define expect_failure
+	@mkdir -p $(CHECKS_DIR)
+	@echo "check-$(1)-bad: running the check on a bad input"
+	@if $(CHECKS_MAKE) check-$(1) $(2) > $(CHECKS_DIR)/$(1)-bad.log 2>&1; then \
+	  cat $(CHECKS_DIR)/$(1)-bad.log; echo "check-$(1)-bad: the check passed a bad input"; exit 1; \
+	fi
+	@grep -E '$(3)' $(CHECKS_DIR)/$(1)-bad.log || { \
+	  tail -n 15 $(CHECKS_DIR)/$(1)-bad.log; \
+	  echo "check-$(1)-bad: the check failed, but not on the planted fault"; exit 1; }
+	@echo "check-$(1)-bad: the planted fault was caught"
+endef
+
+# Utilization
+check-utilization: export UTILIZATION_DEF = $(CHECK_DEF)
+check-utilization: export UTILIZATION_WINDOW := $(UTILIZATION_WINDOW)
+check-utilization:
+	$(call timer_check,utilization,checks/utilization.tcl)
+
+check-utilization-bad:
+	$(call expect_failure,utilization,CHECK_DEF=tests/cases/checks_sparse.def,utilization: .* lies outside)
+
+# Hold buffers
+check-hold-buffers: export HOLD_BUFFERS_DEF = $(CHECK_DEF)
+check-hold-buffers: export HOLD_BUFFERS_PATTERN := $(HOLD_BUFFERS_PATTERN)
+check-hold-buffers: export HOLD_BUFFERS_LIMIT := $(HOLD_BUFFERS_LIMIT)
+check-hold-buffers:
+	$(call timer_check,hold_buffers,checks/hold_buffers.tcl)
+
+check-hold-buffers-bad:
+	$(call expect_failure,hold-buffers,CHECK_DEF=tests/cases/checks_sparse.def,hold_buffers: .* is not under)
+
+# SLVT share
+check-slvt-share: export SLVT_SHARE_DEF = $(CHECK_DEF)
+check-slvt-share: export SLVT_SHARE_LIMIT := $(SLVT_SHARE_LIMIT)
+check-slvt-share:
+	$(call timer_check,slvt_share,checks/slvt_share.tcl)
+
+check-slvt-share-bad:
+	$(call expect_failure,slvt-share,CHECK_DEF=tests/cases/checks_sparse.def,slvt_share: SLVT cells are .* above)
+
+# Clock trees and offsets
+# Without CLOCK_TREE_SPEF the routed wires are extracted here. CLOCK_TREE_PARASITICS=placement
+# times a placed tree on estimated wires, for work before routing.
+CLOCK_TREE_SPEF ?=
+CLOCK_TREE_PARASITICS ?= $(if $(CLOCK_TREE_SPEF),spef,extract)
+CLOCK_TREE_DIR ?= $(CHECKS_DIR)/clock_tree
+CLOCK_TREE_MEASURED ?= $(CHECKS_DIR)/clock_offsets_measured.tsv
+
+check-clock-tree: export CLOCK_TREE_DEF = $(CHECK_DEF)
+check-clock-tree: export CLOCK_TREE_OFFSETS = $(CHECK_OFFSETS)
+check-clock-tree: export CLOCK_TREE_SDC = constraints/fup_func.sdc
+check-clock-tree: export CLOCK_TREE_CLOCKS = lclk mclk hclk
+check-clock-tree: export CLOCK_TREE_CORNERS = SS TT FF
+check-clock-tree: export CLOCK_TREE_LIBS_SS = $(CHECK_LIBS_SS)
+check-clock-tree: export CLOCK_TREE_LIBS_TT = $(CHECK_LIBS_TT)
+check-clock-tree: export CLOCK_TREE_LIBS_FF = $(CHECK_LIBS_FF)
+check-clock-tree: export CLOCK_TREE_PARASITICS := $(CLOCK_TREE_PARASITICS)
+check-clock-tree: export CLOCK_TREE_SPEF := $(CLOCK_TREE_SPEF)
+check-clock-tree: export CLOCK_TREE_RCX_RULES = $(PLATFORM_DIR)/rcx_patterns.rules
+check-clock-tree: export CLOCK_TREE_WORK = $(CLOCK_TREE_DIR)
+check-clock-tree: export CLOCK_TREE_MEASURED := $(CLOCK_TREE_MEASURED)
+check-clock-tree: export CLOCK_TREE_INSERTION_LIMIT := $(CLOCK_TREE_INSERTION_LIMIT)
+check-clock-tree: export CLOCK_TREE_SKEW_LIMIT := $(CLOCK_TREE_SKEW_LIMIT)
+check-clock-tree: export CLOCK_TREE_OFFSET_LIMIT := $(CLOCK_TREE_OFFSET_LIMIT)
+check-clock-tree: export CLOCK_TREE_OFFSET_TOLERANCE := $(CLOCK_TREE_OFFSET_TOLERANCE)
+check-clock-tree:
+	@tclsh checks/clock_tree.tcl
+
+# Every target moved by 60 ps
+# Each group must then miss at SS, so that the case means something even while some targets
+# are missed at other corners.
+CLOCK_TREE_BAD = CHECK_OFFSETS=$(CHECKS_DIR)/clock_tree_bad/offsets.tsv CLOCK_TREE_DIR=$(CHECKS_DIR)/clock_tree_bad \
+  CLOCK_TREE_MEASURED=$(CHECKS_DIR)/clock_tree_bad/measured.tsv
+
+check-clock-tree-bad:
+	@mkdir -p $(CHECKS_DIR)/clock_tree_bad
+	@awk -f tests/cases/checks_offsets_shifted.awk $(CHECK_OFFSETS) > $(CHECKS_DIR)/clock_tree_bad/offsets.tsv
+	$(call expect_failure,clock-tree,$(CLOCK_TREE_BAD),clock_tree: FAIL offset)
+	@groups=$$(awk 'NR > 1 && NF' $(CHECK_OFFSETS) | wc -l); \
+	caught=$$(grep -c '^clock_tree: FAIL offset .* at SS ' $(CHECKS_DIR)/clock-tree-bad.log); \
+	echo "check-clock-tree-bad: $$caught of $$groups moved targets caught at SS"; \
+	[ $$caught -eq $$groups ]
+
+# Scan shift through every chain
+SCAN_SHIFT_DIR ?= $(CHECKS_DIR)/scan_shift
+
+check-scan-shift:
+	@python3 checks/scan_shift.py --netlist $(CHECK_NETLIST) --chains $(CHECK_CHAINS) --work $(SCAN_SHIFT_DIR) \
+	  --liberty $(SS_LIB_FILES) --models $(CHECK_MODELS) --threads $(THREADS)
+
+# The middle link of chain 5 tied low
+SCAN_SHIFT_BAD = CHECK_NETLIST=$(CHECKS_DIR)/scan_shift_bad/broken.v SCAN_SHIFT_DIR=$(CHECKS_DIR)/scan_shift_bad
+
+check-scan-shift-bad:
+	@mkdir -p $(CHECKS_DIR)/scan_shift_bad
+	@python3 tests/cases/checks_scan_break.py $(CHECK_NETLIST) $(CHECK_CHAINS) 5 $(CHECKS_DIR)/scan_shift_bad/broken.v
+	$(call expect_failure,scan-shift,$(SCAN_SHIFT_BAD),scan_shift: FAIL chain 5)
+
+# Control outputs after reset, in four states
+XPROP_DIR ?= $(CHECKS_DIR)/xprop
+
+check-xprop:
+	@mkdir -p $(XPROP_DIR)
+	@printf '%s\n' $(CHECK_RTL) $(CHECK_MODELS) checks/xprop_tb.sv > $(XPROP_DIR)/files.f
+	@echo "xprop: $(words $(CHECK_RTL)) RTL files, log in $(XPROP_DIR)/sim.log"
+	@$(call sim_run,$(XPROP_DIR)/files.f,fup_xprop_tb,$(XPROP_DIR)/cache) > $(XPROP_DIR)/sim.log 2>&1; \
+	status=$$?; \
+	grep -E '^(xprop:|XPROP|ERROR)' $(XPROP_DIR)/sim.log; \
+	verdict=$$(grep -E '^XPROP (PASS|FAIL)$$' $(XPROP_DIR)/sim.log | tail -n 1); \
+	if [ $$status -eq 0 ] && [ "$$verdict" = "XPROP PASS" ]; then \
+	  echo "xprop: PASS"; \
+	else \
+	  tail -n 5 $(XPROP_DIR)/sim.log; echo "xprop: FAIL (exit $$status)"; exit 1; \
+	fi
+
+# The link reset of the outstanding-flit count removed in a copy
+XPROP_BAD = XPROP_DIR=$(CHECKS_DIR)/xprop_bad \
+  CHECK_RTL="$(subst rtl/fup_link_in.v,$(CHECKS_DIR)/xprop_bad/fup_link_in.v,$(CHECK_RTL))"
+
+check-xprop-bad:
+	@mkdir -p $(CHECKS_DIR)/xprop_bad
+	@sed -f tests/cases/checks_xprop_no_reset.sed rtl/fup_link_in.v > $(CHECKS_DIR)/xprop_bad/fup_link_in.v
+	@if cmp -s rtl/fup_link_in.v $(CHECKS_DIR)/xprop_bad/fup_link_in.v; then \
+	  echo "check-xprop-bad: the reset line was not found, nothing was removed"; exit 1; \
+	fi
+	$(call expect_failure,xprop,$(XPROP_BAD),xprop: lk_credit_return is x)
+
+# Full sign-off
+# The block is rebuilt from the committed sources through the layout, then judged by the
+# sign-off command and by the checks above. The checks run even when the command fails, so that
+# one run shows all that is left, and only SIGNOFF PASS with every check passing passes.
+SIGNOFF_CONFIG ?= signoff/fup.toml
+SIGNOFF_OUT ?= build/signoff-runs
+SIGNOFF_RUN_DIR ?= $(SIGNOFF_OUT)/full
+
+.PHONY: signoff
+signoff:
+	@if [ -z "$(FLOW_DIR)" ] || [ -z "$(SIGNOFF_OUT)" ]; then \
+	  echo "signoff: FAIL, FLOW_DIR or SIGNOFF_OUT is empty"; exit 1; \
+	fi
+	@changes=$$(git status --porcelain) || { echo "signoff: FAIL, this is not a git checkout"; exit 1; }; \
+	if [ -n "$$changes" ]; then \
+	  git status --short | head -n 20; \
+	  echo "signoff: FAIL, the work tree differs from its last commit"; exit 1; \
+	fi
+	@echo "signoff: rebuilding $$(git rev-parse --short HEAD) from an empty build folder"
+	rm -rf $(FLOW_DIR) $(CHECKS_DIR) $(SIGNOFF_RUN_DIR)
+	@mkdir -p $(CHECKS_DIR)
+	@failed=""; \
+	if $(CHECKS_MAKE) layout; then \
+	  signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_RUN_DIR) 2>&1 | tee $(CHECKS_DIR)/signoff.log; \
+	  verdict=$$(grep -E '^SIGNOFF [A-Z]+' $(CHECKS_DIR)/signoff.log | tail -n 1); \
+	  echo "signoff: the command gave '$$verdict'"; \
+	  [ "$$verdict" = "SIGNOFF PASS" ] || failed="$$failed sign-off"; \
+	  $(CHECKS_MAKE) checks || failed="$$failed checks"; \
+	else \
+	  failed=" layout"; \
+	fi; \
+	if [ -n "$$failed" ]; then echo "signoff: FAIL:$$failed"; exit 1; fi; \
+	echo "signoff: PASS"
