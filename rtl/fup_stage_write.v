@@ -101,7 +101,7 @@ module fup_stage_write (
   // both headers present and a stall needs the first, so the full candidate covers the rest.
   wire [4:0] wen_full = rst ? 5'd0 : {enable_wen, pair_wen};
   wire [4:0] wen_if_part = rst ? 5'd0 : win_head[1] ? {enable_wen_part, pair_wen_part} : {enable_wen, pair_wen};
-  wire [4:0] wen_if_hold = rst | win_head[0] ? 5'd0 : {enable_wen, pair_wen};
+  wire [4:0] wen_if_hold = (rst | win_head[0]) ? 5'd0 : {enable_wen, pair_wen};
 
   wire head_second_write = win_head[1] & win_head_write[1];
   wire head_first_write = win_head[0] & win_head_write[0];
