@@ -17,6 +17,10 @@ BENCH_TESTS ?=
 BENCH_LIST = $(call BENCH_JSON,wanted = [name for name in "$(BENCH_TESTS)".split(",") if name]; \
   [print(args) for args in (["+test=" + name for name in wanted] or bench["bench"]["plusargs"])])
 
+# BENCH_SEED=N adds +seed=N to every run
+BENCH_SEED ?=
+BENCH_SEED_ARG = $(if $(BENCH_SEED),+seed=$(BENCH_SEED))
+
 BENCH_BUILD_JOBS ?= 4
 BENCH_VERILATOR_FLAGS := --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
   --timescale 1ns/1ps --x-assign unique --x-initial unique -O1 --build-jobs $(BENCH_BUILD_JOBS)
@@ -45,7 +49,7 @@ bench: $(BENCH_DIR)/verilator/$(BENCH_TOP)
 	while read -r args; do \
 	  name=$$(echo "$$args" | sed 's/^+//; s/ +/,/g'); log=$(BENCH_DIR)/logs/$$name.log; start=$$(date +%s); \
 	  echo "Running $$name"; \
-	  $(BENCH_DIR)/verilator/$(BENCH_TOP) +verilator+seed+1 $$args +period_ns=$(BENCH_PERIOD) > $$log 2>&1; \
+	  $(BENCH_DIR)/verilator/$(BENCH_TOP) +verilator+seed+1 $$args $(BENCH_SEED_ARG) +period_ns=$(BENCH_PERIOD) > $$log 2>&1; \
 	  status=$$?; \
 	  $(BENCH_VERDICT); \
 	  grep '^FIGURE ' $$log | sed 's/^/        /'; \
@@ -63,7 +67,7 @@ bench-four-state: $(BENCH_ALL) design.json
 	  name=$$(echo "$$args" | sed 's/^+//; s/ +/,/g'); log=$(BENCH_DIR)/four-state/logs/$$name.log; start=$$(date +%s); \
 	  echo "Running $$name in four states"; \
 	  $(call sim_run,$(BENCH_DIR)/four-state/files.f,$(BENCH_TOP),$(BENCH_DIR)/four-state/cache) \
-	    $$args +period_ns=$(BENCH_PERIOD) > $$log 2>&1; \
+	    $$args $(BENCH_SEED_ARG) +period_ns=$(BENCH_PERIOD) > $$log 2>&1; \
 	  status=$$?; \
 	  $(BENCH_VERDICT); \
 	done < $(BENCH_DIR)/four-state/runs.txt; \

@@ -521,6 +521,9 @@ module fup_tb;
   bit link_rearm = 0;
   bit link_seen_low = 0;
 
+  // A credit pulse for a flit from before lrst_n can still come until lk_flit_ready is seen low
+  bit credit_ignore = 0;
+
   // Each bound counts the clock edges after the reset input falls, and the earliest bound wins
   function automatic void request_path_reset(string cause, int lclk_limit, int mclk_limit, bit link_reset);
     if ((lpath == PATH_RUN && !lpath_event) || lclk_cycle + lclk_limit < lpath_deadline) begin
@@ -547,6 +550,7 @@ module fup_tb;
       $display("[%0.3f ns] lrst_n asserted", $realtime);
     link_rearm = 1;
     link_seen_low = 0;
+    credit_ignore = 1;
     request_path_reset("lrst_n", 4, 12, 1);
   end
 
@@ -700,7 +704,10 @@ module fup_tb;
       end
 
       // Credit returned at this edge
-      if (lk_credit_return === 1'b1) begin
+      if (lk_credit_return === 1'b1 && credit_ignore) begin
+        if (trace)
+          $display("[%0.3f ns] credit pulse ignored after lrst_n", $realtime);
+      end else if (lk_credit_return === 1'b1) begin
         if (trace)
           $display("[%0.3f ns] credit returned, %0d credits", $realtime, credits + 1);
         credits++;
@@ -735,6 +742,10 @@ module fup_tb;
         lk_flit_last <= $urandom_range(1);
       end
     end
+
+    // Count credits again once lk_flit_ready was seen low after lrst_n
+    if (lk_flit_ready === 1'b0)
+      credit_ignore = 0;
   end
 
   function automatic bit next_ready();
@@ -1109,12 +1120,9 @@ module fup_tb;
                        : $sformatf("counter %s is %0d, expected %0d to %0d", name, seen, low, high));
   endfunction
 
-  // Counters against what the bench sent and saw
-  task automatic check_counters(string what);
+  // Counter registers as the last snapshot left them
+  task automatic read_counters(output bit [31:0] value[17]);
     ahb_transfer reads[$];
-    bit [31:0] value[17];
-    note($sformatf("counters %s", what));
-    take_snapshot();
     for (int r = 4; r <= 16; r++)
       reads.push_back(ahb_push(0, 12'(4 * r), '0));
     foreach (reads[i]) begin
@@ -1123,6 +1131,15 @@ module fup_tb;
         fail($sformatf("read of counter %03h got ERROR", reads[i].addr));
       value[i + 4] = reads[i].rdata;
     end
+  endtask
+
+  // Counters against what the bench sent and saw, from a new snapshot unless told otherwise
+  task automatic check_counters(string what, bit fresh = 1);
+    bit [31:0] value[17];
+    note($sformatf("counters %s", what));
+    if (fresh)
+      take_snapshot();
+    read_counters(value);
     compare_counter("FLITS", value[4], model.flits, model.flits + flits_loose);
     compare_counter("MALFORMED", value[5], model.malformed, model.malformed);
     compare_counter("FRAMING", value[6], framing_count, framing_count);
@@ -1141,6 +1158,17 @@ module fup_tb;
                    value[4], value[5], value[6], value[7], value[8], value[9], value[10]));
     note($sformatf("CMD_RD %0d CMD_WR %0d CMD_WRC %0d CMD_WRM %0d CMD_CMP %0d READY_STALLS %0d",
                    value[11], value[12], value[13], value[14], value[15], value[16]));
+  endtask
+
+  // The counter registers keep the last snapshot through a request-path reset
+  task automatic expect_counters_kept(bit [31:0] kept[17], string what);
+    bit [31:0] value[17];
+    note($sformatf("counters kept through %s", what));
+    read_counters(value);
+    for (int r = 4; r <= 16; r++)
+      if (value[r] != kept[r])
+        fail($sformatf("counter %03h reads %0d after %s without a new snapshot, expected %0d", 4 * r, value[r], what,
+                       kept[r]));
   endtask
 
   // Wait until every flit is served and every credit is back
@@ -1405,6 +1433,43 @@ module fup_tb;
     check_counters("after framing faults");
   endtask
 
+  // Two writes to one line in one flit at every pair of slots, the later one partial
+  task automatic merges_at_every_slot();
+    tb_flit flit;
+    bit [45:0] line;
+    line_mask_t later;
+    line_mask_t earlier;
+    int size;
+    note("two writes to one line at every pair of slots");
+    ready_mode = READY_RANDOM;
+    ready_percent = 80;
+    for (int kind = SLOT_RWD; kind <= SLOT_RWDP; kind++) begin
+      size = kind == SLOT_RWD ? 5 : 6;
+      for (int first = 1; first + size + 6 <= 16; first++)
+        for (int second = first + size; second <= 10; second++)
+          for (int polarity = 0; polarity < 2; polarity++) begin
+            // Each byte is left out by the later write and enabled by the earlier one in one of the two polarities
+            line = distinct_line();
+            later = enables_of(EN_RANDOM);
+            if (polarity)
+              later = ~later;
+            earlier = ~later | enables_of(EN_RANDOM);
+            flit = new_flit();
+            flit.skip(first - 1);
+            if (kind == SLOT_RWD)
+              flit.write(line, new_tag(), random_line());
+            else
+              flit.partial(line, new_tag(), earlier, random_line());
+            flit.skip(second - flit.next_slot);
+            flit.partial(line, new_tag(), later, random_line());
+            if (polarity)
+              flit.pauses($urandom_range(4), $urandom_range(4), $urandom_range(4));
+            send(flit);
+          end
+    end
+    drain("two writes at every pair of slots");
+  endtask
+
   task automatic run_merge();
     tb_flit flit;
     bit [45:0] line_a;
@@ -1450,6 +1515,7 @@ module fup_tb;
         send(random_flit(4, 2, 3, 1, round * 10));
       drain($sformatf("collision round %0d", round));
     end
+    merges_at_every_slot();
     check_counters("after merges");
   endtask
 
@@ -1660,6 +1726,37 @@ module fup_tb;
     drain(what, 20.0);
   endtask
 
+  // Merge and read waits on each table entry in turn, the entries below it held by line writes
+  task automatic case_every_entry();
+    tb_flit flit;
+    bit [45:0] line;
+    note("merge and read waits at every table entry");
+    for (int entry = 0; entry < 64; entry++) begin
+      ready_mode = READY_LOW;
+      for (int held = 0; held < entry; held += 3) begin
+        flit = new_flit();
+        for (int w = held; w < entry && w < held + 3; w++)
+          flit.write(distinct_line(), new_tag(), random_line());
+        send(flit);
+      end
+      line = distinct_line();
+      flit = new_flit();
+      flit.partial(line, new_tag(), enables_of(EN_RANDOM), random_line());
+      flit.partial(line, new_tag(), enables_of(EN_RANDOM), random_line());
+      flit.read(line, new_tag());
+      send(flit);
+      flit = new_flit();
+      flit.read(line, new_tag());
+      flit.write(line, new_tag(), random_line());
+      send(flit);
+      while (link_active || link_queue.size() > 0)
+        @(posedge lclk);
+      lclk_cycles(30);
+      ready_mode = entry % 2 ? READY_HIGH : READY_ALTERNATE;
+      drain($sformatf("entry %0d", entry));
+    end
+  endtask
+
   task automatic run_full();
     tb_flit flit;
     pool.delete();
@@ -1706,6 +1803,9 @@ module fup_tb;
     ready_mode = READY_BURSTS;
     drain("read flood", 20.0);
     check_counters("after the full queues");
+
+    case_every_entry();
+    check_counters("after every table entry");
   endtask
 
   task automatic run_ready();
@@ -1853,6 +1953,7 @@ module fup_tb;
 
   task automatic run_lrst();
     real offsets[5] = '{0.05, 0.27, 0.45, 0.66, 0.88};
+    bit [31:0] kept[17];
     note("lrst_n held in mid-traffic");
     make_pool(8);
     backlog(12);
@@ -1871,6 +1972,7 @@ module fup_tb;
       send(random_flit(3, 2, 2, 1, 10));
     drain("after a long lrst_n");
     check_counters("after lrst_n");
+    read_counters(kept);
 
     note("single-cycle lrst_n pulses at several phases");
     foreach (offsets[i]) begin
@@ -1887,6 +1989,7 @@ module fup_tb;
         send(random_flit(3, 2, 2, 1, 5));
       drain($sformatf("lrst_n pulse at %0.2f of lclk", offsets[i]));
     end
+    expect_counters_kept(kept, "lrst_n pulses");
     check_counters("after lrst_n pulses");
     registers_after_reset("lrst_n pulses", 32'h1);
   endtask
@@ -1943,6 +2046,7 @@ module fup_tb;
 
   task automatic run_mrst();
     real offsets[5] = '{0.1, 0.3, 0.5, 0.7, 0.9};
+    bit [31:0] kept[17];
     tb_flit flit;
     note("mrst_n held in mid-traffic, CTRL.BC8_EN cleared");
     make_pool(8);
@@ -1975,6 +2079,8 @@ module fup_tb;
     end
     drain("after a long mrst_n");
     check_counters("after mrst_n");
+    take_snapshot();
+    read_counters(kept);
     set_bc8(1);
 
     note("single-cycle mrst_n pulses at several phases");
@@ -1992,6 +2098,7 @@ module fup_tb;
         send(random_flit(3, 2, 2, 1, 5));
       drain($sformatf("mrst_n pulse at %0.2f of mclk", offsets[i]));
     end
+    expect_counters_kept(kept, "mrst_n pulses");
     check_counters("after mrst_n pulses");
 
     case_reset_between_beats(60);
@@ -2079,6 +2186,7 @@ module fup_tb;
   task automatic run_regs();
     ahb_transfer list[$];
     ahb_transfer transfer;
+    ahb_transfer snap_first;
     ahb_transfer snap_status;
     ahb_transfer snap_second;
     tb_flit flit;
@@ -2218,22 +2326,34 @@ module fup_tb;
       send(random_flit(3, 2, 2, 1, 10));
     drain("traffic after the snapshot");
     expect_read(REG_FLITS, flits_before, "FLITS before a new snapshot");
-    transfer = ahb_push(1, REG_SNAP, 32'h0);
-    snap_status = ahb_push(0, REG_STATUS, '0);
-    snap_second = ahb_push(1, REG_SNAP, 32'h1);
-    ahb_wait(snap_second);
-    if (snap_status.error || snap_status.rdata[2] != 1'b1)
-      fail($sformatf("STATUS reads %08h right after SNAP was written, expected SNAP_BUSY", snap_status.rdata));
-    if (transfer.error || snap_second.error)
-      fail("SNAP write got ERROR");
-    for (int i = 0; i < 20; i++) begin
-      transfer = ahb_push(0, REG_SNAP, '0);
-      ahb_wait(transfer);
-      if (!transfer.rdata[0])
-        break;
+
+    // A second SNAP write while BUSY, right behind the first or after STATUS reads
+    for (int gap = 0; gap < 3; gap++) begin
+      if (gap > 0) begin
+        for (int i = 0; i < 4; i++)
+          send(random_flit(3, 2, 2, 1, 10));
+        drain($sformatf("traffic before a second SNAP write %0d transfers behind the first", gap));
+      end
+      snap_first = ahb_push(1, REG_SNAP, 32'h0);
+      for (int i = 0; i < gap; i++)
+        snap_status = ahb_push(0, REG_STATUS, '0);
+      snap_second = ahb_push(1, REG_SNAP, 32'h1);
+      ahb_wait(snap_second);
+      if (gap > 0 && (snap_status.error || snap_status.rdata[2] != 1'b1))
+        fail($sformatf("STATUS reads %08h right after SNAP was written, expected SNAP_BUSY", snap_status.rdata));
+      if (snap_first.error || snap_second.error)
+        fail("SNAP write got ERROR");
+      for (int i = 0; i < 20; i++) begin
+        transfer = ahb_push(0, REG_SNAP, '0);
+        ahb_wait(transfer);
+        if (!transfer.rdata[0])
+          break;
+      end
+      if (transfer.rdata[0] || transfer.done_cycle - snap_first.done_cycle > 17)
+        fail($sformatf("snapshot with a second SNAP write %0d transfers behind took %0d hclk cycles from the first",
+                       gap, transfer.done_cycle - snap_first.done_cycle - 1));
+      check_counters($sformatf("from a snapshot with a second SNAP write %0d transfers behind", gap), 0);
     end
-    if (transfer.rdata[0] || transfer.done_cycle - snap_second.done_cycle > 17)
-      fail("a second SNAP write while BUSY extended the snapshot");
     check_counters("after the second snapshot");
     expect_read(REG_STATUS, 32'h0, "STATUS when idle");
   endtask
