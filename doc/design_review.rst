@@ -177,5 +177,5 @@ R12 is open, because no whole sign-off run has been made yet.
        take never depends on the table compares. Drains are registered, and
        a lookup in the cycle after the pop already treats the entry as free.
      - Unit testbench of fup_hazard (full table, lookups in the cycle of a
-       drain, read and write to one line in one pair), cycle model (which
-       keeps the two-entry room rule), merge, cases, full
+       drain, read and write to one line in one pair), cycle model (built
+       rules: one FREE entry, registered drains), merge, cases, full

@@ -409,7 +409,7 @@ section Counterexamples):
   queue behind its first line write and ahead of its last write header. That
   is the line write and at most five reads, so 8 places are needed and 16 are
   built.
-* The table needs at least four entries, two more than the OPEN entries that
+* The table needs at least three entries, one more than the OPEN entries that
   one flit can hold ahead of its last write header. PENDING_LINES is at least
   40.
 

@@ -11,14 +11,14 @@ const
   FLIT_WRITES: 2;
 
 type
-  Line: 0..1;
+  Line: scalarset(2);
   Entry: 0..ENTRIES-1;
   EntryOrNone: 0..ENTRIES;
   Version: 0..REQUESTS;
   RequestId: 1..REQUESTS;
   EntryState: enum { FREE, OPEN, ISSUED };
   Kind: enum { RD, LINE, CMP };
-  Choice: enum { NONE, READ0, READ1, WRITE0, WRITE1, LASTWRITE0, LASTWRITE1 };
+  Choice: enum { NONE, READ, WRITE, LASTWRITE };
   Mask: array [Entry] of boolean;
 
   TableEntry: record
@@ -92,6 +92,7 @@ var
   cmdCount: 0..CMD_PLACES;
   drainFifo: array [0..DRAIN_PLACES-1] of Entry;
   drainCount: 0..DRAIN_PLACES;
+  drainHot: EntryOrNone;
   memory: array [Line] of Version;
   lastLineWrite: array [Line] of Version;
   done: array [RequestId] of boolean;
@@ -149,6 +150,7 @@ begin
   cmdCount := 0;
   undefine drainFifo;
   drainCount := 0;
+  drainHot := ENTRIES;
   for r: RequestId do
     done[r] := false;
   end;
@@ -158,20 +160,12 @@ end;
 
 function IsWrite(c: Choice): boolean;
 begin
-  return c = WRITE0 | c = WRITE1 | c = LASTWRITE0 | c = LASTWRITE1;
+  return c = WRITE | c = LASTWRITE;
 end;
 
 function IsLast(c: Choice): boolean;
 begin
-  return c = LASTWRITE0 | c = LASTWRITE1;
-end;
-
-function ChoiceLine(c: Choice): Line;
-begin
-  if c = READ1 | c = WRITE1 | c = LASTWRITE1 then
-    return 1;
-  end;
-  return 0;
+  return c = LASTWRITE;
 end;
 
 -- A flit that has a write not marked last must still have room for its last
@@ -194,11 +188,8 @@ begin
   return true;
 end;
 
-procedure Generate(c: Choice; i: 0..1);
-var
-  line: Line;
+procedure Generate(c: Choice; line: Line; i: 0..1);
 begin
-  line := ChoiceLine(c);
   requests := requests + 1;
   flitRequests := flitRequests + 1;
   header[i].valid := true;
@@ -252,7 +243,8 @@ begin
   return ENTRIES;
 end;
 
--- A drain in the lookup cycle counts as done for the lookup.
+-- The entry popped from the drain FIFO in the previous cycle no longer hits,
+-- although it is freed only at the end of this cycle.
 function Hit(e: Entry; line: Line; drained: EntryOrNone): boolean;
 begin
   return table[e].state != FREE & table[e].line = line & e != drained;
@@ -268,14 +260,13 @@ begin
   return exists i: 0..QUEUE_PLACES-1 do i < waitCount & waitQueue[i].line = line endexists;
 end;
 
--- Count the headers taken. The pair waits for room, a write waits for a queued
--- read of its line, and the second header is never taken without the first.
-function TakeCount(drained: EntryOrNone): 0..2;
+-- Count the headers taken
+function TakeCount(): 0..2;
 begin
   if !window | !header[0].valid then
     return 0;
   end;
-  if FreeCount() < 2 | QUEUE_PLACES - waitCount < 2 | ISSUE_PLACES - issueCount < 2 then
+  if FreeCount() = 0 | QUEUE_PLACES - waitCount < 2 | ISSUE_PLACES - issueCount < 2 then
     return 0;
   end;
   if header[0].write & ReadWaiting(header[0].line) then
@@ -284,20 +275,13 @@ begin
   if !header[1].valid then
     return 1;
   end;
+
+  -- Hold a write behind a read of its line, whether or not the read waits
   if header[1].write
-     & (ReadWaiting(header[1].line)
-        | (!header[0].write & header[0].line = header[1].line & LineHits(header[0].line, drained))) then
+     & (ReadWaiting(header[1].line) | (!header[0].write & header[0].line = header[1].line)) then
     return 1;
   end;
   return 2;
-end;
-
-function Drained(drain: boolean): EntryOrNone;
-begin
-  if drain then
-    return drainFifo[0];
-  end;
-  return ENTRIES;
 end;
 
 -- Write data still to come after this cycle
@@ -309,7 +293,8 @@ begin
   return (taken >= 1 & header[0].write) | (taken = 2 & header[1].write);
 end;
 
-function ChoicesAllowed(drain: boolean; first: Choice; second: Choice; newFlit: boolean; pause: boolean): boolean;
+function ChoicesAllowed(drain: boolean; first: Choice; firstLine: Line; second: Choice; secondLine: Line;
+                        newFlit: boolean; pause: boolean): boolean;
 var
   taken: 0..2;
   count: 0..FLIT_REQUESTS;
@@ -319,13 +304,10 @@ var
   later: boolean;
 begin
   if (drain & drainCount = 0)
-     | (pause & (first != NONE | second != NONE | newFlit))
-     | (first = NONE & newFlit)
-     | (first = NONE & second != NONE & !(window & header[1].valid))
-     | (IsWrite(first) & second != NONE) then
+     | (first = NONE & second != NONE & !(window & header[1].valid)) then
     return false;
   end;
-  taken := TakeCount(Drained(drain));
+  taken := TakeCount();
 
   -- Stalled window stays
   if window & header[0].valid & taken = 0 then
@@ -350,9 +332,6 @@ begin
   end;
   if first = NONE then
     return later & second = NONE & !newFlit;
-  end;
-  if IsWrite(first) & second != NONE then
-    return false;
   end;
   if newFlit then
     if later | flitRequests = 0 | (flitWrites > 0 & !flitLastSeen) then
@@ -477,165 +456,218 @@ end;
 
 -- One lclk cycle
 
-ruleset drain: boolean; first: Choice; second: Choice; newFlit: boolean; pause: boolean do
-  rule "lclk"
-    ChoicesAllowed(drain, first, second, newFlit, pause)
-  ==>
-  var
-    drained: EntryOrNone;
-    taken: 0..2;
-    ready: 0..QUEUE_PLACES;
-    headComplete: boolean;
-    headEntry: Entry;
-    consumed: boolean;
-    second1: Header;
-    read: Command;
-  begin
-    drained := Drained(drain);
-    taken := TakeCount(drained);
-    if drain & table[drained].state != ISSUED then
-      error "drain for an entry that is not ISSUED";
-    end;
+procedure Cycle(drain: boolean; first: Choice; firstLine: Line; second: Choice; secondLine: Line;
+                newFlit: boolean; pause: boolean);
+var
+  drained: EntryOrNone;
+  taken: 0..2;
+  ready: 0..QUEUE_PLACES;
+  headComplete: boolean;
+  headEntry: Entry;
+  consumed: boolean;
+  second1: Header;
+  read: Command;
+begin
+  drained := drainHot;
+  taken := TakeCount();
+  if drain & table[drainFifo[0]].state != ISSUED then
+    error "drain for an entry that is not ISSUED";
+  end;
 
-    -- Pick the command FIFO write from registered state
-    ready := QUEUE_PLACES;
-    for i: 0..QUEUE_PLACES-1 do
-      if ready = QUEUE_PLACES & i < waitCount
-         & forall e: Entry do !waitQueue[i].mask[e] endforall then
-        ready := i;
-      end;
+  -- Pick the command FIFO write from registered state
+  ready := QUEUE_PLACES;
+  for i: 0..QUEUE_PLACES-1 do
+    if ready = QUEUE_PLACES & i < waitCount
+       & forall e: Entry do !waitQueue[i].mask[e] endforall then
+      ready := i;
     end;
-    headComplete := false;
-    if issueCount > 0 then
+  end;
+  headComplete := false;
+  if issueCount > 0 then
+    if issueList[0].kind = LINE then
+      headEntry := issueList[0].entry;
+      headComplete := table[headEntry].state = OPEN & table[headEntry].closed
+                      & table[headEntry].pending = 0;
+    else
+      headComplete := true;
+    end;
+  end;
+
+  -- Stage the data registered last cycle
+  if stage.valid then
+    if table[stage.entry].state != OPEN then
+      error "data staged into a row that is not OPEN";
+    end;
+    if table[stage.entry].owner != stage.owner then
+      error "data staged into a row owned by another line write";
+    end;
+    if table[stage.entry].pending = 0 then
+      error "staged data for an entry with no pending write";
+    end;
+    table[stage.entry].row := stage.id;
+    table[stage.entry].pending := table[stage.entry].pending - 1;
+  end;
+
+  -- Look up the taken headers
+  if taken >= 1 then
+    LookUp(header[0], drained);
+  end;
+  if taken = 2 then
+    LookUp(header[1], drained);
+  end;
+
+  -- Release a waiting read ahead of the issue list head
+  if cmdCount < CMD_PLACES then
+    if ready < QUEUE_PLACES then
+      undefine read;
+      read.kind := RD;
+      read.line := waitQueue[ready].line;
+      read.id := waitQueue[ready].id;
+      read.expect := waitQueue[ready].expect;
+      PushCommand(read);
+      for j: 0..QUEUE_PLACES-2 do
+        if j >= ready & j + 1 < waitCount then
+          waitQueue[j] := waitQueue[j + 1];
+        end;
+      end;
+      undefine waitQueue[waitCount - 1];
+      waitCount := waitCount - 1;
+    elsif headComplete then
       if issueList[0].kind = LINE then
-        headEntry := issueList[0].entry;
-        headComplete := table[headEntry].state = OPEN & table[headEntry].closed
-                        & table[headEntry].pending = 0;
-      else
-        headComplete := true;
-      end;
-    end;
-
-    -- Stage the data registered last cycle
-    if stage.valid then
-      if table[stage.entry].state != OPEN then
-        error "data staged into a row that is not OPEN";
-      end;
-      if table[stage.entry].owner != stage.owner then
-        error "data staged into a row owned by another line write";
-      end;
-      if table[stage.entry].pending = 0 then
-        error "staged data for an entry with no pending write";
-      end;
-      table[stage.entry].row := stage.id;
-      table[stage.entry].pending := table[stage.entry].pending - 1;
-    end;
-
-    -- Look up the taken headers
-    if taken >= 1 then
-      LookUp(header[0], drained);
-    end;
-    if taken = 2 then
-      LookUp(header[1], drained);
-    end;
-
-    -- Release a waiting read ahead of the issue list head
-    if cmdCount < CMD_PLACES then
-      if ready < QUEUE_PLACES then
-        undefine read;
-        read.kind := RD;
-        read.line := waitQueue[ready].line;
-        read.id := waitQueue[ready].id;
-        read.expect := waitQueue[ready].expect;
-        PushCommand(read);
-        for j: 0..QUEUE_PLACES-2 do
-          if j >= ready & j + 1 < waitCount then
-            waitQueue[j] := waitQueue[j + 1];
-          end;
+        if table[headEntry].state != OPEN | table[headEntry].owner != issueList[0].id then
+          error "line write released for an entry it does not own";
         end;
-        undefine waitQueue[waitCount - 1];
-        waitCount := waitCount - 1;
-      elsif headComplete then
-        if issueList[0].kind = LINE then
-          if table[headEntry].state != OPEN | table[headEntry].owner != issueList[0].id then
-            error "line write released for an entry it does not own";
-          end;
-          table[headEntry].state := ISSUED;
-        end;
-        PushCommand(issueList[0]);
-        for i: 0..ISSUE_PLACES-2 do
-          if i + 1 < issueCount then
-            issueList[i] := issueList[i + 1];
-          end;
-        end;
-        undefine issueList[issueCount - 1];
-        issueCount := issueCount - 1;
+        table[headEntry].state := ISSUED;
       end;
-    end;
-
-    -- Free the drained entry
-    if drain then
-      for i: 0..DRAIN_PLACES-2 do
-        if i + 1 < drainCount then
-          drainFifo[i] := drainFifo[i + 1];
+      PushCommand(issueList[0]);
+      for i: 0..ISSUE_PLACES-2 do
+        if i + 1 < issueCount then
+          issueList[i] := issueList[i + 1];
         end;
       end;
-      undefine drainFifo[drainCount - 1];
-      drainCount := drainCount - 1;
-      ClearEntry(drained);
-      for i: 0..QUEUE_PLACES-1 do
-        if i < waitCount then
-          waitQueue[i].mask[drained] := false;
-        end;
-      end;
+      undefine issueList[issueCount - 1];
+      issueCount := issueCount - 1;
     end;
+  end;
 
-    -- Load the staging register
-    consumed := window & (!header[0].valid | taken >= 1);
-    if consumed & windowData.valid then
-      stage := windowData;
-    else
-      ClearData(stage);
+  -- Free the entry popped last cycle
+  if drained < ENTRIES then
+    ClearEntry(drained);
+    for i: 0..QUEUE_PLACES-1 do
+      if i < waitCount then
+        waitQueue[i].mask[drained] := false;
+      end;
     end;
-    if consumed then
-      ClearData(windowData);
-    end;
+  end;
 
-    -- Advance the window
-    if window & header[0].valid & taken = 0 then
-      -- Keep a stalled window
-    elsif window & taken = 1 & header[1].valid then
-      second1 := header[1];
-      header[0] := second1;
-      ClearHeader(1);
-      if second != NONE then
-        Generate(second, 1);
-      end;
-    elsif pause then
-      window := false;
-      ClearHeader(0);
-      ClearHeader(1);
-    else
-      window := true;
-      ClearHeader(0);
-      ClearHeader(1);
-      if laterData.valid then
-        windowData := laterData;
-        ClearData(laterData);
-      end;
-      if newFlit then
-        flit := !flit;
-        flitRequests := 0;
-        flitWrites := 0;
-        flitLastSeen := false;
-      end;
-      if first != NONE then
-        Generate(first, 0);
-      end;
-      if second != NONE then
-        Generate(second, 1);
+  -- Pop the drain FIFO into the drain register
+  if drain then
+    drainHot := drainFifo[0];
+    for i: 0..DRAIN_PLACES-2 do
+      if i + 1 < drainCount then
+        drainFifo[i] := drainFifo[i + 1];
       end;
     end;
+    undefine drainFifo[drainCount - 1];
+    drainCount := drainCount - 1;
+  else
+    drainHot := ENTRIES;
+  end;
+
+  -- Load the staging register
+  consumed := window & (!header[0].valid | taken >= 1);
+  if consumed & windowData.valid then
+    stage := windowData;
+  else
+    ClearData(stage);
+  end;
+  if consumed then
+    ClearData(windowData);
+  end;
+
+  -- Advance the window
+  if window & header[0].valid & taken = 0 then
+    -- Keep a stalled window
+  elsif window & taken = 1 & header[1].valid then
+    second1 := header[1];
+    header[0] := second1;
+    ClearHeader(1);
+    if second != NONE then
+      Generate(second, secondLine, 1);
+    end;
+  elsif pause then
+    window := false;
+    ClearHeader(0);
+    ClearHeader(1);
+  else
+    window := true;
+    ClearHeader(0);
+    ClearHeader(1);
+    if laterData.valid then
+      windowData := laterData;
+      ClearData(laterData);
+    end;
+    if newFlit then
+      flit := !flit;
+      flitRequests := 0;
+      flitWrites := 0;
+      flitLastSeen := false;
+    end;
+    if first != NONE then
+      Generate(first, firstLine, 0);
+    end;
+    if second != NONE then
+      Generate(second, secondLine, 1);
+    end;
+  end;
+end;
+
+-- Keep the window, start a data-only window, or restart without a new header
+-- These rules fire once for each line, which no header uses, because a
+-- scalarset has no constant to pass instead.
+ruleset drain: boolean; line: Line do
+  rule "lclk, no new header"
+    ChoicesAllowed(drain, NONE, line, NONE, line, false, false)
+  ==>
+  begin
+    Cycle(drain, NONE, line, NONE, line, false, false);
+  end;
+
+  rule "lclk, pause"
+    ChoicesAllowed(drain, NONE, line, NONE, line, false, true)
+  ==>
+  begin
+    Cycle(drain, NONE, line, NONE, line, false, true);
+  end;
+end;
+
+-- Restart a partly taken window with a new second header
+ruleset drain: boolean; second: Choice; line: Line do
+  rule "lclk, restart with a second header"
+    second != NONE & ChoicesAllowed(drain, NONE, line, second, line, false, false)
+  ==>
+  begin
+    Cycle(drain, NONE, line, second, line, false, false);
+  end;
+end;
+
+-- Start a window of one header
+ruleset drain: boolean; first: Choice; line: Line; newFlit: boolean do
+  rule "lclk, one header"
+    first != NONE & ChoicesAllowed(drain, first, line, NONE, line, newFlit, false)
+  ==>
+  begin
+    Cycle(drain, first, line, NONE, line, newFlit, false);
+  end;
+end;
+
+-- Start a window of a read and a second header
+ruleset drain: boolean; second: Choice; firstLine: Line; secondLine: Line; newFlit: boolean do
+  rule "lclk, two headers"
+    second != NONE & ChoicesAllowed(drain, READ, firstLine, second, secondLine, newFlit, false)
+  ==>
+  begin
+    Cycle(drain, READ, firstLine, second, secondLine, newFlit, false);
   end;
 end;
 
@@ -689,7 +721,7 @@ end;
 
 rule "restart"
   requests = REQUESTS & !window & !laterData.valid & !stage.valid
-  & issueCount = 0 & waitCount = 0 & cmdCount = 0 & drainCount = 0
+  & issueCount = 0 & waitCount = 0 & cmdCount = 0 & drainCount = 0 & drainHot = ENTRIES
   & forall e: Entry do table[e].state = FREE endforall
 ==>
 begin
