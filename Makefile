@@ -17,7 +17,7 @@ ci: check-function place equivalence check-floorplan check-floorplan-bad check-e
 
 # Check lock, design and bench with the sign-off command
 check-function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/function
 
 # Check constraints and taps on the placed design
 check-early: place

@@ -40,11 +40,10 @@ check_antennas -report_file $flow_dir/drt_antenna.rpt
 # It is written ahead of extraction, which refuses a layout with shorts, so that such a layout
 # can still be looked at.
 write_db $flow_dir/drt.odb
-write_def $flow_dir/fup_routed.def
-write_verilog $flow_dir/fup_routed.v
 
 # Report timing on the extracted routes
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+# Without -for_timing the extraction only goes to write_spef, and the timer would see no wires.
+extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 set miss [report_offsets $groups]
 report_slack
 report_area

@@ -1,4 +1,4 @@
-# Layout flow through detailed placement
+# Layout flow
 
 FLOW_DIR ?= build/flow
 FLOW_TOP ?= $(shell python3 -c 'import json; print(json.load(open("design.json"))["top"])')
@@ -62,7 +62,7 @@ define flow_stage
 	fi
 endef
 
-.PHONY: synth place cts grt drt route gds layout $(FLOW_STAGES)
+.PHONY: synth place cts grt drt eco route gds layout $(FLOW_STAGES)
 
 synth:
 	$(call flow_stage,synth,$(SYNTH_SCRIPT) $(FLOW_RTL) $(FLOW_SDC) $(FLOW_SDC_PARTS) flow/flow.mk,\
@@ -106,11 +106,15 @@ grt: cts
 	$(call flow_stage,grt,$(FLOW_DIR)/cts.digest flow/grt.tcl $(FLOW_REPORT) $(FLOW_COMMON),$(PNR) flow/grt.tcl,$(FLOW_DIR)/grt.odb)
 
 drt: grt
-	$(call flow_stage,drt,$(FLOW_DIR)/grt.digest flow/drt.tcl flow/image.tcl $(FLOW_REPORT) $(FLOW_COMMON),\
-	  $(PNR) flow/drt.tcl && IMAGE_DEF=$(ROUTED_DEF) IMAGE_PNG=$(FLOW_DIR)/fup_routed.png $(IMAGE),\
-	  $(FLOW_DIR)/drt.odb)
+	$(call flow_stage,drt,$(FLOW_DIR)/grt.digest flow/drt.tcl $(FLOW_REPORT) $(FLOW_COMMON),$(PNR) flow/drt.tcl,$(FLOW_DIR)/drt.odb)
 
-route: drt
+# Timing repair on the extracted routes
+eco: drt
+	$(call flow_stage,eco,$(FLOW_DIR)/drt.digest flow/eco.tcl flow/image.tcl $(FLOW_REPORT) $(FLOW_COMMON),\
+	  $(PNR) flow/eco.tcl && IMAGE_DEF=$(ROUTED_DEF) IMAGE_PNG=$(FLOW_DIR)/fup_routed.png $(IMAGE),\
+	  $(FLOW_DIR)/eco.odb)
+
+route: eco
 
 # GDS merge with the kit's cells
 # The register files have no drawn layout, so their cells are left empty.
@@ -119,8 +123,8 @@ CELL_GDS_FILES = $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_22
 GDS_ALLOW_EMPTY = fakeregfile_*
 export CELL_GDS_FILES GDS_ALLOW_EMPTY
 
-gds: drt
-	$(call flow_stage,gds,$(FLOW_DIR)/drt.digest flow/gds.py $(FLOW_COMMON),\
+gds: eco
+	$(call flow_stage,gds,$(FLOW_DIR)/eco.digest flow/gds.py $(FLOW_COMMON),\
 	  klayout -zz -r flow/gds.py -rd def_file=$(ROUTED_DEF) -rd gds_out=$(ROUTED_GDS),$(ROUTED_GDS))
 
 layout: gds

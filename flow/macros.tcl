@@ -41,8 +41,13 @@ if {[llength $flit_macros] != 8 || [llength $stage_macros] != 9} {
 # M5 track just outside the macro, and where that track fell 0.042 to 0.048 um from the edge it
 # left hundreds of M4 faults. Site index 3 modulo 8 for R0 and 6 for MY put the nearest track
 # 0.006 and 0.016 um outside the pin edge, which the router passes by for the next one.
+# The backs of neighbouring pairs can't abut, since the macro width (8.36 um) is no whole number
+# of sites. The next site left them 0.01 um apart, and their M1 to M3 obstructions broke the
+# spacing rule along the whole edge. A back gap of at least 0.1 um moves the pair on to the
+# next site of its phase, 0.44 um away.
 set halo 1.0
 set channel 10.0
+set back_gap 0.1
 proc on_phase {x phase} {
   set site [expr {int(ceil(($x - $::core_left) / $::site_width - 1e-6))}]
   while {$site % 8 != $phase} {
@@ -54,7 +59,7 @@ proc place_row {macros y} {
   set width [ord::dbu_to_microns [[[lindex $macros 0] getMaster] getWidth]]
   set count [llength $macros]
   set channels [expr {($count + 1) / 2}]
-  set row_width [expr {$count * $width + $channels * $::channel}]
+  set row_width [expr {$count * $width + $channels * $::channel + ($channels - 1) * 0.44}]
   set x [expr {($::core_left + $::core_right - $row_width) / 2}]
   set step [expr {8 * $::row_height}]
   set y [expr {$::core_bottom + round(($y - $::core_bottom) / $step) * $step}]
@@ -62,6 +67,9 @@ proc place_row {macros y} {
     set inst [lindex $macros $index]
     set x [expr {$::core_left + ceil(($x - $::core_left) / $::site_width - 1e-6) * $::site_width}]
     if {$index % 2 == 0 && $index + 1 < $count} {
+      if {$index > 0} {
+        set x [expr {$x + $::back_gap}]
+      }
       set x [on_phase $x 6]
       place_macro -macro_name [$inst getName] -location [list $x $y] -orientation MY -exact
       set x [expr {$x + $width + $::channel}]
@@ -122,10 +130,7 @@ puts "macros: [llength $placed] placed, inside the core, on the grid, without ov
 
 # Cut rows and place taps
 # ASAP7 needs a tap within 30 um of every cell, and the rows stop a halo short of each macro.
-# Beside the pin columns the rows stop 2 um short, because cells within 1 um of the pins left
-# the router hundreds of M4 spacing faults there.
-set pin_side_halo 2.0
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
-  -halo_width_x $pin_side_halo -halo_width_y $halo
+  -halo_width_x $halo -halo_width_y $halo
 
 write_db $flow_dir/macros.odb

@@ -35,62 +35,6 @@ add_pdn_connect -grid macro_grid -layers {M5 M6}
 
 pdngen
 
-# Clear via stacks beside macro pins
-# A core M5 strap whose M2 to M5 via stacks stand within 2 um of a macro's pin column walls off
-# M4, on which the pins are reached, and left 680 router violations along two flit-store
-# macros. Those stacks, with their M3 and M4 pads, are removed on the channel side. The rails
-# keep the other straps of the channel.
-set block [ord::get_db_block]
-set reach [ord::microns_to_dbu 2.0]
-set keepouts {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    set box [$inst getBBox]
-    if {[$inst getOrient] eq "MY"} {
-      set x1 [$box xMax]
-      set x2 [expr {[$box xMax] + $reach}]
-    } else {
-      set x1 [expr {[$box xMin] - $reach}]
-      set x2 [$box xMin]
-    }
-    lappend keepouts [list $x1 [expr {[$box yMin] - $reach}] $x2 [expr {[$box yMax] + $reach}]]
-  }
-}
-set removed 0
-foreach net [$block getNets] {
-  if {[$net getSigType] ni {POWER GROUND}} {
-    continue
-  }
-  foreach swire [$net getSWires] {
-    foreach sbox [$swire getWires] {
-      if {[$sbox isVia]} {
-        set via [$sbox getTechVia]
-        if {$via eq "NULL"} {
-          set via [$sbox getBlockVia]
-        }
-        set layer [[$via getBottomLayer] getName]
-      } else {
-        set layer [[$sbox getTechLayer] getName]
-        if {$layer eq "M2"} {
-          continue
-        }
-      }
-      if {$layer ni {M2 M3 M4}} {
-        continue
-      }
-      foreach keepout $keepouts {
-        lassign $keepout x1 y1 x2 y2
-        if {[$sbox xMax] > $x1 && [$sbox xMin] < $x2 && [$sbox yMax] > $y1 && [$sbox yMin] < $y2} {
-          odb::dbSBox_destroy $sbox
-          incr removed
-          break
-        }
-      }
-    }
-  }
-}
-puts "pdn: $removed via and pad shapes removed beside macro pins"
-
 # Check the supplies
 check_supplies
 check_power_grid -net VDD

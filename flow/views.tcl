@@ -15,14 +15,17 @@ foreach lef [concat $::env(CELL_LEF_FILES) $::env(MACRO_LEF_FILES)] {
 foreach lib [concat [string map [list _SS_ $::env(VIEW_LIB_TAG)] $::env(SS_LIB_FILES)] $::env(MACRO_LIB_FILES)] {
   read_liberty $lib
 }
-read_db $flow_dir/drt.odb
+read_db $flow_dir/eco.odb
 set ::clock_tree_built 1
 
 # Write a mode's constraints as read on the routed tree
+# The port budgets take their reference pin from the clock arrivals, so the slow corner's
+# parasitics are read first.
 if {[info exists ::env(VIEW_MODE)]} {
+  read_spef $views_dir/fup_slow.spef
   read_sdc constraints/fup_$::env(VIEW_MODE).sdc
   write_sdc $views_dir/fup_$::env(VIEW_MODE).sdc
-  return
+  exit
 }
 
 # Read the functional constraints without port drivers
@@ -33,7 +36,9 @@ read_sdc constraints/fup_func.sdc
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 
 # Write the timing model and parasitics
+# The timer sees the extraction only once it is read back.
 write_spef $views_dir/fup_$corner.spef
+read_spef $views_dir/fup_$corner.spef
 write_timing_model -library_name fup_$corner $views_dir/fup_$corner.lib
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1

@@ -31,14 +31,13 @@ lib = { slow = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_64x64.lib", typi
 model = ["tb/models/fakeregfile_64x64.v"]
 
 # Supply feeds
-# The block has no bumps of its own. It is assumed to be fed from the chip's grid above at points
-# about 50 um apart, VDD and VSS alternating, three rows (y = 20, 70 and 120 um) of two or
-# three points each. Each point lands on the nearest M7 strap of its net on the routed die
-# (187.0 x 133.65 um): VSS at x = 3.24 + 10.8k um and VDD at x = 4.328 + 10.8k um. A new
-# outline or strap pitch moves them.
+# The chip's grid feeds the block from M8 straps that cross every M7 strap of the block at a
+# pitch of 21.6 um, with a via array at each crossing, as the integration notes require. Each
+# crossing is one feed point here: 17 straps of each net times six M8 rows. The points follow the
+# strap positions of the present die (VDD at x = 4.328 + 10.8k um, VSS at 3.240 + 10.8k um).
 [power]
-sources.VDD = [["M7", 25.928, 20.0], ["M7", 25.928, 120.0], ["M7", 79.928, 70.0], ["M7", 123.128, 20.0], ["M7", 123.128, 120.0], ["M7", 177.128, 70.0]]
-sources.VSS = [["M7", 24.840, 70.0], ["M7", 78.840, 20.0], ["M7", 78.840, 120.0], ["M7", 122.040, 70.0], ["M7", 176.040, 20.0], ["M7", 176.040, 120.0]]
+sources.VDD = [["M7", 4.328, 10.8], ["M7", 15.128, 10.8], ["M7", 25.928, 10.8], ["M7", 36.728, 10.8], ["M7", 47.528, 10.8], ["M7", 58.328, 10.8], ["M7", 69.128, 10.8], ["M7", 79.928, 10.8], ["M7", 90.728, 10.8], ["M7", 101.528, 10.8], ["M7", 112.328, 10.8], ["M7", 123.128, 10.8], ["M7", 133.928, 10.8], ["M7", 144.728, 10.8], ["M7", 155.528, 10.8], ["M7", 166.328, 10.8], ["M7", 177.128, 10.8], ["M7", 4.328, 32.4], ["M7", 15.128, 32.4], ["M7", 25.928, 32.4], ["M7", 36.728, 32.4], ["M7", 47.528, 32.4], ["M7", 58.328, 32.4], ["M7", 69.128, 32.4], ["M7", 79.928, 32.4], ["M7", 90.728, 32.4], ["M7", 101.528, 32.4], ["M7", 112.328, 32.4], ["M7", 123.128, 32.4], ["M7", 133.928, 32.4], ["M7", 144.728, 32.4], ["M7", 155.528, 32.4], ["M7", 166.328, 32.4], ["M7", 177.128, 32.4], ["M7", 4.328, 54.0], ["M7", 15.128, 54.0], ["M7", 25.928, 54.0], ["M7", 36.728, 54.0], ["M7", 47.528, 54.0], ["M7", 58.328, 54.0], ["M7", 69.128, 54.0], ["M7", 79.928, 54.0], ["M7", 90.728, 54.0], ["M7", 101.528, 54.0], ["M7", 112.328, 54.0], ["M7", 123.128, 54.0], ["M7", 133.928, 54.0], ["M7", 144.728, 54.0], ["M7", 155.528, 54.0], ["M7", 166.328, 54.0], ["M7", 177.128, 54.0], ["M7", 4.328, 75.6], ["M7", 15.128, 75.6], ["M7", 25.928, 75.6], ["M7", 36.728, 75.6], ["M7", 47.528, 75.6], ["M7", 58.328, 75.6], ["M7", 69.128, 75.6], ["M7", 79.928, 75.6], ["M7", 90.728, 75.6], ["M7", 101.528, 75.6], ["M7", 112.328, 75.6], ["M7", 123.128, 75.6], ["M7", 133.928, 75.6], ["M7", 144.728, 75.6], ["M7", 155.528, 75.6], ["M7", 166.328, 75.6], ["M7", 177.128, 75.6], ["M7", 4.328, 97.2], ["M7", 15.128, 97.2], ["M7", 25.928, 97.2], ["M7", 36.728, 97.2], ["M7", 47.528, 97.2], ["M7", 58.328, 97.2], ["M7", 69.128, 97.2], ["M7", 79.928, 97.2], ["M7", 90.728, 97.2], ["M7", 101.528, 97.2], ["M7", 112.328, 97.2], ["M7", 123.128, 97.2], ["M7", 133.928, 97.2], ["M7", 144.728, 97.2], ["M7", 155.528, 97.2], ["M7", 166.328, 97.2], ["M7", 177.128, 97.2], ["M7", 4.328, 118.8], ["M7", 15.128, 118.8], ["M7", 25.928, 118.8], ["M7", 36.728, 118.8], ["M7", 47.528, 118.8], ["M7", 58.328, 118.8], ["M7", 69.128, 118.8], ["M7", 79.928, 118.8], ["M7", 90.728, 118.8], ["M7", 101.528, 118.8], ["M7", 112.328, 118.8], ["M7", 123.128, 118.8], ["M7", 133.928, 118.8], ["M7", 144.728, 118.8], ["M7", 155.528, 118.8], ["M7", 166.328, 118.8], ["M7", 177.128, 118.8]]
+sources.VSS = [["M7", 3.240, 10.8], ["M7", 14.040, 10.8], ["M7", 24.840, 10.8], ["M7", 35.640, 10.8], ["M7", 46.440, 10.8], ["M7", 57.240, 10.8], ["M7", 68.040, 10.8], ["M7", 78.840, 10.8], ["M7", 89.640, 10.8], ["M7", 100.440, 10.8], ["M7", 111.240, 10.8], ["M7", 122.040, 10.8], ["M7", 132.840, 10.8], ["M7", 143.640, 10.8], ["M7", 154.440, 10.8], ["M7", 165.240, 10.8], ["M7", 176.040, 10.8], ["M7", 3.240, 32.4], ["M7", 14.040, 32.4], ["M7", 24.840, 32.4], ["M7", 35.640, 32.4], ["M7", 46.440, 32.4], ["M7", 57.240, 32.4], ["M7", 68.040, 32.4], ["M7", 78.840, 32.4], ["M7", 89.640, 32.4], ["M7", 100.440, 32.4], ["M7", 111.240, 32.4], ["M7", 122.040, 32.4], ["M7", 132.840, 32.4], ["M7", 143.640, 32.4], ["M7", 154.440, 32.4], ["M7", 165.240, 32.4], ["M7", 176.040, 32.4], ["M7", 3.240, 54.0], ["M7", 14.040, 54.0], ["M7", 24.840, 54.0], ["M7", 35.640, 54.0], ["M7", 46.440, 54.0], ["M7", 57.240, 54.0], ["M7", 68.040, 54.0], ["M7", 78.840, 54.0], ["M7", 89.640, 54.0], ["M7", 100.440, 54.0], ["M7", 111.240, 54.0], ["M7", 122.040, 54.0], ["M7", 132.840, 54.0], ["M7", 143.640, 54.0], ["M7", 154.440, 54.0], ["M7", 165.240, 54.0], ["M7", 176.040, 54.0], ["M7", 3.240, 75.6], ["M7", 14.040, 75.6], ["M7", 24.840, 75.6], ["M7", 35.640, 75.6], ["M7", 46.440, 75.6], ["M7", 57.240, 75.6], ["M7", 68.040, 75.6], ["M7", 78.840, 75.6], ["M7", 89.640, 75.6], ["M7", 100.440, 75.6], ["M7", 111.240, 75.6], ["M7", 122.040, 75.6], ["M7", 132.840, 75.6], ["M7", 143.640, 75.6], ["M7", 154.440, 75.6], ["M7", 165.240, 75.6], ["M7", 176.040, 75.6], ["M7", 3.240, 97.2], ["M7", 14.040, 97.2], ["M7", 24.840, 97.2], ["M7", 35.640, 97.2], ["M7", 46.440, 97.2], ["M7", 57.240, 97.2], ["M7", 68.040, 97.2], ["M7", 78.840, 97.2], ["M7", 89.640, 97.2], ["M7", 100.440, 97.2], ["M7", 111.240, 97.2], ["M7", 122.040, 97.2], ["M7", 132.840, 97.2], ["M7", 143.640, 97.2], ["M7", 154.440, 97.2], ["M7", 165.240, 97.2], ["M7", 176.040, 97.2], ["M7", 3.240, 118.8], ["M7", 14.040, 118.8], ["M7", 24.840, 118.8], ["M7", 35.640, 118.8], ["M7", 46.440, 118.8], ["M7", 57.240, 118.8], ["M7", 68.040, 118.8], ["M7", 78.840, 118.8], ["M7", 89.640, 118.8], ["M7", 100.440, 118.8], ["M7", 111.240, 118.8], ["M7", 122.040, 118.8], ["M7", 132.840, 118.8], ["M7", 143.640, 118.8], ["M7", 154.440, 118.8], ["M7", 165.240, 118.8], ["M7", 176.040, 118.8]]
 
 # Scan added by the layout flow
 [[inserted]]
@@ -83,3 +82,9 @@ reason = "FIFO words, read only behind the synchronized write pointer of their F
 scheme = "qualified"
 from = ["u_regs.l_hold", "u_regs.m_hold"]
 reason = "counter snapshots, held still until the synchronized acknowledge lets hclk copy them"
+
+# Inputs that the register map does not need
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]", "ahb_hwdata[1]", "ahb_hwdata[2]", "ahb_hwdata[3]", "ahb_hwdata[4]", "ahb_hwdata[5]", "ahb_hwdata[6]", "ahb_hwdata[7]", "ahb_hwdata[8]", "ahb_hwdata[9]", "ahb_hwdata[10]", "ahb_hwdata[11]", "ahb_hwdata[12]", "ahb_hwdata[13]", "ahb_hwdata[14]", "ahb_hwdata[15]", "ahb_hwdata[16]", "ahb_hwdata[17]", "ahb_hwdata[18]", "ahb_hwdata[19]", "ahb_hwdata[20]", "ahb_hwdata[21]", "ahb_hwdata[22]", "ahb_hwdata[23]", "ahb_hwdata[24]", "ahb_hwdata[25]", "ahb_hwdata[26]", "ahb_hwdata[27]", "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]"]
+reason = "NONSEQ and SEQ differ only in htrans[0], and both start a transfer; CTRL has one writable bit and a SNAP write takes any value, so write data bits 31 to 1 carry nothing"

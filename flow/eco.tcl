@@ -1,0 +1,115 @@
+# Timing ECO on the routed design
+
+set flow_corners {slow fast}
+set ::clock_tree_built 1
+source flow/load.tcl
+source flow/offsets.tcl
+source flow/report.tcl
+load_stage drt
+set groups [read_offsets]
+set block [ord::get_db_block]
+set rules $::env(PLATFORM_DIR)/rcx_patterns.rules
+
+# Read the extracted parasitics at both corners
+# The kit has one set of extraction rules, so the slow and fast corners read the same file.
+proc read_extraction {name} {
+  extract_parasitics -ext_model_file $::rules
+  write_spef $::flow_dir/$name.spef
+  read_spef -corner slow $::flow_dir/$name.spef
+  read_spef -corner fast $::flow_dir/$name.spef
+}
+read_extraction eco_before
+report_slack
+
+# Note every cell and its place
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+}
+
+# Repair hold on the extracted routes
+# The margin is the one used after the tree and on the global routes. The clock network stays
+# dont_touch from the tree stage, so the offsets can't move here.
+remove_fillers
+global_route -start_incremental
+repair_timing -hold -hold_margin 10
+
+# Legalize the new cells alone
+# Every cell that was there before is locked, so only new and resized cells move.
+set locked {}
+foreach inst [$block getInsts] {
+  if {[dict exists $before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# Clear the wires of every net whose pins changed
+# A net that gained or lost a pin, or whose cell moved or changed size, is routed again from
+# its new guides.
+set touched {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+  if {![dict exists $before $name] || [dict get $before $name] ne $now} {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        dict set touched [$net getName] $net
+      }
+    }
+  }
+}
+foreach net [dict values $touched] {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+set added [llength [lmap inst [$block getInsts] { expr {[dict exists $before [$inst getName]] ? [continue] : $inst} }]]
+puts "eco: $added cells added, [dict size $touched] nets to route again"
+
+# Route the changes
+global_route -end_incremental -congestion_report_file $flow_dir/eco_congestion.rpt
+set_thread_count $::env(ROUTE_THREADS)
+detailed_route -output_drc $flow_dir/eco_drc.rpt -droute_end_iter 64 -verbose 1
+set_thread_count $::env(THREADS)
+set report [open $flow_dir/eco_drc.rpt]
+set violations [regexp -all {violation type} [read $report]]
+close $report
+puts "drc: $violations violations left by the router"
+
+# Fill the rows again
+set fillers {}
+foreach vt {R L SL} {
+  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fillers ${cell}_ASAP7_75t_$vt
+  }
+}
+filler_placement $fillers
+global_connect
+check_supplies
+check_antennas -report_file $flow_dir/eco_antenna.rpt
+
+# Write the routed design
+write_db $flow_dir/eco.odb
+write_def $flow_dir/fup_routed.def
+write_verilog $flow_dir/fup_routed.v
+
+# Report timing on the new extraction
+read_extraction eco_after
+set miss [report_offsets $groups]
+report_slack
+report_area
+report_checks -path_delay max -group_path_count 3 -fields {fanout cap slew} -digits 1 > $flow_dir/eco_paths.rpt
+report_checks -path_delay min -group_path_count 3 -fields {fanout cap slew} -digits 1 > $flow_dir/eco_hold_paths.rpt
+if {$miss > 15.0} {
+  error [format "an offset misses its target by %.1f ps" $miss]
+}
+if {$violations > 0} {
+  error "the router left $violations violations, listed in eco_drc.rpt"
+}
