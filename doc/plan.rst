@@ -970,6 +970,15 @@ not measure: utilization, insertion delay and skew per clock, the offsets on
 the routed tree, hold-buffer area, SLVT share (at most 25% of cells), the
 chains and the pin sides.
 
+RTL freeze
+----------
+
+The RTL is frozen at commit 6a44e11, after the first whole sign-off run (s01)
+called for no RTL change. From then on an RTL change needs a reason from a
+report, a review or a failing test, and its commit names that reason.
+Coverage of lines and branches is part of the landing checks from the freeze
+on.
+
 Estimates and measured results
 ------------------------------
 

@@ -120,3 +120,23 @@ run that decided something.
      - 18
      - 55,482
      - not recorded
+   * - r03
+     - PENDING_LINES 40, tracks-aligned macros and timing ECO (commit 6a44e11)
+     - detailed route and ECO
+     - +24.5 / +321.6 / +402.3
+     - 0
+     - +12.2 (FF)
+     - 0
+     - 0
+     - 56,866
+     - 9,008
+   * - s01
+     - r03 with six feed points a net
+     - whole sign-off, both modes, SS and FF
+     - +34.3 (setup, worst of all modes and corners)
+     - 0
+     - +12.1
+     - 0
+     - 0 (drc and routing pass)
+     - 56,866
+     - 9,008

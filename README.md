@@ -9,45 +9,48 @@ read-return bus passes through on mclk, and AHB-Lite on hclk (250 MHz) carries
 configuration and counters. The block is one flat level, `fup`, in ASAP7, with
 17 register-file macros and about 50,000 standard cells.
 
-![Placed layout, run p06](doc/images/fup_placed.png)
+![Routed layout, run r03](doc/images/fup_routed.png)
 
-*Placed layout of run p06: the flit store is the row of eight macros under
+*Routed layout of run r03: the flit store is the row of eight macros under
 the north edge, the line and enable staging the row of nine above the south
-edge.*
+edge, and the read-return pass-through takes the east part of both edges.*
 
 ## Status
 
-The RTL is complete at full size with PENDING_LINES = 40, and the testbench
-passes on it. The block is placed on its floorplan with every clock's slack at
-SS within the placement targets. Clock trees with the scheduled offsets and
-global routing are built. Detailed routing still leaves 18 router violations,
-and hold misses after extraction, so the block is **not signed off**: no whole
-sign-off run has been made yet. The open items stand in `signoff/pending` and
-`tb/pending`.
+The RTL is frozen at commit 6a44e11: from then on an RTL change needs a
+reason from a report, a review or a failing test, named in its commit. The
+testbench passes on it, with coverage at 99.3% of lines and 98.8% of
+branches. The block is routed with no router violation, and the first whole
+sign-off run (s01) passed 26 checks, setup and hold in both modes at SS and FF
+among them. It failed on unread AHB inputs (now listed with their reason), on
+static IR drop (22% with six feed points a net, now fed at every M7 strap)
+and on the missing record. The block is **not signed off**. The open items
+stand in `signoff/pending` with their figures.
 
-Figures come from commit 6320ba1 and the runs named in the table. The runs
-are listed in [runs/runs.rst](runs/runs.rst).
+Figures come from commit 6a44e11 and the runs named in the table, which are
+listed in [runs/runs.rst](runs/runs.rst).
 
 | Target | Specification | Measured | Run | Status |
 |---|---|---|---|---|
-| Placed standard cells | about 50,000 | 50,445 (PENDING_LINES 40) | p06 | met |
-| Macros | 17 | 17 | p06 | met |
-| Utilization, cells and macros over the core | 52% | 53.3% | p06 | open (window 51.5 to 56%) |
-| Aspect ratio, east-west to north-south | 1.4 | 1.398 | p03 | met |
+| Placed standard cells | about 50,000 | 50,445 at placement, 56,866 routed (PENDING_LINES 40) | p06, r03 | met |
+| Macros | 17 | 17 | r03 | met |
+| Utilization, cells and macros over the core | 52% | 53.3% placed, 56.6% routed | p06, r03 | open: routed figure above the check's 56% |
+| Aspect ratio, east-west to north-south | 1.4 | 1.399 (187.0 x 133.65 um die) | r03 | met |
 | lclk setup slack at placement, SS | at least -47 ps | +27.9 ps | p06 | met |
 | mclk setup slack at placement, SS | at least -62 ps | +242.5 ps | p06 | met |
 | hclk setup slack at placement, SS | at least -200 ps | +886.7 ps | p06 | met |
-| Setup and hold at SS and FF, both modes, routed | 0 ps or better | hold -30.1 ps (SS), -22.1 ps (FF), func mode, flow's own timer | r02 | open |
-| Router violations | 0 | 18 | r02 | open |
-| Clock insertion delay | at most 350 ps | about 223 ps | c01 | estimate before routing |
-| Clock skew, offset groups aside | at most 80 ps | 27.5 / 14.5 / 2.1 ps (lclk / mclk / hclk) | r02 | met, flow's own timer |
-| Scheduled offsets within 15 ps of target | 80 / 50 / 0 / 20 ps | 37.6 / 31.8 / -25.3 / 6.2 ps | r02 | open |
-| Hold-buffer area | under 10% of cell area | 3.5% | g01 | met before routing |
-| SLVT share of cells | at most 25% | 15.3% | p06 | met |
-| Static IR drop per rail | at most 3% | not measured | none | open |
+| Setup and hold at SS and FF, func and shift, extracted, 5% OCV | 0 ps or better | setup +34.3 ps, hold +12.1 ps | s01 | met |
+| Router violations, DRC, LVS | none | 0, pass, pass | s01 | met |
+| Clock insertion delay, SS | at most 350 ps | 230 / 205 / 96 ps (lclk / mclk / hclk, latest sink) | r03 | met |
+| Clock skew, offset groups aside, SS | at most 80 ps | 18.9 / 7.5 / 2.9 ps | r03 | met |
+| Scheduled offsets within 15 ps of target | 80 / 50 / 0 / 20 ps | SS 77.0 / 53.2 / -6.0 / 14.7 ps, FF 43.6 / 30.6 / -0.1 / 10.8 ps | r03 | open at FF |
+| Hold-buffer area | under 10% of cell area | 4.2% | r03 | met |
+| SLVT share of cells | at most 25% | 1.6% | r03 | met |
+| Static IR drop per rail | at most 3% | 22.6% with six feed points a net | s01 | open |
 | lclk beats per cycle, sustained writes | 1000 per mille | 1000 | testbench workload | met |
 | mclk lines per cycle while lines are queued | 1000 per mille | 1000 | testbench workload | met |
 | First line after the last beat | at most 8 lclk cycles | 0 (workload), 1 (dense run) | testbench | met |
+| Mutants caught | 26 of 30, 14 of 20 in control logic | 27 of 30, 18 of 20 | s01 | met |
 
 Scan is stitched into 16 chains (11 on lclk, 4 on mclk, 1 on hclk), and the
 placed netlist is proved equal to the RTL with scan_en held at 0.
@@ -62,7 +65,8 @@ which `.ci/run` calls on a clean clone. It runs the sign-off command's lock,
 design, bench and mutant checks, the flow through detailed placement, an
 equivalence proof of the placed netlist against the RTL, the floorplan and
 scan check (and its bad-input case), and the sign-off command's early checks
-on the placed DEF. It takes about 15 minutes.
+on the placed DEF. It takes about 15 minutes. Coverage joined these checks at
+the RTL freeze.
 
 Other targets:
 
@@ -74,7 +78,9 @@ Other targets:
 | `make place` | synthesis through detailed placement |
 | `make route` | through detailed routing |
 | `make layout` | through the merged GDS |
-| `make views` | the hand-off views |
+| `make views` | the hand-off views (GDS, LEF, Liberty per corner, netlist, SPEF per corner, SDC per mode) in `build/views/` |
+| `make checks` | the project's own target checks: utilization, hold-buffer area, SLVT share, clock insertion, skew and offsets at every corner, scan shift through every chain, four-state reset check |
+| `make checks-bad` | each own check on its bad input, which it must fail |
 | `make signoff` | the block from a clean checkout through the whole sign-off and the project's own target scripts |
 
 The layout runs keep their checkpoints in `build/`, which may be a link to a
