@@ -11,10 +11,10 @@ records a change of the architecture's free-entry rule that the hazard tracker
 made as built, with the argument that it is safe.
 
 In the last column a lower-case name such as ``cases`` is a run of the
-top-level testbench (``+test=cases``), and p01 to r02 are layout runs. The
+top-level testbench (``+test=cases``), and p01 to r03 and s01 are layout and sign-off runs. The
 message model and the cycle model are the Murphi models of the hazard rules,
 described in the document Hazard protocol models. Every fix is in the plan.
-R12 is open, because no whole sign-off run has been made yet.
+R12 did not hold: the first whole sign-off run times the registers in question.
 
 .. list-table::
    :header-rows: 1
@@ -141,8 +141,10 @@ R12 is open, because no whole sign-off run has been made yet.
        sign-off command's own help states for ASAP7 (topic closing). A
        project timing run is needed only if a sign-off run leaves them
        untimed.
-     - Sign-off shift mode at SS and FF. Open, because no whole sign-off run
-       has confirmed it yet.
+     - Whole sign-off run s01, shift mode at SS and FF on the extracted
+       layout: it times hold into the scan input of registers behind clock
+       gates (for example u_hazard.entry[14].line[35], behind its line gate,
+       +14.8 ps at FF), worst shift hold +12.1 ps. The case does not hold.
    * - R13
      - mrst_n alone, in the middle of a flit. The request-path reset cleared
        the beat position, so the next beat was decoded as a flit header, and
