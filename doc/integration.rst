@@ -231,15 +231,20 @@ Power
 -----
 
 The block has one supply pair (VDD and VSS). Its supply pins are the top straps
-on M7, which run north-south over the whole core. Connect them from your grid
-on M8 with vias along each strap. The block routes no signal above M7.
+on M7, which run north-south over the whole core, one VDD and one VSS strap
+every 10.8 um (VDD at x = 4.328 + 10.8k um, VSS at x = 3.240 + 10.8k um).
+Feed them from M8 straps of each net at a pitch of 21.6 um or finer that cross
+every M7 strap, with a via array at each crossing. The block's IR drop is
+signed off with one feed point at each such crossing. The block routes no
+signal above M7.
 
 The block's static IR drop is held to 3% of the supply on each rail (21 mV at
-0.7 V), measured from its M7 pins, with 2 mW counted for each flit-store macro
-and 1.2 mW for each staging or enable macro. The drop of your grid down to
-those pins adds to it, so your chip-level budget must leave the block its 3%.
-The block's total power in the sustained write workload is recorded with the
-sign-off results. It has not been measured yet.
+0.7 V), measured from those feed points, with 2 mW counted for each
+flit-store macro and 1.2 mW for each staging or enable macro. The drop of your
+grid down to the feed points adds to it, so your chip-level budget must leave
+the block its 3%. In the sustained write workload the block draws 145.8 mW at
+the typical corner (whole sign-off run s01). With six feed points a net 50 um
+apart the drop was 22.6%, so the M8 crossings must not be thinned out.
 
 Hand-off views
 --------------
