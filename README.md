@@ -28,7 +28,7 @@ and on the missing record. The block is **not signed off**. The open items
 stand in `signoff/pending` with their figures.
 
 Figures come from commit 6a44e11 and the runs named in the table, which are
-listed in [runs/runs.rst](runs/runs.rst).
+listed in the [runs table](runs/runs.rst).
 
 | Target | Specification | Measured | Run | Status |
 |---|---|---|---|---|
@@ -92,18 +92,18 @@ changes.
 - `signoff`, the machine's sign-off command, which is the project's sign-off.
   Only SIGNOFF PASS counts as signed off.
 - The synthesis, place-and-route, four-state simulation and equivalence tools
-  listed with their versions in [tools/README.rst](tools/README.rst).
+  listed with their versions in the [tool notes](tools/README.rst).
 - Verilator, OpenROAD with OpenSTA, KLayout, the ASAP7 platform of
   OpenROAD-flow-scripts (`$FLOW_HOME`), and Rumur (Debian package `rumur`) for
   the protocol models.
 
 ## Documents
 
-- [doc/plan.rst](doc/plan.rst): the design plan, with floorplan, clocking and
-  the derived sizes and margins
-- [doc/interface.rst](doc/interface.rst): ports, flit format, commands,
-  registers and resets
-- [doc/design_review.rst](doc/design_review.rst): the review findings and the
-  test or run that covers each
-- [doc/model.rst](doc/model.rst): the protocol models and their results
-- [doc/integration.rst](doc/integration.rst): notes for chip integration
+- [Design plan](doc/plan.rst), with floorplan, clocking and the derived
+  sizes and margins
+- [Interface specification](doc/interface.rst): ports, flit format,
+  commands, registers and resets
+- [Design review](doc/design_review.rst): the review findings and the test
+  or run that covers each
+- [Hazard protocol models](doc/model.rst) and their results
+- [Integration notes](doc/integration.rst) for chip integration
