@@ -140,3 +140,13 @@ run that decided something.
      - 0 (drc and routing pass)
      - 56,866
      - 9,008
+   * - s02
+     - s01 with a feed point at every M7 strap crossing with M8, unread AHB inputs listed
+     - whole sign-off, both modes, SS and FF, recorded
+     - +34.3 (setup, worst of all modes and corners)
+     - 0
+     - +12.1
+     - 0
+     - 0 (drc and routing pass)
+     - 56,866
+     - 9,008

@@ -20,12 +20,14 @@ edge, and the read-return pass-through takes the east part of both edges.*
 The RTL is frozen at commit 6a44e11: from then on an RTL change needs a
 reason from a report, a review or a failing test, named in its commit. The
 testbench passes on it, with coverage at 99.3% of lines and 98.8% of
-branches. The block is routed with no router violation, and the first whole
-sign-off run (s01) passed 26 checks, setup and hold in both modes at SS and FF
-among them. It failed on unread AHB inputs (now listed with their reason), on
-static IR drop (22% with six feed points a net, now fed at every M7 strap)
-and on the missing record. The block is **not signed off**. The open items
-stand in `signoff/pending` with their figures.
+branches. The block is routed with no router violation. The second whole
+sign-off run (s02, recorded in runs/signoff.csv) passed 27 checks, among them
+setup and hold in both modes at SS and FF, static IR drop, DRC and LVS. Its
+one failure, on exceptions, came from a comment edit in the functional SDC
+while the run was going (the first run, s01, passed that check with the same
+exceptions). The project's own checks fail on the scheduled offsets at TT and
+FF and on utilization after routing. The block is therefore **not signed
+off**. The open items stand in `signoff/pending` with their figures.
 
 Figures come from commit 6a44e11 and the runs named in the table, which are
 listed in the [runs table](runs/runs.rst).
@@ -34,23 +36,25 @@ listed in the [runs table](runs/runs.rst).
 |---|---|---|---|---|
 | Placed standard cells | about 50,000 | 50,445 at placement, 56,866 routed (PENDING_LINES 40) | p06, r03 | met |
 | Macros | 17 | 17 | r03 | met |
-| Utilization, cells and macros over the core | 52% | 53.3% placed, 56.6% routed | p06, r03 | open: routed figure above the check's 56% |
+| Utilization, cells and macros over the core | 52% | 53.3% placed, 56.56% routed | p06, k01 | open: routed figure above the check's 56% |
 | Aspect ratio, east-west to north-south | 1.4 | 1.399 (187.0 x 133.65 um die) | r03 | met |
 | lclk setup slack at placement, SS | at least -47 ps | +27.9 ps | p06 | met |
 | mclk setup slack at placement, SS | at least -62 ps | +242.5 ps | p06 | met |
 | hclk setup slack at placement, SS | at least -200 ps | +886.7 ps | p06 | met |
-| Setup and hold at SS and FF, func and shift, extracted, 5% OCV | 0 ps or better | setup +34.3 ps, hold +12.1 ps | s01 | met |
-| Router violations, DRC, LVS | none | 0, pass, pass | s01 | met |
-| Clock insertion delay, SS | at most 350 ps | 230 / 205 / 96 ps (lclk / mclk / hclk, latest sink) | r03 | met |
-| Clock skew, offset groups aside, SS | at most 80 ps | 18.9 / 7.5 / 2.9 ps | r03 | met |
-| Scheduled offsets within 15 ps of target | 80 / 50 / 0 / 20 ps | SS 77.0 / 53.2 / -6.0 / 14.7 ps, FF 43.6 / 30.6 / -0.1 / 10.8 ps | r03 | open at FF |
-| Hold-buffer area | under 10% of cell area | 4.2% | r03 | met |
-| SLVT share of cells | at most 25% | 1.6% | r03 | met |
-| Static IR drop per rail | at most 3% | 22.6% with six feed points a net | s01 | open |
+| Setup and hold at SS and FF, func and shift, extracted, 5% OCV | 0 ps or better | setup +34.3 ps, hold +12.1 ps | s02 | met |
+| Router violations, DRC, LVS | none | 0, pass, pass | s02 | met |
+| Clock insertion delay, SS | at most 350 ps | 225 / 206 / 93 ps (lclk / mclk / hclk, latest sink) | k01 | met |
+| Clock skew, offset groups aside, at SS, TT and FF | at most 80 ps | at most 17.0 / 7.0 / 3.0 ps | k01 | met |
+| Scheduled offsets within 15 ps of target | 80 / 50 / 0 / 20 ps | SS 75.7 / 49.9 / -6.1 / 14.7 ps, FF 42.5 / 27.7 / -0.3 / 10.9 ps | k01 | open at TT and FF |
+| Hold-buffer area | under 10% of cell area | 4.23% | k01 | met |
+| SLVT share of cells | at most 25% | 1.56% | k01 | met |
+| Static IR drop per rail | at most 3% | 2.24% on VDD and VSS, fed at every M7 strap crossing with M8 | s02 | met |
+| Scan shift through all 16 chains | every bit out as shifted in | 12,706 flip-flops, pass | k01 | met |
+| No control output unknown after reset, four states | none | none | k01 | met |
 | lclk beats per cycle, sustained writes | 1000 per mille | 1000 | testbench workload | met |
 | mclk lines per cycle while lines are queued | 1000 per mille | 1000 | testbench workload | met |
 | First line after the last beat | at most 8 lclk cycles | 0 (workload), 1 (dense run) | testbench | met |
-| Mutants caught | 26 of 30, 14 of 20 in control logic | 27 of 30, 18 of 20 | s01 | met |
+| Mutants caught | 26 of 30, 14 of 20 in control logic | 27 of 30, 18 of 20 | s02 | met |
 
 Scan is stitched into 16 chains (11 on lclk, 4 on mclk, 1 on hclk), and the
 placed netlist is proved equal to the RTL with scan_en held at 0.
