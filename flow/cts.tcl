@@ -136,6 +136,28 @@ proc tap_place {tap} {
   list $x $y
 }
 
+# Offset of a group
+# An offset made of buffer delay shrinks from the slow corner to the fast one about as the tree's
+# insertion delay does, and one target stands for every corner. The group is therefore built so
+# that the mean of its slow and fast offsets meets the target, which leaves the two corners about
+# equally far on either side of it. Each offset counts from the clock's mean arrival at its plain
+# registers at that corner, given in means.
+proc group_offset {group means} {
+  estimate_parasitics -placement
+  set offsets {}
+  foreach corner {slow fast} {
+    set arrival [lindex [arrival_spread [dict get $group pins] [dict get $group clock] $corner] 0]
+    lappend offsets [expr {[dict get $means $corner] - $arrival}]
+  }
+  expr {([lindex $offsets 0] + [lindex $offsets 1]) / 2.0}
+}
+
+# Mean arrival of a clock's plain registers at each corner
+proc clock_means {clock groups} {
+  set pins [register_clock_pins $clock $groups]
+  dict create slow [lindex [arrival_spread $pins $clock slow] 0] fast [lindex [arrival_spread $pins $clock fast] 0]
+}
+
 # Mean arrival of a group at the slow corner
 proc group_arrival {group} {
   estimate_parasitics -placement
@@ -148,10 +170,15 @@ proc group_arrival {group} {
 # macro clock pins, which load 25 fF each, or 16 flip-flops. The tap buffer is tied to the tree
 # net whose arrival, plus the group's own delay, comes nearest the target without passing it,
 # preferring nets close by. Delay buffers at the root's input then make up the rest.
-proc hang_group {group mean candidates} {
+# The tap is chosen at the slow corner, for a slow offset that puts the mean of the slow and fast
+# offsets on the target: the fast offset is taken as the slow one scaled by the clock's fast to
+# slow mean arrival.
+proc hang_group {group means candidates} {
   set name [dict get $group name]
   set clock [dict get $group clock]
-  set wanted [expr {$mean - [dict get $group target]}]
+  set scale [expr {[dict get $means fast] / [dict get $means slow]}]
+  set slow_target [expr {2.0 * [dict get $group target] / (1.0 + $scale)}]
+  set wanted [expr {[dict get $means slow] - $slow_target}]
   set iterms [lmap pin [dict get $group pins] { sta::sta_to_db_pin $pin }]
 
   # Make the root and leaves
@@ -219,18 +246,18 @@ proc hang_group {group mean candidates} {
 }
 
 # Pad a group with delay buffers
-# The target is taken again from the clock's mean, which the hung groups have moved a little.
-# Each pad takes the cell that brings the group nearest its target. Padding stops within 6 ps,
-# about half the smallest pad, or after six pads.
+# The clock's means are taken again, since the hung groups have moved them a little. Each pad
+# takes the cell that brings the group's offset, the mean of its slow and fast offsets, nearest
+# its target. Padding stops within 6 ps, about half the smallest pad, or after six pads.
 proc pad_group {group groups} {
   set name [dict get $group name]
   set clock [dict get $group clock]
   set root [$::block findInst "${name}_clock_root"]
-  set mean [lindex [arrival_spread [register_clock_pins $clock $groups] $clock slow] 0]
-  set wanted [expr {$mean - [dict get $group target]}]
-  set arrival [group_arrival $group]
+  set means [clock_means $clock $groups]
+  set wanted [dict get $group target]
+  set arrival [group_offset $group $means]
   set pads 0
-  while {$wanted - $arrival > 6.0 && $pads < 6} {
+  while {$arrival - $wanted > 6.0 && $pads < 6} {
     lassign [$root getLocation] x y
     insert_buffer -buffer_cell BUFx2_ASAP7_75t_SL -load_pins [get_pins "${name}_clock_root/A"] \
       -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
@@ -240,7 +267,7 @@ proc pad_group {group groups} {
     set choice ""
     foreach master {BUFx2_ASAP7_75t_SL BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R} {
       replace_cell $pad_name $master
-      set trial [group_arrival $group]
+      set trial [group_offset $group $means]
       if {$choice eq "" || abs($wanted - $trial) < abs($wanted - [lindex $choice 1])} {
         set choice [list $master $trial]
       }
@@ -261,7 +288,7 @@ proc pad_group {group groups} {
     set choice [list [[$inst getMaster] getName] $arrival]
     foreach master {BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L} {
       replace_cell [$inst getName] $master
-      set trial [group_arrival $group]
+      set trial [group_offset $group $means]
       if {abs($wanted - $trial) < abs($wanted - [lindex $choice 1])} {
         set choice [list $master $trial]
       }
@@ -270,20 +297,19 @@ proc pad_group {group groups} {
     set arrival [lindex $choice 1]
     lappend sizes [lindex $choice 0]
   }
-  puts [format "offset: %s padded with %d buffers, tap and root %s, arrival %.1f ps for %.1f" $name $pads \
+  puts [format "offset: %s padded with %d buffers, tap and root %s, offset %.1f ps for %.1f" $name $pads \
     $sizes $arrival $wanted]
 }
 
 # Hang every group
-# Each target counts from the mean arrival of the clock's plain registers at the slow corner.
+# Each target counts from the mean arrival of the clock's plain registers at each corner.
 # The nets to hang on are taken from the trees as the builder left them.
 foreach clock {lclk mclk hclk} {
   dict set candidates $clock [lmap net [tree_nets $clock] { list $net {*}[net_source $net $clock] }]
 }
 foreach group $groups {
   set clock [dict get $group clock]
-  set mean [lindex [arrival_spread [register_clock_pins $clock $groups] $clock slow] 0]
-  hang_group $group $mean [dict get $candidates $clock]
+  hang_group $group [clock_means $clock $groups] [dict get $candidates $clock]
 }
 foreach group $groups {
   pad_group $group $groups

@@ -32,12 +32,12 @@ global_route -end_incremental -congestion_report_file $flow_dir/grt_congestion_r
 check_placement -verbose
 check_supplies
 estimate_parasitics -global_routing
-set miss [report_offsets $groups]
+# The offsets are reported and not judged here: global routing prices the tree's wires high, so
+# that the clock's mean came out about 16 ps later at SS than after extraction on the same tree
+# (236.0 against 220.1 ps in run s03). They are judged after detailed routing, on extracted wires.
+report_offsets $groups
 report_slack
 report_area
 report_checks -path_delay max -group_path_count 3 -fields {fanout cap slew} -digits 1 > $flow_dir/grt_paths.rpt
-if {$miss > 15.0} {
-  error [format "an offset misses its target by %.1f ps" $miss]
-}
 
 write_db $flow_dir/grt.odb

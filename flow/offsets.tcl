@@ -86,8 +86,8 @@ proc arrival_spread {pins clock corner} {
 
 # Report the trees and the offsets
 # Insertion delay and skew are taken over the plain registers of each clock. A group's offset is
-# the clock's mean less the group's mean. Returns the largest miss of a target, in ps, at the
-# slow corner, where the targets are set.
+# the clock's mean less the group's mean. Returns the largest miss of a target, in ps, over the
+# corners, since one target stands for all of them.
 proc report_offsets {groups {corners {slow fast}}} {
   set worst 0.0
   foreach corner $corners {
@@ -102,9 +102,7 @@ proc report_offsets {groups {corners {slow fast}}} {
       lassign [arrival_spread [dict get $group pins] $clock $corner] mean low high count
       set offset [expr {[dict get $means $corner $clock] - $mean}]
       set miss [expr {$offset - [dict get $group target]}]
-      if {$corner eq "slow"} {
-        set worst [expr {max($worst, abs($miss))}]
-      }
+      set worst [expr {max($worst, abs($miss))}]
       puts [format "offset: %-4s %-14s %-5s %3d pins, arrival %6.1f to %6.1f ps, offset %6.1f ps, target %4.0f, miss %6.1f" \
         $corner [dict get $group name] $clock $count $low $high $offset [dict get $group target] $miss]
     }

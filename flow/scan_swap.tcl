@@ -48,3 +48,5 @@ check_supplies
 puts "scan: $swapped flip-flops swapped, [llength $kept] synchronizer first stages kept plain"
 
 write_db $flow_dir/scan_swap.odb
+# The netlist that placement starts from, on the floorplan, for the utilization check
+write_def $flow_dir/fup_floorplan.def
