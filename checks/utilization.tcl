@@ -1,15 +1,23 @@
 # Core utilization
+# The specification sizes the floorplan at 52% utilization: cells and macros of the netlist that
+# placement starts from, scan flip-flops included, over the core. That figure is judged against
+# UTILIZATION_WINDOW. The clock trees, port buffers and timing and hold repair add cells after
+# that, so the same figure on a later layout is reported, with UTILIZATION_WINDOW set to
+# 'report', and is not judged.
 
 source [file join [file dirname [info script]] common.tcl]
 
 set def_file [input_file UTILIZATION_DEF]
 set window [input UTILIZATION_WINDOW]
-if {[llength $window] != 2 || ![string is double -strict [lindex $window 0]] ||
-    ![string is double -strict [lindex $window 1]]} {
-  error "UTILIZATION_WINDOW must be two percentages, not '$window'"
+set check [expr {$window eq "report" ? "utilization_report" : "utilization"}]
+if {$window ne "report"} {
+  if {[llength $window] != 2 || ![string is double -strict [lindex $window 0]] ||
+      ![string is double -strict [lindex $window 1]]} {
+    error "UTILIZATION_WINDOW must be two percentages or 'report', not '$window'"
+  }
+  lassign $window low high
 }
-lassign $window low high
-puts "utilization: reading $def_file"
+puts "$check: reading $def_file"
 set block [read_layout $def_file]
 
 # Sum cells and macros
@@ -37,8 +45,13 @@ if {$core_area <= 0} {
   error "$def_file has no core area"
 }
 set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
-puts [format "utilization: core %.2f x %.2f um, %.1f um2" $width $height $core_area]
-puts [format "utilization: %d cells %.1f um2, %d macros %.1f um2" $cells $cell_area $macros $macro_area]
+puts [format "%s: core %.2f x %.2f um, %.1f um2" $check $width $height $core_area]
+puts [format "%s: %d cells %.1f um2, %d macros %.1f um2" $check $cells $cell_area $macros $macro_area]
+if {$window eq "report"} {
+  puts [format "FIGURE utilization_layout_pct %.2f" $utilization]
+  puts [format "%s: %.2f%% on this layout, reported and not judged" $check $utilization]
+  exit 0
+}
 puts [format "FIGURE utilization_pct %.2f" $utilization]
 
 set faults {}

@@ -592,6 +592,14 @@ PENDING_LINES = 40 this gives a die of 187.0 x 133.65 um and a core of
 run p06 has 50,445 standard cells with 8,226 um2 of cell area, which fill
 53.3% of the core together with the macros.
 
+The specification's 52% is the utilization of the floorplan: the netlist that
+placement starts from, after the scan swap, over the core. The project's
+utilization check judges that figure within 51.5% to 52.5%, and reports the
+routed layout's figure without judging it. Clock trees, port buffers and
+timing and hold repair add about 11,600 cells after placement starts (46,020
+at the floorplan, 57,662 routed in run r04), which take the routed figure to
+about 56.6%.
+
 Pins
 ~~~~
 

@@ -6,12 +6,14 @@ CHECKS_MAKE := $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
 
 # The routed design by default
 CHECK_DEF ?= $(FLOW_DIR)/fup_routed.def
+# The netlist that placement starts from, on the floorplan
+CHECK_FLOORPLAN_DEF ?= $(FLOW_DIR)/fup_floorplan.def
 CHECK_NETLIST ?= $(FLOW_DIR)/fup_routed.v
 CHECK_CHAINS ?= $(FLOW_DIR)/scan_chains.txt
 CHECK_OFFSETS ?= flow/clock_offsets.tsv
 
 # Limits of the specification
-UTILIZATION_WINDOW ?= 51.5 56
+UTILIZATION_WINDOW ?= 51.5 52.5
 HOLD_BUFFERS_LIMIT = 10
 HOLD_BUFFERS_PATTERN ?= hold*
 SLVT_SHARE_LIMIT = 25
@@ -78,13 +80,21 @@ define expect_failure
 endef
 
 # Utilization
-check-utilization: export UTILIZATION_DEF = $(CHECK_DEF)
+# The floorplan is judged against the specification's 52%, and the layout's figure is reported.
+check-utilization: export UTILIZATION_DEF = $(CHECK_FLOORPLAN_DEF)
 check-utilization: export UTILIZATION_WINDOW := $(UTILIZATION_WINDOW)
 check-utilization:
 	$(call timer_check,utilization,checks/utilization.tcl)
+	@$(CHECKS_MAKE) report-utilization
+
+.PHONY: report-utilization
+report-utilization: export UTILIZATION_DEF = $(CHECK_DEF)
+report-utilization: export UTILIZATION_WINDOW = report
+report-utilization:
+	$(call timer_check,utilization_report,checks/utilization.tcl)
 
 check-utilization-bad:
-	$(call expect_failure,utilization,CHECK_DEF=tests/cases/checks_sparse.def,utilization: .* lies outside)
+	$(call expect_failure,utilization,CHECK_FLOORPLAN_DEF=tests/cases/checks_sparse.def,utilization: .* lies outside)
 
 # Hold buffers
 check-hold-buffers: export HOLD_BUFFERS_DEF = $(CHECK_DEF)
