@@ -107,9 +107,52 @@ report_slack
 report_area
 report_checks -path_delay max -group_path_count 3 -fields {fanout cap slew} -digits 1 > $flow_dir/eco_paths.rpt
 report_checks -path_delay min -group_path_count 3 -fields {fanout cap slew} -digits 1 > $flow_dir/eco_hold_paths.rpt
+
+# Hold on the chain steps that leave an early offset group
+# The flow's constraints leave scan_en free, so these steps are timed here at both corners, and
+# each must have met hold, repaired where it needed to be.
+set exit_file [open $flow_dir/scan_group_exits.txt]
+set exit_misses 0
+set exit_count 0
+set exit_worst ""
+foreach line [split [string trim [read $exit_file]] "\n"] {
+  if {$line eq ""} {
+    continue
+  }
+  if {[llength $line] != 4} {
+    error "scan_group_exits.txt: can't read '$line'"
+  }
+  lassign $line chain group from to
+  set pin [get_pins -quiet "$to/SI"]
+  if {[llength $pin] != 1} {
+    error "scan_group_exits.txt: $to/SI names [llength $pin] pins"
+  }
+  set slack [get_property $pin slack_min]
+  if {![string is double -strict $slack]} {
+    error "no hold slack at $to/SI"
+  }
+  incr exit_count
+  if {$exit_worst eq "" || $slack < $exit_worst} {
+    set exit_worst $slack
+  }
+  if {$slack < 0} {
+    puts [format "scan: chain %s leaves %s from %s to %s with hold %.1f ps" $chain $group $from $to $slack]
+    incr exit_misses
+  }
+}
+close $exit_file
+if {$exit_count} {
+  puts [format "scan: %d chain steps leave an early offset group, worst hold %.1f ps" $exit_count $exit_worst]
+} else {
+  puts "scan: no chain step leaves an early offset group"
+}
+
 if {$miss > 15.0} {
   error [format "an offset misses its target by %.1f ps" $miss]
 }
 if {$violations > 0} {
   error "the router left $violations violations, listed in eco_drc.rpt"
+}
+if {$exit_misses > 0} {
+  error "$exit_misses chain steps out of an early offset group miss hold"
 }

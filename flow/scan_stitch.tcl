@@ -1,6 +1,7 @@
 # Scan chain stitching
 
 source flow/load.tcl
+source flow/offsets.tcl
 load_stage gpl
 source constraints/fup_scan_chains.sdc
 
@@ -176,6 +177,41 @@ dict for {index entry} $chains {
     [[lindex $order end] getName]]
 }
 close $chain_file
+
+# List the steps that leave an early offset group
+# A step from a flip-flop of an early group to one outside it loses hold by about the offset in
+# shift mode. The steps are written out, and the routed stages show that each one's hold is met.
+set early {}
+foreach group [read_offsets] {
+  if {[dict get $group target] <= 0} {
+    continue
+  }
+  foreach pin [dict get $group pins] {
+    set cell [get_cells -of_objects $pin]
+    if {![get_property $cell is_macro]} {
+      dict set early [[sta::sta_to_db_inst $cell] getName] [dict get $group name]
+    }
+  }
+}
+set exit_file [open $flow_dir/scan_group_exits.txt w]
+set exits 0
+set ends 0
+dict for {index entry} $chains {
+  lassign $entry clock order
+  set names [lmap inst $order { $inst getName }]
+  foreach from [lrange $names 0 end-1] to [lrange $names 1 end] {
+    if {[dict exists $early $from] &&
+        (![dict exists $early $to] || [dict get $early $to] ne [dict get $early $from])} {
+      puts $exit_file [list $index [dict get $early $from] $from $to]
+      incr exits
+    }
+  }
+  if {[dict exists $early [lindex $names end]]} {
+    incr ends
+  }
+}
+close $exit_file
+puts "scan: $exits chain steps leave an early offset group for a later flip-flop, $ends chains end in one"
 
 check_constrained
 write_db $flow_dir/scan_stitch.odb
