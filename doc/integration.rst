@@ -252,8 +252,9 @@ Hand-off views
 ``make views`` builds the views from the routed database and writes them to
 build/views. The routed database and the offset table are handed over beside
 them. Timing views rest on the macros' typical-only Liberty, derated by 10%,
-and their figures for macro paths are estimates. No recorded run has built
-the views yet, because runs r01 and r02 stop at detailed routing.
+and their figures for macro paths are estimates. The views were built on the
+routed layout of run r04, each corner's Liberty and SPEF in a session that
+loads that corner alone.
 
 .. list-table::
    :header-rows: 1

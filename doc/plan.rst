@@ -629,7 +629,8 @@ inputs are timed (the flit store's 512 mask inputs are tied). At up to five
 small delay buffers an input (0.058 um2 each) that alone would cost about
 560 um2. The early clock offsets on the macros (see Clock trees and scheduled
 offsets) remove most of it. Hold buffers took 3.5% of the cell area at global
-routing (run g01).
+routing (run g01) and 4.52% after routing, with the offsets set for every
+corner (run r04).
 
 Timing budgets
 ~~~~~~~~~~~~~~
@@ -808,8 +809,16 @@ it, and delay buffers at the root make up the rest. An offset is credited only
 to paths that start or end outside its group.
 
 The groups and their targets are kept in one table (flow/clock_offsets.tsv),
-which the clock-tree script and its reports both read. The targets were set
-from placed timing with ideal clocks:
+which the clock-tree script, the flow's reports and the project's clock check
+all read. An offset is made of buffer delay, so it shrinks from SS to FF about
+as the tree's insertion delay does: the FF value is about 0.56 to 0.63 of the
+SS value, and the TT value lies between them. One target stands for every
+corner, so the tree script builds each group for the mean of its SS and FF
+offsets, which leaves the SS and FF values about equally far on either side of
+the target. Within 15 ps at every corner, an offset can then be at most about
+68 ps at SS. The targets were first set at SS from placed timing with ideal
+clocks (80, 50, 0 and 20 ps) and then lowered to what a buffer-built offset can
+hold at every corner:
 
 .. list-table:: Offset groups (all early)
    :header-rows: 1
@@ -822,17 +831,18 @@ from placed timing with ideal clocks:
    * - flit_store
      - lclk
      - wclk and rclk of the 8 flit-store macros
-     - 80 ps
+     - 44 ps
      - Hold at FF on 462 of the 576 store write inputs was within 25 ps of
-       zero. 80 ps (about 45 ps at FF) clears it, and the read address keeps
-       207 of its 287 ps of setup.
+       zero with ideal clocks. Built as about 51 ps at SS and 32 ps at FF;
+       hold repair makes up the rest at FF. The read address keeps most of
+       its 287 ps of setup.
    * - staging_write
      - lclk
      - wclk of the 9 staging and enable macros
-     - 50 ps
-     - Hold at FF on 904 of the 1,215 write inputs was within 25 ps of zero.
-       The row lies 120 um from the lclk pin, and its own tree reaches it at
-       best 60 ps before the mean.
+     - 38 ps
+     - Hold at FF on 904 of the 1,215 write inputs was within 25 ps of zero
+       with ideal clocks, and nothing is launched on wclk. Built as about
+       48 ps at SS and 27 ps at FF.
    * - staging_read
      - mclk
      - rclk of the 9 staging and enable macros
@@ -845,22 +855,51 @@ from placed timing with ideal clocks:
      - The extractor's 130 request registers
      - 20 ps
      - Paths out of the request registers held the worst lclk slack (19.5 ps)
-       and paths into them 48 ps. 20 ps balances the two.
+       and paths into them 48 ps. 10 to 25 ps balances the two.
 
 Note that an early request-register group takes the same time from the paths
 that load it, so the flit-store offset and the request-register offset must be
 set together.
 
-After the trees were built, every group was within 3.2 ps of its target (run
-c01), and insertion delay was about 223 ps. Detailed routing and extraction
-then shortened the clock insertion to about 60% of the estimate at global
-routing (lclk mean 146 ps against 235 ps), while the groups' small trees
-shrank less. The groups arrived 37.6, 31.8, -25.3 and 6.2 ps early, up to
-42 ps off target, and hold missed by up to 30 ps on about 500 endpoints. Skew,
-the groups aside, was 27.5, 14.5 and 2.1 ps on lclk, mclk and hclk (run r02).
-The targets stand. The next step calibrates the clock wire RC to the
-extracted figures and repairs hold on the routed database, as the run record
-"r01 and r02: first detailed routes" describes.
+The flow judges the offsets at the tree stage on placement estimates and
+after detailed routing on extracted wires, at SS and FF, and stops on a miss
+over 15 ps. Global routing prices the tree's wires high (the lclk mean at SS
+came out 236.0 ps there against 220.1 ps extracted on the same tree, run s03),
+so the global-route stage reports the offsets without judging them. On the
+routed tree of run r04 the project's clock check measured, at SS, TT and FF:
+
+.. list-table:: Offsets on the routed tree, run r04
+   :header-rows: 1
+
+   * - Group
+     - Target
+     - SS
+     - TT
+     - FF
+   * - flit_store
+     - 44
+     - 50.2
+     - 38.4
+     - 31.3
+   * - staging_write
+     - 38
+     - 46.7
+     - 33.1
+     - 25.3
+   * - staging_read
+     - 0
+     - -6.8
+     - -3.0
+     - -1.0
+   * - requests
+     - 20
+     - 18.4
+     - 14.9
+     - 12.5
+
+The worst miss is 12.7 ps, at FF. Insertion delay, the latest register, was
+223.6, 207.9 and 93.5 ps at SS on lclk, mclk and hclk, and skew, the groups
+aside, at most 15.4 ps at any corner.
 
 The offsets raise hold risk at FF and in shift mode. Hold is closed with
 buffers inside the 10% budget and without changing the offsets.
@@ -885,8 +924,16 @@ constraints leave scan_en free, so that shift paths and the registers behind
 clock gates get hold repair. OpenSTA passes no clock edge through a clock gate
 whose test enable is held at 1, so the flow's own timer leaves those registers
 untimed when scan_en is held at 1. The sign-off command times them, as its own
-help states for ASAP7 (topic closing). No whole sign-off run has confirmed
-this yet, and the design review keeps it open (R12).
+help states for ASAP7 (topic closing). The whole sign-off run s01 timed
+hold into the scan inputs of registers behind clock gates in shift mode at SS
+and FF (worst +12.1 ps), which closed review entry R12.
+
+The stitch stage lists each chain step from a flip-flop of an early group to
+one outside it, and the routed ECO stage times hold into each of those scan
+inputs at SS and FF with scan_en free and stops if any misses. In run r04, 70
+steps leave the request-register group, the only early group with
+flip-flops, and the worst of them holds +21.0 ps. No chain ends in an early
+group.
 
 Verification
 ------------

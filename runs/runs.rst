@@ -150,3 +150,13 @@ run that decided something.
      - 0 (drc and routing pass)
      - 56,866
      - 9,008
+   * - r04
+     - offsets built for the mean of SS and FF, targets 44, 38, 0 and 20 ps (commit d4c4565)
+     - detailed route and ECO
+     - +36.6 / +240.9 / +344.5
+     - 0
+     - +12.1 (FF)
+     - 0 (19 edges over the adjusted capacity)
+     - 0
+     - 57,662
+     - 9,009
