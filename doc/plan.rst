@@ -959,7 +959,10 @@ is selected with ``+test=NAME``:
    * - merge
      - Writes of one flit to one line (RWD and RWDP), reads waiting behind
        pending writes and write stalls on a small pool of lines under four
-       mc_cmd_ready patterns
+       mc_cmd_ready patterns, and 600 partial writes merged into a line
+       written earlier in the flit, with holes in bytes 32 to 63, the
+       header late in its beat and idle gaps between beats, once with
+       mc_cmd_ready high and once with drops that fill the flit store
      - Merged enables and data, CMP after its line write, read data order
    * - cases
      - W1 R1 W2 to one line, one line written in consecutive flits with gaps

@@ -52,6 +52,30 @@ package fup_tb_pkg;
     return mask;
   endfunction
 
+  // Enables with holes spread over the line and at least one in bytes 32 to 63
+  function automatic line_mask_t holed_enables();
+    line_mask_t mask;
+    case ($urandom_range(5))
+      0: mask = {$urandom, $urandom};
+      1: mask = {$urandom | $urandom, $urandom | $urandom};
+      2: begin
+        mask = MASK_ALL;
+        repeat ($urandom_range(1, 6))
+          mask[$urandom_range(63)] = 0;
+      end
+      3: begin
+        mask = MASK_ALL;
+        repeat ($urandom_range(1, 6))
+          mask[$urandom_range(63, 32)] = 0;
+      end
+      4: mask = {$urandom, 32'hFFFF_FFFF};
+      default: mask = ~(64'h8001_8001_8001_8001 & {$urandom, $urandom});
+    endcase
+    if (&mask[63:32])
+      mask[$urandom_range(63, 32)] = 0;
+    return mask;
+  endfunction
+
   // One flit as the link layer sends it
   class tb_flit;
     slot_t slots[16];
@@ -224,6 +248,7 @@ module fup_tb;
   localparam int READY_DROPS = 3;
   localparam int READY_BURSTS = 4;
   localparam int READY_ALTERNATE = 5;
+  localparam int READY_MIXED_DROPS = 6;
 
   // State of the lclk request path as the link sees it
   localparam int PATH_START = 0;
@@ -762,6 +787,18 @@ module fup_tb;
         return 0;
       end
       READY_ALTERNATE: return !mc_cmd_ready;
+      READY_MIXED_DROPS: begin
+        if (ready_run > 0) begin
+          ready_run--;
+          return ready_level;
+        end
+        ready_level = !ready_level;
+        if (ready_level)
+          ready_run = $urandom_range(12);
+        else
+          ready_run = $urandom_range(1) ? 0 : $urandom_range(1, 15);
+        return ready_level;
+      end
       default: begin
         if (ready_run > 0) begin
           ready_run--;
@@ -1470,6 +1507,176 @@ module fup_tb;
     drain("two writes at every pair of slots");
   endtask
 
+  typedef struct packed {
+    bit [15:0] earlier_tag;
+    bit [15:0] later_tag;
+    line_data_t data;
+    line_mask_t mask;
+  } merge_pair_t;
+
+  // Fill the free slots ahead of stop_slot with reads, some of lines still pending, and empty slots
+  function automatic void fill_with_reads(tb_flit flit, int stop_slot, bit [45:0] pending[$]);
+    while (flit.next_slot < stop_slot)
+      case ($urandom_range(3))
+        0, 1: flit.read(distinct_line(), new_tag());
+        2: flit.read(pending.size() > 0 ? pending[$urandom_range(pending.size() - 1)] : distinct_line(), new_tag());
+        default: flit.skip(1);
+      endcase
+  endfunction
+
+  // Partial writes merged into a line written earlier in the flit, the later header late in its beat
+  task automatic late_partial_merges(int pairs, int ready, int most_fillers, string what);
+    tb_flit flit;
+    merge_pair_t pair;
+    merge_pair_t sent[$];
+    fup_request later;
+    bit [45:0] line;
+    bit [45:0] filler;
+    bit [45:0] recent[$];
+    line_data_t earlier_data;
+    line_data_t later_data;
+    line_mask_t earlier_mask;
+    line_mask_t later_mask;
+    int late_slots[3] = '{6, 7, 10};
+    int chain_left;
+    int later_slot;
+    int earlier_slot;
+    int earlier_kind;
+    int by_slot[11];
+    int three_beats;
+    int four_beats;
+    int holes_low;
+    int holes_high;
+    int fewest_credits;
+    int mismatches;
+    bit [31:0] stalls_before;
+
+    note($sformatf("partial writes merged late in the beat, %s", what));
+    ready_mode = ready;
+    stalls_before = stalls_seen;
+    chain_left = 0;
+    three_beats = 0;
+    four_beats = 0;
+    holes_low = 0;
+    holes_high = 0;
+    foreach (by_slot[s])
+      by_slot[s] = 0;
+
+    for (int i = 0; i < pairs; i++) begin
+      // Keep one line for a chain of one to three flits
+      if (chain_left == 0) begin
+        line = distinct_line();
+        chain_left = $urandom_range(9) < 6 ? 1 : $urandom_range(2, 3);
+      end
+      chain_left--;
+
+      // Place the later write, mostly with its header or BE in the last slot of a beat
+      later_slot = $urandom_range(2) != 0 ? late_slots[$urandom_range(2)] : $urandom_range(6, 10);
+      earlier_kind = later_slot == 6 || $urandom_range(1) ? SLOT_RWD : SLOT_RWDP;
+      earlier_slot = $urandom_range(1, later_slot - (earlier_kind == SLOT_RWD ? 5 : 6));
+      by_slot[later_slot]++;
+      if (later_slot == 7)
+        three_beats++;
+      if (earlier_slot < 4 && later_slot >= 7)
+        four_beats++;
+
+      // Cover the later write's holes with the earlier write, in full or in bytes 32 to 63 only
+      later_mask = holed_enables();
+      holes_low += 32 - $countones(later_mask[31:0]);
+      holes_high += 32 - $countones(later_mask[63:32]);
+      if (earlier_kind == SLOT_RWD)
+        earlier_mask = MASK_ALL;
+      else if ($urandom_range(1))
+        earlier_mask = ~later_mask | {$urandom, $urandom};
+      else
+        earlier_mask = (~later_mask & MASK_HIGH) | {$urandom, $urandom};
+
+      // Make every later byte differ from the earlier one, so that a stray enable shows in the data
+      earlier_data = random_line();
+      later_data = earlier_data;
+      for (int b = 0; b < 64; b++)
+        later_data[8 * b +: 8] ^= 8'($urandom_range(1, 255));
+
+      // Build the flit with reads around the pair and idle gaps between beats
+      flit = new_flit();
+      pair.earlier_tag = new_tag();
+      pair.later_tag = new_tag();
+      fill_with_reads(flit, earlier_slot, recent);
+      if (earlier_kind == SLOT_RWD)
+        flit.write(line, pair.earlier_tag, earlier_data);
+      else
+        flit.partial(line, pair.earlier_tag, earlier_mask, earlier_data);
+      fill_with_reads(flit, later_slot, recent);
+      flit.partial(line, pair.later_tag, later_mask, later_data);
+      if (flit.room() > 0 && $urandom_range(4) == 0)
+        flit.read(line, new_tag());
+      fill_with_reads(flit, 16, recent);
+      for (int b = 0; b < 4; b++)
+        flit.pause[b] = $urandom_range(5);
+      send(flit);
+
+      pair.mask = earlier_mask | later_mask;
+      pair.data = earlier_data;
+      for (int b = 0; b < 64; b++)
+        if (later_mask[b])
+          pair.data[8 * b +: 8] = later_data[8 * b +: 8];
+      sent.push_back(pair);
+
+      // Hold table entries with line writes to other lines, and the command port with reads
+      repeat ($urandom_range(most_fillers)) begin
+        flit = new_flit();
+        if ($urandom_range(2) == 0) begin
+          for (int r = 0; r < 15; r++)
+            if (recent.size() > 0 && $urandom_range(3) == 0)
+              flit.read(recent[$urandom_range(recent.size() - 1)], new_tag());
+            else
+              flit.read(distinct_line(), new_tag());
+        end else begin
+          for (int w = 0; w < 3; w++) begin
+            filler = distinct_line();
+            flit.write(filler, new_tag(), random_line());
+            recent.push_back(filler);
+            if (recent.size() > 16)
+              void'(recent.pop_front());
+          end
+        end
+        send(flit);
+      end
+    end
+    note($sformatf("%0d pairs, later header in slot 6/7/8/9/10: %0d/%0d/%0d/%0d/%0d", pairs, by_slot[6], by_slot[7],
+                   by_slot[8], by_slot[9], by_slot[10]));
+    note($sformatf("%0d later writes over three beats, %0d pairs over four beats", three_beats, four_beats));
+    note($sformatf("later enables clear %0d bytes in 0 to 31 and %0d in 32 to 63", holes_low, holes_high));
+
+    // Watch the credits while the link sends
+    fewest_credits = credits;
+    while (link_queue.size() > 0 || link_active) begin
+      @(posedge lclk);
+      if (credits < fewest_credits)
+        fewest_credits = credits;
+    end
+    drain(what, 60.0);
+
+    // Compare the model's merged lines with the bench's own
+    mismatches = 0;
+    foreach (sent[i]) begin
+      later = model.by_tag[sent[i].later_tag];
+      if (later.group.leader.tag != sent[i].earlier_tag || later.group.mask != sent[i].mask
+          || (later.group.data & model.mask_bits(sent[i].mask)) != (sent[i].data & model.mask_bits(sent[i].mask))
+          || !later.seen || !later.group.seen) begin
+        mismatches++;
+        fail($sformatf("bench: merged line of tags %04h and %04h differs from the model's", sent[i].earlier_tag,
+                       sent[i].later_tag));
+      end
+    end
+    note($sformatf("%0d merged lines agree with the model", sent.size() - mismatches));
+
+    check_counters($sformatf("after late partial merges, %s", what));
+    note($sformatf("link down to %0d credits, STALLS up by %0d", fewest_credits, stalls_seen - stalls_before));
+    if (ready != READY_HIGH && stalls_seen == stalls_before)
+      fail($sformatf("%s: no lookup waited, so the pipeline never stalled", what));
+  endtask
+
   task automatic run_merge();
     tb_flit flit;
     bit [45:0] line_a;
@@ -1517,6 +1724,9 @@ module fup_tb;
     end
     merges_at_every_slot();
     check_counters("after merges");
+
+    late_partial_merges(300, READY_HIGH, 2, "mc_cmd_ready high");
+    late_partial_merges(300, READY_MIXED_DROPS, 5, "mc_cmd_ready dropping for one or more cycles");
   endtask
 
   // Review cases, then counterexamples of the protocol model
