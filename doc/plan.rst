@@ -1028,6 +1028,40 @@ not measure: utilization, insertion delay and skew per clock, the offsets on
 the routed tree, hold-buffer area, SLVT share (at most 25% of cells), the
 chains and the pin sides.
 
+The testbench catches 27 of the 30 mutants that sign-off draws over all
+modules and 18 of the 20 in control logic (two more are proved equivalent).
+Five survive. None is a design fault, but each is a place where the testbench
+sees less than the RTL does:
+
+.. list-table:: Surviving mutants
+   :header-rows: 1
+
+   * - Mutant
+     - Why no run catches it
+   * - A read's entry field set to 1 instead of 0 as it leaves the wait queue
+     - A read carries no staging entry, and the memory side uses the field
+       only for line writes, so nothing at the ports changes.
+   * - The snapshot acknowledge from the lclk side compared with 0 instead
+       of the request's phase
+     - Every second snapshot then copies the lclk counters one hclk cycle
+       after the request. At the specified clocks the lclk side has taken its
+       copy by then (three lclk cycles against one hclk cycle), so the values
+       agree. A run with lclk slower than hclk would show it, but the
+       specification gives no such clock.
+   * - One bit of the carried byte-enable mask set after a window is taken in
+       part
+     - From the RTL, the set bit appears to be overwritten before a data
+       slot reads it, but that is not proved. The merge run's 600
+       partial writes with holes in bytes 32 to 63, headers late in the beat
+       and stalls did not reach a use of it.
+   * - The extractor's read-ahead taken with no further window
+     - It moves a credit return by cycles, within the credit rules of the
+       interface specification.
+   * - A SNAP write while BUSY starts a second snapshot
+     - The counters are then copied after the second write, still before
+       BUSY clears, and BUSY stays within 16 hclk cycles, which the
+       specification allows.
+
 RTL freeze
 ----------
 
