@@ -26,3 +26,10 @@ check-early: place
 # Compare the lock
 lock:
 	signoff run $(SIGNOFF_CONFIG) --only lock --out $(SIGNOFF_OUT)/lock
+
+# Copy the layout pictures into the documents
+# The flow draws them at 0.1 um a pixel, and the documents take them 1,000 pixels wide.
+.PHONY: pictures
+pictures: layout
+	convert $(FLOW_DIR)/fup_routed.png -resize 1000x -strip doc/images/fup_routed.png
+	convert $(FLOW_DIR)/fup_placed.png -resize 1000x -strip doc/images/fup_placed.png
