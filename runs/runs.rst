@@ -160,3 +160,33 @@ run that decided something.
      - 0
      - 57,662
      - 9,009
+   * - s03
+     - make signoff of commit 2ac01e2 from a clean clone, the layout of r03
+     - whole sign-off, both modes, SS, TT and FF
+     - +34.3 (setup, worst of all modes and corners)
+     - 0
+     - +12.1
+     - 0
+     - 0 (drc and routing pass)
+     - 56,866
+     - 9,008
+   * - s04
+     - make signoff of commit f1ceab2 from a clean clone, the layout of r04
+     - whole sign-off, both modes, SS, TT and FF
+     - +48.1 (setup, worst of all modes and corners)
+     - 0
+     - +11.3
+     - 0
+     - 0 (drc and routing pass)
+     - 57,662
+     - 9,009
+   * - s05
+     - commit 981b20e rebuilt in a clean clone, the layout of r04
+     - whole sign-off, both modes, SS, TT and FF, recorded
+     - +48.1 (setup, worst of all modes and corners)
+     - 0
+     - +11.3
+     - 0
+     - 0 (drc and routing pass)
+     - 57,662
+     - 9,009
