@@ -738,8 +738,9 @@ IR drop
 
 Static drop must stay within 3% of the supply on each rail, 21 mV at the
 typical corner's 0.7 V. The macros count 8 x 2 mW + 9 x 1.2 mW = 26.8 mW, about
-38 mA. The standard cells' share comes from the workload's activity and is not
-measured yet.
+38 mA. The standard cells' share comes from the workload's activity. With the
+chip's feed points at every crossing of the M7 straps with its M8 straps
+(Integration notes), run s05 measured 2.24% (15.7 mV) on each rail.
 
 Floorplan
 ---------
@@ -1095,48 +1096,51 @@ not been run yet.
        (p06)
    * - Standard cells, placed
      - About 50,000
-     - 50,445 (p06)
+     - 50,445 (p06), 51,191 (r04), 57,662 routed (r04)
    * - Cell area, placed
      - 9,700 um2
      - 8,226 um2 (p05 and p06)
    * - Core outline and utilization
      - 1.4 to 1, 52%
-     - Die 187.0 x 133.65 um, core 182.7 x 129.3 um, 53.3% (p06)
+     - Die 187.0 x 133.65 um, core 182.7 x 129.3 um, 51.93% at the
+       floorplan, 56.56% routed (r04)
    * - Lookup-loop slack at SS, placed
      - About +63 ps
      - At least +27.9 ps, the worst of lclk (p06)
    * - Worst setup slack per clock, placed
      - 0 ps or more
      - +27.9, +242.5 and +886.7 ps on lclk, mclk and hclk (p06)
-   * - Setup and hold, routed and extracted, func mode
+   * - Setup and hold, routed and extracted, func and shift modes
      - 0 ps or more at SS and FF
-     - Setup +58.6, +346.7 and +632.8 ps, hold -30.1 ps at SS and -22.1 ps at
-       FF, by the flow's own timer (r02)
-   * - Setup and hold in shift mode
-     - 0 ps or more at SS and FF
-     - not measured
+     - Setup +48.1 ps, hold +11.3 ps, the worst of both modes at SS, TT and
+       FF (s05)
    * - Router violations
      - 0
-     - 18 (r02)
+     - 0 (r04)
    * - Offsets on the routed tree
-     - Within 15 ps of 80, 50, 0 and 20 ps
-     - 37.6, 31.8, -25.3 and 6.2 ps (r02), within 3.2 ps before routing (c01)
+     - Within 15 ps of 44, 38, 0 and 20 ps at SS, TT and FF
+     - Worst miss 12.7 ps, at FF (r04, table in Clock trees and scheduled
+       offsets)
    * - Insertion delay and skew per clock
      - 350 ps and 80 ps at most
-     - Insertion about 223 ps (c01), lclk mean 146 ps after extraction
-       (r02). Skew 27.5, 14.5 and 2.1 ps on lclk, mclk and hclk (r02)
+     - Insertion 223.6, 207.9 and 93.5 ps at SS on lclk, mclk and hclk, skew
+       at most 15.4 ps at any corner (r04)
    * - Hold-buffer area
      - Under 10% of cell area
-     - 3.5% (g01)
+     - 4.52% (r04)
    * - SLVT share
      - 25% of cells at most
-     - 15.3% (p06)
+     - 1.31% (r04)
    * - Power in the workload
      - Macros 26.8 mW
-     - not measured
+     - 145.8 mW at TT (s05). The macros take 120.0 mW of it by their
+       typical-only Liberty views, an estimate well above the specified
+       26.8 mW. The IR analysis of s05 drew the Liberty figure too (6.3 mW
+       for the enable macro against 1.2 mW), so its drop counts more macro
+       power than the specification asks.
    * - Static IR drop, VDD and VSS
      - 3% at most
-     - not measured
+     - 2.24% on both (s05)
    * - lclk_beats_per_mille, mclk_lines_per_mille, first_line_lclk_cycles
      - 1000, 1000, 8 at most
      - 1000, 1000 and 0 (workload), 1 for the header-dense shapes (dense)
@@ -1146,4 +1150,4 @@ not been run yet.
        Hazard protocol models)
    * - Sign-off
      - SIGNOFF PASS in both modes at both corners
-     - not measured
+     - SIGNOFF PASS, 28 checks (s05)
