@@ -228,7 +228,7 @@ signoff:
 	  signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_RUN_DIR) 2>&1 | tee $(CHECKS_DIR)/signoff.log; \
 	  verdict=$$(grep -E '^SIGNOFF [A-Z]+' $(CHECKS_DIR)/signoff.log | tail -n 1); \
 	  echo "signoff: the command gave '$$verdict'"; \
-	  [ "$$verdict" = "SIGNOFF PASS" ] || failed="$$failed sign-off"; \
+	  echo "$$verdict" | grep -q -E '^SIGNOFF PASS( |$$)' || failed="$$failed sign-off"; \
 	  $(CHECKS_MAKE) checks || failed="$$failed checks"; \
 	else \
 	  failed=" layout"; \
