@@ -11,9 +11,10 @@ records a change of the architecture's free-entry rule that the hazard tracker
 made as built, with the argument that it is safe.
 
 In the last column a lower-case name such as ``cases`` is a run of the
-top-level testbench (``+test=cases``), and p01 to r03 and s01 are layout and sign-off runs. The
-message model and the cycle model are the Murphi models of the hazard rules,
-described in the document Hazard protocol models. Every fix is in the plan.
+top-level testbench (``+test=cases``), and p01 to r04 and s01 to s06 are
+layout and sign-off runs. The message model and the cycle model are the
+Murphi models of the hazard rules, described in the document Hazard protocol
+models. Every fix is in the plan.
 R12 did not hold: the first whole sign-off run times the registers in question.
 
 .. list-table::

@@ -46,7 +46,7 @@ asserted. The block divides no clock and forwards none. Every port is timed
 against the clock pin of its own domain. Each clock has its own tree inside the
 block, with insertion delay up to 350 ps and skew within 80 ps. Some internal
 groups, the macro clock pins among them, are clocked early by design, by up to
-80 ps, as the offset table lists. Port registers carry no such offset. The
+51 ps at SS, as the offset table lists. Port registers carry no such offset. The
 port budgets count from the mean clock arrival at the port registers, which the
 Liberty view gives for each corner.
 
@@ -291,8 +291,10 @@ loads that corner alone.
    * - Offset table
      - One
      - The offset groups with their targets and reasons
-       (flow/clock_offsets.tsv). The arrivals measured on the routed tree are
-       given in the run records.
+       (flow/clock_offsets.tsv). ``make checks`` writes it again with the
+       arrivals and offsets measured on the routed tree at SS, TT and FF
+       (build/checks/clock_offsets_measured.tsv), and the record of the last
+       whole sign-off run gives those figures.
 
 Flat timing with the netlist and SPEF is more exact than the Liberty view for
 hold across the boundary. Use it for sign-off of the chip where you can.
