@@ -200,3 +200,13 @@ run that decided something.
      - 0 (drc and routing pass)
      - 57,662
      - 9,009
+   * - s07
+     - make signoff of commit 396ba27 from a clean clone, the layout of r04
+     - whole sign-off, both modes, SS, TT and FF, and the project's checks, passed
+     - +48.1 (setup, worst of all modes and corners)
+     - 0
+     - +11.3
+     - 0
+     - 0 (drc and routing pass)
+     - 57,662
+     - 9,009

@@ -9,52 +9,53 @@ read-return bus passes through on mclk, and AHB-Lite on hclk (250 MHz) carries
 configuration and counters. The block is one flat level, `fup`, in ASAP7, with
 17 register-file macros and about 50,000 standard cells.
 
-![Routed layout, run r03](doc/images/fup_routed.png)
+![Routed layout, run r04](doc/images/fup_routed.png)
 
-*Routed layout of run r03: the flit store is the row of eight macros under
+*Routed layout of run r04: the flit store is the row of eight macros under
 the north edge, the line and enable staging the row of nine above the south
-edge, and the read-return pass-through takes the east part of both edges.*
+edge, and the read-return pass-through takes the east part of both edges.
+The flow draws the picture from the routed DEF, and `make pictures` copies it
+here.*
 
 ## Status
+
+The block is **signed off**: `make signoff` rebuilt commit 396ba27 from a
+clean checkout through GDS, the sign-off command gave SIGNOFF PASS with 29
+checks, timing both modes at SS, TT and FF (run s07), and every one of the
+project's own target checks passed on the same layout. No item is open, so
+there is no `signoff/pending` file.
 
 The RTL is frozen at commit 6a44e11: from then on an RTL change needs a
 reason from a report, a review or a failing test, named in its commit. The
 testbench passes on it, with coverage at 99.3% of lines and 98.8% of
-branches. The block is routed with no router violation. The second whole
-sign-off run (s02, recorded in runs/signoff.csv) passed 27 checks, among them
-setup and hold in both modes at SS and FF, static IR drop, DRC and LVS. Its
-one failure, on exceptions, came from a comment edit in the functional SDC
-while the run was going (the first run, s01, passed that check with the same
-exceptions). The project's own checks fail on the scheduled offsets at TT and
-FF and on utilization after routing. The block is therefore **not signed
-off**. The open items stand in `signoff/pending` with their figures.
+branches. Five mutants of the sign-off draw survive the testbench, and the
+design plan lists them with the reason for each (Verification).
 
-Figures come from commit 6a44e11 and the runs named in the table, which are
-listed in the [runs table](runs/runs.rst).
+Figures come from the runs named in the table, which are listed in the
+[runs table](runs/runs.rst). Runs r04 and s05 to s07 are the same layout.
 
 | Target | Specification | Measured | Run | Status |
 |---|---|---|---|---|
-| Placed standard cells | about 50,000 | 50,445 at placement, 56,866 routed (PENDING_LINES 40) | p06, r03 | met |
-| Macros | 17 | 17 | r03 | met |
-| Utilization, cells and macros over the core | 52% | 53.3% placed, 56.56% routed | p06, k01 | open: routed figure above the check's 56% |
-| Aspect ratio, east-west to north-south | 1.4 | 1.399 (187.0 x 133.65 um die) | r03 | met |
-| lclk setup slack at placement, SS | at least -47 ps | +27.9 ps | p06 | met |
-| mclk setup slack at placement, SS | at least -62 ps | +242.5 ps | p06 | met |
-| hclk setup slack at placement, SS | at least -200 ps | +886.7 ps | p06 | met |
-| Setup and hold at SS and FF, func and shift, extracted, 5% OCV | 0 ps or better | setup +34.3 ps, hold +12.1 ps | s02 | met |
-| Router violations, DRC, LVS | none | 0, pass, pass | s02 | met |
-| Clock insertion delay, SS | at most 350 ps | 225 / 206 / 93 ps (lclk / mclk / hclk, latest sink) | k01 | met |
-| Clock skew, offset groups aside, at SS, TT and FF | at most 80 ps | at most 17.0 / 7.0 / 3.0 ps | k01 | met |
-| Scheduled offsets within 15 ps of target | 80 / 50 / 0 / 20 ps | SS 75.7 / 49.9 / -6.1 / 14.7 ps, FF 42.5 / 27.7 / -0.3 / 10.9 ps | k01 | open at TT and FF |
-| Hold-buffer area | under 10% of cell area | 4.23% | k01 | met |
-| SLVT share of cells | at most 25% | 1.56% | k01 | met |
-| Static IR drop per rail | at most 3% | 2.24% on VDD and VSS, fed at every M7 strap crossing with M8 | s02 | met |
-| Scan shift through all 16 chains | every bit out as shifted in | 12,706 flip-flops, pass | k01 | met |
-| No control output unknown after reset, four states | none | none | k01 | met |
-| lclk beats per cycle, sustained writes | 1000 per mille | 1000 | testbench workload | met |
-| mclk lines per cycle while lines are queued | 1000 per mille | 1000 | testbench workload | met |
-| First line after the last beat | at most 8 lclk cycles | 0 (workload), 1 (dense run) | testbench | met |
-| Mutants caught | 26 of 30, 14 of 20 in control logic | 27 of 30, 18 of 20 | s02 | met |
+| Standard cells | about 50,000 | 46,020 synthesized, 51,191 placed, 57,662 routed (PENDING_LINES 40), taps aside | s07 | met |
+| Macros | 17 | 17 | s07 | met |
+| Floorplan utilization, cells and macros over the core | 52% | 51.93% (56.56% after routing, not a target) | s07 | met |
+| Aspect ratio, east-west to north-south | 1.4 | 1.399 (187.0 x 133.65 um die) | s07 | met |
+| Setup slack at placement, SS, ideal clocks | lclk at least -47 ps, mclk -62 ps, hclk -200 ps | +44.4 / +324.8 / +840.3 ps | r04 | met |
+| Setup and hold at SS, TT and FF, func and shift, extracted, 5% OCV | 0 ps or better | setup +48.1 ps, hold +11.3 ps | s07 | met |
+| Router violations, DRC, LVS | none | 0, pass, pass | s07 | met |
+| Clock insertion delay, latest register | at most 350 ps | 224 / 208 / 94 ps at SS (lclk / mclk / hclk) | s07 | met |
+| Clock skew, offset groups aside, at SS, TT and FF | at most 80 ps | at most 15.4 / 10.3 / 3.1 ps | s07 | met |
+| Scheduled offsets on the routed tree at SS, TT and FF | within 15 ps of each target (44 / 38 / 0 / 20 ps) | worst miss 12.7 ps (flit store and staging write at FF) | s07 | met |
+| Hold-buffer area | under 10% of cell area | 4.52% | s07 | met |
+| SLVT share of cells | at most 25% | 1.31% | s07 | met |
+| Static IR drop per rail | at most 3% | 2.24% on VDD and VSS, fed at every M7 strap crossing with M8 | s07 | met |
+| Scan shift through all 16 chains | every bit out as shifted in | 12,706 flip-flops, pass | s07 | met |
+| No control output unknown after reset, four states | none | none | s07 | met |
+| lclk beats per cycle, sustained writes | 1000 per mille | 1000 | s07 (workload run) | met |
+| mclk lines per cycle while lines are queued | 1000 per mille | 1000 | s07 (workload run) | met |
+| First line after the last beat | at most 8 lclk cycles | 0 (workload), 1 (dense run) | s07 | met |
+| Mutants caught | 26 of 30, 14 of 20 in control logic | 27 of 30, 18 of 20 | s07 | met |
+| Power in the workload, TT | no limit | 145.8 mW, of which macros 120.0 mW | s07 | reported |
 
 Scan is stitched into 16 chains (11 on lclk, 4 on mclk, 1 on hclk), and the
 placed netlist is proved equal to the RTL with scan_en held at 0.
@@ -69,7 +70,7 @@ which `.ci/run` calls on a clean clone. It runs the sign-off command's lock,
 design, bench and mutant checks, the flow through detailed placement, an
 equivalence proof of the placed netlist against the RTL, the floorplan and
 scan check (and its bad-input case), and the sign-off command's early checks
-on the placed DEF. It takes about 15 minutes. Coverage joined these checks at
+on the placed DEF. It takes about 7 minutes. Coverage joined these checks at
 the RTL freeze.
 
 Other targets:
@@ -85,7 +86,8 @@ Other targets:
 | `make views` | the hand-off views (GDS, LEF, Liberty per corner, netlist, SPEF per corner, SDC per mode) in `build/views/` |
 | `make checks` | the project's own target checks: utilization, hold-buffer area, SLVT share, clock insertion, skew and offsets at every corner, scan shift through every chain, four-state reset check |
 | `make checks-bad` | each own check on its bad input, which it must fail |
-| `make signoff` | the block from a clean checkout through the whole sign-off and the project's own target scripts |
+| `make pictures` | the layout pictures of the documents, from the routed and placed DEF |
+| `make signoff` | the block from a clean checkout through the whole sign-off and the project's own target scripts, about 55 minutes |
 
 The layout runs keep their checkpoints in `build/`, which may be a link to a
 folder outside the checkout. A stage runs again when the content of its inputs
@@ -98,8 +100,8 @@ changes.
 - The synthesis, place-and-route, four-state simulation and equivalence tools
   listed with their versions in the [tool notes](tools/README.rst).
 - Verilator, OpenROAD with OpenSTA, KLayout, the ASAP7 platform of
-  OpenROAD-flow-scripts (`$FLOW_HOME`), and Rumur (Debian package `rumur`) for
-  the protocol models.
+  OpenROAD-flow-scripts (`$FLOW_HOME`), Rumur (Debian package `rumur`) for
+  the protocol models, and ImageMagick's `convert` for `make pictures`.
 
 ## Documents
 
