@@ -3,6 +3,7 @@
 include tools/tools.mk
 -include mk/bench.mk
 -include mk/model.mk
+-include mk/formal.mk
 -include flow/flow.mk
 -include mk/checks.mk
 
@@ -12,7 +13,7 @@ SIGNOFF_OUT = build/signoff-runs
 .PHONY: ci check-function check-early lock
 
 # Run the landing checks
-ci: check-function place equivalence check-floorplan check-floorplan-bad check-early
+ci: check-function formal place equivalence check-floorplan check-floorplan-bad check-early
 	@echo "ci: all landing checks passed"
 
 # Check lock, design and bench with the sign-off command

@@ -1051,10 +1051,10 @@ sees less than the RTL does:
        specification gives no such clock.
    * - One bit of the carried byte-enable mask set after a window is taken in
        part
-     - From the RTL, the set bit appears to be overwritten before a data
-       slot reads it, but that is not proved. The merge run's 600
-       partial writes with holes in bytes 32 to 63, headers late in the beat
-       and stalls did not reach a use of it.
+     - Equivalent, by the carry mask proof below. A window is taken in part
+       only when it holds two headers, and a write's own slots run into the
+       next beat, so the first of the two is a read. The next carried data
+       slot then belongs to a write whose header reloads the mask first.
    * - The extractor's read-ahead taken with no further window
      - It moves a credit return by cycles, within the credit rules of the
        interface specification.
@@ -1062,6 +1062,17 @@ sees less than the RTL does:
      - The counters are then copied after the second write, still before
        BUSY clears, and BUSY stays within 16 hclk cycles, which the
        specification allows.
+
+The carry mask proof (``make formal``, in CI) is a SymbiYosys run on the
+extractor with the hazard unit's two rules on take as its only assumptions:
+the second request is taken only with the first, and a window is taken in
+part only while it holds a second request. A ghost flag follows the staging
+writer's carry multiplexer and is set by every partial take. The proof shows
+by k-induction, and again by PDR, that the flag is never set while a carried
+data slot reads the mask, and that no second header shares a window with a
+write header. Cover traces reach a partial take and a later read of the mask.
+On an extractor whose RWD rule no longer asks for data slots, the same run
+fails on a mask read two cycles after a partial take.
 
 RTL freeze
 ----------
