@@ -210,3 +210,13 @@ run that decided something.
      - 0 (drc and routing pass)
      - 57,662
      - 9,009
+   * - s08
+     - make signoff of commit e2ed2be from a clean clone, the layout of r04
+     - whole sign-off, both modes, SS, TT and FF, and the project's checks, passed
+     - +48.1 (setup, worst of all modes and corners)
+     - 0
+     - +11.3
+     - 0
+     - 0 (drc and routing pass)
+     - 57,662
+     - 9,009

@@ -19,9 +19,9 @@ here.*
 
 ## Status
 
-The block is **signed off**: `make signoff` rebuilt commit 396ba27 from a
+The block is **signed off**: `make signoff` rebuilt commit e2ed2be from a
 clean checkout through GDS, the sign-off command gave SIGNOFF PASS with 29
-checks, timing both modes at SS, TT and FF (run s07), and every one of the
+checks, timing both modes at SS, TT and FF (run s08), and every one of the
 project's own target checks passed on the same layout. No item is open, so
 there is no `signoff/pending` file.
 
@@ -33,30 +33,30 @@ design plan lists them with the reason for each (Verification). One of them,
 a carried byte-enable bit, is proved equivalent by the carry mask proof.
 
 Figures come from the runs named in the table, which are listed in the
-[runs table](runs/runs.rst). Runs r04 and s05 to s07 are the same layout.
+[runs table](runs/runs.rst). Runs r04 and s05 to s08 are the same layout.
 
 | Target | Specification | Measured | Run | Status |
 |---|---|---|---|---|
-| Standard cells | about 50,000 | 46,020 synthesized, 51,191 placed, 57,662 routed (PENDING_LINES 40), taps aside | s07 | met |
-| Macros | 17 | 17 | s07 | met |
-| Floorplan utilization, cells and macros over the core | 52% | 51.93% (56.56% after routing, not a target) | s07 | met |
-| Aspect ratio, east-west to north-south | 1.4 | 1.399 (187.0 x 133.65 um die) | s07 | met |
+| Standard cells | about 50,000 | 46,020 synthesized, 51,191 placed, 57,662 routed (PENDING_LINES 40), taps aside | s08 | met |
+| Macros | 17 | 17 | s08 | met |
+| Floorplan utilization, cells and macros over the core | 52% | 51.93% (56.56% after routing, not a target) | s08 | met |
+| Aspect ratio, east-west to north-south | 1.4 | 1.399 (187.0 x 133.65 um die) | s08 | met |
 | Setup slack at placement, SS, ideal clocks | lclk at least -47 ps, mclk -62 ps, hclk -200 ps | +44.4 / +324.8 / +840.3 ps | r04 | met |
-| Setup and hold at SS, TT and FF, func and shift, extracted, 5% OCV | 0 ps or better | setup +48.1 ps, hold +11.3 ps | s07 | met |
-| Router violations, DRC, LVS | none | 0, pass, pass | s07 | met |
-| Clock insertion delay, latest register | at most 350 ps | 224 / 208 / 94 ps at SS (lclk / mclk / hclk) | s07 | met |
-| Clock skew, offset groups aside, at SS, TT and FF | at most 80 ps | at most 15.4 / 10.3 / 3.1 ps | s07 | met |
-| Scheduled offsets on the routed tree at SS, TT and FF | within 15 ps of each target (44 / 38 / 0 / 20 ps) | worst miss 12.7 ps (flit store and staging write at FF) | s07 | met |
-| Hold-buffer area | under 10% of cell area | 4.52% | s07 | met |
-| SLVT share of cells | at most 25% | 1.31% | s07 | met |
-| Static IR drop per rail | at most 3% | 2.24% on VDD and VSS, fed at every M7 strap crossing with M8 | s07 | met |
-| Scan shift through all 16 chains | every bit out as shifted in | 12,706 flip-flops, pass | s07 | met |
-| No control output unknown after reset, four states | none | none | s07 | met |
-| lclk beats per cycle, sustained writes | 1000 per mille | 1000 | s07 (workload run) | met |
-| mclk lines per cycle while lines are queued | 1000 per mille | 1000 | s07 (workload run) | met |
-| First line after the last beat | at most 8 lclk cycles | 0 (workload), 1 (dense run) | s07 | met |
-| Mutants caught | 26 of 30, 14 of 20 in control logic | 27 of 30, 18 of 20 | s07 | met |
-| Power in the workload, TT | no limit | 145.8 mW, of which macros 120.0 mW | s07 | reported |
+| Setup and hold at SS, TT and FF, func and shift, extracted, 5% OCV | 0 ps or better | setup +48.1 ps, hold +11.3 ps | s08 | met |
+| Router violations, DRC, LVS | none | 0, pass, pass | s08 | met |
+| Clock insertion delay, latest register | at most 350 ps | 224 / 208 / 94 ps at SS (lclk / mclk / hclk) | s08 | met |
+| Clock skew, offset groups aside, at SS, TT and FF | at most 80 ps | at most 15.4 / 10.3 / 3.1 ps | s08 | met |
+| Scheduled offsets on the routed tree at SS, TT and FF | within 15 ps of each target (44 / 38 / 0 / 20 ps) | worst miss 12.7 ps (flit store and staging write at FF) | s08 | met |
+| Hold-buffer area | under 10% of cell area | 4.52% | s08 | met |
+| SLVT share of cells | at most 25% | 1.31% | s08 | met |
+| Static IR drop per rail | at most 3% | 2.24% on VDD and VSS, fed at every M7 strap crossing with M8 | s08 | met |
+| Scan shift through all 16 chains | every bit out as shifted in | 12,706 flip-flops, pass | s08 | met |
+| No control output unknown after reset, four states | none | none | s08 | met |
+| lclk beats per cycle, sustained writes | 1000 per mille | 1000 | s08 (workload run) | met |
+| mclk lines per cycle while lines are queued | 1000 per mille | 1000 | s08 (workload run) | met |
+| First line after the last beat | at most 8 lclk cycles | 0 (workload), 1 (dense run) | s08 | met |
+| Mutants caught | 26 of 30, 14 of 20 in control logic | 27 of 30, 18 of 20 | s08 | met |
+| Power in the workload, TT | no limit | 145.8 mW, of which macros 120.0 mW | s08 | reported |
 
 Scan is stitched into 16 chains (11 on lclk, 4 on mclk, 1 on hclk), and the
 placed netlist is proved equal to the RTL with scan_en held at 0.
