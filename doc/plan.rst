@@ -1031,8 +1031,9 @@ chains and the pin sides.
 
 The testbench catches 27 of the 30 mutants that sign-off draws over all
 modules and 18 of the 20 in control logic (two more are proved equivalent).
-Five survive. None is a design fault, but each is a place where the testbench
-sees less than the RTL does:
+Five survive, and none is a design fault. Two are proved equivalent by the
+proofs below, and the other three are places where the testbench sees less
+than the RTL does:
 
 .. list-table:: Surviving mutants
    :header-rows: 1
@@ -1040,8 +1041,9 @@ sees less than the RTL does:
    * - Mutant
      - Why no run catches it
    * - A read's entry field set to 1 instead of 0 as it leaves the wait queue
-     - A read carries no staging entry, and the memory side uses the field
-       only for line writes, so nothing at the ports changes.
+     - Equivalent, by the command entry proof below. A read carries no
+       staging entry, and the memory side uses the field only for line
+       writes, so nothing at the ports changes.
    * - The snapshot acknowledge from the lclk side compared with 0 instead
        of the request's phase
      - Every second snapshot then copies the lclk counters one hclk cycle
@@ -1073,6 +1075,18 @@ data slot reads the mask, and that no second header shares a window with a
 write header. Cover traces reach a partial take and a later read of the mask.
 On an extractor whose RWD rule no longer asks for data slots, the same run
 fails on a mask read two cycles after a partial take.
+
+The command entry proof is a second SymbiYosys run in ``make formal``. It
+compares two copies of the burst builder that share every input but the
+entry field, which is assumed equal only on valid line commands. The proof
+shows by k-induction that every mc\_ port, every counter, cmd_pop, rd_en and
+drain_push agree, and that rd_entry and drain_entry agree whenever rd_en and
+drain_push are high. drain_entry may differ in other cycles, but the drain
+crossing stores a word only on a push. The staging read data is shared
+between the copies, which is sound because a staging macro changes its output
+only on a read. A PDR run checks the port properties again from an all-zero
+start. On a burst builder that drains every command, the same run fails on
+drain_entry.
 
 RTL freeze
 ----------

@@ -4,6 +4,6 @@ FORMAL_DIR ?= build/formal
 
 .PHONY: formal
 
-# Prove the carry mask property and fail it on the bad extractor
+# Run both proofs and fail them on their bad inputs
 formal:
 	bash formal/run.sh $(FORMAL_DIR)

@@ -29,8 +29,9 @@ The RTL is frozen at commit 6a44e11: from then on an RTL change needs a
 reason from a report, a review or a failing test, named in its commit. The
 testbench passes on it, with coverage at 99.3% of lines and 98.8% of
 branches. Five mutants of the sign-off draw survive the testbench, and the
-design plan lists them with the reason for each (Verification). One of them,
-a carried byte-enable bit, is proved equivalent by the carry mask proof.
+design plan lists them with the reason for each (Verification). Two of them,
+a carried byte-enable bit and a read's entry field, are proved equivalent by
+the formal proofs of `make formal`.
 
 Figures come from the runs named in the table, which are listed in the
 [runs table](runs/runs.rst). Runs r04 and s05 to s08 are the same layout.
@@ -68,7 +69,7 @@ The test command is
     make ci
 
 which `.ci/run` calls on a clean clone. It runs the sign-off command's lock,
-design, bench and mutant checks, the carry mask proof, the flow through
+design, bench and mutant checks, the formal proofs, the flow through
 detailed placement, an equivalence proof of the placed netlist against the
 RTL, the floorplan and scan check (and its bad-input case), and the sign-off
 command's early checks on the placed DEF. It takes about 7 minutes. Coverage joined these checks at
@@ -81,7 +82,7 @@ Other targets:
 | `make bench` | all testbench runs in Verilator |
 | `make bench-four-state` | the same runs in the four-state simulator |
 | `make model` | both protocol models (Rumur, outside CI, about 4 minutes) |
-| `make formal` | the carry mask proof on the extractor (SymbiYosys, about 15 seconds), and its bad-input run, which must fail |
+| `make formal` | the carry mask and command entry proofs (SymbiYosys, about 80 seconds), and their bad-input runs, which must fail |
 | `make place` | synthesis through detailed placement |
 | `make route` | through detailed routing |
 | `make layout` | through the merged GDS |
@@ -101,7 +102,7 @@ changes.
   Only SIGNOFF PASS counts as signed off.
 - The synthesis, place-and-route, four-state simulation and equivalence tools
   listed with their versions in the [tool notes](tools/README.rst).
-- SymbiYosys with Yices and ABC for the carry mask proof.
+- SymbiYosys with Yices and ABC for the formal proofs.
 - Verilator, OpenROAD with OpenSTA, KLayout, the ASAP7 platform of
   OpenROAD-flow-scripts (`$FLOW_HOME`), Rumur (Debian package `rumur`) for
   the protocol models, and ImageMagick's `convert` for `make pictures`.
