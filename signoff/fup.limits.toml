@@ -123,3 +123,8 @@ min = 1000
 [[goal]]
 figure = "bench_first_line_lclk_cycles"
 max = 8
+
+# Outline at RTL freeze: cells and macros at 52% utilization, 1.4:1, with the core margin
+[[goal]]
+figure = "die_area_um2"
+max = 25000
