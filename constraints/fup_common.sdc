@@ -31,6 +31,21 @@ foreach launch {lclk mclk hclk} {
   }
 }
 
+# Gray pointers of the command and drain FIFOs
+# Each pointer bit is held to 470 ps on its way to the first synchronizer stage, half of lclk, the
+# shorter period of every pair. Its bits then arrive well within one period of the launching clock
+# of each other, so a destination edge never sees two increments in flight. The paths are named
+# by register, which is more specific than the clock pairs above, so this bound replaces 941 ps.
+foreach {pointer synchronizer} {
+  cmd_wr_gray u_cmd_wr_sync
+  cmd_rd_gray u_cmd_rd_sync
+  drain_wr_gray u_drain_wr_sync
+  drain_rd_gray u_drain_rd_sync
+} {
+  set_max_delay 470 -ignore_clock_latency -from [get_cells u_cmd_cdc.$pointer*] \
+    -to [get_pins u_cmd_cdc.$synchronizer.sync1*/D]
+}
+
 # Asynchronous resets
 # lrst_n and mrst_n only enter two-flop synchronizers, so they carry a wire bound in place of a
 # port budget and no hold check.

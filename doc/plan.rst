@@ -664,6 +664,9 @@ Timing budgets
    * - Clock crossings
      - 941 ps maximum delay
      - One period of the fastest clock
+   * - Gray pointers to their first synchronizer stage
+     - 470 ps maximum delay
+     - Half the shorter period of the two clocks (see Gray pointer crossings)
 
 Setup uses the SS corner (0.63 V, 100 C) and hold uses SS and FF, with 5% OCV
 on cells and nets. The lookup loop was planned as the block's critical path,
@@ -675,9 +678,116 @@ Each crossing (Gray pointers, FIFO words read through the mux of the reading
 side, reset stretches, handshake toggles with their held data, CTRL and the
 status bits) and each asynchronous reset input (lrst_n, mrst_n) is bounded by
 a maximum delay of 941 ps that ignores clock latency, with its hold check
-removed. One period of the fastest clock keeps the bits of a Gray pointer
-within one sample of each other at any destination, and held data settles long
-before its synchronized qualifier selects it.
+removed. Held data settles long before its synchronized qualifier selects it.
+A Gray pointer needs more than that, because the bound on each bit alone
+leaves the bits free to arrive up to a period apart, and the pointers carry the
+tighter bound derived below.
+
+Gray pointer crossings
+~~~~~~~~~~~~~~~~~~~~~~
+
+The command and drain FIFOs pass their write and read pointers to the other
+clock as 5-bit Gray codes (four bits for the 16 entries and one for the wrap),
+and each bit enters a two-flop synchronizer. At most one bit changes per cycle
+of the launching clock, whose period is T_s. Let a_i be the time at which a
+change of bit i reaches the D pin of its first synchronizer stage, counted
+from the launching edge at the clock source, so that the launch clock's
+arrival at the register is part of it. If bit i changes at one edge and bit j
+at the next, the change of j arrives at T_s + a_j. A destination edge that
+took the new j with the old i would read a code that the pointer never held,
+and the FIFO could then read an entry that was never written or overwrite one
+that was not yet read. This can't happen as long as the change of j arrives
+after the change of i has passed the first stage's setup and hold window w, at
+every one of the five stages, whose own clock arrivals differ by a skew k_d.
+The spread of a pointer, S = max(a_i) - min(a_j) over its bits, with late and
+early arrivals, must therefore stay below T_s - w - k_d.
+
+The delay of a pointer should also stay within one destination period T_d.
+It then adds at most one destination cycle to the two synchronizer stages, so
+the far side's full or empty flag is at most one cycle staler than the stages
+alone make it.
+
+Each pointer bit is held to a maximum delay B of half the shorter of the two
+periods, 470 ps for every pointer, which meets the second rule by a wide
+margin. The maximum delay ignores clock latency, so it bounds the clock to
+output, wires and setup of each bit but not the skew k_s of the launching
+clock across the pointer's five registers. S is at most B + k_s less the
+shortest data delay. With k_s within the 80 ps skew limit of the trees, and
+about 35 ps more at SS for the OCV of the launch tree, S stays under 600 ps.
+The pointers launched on lclk, where T_s is least, leave 941 - 600 = 341 ps
+for w and k_d. On the routed layout the launching clock reaches a pointer's
+five registers within 2 ps of each other, k_d is at most 35 ps with OCV, and
+w, from the SS tables of DFFHQNx1, is well under 100 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pointer
+     - Launch
+     - Capture
+     - T_s
+     - T_d
+     - B
+   * - cmd_wr_gray
+     - lclk
+     - mclk
+     - 941 ps
+     - 1,250 ps
+     - 470 ps
+   * - cmd_rd_gray
+     - mclk
+     - lclk
+     - 1,250 ps
+     - 941 ps
+     - 470 ps
+   * - drain_wr_gray
+     - mclk
+     - lclk
+     - 1,250 ps
+     - 941 ps
+     - 470 ps
+   * - drain_rd_gray
+     - lclk
+     - mclk
+     - 941 ps
+     - 1,250 ps
+     - 470 ps
+
+The constraints name each pointer by its registers and first stages, which
+is more specific than the clock pairs of the general bound, so 470 ps replaces
+941 ps on these paths in synthesis, layout and sign-off alike.
+``make pointer-spread`` times the routed layout at SS, TT and FF, each corner
+in a session of its own, and reports every bit's arrival and each pointer's
+spread. It fails where a spread exceeds the pointer's bound, where a bound is
+above half the shorter period, or where a bit can't be found or timed. The
+spread takes the late arrival of one bit against the early arrival of
+another with the 5% OCV of the constraints, so it is pessimistic by the OCV on
+the shared part of the launch tree. On the routed layout of run r04 the spreads
+were these, all well within 470 ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pointer
+     - SS
+     - TT
+     - FF
+   * - cmd_wr_gray
+     - 59.5 ps
+     - 38.9 ps
+     - 27.5 ps
+   * - cmd_rd_gray
+     - 78.5 ps
+     - 52.3 ps
+     - 38.1 ps
+   * - drain_wr_gray
+     - 60.8 ps
+     - 40.5 ps
+     - 29.5 ps
+   * - drain_rd_gray
+     - 62.3 ps
+     - 40.2 ps
+     - 28.6 ps
 
 Port budgets
 ~~~~~~~~~~~~

@@ -22,6 +22,7 @@ TECH_LEF = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 CELL_LEF_FILES = $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 MACRO_LEF_FILES = $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
 RC_FILE = $(PLATFORM_DIR)/setRC.tcl
+RCX_RULES = $(PLATFORM_DIR)/rcx_patterns.rules
 
 export FLOW_DIR FLOW_TOP FLOW_SDC PLATFORM_DIR SS_LIB_FILES FF_LIB_FILES MACRO_LIB_FILES TECH_LEF CELL_LEF_FILES \
   MACRO_LEF_FILES RC_FILE THREADS
@@ -37,15 +38,24 @@ ROUTE_THREADS ?= 8
 export ROUTE_THREADS
 
 FLOW_STAGES = floorplan pins macros pdn scan_swap gpl scan_stitch dpl
-FLOW_COMMON = flow/flow.mk flow/load.tcl $(FLOW_SDC) $(FLOW_SDC_PARTS)
+
+# Inputs of every layout stage
+# The kit's views count as inputs, so that a changed library or RC table runs the stages again.
+FLOW_KIT = $(TECH_LEF) $(CELL_LEF_FILES) $(MACRO_LEF_FILES) $(SS_LIB_FILES) $(MACRO_LIB_FILES) $(RC_FILE)
+FLOW_COMMON = flow/flow.mk tools/tools.mk flow/load.tcl $(FLOW_SDC) $(FLOW_SDC_PARTS) $(FLOW_KIT)
+FLOW_OFFSETS = flow/offsets.tcl flow/clock_offsets.tsv
 
 # Stage digests
 # Each stage keeps the digest of its inputs beside its checkpoint and runs again when that digest
 # changes or the checkpoint is gone. Build dates are not used, since the build folder may come
 # from another session.
+# An input that can't be read stops the stage, since its digest would quietly leave it out.
 # $(1) stage, $(2) input files, $(3) command, $(4) checkpoint
 define flow_stage
 	@mkdir -p $(FLOW_DIR)/logs
+	@for file in $(2); do \
+	  [ -r $$file ] || { echo "flow: $(1) can't read its input $$file"; exit 1; }; \
+	done
 	@digest=$$(cat $(2) | sha256sum | cut -c1-64); \
 	if [ -f $(4) ] && [ -f $(FLOW_DIR)/$(1).digest ] && [ "$$(cat $(FLOW_DIR)/$(1).digest)" = "$$digest" ]; then \
 	  echo "flow: $(1) is up to date"; \
@@ -65,7 +75,8 @@ endef
 .PHONY: synth place cts grt drt eco route gds layout $(FLOW_STAGES)
 
 synth:
-	$(call flow_stage,synth,$(SYNTH_SCRIPT) $(FLOW_RTL) $(FLOW_SDC) $(FLOW_SDC_PARTS) flow/flow.mk,\
+	$(call flow_stage,synth,$(SYNTH_SCRIPT) design.json $(FLOW_RTL) $(FLOW_SDC) $(FLOW_SDC_PARTS) $(SS_LIB_FILES) \
+	  $(MACRO_LIB_FILES) flow/flow.mk tools/tools.mk,\
 	  $(SYNTH) $(SYNTH_SCRIPT) $(FLOW_DIR)/synth $(FLOW_TOP) $(FLOW_SDC) $(FLOW_RTL),$(FLOW_DIR)/synth/fup.v)
 
 floorplan: synth
@@ -87,7 +98,7 @@ gpl: scan_swap
 	$(call flow_stage,gpl,$(FLOW_DIR)/scan_swap.digest flow/gpl.tcl $(FLOW_COMMON),$(PNR) flow/gpl.tcl,$(FLOW_DIR)/gpl.odb)
 
 scan_stitch: gpl
-	$(call flow_stage,scan_stitch,$(FLOW_DIR)/gpl.digest flow/scan_stitch.tcl $(FLOW_COMMON),$(PNR) flow/scan_stitch.tcl,$(FLOW_DIR)/scan_stitch.odb)
+	$(call flow_stage,scan_stitch,$(FLOW_DIR)/gpl.digest flow/scan_stitch.tcl $(FLOW_OFFSETS) $(FLOW_COMMON),$(PNR) flow/scan_stitch.tcl,$(FLOW_DIR)/scan_stitch.odb)
 
 dpl: scan_stitch
 	$(call flow_stage,dpl,$(FLOW_DIR)/scan_stitch.digest flow/dpl.tcl flow/image.tcl $(FLOW_COMMON),\
@@ -97,7 +108,8 @@ dpl: scan_stitch
 place: dpl
 
 # Clock trees, routing and layout
-FLOW_REPORT = flow/offsets.tcl flow/clock_offsets.tsv flow/report.tcl
+# These stages time the slow and fast corners together.
+FLOW_REPORT = $(FLOW_OFFSETS) flow/report.tcl $(FF_LIB_FILES)
 
 cts: dpl
 	$(call flow_stage,cts,$(FLOW_DIR)/dpl.digest flow/cts.tcl $(FLOW_REPORT) $(FLOW_COMMON),$(PNR) flow/cts.tcl,$(FLOW_DIR)/cts.odb)
@@ -106,11 +118,12 @@ grt: cts
 	$(call flow_stage,grt,$(FLOW_DIR)/cts.digest flow/grt.tcl $(FLOW_REPORT) $(FLOW_COMMON),$(PNR) flow/grt.tcl,$(FLOW_DIR)/grt.odb)
 
 drt: grt
-	$(call flow_stage,drt,$(FLOW_DIR)/grt.digest flow/drt.tcl $(FLOW_REPORT) $(FLOW_COMMON),$(PNR) flow/drt.tcl,$(FLOW_DIR)/drt.odb)
+	$(call flow_stage,drt,$(FLOW_DIR)/grt.digest flow/drt.tcl $(FLOW_REPORT) $(RCX_RULES) $(FLOW_COMMON),$(PNR) flow/drt.tcl,$(FLOW_DIR)/drt.odb)
 
 # Timing repair on the extracted routes
 eco: drt
-	$(call flow_stage,eco,$(FLOW_DIR)/drt.digest flow/eco.tcl flow/image.tcl $(FLOW_REPORT) $(FLOW_COMMON),\
+	$(call flow_stage,eco,$(FLOW_DIR)/drt.digest flow/eco.tcl flow/image.tcl $(FLOW_REPORT) $(RCX_RULES) \
+	  $(FLOW_COMMON),\
 	  $(PNR) flow/eco.tcl && IMAGE_DEF=$(ROUTED_DEF) IMAGE_PNG=$(FLOW_DIR)/fup_routed.png $(IMAGE),\
 	  $(FLOW_DIR)/eco.odb)
 
@@ -121,10 +134,11 @@ route: eco
 ROUTED_GDS = $(FLOW_DIR)/fup.gds
 CELL_GDS_FILES = $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 GDS_ALLOW_EMPTY = fakeregfile_*
+GDS_LAYERS = $(PLATFORM_DIR)/KLayout/asap7.lyt
 export CELL_GDS_FILES GDS_ALLOW_EMPTY
 
 gds: eco
-	$(call flow_stage,gds,$(FLOW_DIR)/eco.digest flow/gds.py $(FLOW_COMMON),\
+	$(call flow_stage,gds,$(FLOW_DIR)/eco.digest flow/gds.py $(CELL_GDS_FILES) $(GDS_LAYERS) $(FLOW_COMMON),\
 	  klayout -zz -r flow/gds.py -rd def_file=$(ROUTED_DEF) -rd gds_out=$(ROUTED_GDS),$(ROUTED_GDS))
 
 layout: gds
@@ -153,6 +167,43 @@ views: gds
 	cp $(ROUTED_GDS) $(VIEWS_DIR)/fup.gds
 	@ls $(VIEWS_DIR)
 	@echo "views: written to $(VIEWS_DIR)"
+
+# Bit spread of the Gray pointers on the routed layout
+# Each corner is timed in a session of its own. Every corner runs, so that one call shows all
+# that fails, and the target fails if any corner does.
+POINTER_SPREAD_CORNERS = SS TT FF
+POINTER_SPREAD_SDC ?= constraints/fup_func.sdc
+POINTER_SPREAD_LOGS ?= $(FLOW_DIR)/logs/pointer_spread
+
+.PHONY: pointer-spread pointer-spread-bad
+pointer-spread: eco
+	@mkdir -p $(POINTER_SPREAD_LOGS)
+	@failed=""; \
+	for corner in $(POINTER_SPREAD_CORNERS); do \
+	  log=$(POINTER_SPREAD_LOGS)/$$corner.log; \
+	  echo "pointer-spread: $$corner, log in $$log"; \
+	  POINTER_SPREAD_CORNER=$$corner POINTER_SPREAD_SDC=$(POINTER_SPREAD_SDC) $(PNR) flow/pointer_spread.tcl \
+	    > $$log 2>&1; status=$$?; \
+	  grep '^pointer_spread:' $$log; \
+	  if [ $$status -ne 0 ]; then \
+	    grep -q "^pointer_spread: $$corner FAIL" $$log || { tail -n 5 $$log; echo "pointer-spread: $$corner did not finish"; }; \
+	    failed="$$failed $$corner"; \
+	  fi; \
+	done; \
+	if [ -n "$$failed" ]; then echo "pointer-spread: FAIL at$$failed"; exit 1; fi; \
+	echo "pointer-spread: PASS at $(POINTER_SPREAD_CORNERS)"
+
+# The same report must fail where the constraints ask for less than the measured spread
+pointer-spread-bad: eco
+	@echo "pointer-spread-bad: every pointer held to 10 ps"
+	@if $(MAKE) --no-print-directory pointer-spread POINTER_SPREAD_SDC=tests/cases/pointer_spread_tight.sdc \
+	    POINTER_SPREAD_LOGS=$(FLOW_DIR)/logs/pointer_spread_bad > $(FLOW_DIR)/logs/pointer_spread_bad.log 2>&1; then \
+	  cat $(FLOW_DIR)/logs/pointer_spread_bad.log; echo "pointer-spread-bad: the tight bound was not caught"; exit 1; \
+	fi
+	@grep -E '^pointer_spread: FAIL .* spread .* exceeds' $(FLOW_DIR)/logs/pointer_spread_bad.log || { \
+	  tail -n 15 $(FLOW_DIR)/logs/pointer_spread_bad.log; \
+	  echo "pointer-spread-bad: the report failed, but not on the spread"; exit 1; }
+	@echo "pointer-spread-bad: the tight bound was caught, as it should be"
 
 # Equivalence of the placed netlist with the RTL
 EQUIV_DIR = $(FLOW_DIR)/equiv

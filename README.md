@@ -87,14 +87,15 @@ Other targets:
 | `make route` | through detailed routing |
 | `make layout` | through the merged GDS |
 | `make views` | the hand-off views (GDS, LEF, Liberty per corner, netlist, SPEF per corner, SDC per mode) in `build/views/` |
+| `make pointer-spread` | the spread of each Gray pointer's bits at its first synchronizer stage on the routed layout, at SS, TT and FF, against the pointer's maximum delay; `make pointer-spread-bad` shows it failing on a bound below the spread |
 | `make checks` | the project's own target checks: utilization, hold-buffer area, SLVT share, clock insertion, skew and offsets at every corner, scan shift through every chain, four-state reset check |
 | `make checks-bad` | each own check on its bad input, which it must fail |
 | `make pictures` | the layout pictures of the documents, from the routed and placed DEF |
 | `make signoff` | the block from a clean checkout through the whole sign-off and the project's own target scripts, about 55 minutes |
 
 The layout runs keep their checkpoints in `build/`, which may be a link to a
-folder outside the checkout. A stage runs again when the content of its inputs
-changes.
+folder outside the checkout. A stage runs again when the content of any of its
+inputs changes, the kit's views included, and stops if one can't be read.
 
 ## What you need
 
