@@ -17,6 +17,7 @@ set insertion_limit [input CLOCK_TREE_INSERTION_LIMIT]
 set skew_limit [input CLOCK_TREE_SKEW_LIMIT]
 set offset_limit [input CLOCK_TREE_OFFSET_LIMIT]
 set tolerance [input CLOCK_TREE_OFFSET_TOLERANCE]
+set margin [input CLOCK_TREE_OFFSET_MARGIN]
 file mkdir $work_dir
 set faults {}
 
@@ -117,11 +118,15 @@ foreach row $rows {
     set offset [expr {[dict get $means $corner $clock] - $group_mean}]
     set miss [expr {$offset - $target}]
     lappend extra [format %.1f $group_mean] [format %.1f $offset]
-    puts [format "clock_tree: %-3s %-14s %-5s %4d pins, mean %6.1f ps, spread %5.1f ps, offset %6.1f ps, target %s, miss %6.1f" \
+    puts [format "clock_tree: %-3s %-14s %-5s %4d pins, mean %6.1f ps, spread %5.1f ps, offset %6.1f ps, target %s, miss %6.1f, margin %5.1f" \
       $corner $name $clock [llength $times] $group_mean \
-      [expr {[tcl::mathfunc::max {*}$times] - [tcl::mathfunc::min {*}$times]}] $offset $target $miss]
+      [expr {[tcl::mathfunc::max {*}$times] - [tcl::mathfunc::min {*}$times]}] $offset $target $miss \
+      [expr {$tolerance - abs($miss)}]]
     if {abs($miss) > $tolerance} {
       lappend faults [format "offset %s at %s is %.1f ps against a target of %s ps" $name $corner $offset $target]
+    } elseif {abs($miss) > $tolerance - $margin} {
+      lappend faults [format "offset %s at %s is %.1f ps against a target of %s ps, %.1f ps inside the %s ps window" \
+        $name $corner $offset $target [expr {$tolerance - abs($miss)}] $tolerance]
     }
   }
   puts $out [join [concat $row $extra] "\t"]

@@ -297,7 +297,28 @@ proc pad_group {group groups} {
     set arrival [lindex $choice 1]
     lappend sizes [lindex $choice 0]
   }
-  puts [format "offset: %s padded with %d buffers, tap and root %s, offset %.1f ps for %.1f" $name $pads \
+
+  # Size the leaves together
+  # A pad or a tap size moves the offset by 5 to 20 ps, and a common leaf size trims the last few.
+  set leaves [lmap inst [$::block getInsts] {
+    expr {[string match "${name}_clock_leaf*" [$inst getName]] ? [$inst getName] : [continue]}
+  }]
+  set choice [list [[[$::block findInst [lindex $leaves 0]] getMaster] getName] $arrival]
+  foreach master {BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L} {
+    foreach leaf $leaves {
+      replace_cell $leaf $master
+    }
+    set trial [group_offset $group $means]
+    if {abs($wanted - $trial) < abs($wanted - [lindex $choice 1])} {
+      set choice [list $master $trial]
+    }
+  }
+  foreach leaf $leaves {
+    replace_cell $leaf [lindex $choice 0]
+  }
+  set arrival [lindex $choice 1]
+  lappend sizes [lindex $choice 0]
+  puts [format "offset: %s padded with %d buffers, tap, root and leaves %s, offset %.1f ps for %.1f" $name $pads \
     $sizes $arrival $wanted]
 }
 

@@ -19,6 +19,7 @@ proc read_extraction {name} {
   read_spef -corner fast $::flow_dir/$name.spef
 }
 read_extraction eco_before
+report_offsets $groups
 report_slack
 
 # Note every cell and its place

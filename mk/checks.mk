@@ -21,6 +21,7 @@ CLOCK_TREE_INSERTION_LIMIT = 350
 CLOCK_TREE_SKEW_LIMIT = 80
 CLOCK_TREE_OFFSET_LIMIT = 150
 CLOCK_TREE_OFFSET_TOLERANCE = 15
+CLOCK_TREE_OFFSET_MARGIN = 5
 
 # Views at each corner
 # The register files have one typical view, which serves every corner.
@@ -140,6 +141,7 @@ check-clock-tree: export CLOCK_TREE_INSERTION_LIMIT := $(CLOCK_TREE_INSERTION_LI
 check-clock-tree: export CLOCK_TREE_SKEW_LIMIT := $(CLOCK_TREE_SKEW_LIMIT)
 check-clock-tree: export CLOCK_TREE_OFFSET_LIMIT := $(CLOCK_TREE_OFFSET_LIMIT)
 check-clock-tree: export CLOCK_TREE_OFFSET_TOLERANCE := $(CLOCK_TREE_OFFSET_TOLERANCE)
+check-clock-tree: export CLOCK_TREE_OFFSET_MARGIN := $(CLOCK_TREE_OFFSET_MARGIN)
 check-clock-tree:
 	@tclsh checks/clock_tree.tcl
 
@@ -149,6 +151,10 @@ check-clock-tree:
 CLOCK_TREE_BAD = CHECK_OFFSETS=$(CHECKS_DIR)/clock_tree_bad/offsets.tsv CLOCK_TREE_DIR=$(CHECKS_DIR)/clock_tree_bad \
   CLOCK_TREE_MEASURED=$(CHECKS_DIR)/clock_tree_bad/measured.tsv
 
+# A margin of 14.9 ps, which leaves a group almost no room to miss its target
+CLOCK_TREE_NARROW = CLOCK_TREE_OFFSET_MARGIN=14.9 CLOCK_TREE_DIR=$(CHECKS_DIR)/clock_tree_narrow \
+  CLOCK_TREE_MEASURED=$(CHECKS_DIR)/clock_tree_narrow/measured.tsv
+
 check-clock-tree-bad:
 	@mkdir -p $(CHECKS_DIR)/clock_tree_bad
 	@awk -f tests/cases/checks_offsets_shifted.awk $(CHECK_OFFSETS) > $(CHECKS_DIR)/clock_tree_bad/offsets.tsv
@@ -157,6 +163,7 @@ check-clock-tree-bad:
 	caught=$$(grep -c '^clock_tree: FAIL offset .* at SS ' $(CHECKS_DIR)/clock-tree-bad.log); \
 	echo "check-clock-tree-bad: $$caught of $$groups moved targets caught at SS"; \
 	[ $$caught -eq $$groups ]
+	$(call expect_failure,clock-tree,$(CLOCK_TREE_NARROW),clock_tree: FAIL offset .* inside the)
 
 # Scan shift through every chain
 SCAN_SHIFT_DIR ?= $(CHECKS_DIR)/scan_shift
