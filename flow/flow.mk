@@ -231,3 +231,9 @@ check-floorplan-bad: dpl
 	fi
 	@grep "^FAIL pin lk_flit_valid" $(FLOW_DIR)/logs/check_floorplan_bad.log
 	@echo "check-floorplan-bad: the moved pin was caught, as it should be"
+
+# Read-return band: wire length by layer and a picture of the band
+.PHONY: rr-band
+rr-band: eco
+	python3 flow/rr_band.py $(ROUTED_DEF) $(FLOW_DIR)/rr_band.ppm | tee $(FLOW_DIR)/rr_band.txt
+	convert $(FLOW_DIR)/rr_band.ppm -strip $(FLOW_DIR)/rr_band.png
