@@ -42,13 +42,17 @@ Clocks
 
 The three clocks are asynchronous to each other, and all crossings inside the
 block are synchronized. You must keep each clock running while its reset is
-asserted. The block divides no clock and forwards none. Every port is timed
-against the clock pin of its own domain. Each clock has its own tree inside the
-block, with insertion delay up to 350 ps and skew within 80 ps. Some internal
-groups, the macro clock pins among them, are clocked early by design, by up to
-51 ps at SS, as the offset table lists. Port registers carry no such offset. The
-port budgets count from the mean clock arrival at the port registers, which the
-Liberty view gives for each corner.
+asserted. The block divides no clock and forwards none. Each clock has its own
+tree inside the block, with insertion delay up to 350 ps and skew within 80 ps.
+Some internal groups, the macro clock pins among them, are clocked early by
+design, as the offset table lists. Port registers carry no such offset.
+
+Every port budget has one timing reference: the mean arrival of its clock at
+the block's registers on that clock, at the corner in question, not the clock
+pin. The port registers are held within 30 ps of that mean at every corner.
+The mean arrival lies one insertion delay after the clock pin, and the Liberty
+view gives it for each corner, so you must count it when you balance your
+tree against the block.
 
 Resets
 ------
@@ -105,7 +109,7 @@ Port timing
 -----------
 
 The budgets below are the specification's. The delays are outside the block,
-against the mean clock arrival at the block's port registers. The minimum input
+against the timing reference given under Clocks. The minimum input
 and output delays are 0. Your logic may change an input right at the clock
 edge, and an output of the block may change at any time after the edge. All
 ports are characterized with a BUFx4_ASAP7_75t_R driver and a
