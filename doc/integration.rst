@@ -231,6 +231,141 @@ of odd length delivers the shifted data inverted at scan_out, and one of even
 length delivers it true. The stitching step lists the flip-flops of each chain
 in order (build/flow/scan_chains.txt), which gives the exact lengths.
 
+Pins
+----
+
+Every signal pin has a fixed place. Pins on the north and south edges are on
+M5 and pins on the west and east edges on M4, each centred on a routing track
+of its layer (48 nm pitch). The layout places them from the pin plan, and the
+floorplan check fails on any pin that is not where the plan puts it. The LEF
+view gives the exact shapes.
+
+The wide buses are placed by data flow. lk_flit_data and mc_wdata are cut into
+lanes of 64 bits, and each lane stands over the data pins of the macro that
+holds its bits, so that the port registers lie between the pins and the
+macro. The rr\_ pins cover the east macros of both rows, so the lanes of those
+macros, and the lanes next to them, are moved west of the rr\_ band. The
+clock, reset and control pins of the link layer and the memory controller
+stand in the gap between lanes 3 and 4, near the middle of their edge, where
+their clock trees start. The AHB pins are centred on the west edge in bus
+order, and the scan pins on the east edge in chain order, with scan_en in the
+middle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins
+     - Edge
+     - Layer
+     - Order
+     - Pitch
+     - Position (um)
+   * - lk_flit_data
+     - North
+     - M5
+     - Bit 0 to 511, west to east, in eight lanes
+     - 96 nm
+     - x = 44.940 to 126.828
+   * - lclk, lrst_n, lk_flit_valid, lk_flit_ready, lk_flit_last,
+       lk_credit_return
+     - North
+     - M5
+     - As listed, west to east
+     - 96 nm
+     - x = 93.564 to 94.044
+   * - rr_out_data
+     - North
+     - M5
+     - Bit 0 to 543, west to east
+     - 96 nm
+     - x = 128.844 to 180.972
+   * - mc_wdata
+     - South
+     - M5
+     - Bit 0 to 511, west to east, in eight lanes
+     - 96 nm
+     - x = 35.436 to 120.588
+   * - mc_wmask
+     - South
+     - M5
+     - Bit 0 to 63, west to east
+     - 96 nm
+     - x = 120.780 to 126.828
+   * - mclk, mrst_n, mc_cmd_valid, mc_cmd_ready, mc_cmd_kind,
+       mc_cmd_addr, mc_cmd_tag
+     - South
+     - M5
+     - As listed, west to east, each bus from bit 0
+     - 96 nm
+     - x = 81.036 to 87.564
+   * - rr_in_data
+     - South
+     - M5
+     - Bit 0 to 543, west to east, each bit at the x of the same
+       rr_out_data bit
+     - 96 nm
+     - x = 128.844 to 180.972
+   * - hclk, ahb_hresetn, ahb_hsel, ahb_haddr, ahb_htrans, ahb_hwrite,
+       ahb_hsize, ahb_hwdata, ahb_hready, ahb_hreadyout, ahb_hresp,
+       ahb_hrdata
+     - West
+     - M4
+     - As listed, south to north, each bus from bit 0
+     - 192 nm
+     - y = 58.476 to 75.180
+   * - scan_in[0], scan_out[0] to scan_in[7], scan_out[7], scan_en,
+       scan_in[8], scan_out[8] to scan_in[15], scan_out[15]
+     - East
+     - M4
+     - As listed, south to north
+     - 192 nm
+     - y = 63.756 to 69.900
+
+North pins are centred at y = 133.608 um and south pins at y = 0.042 um, west
+pins at x = 0.042 um and east pins at x = 186.960 um. Lane k of lk_flit_data
+holds bits 64k to 64k+63 and stands over flit-store macro k, and lane k of
+mc_wdata holds the same bits of the line and stands over staging macro k.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Lane
+     - Bits
+     - lk_flit_data x (um)
+     - mc_wdata x (um)
+   * - 0
+     - 0 to 63
+     - 44.940 to 50.988
+     - 35.436 to 41.484
+   * - 1
+     - 64 to 127
+     - 55.020 to 61.068
+     - 45.516 to 51.564
+   * - 2
+     - 128 to 191
+     - 72.156 to 78.204
+     - 62.652 to 68.700
+   * - 3
+     - 192 to 255
+     - 82.236 to 88.284
+     - 72.732 to 78.780
+   * - 4
+     - 256 to 319
+     - 99.372 to 105.420
+     - 89.868 to 95.916
+   * - 5
+     - 320 to 383
+     - 108.300 to 114.348
+     - 99.948 to 105.996
+   * - 6
+     - 384 to 447
+     - 114.540 to 120.588
+     - 108.300 to 114.348
+   * - 7
+     - 448 to 511
+     - 120.780 to 126.828
+     - 114.540 to 120.588
+
 Power
 -----
 

@@ -588,7 +588,10 @@ The floorplan sizes the core so that the synthesized cells, each flip-flop
 counted as its scan twin, and the macros fill 52% of it. The die adds a
 2.16 um margin on each side and is 1.4 times as wide as it is tall. At
 PENDING_LINES = 40 this gives a die of 187.0 x 133.65 um and a core of
-182.7 x 129.3 um. Placement adds buffers and repair, and the placed design of
+182.7 x 129.3 um. From the RTL freeze on, the floorplan holds this outline
+(3,383 sites by 479 rows), so that the M7 straps and the chip's feed points
+stay put, and reports the utilization that the netlist reaches on it. The
+floorplan check fails when that figure is more than one point from 52%. Placement adds buffers and repair, and the placed design of
 run p06 has 50,445 standard cells with 8,226 um2 of cell area, which fill
 53.3% of the core together with the macros.
 
@@ -609,6 +612,12 @@ At two M5 tracks (96 nm) per pin, the north edge needs 102 um and the south
 edge 114 um of the 187 um die width. The rr\_ pins alone take 52 um at the east
 end of both edges. The west edge carries 88 pins (ahb\_ and hclk) on M4 and the
 east edge 33 (scan\_).
+
+Each 64-bit lane of lk_flit_data and mc_wdata stands over the data pins of
+the macro that holds it, and the lanes of the macros under the rr\_ band are
+moved west of it. The clock, reset and control pins of each edge stand between
+lanes 3 and 4, near the middle of the die. The integration notes list every
+group (section Pins).
 
 Table depth
 ~~~~~~~~~~~

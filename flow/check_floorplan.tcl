@@ -24,27 +24,62 @@ proc um {value} {
 set die [$block getDieArea]
 set core [$block getCoreArea]
 
-# Utilization
-# The core is sized for 52% of cells and macros from the synthesized area. Scan twins and the
-# repairs of placement may add a few points, never more than four.
-set area 0.0
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {[$master getType] ne "CORE_WELLTAP"} {
-    set area [expr {$area + [um [$master getWidth]] * [um [$master getHeight]]}]
-  }
+# Die outline
+# The die is held at 187.002 x 133.650 um with a 2.16 um core margin, the outline on which the
+# M7 straps and the supply feed points of the sign-off configuration were set.
+puts [format "outline: die %.3f x %.3f um, core from (%.3f, %.3f) to (%.3f, %.3f) um" \
+  [um [$die dx]] [um [$die dy]] [um [$core xMin]] [um [$core yMin]] [um [$core xMax]] [um [$core yMax]]]
+set margin [ord::microns_to_dbu 2.16]
+if {[$die xMin] != 0 || [$die yMin] != 0 || [$die dx] != [ord::microns_to_dbu 187.002] ||
+    [$die dy] != [ord::microns_to_dbu 133.65]} {
+  fault [format "the die is %.3f x %.3f um, not 187.002 x 133.650" [um [$die dx]] [um [$die dy]]]
 }
-set utilization [expr {100 * $area / ([um [$core dx]] * [um [$core dy]])}]
-puts [format "utilization: %.1f%% of the core" $utilization]
-if {$utilization < 51.5 || $utilization > 56.0} {
-  fault [format "utilization %.1f%% is outside 51.5%% to 56%%" $utilization]
+if {[$core xMin] - [$die xMin] != $margin || [$core yMin] - [$die yMin] != $margin ||
+    [$die xMax] - [$core xMax] != $margin || [$die yMax] - [$core yMax] != $margin} {
+  fault "the core does not keep a 2.16 um margin on every side"
 }
 
-# Die shape
-set aspect [expr {double([$die dx]) / [$die dy]}]
-puts [format "aspect: %.3f" $aspect]
-if {abs($aspect - 1.4) > 0.02} {
-  fault [format "the die is %.3f times as wide as tall, not 1.4" $aspect]
+# Utilization
+# The outline was sized for cells and macros at 52% of the core, with the synthesized netlist
+# and its flip-flops as scan twins. The placed design also holds port buffers, repair buffers and
+# the tie cells split off for each macro pin, about 1.6 points more, which only their names tell
+# apart from synthesized cells. The figure is therefore counted on the netlist that placement
+# starts from, which the scan swap writes on the same floorplan, over the core of the checked
+# design. The placed figure is reported beside it and not judged.
+proc cell_area {master} {
+  expr {[um [$master getWidth]] * [um [$master getHeight]]}
+}
+set start_def [expr {[info exists ::env(CHECK_START_DEF)] ? $::env(CHECK_START_DEF) : "$flow_dir/fup_floorplan.def"}]
+set file [open $start_def]
+set text [read $file]
+close $file
+if {![regexp {DIEAREA \( 0 0 \) \( (\d+) (\d+) \)} $text -> width height] ||
+    $width != [$die dx] || $height != [$die dy]} {
+  fault "$start_def is not on the die of $def_file"
+}
+set start_area 0.0
+set components [string range $text [string first "\nCOMPONENTS " $text] [string first "\nEND COMPONENTS" $text]]
+foreach {line name master_name} [regexp -all -inline -line {^\s*- (\S+) (\S+)} $components] {
+  set master [[ord::get_db] findMaster $master_name]
+  if {$master eq "NULL"} {
+    error "$start_def: $name is a $master_name, which no library holds"
+  }
+  if {[$master getType] ne "CORE_WELLTAP"} {
+    set start_area [expr {$start_area + [cell_area $master]}]
+  }
+}
+set placed_area 0.0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] ne "CORE_WELLTAP"} {
+    set placed_area [expr {$placed_area + [cell_area [$inst getMaster]]}]
+  }
+}
+set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
+set utilization [expr {100 * $start_area / $core_area}]
+puts [format "utilization: %.2f%% of the core by cells and macros as placement starts, %.2f%% as placed" \
+  $utilization [expr {100 * $placed_area / $core_area}]]
+if {abs($utilization - 52.0) > 1.0} {
+  fault [format "utilization %.2f%% is more than one point from 52%%" $utilization]
 }
 
 # Macro keep-outs
@@ -161,6 +196,43 @@ for {set bit 0} {$bit < 544} {incr bit} {
   }
 }
 puts "pins: $misplaced on the wrong edge"
+
+# Pin plan
+# Every signal pin must be where the pin plan puts it, to the nanometre and on its layer.
+set file [open $::env(PIN_PLAN)]
+set plan {}
+foreach row [lrange [split [string trim [read $file]] "\n"] 2 end] {
+  lassign [split $row "\t"] name edge layer x y
+  dict set plan $name [list $layer [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]]
+}
+close $file
+set moved 0
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    continue
+  }
+  if {![dict exists $plan $name]} {
+    incr moved
+    fault "pin $name is not in the pin plan"
+    continue
+  }
+  set box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+  set found [list [[$box getTechLayer] getName] [expr {([$box xMin] + [$box xMax]) / 2}] \
+    [expr {([$box yMin] + [$box yMax]) / 2}]]
+  lassign [dict get $plan $name] layer x y
+  if {$found ne [list $layer $x $y]} {
+    incr moved
+    fault [format "pin %s at (%.3f, %.3f) on %s, planned at (%.3f, %.3f) on %s" $name \
+      [um [lindex $found 1]] [um [lindex $found 2]] [lindex $found 0] [um $x] [um $y] $layer]
+  }
+  dict unset plan $name
+}
+foreach name [dict keys $plan] {
+  incr moved
+  fault "pin $name of the pin plan is missing"
+}
+puts "pins: $moved away from the pin plan"
 
 # Scan chains
 # Each chain is traced from its scan_in port through buffers to the SI pins, and on from each

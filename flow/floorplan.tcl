@@ -26,25 +26,23 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 puts [format "area: cells %.1f um2, macros %.1f um2" $cell_area $macro_area]
 
-# Size the core
-# Cells and macros fill 52% of the core, and the die, with its margin, is 1.4 times as wide as
-# it is tall. Width and height are rounded up to whole sites and rows.
-set utilization 0.52
-set aspect 1.4
-set margin 2.16
-set site_width 0.054
-set row_height 0.270
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
-set linear [expr {2 * $margin * ($aspect - 1)}]
-set height [expr {(-$linear + sqrt($linear * $linear + 4 * $aspect * $core_area)) / (2 * $aspect)}]
-set width [expr {$core_area / $height}]
-set sites [expr {int(ceil($width / $site_width))}]
-set rows [expr {int(ceil($height / $row_height))}]
-puts [format "core: %d sites by %d rows, %.2f by %.2f um" $sites $rows \
-  [expr {$sites * $site_width}] [expr {$rows * $row_height}]]
-
 # Make the die and rows
+# The outline is held at 3383 sites by 479 rows inside a 2.16 um margin, 187.0 x 133.65 um, so
+# that the M7 straps and the supply feed points of the sign-off configuration stay where they
+# are. It was sized at RTL freeze for cells and macros at 52% of the core and a die 1.4 times as
+# wide as it is tall.
+set margin 2.16
+set sites 3383
+set rows 479
 initialize_floorplan -site asap7sc7p5t -rows $rows -sites $sites -core_space $margin
+
+# Report the utilization
+set core [[ord::get_db_block] getCoreArea]
+set core_area [expr {[ord::dbu_to_microns [$core dx]] * [ord::dbu_to_microns [$core dy]]}]
+puts [format "core: %d sites by %d rows, %.3f by %.3f um" $sites $rows \
+  [ord::dbu_to_microns [$core dx]] [ord::dbu_to_microns [$core dy]]]
+puts [format "utilization: %.2f%% of the core by cells and macros" \
+  [expr {100 * ($cell_area + $macro_area) / $core_area}]]
 
 # Make tracks on M1 to M7
 # No tracks above M7, so nothing can route there.

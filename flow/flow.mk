@@ -24,7 +24,9 @@ MACRO_LEF_FILES = $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef $(PLATFORM_DIR)/lef
 RC_FILE = $(PLATFORM_DIR)/setRC.tcl
 RCX_RULES = $(PLATFORM_DIR)/rcx_patterns.rules
 
-export FLOW_DIR FLOW_TOP FLOW_SDC PLATFORM_DIR SS_LIB_FILES FF_LIB_FILES MACRO_LIB_FILES TECH_LEF CELL_LEF_FILES \
+PIN_PLAN = flow/pin_plan.tsv
+
+export FLOW_DIR FLOW_TOP FLOW_SDC PIN_PLAN PLATFORM_DIR SS_LIB_FILES FF_LIB_FILES MACRO_LIB_FILES TECH_LEF CELL_LEF_FILES \
   MACRO_LEF_FILES RC_FILE THREADS
 
 PLACED_DEF = $(FLOW_DIR)/fup_placed.def
@@ -37,7 +39,7 @@ IMAGE = QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/image.
 ROUTE_THREADS ?= 8
 export ROUTE_THREADS
 
-FLOW_STAGES = floorplan pins macros pdn scan_swap gpl scan_stitch dpl
+FLOW_STAGES = floorplan macros pins pdn scan_swap gpl scan_stitch dpl
 
 # Inputs of every layout stage
 # The kit's views count as inputs, so that a changed library or RC table runs the stages again.
@@ -82,14 +84,22 @@ synth:
 floorplan: synth
 	$(call flow_stage,floorplan,$(FLOW_DIR)/synth.digest flow/floorplan.tcl $(FLOW_COMMON),$(PNR) flow/floorplan.tcl,$(FLOW_DIR)/floorplan.odb)
 
-pins: floorplan
-	$(call flow_stage,pins,$(FLOW_DIR)/floorplan.digest flow/pins.tcl $(FLOW_COMMON),$(PNR) flow/pins.tcl,$(FLOW_DIR)/pins.odb)
+macros: floorplan
+	$(call flow_stage,macros,$(FLOW_DIR)/floorplan.digest flow/macros.tcl $(FLOW_COMMON),$(PNR) flow/macros.tcl,$(FLOW_DIR)/macros.odb)
 
-macros: pins
-	$(call flow_stage,macros,$(FLOW_DIR)/pins.digest flow/macros.tcl $(FLOW_COMMON),$(PNR) flow/macros.tcl,$(FLOW_DIR)/macros.odb)
+# Pins follow the macros, since the data lanes are placed over the macros that hold them.
+pins: macros
+	$(call flow_stage,pins,$(FLOW_DIR)/macros.digest flow/pins.tcl $(PIN_PLAN) $(FLOW_COMMON),$(PNR) flow/pins.tcl,$(FLOW_DIR)/pins.odb)
 
-pdn: macros
-	$(call flow_stage,pdn,$(FLOW_DIR)/macros.digest flow/pdn.tcl $(FLOW_COMMON),$(PNR) flow/pdn.tcl,$(FLOW_DIR)/pdn.odb)
+pdn: pins
+	$(call flow_stage,pdn,$(FLOW_DIR)/pins.digest flow/pdn.tcl $(FLOW_COMMON),$(PNR) flow/pdn.tcl,$(FLOW_DIR)/pdn.odb)
+
+# Write the pin plan anew from the pins script
+# The flow places the pins by the same script and stops where they differ from this table.
+.PHONY: pin-plan
+pin-plan: macros
+	PIN_PLAN_WRITE=1 $(PNR) flow/pins.tcl > $(FLOW_DIR)/logs/pin_plan.log 2>&1 || { tail -n 20 $(FLOW_DIR)/logs/pin_plan.log; exit 1; }
+	@grep "^pins:" $(FLOW_DIR)/logs/pin_plan.log
 
 scan_swap: pdn
 	$(call flow_stage,scan_swap,$(FLOW_DIR)/pdn.digest flow/scan_swap.tcl $(FLOW_COMMON),$(PNR) flow/scan_swap.tcl,$(FLOW_DIR)/scan_swap.odb)
@@ -221,16 +231,23 @@ equivalence: dpl
 check-floorplan: dpl
 	$(PNR) flow/check_floorplan.tcl
 
-# The same check must catch a pin moved off its edge
+# The same check must catch a pin moved off its edge and one moved along it
+FLOORPLAN_BAD_CASES = floorplan_pin_moved:lk_flit_valid floorplan_pin_shifted:mc_cmd_ready
+
 check-floorplan-bad: dpl
-	@echo "check-floorplan-bad: moving lk_flit_valid to the east edge"
-	@$(PNR) tests/cases/floorplan_pin_moved.tcl > $(FLOW_DIR)/logs/floorplan_pin_moved.log 2>&1
-	@if CHECK_DEF=$(FLOW_DIR)/cases/floorplan_pin_moved.def $(PNR) flow/check_floorplan.tcl \
-	    > $(FLOW_DIR)/logs/check_floorplan_bad.log 2>&1; then \
-	  echo "check-floorplan-bad: the moved pin was not caught"; exit 1; \
-	fi
-	@grep "^FAIL pin lk_flit_valid" $(FLOW_DIR)/logs/check_floorplan_bad.log
-	@echo "check-floorplan-bad: the moved pin was caught, as it should be"
+	@for entry in $(FLOORPLAN_BAD_CASES); do \
+	  input=$${entry%%:*}; pin=$${entry#*:}; \
+	  echo "check-floorplan-bad: $$input, moving $$pin"; \
+	  $(PNR) tests/cases/$$input.tcl > $(FLOW_DIR)/logs/$$input.log 2>&1 \
+	    || { tail -n 20 $(FLOW_DIR)/logs/$$input.log; exit 1; }; \
+	  if CHECK_DEF=$(FLOW_DIR)/cases/$$input.def $(PNR) flow/check_floorplan.tcl \
+	      > $(FLOW_DIR)/logs/check_$$input.log 2>&1; then \
+	    echo "check-floorplan-bad: the moved pin $$pin was not caught"; exit 1; \
+	  fi; \
+	  grep "^FAIL pin $$pin" $(FLOW_DIR)/logs/check_$$input.log \
+	    || { tail -n 20 $(FLOW_DIR)/logs/check_$$input.log; echo "check-floorplan-bad: $$input failed, but not on $$pin"; exit 1; }; \
+	done
+	@echo "check-floorplan-bad: every moved pin was caught, as it should be"
 
 # Read-return band: wire length by layer and a picture of the band
 .PHONY: rr-band

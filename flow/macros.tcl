@@ -1,7 +1,7 @@
 # Macro placement
 
 source flow/load.tcl
-load_stage pins
+load_stage floorplan
 
 set block [ord::get_db_block]
 set core [$block getCoreArea]

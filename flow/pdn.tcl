@@ -1,7 +1,7 @@
 # Power grid
 
 source flow/load.tcl
-load_stage macros
+load_stage pins
 
 # Connect supply pins
 add_global_connection -net VDD -pin_pattern {^VDD$} -power

@@ -220,3 +220,23 @@ run that decided something.
      - 0 (drc and routing pass)
      - 57,662
      - 9,009
+   * - g02
+     - commit 630c06b, pins of r04 from the pin placer
+     - global route
+     - +23.2 / +242.3 / +349.8
+     - 0
+     - +11.2 (FF)
+     - 0 (19 edges over the adjusted capacity)
+     - not routed
+     - 56,600
+     - 8,928
+   * - g03
+     - the commit after 630c06b, pins placed by data flow, outline held
+     - global route
+     - +10.2 / +311.3 / +341.2
+     - 0
+     - +10.1 (FF)
+     - 0 (8 edges over the adjusted capacity)
+     - not routed
+     - 55,704
+     - 8,861

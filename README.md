@@ -71,7 +71,8 @@ The test command is
 which `.ci/run` calls on a clean clone. It runs the sign-off command's lock,
 design, bench and mutant checks, the formal proofs, the flow through
 detailed placement, an equivalence proof of the placed netlist against the
-RTL, the floorplan and scan check (and its bad-input case), and the sign-off
+RTL, the floorplan and scan check (and its bad inputs, a pin moved off its
+edge and one moved along it), and the sign-off
 command's early checks on the placed DEF. It takes about 7 minutes. Coverage joined these checks at
 the RTL freeze.
 
@@ -84,6 +85,7 @@ Other targets:
 | `make model` | both protocol models (Rumur, outside CI, about 4 minutes) |
 | `make formal` | the carry mask and command entry proofs (SymbiYosys, about 80 seconds), and their bad-input runs, which must fail |
 | `make place` | synthesis through detailed placement |
+| `make pin-plan` | writes the pin plan (`flow/pin_plan.tsv`) anew from the pins script, after a deliberate change of pins or macros |
 | `make route` | through detailed routing |
 | `make layout` | through the merged GDS |
 | `make views` | the hand-off views (GDS, LEF, Liberty per corner, netlist, SPEF per corner, SDC per mode) in `build/views/` |
