@@ -28,6 +28,67 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
 }
 
+# Trim the offsets on the extracted routes
+# The groups were built on placement estimates, and the routed tree leaves some of them several
+# ps off. Each group whose mean of slow and fast offsets is more than 2 ps from its target has its
+# tap, root, pads and leaves sized again, one kind at a time, for the mean nearest the target.
+# Resized cells are placed and routed again below with the hold buffers.
+proc mean_offset {group} {
+  set clock [dict get $group clock]
+  set total 0.0
+  foreach corner {slow fast} {
+    set registers [lindex [arrival_spread [register_clock_pins $clock $::groups] $clock $corner] 0]
+    set arrival [lindex [arrival_spread [dict get $group pins] $clock $corner] 0]
+    set total [expr {$total + $registers - $arrival}]
+  }
+  expr {$total / 2.0}
+}
+proc trim_group {group} {
+  set name [dict get $group name]
+  set target [dict get $group target]
+  set offset [mean_offset $group]
+  if {abs($offset - $target) <= 2.0} {
+    puts [format "trim: %s at %.1f ps for %s, left as built" $name $offset $target]
+    return
+  }
+  set buffers {BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+  set pads {BUFx2_ASAP7_75t_SL BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R}
+  foreach {pattern masters} [list tap $buffers root $buffers pad* $pads leaf* $buffers] {
+    set cells [lmap inst [$::block getInsts] {
+      expr {[string match "${name}_clock_$pattern" [$inst getName]] ? [$inst getName] : [continue]}
+    }]
+    if {![llength $cells]} {
+      continue
+    }
+    set choice [list [[[$::block findInst [lindex $cells 0]] getMaster] getName] $offset]
+    foreach cell $cells {
+      unset_dont_touch [get_cells $cell]
+    }
+    foreach master $masters {
+      foreach cell $cells {
+        replace_cell $cell $master
+      }
+      set trial [mean_offset $group]
+      if {abs($target - $trial) < abs($target - [lindex $choice 1])} {
+        set choice [list $master $trial]
+      }
+    }
+    foreach cell $cells {
+      replace_cell $cell [lindex $choice 0]
+      set_dont_touch [get_cells $cell]
+    }
+    set offset [lindex $choice 1]
+  }
+  puts [format "trim: %s at %.1f ps for %s after sizing" $name $offset $target]
+}
+# Trim twice, since sizing one group's tap loads the tree net that others hang on
+foreach pass {1 2} {
+  foreach group $groups {
+    trim_group $group
+  }
+}
+report_offsets $groups
+
 # Repair hold on the extracted routes
 # The margin is the one used after the tree and on the global routes. The clock network stays
 # dont_touch from the tree stage, so the offsets can't move here.
@@ -36,10 +97,12 @@ global_route -start_incremental
 repair_timing -hold -hold_margin 10
 
 # Legalize the new cells alone
-# Every cell that was there before is locked, so only new and resized cells move.
+# Every cell that was there before, unchanged, is locked, so only new and resized cells move.
 set locked {}
 foreach inst [$block getInsts] {
-  if {[dict exists $before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+  set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+  if {[dict exists $before [$inst getName]] && [dict get $before [$inst getName]] eq $now &&
+      [$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
