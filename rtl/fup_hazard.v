@@ -249,7 +249,18 @@ module fup_hazard #(
   wire [1:0] head_kind = head_word[69:68];
   wire [5:0] head_entry = head_word[67:62];
   wire head_is_line = (head_kind == KIND_LINE);
-  wire head_ready = (issue_count != 5'd0) & (~head_is_line | line_ready[head_entry]);
+
+  // Decode the head entry
+  // A read's entry field means nothing and may pass the last entry, so the ready bit is
+  // selected through the decode rather than by indexing line_ready.
+  wire [ENTRIES-1:0] head_hot;
+
+  for (index = 0; index < ENTRIES; index = index + 1) begin : head_decode
+    assign head_hot[index] = (head_entry == index);
+  end
+
+  wire head_line_ready = |(line_ready & head_hot);
+  wire head_ready = (issue_count != 5'd0) & (~head_is_line | head_line_ready);
 
   // Read wait queue
   reg [SLOTS-1:0] queue_valid;
@@ -334,9 +345,7 @@ module fup_hazard #(
   assign cmd_addr = leave_any ? leave_request[61:16] : head_word[61:16];
   assign cmd_tag = leave_any ? leave_request[15:0] : head_word[15:0];
 
-  for (index = 0; index < ENTRIES; index = index + 1) begin : release_decode
-    assign release_hot[index] = issue_release & (head_entry == index);
-  end
+  assign release_hot = {ENTRIES{issue_release}} & head_hot;
 
   // Update the table
   wire [ENTRIES-1:0] open_next = (entry_open & ~release_hot) | allocate;
