@@ -322,10 +322,11 @@ Latency and throughput
 ~~~~~~~~~~~~~~~~~~~~~~
 
 When no earlier flit is still being worked on, the first command of a flit
-(its first line, for a flit that starts with a write) reaches the memory
-side's command queue at most 8 lclk cycles after the flit's last beat
-transfers. The command then appears at mc\_ after the clock crossing, at most
-6 mclk cycles later.
+(its first line, for a flit that starts with a write) enters the crossing to
+mclk at most 8 lclk cycles after the flit's last beat transfers. The count
+runs from the lclk edge at which the last beat transfers to the lclk edge that
+writes the command into the crossing's command FIFO. The command then appears
+at mc\_ at most 6 mclk cycles after that write.
 
 With full-line writes in every flit (three per flit) and mc_cmd_ready held
 high, the block takes one beat in every lclk cycle, and sends one line in

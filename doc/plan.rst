@@ -510,11 +510,19 @@ the beat register. The write is looked up in cycle -1, its last DATA slot (slot
 never waits for a lookup later than its flit's last write header, which lies in
 beat 2 at the latest (slot 11 for an RWD).
 
-On the mclk side the command is seen after two edges of pointer
-synchronization. One more edge reads the staging rows, one loads the holding
-stage and one the output registers. The command therefore appears at mc\_ after
-about five mclk edges, within the six that the interface specification allows
-(section Latency and throughput).
+A write whose header ends beat 2 (slot 11 for an RWD, slot 10 for an RWDP)
+has its DATA slots in the last beat. They pass the lookup stage in cycle 2, so
+its line write is written in cycle 4. Reads that come only in the last beat are
+looked up in cycle 2 and written from cycle 3.
+
+On the mclk side the first edge after the write takes the write pointer into
+the synchronizer, and the second makes the command visible to the burst
+builder, which pops it and reads the staging rows. The third edge loads the
+read stage and the fourth the output registers, because an idle holding stage
+is bypassed. The command therefore appears at mc\_ more than 3 and at most 4
+mclk cycles after its write, within the 6 that the interface specification
+allows (section Latency and throughput). The testbench relies on this path to
+find the write from mc\_ (section Verification).
 
 Throughput
 ----------
@@ -1097,9 +1105,10 @@ is selected with ``+test=NAME``:
      - mc_cmd_ready low for single cycles, alternating and sparse
      - Held outputs, no lost or repeated command
    * - dense
-     - Six header-dense flit shapes (15 reads, ten reads then a write, a write
-       then ten reads and others), alone and back to back
-     - First command within 8 lclk cycles
+     - Seven header-dense flit shapes (15 reads, ten reads then a write, a
+       write then ten reads, a write with its data in the last beat, four
+       reads in the last beat and others), alone and back to back
+     - First command written into the command FIFO within 8 lclk cycles
    * - lrst
      - lrst_n held in mid-traffic and pulsed for one cycle at five phases
      - Reset latencies, ERROR during the reset, traffic afterwards
@@ -1116,17 +1125,40 @@ is selected with ``+test=NAME``:
        snapshots, BC8_EN changes
      - Register map and responses
    * - workload
-     - Spaced flits, a backlog released at once, sustained full-line writes
-       (three per flit, 300 flits) with mc_cmd_ready high
+     - Spaced flits of three full-line writes and the header-dense shapes,
+       a backlog released at once, sustained full-line writes (three per
+       flit, 300 flits) with mc_cmd_ready high
      - Throughput and first-line latency, activity for power
 
 The workload prints FIGURE lclk_beats_per_mille (over the sustained writes),
 FIGURE mclk_lines_per_mille (lines sent per mclk cycle from the backlog once
-mc_cmd_ready rises) and FIGURE first_line_lclk_cycles. The last is the time
-from a flit's last beat to its first command at mc\_, less the six mclk cycles
-that the crossing is allowed, in lclk cycles and the worst over the run. The
-limits are at least 1000, at least 1000 and at most 8. The dense run prints
-the same latency for its shapes as FIGURE dense_first_line_lclk_cycles.
+mc_cmd_ready rises) and FIGURE first_line_lclk_cycles. The limits are at least
+1000, at least 1000 and at most 8.
+
+first_line_lclk_cycles is the quantity that Pipeline and latency defines, the
+number of lclk cycles from the edge that registers a flit's last beat to the
+edge that writes the flit's first command into the command FIFO. It is the
+worst over spaced flits of three full-line writes and the seven header-dense
+shapes, each flit sent alone into an idle block. The testbench sees only the
+ports, so it finds the write from mc\_. From an idle crossing the command is
+loaded into the mc\_ output registers at the third mclk edge after the edge
+that captured its write pointer, and the write lies between that capture edge
+and the mclk edge before it. That window holds one or two lclk edges. The lclk
+side does not depend on mclk, so each shape is sent again at other phases of
+lclk against mclk (three flits at least, eight for the full-line writes) until
+one lclk cycle fits every flit. A shape that no single cycle fits, or that
+twelve flits leave undecided, fails the run, and so does a first command that
+mc\_ did not show from at least 8 idle mclk cycles. The workload also prints
+FIGURE first_command_port_mclk_cycles, the worst time from the last beat to
+the command at mc\_ in whole mclk cycles, and the dense run prints its own
+shapes' figure as FIGURE dense_first_line_lclk_cycles.
+
+``make bench-probe`` checks this method against the block itself. It builds
+the testbench with a probe that reads the command FIFO's write enable and
+tag, and runs dense and workload. Every measured flit must be written inside
+the window that the testbench derived, and exactly the figure of its shape
+after the last beat. A run with the probe's cycle count moved by one must
+fail. The unit testbenches run with ``make unit``.
 
 The hazard rules are model-checked in Murphi before fup_hazard is written, in
 a message model and a cycle model at the smallest sizes at which requests
@@ -1287,7 +1319,10 @@ not been run yet.
      - 2.24% on both (s05)
    * - lclk_beats_per_mille, mclk_lines_per_mille, first_line_lclk_cycles
      - 1000, 1000, 8 at most
-     - 1000, 1000 and 0 (workload), 1 for the header-dense shapes (dense)
+     - 1000, 1000 and 4 (workload, testbench). The worst shapes are a write
+       with its data in the last beat, full or partial. Spaced full-line
+       writes give 2, and four reads in the last beat give 3. The probe
+       agrees on all 50 measured flits.
    * - Message and cycle models
      - No violation, no deadlock
      - No error, liveness proved (``make model``, figures in the document

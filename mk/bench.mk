@@ -73,3 +73,59 @@ bench-four-state: $(BENCH_ALL) design.json
 	done < $(BENCH_DIR)/four-state/runs.txt; \
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ] && [ $$passed -gt 0 ]
+
+# Unit testbenches, each built with the design's files
+UNIT_DIR = $(BENCH_DIR)/unit
+UNIT_BENCHES := $(basename $(notdir $(wildcard tests/unit/*_tb.sv)))
+
+.PHONY: unit
+unit:
+	@mkdir -p $(UNIT_DIR)
+	@passed=0; failed=0; \
+	for name in $(UNIT_BENCHES); do \
+	  log=$(UNIT_DIR)/$$name.log; start=$$(date +%s); \
+	  echo "Running $$name"; \
+	  if verilator $(BENCH_VERILATOR_FLAGS) --top-module $$name --Mdir $(UNIT_DIR)/$$name -o $$name \
+	      $(BENCH_RTL) $(BENCH_MODELS) tests/unit/$$name.sv > $(UNIT_DIR)/$$name.build.log 2>&1; then \
+	    $(UNIT_DIR)/$$name/$$name > $$log 2>&1; status=$$?; \
+	  else \
+	    echo "build failed, see $(UNIT_DIR)/$$name.build.log" > $$log; status=1; \
+	  fi; \
+	  $(BENCH_VERDICT); \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ] && [ $$passed -gt 0 ]
+
+# First-line figure against the command FIFO writes seen inside the block
+# The probe is a second top that reads the write enable and the testbench's measured flits. A
+# run with the probe's cycles moved by one must fail.
+PROBE_DIR = $(BENCH_DIR)/probe
+PROBE_SOURCE = tests/unit/fup_first_line_probe.sv
+PROBE_RUNS = test=dense test=workload
+
+$(PROBE_DIR)/verilator/$(BENCH_TOP): $(BENCH_ALL) $(PROBE_SOURCE) design.json mk/bench.mk
+	@mkdir -p $(PROBE_DIR)/verilator
+	@echo "Building the testbench with the first-line probe"
+	verilator $(BENCH_VERILATOR_FLAGS) -Wno-MULTITOP --Mdir $(PROBE_DIR)/verilator -o $(BENCH_TOP) \
+	  $(BENCH_ALL) $(PROBE_SOURCE) > $(PROBE_DIR)/verilator.log 2>&1 \
+	  || { tail -n 30 $(PROBE_DIR)/verilator.log; exit 1; }
+
+.PHONY: bench-probe
+bench-probe: $(PROBE_DIR)/verilator/$(BENCH_TOP)
+	@mkdir -p $(PROBE_DIR)/logs
+	@passed=0; failed=0; \
+	for run in $(PROBE_RUNS) bad; do \
+	  if [ $$run = bad ]; then args="+test=dense +probe_skew=1"; else args="+$$run"; fi; \
+	  log=$(PROBE_DIR)/logs/$$run.log; \
+	  echo "Running $$args with the probe"; \
+	  $(PROBE_DIR)/verilator/$(BENCH_TOP) +verilator+seed+1 $$args +period_ns=$(BENCH_PERIOD) > $$log 2>&1; \
+	  grep '^probe: [0-9]' $$log | sed 's/^/        /'; \
+	  if grep -q '^BENCH PASS' $$log && grep -q '^PROBE PASS' $$log; then outcome=pass; else outcome=fail; fi; \
+	  if [ $$run = bad ]; then \
+	    if [ $$outcome = fail ] && grep -q '^PROBE FAIL' $$log; then passed=$$((passed + 1)); echo "  PASS  probe fails with its cycles moved"; \
+	    else failed=$$((failed + 1)); echo "  FAIL  probe passes with its cycles moved (see $$log)"; fi; \
+	  elif [ $$outcome = pass ]; then passed=$$((passed + 1)); echo "  PASS  $$run"; \
+	  else failed=$$((failed + 1)); echo "  FAIL  $$run (see $$log)"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ] && [ $$passed -gt 0 ]

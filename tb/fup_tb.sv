@@ -496,6 +496,33 @@ module fup_tb;
   bit [543:0] rr_history[2];
   int rr_count = 0;
 
+  // Command FIFO writes as mc_ shows them
+  // From an idle crossing a command loads the mc_ output registers at the third mclk edge after
+  // the one that captured its write pointer. It was therefore written at one of the lclk edges
+  // from the mclk edge before the capture up to the capture.
+  localparam int CROSSING_EDGES = 3;
+  localparam int IDLE_EDGES = 8;
+  localparam int EDGE_HISTORY = 64;
+  realtime lclk_edges[EDGE_HISTORY];
+  realtime mclk_edges[EDGE_HISTORY];
+  longint shown_cycle = 0;
+  int idle_edges = 0;
+  bit shown_after_idle = 0;
+  bit [15:0] first_tag[int];
+  bit first_after_idle[int];
+  longint write_earliest[int];
+  longint write_latest[int];
+
+  // Flits measured for the first-line latency, with their lclk cycles
+  typedef struct {
+    bit [15:0] tag;
+    longint last_beat_cycle;
+    longint earliest;
+    longint latest;
+    int cycles;
+  } first_line_record;
+  first_line_record first_line_records[$];
+
   bit [31:0] stalls_seen = 0;
 
   // Link layer
@@ -603,6 +630,7 @@ module fup_tb;
 
   always @(posedge lclk) begin : link_layer
     lclk_cycle++;
+    lclk_edges[lclk_cycle % EDGE_HISTORY] = $realtime;
 
     // Track the request path through lk_flit_ready
     if (lpath_event) begin
@@ -822,11 +850,43 @@ module fup_tb;
     return lrst_n && mrst_n && !lpath_event && lpath == PATH_RUN && mclk_cycle > mc_deadline + 1;
   endfunction
 
+  // Bound the lclk edge at which a flit's first command was written, from its capture edge
+  function automatic void bound_first_write(int flit_number, bit [15:0] tag);
+    longint capture;
+    longint oldest;
+    realtime opens;
+    realtime closes;
+    realtime edge_time;
+    first_tag[flit_number] = tag;
+    first_after_idle[flit_number] = shown_after_idle;
+    capture = shown_cycle - CROSSING_EDGES;
+    oldest = lclk_cycle < EDGE_HISTORY ? 1 : lclk_cycle - EDGE_HISTORY + 1;
+    if (capture < 2 || mclk_cycle - capture + 1 >= EDGE_HISTORY)
+      return;
+    opens = mclk_edges[(capture - 1) % EDGE_HISTORY];
+    closes = mclk_edges[capture % EDGE_HISTORY];
+    if (oldest > 1 && lclk_edges[oldest % EDGE_HISTORY] >= opens)
+      return;
+
+    // Take both ends, where an lclk edge may meet an mclk edge
+    for (longint cycle = oldest; cycle <= lclk_cycle; cycle++) begin
+      edge_time = lclk_edges[cycle % EDGE_HISTORY];
+      if (edge_time >= opens - 0.0005 && edge_time <= closes + 0.0005) begin
+        if (!write_earliest.exists(flit_number))
+          write_earliest[flit_number] = cycle;
+        write_latest[flit_number] = cycle;
+      end
+    end
+  endfunction
+
   always @(posedge mclk) begin : memory_controller
     string fault;
     bit valid;
     bit ready;
+    bit first;
+    int flit_number;
     mclk_cycle++;
+    mclk_edges[mclk_cycle % EDGE_HISTORY] = $realtime;
     valid = mc_cmd_valid === 1'b1;
     ready = mc_cmd_ready;
 
@@ -853,8 +913,12 @@ module fup_tb;
         fail($sformatf("mc_ outputs changed while mc_cmd_ready was low (tag %04h to %04h)", previous_tag,
                        mc_cmd_tag));
     end
-    if (valid && (!previous_valid || previous_ready))
+    if (valid && (!previous_valid || previous_ready)) begin
       shown_time = mclk_previous;
+      shown_cycle = mclk_cycle - 1;
+      shown_after_idle = !previous_valid && idle_edges >= IDLE_EDGES;
+    end
+    idle_edges = valid ? 0 : idle_edges + 1;
     if (trace && valid != previous_valid)
       $display("[%0.3f ns] mc_cmd_valid %b", $realtime, valid);
 
@@ -864,10 +928,14 @@ module fup_tb;
         $display("[%0.3f ns] %s tag %04h line %012h taken", $realtime, command_name(mc_cmd_kind), mc_cmd_tag,
                  mc_cmd_addr);
       commands_taken++;
+      flit_number = model.by_tag.exists(mc_cmd_tag) ? model.by_tag[mc_cmd_tag].flit : -1;
+      first = flit_number >= 0 && !model.first_command.exists(flit_number);
       fault = model.check_command(mc_cmd_kind, mc_cmd_addr, mc_cmd_tag, mc_wdata, mc_wmask, $realtime,
                                   shown_time);
       if (fault != "")
         fail(fault);
+      if (first && model.first_command.exists(flit_number))
+        bound_first_write(flit_number, mc_cmd_tag);
     end
     if (valid && !ready)
       ready_stalls++;
@@ -1258,15 +1326,6 @@ module fup_tb;
       end
     end
   endtask
-
-  // Latency of a flit's first command, less the 6-mclk crossing allowance
-  function automatic int first_line_cycles(tb_flit flit);
-    real span;
-    if (flit.model_number < 0 || !model.first_command.exists(flit.model_number))
-      return 1000;
-    span = model.first_command[flit.model_number] - flit.last_beat_time - 6.0 * mclk_period;
-    return int'($ceil(span / lclk_period - 0.001));
-  endfunction
 
   task automatic set_bc8(bit value);
     expect_write(REG_CTRL, {31'd0, value}, "CTRL");
@@ -2063,42 +2122,112 @@ module fup_tb;
         flit.skip(10);
         flit.write(distinct_line(), new_tag(), random_line());
       end
-      default: begin
+      5: begin
         flit.skip(9);
         flit.partial(distinct_line(), new_tag(), enables_of(EN_RANDOM), random_line());
+      end
+      default: begin
+        flit.skip(11);
+        for (int r = 0; r < 4; r++)
+          flit.read(distinct_line(), new_tag());
       end
     endcase
   endtask
 
+  // First-line latency
+  localparam int DENSE_SHAPES = 7;
+  localparam int THREE_WRITES = DENSE_SHAPES;
+  string latency_shapes[DENSE_SHAPES + 1] = '{"15 reads", "ten reads then a write", "a write then ten reads",
+                                              "two partial writes, three reads",
+                                              "one write with its data in the last beat",
+                                              "one partial write with its data in the last beat",
+                                              "four reads in the last beat", "three full-line writes"};
+
+  // Repeat one shape, each flit alone, until one write cycle fits every flit
+  // A window can hold two lclk edges. The lclk side does not depend on mclk, so flits sent at
+  // other phases of the two clocks narrow it to one.
+  task automatic measure_first_line(int shape, int least, output int cycles, output int port_cycles);
+    tb_flit flit;
+    int number;
+    int earliest;
+    int latest;
+    int low;
+    int high;
+    int first_record;
+    realtime span;
+    low = -1000;
+    high = 1000;
+    cycles = 1000;
+    port_cycles = 0;
+    first_record = first_line_records.size();
+    for (int index = 0; index < least || (low < high && index < 12); index++) begin
+      if (shape == THREE_WRITES)
+        flit = three_writes();
+      else
+        dense_flit(shape, flit);
+      send(flit);
+      drain(latency_shapes[shape]);
+      number = flit.model_number;
+      if (number < 0 || !write_earliest.exists(number)) begin
+        fail($sformatf("%s: no first command seen for flit %0d", latency_shapes[shape], flit.serial));
+        return;
+      end
+      if (!first_after_idle[number])
+        fail($sformatf("%s: first command of flit %0d not shown from an idle mc_", latency_shapes[shape],
+                       flit.serial));
+
+      // Narrow the write cycle
+      earliest = int'(write_earliest[number] - flit.last_beat_cycle);
+      latest = int'(write_latest[number] - flit.last_beat_cycle);
+      span = model.first_command[number] - flit.last_beat_time;
+      if (int'($ceil(span / mclk_period - 0.001)) > port_cycles)
+        port_cycles = int'($ceil(span / mclk_period - 0.001));
+      note($sformatf("%s: first command at mc_ %0.3f ns after the last beat, written %0d to %0d lclk cycles after it",
+                     latency_shapes[shape], span, earliest, latest));
+      first_line_records.push_back('{first_tag[number], flit.last_beat_cycle, write_earliest[number],
+                                    write_latest[number], 0});
+      if (earliest > low)
+        low = earliest;
+      if (latest < high)
+        high = latest;
+      if (low > high) begin
+        fail($sformatf("%s: no single write cycle fits the first commands of every flit", latency_shapes[shape]));
+        return;
+      end
+      lclk_cycles(5 + 3 * index);
+    end
+    if (low < high) begin
+      fail($sformatf("%s: first command written %0d to %0d lclk cycles after the last beat at every phase tried",
+                     latency_shapes[shape], low, high));
+      return;
+    end
+    cycles = low;
+    for (int i = first_record; i < first_line_records.size(); i++)
+      first_line_records[i].cycles = cycles;
+    note($sformatf("%s: first command written %0d lclk cycles after the last beat", latency_shapes[shape], cycles));
+    if (cycles > 8)
+      fail($sformatf("%s: first command written %0d lclk cycles after the last beat, limit 8", latency_shapes[shape],
+                     cycles));
+  endtask
+
   task automatic run_dense();
     tb_flit flit;
-    int figure;
+    int cycles;
+    int port_cycles;
     int worst;
-    string shapes[6] = '{"15 reads", "ten reads then a write", "a write then ten reads", "two partial writes, three reads",
-                         "one write with its data in the last beat", "one partial write with its data in the last beat"};
     worst = -1000;
     ready_mode = READY_HIGH;
-    for (int shape = 0; shape < 6; shape++)
-      for (int repeat_index = 0; repeat_index < 3; repeat_index++) begin
-        dense_flit(shape, flit);
-        send(flit);
-        drain(shapes[shape]);
-        figure = first_line_cycles(flit);
-        note($sformatf("%s: first command at mc_ %0.3f ns after the last beat, %0d lclk cycles beyond the crossing",
-                       shapes[shape], model.first_command[flit.model_number] - flit.last_beat_time, figure));
-        if (figure > 8)
-          fail($sformatf("%s: first command %0d lclk cycles after the last beat beyond the crossing, limit 8",
-                         shapes[shape], figure));
-        if (figure > worst)
-          worst = figure;
-        lclk_cycles(10 + repeat_index * 7);
-      end
+    for (int shape = 0; shape < DENSE_SHAPES; shape++) begin
+      measure_first_line(shape, 3, cycles, port_cycles);
+      if (cycles > worst)
+        worst = cycles;
+    end
     print_figure("dense_first_line_lclk_cycles", worst);
 
     note("header-dense flits back to back");
     ready_mode = READY_DROPS;
     for (int i = 0; i < 30; i++) begin
-      dense_flit(i % 6, flit);
+      dense_flit(i % DENSE_SHAPES, flit);
       send(flit);
     end
     drain("header-dense stream");
@@ -2570,29 +2699,26 @@ module fup_tb;
 
   task automatic run_workload();
     tb_flit flit;
-    tb_flit spaced[$];
     tb_flit sustained[$];
     int worst;
+    int worst_port;
     int figure;
+    int port_cycles;
     longint cycles;
     int per_mille;
     ready_mode = READY_HIGH;
 
-    note("spaced flits for the first-line latency");
-    worst = -1000;
-    for (int i = 0; i < 8; i++) begin
-      flit = three_writes();
-      spaced.push_back(flit);
-      send(flit);
-      drain("spaced flit");
-      figure = first_line_cycles(flit);
+    note("spaced flits and header-dense shapes for the first-line latency");
+    measure_first_line(THREE_WRITES, 8, worst, worst_port);
+    for (int shape = 0; shape < DENSE_SHAPES; shape++) begin
+      measure_first_line(shape, 3, figure, port_cycles);
       if (figure > worst)
         worst = figure;
-      lclk_cycles(5 + 3 * i);
+      if (port_cycles > worst_port)
+        worst_port = port_cycles;
     end
     print_figure("first_line_lclk_cycles", worst);
-    if (worst > 8)
-      fail($sformatf("first line %0d lclk cycles after the last beat beyond the crossing, limit 8", worst));
+    print_figure("first_command_port_mclk_cycles", worst_port);
 
     note("backlog with mc_cmd_ready low, then one line per mclk cycle");
     ready_mode = READY_LOW;

@@ -36,6 +36,7 @@ module fup_burst_tb;
 
   logic mclk = 1'b0;
   logic rst = 1'b1;
+  logic rst_next = 1'b1;
   logic bc8_enable = 1'b1;
   logic cmd_valid = 1'b0;
   logic [1:0] cmd_kind = '0;
@@ -67,6 +68,7 @@ module fup_burst_tb;
   fup_burst dut (
     .mclk(mclk),
     .rst(rst),
+    .rst_next(rst_next),
     .bc8_enable(bc8_enable),
     .cmd_valid(cmd_valid),
     .cmd_kind(cmd_kind),
@@ -410,13 +412,15 @@ module fup_burst_tb;
     sent_total = 0;
   endtask
 
+  // Lead the reset by its next state, one cycle ahead, as the reset block does
   task automatic apply_reset(int cycles);
-    @(negedge mclk);
-    rst = 1'b1;
-    wait_cycles(cycles);
-    @(negedge mclk);
-    reset_models();
-    rst = 1'b0;
+    for (int i = 0; i <= cycles + 1; i++) begin
+      @(negedge mclk);
+      if (i == cycles + 1)
+        reset_models();
+      rst = rst_next;
+      rst_next = i < cycles;
+    end
   endtask
 
   task automatic check_counters(string phase);

@@ -35,6 +35,8 @@ the formal proofs of `make formal`.
 
 Figures come from the runs named in the table, which are listed in the
 [runs table](runs/runs.rst). Runs r04 and s05 to s08 are the same layout.
+The first-line figure comes from the testbench on the present sources, and no
+sign-off run has recorded it yet.
 
 | Target | Specification | Measured | Run | Status |
 |---|---|---|---|---|
@@ -55,7 +57,7 @@ Figures come from the runs named in the table, which are listed in the
 | No control output unknown after reset, four states | none | none | s08 | met |
 | lclk beats per cycle, sustained writes | 1000 per mille | 1000 | s08 (workload run) | met |
 | mclk lines per cycle while lines are queued | 1000 per mille | 1000 | s08 (workload run) | met |
-| First line after the last beat | at most 8 lclk cycles | 0 (workload), 1 (dense run) | s08 | met |
+| First command into the mclk crossing after the last beat | at most 8 lclk cycles | 4 (workload run, worst of spaced writes and header-dense shapes) | testbench | met |
 | Mutants caught | 26 of 30, 14 of 20 in control logic | 27 of 30, 18 of 20 | s08 | met |
 | Power in the workload, TT | no limit | 145.8 mW, of which macros 120.0 mW | s08 | reported |
 
@@ -82,6 +84,8 @@ Other targets:
 |---|---|
 | `make bench` | all testbench runs in Verilator |
 | `make bench-four-state` | the same runs in the four-state simulator |
+| `make bench-probe` | the dense and workload runs with a probe on the command FIFO's write enable, which must agree with the first-line figure, and a bad-input run that must fail |
+| `make unit` | the unit testbenches of `tests/unit` in Verilator |
 | `make model` | both protocol models (Rumur, outside CI, about 4 minutes) |
 | `make formal` | the carry mask and command entry proofs (SymbiYosys, about 80 seconds), and their bad-input runs, which must fail |
 | `make place` | synthesis through detailed placement |
