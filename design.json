@@ -2,6 +2,7 @@
   "top": "fup",
   "files": [
     "rtl/fup_sync.v",
+    "rtl/fup_reset_sync.v",
     "rtl/fup_clock_gate.v",
     "rtl/fup_ram_flit.v",
     "rtl/fup_ram_stage.v",

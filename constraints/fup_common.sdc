@@ -47,7 +47,13 @@ foreach {pointer synchronizer} {
 }
 
 # Asynchronous resets
-# lrst_n and mrst_n only enter two-flop synchronizers, so they carry a wire bound in place of a
-# port budget and no hold check.
+# lrst_n and mrst_n only set the two stages of their reset synchronizers, and the release is
+# synchronized by those stages, so the pins carry a wire bound in place of a port budget. The
+# bound replaces the recovery check at both stages. It also keeps their releases within one lclk
+# period of each other, so the second stage is out of reset before the first stage's 0 reaches
+# it. The removal check is dropped with the hold check, because a release that misses it only
+# lets the first stage settle a cycle later. The timer does not follow a set pin on to QN, so the
+# rise of the synchronized reset into the logic behind it is not timed. That logic may take it
+# one edge late, because it is still high at the next edge.
 set_max_delay 941 -ignore_clock_latency -from [get_ports {lrst_n mrst_n}]
 set_false_path -hold -from [get_ports {lrst_n mrst_n}]

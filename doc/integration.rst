@@ -41,11 +41,12 @@ Clocks
      - 10 ns
 
 The three clocks are asynchronous to each other, and all crossings inside the
-block are synchronized. You must keep each clock running while its reset is
-asserted. The block divides no clock and forwards none. Each clock has its own
-tree inside the block, with insertion delay up to 350 ps and skew within 80 ps.
-Some internal groups, the macro clock pins among them, are clocked early by
-design, as the offset table lists. Port registers carry no such offset.
+block are synchronized. You must keep each clock running while a reset is
+asserted and until both request paths have left reset. The block divides no
+clock and forwards none. Each clock has its own tree inside the block, with
+insertion delay up to 350 ps and skew within 80 ps. Some internal groups, the
+macro clock pins among them, are clocked early by design, as the offset table
+lists. Port registers carry no such offset.
 
 Every port budget has one timing reference: the mean arrival of its clock at
 the block's registers on that clock, at the corner in question, not the clock
@@ -57,18 +58,21 @@ tree against the block.
 Resets
 ------
 
-lrst_n (north) and mrst_n (south) are active low and asynchronous. They are
-synchronized inside, and a pulse of any width, down to one clock cycle, takes
-full effect. ahb_hresetn (west) must be asserted and released synchronously to
-hclk, as AHB-Lite requires. At power-up you must assert all three once, with
-the clocks running, in any order. Later each may be asserted alone at any time.
-Their effect on the link layer, the memory controller and the register bus is
-given in the interface specification, section Resets. For sequencing, note
-these points:
+lrst_n (north) and mrst_n (south) are active low and asynchronous. Each one
+sets a reset synchronizer inside as soon as it falls and is released through
+its two stages, so a pulse takes full effect at any phase of the clocks, down
+to the 100 ps that the interface specification gives in section Resets. The
+block takes a glitch of that width as a reset, so drive both pins from a
+register or a reset controller, and keep them free of glitches. ahb_hresetn
+(west) must be asserted and released synchronously to hclk, as AHB-Lite
+requires. At power-up you must assert all three once, with the clocks running,
+in any order. Later each may be asserted alone at any time. Their effect on the
+link layer, the memory controller and the register bus is given in the
+interface specification, section Resets. For sequencing, note these points:
 
 * lrst_n must reset the link layer's credit count together with the block,
-  because the block restarts with all 32 flit slots free and returns no credit
-  for the flits that it drops.
+  also for a pulse that holds no lclk edge, because the block restarts with all
+  32 flit slots free and returns no credit for the flits that it drops.
 * mrst_n alone does not touch the link layer. The block returns each held
   credit afterwards, so the link layer must keep counting returns during and
   after it.
@@ -83,8 +87,9 @@ these points:
 * ahb_hresetn touches neither request path. A transfer in the first hclk
   cycle after its release is served.
 
-The reset inputs reach the ports through synchronizers, so lk_flit_ready and
-mc_cmd_valid fall a few cycles after a reset input falls:
+Each domain takes its own reset input at the first or second clock edge after
+the fall, and the other domain takes it through a synchronizer, so
+lk_flit_ready and mc_cmd_valid fall a few cycles after a reset input falls:
 
 .. list-table::
    :header-rows: 1
@@ -93,11 +98,11 @@ mc_cmd_valid fall a few cycles after a reset input falls:
      - lk_flit_ready low at the latest
      - mc_cmd_valid low at the latest
    * - lrst_n falls
-     - 4 lclk cycles later
-     - 12 mclk cycles later
-   * - mrst_n falls
-     - 12 lclk cycles later
+     - 3 lclk cycles later
      - 6 mclk cycles later
+   * - mrst_n falls
+     - 7 lclk cycles later
+     - 4 mclk cycles later
 
 A beat that transfers before the reset reaches lk_flit_ready is lost with the
 rest of the request path. Its credit is returned after mrst_n and written off
@@ -174,10 +179,10 @@ lk_credit_return when every slot of the flit has left its store, at most one
 pulse per cycle. lk_flit_ready is low while the lclk request path is in reset
 and high in every other cycle, because the credits already bound the store.
 
-Because the block sees lrst_n through a synchronizer, lk_flit_ready can still
-be high, and a credit pulse for a flit from before the reset can still come,
-in the first lclk cycles of a short lrst_n pulse. After lrst_n your link layer
-must therefore:
+Because the block's link logic takes lrst_n one or two lclk edges after it
+falls, lk_flit_ready can still be high, and a credit pulse for a flit from
+before the reset can still come, in the first two lclk cycles after the fall.
+After lrst_n your link layer must therefore:
 
 * start its first flit only once it has seen lk_flit_ready low and then high
   again,
@@ -206,9 +211,12 @@ The block has 16 scan chains, from scan_in[i] to scan_out[i], which are
 stitched in the layout. Each chain is clocked by one clock. Shift runs at
 100 MHz on all three clocks, with scan_en at 1 and 4.0 ns of input and output
 delay at the scan ports. Clock gates inside take scan_en as their test enable,
-so they pass the clock during shift. In functional use scan_en must be held at
-0, and scan_out carries nothing then. Note that the block is signed off in
-func and shift modes only. A capture cycle at speed is not timed.
+so they pass the clock during shift. The four flip-flops of the two reset
+synchronizers have an asynchronous set, which no scan flip-flop of the kit has,
+so they are on no chain. lrst_n and mrst_n set them directly. In functional use
+scan_en must be held at 0, and scan_out carries nothing then. Note that the
+block is signed off in func and shift modes only. A capture cycle at speed is
+not timed.
 
 .. list-table:: Chain map (stitched netlist of run p06)
    :header-rows: 1

@@ -36,8 +36,10 @@ Clocks and resets
      - in
      - AHB-Lite reset, active low, asserted and released synchronously to hclk
 
-Every clock must run while its reset is asserted. A reset pulse of any width,
-down to a single cycle of its clock, takes full effect.
+Every clock must run while a reset is asserted and until both request paths
+have left reset. lrst_n and mrst_n take full effect at any phase of the clocks,
+down to the shortest pulse that section Resets gives. ahb_hresetn takes full
+effect when it is low at one rising edge of hclk.
 
 Link layer port (lk\_, lclk)
 ----------------------------
@@ -100,16 +102,17 @@ one pulse per cycle:
 A credit is never returned for a flit that the block still holds, so the
 store (32 flits) never overflows.
 
-The link layer is reset by lrst_n together with the block. Because the block
-sees lrst_n through a synchronizer, lk_flit_ready can still be high in the
-first lclk cycles of a short lrst_n pulse. After lrst_n the link layer must
-therefore start its first flit only once it has seen lk_flit_ready low and
-then high again. For the same reason a credit pulse can still come in those
-cycles for a flit received before the reset: the link layer ignores
-lk_credit_return from the fall of lrst_n until it sees lk_flit_ready low. No
-pulse comes after that until the block has received a flit again. lk_flit_ready is low from the fourth lclk edge after lrst_n
-falls until the request path leaves reset, at least 8 lclk cycles later (see
-Resets).
+The link layer is reset by lrst_n together with the block, also by a pulse
+that holds no lclk edge. The block's link logic takes lrst_n one or two lclk
+edges after it falls (see Resets), so in the first two lclk cycles after the
+fall lk_flit_ready can still be high, and a credit pulse can still come for a
+flit received before the reset. After lrst_n the link layer must therefore
+start its first flit only once it has seen lk_flit_ready low and then high
+again, and it ignores lk_credit_return from the fall of lrst_n until it sees
+lk_flit_ready low. No pulse comes after that until the block has received a
+flit again. lk_flit_ready is low from the third lclk edge after lrst_n falls
+until the request path leaves reset, at least 8 lclk cycles later and no
+earlier than the 13th lclk edge after lrst_n rises.
 
 Flit format
 -----------
@@ -626,7 +629,16 @@ Each reset alone does the following.
 A request-path reset lasts at least 8 cycles of each request-path clock,
 whatever the width of the pulse. While it lasts, lk_flit_ready and
 mc_cmd_valid are low, so no beat or command transfers in any of its cycles.
-The reset reaches the ports through synchronizers:
+
+lrst_n and mrst_n are asynchronous. Each one sets a reset synchronizer in its
+own clock domain as soon as it falls, and the synchronizer releases the reset
+two rising edges of that clock after the pin rises. A low pulse of at least
+100 ps therefore takes full effect, even if it holds no clock edge. A shorter
+pulse has no defined effect, so both pins must be free of glitches. The logic
+of the domain takes the reset at the first rising edge after the fall, or at
+the second if the fall comes too close to the first, and the other domain
+takes it through one more synchronizer. The reset reaches the ports as
+follows:
 
 .. list-table::
    :header-rows: 1
@@ -635,11 +647,11 @@ The reset reaches the ports through synchronizers:
      - lk_flit_ready low at the latest
      - mc_cmd_valid low at the latest
    * - lrst_n falls
-     - 4 lclk cycles later
-     - 12 mclk cycles later
-   * - mrst_n falls
-     - 12 lclk cycles later
+     - 3 lclk cycles later
      - 6 mclk cycles later
+   * - mrst_n falls
+     - 7 lclk cycles later
+     - 4 mclk cycles later
 
 A beat that transfers before the reset reaches lk_flit_ready is lost with
 the rest of the request path, and its flit's credit is returned as the Credits

@@ -65,31 +65,67 @@ is held at 0 by case analysis, and the paths to scan_out are false paths
 because scan_out carries nothing then. In ``shift`` mode scan_en is held at 1,
 all clocks run at 100 MHz and all ports have 4.0 ns of input and output delay.
 
-No flip-flop has an asynchronous reset, because the ASAP7 scan flip-flops have
-no reset pin. lrst_n and mrst_n are synchronized by two flip-flops in their own
-domain (fup_sync). The other flip-flops reset synchronously from a synchronized
-reset or, for data that a valid bit qualifies, have no reset. The clocks must
-run while a reset is asserted. The latest cycles at which lk_flit_ready and
-mc_cmd_valid fall after each reset input are given in the interface
-specification, section Resets. They follow from the two synchronizer stages,
-the stretch register and, for the other domain, one more synchronizer, with a
-cycle of phase uncertainty at each crossing.
+lrst_n and mrst_n each enter a reset synchronizer in their own domain
+(fup_reset_sync). The pin sets both of its flip-flops at once, and the release
+passes through the two stages, so the synchronized reset rises as soon as the
+pin falls and falls at the second rising edge after the pin rises. A pulse that
+holds no clock edge is therefore kept. These four flip-flops are the only ones
+with an asynchronous set or reset, and each is a DFFASRHQNx1. Every other
+flip-flop resets synchronously from a synchronized reset or, for data that a
+valid bit qualifies, has no reset, because the ASAP7 scan flip-flops have no
+reset pin. The clocks must run while a reset is asserted.
+
+The shortest pulse is set by the cell. At the slow corner the set pin of
+DFFASRHQNx1 needs a low pulse of at most 63 ps for transitions up to 40 ps,
+and 81 ps at 80 ps. The interface specification asks for 100 ps at the pin,
+which leaves room for the input buffering to narrow the pulse.
+
+The synchronized reset rises between clock edges. A register that samples it
+close to an edge can settle either way, but the reset is still high at the next
+edge, so every register takes it by the second edge after the fall. The timer
+does not follow a set pin to the flip-flop's output, so the rise is not timed,
+and it reaches only the stretch registers and one link reset register of
+fup_reset, through a few gates (at most 270 ps at SS in the synthesized
+netlist). The link-side logic of fup_link_in takes the registered copy.
+
+The latest cycles at which lk_flit_ready and mc_cmd_valid fall after each reset
+input, and the earliest at which lk_flit_ready rises after lrst_n, are given in
+the interface specification, sections Resets and Credits. They follow from the
+second edge at which a domain takes its own reset, and for the other domain
+from the crossing's wire bound of one lclk period and a two-stage synchronizer
+that may miss one edge:
+
+* lrst_n: the link reset register rises by the second lclk edge, so
+  lk_flit_ready falls by the third. The stretched reset leaves by the second
+  lclk edge (1,882 ps after the fall) and reaches the mclk synchronizer 941 ps
+  later, by 2,823 ps. The fourth mclk edge takes it at the latest, the second
+  stage follows at the fifth, and mc_cmd_valid falls at the sixth.
+* mrst_n: the stretched reset leaves by the second mclk edge, and mc_cmd_valid
+  falls two edges later, by the fourth. The stretched reset reaches the lclk
+  synchronizer by 2,500 + 941 = 3,441 ps, which the fifth lclk edge takes at the
+  latest, so lk_flit_ready falls by the seventh.
+* Release of lrst_n: the second stage releases at the second lclk edge after
+  lrst_n rises, the stretch register falls 8 edges later, and the delay,
+  datapath reset and port registers add one edge each. lk_flit_ready therefore
+  rises at the 13th lclk edge, or at the 14th if the release misses the first.
 
 Link reset
 ~~~~~~~~~~
 
-The synchronized lrst_n resets the link-side state of fup_link_in, and nothing
-else resets it: the beat position, the count of flits held (started and not yet
-returned), the count of credit returns due and the discard flag. It also starts
+The synchronized lrst_n is registered once more on lclk, and that link reset
+clears the link-side state of fup_link_in, which nothing else resets: the beat
+position, the count of flits held (started and not yet returned), the count of
+credit returns due and the discard flag. The synchronized lrst_n also starts
 the lclk request-path reset described below. lk_flit_ready falls one cycle
-after the synchronizer's output rises, and a restart flag keeps the port closed
-until the request-path reset has arrived. Completions in that interval are
-ignored, because the link reset has already written off those flits.
+after the link reset rises, and a restart flag keeps the port closed until the
+request-path reset has arrived. Completions in that interval are ignored,
+because the link reset has already written off those flits.
 
 The link layer is reset together with the block and starts again with 32
 credits, and no credit is returned for the flits that were lost. Because the
-block sees lrst_n only through its synchronizer, the link layer follows the
-start-up rules of the interface specification, section Credits.
+link reset rises only at the first or second lclk edge after lrst_n falls, the
+link layer follows the start-up rules of the interface specification, section
+Credits.
 
 Memory reset
 ~~~~~~~~~~~~
@@ -117,15 +153,14 @@ so it is held for 8 more cycles of the local clock after it falls. Only the
 stretch of a domain's own reset is sent across, so the two domains cannot hold
 each other in reset.
 
-A pulse of any width, down to one clock cycle, therefore resets both request
-paths for at least 8 cycles of each clock, and both halves of every crossing
-are in reset together for some cycles. The two halves of the command and drain
-FIFOs, the pending-line table and the staging bookkeeping always restart
-together, and the two request paths leave reset within the 16 lclk cycles of
-each other that the interface specification allows. The request-path reset
-clears the flit-store pointers, the extractor, the hazard tracker with its
-queues, the staging writer, both FIFOs, the burst builder and the counters of
-its domain.
+A pulse of any width down to 100 ps therefore resets both request paths for at
+least 8 cycles of each clock, and both halves of every crossing are in reset
+together for some cycles. The two halves of the command and drain FIFOs, the
+pending-line table and the staging bookkeeping always restart together, and the
+two request paths leave reset within the 16 lclk cycles of each other that the
+interface specification allows. The request-path reset clears the flit-store
+pointers, the extractor, the hazard tracker with its queues, the staging
+writer, both FIFOs, the burst builder and the counters of its domain.
 
 lk_flit_ready and mc_cmd_valid are plain flip-flops. Each takes the next state
 of its domain's request-path reset, so it falls at the edge where that reset
@@ -165,8 +200,8 @@ Units
 -----
 
 Each unit is one module in one file. The macros, clock gates and synchronizers
-sit behind the wrappers fup_ram_flit, fup_ram_stage, fup_clock_gate and
-fup_sync.
+sit behind the wrappers fup_ram_flit, fup_ram_stage, fup_clock_gate, fup_sync
+and fup_reset_sync.
 
 .. list-table::
    :header-rows: 1
@@ -210,7 +245,8 @@ fup_sync.
      - AHB-Lite slave, CTRL, counter snapshots by toggle handshake
    * - fup_reset
      - all
-     - Reset synchronizers, stretches and the request-path resets
+     - Pin-reset synchronizers, stretches, the link reset and the
+       request-path resets
 
 PENDING_LINES is a parameter of fup and fup_hazard, and the block is built with
 40, the default of fup. The design must work at any value from 40 to 64, and
@@ -542,9 +578,10 @@ Sizes and margins
 Flip-flops
 ~~~~~~~~~~
 
-The counts below are those of the placed netlist at PENDING_LINES = 40 (run
-p06). They are the 12,706 scan flip-flops of the chains and the 33 first
-stages of the synchronizers, which stay plain flip-flops. Counters are 32 bits.
+The counts below are those of the placed netlist at PENDING_LINES = 40. They
+are the 12,705 scan flip-flops of the chains, the 31 first stages of the
+synchronizers, which stay plain flip-flops, and the four stages of the two
+reset synchronizers, which have an asynchronous set. Counters are 32 bits.
 
 .. list-table::
    :header-rows: 1
@@ -579,13 +616,13 @@ stages of the synchronizers, which stay plain flip-flops. Counters are 32 bits.
      - Snapshot registers, lclk and mclk holding registers, response
      - 885
    * - fup_reset
-     - Synchronizers, stretches and holds
-     - 35
+     - Synchronizers, stretches, holds and the link reset register
+     - 36
    * - Total
      -
-     - 12,739
+     - 12,740
 
-The lclk domain holds 8,625 of these, mclk 3,649 and hclk 465. The table and
+The lclk domain holds 8,626 of these, mclk 3,649 and hclk 465. The table and
 the wait masks grow by 52 and 16 flip-flops for each entry above 40.
 
 Cell area and core
@@ -1036,13 +1073,16 @@ Scan and test
 -------------
 
 Scan flip-flops replace all flip-flops except the first stages of the
-synchronizers (33 bits). The 12,706 scan flip-flops are stitched into 16
-chains after global placement, ordered by location, and no chain mixes clocks
-or ends on a synchronizer. The chains are split by flop count: eleven on
-lclk with 782 or 783 flip-flops each, four on mclk with 908 or 909 and one on
-hclk with 461 (run p06). The ASAP7 scan flip-flop drives QN alone, so every
-step inverts and a chain of odd length delivers its data inverted. scan_en is
-the test enable of all clock gates and gets its own buffer tree.
+synchronizers (31 bits) and the four stages of the reset synchronizers, whose
+asynchronous set no ASAP7 scan flip-flop has. lrst_n and mrst_n set those
+directly, so a tester controls them from the pins. The 12,705 scan flip-flops
+are stitched into 16 chains after global placement, ordered by location, and no
+chain mixes clocks or ends on a synchronizer. The chains are split by flop
+count: eleven on lclk with 782 or 783 flip-flops each, four on mclk with 908 or
+909 and one on hclk with 461 (run p06). The ASAP7 scan flip-flop drives QN
+alone, so every step inverts and a chain of odd length delivers its data
+inverted. scan_en is the test enable of all clock gates and gets its own buffer
+tree.
 
 In shift mode the chains must hold timing at 100 MHz at SS and FF with the
 offsets in place. A chain step from an early group to a later one loses hold
@@ -1110,10 +1150,14 @@ is selected with ``+test=NAME``:
        reads in the last beat and others), alone and back to back
      - First command written into the command FIFO within 8 lclk cycles
    * - lrst
-     - lrst_n held in mid-traffic and pulsed for one cycle at five phases
-     - Reset latencies, ERROR during the reset, traffic afterwards
+     - lrst_n held in mid-traffic, and twelve pulses in mid-flit with commands
+       waiting, from 100 ps to one lclk cycle wide, at random phases of lclk
+       and of mclk
+     - Reset latencies, ERROR during the reset, 32 credits afresh, no command
+       for a dropped request, traffic afterwards
    * - mrst
-     - mrst_n the same way, also between beats 1 and 2 of a write flit
+     - mrst_n the same way, with pulses up to one mclk cycle, also between
+       beats 1 and 2 of a write flit
      - Credits returned, the cut flit dropped, the next flit served
    * - hrst
      - ahb_hresetn in mid-traffic, in mid-snapshot and at several points of a

@@ -21,19 +21,23 @@ module fup_reset (
   localparam HOLD_START = 3'd7;
 
   // Synchronize the pin resets
+  // Each pin sets both stages at once and is released through them, so a pulse between two
+  // clock edges still counts. The local reset then rises between edges, and a register that
+  // samples it close to an edge may settle either way. It is still high at the next edge, so
+  // every register has taken it by then.
   wire l_local_rst;
   wire m_local_rst;
 
-  fup_sync u_lrst_sync (
-    .clk (lclk),
-    .d   (~lrst_n),
-    .q   (l_local_rst)
+  fup_reset_sync u_lrst_sync (
+    .clk   (lclk),
+    .rst_n (lrst_n),
+    .rst   (l_local_rst)
   );
 
-  fup_sync u_mrst_sync (
-    .clk (mclk),
-    .d   (~mrst_n),
-    .q   (m_local_rst)
+  fup_reset_sync u_mrst_sync (
+    .clk   (mclk),
+    .rst_n (mrst_n),
+    .rst   (m_local_rst)
   );
 
   // Stretch each local reset to eight cycles or more
@@ -58,6 +62,16 @@ module fup_reset (
       m_stretch_count <= m_stretch_count - 3'd1;
     end
     m_stretch <= m_local_rst | (m_stretch_count != 3'd0);
+  end
+
+  // Register the link reset
+  // The timer does not follow a set pin to its output, so the rise of a local reset between
+  // edges reaches only short paths in this module. The deep link-side logic takes it from this
+  // register instead.
+  reg l_link_rst_q;
+
+  always @(posedge lclk) begin
+    l_link_rst_q <= l_local_rst;
   end
 
   // Cross the stretched resets
@@ -119,7 +133,7 @@ module fup_reset (
     m_dp_rst_q <= m_dp_rst_d;
   end
 
-  assign l_link_rst = l_local_rst;
+  assign l_link_rst = l_link_rst_q;
   assign l_dp_rst = l_dp_rst_q;
   assign m_dp_rst = m_dp_rst_q;
 

@@ -65,8 +65,8 @@ reason = "stretched and datapath resets passed between domains as levels that la
 [[crossing]]
 scheme = "reset"
 from = ["lrst_n", "mrst_n"]
-to = ["u_reset.u_lrst_sync.sync1", "u_reset.u_mrst_sync.sync1"]
-reason = "asynchronous pin resets, each into its own domain's two-flop synchronizer"
+to = ["u_reset.u_lrst_sync.sync1", "u_reset.u_lrst_sync.sync2", "u_reset.u_mrst_sync.sync1", "u_reset.u_mrst_sync.sync2"]
+reason = "asynchronous pin resets, each setting both stages of its own domain's reset synchronizer, which releases the reset through them"
 
 [[crossing]]
 scheme = "synchroniser"

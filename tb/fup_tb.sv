@@ -554,6 +554,7 @@ module fup_tb;
   int lpath = PATH_START;
   int lpath_count = 0;
   int lpath_released = 0;
+  longint lrst_rise_cycle = -1;
   longint lpath_deadline = 0;
   int lpath_limit = 0;
   string lpath_cause = "";
@@ -597,23 +598,34 @@ module fup_tb;
     model.begin_reset($realtime + mclk_limit * mclk_period);
   endfunction
 
+  // Reset the link layer with the block, also for a pulse that holds no lclk edge
   always @(negedge lrst_n) begin
     if (trace)
       $display("[%0.3f ns] lrst_n asserted", $realtime);
+    link_active = 0;
+    link_valid <= 0;
+    credits = 32;
+    flits_started = 0;
+    flits_done = 0;
+    credits_back = 0;
+    flits_cut = 0;
     link_rearm = 1;
     link_seen_low = 0;
     credit_ignore = 1;
-    request_path_reset("lrst_n", 4, 12, 1);
+    request_path_reset("lrst_n", 3, 6, 1);
   end
 
   always @(posedge lrst_n or posedge mrst_n)
     if (trace)
       $display("[%0.3f ns] lrst_n %b mrst_n %b", $realtime, lrst_n, mrst_n);
 
+  always @(posedge lrst_n)
+    lrst_rise_cycle = lclk_cycle;
+
   always @(negedge mrst_n) begin
     if (trace)
       $display("[%0.3f ns] mrst_n asserted", $realtime);
-    request_path_reset("mrst_n", 12, 6, 0);
+    request_path_reset("mrst_n", 7, 4, 0);
   end
 
   function automatic void deliver(tb_flit flit);
@@ -681,6 +693,10 @@ module fup_tb;
             fail("lk_flit_ready rose while a request-path reset is asserted");
           if (lpath_count < 8)
             fail($sformatf("lclk request path left reset after %0d cycles, expected at least 8", lpath_count));
+          if (lrst_rise_cycle >= 0 && lclk_cycle - lrst_rise_cycle < 14)
+            fail($sformatf("lk_flit_ready rose at lclk edge %0d after lrst_n rose, expected edge 13 at the earliest",
+                           lclk_cycle - 1 - lrst_rise_cycle));
+          lrst_rise_cycle = -1;
           lpath = PATH_RUN;
           path_resets++;
           model.end_reset();
@@ -1335,6 +1351,72 @@ module fup_tb;
   endtask
 
   // Reset pulses
+  // The latest rising edge of each clock gives the phase of a pulse.
+  localparam real SHORTEST_PULSE_NS = 0.1;
+  localparam int SHORT_PULSES = 12;
+  realtime lclk_rise_at = 0;
+  realtime mclk_rise_at = 0;
+
+  always @(posedge lclk)
+    lclk_rise_at = $realtime;
+
+  always @(posedge mclk)
+    mclk_rise_at = $realtime;
+
+  // Width of the k-th short pulse: one period of the pin's own clock, the shortest, or between
+  function automatic real pulse_width(int k, real period);
+    case (k % 3)
+      0: return period;
+      1: return SHORTEST_PULSE_NS;
+      default: return SHORTEST_PULSE_NS + (period - SHORTEST_PULSE_NS) * $urandom_range(999) / 1000.0;
+    endcase
+  endfunction
+
+  // Pulse lrst_n or mrst_n at a random phase of lclk or mclk
+  task automatic pulse_random(bit link, bit on_lclk, real width, output string what);
+    real period;
+    period = on_lclk ? lclk_period : mclk_period;
+    if (on_lclk)
+      @(posedge lclk);
+    else
+      @(posedge mclk);
+    #(period * $urandom_range(10, 990) / 1000.0);
+    what = $sformatf("%s pulse of %0.3f ns at %0.2f of lclk and %0.2f of mclk", link ? "lrst_n" : "mrst_n", width,
+                     ($realtime - lclk_rise_at) / lclk_period, ($realtime - mclk_rise_at) / mclk_period);
+    note($sformatf("%s, %0d requests unserved, %s", what, model.pending(),
+                   link_active ? $sformatf("beat %0d of a flit next", link_beat) : "no flit in transfer"));
+    if (link)
+      lrst_n = 0;
+    else
+      mrst_n = 0;
+    #(width);
+    if (link)
+      lrst_n = 1;
+    else
+      mrst_n = 1;
+  endtask
+
+  // Pulse a reset in mid-traffic and check that the block starts afresh
+  // Commands wait at mc_ and a flit is in transfer when the pulse comes.
+  task automatic short_pulse(bit link, int k);
+    string what;
+    make_pool(6);
+    backlog(6);
+    for (int f = 0; f < 4; f++)
+      send(random_flit(3, 2, 2, 1, 0));
+    lclk_cycles($urandom_range(8));
+    pulse_random(link, k % 2 == 0, pulse_width(k, link ? lclk_period : mclk_period), what);
+    for (int f = 0; f < 4; f++)
+      send(random_flit(3, 2, 2, 1, 0));
+    wait_path_up(what);
+    after_reset(what);
+    make_pool(6);
+    ready_mode = READY_HIGH;
+    for (int f = 0; f < 6; f++)
+      send(random_flit(3, 2, 2, 1, 5));
+    drain(what);
+  endtask
+
   task automatic pulse_lrst(real offset, real width);
     @(posedge lclk);
     #(offset);
@@ -2291,7 +2373,6 @@ module fup_tb;
   endtask
 
   task automatic run_lrst();
-    real offsets[5] = '{0.05, 0.27, 0.45, 0.66, 0.88};
     bit [31:0] kept[17];
     note("lrst_n held in mid-traffic");
     make_pool(8);
@@ -2313,21 +2394,9 @@ module fup_tb;
     check_counters("after lrst_n");
     read_counters(kept);
 
-    note("single-cycle lrst_n pulses at several phases");
-    foreach (offsets[i]) begin
-      make_pool(6);
-      backlog(6);
-      pulse_lrst(offsets[i] * lclk_period, lclk_period);
-      for (int f = 0; f < 4; f++)
-        send(random_flit(3, 2, 2, 1, 0));
-      wait_path_up("lrst_n pulse");
-      after_reset($sformatf("lrst_n pulse at %0.2f of lclk", offsets[i]));
-      make_pool(6);
-      ready_mode = READY_HIGH;
-      for (int f = 0; f < 6; f++)
-        send(random_flit(3, 2, 2, 1, 5));
-      drain($sformatf("lrst_n pulse at %0.2f of lclk", offsets[i]));
-    end
+    note("lrst_n pulses of one lclk cycle and shorter at random phases");
+    for (int k = 0; k < SHORT_PULSES; k++)
+      short_pulse(1, k);
     expect_counters_kept(kept, "lrst_n pulses");
     check_counters("after lrst_n pulses");
     registers_after_reset("lrst_n pulses", 32'h1);
@@ -2384,7 +2453,6 @@ module fup_tb;
   endtask
 
   task automatic run_mrst();
-    real offsets[5] = '{0.1, 0.3, 0.5, 0.7, 0.9};
     bit [31:0] kept[17];
     tb_flit flit;
     note("mrst_n held in mid-traffic, CTRL.BC8_EN cleared");
@@ -2422,21 +2490,9 @@ module fup_tb;
     read_counters(kept);
     set_bc8(1);
 
-    note("single-cycle mrst_n pulses at several phases");
-    foreach (offsets[i]) begin
-      make_pool(6);
-      backlog(6);
-      pulse_mrst(offsets[i] * mclk_period, mclk_period);
-      for (int f = 0; f < 4; f++)
-        send(random_flit(3, 2, 2, 1, 0));
-      wait_path_up("mrst_n pulse");
-      after_reset($sformatf("mrst_n pulse at %0.2f of mclk", offsets[i]));
-      make_pool(6);
-      ready_mode = READY_HIGH;
-      for (int f = 0; f < 6; f++)
-        send(random_flit(3, 2, 2, 1, 5));
-      drain($sformatf("mrst_n pulse at %0.2f of mclk", offsets[i]));
-    end
+    note("mrst_n pulses of one mclk cycle and shorter at random phases");
+    for (int k = 0; k < SHORT_PULSES; k++)
+      short_pulse(0, k);
     expect_counters_kept(kept, "mrst_n pulses");
     check_counters("after mrst_n pulses");
 

@@ -8,6 +8,7 @@ module fup_reset_tb;
   localparam real LCLK_PERIOD = 0.941;
   localparam real MCLK_PERIOD = 1.25;
   localparam real HCLK_PERIOD = 4.0;
+  localparam real SHORTEST_PULSE = 0.1;
 
   // Clocks
   logic lclk = 1'b0;
@@ -67,9 +68,15 @@ module fup_reset_tb;
   realtime m_dp_rise_at;
   realtime m_dp_fall_at;
   realtime link_fall_at;
+  int      l_edges;
+  int      m_edges;
+  int      l_released_edges;
+  int      l_dp_rise_edge;
+  int      m_dp_rise_edge;
   int      l_dp_cycles;
   int      m_dp_cycles;
   int      l_dp_after_link;
+  bit      pulsing = 0;
   int      errors = 0;
   realtime worst_spread = 0;
   int      shortest_l_dp = 1000;
@@ -87,11 +94,38 @@ module fup_reset_tb;
     m_dp_cycles = 0;
     l_dp_after_link = 0;
     link_fall_at = 0;
+    l_dp_rise_edge = 0;
+    m_dp_rise_edge = 0;
   endtask
+
+  // Count clock edges from the fall of each pin reset
+  always @(negedge lrst_n) begin
+    l_edges = 0;
+  end
+
+  always @(negedge mrst_n) begin
+    m_edges = 0;
+  end
+
+  always @(posedge lrst_n) begin
+    l_released_edges = 0;
+  end
+
+  always @(posedge lclk) begin
+    l_edges++;
+    if (lrst_n) begin
+      l_released_edges++;
+    end
+  end
+
+  always @(posedge mclk) begin
+    m_edges++;
+  end
 
   always @(posedge l_dp_rst) begin
     l_dp_rises++;
     l_dp_rise_at = $realtime;
+    l_dp_rise_edge = l_edges;
   end
 
   always @(negedge l_dp_rst) begin
@@ -101,18 +135,29 @@ module fup_reset_tb;
   always @(posedge m_dp_rst) begin
     m_dp_rises++;
     m_dp_rise_at = $realtime;
+    m_dp_rise_edge = m_edges;
   end
 
   always @(negedge m_dp_rst) begin
     m_dp_fall_at = $realtime;
   end
 
+  // Check that the link reset follows the first lclk edge after the fall of lrst_n
+  // The synchronizer holds the reset through two edges after the release, and the link
+  // reset register through one more.
   always @(posedge l_link_rst) begin
     link_rises++;
+    if (pulsing && l_edges != 1) begin
+      fail($sformatf("%s: l_link_rst rose at lclk edge %0d after lrst_n fell, expected edge 1", name, l_edges));
+    end
   end
 
   always @(negedge l_link_rst) begin
     link_fall_at = $realtime;
+    if (!lrst_n || l_released_edges != 3) begin
+      fail($sformatf("%s: l_link_rst fell at lclk edge %0d after the release of lrst_n, expected edge 3", name,
+                     l_released_edges));
+    end
   end
 
   always @(posedge l_ahb_rst) begin
@@ -195,6 +240,14 @@ module fup_reset_tb;
     if (from_mclk && !from_lclk && l_dp_rise_at > m_dp_rise_at + LCLK_PERIOD + MCLK_PERIOD) begin
       fail($sformatf("%s: l_dp_rst rises %0.3f ns after m_dp_rst", name, l_dp_rise_at - m_dp_rise_at));
     end
+    if (from_lclk && (l_dp_rise_edge < 1 || l_dp_rise_edge > 4)) begin
+      fail($sformatf("%s: l_dp_rst rose at lclk edge %0d after lrst_n fell, expected edge 4 at the latest", name,
+                     l_dp_rise_edge));
+    end
+    if (from_mclk && !from_lclk && (m_dp_rise_edge < 1 || m_dp_rise_edge > 4)) begin
+      fail($sformatf("%s: m_dp_rst rose at mclk edge %0d after mrst_n fell, expected edge 4 at the latest", name,
+                     m_dp_rise_edge));
+    end
     if (h_l_rises != 1 || h_m_rises != 1) begin
       fail($sformatf("%s: hclk status rose %0d and %0d times", name, h_l_rises, h_m_rises));
     end
@@ -209,21 +262,26 @@ module fup_reset_tb;
     end
   endtask
 
+  // Pick a short pulse width
+  // Short pulses run from the shortest width of the specification to one period of the pin's
+  // own clock, so that many of them hold no clock edge at all.
+  function automatic realtime short_width(input real period);
+    return SHORTEST_PULSE + ($urandom % 1000) / 1000.0 * (period - SHORTEST_PULSE);
+  endfunction
+
   // Pulse one reset pin at a random phase
-  // A single-cycle pulse is one period plus 1 ps, because a pulse of exactly one
-  // period can start and end on clock edges in a zero-delay simulation.
-  task automatic pulse(input int kind, input bit single);
+  task automatic pulse(input int kind, input bit short);
     realtime width;
     #(($urandom % 20000) / 1000.0);
     case (kind)
       0: begin
-        width = single ? LCLK_PERIOD + 0.001 : LCLK_PERIOD * (1 + ($urandom % 30));
+        width = short ? short_width(LCLK_PERIOD) : LCLK_PERIOD * (1 + ($urandom % 30));
         lrst_n = 1'b0;
         #(width);
         lrst_n = 1'b1;
       end
       1: begin
-        width = single ? MCLK_PERIOD + 0.001 : MCLK_PERIOD * (1 + ($urandom % 30));
+        width = short ? short_width(MCLK_PERIOD) : MCLK_PERIOD * (1 + ($urandom % 30));
         mrst_n = 1'b0;
         #(width);
         mrst_n = 1'b1;
@@ -233,7 +291,7 @@ module fup_reset_tb;
         lrst_n = 1'b0;
         #(width);
         mrst_n = 1'b0;
-        #(single ? MCLK_PERIOD + 0.001 : MCLK_PERIOD * (1 + ($urandom % 10)));
+        #(short ? short_width(MCLK_PERIOD) : MCLK_PERIOD * (1 + ($urandom % 10)));
         lrst_n = 1'b1;
         mrst_n = 1'b1;
       end
@@ -241,7 +299,7 @@ module fup_reset_tb;
         @(posedge hclk);
         #0.1;
         ahb_hresetn = 1'b0;
-        repeat (single ? 1 : 1 + ($urandom % 4)) @(posedge hclk);
+        repeat (short ? 1 : 1 + ($urandom % 4)) @(posedge hclk);
         #0.1;
         ahb_hresetn = 1'b1;
       end
@@ -251,7 +309,8 @@ module fup_reset_tb;
   // Run the pulses
   int    index;
   int    kind;
-  bit    single;
+  bit    short;
+  int    short_pulses;
   int    seed;
   string name;
   string pin;
@@ -270,19 +329,21 @@ module fup_reset_tb;
     mrst_n = 1'b1;
     ahb_hresetn = 1'b1;
     #100;
+    pulsing = 1;
 
     for (index = 0; index < PULSES; index++) begin
       kind = $urandom % 4;
-      single = ($urandom % 3) != 0;
+      short = ($urandom % 3) != 0;
       case (kind)
         0: pin = "lrst_n";
         1: pin = "mrst_n";
         2: pin = "lrst_n and mrst_n";
         default: pin = "ahb_hresetn";
       endcase
-      name = $sformatf("pulse %0d (%s, %0s)", index, pin, single ? "one cycle" : "longer");
+      name = $sformatf("pulse %0d (%s, %0s)", index, pin, short ? "short" : "longer");
       clear_records();
-      pulse(kind, single);
+      pulse(kind, short);
+      short_pulses += short;
       #(70 * LCLK_PERIOD);
       if (l_dp_rst || m_dp_rst || l_link_rst || h_l_dp_rst || h_m_dp_rst || l_ahb_rst || m_ahb_rst) begin
         fail($sformatf("%s: a reset is still high", name));
@@ -306,8 +367,8 @@ module fup_reset_tb;
       end
     end
 
-    $display("pulses: %0d lrst_n, %0d mrst_n, %0d both, %0d ahb_hresetn",
-             counts[0], counts[1], counts[2], counts[3]);
+    $display("pulses: %0d lrst_n, %0d mrst_n, %0d both, %0d ahb_hresetn, %0d of them short",
+             counts[0], counts[1], counts[2], counts[3], short_pulses);
     $display("shortest datapath resets: %0d lclk and %0d mclk cycles, ends at most %0.3f ns (%0.1f lclk cycles) apart",
              shortest_l_dp, shortest_m_dp, worst_spread, worst_spread / LCLK_PERIOD);
     if (errors == 0) begin
