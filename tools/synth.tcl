@@ -14,10 +14,12 @@ foreach lib $::env(MACRO_LIB_FILES) {
 }
 
 # Bar cells without a scan twin or a use here
-# DFFHQx4 and the Q-output, set-reset and falling-edge flip-flops have no rising-edge scan
-# twin. Scan flip-flops and clock gates come only from the scan step and the RTL. The fractional
-# drive strengths (xp, x1p) stay out, as in the platform, to ease routing.
-set_dont_use {DFFHQx4_* DFFLQ* DFFASRHQN* SDF* ICG* DHL* DLL* *x1p*_ASAP7* *xp*_ASAP7*}
+# DFFHQx4 and the Q-output and falling-edge flip-flops have no rising-edge scan twin. The
+# set-reset flip-flop stays free for the two reset synchronizers, the only registers of the RTL
+# with an asynchronous set, which the scan step leaves off the chains. Scan flip-flops and clock
+# gates come only from the scan step and the RTL. The fractional drive strengths (xp, x1p) stay
+# out, as in the platform, to ease routing.
+set_dont_use {DFFHQx4_* DFFLQ* SDF* ICG* DHL* DLL* *x1p*_ASAP7* *xp*_ASAP7*}
 
 # Keep registers by name and polarity
 set_register_policy keep
