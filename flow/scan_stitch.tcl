@@ -162,10 +162,21 @@ dict for {index entry} $chains {
     [$inst findITerm SI] connect $net
     set net [output_net $inst QN]
   }
+  # Drive the scan_out port through a buffer of its own
+  # Sign-off wants a buffer between every switching port and the logic, and the last QN also
+  # feeds the function.
   set output [$block findBTerm "scan_out\[$index\]"]
   set tied [$output getNet]
   $output disconnect
-  $output connect $net
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] "scan_out_buffer_$index"]
+  [$buffer findITerm A] connect $net
+  set port_net [odb::dbNet_create $block "scan_out_net_$index"]
+  [$buffer findITerm Y] connect $port_net
+  $output connect $port_net
+  lassign [[lindex $order end] getLocation] x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  set_dont_touch [get_cells "scan_out_buffer_$index"]
   if {$tied ne "NULL"} {
     remove_dead_net $tied
   }
