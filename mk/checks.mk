@@ -216,6 +216,8 @@ check-xprop-bad:
 SIGNOFF_CONFIG ?= signoff/fup.toml
 SIGNOFF_OUT ?= build/signoff-runs
 SIGNOFF_RUN_DIR ?= $(SIGNOFF_OUT)/full
+# --record renews runs/signoff.csv after a change that moves the main figures
+SIGNOFF_ARGS ?=
 
 .PHONY: signoff
 signoff:
@@ -232,11 +234,16 @@ signoff:
 	@mkdir -p $(CHECKS_DIR)
 	@failed=""; \
 	if $(CHECKS_MAKE) layout; then \
-	  signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_RUN_DIR) 2>&1 | tee $(CHECKS_DIR)/signoff.log; \
+	  signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) --out $(SIGNOFF_RUN_DIR) 2>&1 | tee $(CHECKS_DIR)/signoff.log; \
 	  verdict=$$(grep -E '^SIGNOFF [A-Z]+' $(CHECKS_DIR)/signoff.log | tail -n 1); \
 	  echo "signoff: the command gave '$$verdict'"; \
 	  echo "$$verdict" | grep -q -E '^SIGNOFF PASS( |$$)' || failed="$$failed sign-off"; \
+	  python3 flow/worst_paths.py $(SIGNOFF_RUN_DIR) > $(CHECKS_DIR)/worst_paths.txt \
+	    || failed="$$failed worst-paths"; \
+	  cat $(CHECKS_DIR)/worst_paths.txt; \
 	  $(CHECKS_MAKE) checks || failed="$$failed checks"; \
+	  $(CHECKS_MAKE) pointer-spread || failed="$$failed pointer-spread"; \
+	  $(CHECKS_MAKE) rr-band || failed="$$failed rr-band"; \
 	else \
 	  failed=" layout"; \
 	fi; \
