@@ -8,11 +8,14 @@ modes and corners. Each row below is a fault that such a case showed, with the
 change made to the plan and the test or run that covers it. R1 to R11 come from
 that review and R12 to R14 from a second reading of the changed plan. R15
 records a change of the architecture's free-entry rule that the hazard tracker
-made as built, with the argument that it is safe.
+made as built, with the argument that it is safe. R16 to R27 come from a
+reading of the signed-off block (runs s05 to s08, layout r04) as chip
+integration would receive it. R17 and R24 concern the hand-off package and are
+listed by number only; they are covered with that package.
 
 In the last column a lower-case name such as ``cases`` is a run of the
-top-level testbench (``+test=cases``), and p01 to r04 and s01 to s06 are
-layout and sign-off runs. The message model and the cycle model are the
+top-level testbench (``+test=cases``), and p01 to r05, g02, g03 and s01 to
+s09 are layout and sign-off runs. The message model and the cycle model are the
 Murphi models of the hazard rules, described in the document Hazard protocol
 models. Every fix is in the plan.
 R12 did not hold: the first whole sign-off run times the registers in question.
@@ -182,3 +185,109 @@ R12 did not hold: the first whole sign-off run times the registers in question.
      - Unit testbench of fup_hazard (full table, lookups in the cycle of a
        drain, read and write to one line in one pair), cycle model (built
        rules: one FREE entry, registered drains), merge, cases, full
+   * - R16
+     - The die was sized again from each synthesis, and the order of
+       lk_flit_data, mc_wdata, mc_wmask and the command fields was the pin
+       placer's, picked before any cell was placed. Any netlist change moved
+       pins, straps and feed points under a chip that has placed two copies.
+     - Serious
+     - The die is fixed at 187.0 x 133.65 um. Every pin is placed from the
+       data flow by the pins script and kept in a pin plan, and the floorplan
+       check compares every pin's coordinates with it and holds utilization
+       within a point of 52%.
+     - Floorplan check and its moved-pin cases (off its edge, and three
+       tracks along it); g02 and g03 (global route against r04's pins);
+       die_area_um2 goal in s09
+   * - R17
+     - Hand-off views incomplete.
+     - Serious
+     - Covered with the hand-off package.
+     - Hand-off package and its check
+   * - R18
+     - The first-line latency was measured at the mc\_ port less a fixed
+       6-mclk crossing maximum, so it read less than the specified quantity
+       (0) wherever the crossing was faster.
+     - Serious
+     - The testbench times the command FIFO write of each flit's first line
+       against the registration of its last beat, in lclk cycles, worst case
+       over the header-dense shapes and the workload (4 cycles).
+     - dense and workload (first_line_lclk_cycles), bench-probe (write seen
+       inside, 50 of 50 flits agree)
+   * - R19
+     - The first synchronizer stage of lrst_n and mrst_n sampled the reset as
+       data. A pulse whose only edge fell in its setup and hold window, or one
+       shorter than a period, was lost, and the link layer restarted with 32
+       credits while flits were still held.
+     - Serious
+     - Each pin reset sets both stages of its synchronizer at once and is
+       released through them, so any pulse of 100 ps or more takes full
+       effect. The link logic takes the reset one register later, and the
+       specification gives the new reset-to-port latencies.
+     - lrst and mrst (twelve pulses each, one period or down to 100 ps wide,
+       at random phases against both clocks, in mid-traffic); unit
+       testbench of fup_reset
+   * - R20
+     - Figures without run records: r04's placement slack and an hclk skew of
+       3.1 ps had none, an offset appeared as 56, 51 and 50.2 ps in three
+       places, and figures resting on the register files' typical-only
+       Liberty were not marked as estimates.
+     - Serious
+     - Every figure in the README and the documents names its run record.
+       Macro paths, power and IR drop are marked as estimates, with the macro
+       power that the IR analysis counted.
+     - r05, s09
+   * - R21
+     - Buffer-built offsets shrink from SS to FF. The flit store and staging
+       write (44 and 38 ps) missed by 12.7 ps at FF, 2.3 ps from the 15 ps
+       window, so a metal ECO could push a group out.
+     - Moderate
+     - Targets of 21 and 20 ps, where the buffer-built groups keep more than
+       5 ps to the window at every corner. The tree stage builds the mean of
+       the SS and FF offsets to the target, and the ECO stage trims each group
+       on the routed wires before hold repair.
+     - Clock check at SS, TT and FF with a 5 ps margin (and its narrow-margin
+       case); r05
+   * - R22
+     - The scan-stitch stage read the offset table but left it out of its
+       digest, so a changed table could leave a stale list of chain steps out
+       of an early group.
+     - Minor
+     - Every stage's input list holds the files its script reads, the kit's
+       views included, and a stage stops when an input can't be read.
+     - Rebuild after a changed offset table reruns scan stitching
+   * - R23
+     - Each Gray pointer bit was bounded only by one lclk period, which left
+       the bit-to-bit spread free up to a period.
+     - Minor
+     - The plan derives a bound of 470 ps, half the shorter period, from the
+       source and destination periods, and the constraints hold every pointer
+       bit to it.
+     - make pointer-spread at SS, TT and FF (and its tight-bound case); r05
+   * - R24
+     - Liberty views carry the block's derates.
+     - Minor
+     - Covered with the hand-off package.
+     - Hand-off package and its check
+   * - R25
+     - The hazard tracker indexed line_ready past entry 39 with a read's
+       don't-care entry field (a synthesis warning).
+     - Minor
+     - The head entry is decoded once and the ready bit taken through the
+       decode. Every remaining synthesis and lint warning is listed with its
+       reason in the tool notes.
+     - Synthesis log of r05; formal proof of the read entry field
+   * - R26
+     - The integration notes timed the ports against the clock pin in one
+       paragraph and against the mean arrival at the port registers in the
+       next, which overstated output budgets by the insertion delay.
+     - Minor
+     - One stated reference, the clock's mean arrival at the block's
+       registers.
+     - Integration notes, section Clocks
+   * - R27
+     - The plan said the rr\_ wires run on M7, the pins are on M5, and no run
+       showed the routed band.
+     - Minor
+     - The run record gives the routed length of the rr\_ nets by layer and a
+       picture of the band, and the plan states what the layout does.
+     - make rr-band; r05
