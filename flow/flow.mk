@@ -252,5 +252,7 @@ check-floorplan-bad: dpl
 # Read-return band: wire length by layer and a picture of the band
 .PHONY: rr-band
 rr-band: eco
-	python3 flow/rr_band.py $(ROUTED_DEF) $(FLOW_DIR)/rr_band.ppm | tee $(FLOW_DIR)/rr_band.txt
+	python3 flow/rr_band.py $(ROUTED_DEF) $(FLOW_DIR)/rr_band.ppm > $(FLOW_DIR)/rr_band.txt \
+	  || { cat $(FLOW_DIR)/rr_band.txt; exit 1; }
+	@cat $(FLOW_DIR)/rr_band.txt
 	convert $(FLOW_DIR)/rr_band.ppm -strip $(FLOW_DIR)/rr_band.png
