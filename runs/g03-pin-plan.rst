@@ -27,7 +27,8 @@ centred on the west and east edges. The pins stage now runs after macro
 placement, which reads no pin, so the lanes follow the macros as placed. The
 script writes the plan to flow/pin_plan.tsv (make pin-plan). The pins stage
 stops where a pin differs from that table, and the floorplan check compares
-every pin of the placed design with it. Run g03 is the commit after 630c06b.
+every pin of the placed design with it. Run g03 is that change (commit
+7fbd5c2) on the netlist of 630c06b.
 
 .. code-block:: text
 

@@ -231,7 +231,7 @@ run that decided something.
      - 56,600
      - 8,928
    * - g03
-     - the commit after 630c06b, pins placed by data flow, outline held
+     - 7fbd5c2 on the netlist of 630c06b, pins placed by data flow, outline held
      - global route
      - +10.2 / +311.3 / +341.2
      - 0
@@ -240,3 +240,53 @@ run that decided something.
      - not routed
      - 55,704
      - 8,861
+   * - o01
+     - r04's netlist, offset targets 30 and 27 ps (flit store, staging write)
+     - ECO on extracted routes
+     - +19.4 / +250.7 / +332.6
+     - 0
+     - +12.0 (FF)
+     - 0
+     - 0
+     - not recorded
+     - not recorded
+   * - o02
+     - r04's netlist, offset targets 26 and 26 ps
+     - ECO on extracted routes
+     - +17.0 / not recorded / not recorded
+     - 0
+     - +11.9 (FF)
+     - 0
+     - 0
+     - not recorded
+     - not recorded
+   * - o03
+     - r04's netlist, offset targets 24 and 24 ps, the same tree as o02
+     - ECO on extracted routes
+     - +17.0 / not recorded / not recorded
+     - 0
+     - +11.9 (FF)
+     - 0
+     - 0
+     - not recorded
+     - not recorded
+   * - r05
+     - cc16062: fixed outline and pin plan, offsets 21 / 20 / 0 / 20 ps with the ECO trim, pointer bound, asynchronous reset assert
+     - ECO on extracted routes
+     - +28.3 / +223.4 / +370.8
+     - 0
+     - +11.0 (FF)
+     - 0 (13 edges over the adjusted capacity at global route)
+     - 0
+     - 57,409
+     - 8,997
+   * - s09
+     - make signoff of commit 4870d05 from a clean clone, the layout of r05, recorded
+     - whole sign-off, both modes, SS, TT and FF, and the project's checks, passed
+     - +33.8 (setup, worst of all modes and corners)
+     - 0
+     - +10.4
+     - 0
+     - 0 (drc and routing pass)
+     - 57,409
+     - 8,997
