@@ -386,12 +386,16 @@ signed off with one feed point at each such crossing. The block routes no
 signal above M7.
 
 The block's static IR drop is held to 3% of the supply on each rail (21 mV at
-0.7 V), measured from those feed points, with 2 mW counted for each
-flit-store macro and 1.2 mW for each staging or enable macro. The drop of your
-grid down to the feed points adds to it, so your chip-level budget must leave
-the block its 3%. In the sustained write workload the block draws 145.8 mW at
-the typical corner (whole sign-off run s01). With six feed points a net 50 um
-apart the drop was 22.6%, so the M8 crossings must not be thinned out.
+0.7 V), measured from those feed points. The drop of your grid down to the
+feed points adds to it, so your chip-level budget must leave the block its 3%.
+In the sustained write workload the block draws 144.2 mW at the typical
+corner, and the drop is 2.21% on each rail (whole sign-off run s09). Both
+figures are estimates, because the register files have typical-only Liberty.
+The analysis counts each macro at the power that Liberty gives in the
+workload, 7.85 mW for each flit-store macro and 6.35 mW for each staging or
+enable macro (119.9 mW in all), where the specification counts 2 and 1.2 mW,
+so the drop is high for the macros. With six feed points a net 50 um apart the
+drop was 22.6%, so the M8 crossings must not be thinned out.
 
 Hand-off views
 --------------
@@ -400,7 +404,7 @@ Hand-off views
 build/views. The routed database and the offset table are handed over beside
 them. Timing views rest on the macros' typical-only Liberty, derated by 10%,
 and their figures for macro paths are estimates. The views were built on the
-routed layout of run r04, each corner's Liberty and SPEF in a session that
+routed layout of run r05, each corner's Liberty and SPEF in a session that
 loads that corner alone.
 
 .. list-table::

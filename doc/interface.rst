@@ -658,6 +658,7 @@ the rest of the request path, and its flit's credit is returned as the Credits
 section says (not after lrst_n, which resets the link layer's credits too). A
 command that the memory controller takes before the reset reaches
 mc_cmd_valid has been sent, and no command for a request that the reset
-dropped appears after the request path leaves reset. Both request paths leave reset within 16 lclk cycles of
-each other, and the requests that the block takes after the reset are served
-as from a fresh start. rr_out_data keeps following rr_in_data throughout.
+dropped appears after the request path leaves reset. Both request paths leave
+reset within 16 lclk cycles of each other, and the requests that the block
+takes after the reset are served as from a fresh start. rr_out_data keeps
+following rr_in_data throughout.

@@ -636,8 +636,9 @@ PENDING_LINES = 40 this gives a die of 187.0 x 133.65 um and a core of
 182.7 x 129.3 um. From the RTL freeze on, the floorplan holds this outline
 (3,383 sites by 479 rows), so that the M7 straps and the chip's feed points
 stay put, and reports the utilization that the netlist reaches on it. The
-floorplan check fails when that figure is more than one point from 52%. Placement adds buffers and repair, and the placed design of
-run p06 has 50,445 standard cells with 8,226 um2 of cell area, which fill
+floorplan check fails when that figure is more than one point from 52%.
+Placement adds buffers and repair, and the placed design of run p06 has
+50,445 standard cells with 8,226 um2 of cell area, which fill
 53.3% of the core together with the macros.
 
 The specification's 52% is the utilization of the floorplan: the netlist that
@@ -769,9 +770,9 @@ clock across the pointer's five registers. S is at most B + k_s less the
 shortest data delay. With k_s within the 80 ps skew limit of the trees, and
 about 35 ps more at SS for the OCV of the launch tree, S stays under 600 ps.
 The pointers launched on lclk, where T_s is least, leave 941 - 600 = 341 ps
-for w and k_d. On the routed layout the launching clock reaches a pointer's
-five registers within 2 ps of each other, k_d is at most 35 ps with OCV, and
-w, from the SS tables of DFFHQNx1, is well under 100 ps.
+for w and k_d. On the routed layout of run r05 the launching clock reaches a
+pointer's five registers within 4 ps of each other, k_d is at most 32 ps with
+OCV, and w, from the SS tables of DFFHQNx1, is well under 100 ps.
 
 .. list-table::
    :header-rows: 1
@@ -816,7 +817,7 @@ spread. It fails where a spread exceeds the pointer's bound, where a bound is
 above half the shorter period, or where a bit can't be found or timed. The
 spread takes the late arrival of one bit against the early arrival of
 another with the 5% OCV of the constraints, so it is pessimistic by the OCV on
-the shared part of the launch tree. On the routed layout of run r04 the spreads
+the shared part of the launch tree. On the routed layout of run r05 the spreads
 were these, all well within 470 ps:
 
 .. list-table::
@@ -827,21 +828,21 @@ were these, all well within 470 ps:
      - TT
      - FF
    * - cmd_wr_gray
-     - 59.5 ps
-     - 38.9 ps
-     - 27.5 ps
+     - 60.9 ps
+     - 39.5 ps
+     - 28.2 ps
    * - cmd_rd_gray
-     - 78.5 ps
-     - 52.3 ps
-     - 38.1 ps
+     - 59.9 ps
+     - 39.4 ps
+     - 28.1 ps
    * - drain_wr_gray
-     - 60.8 ps
-     - 40.5 ps
-     - 29.5 ps
+     - 66.0 ps
+     - 43.5 ps
+     - 30.8 ps
    * - drain_rd_gray
-     - 62.3 ps
-     - 40.2 ps
-     - 28.6 ps
+     - 63.4 ps
+     - 41.5 ps
+     - 30.0 ps
 
 Port budgets
 ~~~~~~~~~~~~
@@ -933,11 +934,15 @@ pass-through stage, and a 14 um band below the staging row holds the burst
 builder, the mc\_ port registers and the first pass-through stage.
 
 The pass-through and the datapath compete for north-south tracks. The rr\_
-pins take the east end of both edges, with bit i at the same x on both edges.
-The first stage lies along the south edge and the second along the north edge,
-and the 544 wires between them run straight north, on M7 where they cross the
-core. The datapath uses M7 only for short hops in that band. Cells and macros
-may lie under the band, because the macros block only M1 to M4.
+pins take the east end of both edges on M5, with bit i at the same x on both
+edges, so each bit can run straight north. The placer is free to put the two
+stages anywhere along that run, and it puts most of both in the north third of
+the band, so the long wires are those from the rr_in_data pins to the first
+stage. On the routed layout of run r05 the rr\_ nets take 66 mm of wire, 48% on
+M5, 35% on M7 and 15% on M3, and the run record shows the band. M7 does not
+carry the whole run as first planned, because the pins are on M5 and the
+router keeps much of each run on the pins' layer. Cells and macros may lie
+under the band, because the macros block only M1 to M4.
 
 Power grid
 ----------
@@ -946,7 +951,7 @@ Rails on M1 and M2 follow the cell rows, and straps on M5 and M6 (5.4 um
 pitch) tie them together. The top straps on M7 run north-south, 0.544 um wide
 at a pitch of 10.8 um, and are the block's supply pins. Each 10.8 um of width
 leaves about 150 free M7 tracks between straps, against 112 rr\_ bits at the
-96 nm pin pitch, so each rr\_ bit keeps a straight M7 track. The macros carry
+96 nm pin pitch, so each rr\_ bit could keep a straight M7 track. The macros carry
 their supplies on M4 stripes and join the grid through M5 straps at 2.7 um
 pitch across them. The drop is checked from the M7 pins, as the IR budget
 above assumes.
@@ -974,16 +979,25 @@ it, and delay buffers at the root make up the rest. An offset is credited only
 to paths that start or end outside its group.
 
 The groups and their targets are kept in one table (flow/clock_offsets.tsv),
-which the clock-tree script, the flow's reports and the project's clock check
-all read. An offset is made of buffer delay, so it shrinks from SS to FF about
-as the tree's insertion delay does: the FF value is about 0.56 to 0.63 of the
-SS value, and the TT value lies between them. One target stands for every
-corner, so the tree script builds each group for the mean of its SS and FF
-offsets, which leaves the SS and FF values about equally far on either side of
-the target. Within 15 ps at every corner, an offset can then be at most about
-68 ps at SS. The targets were first set at SS from placed timing with ideal
-clocks (80, 50, 0 and 20 ps) and then lowered to what a buffer-built offset can
-hold at every corner:
+which the clock-tree script, the ECO stage, the flow's reports and the
+project's clock check all read. An offset is made of buffer delay, so it
+shrinks from SS to FF about as the tree's insertion delay does, and the TT
+value lies between them. One target stands for every corner, and the routed
+tree must keep every group at least 5 ps inside the 15 ps window at SS, TT and
+FF, so that a metal ECO can't push a group out. The targets were first set at
+SS from placed timing with ideal clocks (80, 50, 0 and 20 ps). The flit store
+and staging write then held 44 and 38 ps, which missed by 12.7 ps at FF (run
+r04). A buffer-built group keeps 5 ps of margin at every corner only up to
+about 30 ps, so they now have 21 and 20 ps, and hold repair at FF makes up
+what the smaller offsets give away at the macro inputs.
+
+The tree script builds each group for the mean of its SS and FF offsets on
+placement estimates. Routing then moves the groups by a few ps, and the
+staging-read group once by 13 ps at SS, because the groups' own trees and the
+registers' trees take different wires. The ECO stage therefore measures the
+groups again on the extracted routes and sizes the tap, root, pads and leaves
+of any group whose mean is more than 2 ps off its target, before it repairs
+hold. Hold repair leaves the clock network as it is.
 
 .. list-table:: Offset groups (all early)
    :header-rows: 1
@@ -996,18 +1010,16 @@ hold at every corner:
    * - flit_store
      - lclk
      - wclk and rclk of the 8 flit-store macros
-     - 44 ps
+     - 21 ps
      - Hold at FF on 462 of the 576 store write inputs was within 25 ps of
-       zero with ideal clocks. Built as about 51 ps at SS and 32 ps at FF;
-       hold repair makes up the rest at FF. The read address keeps most of
-       its 287 ps of setup.
+       zero with ideal clocks. Hold repair makes up the rest at FF, and the
+       read address keeps most of its setup.
    * - staging_write
      - lclk
      - wclk of the 9 staging and enable macros
-     - 38 ps
+     - 20 ps
      - Hold at FF on 904 of the 1,215 write inputs was within 25 ps of zero
-       with ideal clocks, and nothing is launched on wclk. Built as about
-       48 ps at SS and 27 ps at FF.
+       with ideal clocks, and nothing is launched on wclk.
    * - staging_read
      - mclk
      - rclk of the 9 staging and enable macros
@@ -1031,9 +1043,9 @@ after detailed routing on extracted wires, at SS and FF, and stops on a miss
 over 15 ps. Global routing prices the tree's wires high (the lclk mean at SS
 came out 236.0 ps there against 220.1 ps extracted on the same tree, run s03),
 so the global-route stage reports the offsets without judging them. On the
-routed tree of run r04 the project's clock check measured, at SS, TT and FF:
+routed tree of run r05 the project's clock check measured, at SS, TT and FF:
 
-.. list-table:: Offsets on the routed tree, run r04
+.. list-table:: Offsets on the routed tree, run r05 (ps)
    :header-rows: 1
 
    * - Group
@@ -1041,33 +1053,43 @@ routed tree of run r04 the project's clock check measured, at SS, TT and FF:
      - SS
      - TT
      - FF
+     - Least margin to the window
    * - flit_store
-     - 44
-     - 50.2
-     - 38.4
-     - 31.3
+     - 21
+     - 26.3
+     - 19.5
+     - 15.4
+     - 9.4 (FF)
    * - staging_write
-     - 38
-     - 46.7
-     - 33.1
-     - 25.3
+     - 20
+     - 23.6
+     - 17.9
+     - 14.1
+     - 9.1 (FF)
    * - staging_read
      - 0
-     - -6.8
-     - -3.0
-     - -1.0
+     - -1.5
+     - 1.6
+     - 3.5
+     - 11.5 (FF)
    * - requests
      - 20
-     - 18.4
-     - 14.9
-     - 12.5
+     - 26.4
+     - 20.7
+     - 16.8
+     - 8.6 (SS)
 
-The worst miss is 12.7 ps, at FF. Insertion delay, the latest register, was
-223.6, 207.9 and 93.5 ps at SS on lclk, mclk and hclk, and skew, the groups
-aside, at most 15.4 ps at any corner.
+Insertion delay, the latest register, was 214.8, 192.8 and 91.1 ps at SS on
+lclk, mclk and hclk, and skew, the groups aside, at most 21.1 ps at any
+corner (lclk at SS).
 
 The offsets raise hold risk at FF and in shift mode. Hold is closed with
-buffers inside the 10% budget and without changing the offsets.
+buffers inside the 10% budget and without changing the offsets: the clock
+network is dont_touch during hold repair, and in r05 the repair took 5,095
+buffers (4.64% of cell area). The run record gives the offsets before the
+trim, after it and after the ECO stage. They moved by 1.4 to 1.7 ps after the
+trim, all lclk groups alike, as the nets of the resized clock cells were routed
+again.
 
 Scan and test
 -------------
@@ -1079,7 +1101,7 @@ directly, so a tester controls them from the pins. The 12,705 scan flip-flops
 are stitched into 16 chains after global placement, ordered by location, and no
 chain mixes clocks or ends on a synchronizer. The chains are split by flop
 count: eleven on lclk with 782 or 783 flip-flops each, four on mclk with 908 or
-909 and one on hclk with 461 (run p06). The ASAP7 scan flip-flop drives QN
+909 and one on hclk with 461 (runs p06 and r05). The ASAP7 scan flip-flop drives QN
 alone, so every step inverts and a chain of odd length delivers its data
 inverted. scan_en is the test enable of all clock gates and gets its own buffer
 tree.
@@ -1290,7 +1312,10 @@ The RTL is frozen at commit 6a44e11, after the first whole sign-off run (s01)
 called for no RTL change. From then on an RTL change needs a reason from a
 report, a review or a failing test, and its commit names that reason.
 Coverage of lines and branches is part of the landing checks from the freeze
-on.
+on. Two changes followed the review of the signed-off block: the pin resets
+set their synchronizers asynchronously (review finding R19), and the issue
+head's ready bit is selected through the entry decode (R25, a synthesis
+warning).
 
 Estimates and measured results
 ------------------------------
@@ -1312,18 +1337,18 @@ not been run yet.
      - 40 (p03 to p05)
    * - Flip-flops
      - About 14,150 at 64 entries
-     - 12,739 at 40 entries, of which 12,706 are scan flip-flops in 16 chains
-       (p06)
+     - 12,740 at 40 entries, of which 12,705 are scan flip-flops in 16 chains
+       (r05)
    * - Standard cells, placed
      - About 50,000
-     - 50,445 (p06), 51,191 (r04), 57,662 routed (r04)
+     - 50,445 (p06), 51,191 (r04), 57,409 routed (r05)
    * - Cell area, placed
      - 9,700 um2
      - 8,226 um2 (p05 and p06)
    * - Core outline and utilization
      - 1.4 to 1, 52%
-     - Die 187.0 x 133.65 um, core 182.7 x 129.3 um, 51.93% at the
-       floorplan, 56.56% routed (r04)
+     - Die 187.0 x 133.65 um, fixed, core 182.7 x 129.3 um, 51.98% at the
+       floorplan, 56.51% routed (s09)
    * - Lookup-loop slack at SS, placed
      - About +63 ps
      - At least +27.9 ps, the worst of lclk (p06)
@@ -1332,45 +1357,50 @@ not been run yet.
      - +27.9, +242.5 and +886.7 ps on lclk, mclk and hclk (p06)
    * - Setup and hold, routed and extracted, func and shift modes
      - 0 ps or more at SS and FF
-     - Setup +48.1 ps, hold +11.3 ps, the worst of both modes at SS, TT and
-       FF (s05)
+     - Setup +33.8 ps, hold +10.4 ps, the worst of both modes at SS, TT and
+       FF (s09). Paths through the register files are estimates.
    * - Router violations
      - 0
-     - 0 (r04)
+     - 0 (r05)
    * - Offsets on the routed tree
-     - Within 15 ps of 44, 38, 0 and 20 ps at SS, TT and FF
-     - Worst miss 12.7 ps, at FF (r04, table in Clock trees and scheduled
-       offsets)
+     - Within 15 ps of 21, 20, 0 and 20 ps at SS, TT and FF, and at least
+       5 ps inside that window
+     - Worst miss 6.4 ps, least margin 8.6 ps (r05, table in Clock trees and
+       scheduled offsets)
    * - Insertion delay and skew per clock
      - 350 ps and 80 ps at most
-     - Insertion 223.6, 207.9 and 93.5 ps at SS on lclk, mclk and hclk, skew
-       at most 15.4 ps at any corner (r04)
+     - Insertion 214.8, 192.8 and 91.1 ps at SS on lclk, mclk and hclk, skew
+       at most 21.1 ps at any corner (r05)
+   * - Gray pointer spread
+     - Under 470 ps
+     - At most 66.0 ps, drain_wr_gray at SS (r05)
    * - Hold-buffer area
      - Under 10% of cell area
-     - 4.52% (r04)
+     - 4.64% (r05)
    * - SLVT share
      - 25% of cells at most
-     - 1.31% (r04)
+     - 1.84% (r05)
    * - Power in the workload
      - Macros 26.8 mW
-     - 145.8 mW at TT (s05). The macros take 120.0 mW of it by their
-       typical-only Liberty views, an estimate well above the specified
-       26.8 mW. The IR analysis of s05 drew the Liberty figure too (6.3 mW
-       for the enable macro against 1.2 mW), so its drop counts more macro
-       power than the specification asks.
+     - 144.2 mW at TT (s09), an estimate. The macros take 119.9 mW of it by
+       their typical-only Liberty views, well above the specified 26.8 mW.
+       The IR analysis of s09 drew the Liberty figure too (7.85 mW for each
+       flit-store macro and 6.35 mW for each staging or enable macro, against
+       2 and 1.2 mW), so its drop counts more macro power than the
+       specification asks.
    * - Static IR drop, VDD and VSS
      - 3% at most
-     - 2.24% on both (s05)
+     - 2.21% on both (s09), an estimate for the same reason
    * - lclk_beats_per_mille, mclk_lines_per_mille, first_line_lclk_cycles
      - 1000, 1000, 8 at most
-     - 1000, 1000 and 4 (workload, testbench). The worst shapes are a write
-       with its data in the last beat, full or partial. Spaced full-line
-       writes give 2, and four reads in the last beat give 3. The probe
-       agrees on all 50 measured flits.
+     - 1000, 1000 and 4 (s09, workload and dense runs). The worst shapes are
+       a write with its data in the last beat, full or partial. Spaced
+       full-line writes give 2, and four reads in the last beat give 3. The
+       probe agrees on all 50 measured flits.
    * - Message and cycle models
      - No violation, no deadlock
      - No error, liveness proved (``make model``, figures in the document
        Hazard protocol models)
    * - Sign-off
      - SIGNOFF PASS in both modes at both corners
-     - SIGNOFF PASS, 28 checks (s05)
+     - SIGNOFF PASS, 28 checks, with the die-area goal (s09)

@@ -9,57 +9,67 @@ read-return bus passes through on mclk, and AHB-Lite on hclk (250 MHz) carries
 configuration and counters. The block is one flat level, `fup`, in ASAP7, with
 17 register-file macros and about 50,000 standard cells.
 
-![Routed layout, run r04](doc/images/fup_routed.png)
+![Routed layout, run r05](doc/images/fup_routed.png)
 
-*Routed layout of run r04: the flit store is the row of eight macros under
+*Routed layout of run r05: the flit store is the row of eight macros under
 the north edge, the line and enable staging the row of nine above the south
 edge, and the read-return pass-through takes the east part of both edges.
-The flow draws the picture from the routed DEF, and `make pictures` copies it
-here.*
+The data lanes of the link layer and the memory controller sit over and under
+the macros that hold them. The flow draws the picture from the routed DEF,
+and `make pictures` copies it here.*
 
 ## Status
 
-The block is **signed off**: `make signoff` rebuilt commit e2ed2be from a
-clean checkout through GDS, the sign-off command gave SIGNOFF PASS with 29
-checks, timing both modes at SS, TT and FF (run s08), and every one of the
-project's own target checks passed on the same layout. No item is open, so
-there is no `signoff/pending` file.
+The block is **signed off**: `make signoff` rebuilt commit 4870d05 from a
+clean checkout through GDS, the sign-off command gave SIGNOFF PASS with 28
+checks, timing both modes at SS, TT and FF, with the die-area goal met (run
+s09), and every one of the project's own target checks passed on the same
+layout (r05). No item is open, so there is no `signoff/pending` file. s09
+recorded its figures in `runs/signoff.csv`, and later runs compare with them.
+
+Since s08 the block has a fixed outline and a designed pin plan, offsets that
+keep at least 8.6 ps inside their 15 ps window at every corner, a bound on the
+spread of the Gray pointers, and pin resets that take effect from a 100 ps
+pulse. The design review lists these as R16 to R27.
 
 The RTL is frozen at commit 6a44e11: from then on an RTL change needs a
-reason from a report, a review or a failing test, named in its commit. The
-testbench passes on it, with coverage at 99.3% of lines and 98.8% of
-branches. Five mutants of the sign-off draw survive the testbench, and the
-design plan lists them with the reason for each (Verification). Two of them,
-a carried byte-enable bit and a read's entry field, are proved equivalent by
-the formal proofs of `make formal`.
+reason from a report, a review or a failing test, named in its commit. Two
+such changes followed (review findings R19 and R25). The testbench passes,
+with coverage at 99.3% of lines and 98.8% of branches. Five mutants of the
+sign-off draw survive the testbench, and the design plan lists them with the
+reason for each (Verification). Two of them, a carried byte-enable bit and a
+read's entry field, are proved equivalent by the formal proofs of
+`make formal`.
 
 Figures come from the runs named in the table, which are listed in the
-[runs table](runs/runs.rst). Runs r04 and s05 to s08 are the same layout.
-The first-line figure comes from the testbench on the present sources, and no
-sign-off run has recorded it yet.
+[runs table](runs/runs.rst). Runs r05 and s09 are the same layout. Figures
+marked as estimates rest on the register files' typical-only Liberty.
 
 | Target | Specification | Measured | Run | Status |
 |---|---|---|---|---|
-| Standard cells | about 50,000 | 46,020 synthesized, 51,191 placed, 57,662 routed (PENDING_LINES 40), taps aside | s08 | met |
-| Macros | 17 | 17 | s08 | met |
-| Floorplan utilization, cells and macros over the core | 52% | 51.93% (56.56% after routing, not a target) | s08 | met |
-| Aspect ratio, east-west to north-south | 1.4 | 1.399 (187.0 x 133.65 um die) | s08 | met |
-| Setup slack at placement, SS, ideal clocks | lclk at least -47 ps, mclk -62 ps, hclk -200 ps | +44.4 / +324.8 / +840.3 ps | r04 | met |
-| Setup and hold at SS, TT and FF, func and shift, extracted, 5% OCV | 0 ps or better | setup +48.1 ps, hold +11.3 ps | s08 | met |
-| Router violations, DRC, LVS | none | 0, pass, pass | s08 | met |
-| Clock insertion delay, latest register | at most 350 ps | 224 / 208 / 94 ps at SS (lclk / mclk / hclk) | s08 | met |
-| Clock skew, offset groups aside, at SS, TT and FF | at most 80 ps | at most 15.4 / 10.3 / 3.1 ps | s08 | met |
-| Scheduled offsets on the routed tree at SS, TT and FF | within 15 ps of each target (44 / 38 / 0 / 20 ps) | worst miss 12.7 ps (flit store and staging write at FF) | s08 | met |
-| Hold-buffer area | under 10% of cell area | 4.52% | s08 | met |
-| SLVT share of cells | at most 25% | 1.31% | s08 | met |
-| Static IR drop per rail | at most 3% | 2.24% on VDD and VSS, fed at every M7 strap crossing with M8 | s08 | met |
-| Scan shift through all 16 chains | every bit out as shifted in | 12,706 flip-flops, pass | s08 | met |
-| No control output unknown after reset, four states | none | none | s08 | met |
-| lclk beats per cycle, sustained writes | 1000 per mille | 1000 | s08 (workload run) | met |
-| mclk lines per cycle while lines are queued | 1000 per mille | 1000 | s08 (workload run) | met |
-| First command into the mclk crossing after the last beat | at most 8 lclk cycles | 4 (workload run, worst of spaced writes and header-dense shapes) | testbench | met |
-| Mutants caught | 26 of 30, 14 of 20 in control logic | 27 of 30, 18 of 20 | s08 | met |
-| Power in the workload, TT | no limit | 145.8 mW, of which macros 120.0 mW | s08 | reported |
+| Standard cells | about 50,000 | 46,187 synthesized, 57,409 routed (PENDING_LINES 40), taps aside | s09 | met |
+| Macros | 17 | 17 | s09 | met |
+| Die area (goal) | at most 25,000 um2 | 24,993 um2 (187.0 x 133.65 um, fixed) | s09 | met |
+| Floorplan utilization, cells and macros over the core | 52%, within a point | 51.98% (56.51% after routing, not a target) | s09 | met |
+| Aspect ratio, east-west to north-south | 1.4 | 1.399 | s09 | met |
+| Pins | every pin where the pin plan puts it | 2,372 pins, none moved (floorplan check) | r05 | met |
+| Setup slack at placement, SS, ideal clocks | lclk at least -47 ps, mclk -62 ps, hclk -200 ps | -23.6 / +303.4 / +865.3 ps | r05 | met |
+| Setup and hold at SS, TT and FF, func and shift, extracted, 5% OCV | 0 ps or better | setup +33.8 ps, hold +10.4 ps | s09 | met |
+| Router violations, DRC, LVS | none | 0, pass, pass | s09 | met |
+| Clock insertion delay, latest register | at most 350 ps | 215 / 193 / 91 ps at SS (lclk / mclk / hclk) | s09 | met |
+| Clock skew, offset groups aside, at SS, TT and FF | at most 80 ps | at most 21.1 / 11.9 / 3.0 ps | s09 | met |
+| Scheduled offsets on the routed tree at SS, TT and FF | within 15 ps of each target (21 / 20 / 0 / 20 ps), at least 5 ps inside | worst miss 6.4 ps, least margin 8.6 ps | s09 | met |
+| Gray pointer spread at the first synchronizer stage | under the 470 ps bound | at most 66.0 ps (SS) | s09 | met |
+| Hold-buffer area | under 10% of cell area | 4.64% | s09 | met |
+| SLVT share of cells | at most 25% | 1.84% | s09 | met |
+| Static IR drop per rail (estimate) | at most 3% | 2.21% on VDD and VSS, fed at every M7 strap crossing with M8 | s09 | met |
+| Scan shift through all 16 chains | every bit out as shifted in | 12,705 flip-flops, pass | s09 | met |
+| No control output unknown after reset, four states | none | none | s09 | met |
+| lclk beats per cycle, sustained writes | 1000 per mille | 1000 | s09 (workload run) | met |
+| mclk lines per cycle while lines are queued | 1000 per mille | 1000 | s09 (workload run) | met |
+| First line after the last beat, at the command FIFO write | at most 8 lclk cycles | 4 (workload and dense runs) | s09 | met |
+| Mutants caught | 26 of 30, 14 of 20 in control logic | 27 of 30, 18 of 20 | s09 | met |
+| Power in the workload, TT (estimate) | no limit | 144.2 mW, of which macros 119.9 mW | s09 | reported |
 
 Scan is stitched into 16 chains (11 on lclk, 4 on mclk, 1 on hclk), and the
 placed netlist is proved equal to the RTL with scan_en held at 0.
@@ -94,10 +104,11 @@ Other targets:
 | `make layout` | through the merged GDS |
 | `make views` | the hand-off views (GDS, LEF, Liberty per corner, netlist, SPEF per corner, SDC per mode) in `build/views/` |
 | `make pointer-spread` | the spread of each Gray pointer's bits at its first synchronizer stage on the routed layout, at SS, TT and FF, against the pointer's maximum delay; `make pointer-spread-bad` shows it failing on a bound below the spread |
-| `make checks` | the project's own target checks: utilization, hold-buffer area, SLVT share, clock insertion, skew and offsets at every corner, scan shift through every chain, four-state reset check |
+| `make rr-band` | the routed length of the read-return nets by layer and a picture of the band |
+| `make checks` | the project's own target checks: utilization, hold-buffer area (with the buffers by endpoint class), SLVT share, clock insertion, skew and offsets at every corner with a 5 ps margin, scan shift through every chain, four-state reset check |
 | `make checks-bad` | each own check on its bad input, which it must fail |
 | `make pictures` | the layout pictures of the documents, from the routed and placed DEF |
-| `make signoff` | the block from a clean checkout through the whole sign-off and the project's own target scripts, about 55 minutes |
+| `make signoff` | the block from a clean checkout through the whole sign-off, the worst paths of each mode, the project's own target checks, the pointer spread and the rr\_ band, about 55 minutes; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
 
 The layout runs keep their checkpoints in `build/`, which may be a link to a
 folder outside the checkout. A stage runs again when the content of any of its
@@ -112,7 +123,7 @@ inputs changes, the kit's views included, and stops if one can't be read.
 - SymbiYosys with Yices and ABC for the formal proofs.
 - Verilator, OpenROAD with OpenSTA, KLayout, the ASAP7 platform of
   OpenROAD-flow-scripts (`$FLOW_HOME`), Rumur (Debian package `rumur`) for
-  the protocol models, and ImageMagick's `convert` for `make pictures`.
+  the protocol models, and ImageMagick's `convert` for `make pictures` and `make rr-band`.
 
 ## Documents
 
