@@ -39,3 +39,29 @@ to s07 (MD5 079ad8e2...), and the whole target took 43 minutes.
 Every figure equals s07's. The record check compared them with the recorded
 figures of s05 and passed. Not run in this record: the hand-off views, which
 r04 built on the same layout.
+
+Worst paths
+-----------
+
+The three worst setup and hold paths of each mode over SS, TT and FF, read
+after the run from its timing reports with ``flow/worst_paths.py``:
+
+.. code-block:: text
+
+   func   setup  SS    48.1 ps  u_extractor.request_addr[25]         u_hazard.entry[33].pending[0]
+   func   setup  SS    49.0 ps  u_extractor.request_addr[25]         u_hazard.entry[18].pending[1]
+   func   setup  SS    49.0 ps  u_extractor.request_addr[25]         u_hazard.entry[34].pending[1]
+   func   hold   FF    11.3 ps  u_hazard.queue[14].ready             u_hazard.queue_valid[15]
+   func   hold   FF    11.9 ps  u_cmd_cdc.g_cmd_word[15].word[24]    u_cmd_cdc.g_cmd_word[8].word[24]
+   func   hold   FF    12.2 ps  u_hazard.issue_head[0]               u_hazard.issue_head[1]
+   shift  setup  SS   282.5 ps  u_cmd_cdc.g_cmd_word[3].word[1]      u_cmd_cdc.cmd_rd_gray[3]
+   shift  setup  SS   292.4 ps  u_cmd_cdc.g_cmd_word[3].word[1]      u_cmd_cdc.cmd_rd_gray[2]
+   shift  setup  SS   319.7 ps  u_cmd_cdc.g_cmd_word[3].word[1]      u_cmd_cdc.cmd_rd_bin[3]
+   shift  hold   FF    11.3 ps  u_hazard.queue[14].ready             u_hazard.queue_valid[15]
+   shift  hold   FF    11.9 ps  u_cmd_cdc.g_cmd_word[15].word[24]    u_cmd_cdc.g_cmd_word[8].word[24]
+   shift  hold   FF    12.2 ps  u_hazard.issue_head[0]               u_hazard.issue_head[1]
+
+The critical path is the hazard tracker's lookup: a request address compared
+with the table entries, into an entry's pending count. The worst hold paths
+of both modes end on scan inputs of the hazard tracker's and the command
+FIFO's registers at FF.

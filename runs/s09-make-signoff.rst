@@ -59,6 +59,26 @@ sign-off command's constraint audit alone ran for 39 of them.
      - 4.52%
      - 4.64%
 
+The project's checks ran on the same layout after the sign-off command:
+
+.. code-block:: text
+
+   FIGURE utilization_pct 51.98
+   FIGURE hold_buffer_pct 4.64
+   FIGURE slvt_cell_pct 1.84
+   clock_tree: SS  lclk  insertion  214.8 ps, skew  21.1 ps over  8496 sinks, mean  201.3 ps
+   clock_tree: SS  mclk  insertion  192.8 ps, skew  11.9 ps over  3649 sinks, mean  187.2 ps
+   clock_tree: SS  hclk  insertion   91.1 ps, skew   3.0 ps over   465 sinks, mean   89.5 ps
+   clock_tree: SS  requests       lclk   130 pins, mean  174.9 ps, spread   4.4 ps, offset   26.4 ps, target 20, miss    6.4, margin   8.6
+   clock_tree: PASS
+   scan_shift: PASS in 143 s
+   xprop: 6447 samples, 0 unknown
+   checks: all passed
+
+The offsets at every corner, the hold buffers by class and the pointer
+spreads of this layout are in the record of r05, which the run repeated line
+for line.
+
 Power, the IR drop and every path through a register file rest on the
 register files' typical-only Liberty and are estimates. The IR analysis drew
 each macro's power from that Liberty in the workload, 7.85 mW for each
@@ -93,9 +113,9 @@ delay, through the port buffer and the link-layer credit count's adder chain
 against 1,067.3 ps required. In s08 it was the hazard tracker's lookup, from
 u_extractor.request_addr[25] to a table entry's pending count (+48.1 ps), which
 is now above +37.2 ps. In shift mode the worst setup paths are the Gray
-pointers, under their 470 ps bound. The worst hold paths of both modes are the
-same register-to-register paths at FF, from counters into the register
-snapshots.
+pointers, under their 470 ps bound. The worst hold paths of both modes are
+the same chain steps at FF: each ends on the scan input of the next flip-flop
+of its chain, here counter bits and the register snapshots that copy them.
 
 The two report scripts that the run added were each seen to fail once on a
 bad input: the rr\_ band report on a DEF without the pass-through registers,
