@@ -290,3 +290,13 @@ run that decided something.
      - 0 (drc and routing pass)
      - 57,409
      - 8,997
+   * - s10
+     - make signoff of commit 63ec201 from a clean clone, the layout of r05, record compared
+     - whole sign-off, both modes, SS, TT and FF, and the project's checks, passed
+     - +33.8 (setup, worst of all modes and corners)
+     - 0
+     - +10.4
+     - 0
+     - 0 (drc and routing pass)
+     - 57,409
+     - 8,997

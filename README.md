@@ -25,7 +25,9 @@ clean checkout through GDS, the sign-off command gave SIGNOFF PASS with 28
 checks, timing both modes at SS, TT and FF, with the die-area goal met (run
 s09), and every one of the project's own target checks passed on the same
 layout (r05). No item is open, so there is no `signoff/pending` file. s09
-recorded its figures in `runs/signoff.csv`, and later runs compare with them.
+recorded its figures in `runs/signoff.csv`, and run s10 repeated the whole
+target at commit 63ec201 with those figures compared (SIGNOFF PASS, 29
+checks, the same routed layout).
 
 Since s08 the block has a fixed outline and a designed pin plan, offsets that
 keep at least 8.6 ps inside their 15 ps window at every corner, a bound on the
