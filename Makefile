@@ -6,6 +6,7 @@ include tools/tools.mk
 -include mk/formal.mk
 -include flow/flow.mk
 -include mk/checks.mk
+-include mk/handoff.mk
 
 SIGNOFF_CONFIG = signoff/fup.toml
 SIGNOFF_OUT = build/signoff-runs

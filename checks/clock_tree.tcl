@@ -13,6 +13,7 @@ set corners [input CLOCK_TREE_CORNERS]
 set table_file [input CLOCK_TREE_OFFSETS]
 set work_dir [input CLOCK_TREE_WORK]
 set measured_file [input CLOCK_TREE_MEASURED]
+set clocks_file [input CLOCK_TREE_CLOCKS_TABLE]
 set insertion_limit [input CLOCK_TREE_INSERTION_LIMIT]
 set skew_limit [input CLOCK_TREE_SKEW_LIMIT]
 set offset_limit [input CLOCK_TREE_OFFSET_LIMIT]
@@ -83,6 +84,10 @@ proc mean {values} {
 }
 
 # Judge insertion delay and skew per clock
+# The table gives the arrivals of the plain sinks, outside every offset group, for balancing the
+# chip's trees, and the insertion delay over all sinks.
+set clocks_out [open $clocks_file w]
+puts $clocks_out [join {clock corner sinks min_ps mean_ps max_ps skew_ps insertion_ps} "\t"]
 foreach corner $corners {
   set result [dict get $measured $corner]
   dict for {clock sinks} [dict get $result clocks] {
@@ -94,6 +99,13 @@ foreach corner $corners {
     dict set means $corner $clock $clock_mean
     puts [format "clock_tree: %-3s %-5s insertion %6.1f ps, skew %5.1f ps over %5d sinks, mean %6.1f ps" \
       $corner $clock $insertion $skew [llength $plain] $clock_mean]
+    if {[llength $plain]} {
+      puts $clocks_out [join [list $clock $corner [llength $plain] [format %.1f [tcl::mathfunc::min {*}$plain]] \
+        [format %.1f $clock_mean] [format %.1f [tcl::mathfunc::max {*}$plain]] [format %.1f $skew] \
+        [format %.1f $insertion]] "\t"]
+    } else {
+      lappend faults "$clock has no sink outside the offset groups at $corner"
+    }
     if {$insertion > $insertion_limit} {
       lappend faults [format "%s insertion delay at %s is %.1f ps, above %s ps" $clock $corner $insertion $insertion_limit]
     }
@@ -102,6 +114,9 @@ foreach corner $corners {
     }
   }
 }
+
+close $clocks_out
+puts "clock_tree: arrivals per clock written to $clocks_file"
 
 # Judge each group against its target
 # The offset is the clock's mean arrival outside all groups less the group's mean arrival, so a

@@ -153,31 +153,6 @@ gds: eco
 
 layout: gds
 
-# Hand-off views
-# Liberty and SPEF for each corner, each from a session with that corner alone, and the SDC of
-# both modes as read on the routed tree.
-VIEWS_DIR = build/views
-VIEW_CORNERS = slow:_SS_ typical:_TT_ fast:_FF_
-export VIEWS_DIR
-
-.PHONY: views
-views: gds
-	@mkdir -p $(VIEWS_DIR) $(FLOW_DIR)/logs
-	@for entry in $(VIEW_CORNERS); do \
-	  corner=$${entry%%:*}; tag=$${entry#*:}; \
-	  echo "views: $$corner Liberty and SPEF, log in $(FLOW_DIR)/logs/views_$$corner.log"; \
-	  VIEW_CORNER=$$corner VIEW_LIB_TAG=$$tag $(PNR) flow/views.tcl > $(FLOW_DIR)/logs/views_$$corner.log 2>&1 \
-	    || { tail -n 20 $(FLOW_DIR)/logs/views_$$corner.log; exit 1; }; \
-	done
-	@for mode in func shift; do \
-	  echo "views: $$mode constraints, log in $(FLOW_DIR)/logs/views_$$mode.log"; \
-	  VIEW_CORNER=slow VIEW_LIB_TAG=_SS_ VIEW_MODE=$$mode $(PNR) flow/views.tcl > $(FLOW_DIR)/logs/views_$$mode.log 2>&1 \
-	    || { tail -n 20 $(FLOW_DIR)/logs/views_$$mode.log; exit 1; }; \
-	done
-	cp $(ROUTED_GDS) $(VIEWS_DIR)/fup.gds
-	@ls $(VIEWS_DIR)
-	@echo "views: written to $(VIEWS_DIR)"
-
 # Bit spread of the Gray pointers on the routed layout
 # Each corner is timed in a session of its own. Every corner runs, so that one call shows all
 # that fails, and the target fails if any corner does.

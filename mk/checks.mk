@@ -123,6 +123,7 @@ CLOCK_TREE_SPEF ?=
 CLOCK_TREE_PARASITICS ?= $(if $(CLOCK_TREE_SPEF),spef,extract)
 CLOCK_TREE_DIR ?= $(CHECKS_DIR)/clock_tree
 CLOCK_TREE_MEASURED ?= $(CHECKS_DIR)/clock_offsets_measured.tsv
+CLOCK_TREE_CLOCKS_TABLE ?= $(CHECKS_DIR)/clock_arrivals.tsv
 
 check-clock-tree: export CLOCK_TREE_DEF = $(CHECK_DEF)
 check-clock-tree: export CLOCK_TREE_OFFSETS = $(CHECK_OFFSETS)
@@ -137,6 +138,7 @@ check-clock-tree: export CLOCK_TREE_SPEF := $(CLOCK_TREE_SPEF)
 check-clock-tree: export CLOCK_TREE_RCX_RULES = $(PLATFORM_DIR)/rcx_patterns.rules
 check-clock-tree: export CLOCK_TREE_WORK = $(CLOCK_TREE_DIR)
 check-clock-tree: export CLOCK_TREE_MEASURED := $(CLOCK_TREE_MEASURED)
+check-clock-tree: export CLOCK_TREE_CLOCKS_TABLE := $(CLOCK_TREE_CLOCKS_TABLE)
 check-clock-tree: export CLOCK_TREE_INSERTION_LIMIT := $(CLOCK_TREE_INSERTION_LIMIT)
 check-clock-tree: export CLOCK_TREE_SKEW_LIMIT := $(CLOCK_TREE_SKEW_LIMIT)
 check-clock-tree: export CLOCK_TREE_OFFSET_LIMIT := $(CLOCK_TREE_OFFSET_LIMIT)
@@ -149,11 +151,11 @@ check-clock-tree:
 # Each group must then miss at SS, so that the case means something even while some targets
 # are missed at other corners.
 CLOCK_TREE_BAD = CHECK_OFFSETS=$(CHECKS_DIR)/clock_tree_bad/offsets.tsv CLOCK_TREE_DIR=$(CHECKS_DIR)/clock_tree_bad \
-  CLOCK_TREE_MEASURED=$(CHECKS_DIR)/clock_tree_bad/measured.tsv
+  CLOCK_TREE_MEASURED=$(CHECKS_DIR)/clock_tree_bad/measured.tsv CLOCK_TREE_CLOCKS_TABLE=$(CHECKS_DIR)/clock_tree_bad/clocks.tsv
 
 # A margin of 14.9 ps, which leaves a group almost no room to miss its target
 CLOCK_TREE_NARROW = CLOCK_TREE_OFFSET_MARGIN=14.9 CLOCK_TREE_DIR=$(CHECKS_DIR)/clock_tree_narrow \
-  CLOCK_TREE_MEASURED=$(CHECKS_DIR)/clock_tree_narrow/measured.tsv
+  CLOCK_TREE_MEASURED=$(CHECKS_DIR)/clock_tree_narrow/measured.tsv CLOCK_TREE_CLOCKS_TABLE=$(CHECKS_DIR)/clock_tree_narrow/clocks.tsv
 
 check-clock-tree-bad:
 	@mkdir -p $(CHECKS_DIR)/clock_tree_bad
@@ -209,9 +211,50 @@ check-xprop-bad:
 	fi
 	$(call expect_failure,xprop,$(XPROP_BAD),xprop: lk_credit_return is x)
 
+# Hand-off package
+# The package is read back as a chip would read it.
+HANDOFF_DIR ?= build/handoff
+HANDOFF_CHECK_WORK ?= $(CHECKS_DIR)/handoff
+HANDOFF_SESSIONS ?= 6
+HANDOFF_TIMEOUT ?= 900
+HANDOFF_CHECK_THREADS ?= 4
+
+.PHONY: check-handoff check-handoff-bad
+check-handoff:
+	@python3 checks/handoff.py --package $(HANDOFF_DIR) --work $(HANDOFF_CHECK_WORK) --offsets $(CHECK_OFFSETS) \
+	  --libs-ss "$(CHECK_LIBS_SS)" --libs-tt "$(CHECK_LIBS_TT)" --libs-ff "$(CHECK_LIBS_FF)" \
+	  --timer "$(CHECK_TIMER)" --threads $(THREADS) --sessions $(HANDOFF_SESSIONS) \
+	  --timeout $(HANDOFF_TIMEOUT)
+
+# Damaged copies of the package
+# Each copy links every file of the package and replaces one: the LEF without lk_flit_last, and
+# the functional constraints with a budget on a port that does not exist.
+HANDOFF_BAD = $(CHECKS_DIR)/handoff_bad
+HANDOFF_SOURCE = $(abspath $(HANDOFF_DIR))
+HANDOFF_DROP_PIN = HANDOFF_DIR=$(HANDOFF_BAD)/drop_pin HANDOFF_CHECK_WORK=$(HANDOFF_BAD)/drop_pin_work
+HANDOFF_UNDEFINED_PORT = HANDOFF_DIR=$(HANDOFF_BAD)/undefined_port HANDOFF_CHECK_WORK=$(HANDOFF_BAD)/undefined_port_work
+
+check-handoff-bad:
+	@[ -d $(HANDOFF_SOURCE) ] || { echo "check-handoff-bad: there is no package in $(HANDOFF_SOURCE)"; exit 1; }
+	@for case in drop_pin undefined_port; do \
+	  rm -rf $(HANDOFF_BAD)/$$case && mkdir -p $(HANDOFF_BAD)/$$case && \
+	  ln -s $(HANDOFF_SOURCE)/* $(HANDOFF_BAD)/$$case/ || exit 1; \
+	done
+	@rm $(HANDOFF_BAD)/drop_pin/fup.lef
+	@sed -f tests/cases/handoff_drop_pin.sed $(HANDOFF_SOURCE)/fup.lef > $(HANDOFF_BAD)/drop_pin/fup.lef
+	@rm $(HANDOFF_BAD)/undefined_port/fup_func.sdc
+	@sed -f tests/cases/handoff_undefined_port.sed $(HANDOFF_SOURCE)/fup_func.sdc \
+	  > $(HANDOFF_BAD)/undefined_port/fup_func.sdc
+	@if cmp -s $(HANDOFF_SOURCE)/fup.lef $(HANDOFF_BAD)/drop_pin/fup.lef; then \
+	  echo "check-handoff-bad: pin lk_flit_last was not found, nothing was removed"; exit 1; \
+	fi
+	$(call expect_failure,handoff,$(HANDOFF_DROP_PIN),^handoff: FAIL pin lk_flit_last missing from fup.lef$$)
+	$(call expect_failure,handoff,$(HANDOFF_UNDEFINED_PORT),^handoff: FAIL sdc func (ss|tt|ff): \[WARNING STA-0366\] port .lk_flit_pause. not found)
+
 # Full sign-off
 # The block is rebuilt from the committed sources through the layout, then judged by the
-# sign-off command and by the checks above. The checks run even when the command fails, so that
+# sign-off command at its release bars and by the checks above, and the hand-off package is
+# built and read back. The checks run even when the command fails, so that
 # one run shows all that is left, and only SIGNOFF PASS with every check passing passes.
 SIGNOFF_CONFIG ?= signoff/fup.toml
 SIGNOFF_OUT ?= build/signoff-runs
@@ -234,7 +277,7 @@ signoff:
 	@mkdir -p $(CHECKS_DIR)
 	@failed=""; \
 	if $(CHECKS_MAKE) layout; then \
-	  signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) --out $(SIGNOFF_RUN_DIR) 2>&1 | tee $(CHECKS_DIR)/signoff.log; \
+	  signoff run $(SIGNOFF_CONFIG) --release $(SIGNOFF_ARGS) --out $(SIGNOFF_RUN_DIR) 2>&1 | tee $(CHECKS_DIR)/signoff.log; \
 	  verdict=$$(grep -E '^SIGNOFF [A-Z]+' $(CHECKS_DIR)/signoff.log | tail -n 1); \
 	  echo "signoff: the command gave '$$verdict'"; \
 	  echo "$$verdict" | grep -q -E '^SIGNOFF PASS( |$$)' || failed="$$failed sign-off"; \
@@ -244,6 +287,13 @@ signoff:
 	  $(CHECKS_MAKE) checks || failed="$$failed checks"; \
 	  $(CHECKS_MAKE) pointer-spread || failed="$$failed pointer-spread"; \
 	  $(CHECKS_MAKE) rr-band || failed="$$failed rr-band"; \
+	  if $(CHECKS_MAKE) handoff; then \
+	    $(CHECKS_MAKE) check-handoff THREADS=$(HANDOFF_CHECK_THREADS) || failed="$$failed check-handoff"; \
+	    $(CHECKS_MAKE) check-handoff-bad THREADS=$(HANDOFF_CHECK_THREADS) || failed="$$failed check-handoff-bad"; \
+	    $(CHECKS_MAKE) chain-map-bad || failed="$$failed chain-map-bad"; \
+	  else \
+	    failed="$$failed handoff"; \
+	  fi; \
 	else \
 	  failed=" layout"; \
 	fi; \

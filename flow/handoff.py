@@ -1,0 +1,138 @@
+#!/usr/bin/env python3
+# Hand-off package notes and manifest
+
+import argparse
+import hashlib
+import os
+import subprocess
+import sys
+
+# File, what it holds, the script that wrote it
+CONTENTS = [
+    ("fup.gds", "Layout for chip assembly, DRC and LVS; the register files are empty cells", "flow/gds.py"),
+    ("fup.lef", "Abstract with the fixed pins and obstructions", "flow/handoff.tcl"),
+    ("fup.v", "Gate-level netlist with scan, without taps, fill and decaps", "flow/handoff.tcl"),
+    ("fup_lvs.v", "Gate-level netlist with every cell and the supply connections, for LVS", "flow/handoff.tcl"),
+    ("fup.def", "Routed layout", "flow/eco.tcl"),
+    ("fup.odb", "Routed layout database", "flow/eco.tcl"),
+    ("fup_ss.spef", "Parasitics, SS", "flow/handoff.tcl"),
+    ("fup_tt.spef", "Parasitics, TT", "flow/handoff.tcl"),
+    ("fup_ff.spef", "Parasitics, FF", "flow/handoff.tcl"),
+    ("fup_func_ss.lib", "Timing view, func mode, SS", "flow/handoff.tcl"),
+    ("fup_func_tt.lib", "Timing view, func mode, TT", "flow/handoff.tcl"),
+    ("fup_func_ff.lib", "Timing view, func mode, FF", "flow/handoff.tcl"),
+    ("fup_shift_ss.lib", "Timing view, shift mode (scan_en at 1), SS", "flow/handoff.tcl"),
+    ("fup_shift_tt.lib", "Timing view, shift mode (scan_en at 1), TT", "flow/handoff.tcl"),
+    ("fup_shift_ff.lib", "Timing view, shift mode (scan_en at 1), FF", "flow/handoff.tcl"),
+    ("fup_func.sdc", "Constraints of the func mode, standalone", "flow/handoff.tcl"),
+    ("fup_shift.sdc", "Constraints of the shift mode, standalone", "flow/handoff.tcl"),
+    ("fup_offsets.tsv", "Offset groups with arrivals and offsets measured at SS, TT and FF", "checks/clock_tree.tcl"),
+    ("fup_clocks.tsv", "Clock arrivals, skew and insertion delay per clock at SS, TT and FF", "checks/clock_tree.tcl"),
+    ("fup_scan_chains.txt", "Scan chain map: order, length and polarity of each chain", "flow/chain_map.py"),
+]
+
+COMMENT = {".lib": ("/* ", " */"), ".v": ("// ", ""), ".spef": ("// ", ""), ".lef": ("# ", ""),
+           ".def": ("# ", ""), ".sdc": ("# ", ""), ".tsv": ("# ", "")}
+
+README = """Damavand-FUP hand-off package
+=============================
+
+This folder holds the views of one fup block, built by make handoff from the routed
+database at commit {commit}. The integration notes of Damavand-FUP describe the block
+and tell you how to use each view (section Hand-off views). MANIFEST.tsv gives the
+checksum of every file.
+
+Files
+-----
+
+{table}
+
+Derates
+-------
+
+The Liberty views carry the block's own derates: 5% on-chip variation on every cell
+and net delay inside the block, and 10% on the register files, whose Liberty is
+typical only. You must not derate the block's arcs again. After your chip-wide
+set_timing_derate, give the block's cell a derate of 1.0 (shown for the SS func
+view):
+
+    set_timing_derate -cell_delay -early 1.0 [get_lib_cells fup_func_ss/fup]
+    set_timing_derate -cell_delay -late 1.0 [get_lib_cells fup_func_ss/fup]
+
+Wires outside the block keep your own derate. With the netlist and SPEF in flat
+timing, read fup_func.sdc or fup_shift.sdc, which set the same derates inside the
+block.
+
+Corners and modes
+-----------------
+
+SS, TT and FF are the ASAP7 corners of the same names. The kit has one extraction
+rule set, so the three SPEF files hold the same parasitics. In func mode scan_en
+is held at 0 and the scan ports are not timed. In shift mode scan_en is held at 1,
+every clock runs at 100 MHz and the scan ports are timed.
+"""
+
+
+def sha256(path):
+    digest = hashlib.sha256()
+    with open(path, "rb") as data:
+        for block in iter(lambda: data.read(1 << 20), b""):
+            digest.update(block)
+    return digest.hexdigest()
+
+
+def stamp(path, line):
+    start, end = COMMENT[os.path.splitext(path)[1]]
+    with open(path, "rb") as data:
+        body = data.read()
+    with open(path, "wb") as data:
+        data.write(f"{start}{line}{end}\n".encode())
+        data.write(body)
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("package")
+    args = parser.parse_args()
+
+    commit = subprocess.run(["git", "rev-parse", "HEAD"], capture_output=True, text=True).stdout.strip()
+    changes = subprocess.run(["git", "status", "--porcelain"], capture_output=True, text=True).stdout.strip()
+    if len(commit) != 40:
+        print("handoff: FAIL, the commit can't be read")
+        sys.exit(1)
+    state = "with uncommitted changes" if changes else "clean"
+
+    # Mark each text file with its origin
+    missing = [name for name, _, _ in CONTENTS if not os.path.isfile(os.path.join(args.package, name))]
+    if missing:
+        print(f"handoff: FAIL, the package lacks {', '.join(missing)}")
+        sys.exit(1)
+    for name, what, script in CONTENTS:
+        if os.path.splitext(name)[1] in COMMENT:
+            stamp(os.path.join(args.package, name),
+                  f"Damavand-FUP hand-off, {name}: {what}. Written by {script} (make handoff) "
+                  f"at commit {commit}, work tree {state}.")
+
+    # Write the notes
+    width = max(len(name) for name, _, _ in CONTENTS)
+    table = "\n".join(f"{name:<{width}}  {what}" for name, what, _ in CONTENTS)
+    with open(os.path.join(args.package, "README.txt"), "w") as readme:
+        readme.write(README.format(commit=commit, table=table))
+
+    # Write the manifest
+    rows = []
+    for name, _, script in CONTENTS + [("README.txt", "", "flow/handoff.py")]:
+        path = os.path.join(args.package, name)
+        rows.append("\t".join([name, str(os.path.getsize(path)), sha256(path), script]))
+    with open(os.path.join(args.package, "MANIFEST.tsv"), "w") as manifest:
+        manifest.write("# Damavand-FUP hand-off package, written by flow/handoff.py (make handoff)\n")
+        manifest.write(f"# commit {commit}\n")
+        manifest.write(f"# work tree {state}\n")
+        manifest.write("file\tbytes\tsha256\tgenerator\n")
+        manifest.write("\n".join(rows) + "\n")
+    print(f"handoff: {len(rows)} files listed in {os.path.join(args.package, 'MANIFEST.tsv')}, commit {commit[:12]}, "
+          f"work tree {state}")
+
+
+if __name__ == "__main__":
+    main()

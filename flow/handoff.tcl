@@ -1,0 +1,64 @@
+# Hand-off views
+
+set flow_dir $::env(FLOW_DIR)
+set package $::env(HANDOFF_DIR)
+set step $::env(HANDOFF_STEP)
+set corner $::env(HANDOFF_CORNER)
+set_thread_count $::env(THREADS)
+
+# Read the kit at one corner
+# Each corner is read in a session of its own. With several corners loaded, the fast view would
+# take the slow clock-to-output and hide hold misses at the top level.
+read_lef $::env(TECH_LEF)
+foreach lef [concat $::env(CELL_LEF_FILES) $::env(MACRO_LEF_FILES)] {
+  read_lef $lef
+}
+foreach lib [concat [string map [list _SS_ $::env(HANDOFF_LIB_TAG)] $::env(SS_LIB_FILES)] $::env(MACRO_LIB_FILES)] {
+  read_liberty $lib
+}
+read_db $flow_dir/eco.odb
+set ::clock_tree_built 1
+
+# Write the abstract and both netlists
+# Taps, fill and decaps carry no logic and have no Liberty, so the timing netlist leaves them
+# out. The netlist for LVS keeps them, with the supply connections.
+if {$step eq "layout"} {
+  write_abstract_lef -bloat_occupied_layers $package/fup.lef
+  set physical {}
+  foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+      if {[$master getType] in {CORE_SPACER CORE_WELLTAP}} {
+        lappend physical [$master getName]
+      }
+    }
+  }
+  write_verilog -remove_cells $physical $package/fup.v
+  write_verilog -include_pwr_gnd $package/fup_lvs.v
+  exit
+}
+
+# Read the parasitics
+set spef $package/fup_$corner.spef
+read_spef $spef
+
+# Write a mode's constraints as read on the routed tree
+# The port budgets take their reference pin from the clock arrivals, so the parasitics come
+# first.
+set mode $::env(HANDOFF_MODE)
+if {$step eq "sdc"} {
+  read_sdc constraints/fup_$mode.sdc
+  write_sdc $package/fup_$mode.sdc
+  exit
+}
+
+# Read the constraints without port drivers
+# A driving cell on the clock ports would be counted into every arc of the timing model, so
+# set_driving_cell is read as a no-op for the Liberty view. The derates stay in, so the view
+# carries the block's 5% OCV and 10% on the register files.
+proc set_driving_cell {args} {}
+read_sdc constraints/fup_$mode.sdc
+
+# Write the timing model
+write_timing_model -library_name fup_${mode}_$corner -cell_name fup $package/fup_${mode}_$corner.lib
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1

@@ -104,13 +104,14 @@ Other targets:
 | `make pin-plan` | writes the pin plan (`flow/pin_plan.tsv`) anew from the pins script, after a deliberate change of pins or macros |
 | `make route` | through detailed routing |
 | `make layout` | through the merged GDS |
-| `make views` | the hand-off views (GDS, LEF, Liberty per corner, netlist, SPEF per corner, SDC per mode) in `build/views/` |
+| `make handoff` | the hand-off package in `build/handoff/`: GDS, LEF, netlists, routed DEF and database, SPEF per corner, Liberty per mode and corner, standalone SDC per mode, measured offset and clock tables, scan chain map, manifest (about 5 minutes) |
+| `make check-handoff` | reads the package back: pins of LEF, netlist and Liberty, each SDC on the netlist with each SPEF, each Liberty view in a one-cell harness with the derate rule, offset and clock tables, manifest; `make check-handoff-bad` shows it failing on a missing pin and on an SDC that names a missing port, and `make chain-map-bad` the chain map failing on a broken chain |
 | `make pointer-spread` | the spread of each Gray pointer's bits at its first synchronizer stage on the routed layout, at SS, TT and FF, against the pointer's maximum delay; `make pointer-spread-bad` shows it failing on a bound below the spread |
 | `make rr-band` | the routed length of the read-return nets by layer and a picture of the band |
 | `make checks` | the project's own target checks: utilization, hold-buffer area (with the buffers by endpoint class), SLVT share, clock insertion, skew and offsets at every corner with a 5 ps margin, scan shift through every chain, four-state reset check |
 | `make checks-bad` | each own check on its bad input, which it must fail |
 | `make pictures` | the layout pictures of the documents, from the routed and placed DEF |
-| `make signoff` | the block from a clean checkout through the whole sign-off, the worst paths of each mode, the project's own target checks, the pointer spread and the rr\_ band, about 55 minutes; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
+| `make signoff` | the block from a clean checkout through the whole sign-off at its release bars (`--release`), the worst paths of each mode, the project's own target checks, the pointer spread, the rr\_ band, and the hand-off package with its check, about 65 minutes; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
 
 The layout runs keep their checkpoints in `build/`, which may be a link to a
 folder outside the checkout. A stage runs again when the content of any of its
