@@ -10,12 +10,11 @@ that review and R12 to R14 from a second reading of the changed plan. R15
 records a change of the architecture's free-entry rule that the hazard tracker
 made as built, with the argument that it is safe. R16 to R27 come from a
 reading of the signed-off block (runs s05 to s08, layout r04) as chip
-integration would receive it. R17 and R24 concern the hand-off package and are
-listed by number only; they are covered with that package.
+integration would receive it.
 
 In the last column a lower-case name such as ``cases`` is a run of the
 top-level testbench (``+test=cases``), and p01 to r05, g02, g03 and s01 to
-s09 are layout and sign-off runs. The message model and the cycle model are the
+s11 are layout and sign-off runs. The message model and the cycle model are the
 Murphi models of the hazard rules, described in the document Hazard protocol
 models. Every fix is in the plan.
 R12 did not hold: the first whole sign-off run times the registers in question.
@@ -199,10 +198,17 @@ R12 did not hold: the first whole sign-off run times the registers in question.
        tracks along it); g02 and g03 (global route against r04's pins);
        die_area_um2 goal in s09
    * - R17
-     - Hand-off views incomplete.
+     - Hand-off views incomplete: Liberty for func alone (scan ports false
+       paths), no routed DEF or measured offset table, and the views were
+       not rebuilt by the signing-off run.
      - Serious
-     - Covered with the hand-off package.
-     - Hand-off package and its check
+     - make handoff builds one package from the routed database: GDS, LEF,
+       both netlists, DEF and database, SPEF per corner, Liberty for func and
+       shift at SS, TT and FF, standalone SDC, the measured offset and clock
+       tables, the chain map traced through the netlist, and a manifest.
+       make signoff builds it and reads it back.
+     - make check-handoff and its damaged packages (a missing pin, an SDC
+       naming a missing port); make chain-map-bad; s11
    * - R18
      - The first-line latency was measured at the mc\_ port less a fixed
        6-mclk crossing maximum, so it read less than the specified quantity
@@ -264,10 +270,15 @@ R12 did not hold: the first whole sign-off run times the registers in question.
        bit to it.
      - make pointer-spread at SS, TT and FF (and its tight-bound case); r05
    * - R24
-     - Liberty views carry the block's derates.
+     - Liberty views carry the block's derates, so a chip that derates the
+       block's arcs counts 5% OCV and the 10% register-file derate twice.
      - Minor
-     - Covered with the hand-off package.
-     - Hand-off package and its check
+     - The views keep the block's derates, and the integration notes and the
+       package's README tell the chip to set the block's cell back to a
+       derate of 1.0, with the two commands that the timer takes.
+     - make check-handoff: in the one-cell harness a 5% chip derate moves
+       slack by up to 21.7 ps, and the two commands restore every slack
+       (0.00 ps); integration notes, Hand-off package
    * - R25
      - The hazard tracker indexed line_ready past entry 39 with a read's
        don't-care entry field (a synthesis warning).

@@ -55,6 +55,150 @@ The mean arrival lies one insertion delay after the clock pin, and the Liberty
 view gives it for each corner, so you must count it when you balance your
 tree against the block.
 
+Clock arrivals
+~~~~~~~~~~~~~~
+
+The table gives the arrival of each clock at the registers of its tree,
+measured from the clock pin on the routed tree with the package's parasitics
+(run s11). The offset groups below are left out of the earliest, mean,
+latest and skew columns, and the insertion delay is that of the latest sink of
+any kind. Balance your tree against the mean, which is the timing reference of
+the port budgets. The same figures are in the package (fup_clocks.tsv).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Corner
+     - Registers
+     - Earliest (ps)
+     - Mean (ps)
+     - Latest (ps)
+     - Skew (ps)
+     - Insertion (ps)
+   * - lclk
+     - SS
+     - 8,496
+     - 193.7
+     - 201.3
+     - 214.8
+     - 21.1
+     - 214.8
+   * - lclk
+     - TT
+     - 8,496
+     - 138.5
+     - 145.7
+     - 156.5
+     - 17.9
+     - 156.5
+   * - lclk
+     - FF
+     - 8,496
+     - 107.7
+     - 114.9
+     - 124.5
+     - 16.7
+     - 124.5
+   * - mclk
+     - SS
+     - 3,649
+     - 180.6
+     - 187.2
+     - 192.5
+     - 11.9
+     - 192.8
+   * - mclk
+     - TT
+     - 3,649
+     - 131.6
+     - 135.3
+     - 139.5
+     - 7.9
+     - 139.5
+   * - mclk
+     - FF
+     - 3,649
+     - 103.9
+     - 106.8
+     - 110.8
+     - 7.0
+     - 110.8
+   * - hclk
+     - SS
+     - 465
+     - 88.1
+     - 89.5
+     - 91.1
+     - 3.0
+     - 91.1
+   * - hclk
+     - TT
+     - 465
+     - 63.1
+     - 64.0
+     - 65.6
+     - 2.6
+     - 65.6
+   * - hclk
+     - FF
+     - 465
+     - 49.2
+     - 50.4
+     - 52.0
+     - 2.8
+     - 52.0
+
+Offset groups
+~~~~~~~~~~~~~
+
+Four groups of internal clock pins are clocked early on purpose, to close the
+register-file and lookup paths. No port register is in a group, so the groups
+do not change the port budgets. You need them for flat timing and for any
+engineering change on the block, which must keep each group within 15 ps of
+its target at every corner. The offset is the clock's mean arrival less the
+group's mean arrival, so a group clocked early has a positive offset. The
+figures below were measured in run s11. The package gives them with
+each group's pin query (fup_offsets.tsv).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Clock
+     - Pins
+     - Target (ps)
+     - Offset SS / TT / FF (ps)
+     - Arrival SS / TT / FF (ps)
+   * - flit_store
+     - lclk
+     - wclk and rclk of the eight flit-store macros
+     - 21
+     - 26.3 / 19.5 / 15.4
+     - 175.0 / 126.1 / 99.6
+   * - staging_write
+     - lclk
+     - wclk of the nine staging and enable macros
+     - 20
+     - 23.6 / 17.9 / 14.1
+     - 177.6 / 127.8 / 100.8
+   * - staging_read
+     - mclk
+     - rclk of the nine staging and enable macros
+     - 0
+     - -1.5 / 1.6 / 3.5
+     - 188.7 / 133.7 / 103.3
+   * - requests
+     - lclk
+     - The 130 request registers of the extractor
+     - 20
+     - 26.4 / 20.7 / 16.8
+     - 174.9 / 125.0 / 98.1
+
+The offsets are built of clock buffers, so they shrink from SS to FF. Each
+target lies between the SS and FF values, and every group keeps at least
+8.6 ps inside its 15 ps window at every corner.
+
 Resets
 ------
 
@@ -66,9 +210,31 @@ block takes a glitch of that width as a reset, so drive both pins from a
 register or a reset controller, and keep them free of glitches. ahb_hresetn
 (west) must be asserted and released synchronously to hclk, as AHB-Lite
 requires. At power-up you must assert all three once, with the clocks running,
-in any order. Later each may be asserted alone at any time. Their effect on the
-link layer, the memory controller and the register bus is given in the
-interface specification, section Resets. For sequencing, note these points:
+in any order. Later each may be asserted alone at any time, with this effect:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset alone
+     - Request paths (lclk and mclk)
+     - Link layer
+     - Register bus
+   * - lrst_n
+     - Both reset, flits and queued requests dropped
+     - Must reset its credit count with the block
+     - Accesses to the lclk and mclk registers get ERROR until both paths
+       are out of reset
+   * - mrst_n
+     - Both reset, flits and queued requests dropped
+     - Untouched. Every held credit is returned afterwards
+     - As for lrst_n
+   * - ahb_hresetn
+     - Untouched
+     - Untouched
+     - Registers return to their reset values
+
+The interface specification gives the exact behaviour in section Resets. For
+sequencing, note these points:
 
 * lrst_n must reset the link layer's credit count together with the block,
   also for a pulse that holds no lclk edge, because the block restarts with all
@@ -86,6 +252,26 @@ interface specification, section Resets. For sequencing, note these points:
   access the lclk and mclk registers only when both bits are 0.
 * ahb_hresetn touches neither request path. A transfer in the first hclk
   cycle after its release is served.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Assertion
+     - Release
+     - Shortest pulse
+   * - lrst_n
+     - Asynchronous
+     - Through two lclk stages inside
+     - 100 ps low
+   * - mrst_n
+     - Asynchronous
+     - Through two mclk stages inside
+     - 100 ps low
+   * - ahb_hresetn
+     - Synchronous to hclk, timed as an AHB input (2.0 ns)
+     - Synchronous to hclk
+     - One hclk cycle low
 
 Each domain takes its own reset input at the first or second clock edge after
 the fall, and the other domain takes it through a synchronizer, so
@@ -218,26 +404,46 @@ scan_en must be held at 0, and scan_out carries nothing then. Note that the
 block is signed off in func and shift modes only. A capture cycle at speed is
 not timed.
 
-.. list-table:: Chain map (stitched netlist of run p06)
+In shift mode every port has 4.0 ns of input and output delay against the mean
+arrival of its clock, and the minimum delays are 0, as in func mode. Hold at
+the scan ports is the boundary risk of shift, so time it at FF with the shift
+view or with fup_shift.sdc in flat timing.
+
+The chain map in the package (fup_scan_chains.txt) is traced through the
+package netlist, so it gives the chains exactly as delivered: for each chain
+its clock, length and polarity at scan_out, then every flip-flop in shift order
+with the polarity of the bit that it holds. The scan flip-flops drive QN alone,
+so each step of a chain inverts, and no inverter lies between the steps. A
+chain of odd length therefore delivers the shifted data inverted at scan_out,
+and one of even length delivers it true.
+
+.. list-table:: Chains of run s11
    :header-rows: 1
 
    * - Chains
      - Clock
      - Flip-flops per chain
-   * - 0 to 10
+     - scan_out
+   * - 0 and 5
      - lclk
-     - 782 or 783
-   * - 11 to 14
+     - 782
+     - True
+   * - 1 to 4, 6 to 10
+     - lclk
+     - 783
+     - Inverted
+   * - 11 to 13
      - mclk
-     - 908 or 909
+     - 908
+     - True
+   * - 14
+     - mclk
+     - 909
+     - Inverted
    * - 15
      - hclk
      - 461
-
-The scan flip-flops drive QN alone, so each step of a chain inverts. A chain
-of odd length delivers the shifted data inverted at scan_out, and one of even
-length delivers it true. The stitching step lists the flip-flops of each chain
-in order (build/flow/scan_chains.txt), which gives the exact lengths.
+     - Inverted
 
 Pins
 ----
@@ -389,7 +595,7 @@ The block's static IR drop is held to 3% of the supply on each rail (21 mV at
 0.7 V), measured from those feed points. The drop of your grid down to the
 feed points adds to it, so your chip-level budget must leave the block its 3%.
 In the sustained write workload the block draws 144.2 mW at the typical
-corner, and the drop is 2.21% on each rail (whole sign-off run s09). Both
+corner, and the drop is 2.21% on each rail (whole sign-off run s11). Both
 figures are estimates, because the register files have typical-only Liberty.
 The analysis counts each macro at the power that Liberty gives in the
 workload, 7.85 mW for each flit-store macro and 6.35 mW for each staging or
@@ -397,55 +603,97 @@ enable macro (119.9 mW in all), where the specification counts 2 and 1.2 mW,
 so the drop is high for the macros. With six feed points a net 50 um apart the
 drop was 22.6%, so the M8 crossings must not be thinned out.
 
-Hand-off views
---------------
+Hand-off package
+----------------
 
-``make views`` builds the views from the routed database and writes them to
-build/views. The routed database and the offset table are handed over beside
-them. Timing views rest on the macros' typical-only Liberty, derated by 10%,
-and their figures for macro paths are estimates. The views were built on the
-routed layout of run r05, each corner's Liberty and SPEF in a session that
-loads that corner alone.
+``make handoff`` builds the package from the routed database into
+build/handoff, and ``make check-handoff`` reads it back. ``make signoff``
+does both after the sign-off command, so the package of a release is the one
+that was signed off. The package has
+its own README.txt and a manifest (MANIFEST.tsv) with the commit and the
+SHA-256 of each file, and every text file names the script that wrote it.
 
 .. list-table::
    :header-rows: 1
 
-   * - View
-     - Corners or modes
+   * - File
      - Use
-   * - GDS
-     - One
+   * - fup.gds
      - Chip assembly, DRC and LVS. The ASAP7 register-file macros have no
        layout, so they appear as empty cells.
-   * - LEF
-     - One
-     - Chip floorplan and routing: outline, pins by edge and layer, and
-       obstructions
-   * - Liberty
-     - SS, TT and FF, one file each
-     - Chip timing with the block as a cell. Each view is written with one
-       corner loaded and without driving cells on the ports, so your drivers
-       are counted once.
-   * - Gate-level netlist
-     - One, with scan
-     - Chip LVS, gate-level simulation, equivalence and flat timing
-   * - SPEF
-     - SS, TT and FF
-     - Flat chip timing, read for the block's instance path
-   * - SDC
-     - func and shift
-     - The block's own constraints. Check that your chip constraints agree
-       with them, and use them for flat timing.
-   * - Routed database
-     - One
-     - Engineering changes and checks on the block's layout
-   * - Offset table
-     - One
-     - The offset groups with their targets and reasons
-       (flow/clock_offsets.tsv). ``make checks`` writes it again with the
-       arrivals and offsets measured on the routed tree at SS, TT and FF
-       (build/checks/clock_offsets_measured.tsv), and the record of the last
-       whole sign-off run gives those figures.
+   * - fup.lef
+     - Chip floorplan and routing. The abstract blocks M1 to M7 over the
+       whole block, has the signal pins on M4 and M5 and the supply pins on
+       the M7 straps, and leaves M8 and M9 to your grid.
+   * - fup_func_ss.lib, fup_func_tt.lib, fup_func_ff.lib
+     - Chip timing in functional use, with the block as one cell. scan_en
+       is held at 0, and the scan ports have no arcs.
+   * - fup_shift_ss.lib, fup_shift_tt.lib, fup_shift_ff.lib
+     - Chip timing of scan shift. scan_en is held at 1, and the scan ports
+       are timed on the clock of their chain.
+   * - fup.v
+     - Gate-level netlist with scan, without taps, fill and decaps: flat
+       timing, gate-level simulation and equivalence
+   * - fup_lvs.v
+     - Gate-level netlist with every cell and the supply connections, for LVS
+   * - fup_ss.spef, fup_tt.spef, fup_ff.spef
+     - Flat timing, read for the block's instance path. The kit has one
+       extraction rule set, so the three files hold the same parasitics.
+   * - fup_func.sdc, fup_shift.sdc
+     - The block's own constraints, written out in full, so they source
+       nothing. Use them for flat timing of the block and to check that your
+       chip constraints agree with its budgets.
+   * - fup.def, fup.odb
+     - The routed layout, for engineering changes and checks on the block
+   * - fup_clocks.tsv, fup_offsets.tsv
+     - Clock arrivals and offset groups, as in the tables under Clocks
+   * - fup_scan_chains.txt
+     - The chain map described under Scan
 
-Flat timing with the netlist and SPEF is more exact than the Liberty view for
-hold across the boundary. Use it for sign-off of the chip where you can.
+Each Liberty view is written with its corner alone loaded, because with
+several corners in one session the fast view would take the slow corner's
+clock-to-output delays and hide hold misses at the chip level. The views are
+written without driving cells on the ports, so your drivers are counted once,
+and they give the clock tree delay from each clock pin, which your tree
+balancing can use. The timer leaves the block's internal exceptions with
+-through or -to out of a view, which can only make it more pessimistic.
+
+The Liberty views carry the block's own derates: 5% on-chip variation on
+every delay inside the block and 10% on the register files. You must not
+derate the block's arcs again. After your chip-wide set_timing_derate, set the
+block's cell back to 1.0 with two commands, because the timer takes -early and
+-late one at a time (shown for the SS func view):
+
+.. code-block:: tcl
+
+   set_timing_derate -cell_delay -early 1.0 [get_lib_cells fup_func_ss/fup]
+   set_timing_derate -cell_delay -late 1.0 [get_lib_cells fup_func_ss/fup]
+
+The package check times every view in a harness with the block as one cell.
+There a chip derate of 5% moves an endpoint's slack by up to 21.7 ps at SS,
+and with the two commands above no slack moves (0.00 ps). Wires outside the
+block keep your derate. In flat timing, fup_func.sdc and fup_shift.sdc apply
+the same derates inside the block.
+
+Flat timing with the netlist, SPEF and SDC is more exact than the Liberty
+views for hold across the boundary. Use it for the chip's sign-off where you
+can. The package check reads both SDCs on fup.v with each SPEF without an
+error or an unmatched object.
+
+Known limits
+------------
+
+* The register files have a typical-only Liberty, which serves every corner
+  with a 10% derate. Timing of the macro paths, the power figures and the IR
+  drop are therefore estimates.
+* The block is signed off in func and shift modes only. A capture cycle at
+  speed is not timed.
+* The Liberty views model the boundary only. Internal paths are signed off
+  with the block and do not appear in them.
+* The lane order of the pin plan has not been agreed with the link layer or
+  the memory controller. A change moves pins and needs a new layout.
+* ASAP7 has no LVS deck. The sign-off command's LVS check traces the GDS's
+  metal and vias to the cells' pins and extracts no device, and fup_lvs.v has
+  not been compared by an LVS run of its own.
+* The sign-off command's DRC runs the kit's deck on a sample of the die (54 of
+  266 windows in s11), and the GDS has no layout inside the register files.

@@ -39,7 +39,7 @@ README = """Damavand-FUP hand-off package
 
 This folder holds the views of one fup block, built by make handoff from the routed
 database at commit {commit}. The integration notes of Damavand-FUP describe the block
-and tell you how to use each view (section Hand-off views). MANIFEST.tsv gives the
+and tell you how to use each view (section Hand-off package). MANIFEST.tsv gives the
 checksum of every file.
 
 Files

@@ -18,21 +18,52 @@ The data lanes of the link layer and the memory controller sit over and under
 the macros that hold them. The flow draws the picture from the routed DEF,
 and `make pictures` copies it here.*
 
+## Targets
+
+The figures below come from run s11, in which `make signoff` rebuilt commit
+a117cab from a clean checkout through GDS and the hand-off package, and the
+sign-off command gave SIGNOFF PASS at its release bars, timing both modes at
+SS, TT and FF. Figures marked as estimates rest on the register
+files' typical-only Liberty. The [runs table](runs/runs.rst) lists every run.
+
+| Target | Specification | Measured | Run | Status |
+|---|---|---|---|---|
+| Standard cells | about 50,000 | 46,187 synthesized, 57,409 routed (PENDING_LINES 40), taps aside | s11 | met |
+| Macros | 17 | 17 | s11 | met |
+| Die area (goal) | at most 25,000 um2 | 24,993 um2 (187.0 x 133.65 um, fixed) | s11 | met |
+| Floorplan utilization, cells and macros over the core | 52%, within a point | 51.98% (56.51% after routing, not a target) | s11 | met |
+| Aspect ratio, east-west to north-south | 1.4 | 1.399 | s11 | met |
+| Pins | every pin where the pin plan puts it | 2,372 pins, none moved (floorplan check) | r05 | met |
+| Setup slack at placement, SS, ideal clocks | lclk at least -47 ps, mclk -62 ps, hclk -200 ps | -23.6 / +303.4 / +865.3 ps | s11 | met |
+| Setup and hold at SS, TT and FF, func and shift, extracted, 5% OCV | 0 ps or better | setup +33.8 ps, hold +10.4 ps | s11 | met |
+| Router violations, DRC, LVS | none | 0, pass, pass | s11 | met |
+| Clock insertion delay, latest register | at most 350 ps | 215 / 193 / 91 ps at SS (lclk / mclk / hclk) | s11 | met |
+| Clock skew, offset groups aside, at SS, TT and FF | at most 80 ps | at most 21.1 / 11.9 / 3.0 ps | s11 | met |
+| Scheduled offsets on the routed tree at SS, TT and FF | within 15 ps of each target (21 / 20 / 0 / 20 ps), at least 5 ps inside | worst miss 6.4 ps, least margin 8.6 ps | s11 | met |
+| Gray pointer spread at the first synchronizer stage | under the 470 ps bound | at most 66.0 ps (SS) | s11 | met |
+| Hold-buffer area | under 10% of cell area | 4.64% | s11 | met |
+| SLVT share of cells | at most 25% | 1.84% | s11 | met |
+| Static IR drop per rail (estimate) | at most 3% | 2.21% on VDD and VSS, fed at every M7 strap crossing with M8 | s11 | met |
+| Scan shift through all 16 chains | every bit out as shifted in | 12,705 flip-flops, pass | s11 | met |
+| No control output unknown after reset, four states | none | none | s11 | met |
+| lclk beats per cycle, sustained writes | 1000 per mille | 1000 | s11 (workload run) | met |
+| mclk lines per cycle while lines are queued | 1000 per mille | 1000 | s11 (workload run) | met |
+| First line after the last beat, at the command FIFO write | at most 8 lclk cycles | 4 (workload and dense runs) | s11 | met |
+| Mutants caught | 26 of 30, 14 of 20 in control logic | 27 of 30, 18 of 20 | s11 | met |
+| Hand-off package read back | pins, constraints, views, offsets and manifest agree | 21 files, 5 of 5 parts pass, both damaged copies caught | s11 | met |
+| Power in the workload, TT (estimate) | no limit | 144.2 mW, of which macros 119.9 mW | s11 | reported |
+
+Scan is stitched into 16 chains (11 on lclk, 4 on mclk, 1 on hclk), and the
+placed netlist is proved equal to the RTL with scan_en held at 0. The pin row
+comes from the floorplan check of layout r05, which s11 rebuilt byte for byte.
+
 ## Status
 
-The block is **signed off**: `make signoff` rebuilt commit 4870d05 from a
-clean checkout through GDS, the sign-off command gave SIGNOFF PASS with 28
-checks, timing both modes at SS, TT and FF, with the die-area goal met (run
-s09), and every one of the project's own target checks passed on the same
-layout (r05). No item is open, so there is no `signoff/pending` file. s09
-recorded its figures in `runs/signoff.csv`, and run s10 repeated the whole
-target at commit 63ec201 with those figures compared (SIGNOFF PASS, 29
-checks, the same routed layout).
-
-Since s08 the block has a fixed outline and a designed pin plan, offsets that
-keep at least 8.6 ps inside their 15 ps window at every corner, a bound on the
-spread of the Gray pointers, and pin resets that take effect from a 100 ps
-pulse. The design review lists these as R16 to R27.
+The block is **signed off**: in run s11 the sign-off command gave SIGNOFF PASS
+with 29 checks at its release bars, and every one of the project's own checks
+and the hand-off package check passed on the same layout. No item is open, so
+there is no `signoff/pending` file. The figures equal those of runs s09 and
+s10, which `runs/signoff.csv` records.
 
 The RTL is frozen at commit 6a44e11: from then on an RTL change needs a
 reason from a report, a review or a failing test, named in its commit. Two
@@ -42,39 +73,6 @@ sign-off draw survive the testbench, and the design plan lists them with the
 reason for each (Verification). Two of them, a carried byte-enable bit and a
 read's entry field, are proved equivalent by the formal proofs of
 `make formal`.
-
-Figures come from the runs named in the table, which are listed in the
-[runs table](runs/runs.rst). Runs r05 and s09 are the same layout. Figures
-marked as estimates rest on the register files' typical-only Liberty.
-
-| Target | Specification | Measured | Run | Status |
-|---|---|---|---|---|
-| Standard cells | about 50,000 | 46,187 synthesized, 57,409 routed (PENDING_LINES 40), taps aside | s09 | met |
-| Macros | 17 | 17 | s09 | met |
-| Die area (goal) | at most 25,000 um2 | 24,993 um2 (187.0 x 133.65 um, fixed) | s09 | met |
-| Floorplan utilization, cells and macros over the core | 52%, within a point | 51.98% (56.51% after routing, not a target) | s09 | met |
-| Aspect ratio, east-west to north-south | 1.4 | 1.399 | s09 | met |
-| Pins | every pin where the pin plan puts it | 2,372 pins, none moved (floorplan check) | r05 | met |
-| Setup slack at placement, SS, ideal clocks | lclk at least -47 ps, mclk -62 ps, hclk -200 ps | -23.6 / +303.4 / +865.3 ps | r05 | met |
-| Setup and hold at SS, TT and FF, func and shift, extracted, 5% OCV | 0 ps or better | setup +33.8 ps, hold +10.4 ps | s09 | met |
-| Router violations, DRC, LVS | none | 0, pass, pass | s09 | met |
-| Clock insertion delay, latest register | at most 350 ps | 215 / 193 / 91 ps at SS (lclk / mclk / hclk) | s09 | met |
-| Clock skew, offset groups aside, at SS, TT and FF | at most 80 ps | at most 21.1 / 11.9 / 3.0 ps | s09 | met |
-| Scheduled offsets on the routed tree at SS, TT and FF | within 15 ps of each target (21 / 20 / 0 / 20 ps), at least 5 ps inside | worst miss 6.4 ps, least margin 8.6 ps | s09 | met |
-| Gray pointer spread at the first synchronizer stage | under the 470 ps bound | at most 66.0 ps (SS) | s09 | met |
-| Hold-buffer area | under 10% of cell area | 4.64% | s09 | met |
-| SLVT share of cells | at most 25% | 1.84% | s09 | met |
-| Static IR drop per rail (estimate) | at most 3% | 2.21% on VDD and VSS, fed at every M7 strap crossing with M8 | s09 | met |
-| Scan shift through all 16 chains | every bit out as shifted in | 12,705 flip-flops, pass | s09 | met |
-| No control output unknown after reset, four states | none | none | s09 | met |
-| lclk beats per cycle, sustained writes | 1000 per mille | 1000 | s09 (workload run) | met |
-| mclk lines per cycle while lines are queued | 1000 per mille | 1000 | s09 (workload run) | met |
-| First line after the last beat, at the command FIFO write | at most 8 lclk cycles | 4 (workload and dense runs) | s09 | met |
-| Mutants caught | 26 of 30, 14 of 20 in control logic | 27 of 30, 18 of 20 | s09 | met |
-| Power in the workload, TT (estimate) | no limit | 144.2 mW, of which macros 119.9 mW | s09 | reported |
-
-Scan is stitched into 16 chains (11 on lclk, 4 on mclk, 1 on hclk), and the
-placed netlist is proved equal to the RTL with scan_en held at 0.
 
 ## Running
 
