@@ -627,7 +627,8 @@ SHA-256 of each file, and every text file names the script that wrote it.
        the M7 straps, and leaves M8 and M9 to your grid.
    * - fup_func_ss.lib, fup_func_tt.lib, fup_func_ff.lib
      - Chip timing in functional use, with the block as one cell. scan_en
-       is held at 0, and the scan ports have no arcs.
+       is held at 0, and scan_in has no arcs. scan_out keeps its
+       clock-to-output arcs, although it carries nothing in this mode.
    * - fup_shift_ss.lib, fup_shift_tt.lib, fup_shift_ff.lib
      - Chip timing of scan shift. scan_en is held at 1, and the scan ports
        are timed on the clock of their chain.
@@ -655,8 +656,9 @@ several corners in one session the fast view would take the slow corner's
 clock-to-output delays and hide hold misses at the chip level. The views are
 written without driving cells on the ports, so your drivers are counted once,
 and they give the clock tree delay from each clock pin, which your tree
-balancing can use. The timer leaves the block's internal exceptions with
--through or -to out of a view, which can only make it more pessimistic.
+balancing can use. The timer leaves exceptions with -through or -to out of a
+view, which can only make it more pessimistic. For that reason the func views
+time scan_out, whose false path is written with -to.
 
 The Liberty views carry the block's own derates: 5% on-chip variation on
 every delay inside the block and 10% on the register files. You must not
