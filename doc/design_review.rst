@@ -14,7 +14,7 @@ integration would receive it.
 
 In the last column a lower-case name such as ``cases`` is a run of the
 top-level testbench (``+test=cases``), and p01 to r05, g02, g03 and s01 to
-s11 are layout and sign-off runs. The message model and the cycle model are the
+s12 are layout and sign-off runs. The message model and the cycle model are the
 Murphi models of the hazard rules, described in the document Hazard protocol
 models. Every fix is in the plan.
 R12 did not hold: the first whole sign-off run times the registers in question.
@@ -208,7 +208,7 @@ R12 did not hold: the first whole sign-off run times the registers in question.
        tables, the chain map traced through the netlist, and a manifest.
        make signoff builds it and reads it back.
      - make check-handoff and its damaged packages (a missing pin, an SDC
-       naming a missing port); make chain-map-bad; s11
+       naming a missing port); make chain-map-bad; s11 and s12 (release 1.0)
    * - R18
      - The first-line latency was measured at the mc\_ port less a fixed
        6-mclk crossing maximum, so it read less than the specified quantity

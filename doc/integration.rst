@@ -60,7 +60,7 @@ Clock arrivals
 
 The table gives the arrival of each clock at the registers of its tree,
 measured from the clock pin on the routed tree with the package's parasitics
-(run s11). The offset groups below are left out of the earliest, mean,
+(release run s12). The offset groups below are left out of the earliest, mean,
 latest and skew columns, and the insertion delay is that of the latest sink of
 any kind. Balance your tree against the mean, which is the timing reference of
 the port budgets. The same figures are in the package (fup_clocks.tsv).
@@ -158,7 +158,7 @@ do not change the port budgets. You need them for flat timing and for any
 engineering change on the block, which must keep each group within 15 ps of
 its target at every corner. The offset is the clock's mean arrival less the
 group's mean arrival, so a group clocked early has a positive offset. The
-figures below were measured in run s11. The package gives them with
+figures below were measured in release run s12. The package gives them with
 each group's pin query (fup_offsets.tsv).
 
 .. list-table::
@@ -417,7 +417,7 @@ so each step of a chain inverts, and no inverter lies between the steps. A
 chain of odd length therefore delivers the shifted data inverted at scan_out,
 and one of even length delivers it true.
 
-.. list-table:: Chains of run s11
+.. list-table:: Chains of release run s12
    :header-rows: 1
 
    * - Chains
@@ -595,7 +595,7 @@ The block's static IR drop is held to 3% of the supply on each rail (21 mV at
 0.7 V), measured from those feed points. The drop of your grid down to the
 feed points adds to it, so your chip-level budget must leave the block its 3%.
 In the sustained write workload the block draws 144.2 mW at the typical
-corner, and the drop is 2.21% on each rail (whole sign-off run s11). Both
+corner, and the drop is 2.21% on each rail (release run s12). Both
 figures are estimates, because the register files have typical-only Liberty.
 The analysis counts each macro at the power that Liberty gives in the
 workload, 7.85 mW for each flit-store macro and 6.35 mW for each staging or
@@ -609,9 +609,10 @@ Hand-off package
 ``make handoff`` builds the package from the routed database into
 build/handoff, and ``make check-handoff`` reads it back. ``make signoff``
 does both after the sign-off command, so the package of a release is the one
-that was signed off. The package has
-its own README.txt and a manifest (MANIFEST.tsv) with the commit and the
-SHA-256 of each file, and every text file names the script that wrote it.
+that was signed off. Release 1.0 (commit ad4619e, tag v1.0) is the package
+of release run s12. The package has its own README.txt and a manifest
+(MANIFEST.tsv) with the commit and the SHA-256 of each file, and every text
+file names the script that wrote it.
 
 .. list-table::
    :header-rows: 1
@@ -698,4 +699,4 @@ Known limits
   metal and vias to the cells' pins and extracts no device, and fup_lvs.v has
   not been compared by an LVS run of its own.
 * The sign-off command's DRC runs the kit's deck on a sample of the die (54 of
-  266 windows in s11), and the GDS has no layout inside the register files.
+  266 windows in s12), and the GDS has no layout inside the register files.

@@ -310,3 +310,13 @@ run that decided something.
      - 0 (drc and routing pass)
      - 57,409
      - 8,997
+   * - s12
+     - make signoff of commit ad4619e (release 1.0, tag v1.0) from a clean clone with --release, the layout of r05, and the hand-off package
+     - whole sign-off at the release bars, both modes, SS, TT and FF, the project's checks and the package check, passed
+     - +33.8 (setup, worst of all modes and corners)
+     - 0
+     - +10.4
+     - 0
+     - 0 (drc and routing pass)
+     - 57,409
+     - 8,997

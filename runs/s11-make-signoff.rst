@@ -63,9 +63,10 @@ clean work tree. Its check read it back as follows.
      - 21 files listed, every checksum matches
 
 The flat reading of the package differs a little from the command's own
-(setup +36.4 against +33.8 ps at SS, hold +10.5 against +10.4 ps at FF),
-because it times the written netlist with one SPEF in the open timer and the
-SDC's reference pin fixed at one register. The layout tool's own extraction
+(setup +36.4 against +33.8 ps at SS, hold +10.5 against +10.4 ps at FF). It
+times the written netlist with one SPEF in the open timer, with the SDC's
+reference pins fixed at one register per clock, and which of these moves the
+figure has not been traced. The layout tool's own extraction
 was not used for the package: read in the open timer it put the latest lclk
 register at 222.1 ps at SS, against 214.8 ps from the open extractor that
 sign-off runs.

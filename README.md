@@ -20,59 +20,105 @@ and `make pictures` copies it here.*
 
 ## Targets
 
-The figures below come from run s11, in which `make signoff` rebuilt commit
-a117cab from a clean checkout through GDS and the hand-off package, and the
-sign-off command gave SIGNOFF PASS at its release bars, timing both modes at
-SS, TT and FF. Figures marked as estimates rest on the register
+The figures below come from release run s12, in which `make signoff` rebuilt
+commit ad4619e (release 1.0) from a clean checkout through GDS and the
+hand-off package, and the sign-off command gave SIGNOFF PASS at its release
+bars, timing both modes at SS, TT and FF. Figures marked as estimates rest on the register
 files' typical-only Liberty. The [runs table](runs/runs.rst) lists every run.
 
 | Target | Specification | Measured | Run | Status |
 |---|---|---|---|---|
-| Standard cells | about 50,000 | 46,187 synthesized, 57,409 routed (PENDING_LINES 40), taps aside | s11 | met |
-| Macros | 17 | 17 | s11 | met |
-| Die area (goal) | at most 25,000 um2 | 24,993 um2 (187.0 x 133.65 um, fixed) | s11 | met |
-| Floorplan utilization, cells and macros over the core | 52%, within a point | 51.98% (56.51% after routing, not a target) | s11 | met |
-| Aspect ratio, east-west to north-south | 1.4 | 1.399 | s11 | met |
+| Standard cells | about 50,000 | 46,187 synthesized, 57,409 routed (PENDING_LINES 40), taps aside | s12 | met |
+| Macros | 17 | 17 | s12 | met |
+| Die area (goal) | at most 25,000 um2 | 24,993 um2 (187.0 x 133.65 um, fixed) | s12 | met |
+| Floorplan utilization, cells and macros over the core | 52%, within a point | 51.98% (56.51% after routing, not a target) | s12 | met |
+| Aspect ratio, east-west to north-south | 1.4 | 1.399 | s12 | met |
 | Pins | every pin where the pin plan puts it | 2,372 pins, none moved (floorplan check) | r05 | met |
-| Setup slack at placement, SS, ideal clocks | lclk at least -47 ps, mclk -62 ps, hclk -200 ps | -23.6 / +303.4 / +865.3 ps | s11 | met |
-| Setup and hold at SS, TT and FF, func and shift, extracted, 5% OCV | 0 ps or better | setup +33.8 ps, hold +10.4 ps | s11 | met |
-| Router violations, DRC, LVS | none | 0, pass, pass | s11 | met |
-| Clock insertion delay, latest register | at most 350 ps | 215 / 193 / 91 ps at SS (lclk / mclk / hclk) | s11 | met |
-| Clock skew, offset groups aside, at SS, TT and FF | at most 80 ps | at most 21.1 / 11.9 / 3.0 ps | s11 | met |
-| Scheduled offsets on the routed tree at SS, TT and FF | within 15 ps of each target (21 / 20 / 0 / 20 ps), at least 5 ps inside | worst miss 6.4 ps, least margin 8.6 ps | s11 | met |
-| Gray pointer spread at the first synchronizer stage | under the 470 ps bound | at most 66.0 ps (SS) | s11 | met |
-| Hold-buffer area | under 10% of cell area | 4.64% | s11 | met |
-| SLVT share of cells | at most 25% | 1.84% | s11 | met |
-| Static IR drop per rail (estimate) | at most 3% | 2.21% on VDD and VSS, fed at every M7 strap crossing with M8 | s11 | met |
-| Scan shift through all 16 chains | every bit out as shifted in | 12,705 flip-flops, pass | s11 | met |
-| No control output unknown after reset, four states | none | none | s11 | met |
-| lclk beats per cycle, sustained writes | 1000 per mille | 1000 | s11 (workload run) | met |
-| mclk lines per cycle while lines are queued | 1000 per mille | 1000 | s11 (workload run) | met |
-| First line after the last beat, at the command FIFO write | at most 8 lclk cycles | 4 (workload and dense runs) | s11 | met |
-| Mutants caught | 26 of 30, 14 of 20 in control logic | 27 of 30, 18 of 20 | s11 | met |
-| Hand-off package read back | pins, constraints, views, offsets and manifest agree | 21 files, 5 of 5 parts pass, both damaged copies caught | s11 | met |
-| Power in the workload, TT (estimate) | no limit | 144.2 mW, of which macros 119.9 mW | s11 | reported |
+| Setup slack at placement, SS, ideal clocks | lclk at least -47 ps, mclk -62 ps, hclk -200 ps | -23.6 / +303.4 / +865.3 ps | s12 | met |
+| Setup and hold at SS, TT and FF, func and shift, extracted, 5% OCV | 0 ps or better | setup +33.8 ps, hold +10.4 ps | s12 | met |
+| Router violations, DRC, LVS | none | 0, pass, pass | s12 | met |
+| Clock insertion delay, latest register | at most 350 ps | 215 / 193 / 91 ps at SS (lclk / mclk / hclk) | s12 | met |
+| Clock skew, offset groups aside, at SS, TT and FF | at most 80 ps | at most 21.1 / 11.9 / 3.0 ps | s12 | met |
+| Scheduled offsets on the routed tree at SS, TT and FF | within 15 ps of each target (21 / 20 / 0 / 20 ps), at least 5 ps inside | worst miss 6.4 ps, least margin 8.6 ps | s12 | met |
+| Gray pointer spread at the first synchronizer stage | under the 470 ps bound | at most 66.0 ps (SS) | s12 | met |
+| Hold-buffer area | under 10% of cell area | 4.64% | s12 | met |
+| SLVT share of cells | at most 25% | 1.84% | s12 | met |
+| Static IR drop per rail (estimate) | at most 3% | 2.21% on VDD and VSS, fed at every M7 strap crossing with M8 | s12 | met |
+| Scan shift through all 16 chains | every bit out as shifted in | 12,705 flip-flops, pass | s12 | met |
+| No control output unknown after reset, four states | none | none | s12 | met |
+| lclk beats per cycle, sustained writes | 1000 per mille | 1000 | s12 (workload run) | met |
+| mclk lines per cycle while lines are queued | 1000 per mille | 1000 | s12 (workload run) | met |
+| First line after the last beat, at the command FIFO write | at most 8 lclk cycles | 4 (workload and dense runs) | s12 | met |
+| Mutants caught | 26 of 30, 14 of 20 in control logic | 27 of 30, 18 of 20 | s12 | met |
+| Hand-off package read back | pins, constraints, views, offsets and manifest agree | 21 files, 5 of 5 parts pass, both damaged copies caught | s12 | met |
+| Power in the workload, TT (estimate) | no limit | 144.2 mW, of which macros 119.9 mW | s12 | reported |
 
 Scan is stitched into 16 chains (11 on lclk, 4 on mclk, 1 on hclk), and the
 placed netlist is proved equal to the RTL with scan_en held at 0. The pin row
-comes from the floorplan check of layout r05, which s11 rebuilt byte for byte.
+comes from the floorplan check of layout r05, which s12 rebuilt byte for byte.
 
 ## Status
 
-The block is **signed off**: in run s11 the sign-off command gave SIGNOFF PASS
-with 29 checks at its release bars, and every one of the project's own checks
-and the hand-off package check passed on the same layout. No item is open, so
-there is no `signoff/pending` file. The figures equal those of runs s09 and
-s10, which `runs/signoff.csv` records.
+The block is **signed off**: in release run s12 the sign-off command gave
+SIGNOFF PASS with 29 checks at its release bars, and every one of the
+project's own checks and the hand-off package check passed on the same
+layout. No item is open, so there is no `signoff/pending` file. The figures
+equal those of runs s09 to s11, and `runs/signoff.csv` records them.
 
 The RTL is frozen at commit 6a44e11: from then on an RTL change needs a
 reason from a report, a review or a failing test, named in its commit. Two
 such changes followed (review findings R19 and R25). The testbench passes,
-with coverage at 99.3% of lines and 98.8% of branches. Five mutants of the
-sign-off draw survive the testbench, and the design plan lists them with the
-reason for each (Verification). Two of them, a carried byte-enable bit and a
-read's entry field, are proved equivalent by the formal proofs of
-`make formal`.
+with coverage at 99.3% of lines and 98.8% of branches.
+
+## Releases
+
+### 1.0
+
+Release 1.0 is commit ad4619e, tagged `v1.0`. Run s12 rebuilt it with
+`make signoff` from a clean checkout: the sign-off command gave SIGNOFF PASS
+with 29 checks at its release bars (`--release`), every project check passed,
+and the hand-off package was built from the routed database and read back
+(record s12). The package is described in the integration notes, section
+Hand-off package.
+
+Closed in 1.0: every target in the table above, review findings R1 to R27
+(the design review gives the test or run for each), and the hand-off package
+with its check. No item stands in `signoff/pending`.
+
+Open items and weaknesses:
+
+- Timing of the register-file paths, the power (144.2 mW, of which 119.9 mW
+  in the macros, at their Liberty figures rather than the specified 2 and
+  1.2 mW) and the IR drop are estimates, because the register files have a
+  typical-only Liberty.
+- Five mutants of the sign-off draw survive. Two are proved equivalent by
+  `make formal`, and three are argued in the design plan (Verification).
+- The block is signed off in func and shift modes only. A capture cycle at
+  speed is not timed.
+- The lane order of the pin plan has not been agreed with the link layer and
+  the memory controller.
+- ASAP7 has no LVS deck, so the sign-off LVS check traces metal and vias to
+  the cells' pins without device extraction, and the package's LVS netlist
+  has not been compared on its own. The sign-off DRC runs on 54 of the die's
+  266 windows.
+- The offsets move 1.4 to 1.7 ps when the ECO stage reroutes the nets of
+  resized clock cells (r05), and the smaller offsets moved hold work onto the
+  macro inputs (1,005 of 5,095 hold buffers).
+- The worst setup path is the lk_flit_valid port path into the credit adder
+  chain (+33.8 ps). The next are two counter increments (+37.1 and +37.2 ps).
+- The placer puts both read-return stages mostly in the north third of their
+  band, not along the two edges.
+- `make unit` and `make bench-probe` are not in CI (about 3 minutes each).
+  The pointer spread, the rr\_ band report and the package run in
+  `make signoff` only, and thread counts are not part of the stage digests.
+- The package check does not judge warnings raised while the netlist links,
+  checks only rising-edge setup and clock-to-output arcs in its harness,
+  reads Liberty with its own simple parser, and checks the manifest's commit
+  for form only. Its flat reading of the package differs from the sign-off
+  command's timing (setup +36.4 against +33.8 ps at SS), and the cause has not
+  been traced.
+- The func Liberty views time scan_out, whose false path the timer leaves out
+  of a view.
 
 ## Running
 
