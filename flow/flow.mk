@@ -48,9 +48,10 @@ FLOW_COMMON = flow/flow.mk tools/tools.mk flow/load.tcl $(FLOW_SDC) $(FLOW_SDC_P
 FLOW_OFFSETS = flow/offsets.tcl flow/clock_offsets.tsv
 
 # Stage digests
-# Each stage keeps the digest of its inputs beside its checkpoint and runs again when that digest
-# changes or the checkpoint is gone. Build dates are not used, since the build folder may come
-# from another session.
+# Each stage keeps a digest of its inputs and of the thread counts beside its checkpoint, and runs
+# again when that digest changes or the checkpoint is gone. The thread counts are in it because
+# the placer and the router may give another layout with another count. Build dates are not
+# used, since the build folder may come from another session.
 # An input that can't be read stops the stage, since its digest would quietly leave it out.
 # $(1) stage, $(2) input files, $(3) command, $(4) checkpoint
 define flow_stage
@@ -58,7 +59,7 @@ define flow_stage
 	@for file in $(2); do \
 	  [ -r $$file ] || { echo "flow: $(1) can't read its input $$file"; exit 1; }; \
 	done
-	@digest=$$(cat $(2) | sha256sum | cut -c1-64); \
+	@digest=$$({ cat $(2); echo "threads $(THREADS), router threads $(ROUTE_THREADS)"; } | sha256sum | cut -c1-64); \
 	if [ -f $(4) ] && [ -f $(FLOW_DIR)/$(1).digest ] && [ "$$(cat $(FLOW_DIR)/$(1).digest)" = "$$digest" ]; then \
 	  echo "flow: $(1) is up to date"; \
 	else \
