@@ -1,9 +1,9 @@
 # Core utilization
 # The specification sizes the floorplan at 52% utilization: cells and macros of the netlist that
-# placement starts from, scan flip-flops included, over the core. That figure is judged against
-# UTILIZATION_WINDOW. The clock trees, port buffers and timing and hold repair add cells after
-# that, so the same figure on a later layout is reported, with UTILIZATION_WINDOW set to
-# 'report', and is not judged.
+# placement starts from, scan flip-flops and spare cells included, over the core. That figure is
+# judged against UTILIZATION_WINDOW. The clock trees, port buffers and timing and hold repair add
+# cells after that, so the same figure on a later layout is reported, with UTILIZATION_WINDOW set
+# to 'report', and is not judged.
 
 source [file join [file dirname [info script]] common.tcl]
 
@@ -36,6 +36,37 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Add the spare cells
+# They are placed after global placement, so the netlist that placement starts from lacks them.
+# Each spare of the positions file that the layout does not hold is counted from its cell.
+set spare_file [input_file UTILIZATION_SPARES]
+set spares 0
+set spare_area 0.0
+set file [open $spare_file]
+set lines [split [string trim [read $file]] "\n"]
+close $file
+if {[lindex [split [lindex $lines 0] "\t"] 2] ne "instance"} {
+  error "$spare_file is not a spare positions table"
+}
+foreach line [lrange $lines 1 end] {
+  set fields [split $line "\t"]
+  if {[llength $fields] != 10} {
+    error "$spare_file: cannot read '$line'"
+  }
+  lassign $fields cluster kind name cell
+  if {[$block findInst $name] ne "NULL"} {
+    continue
+  }
+  set master [[ord::get_db] findMaster $cell]
+  if {$master eq "NULL"} {
+    error "$spare_file: no cell $cell"
+  }
+  set spare_area [expr {$spare_area + [area_um2 $master]}]
+  incr spares
+}
+set cell_area [expr {$cell_area + $spare_area}]
+incr cells $spares
+
 # Compare with the core
 set core [$block getCoreArea]
 set width [ord::dbu_to_microns [$core dx]]
@@ -46,7 +77,8 @@ if {$core_area <= 0} {
 }
 set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
 puts [format "%s: core %.2f x %.2f um, %.1f um2" $check $width $height $core_area]
-puts [format "%s: %d cells %.1f um2, %d macros %.1f um2" $check $cells $cell_area $macros $macro_area]
+puts [format "%s: %d cells %.1f um2, %d of them spares added from the positions table (%.1f um2), %d macros %.1f um2" \
+  $check $cells $cell_area $spares $spare_area $macros $macro_area]
 if {$window eq "report"} {
   puts [format "FIGURE utilization_layout_pct %.2f" $utilization]
   puts [format "%s: %.2f%% on this layout, reported and not judged" $check $utilization]

@@ -45,7 +45,8 @@ if {[$core xMin] - [$die xMin] != $margin || [$core yMin] - [$die yMin] != $marg
 # the tie cells split off for each macro pin, about 1.6 points more, which only their names tell
 # apart from synthesized cells. The figure is therefore counted on the netlist that placement
 # starts from, which the scan swap writes on the same floorplan, over the core of the checked
-# design. The placed figure is reported beside it and not judged.
+# design. The spare cells, placed after global placement, are added from the checked design. The
+# placed figure is reported beside it and not judged.
 proc cell_area {master} {
   expr {[um [$master getWidth]] * [um [$master getHeight]]}
 }
@@ -69,15 +70,22 @@ foreach {line name master_name} [regexp -all -inline -line {^\s*- (\S+) (\S+)} $
   }
 }
 set placed_area 0.0
+set spare_area 0.0
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getType] ne "CORE_WELLTAP"} {
     set placed_area [expr {$placed_area + [cell_area [$inst getMaster]]}]
+    if {[string match spare_* [$inst getName]]} {
+      set spare_area [expr {$spare_area + [cell_area [$inst getMaster]]}]
+    }
   }
 }
+if {$spare_area == 0} {
+  fault "$def_file holds no spare cells"
+}
 set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
-set utilization [expr {100 * $start_area / $core_area}]
-puts [format "utilization: %.2f%% of the core by cells and macros as placement starts, %.2f%% as placed" \
-  $utilization [expr {100 * $placed_area / $core_area}]]
+set utilization [expr {100 * ($start_area + $spare_area) / $core_area}]
+puts [format "utilization: %.2f%% of the core by cells and macros as placement starts, spare cells\
+  (%.1f um2) included, %.2f%% as placed" $utilization $spare_area [expr {100 * $placed_area / $core_area}]]
 if {abs($utilization - 52.0) > 1.0} {
   fault [format "utilization %.2f%% is more than one point from 52%%" $utilization]
 }
@@ -311,16 +319,26 @@ for {set index 0} {$index < 16} {incr index} {
   }
   puts [format "chain %2d: %5d flip-flops on %s" $index [llength $chain] $clocks]
 }
+# Spare flip-flops stay off the chains, and every other scan flip-flop is on one.
 set scan_flops 0
+set spare_flops 0
 foreach inst [$block getInsts] {
   if {[string match SDFH* [[$inst getMaster] getName]]} {
+    if {[string match spare_* [$inst getName]]} {
+      incr spare_flops
+      if {[dict exists $in_chain $inst]} {
+        fault "the spare [$inst getName] is on chain [dict get $in_chain $inst]"
+      }
+      continue
+    }
     incr scan_flops
     if {![dict exists $in_chain $inst]} {
       fault "[$inst getName] is on no chain"
     }
   }
 }
-puts "scan: [dict size $in_chain] of $scan_flops scan flip-flops on 16 chains"
+puts "scan: [dict size $in_chain] of $scan_flops scan flip-flops on 16 chains, $spare_flops spare flip-flops\
+  on none"
 
 # Routing layers
 # Tracks stop at M7, and the supply pins are on M7.

@@ -46,6 +46,7 @@ clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_L \
   -sink_clustering_buffer BUFx8_ASAP7_75t_L -max_skew 40
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+protect_spares 1
 
 # Split pins into clusters
 # Halves are cut across the longer side until each holds at most limit pins within span um.

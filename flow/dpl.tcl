@@ -1,7 +1,7 @@
 # Detailed placement
 
 source flow/load.tcl
-load_stage scan_stitch
+load_stage spares
 
 # Repair slew, load and fanout
 # This also builds the buffer tree of scan_en and of the stitched chain ends.

@@ -39,7 +39,7 @@ IMAGE = QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/image.
 ROUTE_THREADS ?= 8
 export ROUTE_THREADS
 
-FLOW_STAGES = floorplan macros pins pdn scan_swap gpl scan_stitch dpl
+FLOW_STAGES = floorplan macros pins pdn scan_swap gpl scan_stitch spares dpl
 
 # Inputs of every layout stage
 # The kit's views count as inputs, so that a changed library or RC table runs the stages again.
@@ -111,8 +111,13 @@ gpl: scan_swap
 scan_stitch: gpl
 	$(call flow_stage,scan_stitch,$(FLOW_DIR)/gpl.digest flow/scan_stitch.tcl $(FLOW_OFFSETS) $(FLOW_COMMON),$(PNR) flow/scan_stitch.tcl,$(FLOW_DIR)/scan_stitch.odb)
 
-dpl: scan_stitch
-	$(call flow_stage,dpl,$(FLOW_DIR)/scan_stitch.digest flow/dpl.tcl flow/image.tcl $(FLOW_COMMON),\
+# Spare cells, after global placement and stitching, so that they join no chain
+spares: scan_stitch
+	$(call flow_stage,spares,$(FLOW_DIR)/scan_stitch.digest flow/spares.tcl $(FLOW_COMMON),$(PNR) flow/spares.tcl,\
+	  $(FLOW_DIR)/spares.odb)
+
+dpl: spares
+	$(call flow_stage,dpl,$(FLOW_DIR)/spares.digest flow/dpl.tcl flow/image.tcl $(FLOW_COMMON),\
 	  $(PNR) flow/dpl.tcl && IMAGE_DEF=$(PLACED_DEF) IMAGE_PNG=$(FLOW_DIR)/fup_placed.png $(IMAGE),\
 	  $(FLOW_DIR)/dpl.odb)
 

@@ -97,6 +97,20 @@ proc check_supplies {} {
   puts "supplies: every supply pin is connected"
 }
 
+# Keep the spare cells out of repairs
+# With flops at 0 the spare flip-flops stay free, as the tree builder needs them.
+proc protect_spares {flops} {
+  set count 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match spare_* [$inst getName]]
+        && ($flops || ![string match SDFH* [[$inst getMaster] getName]])} {
+      $inst setDoNotTouch 1
+      incr count
+    }
+  }
+  puts "spares: $count cells kept out of repairs"
+}
+
 # Load the previous stage
 proc load_stage {name} {
   read_db $::flow_dir/$name.odb

@@ -11,6 +11,7 @@ CHECK_FLOORPLAN_DEF ?= $(FLOW_DIR)/fup_floorplan.def
 CHECK_NETLIST ?= $(FLOW_DIR)/fup_routed.v
 CHECK_CHAINS ?= $(FLOW_DIR)/scan_chains.txt
 CHECK_OFFSETS ?= flow/clock_offsets.tsv
+CHECK_SPARES ?= $(FLOW_DIR)/spare_sites.tsv
 
 # Limits of the specification
 UTILIZATION_WINDOW ?= 51.5 52.5
@@ -84,6 +85,7 @@ endef
 # The floorplan is judged against the specification's 52%, and the layout's figure is reported.
 check-utilization: export UTILIZATION_DEF = $(CHECK_FLOORPLAN_DEF)
 check-utilization: export UTILIZATION_WINDOW := $(UTILIZATION_WINDOW)
+check-utilization: export UTILIZATION_SPARES = $(CHECK_SPARES)
 check-utilization:
 	$(call timer_check,utilization,checks/utilization.tcl)
 	@$(CHECKS_MAKE) report-utilization
@@ -91,6 +93,7 @@ check-utilization:
 .PHONY: report-utilization
 report-utilization: export UTILIZATION_DEF = $(CHECK_DEF)
 report-utilization: export UTILIZATION_WINDOW = report
+report-utilization: export UTILIZATION_SPARES = $(CHECK_SPARES)
 report-utilization:
 	$(call timer_check,utilization_report,checks/utilization.tcl)
 
