@@ -14,7 +14,7 @@ SIGNOFF_OUT = build/signoff-runs
 .PHONY: ci check-function check-early lock
 
 # Run the landing checks
-ci: check-function formal place equivalence check-floorplan check-floorplan-bad check-early
+ci: check-function formal place equivalence check-floorplan check-floorplan-bad check-spares-placed check-early
 	@echo "ci: all landing checks passed"
 
 # Check lock, design and bench with the sign-off command
@@ -24,6 +24,12 @@ check-function:
 # Check constraints and taps on the placed design
 check-early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out $(SIGNOFF_OUT)/early
+
+# Spare cells on the placed design, and the check's two bad inputs
+.PHONY: check-spares-placed
+check-spares-placed: place
+	$(MAKE) --no-print-directory check-spares SPARES_DEF=$(PLACED_DEF)
+	$(MAKE) --no-print-directory check-spares-bad SPARES_DEF=$(PLACED_DEF)
 
 # Compare the lock
 lock:

@@ -23,6 +23,7 @@ CLOCK_TREE_SKEW_LIMIT = 80
 CLOCK_TREE_OFFSET_LIMIT = 150
 CLOCK_TREE_OFFSET_TOLERANCE = 15
 CLOCK_TREE_OFFSET_MARGIN = 5
+SPARES_DISTANCE_LIMIT = 40
 
 # Views at each corner
 # The register files have one typical view, which serves every corner.
@@ -33,7 +34,7 @@ CHECK_LIBS_FF = $(subst _SS_,_FF_,$(SS_LIB_FILES)) $(MACRO_LIB_FILES)
 CHECK_RTL ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 CHECK_MODELS = $(wildcard tb/models/*.v)
 
-CHECKS = utilization hold-buffers slvt-share clock-tree scan-shift xprop
+CHECKS = utilization hold-buffers slvt-share spares clock-tree scan-shift xprop
 
 .PHONY: checks checks-bad $(CHECKS:%=check-%) $(CHECKS:%=check-%-bad)
 
@@ -184,6 +185,39 @@ check-scan-shift-bad:
 	@mkdir -p $(CHECKS_DIR)/scan_shift_bad
 	@python3 tests/cases/checks_scan_break.py $(CHECK_NETLIST) $(CHECK_CHAINS) 5 $(CHECKS_DIR)/scan_shift_bad/broken.v
 	$(call expect_failure,scan-shift,$(SCAN_SHIFT_BAD),scan_shift: FAIL chain 5)
+
+# Spare cells
+SPARES_DEF ?= $(CHECK_DEF)
+SPARES_SITES ?= $(FLOW_DIR)/spare_sites.tsv
+SPARES_CHAINS ?= $(CHECK_CHAINS)
+SPARES_IMAGE ?= $(CHECKS_DIR)/spares.png
+# The spares are highlighted by a selection, which only the viewer's own session (-gui) accepts.
+SPARES_VIEWER = QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -gui
+
+check-spares: export SPARES_DEF := $(SPARES_DEF)
+check-spares: export SPARES_SITES := $(SPARES_SITES)
+check-spares: export SPARES_CHAINS := $(SPARES_CHAINS)
+check-spares: export SPARES_DISTANCE_LIMIT := $(SPARES_DISTANCE_LIMIT)
+check-spares: export SPARES_IMAGE := $(SPARES_IMAGE)
+check-spares:
+	$(call timer_check,spares,checks/spares.tcl)
+	$(if $(SPARES_IMAGE),@$(SPARES_VIEWER) checks/spares_image.tcl > $(CHECKS_DIR)/spares_image.log 2>&1; \
+	  status=$$?; grep '^spares:' $(CHECKS_DIR)/spares_image.log; exit $$status)
+
+# Copies of the layout with spare_05_nand2 removed, and with the output of spare_05_buf2 driving
+# the input of a gate
+SPARES_BAD = $(CHECKS_DIR)/spares_bad
+SPARES_BAD_CASE = $(CHECK_TIMER) tests/cases/$(1).tcl > $(SPARES_BAD)/$(1).log 2>&1 || \
+  { tail -n 5 $(SPARES_BAD)/$(1).log; echo "check-spares-bad: $(1) could not be written"; exit 1; }
+
+check-spares-bad: export SPARES_DEF := $(SPARES_DEF)
+check-spares-bad: export SPARES_BAD_DIR = $(SPARES_BAD)
+check-spares-bad:
+	@mkdir -p $(SPARES_BAD)
+	@$(call SPARES_BAD_CASE,spares_removed)
+	@$(call SPARES_BAD_CASE,spares_output_used)
+	$(call expect_failure,spares,SPARES_DEF=$(SPARES_BAD)/spares_removed.def SPARES_IMAGE=,^spares: FAIL spare_05_nand2 is missing from the layout$$)
+	$(call expect_failure,spares,SPARES_DEF=$(SPARES_BAD)/spares_output_used.def SPARES_IMAGE=,^spares: FAIL output spare_05_buf2/Y is connected to net spare_05_buf2_used with 1 other pin$$)
 
 # Control outputs after reset, in four states
 XPROP_DIR ?= $(CHECKS_DIR)/xprop

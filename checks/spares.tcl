@@ -1,0 +1,427 @@
+# Spare cells
+
+source [file join [file dirname [info script]] common.tcl]
+
+# Stop a check that can't run
+proc stop {message} {
+  puts "spares: FAIL $message"
+  exit 1
+}
+
+set def_file [input_file SPARES_DEF]
+set sites_file [input_file SPARES_SITES]
+set chains_file [input_file SPARES_CHAINS]
+set limit [input SPARES_DISTANCE_LIMIT]
+if {![string is double -strict $limit] || $limit <= 0} {
+  stop "SPARES_DISTANCE_LIMIT is $limit, not a distance in um"
+}
+puts "spares: reading $def_file"
+set block [read_layout $def_file]
+set dbu_per_um [$block getDefUnits]
+
+# Cell and input tie of each kind
+set mix {
+  sdff0 SDFHx1_ASAP7_75t_R  lo
+  sdff1 SDFHx1_ASAP7_75t_R  lo
+  tielo TIELOx1_ASAP7_75t_R -
+  tiehi TIEHIx1_ASAP7_75t_R -
+  inv2  INVx2_ASAP7_75t_R   lo
+  inv4  INVx4_ASAP7_75t_R   lo
+  buf2  BUFx2_ASAP7_75t_R   lo
+  buf4  BUFx4_ASAP7_75t_R   lo
+  xor2  XOR2x1_ASAP7_75t_R  lo
+  nand2 NAND2x1_ASAP7_75t_R hi
+  nor2  NOR2x1_ASAP7_75t_R  hi
+  aoi21 AOI21x1_ASAP7_75t_R hi
+  oai21 OAI21x1_ASAP7_75t_R hi
+  ao22  AO22x1_ASAP7_75t_R  hi
+}
+set kinds {}
+foreach {kind cell tie} $mix {
+  lappend kinds $kind
+  dict set kind_cell $kind $cell
+  dict set kind_tie $kind $tie
+}
+set orients {N R0 FS MX S R180 FN MY W R90 FW MXR90 E R270 FE MYR90}
+
+set faults {}
+proc fault {message} {
+  lappend ::faults "FAIL $message"
+}
+
+# Read the positions file
+set header "cluster\tkind\tinstance\tcell\tx_um\ty_um\torient\tplan_x_um\tplan_y_um\tpoint"
+set file [open $sites_file]
+if {[gets $file] ne $header} {
+  stop "$sites_file does not begin with the header of a positions file"
+}
+set sites {}
+set clusters {}
+set number 1
+while {[gets $file line] >= 0} {
+  incr number
+  if {[string trim $line] eq ""} {
+    continue
+  }
+  set fields [split $line \t]
+  lassign $fields cluster kind instance cell x y orient plan_x plan_y
+  if {[llength $fields] != 10 || ![regexp {^spare_\d\d$} $cluster] || $kind ni $kinds
+      || $instance ne "${cluster}_$kind" || ![string is double -strict $x] || ![string is double -strict $y]
+      || ![dict exists $orients $orient]} {
+    stop "$sites_file:$number can't be read: $line"
+  }
+  if {[dict exists $sites $instance]} {
+    stop "$sites_file:$number lists $instance a second time"
+  }
+  dict set sites $instance [list $cluster $kind $cell [expr {round($x * $dbu_per_um)}] \
+    [expr {round($y * $dbu_per_um)}] [dict get $orients $orient]]
+  dict lappend clusters $cluster $kind
+}
+close $file
+if {[dict size $sites] == 0} {
+  stop "$sites_file lists no spares"
+}
+puts "spares: $sites_file lists [dict size $sites] spares in [dict size $clusters] clusters"
+
+# Check the plan of each cluster
+dict for {cluster listed} $clusters {
+  foreach kind $kinds {
+    if {$kind ni $listed} {
+      fault "$sites_file gives cluster $cluster no $kind"
+    }
+  }
+}
+dict for {instance site} $sites {
+  lassign $site cluster kind cell
+  if {$cell ne [dict get $kind_cell $kind]} {
+    fault "$sites_file gives $instance the cell $cell, while a $kind is a [dict get $kind_cell $kind]"
+  }
+}
+
+# Find every spare of the file in the layout
+dict for {instance site} $sites {
+  lassign $site cluster kind cell x y orient
+  set inst [$block findInst $instance]
+  if {$inst eq "NULL"} {
+    fault "$instance is missing from the layout"
+    continue
+  }
+  set layout_cell [[$inst getMaster] getName]
+  if {$layout_cell ne $cell} {
+    fault "$instance is a $layout_cell in the layout, the file gives $cell"
+  }
+  lassign [$inst getLocation] layout_x layout_y
+  if {$layout_x != $x || $layout_y != $y || [$inst getOrient] ne $orient} {
+    fault [format "%s moved to (%.3f, %.3f) %s from (%.3f, %.3f) %s" $instance \
+      [expr {double($layout_x) / $dbu_per_um}] [expr {double($layout_y) / $dbu_per_um}] [$inst getOrient] \
+      [expr {double($x) / $dbu_per_um}] [expr {double($y) / $dbu_per_um}] $orient]
+  }
+  # The database reads a DEF's FIXED as FIRM.
+  if {[$inst getPlacementStatus] ni {FIRM LOCKED FIXED}} {
+    fault "$instance is [$inst getPlacementStatus], not FIXED"
+  }
+}
+
+# Count the spares of the layout by kind
+# The kind comes from the name. A name the file does not list is a fault, but still counted.
+set cell_area 0.0
+set spares {}
+set table_count {}
+set table_area {}
+foreach inst [$block getInsts] {
+  if {[cell_kind $inst] ne "cell"} {
+    continue
+  }
+  set master [$inst getMaster]
+  set cell_area [expr {$cell_area + [area_um2 $master]}]
+  set name [$inst getName]
+  if {![string match spare_* $name]} {
+    continue
+  }
+  if {![dict exists $sites $name]} {
+    fault "$name is in the layout but not in $sites_file"
+  }
+  if {![regexp {^spare_\d+_(.+)$} $name -> kind]} {
+    set kind ?
+  }
+  lappend spares $inst
+  set key [list $kind [$master getName]]
+  dict incr table_count $key
+  if {![dict exists $table_area $key]} {
+    dict set table_area $key 0.0
+  }
+  dict set table_area $key [expr {[dict get $table_area $key] + [area_um2 $master]}]
+}
+if {[llength $spares] == 0} {
+  stop "$def_file holds no spare cells"
+}
+set total_area 0.0
+puts [format "spares: %-6s %-20s %5s %9s" kind cell count "area um2"]
+foreach key [lsort -command {apply {{a b} {
+  expr {[lsearch $::kinds [lindex $a 0]] - [lsearch $::kinds [lindex $b 0]]}
+}}} [dict keys $table_count]] {
+  set area [dict get $table_area $key]
+  set total_area [expr {$total_area + $area}]
+  puts [format "spares: %-6s %-20s %5d %9.2f" {*}$key [dict get $table_count $key] $area]
+}
+set share [expr {100.0 * $total_area / $cell_area}]
+puts [format "spares: %-27s %5d %9.2f, %.2f%% of %.1f um2 of standard cells" total [llength $spares] \
+  $total_area $share $cell_area]
+puts "FIGURE spare_cells [llength $spares]"
+puts [format "FIGURE spare_area_pct %.2f" $share]
+
+# Collect the clock nets
+# The placed design carries its clocks on nets of signal type, so the trees are followed from the
+# ports through buffers, inverters and clock gates, and every net on a clock pin of a cell that is
+# not a spare joins them.
+set clock_nets {}
+set queue {}
+foreach port {lclk mclk hclk} {
+  set bterm [$block findBTerm $port]
+  if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+    stop "$def_file has no clock port $port on a net"
+  }
+  lappend queue [$bterm getNet]
+}
+foreach net [$block getNets] {
+  if {[$net getSigType] eq "CLOCK"} {
+    lappend queue $net
+  }
+}
+while {[llength $queue]} {
+  set queue [lassign $queue net]
+  if {[dict exists $clock_nets [$net getName]]} {
+    continue
+  }
+  dict set clock_nets [$net getName] 1
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isInputSignal] || [string match spare_* [$inst getName]]
+        || ![regexp {^(BUF|INV|CKINV|HB|ICG)} [[$inst getMaster] getName]]} {
+      continue
+    }
+    foreach output [$inst getITerms] {
+      if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+        lappend queue [$output getNet]
+      }
+    }
+  }
+}
+foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] eq "CLOCK" && [$iterm getNet] ne "NULL"} {
+      dict set clock_nets [[$iterm getNet] getName] 1
+    }
+  }
+}
+puts "spares: [dict size $clock_nets] clock nets from lclk, mclk and hclk"
+
+# Check the tie nets of each cluster
+# A tie net holds its own tie cell's output and the inputs of its own cluster's spares of that tie.
+dict for {cluster listed} $clusters {
+  foreach tie {lo hi} {
+    set net [$block findNet ${cluster}_$tie]
+    if {$net eq "NULL"} {
+      fault "net ${cluster}_$tie is missing"
+      continue
+    }
+    if {[llength [$net getBTerms]]} {
+      fault "net ${cluster}_$tie reaches a port"
+    }
+    set driven 0
+    foreach iterm [$net getITerms] {
+      set name [[$iterm getInst] getName]
+      set pin "$name/[[$iterm getMTerm] getName]"
+      if {$name eq "${cluster}_tie$tie" && [$iterm isOutputSignal]} {
+        set driven 1
+      } elseif {![regexp "^${cluster}_(.+)\$" $name -> kind] || $kind ni $kinds
+          || [dict get $kind_tie $kind] ne $tie || ![$iterm isInputSignal]} {
+        fault "net ${cluster}_$tie holds $pin, which is no input of its own cluster tied $tie"
+      }
+    }
+    if {!$driven} {
+      fault "net ${cluster}_$tie is not driven by ${cluster}_tie$tie"
+    }
+  }
+}
+
+# Check the pins of each spare
+# Inputs are on their own cluster's tie net and outputs are left open, and no pin is on a clock.
+foreach inst $spares {
+  set name [$inst getName]
+  if {![dict exists $sites $name]} {
+    continue
+  }
+  lassign [dict get $sites $name] cluster kind
+  set tie [dict get $kind_tie $kind]
+  foreach iterm [$inst getITerms] {
+    set mterm [$iterm getMTerm]
+    if {[$mterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set pin "$name/[$mterm getName]"
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [dict exists $clock_nets [$net getName]]} {
+      fault "$pin is on the clock net [$net getName]"
+    }
+    if {$tie eq "-"} {
+      continue
+    }
+    if {[$mterm getIoType] eq "INPUT"} {
+      if {$net eq "NULL"} {
+        fault "input $pin is not connected"
+      } elseif {[$net getName] ne "${cluster}_$tie"} {
+        fault "input $pin is on net [$net getName], not ${cluster}_$tie"
+      }
+    } elseif {$net ne "NULL"} {
+      set others [expr {[llength [$net getITerms]] - 1 + [llength [$net getBTerms]]}]
+      if {$others > 0} {
+        fault "output $pin is connected to net [$net getName] with $others other [expr {$others == 1 ? "pin" : "pins"}]"
+      }
+    }
+  }
+}
+
+# Read the stitching list
+proc chain_complete {} {
+  if {$::chains && $::listed - $::chain_start != $::length} {
+    stop "$::chains_file lists [expr {$::listed - $::chain_start}] flip-flops in chain $::chain, whose header gives $::length"
+  }
+}
+set file [open $chains_file]
+set chains 0
+set number 0
+set listed 0
+set stitched {}
+while {[gets $file line] >= 0} {
+  incr number
+  if {[regexp {^chain\s+(\d+)\s+\S+\s+(\d+)\s*$} $line -> next_chain next_length]} {
+    chain_complete
+    incr chains
+    set chain $next_chain
+    set length $next_length
+    set chain_start $listed
+  } elseif {$chains && [regexp {^\s+(\S+)\s*$} $line -> flop]} {
+    incr listed
+    if {[string match spare_* $flop]} {
+      lappend stitched "$flop (chain $chain)"
+    }
+  } elseif {[string trim $line] ne ""} {
+    stop "$chains_file:$number can't be read: $line"
+  }
+}
+close $file
+chain_complete
+if {$chains == 0} {
+  stop "$chains_file lists no chains"
+}
+puts "spares: $chains_file lists $chains chains of $listed flip-flops"
+foreach entry $stitched {
+  fault "$entry is stitched into a scan chain"
+}
+
+# Logic cells and spare centres
+# Registers and gates count, with the tie cells of synthesis. Spares, macros, taps, fillers and
+# decaps do not. Centres are kept doubled, in database units, to stay in integers.
+set logic {}
+set centres {}
+foreach inst [$block getInsts] {
+  if {[cell_kind $inst] ne "cell" || [$inst getPlacementStatus] in {NONE UNPLACED}} {
+    continue
+  }
+  set box [$inst getBBox]
+  set x [expr {[$box xMin] + [$box xMax]}]
+  set y [expr {[$box yMin] + [$box yMax]}]
+  set name [$inst getName]
+  if {[string match spare_* $name]} {
+    if {[dict exists $sites $name]} {
+      dict lappend centres [lindex [dict get $sites $name] 1] $x $y
+    }
+  } elseif {![regexp {^(DECAP|FILLER|TAPCELL)} [[$inst getMaster] getName]]} {
+    lappend logic $name $x $y
+  }
+}
+if {[llength $logic] == 0} {
+  stop "$def_file holds no placed logic cells"
+}
+puts "spares: coverage of [expr {[llength $logic] / 3}] logic cells, Manhattan distance between centres"
+
+# Find the logic cell farthest from its nearest spare of a kind
+# The spares are sorted by x, and the search leaves each side once x alone is farther than the
+# best distance found.
+proc farthest {cells points} {
+  set sorted [lsort -integer -stride 2 -index 0 $points]
+  set xs {}
+  set ys {}
+  foreach {x y} $sorted {
+    lappend xs $x
+    lappend ys $y
+  }
+  set count [llength $xs]
+  set worst -1
+  set worst_cell {}
+  foreach {name x y} $cells {
+    set low 0
+    set high $count
+    while {$low < $high} {
+      set middle [expr {($low + $high) / 2}]
+      if {[lindex $xs $middle] < $x} {
+        set low [expr {$middle + 1}]
+      } else {
+        set high $middle
+      }
+    }
+    set best [expr {1 << 60}]
+    for {set i $low} {$i < $count} {incr i} {
+      set dx [expr {[lindex $xs $i] - $x}]
+      if {$dx >= $best} {
+        break
+      }
+      set d [expr {$dx + abs([lindex $ys $i] - $y)}]
+      if {$d < $best} {
+        set best $d
+      }
+    }
+    for {set i [expr {$low - 1}]} {$i >= 0} {incr i -1} {
+      set dx [expr {$x - [lindex $xs $i]}]
+      if {$dx >= $best} {
+        break
+      }
+      set d [expr {$dx + abs([lindex $ys $i] - $y)}]
+      if {$d < $best} {
+        set best $d
+      }
+    }
+    if {$best > $worst} {
+      set worst $best
+      set worst_cell [list $name $x $y]
+    }
+  }
+  return [list $worst {*}$worst_cell]
+}
+
+# Measure the coverage of each kind
+set worst_all 0.0
+foreach kind $kinds {
+  if {![dict exists $centres $kind]} {
+    fault "the layout holds no $kind spare"
+    continue
+  }
+  lassign [farthest $logic [dict get $centres $kind]] distance name x y
+  set distance [expr {$distance / (2.0 * $dbu_per_um)}]
+  set worst_all [expr {max($worst_all, $distance)}]
+  set line [format "%-6s %2d spares, worst %5.1f um from %s at (%.1f, %.1f)" $kind \
+    [expr {[llength [dict get $centres $kind]] / 2}] $distance $name \
+    [expr {$x / (2.0 * $dbu_per_um)}] [expr {$y / (2.0 * $dbu_per_um)}]]
+  if {$distance > $limit} {
+    fault "coverage $line, above $limit um"
+  } else {
+    puts "spares: coverage $line"
+  }
+}
+puts [format "FIGURE spare_distance_um %.1f" $worst_all]
+
+verdict spares $faults
