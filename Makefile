@@ -14,7 +14,8 @@ SIGNOFF_OUT = build/signoff-runs
 .PHONY: ci check-function check-early lock
 
 # Run the landing checks
-ci: check-function formal place equivalence check-floorplan check-floorplan-bad check-spares-placed check-early
+ci: check-function unit bench-probe formal place equivalence check-floorplan check-floorplan-bad check-spares-placed \
+  check-early
 	@echo "ci: all landing checks passed"
 
 # Check lock, design and bench with the sign-off command

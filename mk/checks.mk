@@ -289,10 +289,11 @@ check-handoff-bad:
 	$(call expect_failure,handoff,$(HANDOFF_UNDEFINED_PORT),^handoff: FAIL sdc func (ss|tt|ff): \[WARNING STA-0366\] port .lk_flit_pause. not found)
 
 # Full sign-off
-# The block is rebuilt from the committed sources through the layout, then judged by the
-# sign-off command at its release bars and by the checks above, and the hand-off package is
-# built and read back. The checks run even when the command fails, so that
-# one run shows all that is left, and only SIGNOFF PASS with every check passing passes.
+# The unit testbenches and the latency probe run first. The block is then rebuilt from the
+# committed sources through the layout, judged by the sign-off command at its release bars and
+# by the checks above, and the hand-off package is built and read back. The checks run even when
+# the command fails, so that one run shows all that is left, and only SIGNOFF PASS with every
+# check passing passes.
 SIGNOFF_CONFIG ?= signoff/fup.toml
 SIGNOFF_OUT ?= build/signoff-runs
 SIGNOFF_RUN_DIR ?= $(SIGNOFF_OUT)/full
@@ -313,6 +314,8 @@ signoff:
 	rm -rf $(FLOW_DIR) $(CHECKS_DIR) $(SIGNOFF_RUN_DIR)
 	@mkdir -p $(CHECKS_DIR)
 	@failed=""; \
+	$(CHECKS_MAKE) unit || failed="$$failed unit"; \
+	$(CHECKS_MAKE) bench-probe || failed="$$failed bench-probe"; \
 	if $(CHECKS_MAKE) layout; then \
 	  signoff run $(SIGNOFF_CONFIG) --release $(SIGNOFF_ARGS) --out $(SIGNOFF_RUN_DIR) 2>&1 | tee $(CHECKS_DIR)/signoff.log; \
 	  verdict=$$(grep -E '^SIGNOFF [A-Z]+' $(CHECKS_DIR)/signoff.log | tail -n 1); \
