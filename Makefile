@@ -7,6 +7,7 @@ include tools/tools.mk
 -include flow/flow.mk
 -include mk/checks.mk
 -include mk/handoff.mk
+-include mk/releases.mk
 
 SIGNOFF_CONFIG = signoff/fup.toml
 SIGNOFF_OUT = build/signoff-runs
