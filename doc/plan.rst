@@ -1125,6 +1125,88 @@ steps leave the request-register group, the only early group with
 flip-flops, and the worst of them holds +21.0 ps. No chain ends in an early
 group.
 
+Spare cells
+-----------
+
+The controller places two copies of the block, so a functional fix found after
+tape-out must be made in metal alone, with the base layers of both copies
+unchanged. The layout therefore holds clusters of unused cells that a fix can
+wire into the logic.
+
+One cluster holds 14 cells, all of the regular threshold, on which most of the
+logic sits:
+
+==============  ======================  =====  ==========================================
+Kind            Cell                    Tie    Use in a fix
+==============  ======================  =====  ==========================================
+sdff0, sdff1    SDFHx1_ASAP7_75t_R      low    a new state bit; the cell that 96% of the
+                                               chains' flip-flops use
+inv2, inv4      INVx2, INVx4            low    invert a signal, or drive a longer wire
+buf2, buf4      BUFx2, BUFx4            low    repeat a signal, or fix a slew
+xor2            XOR2x1                  low    compare, parity or toggle
+nand2, nor2     NAND2x1, NOR2x1         high   any small function, with the inverters
+aoi21, oai21    AOI21x1, OAI21x1        high   an enable or a clear added to a term
+ao22            AO22x1                  high   a two-way select: the kit has no
+                                               multiplexer, and AO22 with inv2 on the
+                                               select serves as one
+tielo, tiehi    TIELOx1, TIEHIx1        none   hold the inputs; either constant for a fix
+==============  ======================  =====  ==========================================
+
+Every input is tied and every output is left open. The flip-flops, inverters,
+buffers and XOR sit on the low tie, and the other gates on the high tie, so
+each tie drives 14 pins inside its cluster. A spare flip-flop's clock, data,
+scan enable and scan input are all on the low tie: it is no sink of any clock
+tree, its clock is not counted in any skew or offset, and it is on no scan
+chain. A fix that uses one moves its clock pin from the tie to the output net
+of the nearest leaf buffer of its clock (the clock check then measures it with
+that leaf's registers), and leaves its scan enable and scan input on the tie,
+so the new bit is not scanned; the fix's record names it. A cluster takes two
+rows, 3.8 um wide, and 1.85 um2.
+
+The clusters stand on two lattices, centred on the core:
+
+* a square lattice of 24 um pitch over the whole core (35 points), and
+* the centres of its squares inside the region of the lclk request path and
+  the hazard tracker, which hold the densest and most complex logic. The
+  region is, for each of u_link_in, u_extractor and u_hazard, the box of its
+  flip-flops from the 10th to the 90th percentile on each axis at global
+  placement (16 points). There the pitch is 17 um on the diagonal.
+
+Each point moves to the nearest legal spot for a cluster within half a pitch:
+on the sites of two rows, clear of the taps and at least 1.5 um from every
+macro, so that none lies inside a macro's 1 um halo. A point with no such spot
+is dropped, and so is a point where the cells placed within 4 um of it reach
+less than 30% of the core's mean density of cells, which leaves the empty
+corners free. The spare stage runs after global placement and stitching,
+places the kept points' clusters as fixed cells, and writes their positions
+table. Detailed placement then legalizes the logic around them. The spares
+are dont_touch from the start, and the flip-flops from the clock tree stage
+on, since the tree builder stops on a dont_touch flip-flop (see the tool notes).
+No repair, hold buffering or ECO step can therefore resize, move or remove
+them.
+
+On layout r06, 46 of the 51 points were kept (30 lattice, 16 region), which
+gives 644 spare cells, 1.1% of the 58,162 routed cells, and 85.2 um2. With
+them the netlist that placement starts from fills 52.34% of the core (51.98%
+without), inside the utilization window of 52% +/- 0.5 point that the
+floorplan check holds. The plan bounds the distance from any placed register
+or gate to the nearest spare of each kind at 40 um, measured between cell
+origins along the rows and columns (Manhattan), so that a fix's new wires
+stay short enough for the lower metal layers. The spare check measures it on
+the layout.
+
+A metal-only fix is made on the routed database of this release, which
+``make`` rebuilds from the committed RTL and scripts unchanged. The RTL change
+stands as a patch in eco/, which the fix's make target applies to a copy of
+the RTL, and the fix itself is a script on the database: it moves the inputs
+of the spares it needs from their tie nets to the fix's nets, connects their
+outputs, removes the wires of every net whose pins changed and routes those
+nets again incrementally. The spares are already at their places, so no cell
+is added, moved or resized, and the sign-off configuration of the fix holds
+the base layers, the pins and the outline of this release's layout in its
+frozen table. The fix's own run records which spares it used; the unused ones
+stay tied.
+
 Verification
 ------------
 
