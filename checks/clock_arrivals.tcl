@@ -37,6 +37,8 @@ switch -- $parasitics {
     if {!$routed} {
       error "$def_file has no routed wires to extract"
     }
+    source [file join [file dirname [info script]] .. flow via_rc.tcl]
+    set_via_resistance [input_file RC_FILE]
     extract_parasitics -ext_model_file [input_file CLOCK_TREE_RCX_RULES]
     write_spef [input CLOCK_TREE_SPEF]
     read_spef [input CLOCK_TREE_SPEF]

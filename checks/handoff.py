@@ -4,6 +4,7 @@
 import argparse
 import concurrent.futures
 import hashlib
+import json
 import math
 import os
 import re
@@ -28,6 +29,9 @@ MANIFEST_HEADER = ["file", "bytes", "sha256", "generator"]
 
 # Largest slack change allowed with the chip derate switched off on the block
 DERATE_TOLERANCE_PS = 0.1
+
+# Largest difference allowed between the flat reading's worst slack and sign-off's
+SIGNOFF_TOLERANCE_PS = 1.0
 
 # Differences listed before the rest are only counted
 SHOWN = 60
@@ -377,7 +381,8 @@ def start_sdc_sessions(args, package, pool):
     sessions = {}
     for mode in MODES:
         for corner in CORNERS:
-            inputs = [os.path.join(package, name) for name in ("fup.v", f"fup_{mode}.sdc", f"fup_{corner}.spef")]
+            inputs = [os.path.join(package, name)
+                      for name in ("fup.v", f"fup_{mode}_{corner}.sdc", f"fup_{corner}.spef")]
             missing = [os.path.basename(path) for path in inputs if not os.path.isfile(path)]
             if missing:
                 sessions[(mode, corner)] = missing
@@ -473,7 +478,7 @@ def start_harness_sessions(args, libraries, pool):
     return sessions
 
 
-def check_constraints(sessions):
+def check_constraints(sessions, slacks):
     part = Part("constraints")
     for (mode, corner), session in sessions.items():
         label = f"sdc {mode} {corner}"
@@ -516,17 +521,60 @@ def check_constraints(sessions):
             part.fault(failure)
             continue
 
-        # Worst slack, for information
+        # Worst slack, kept for the comparison with sign-off
         slack = next((re.search(r"worst setup slack (\S+) ps, hold (\S+) ps", line) for line in lines
                       if line.startswith("handoff_sdc: worst setup")), None)
         if not slack or not (is_number(slack[1]) and is_number(slack[2])):
             part.fault(f"{label}: no worst slack in the log")
             continue
+        slacks[(mode, corner)] = (float(slack[1]), float(slack[2]))
         say(f"{label}: read in {seconds:.0f} s, judged messages {messages}, worst setup slack {slack[1]} ps, "
             f"hold {slack[2]} ps")
         if unjudged:
             say(f"{label}: messages of the kit and netlist reads, not judged: "
                 + ", ".join(f"{code} x{count}" for code, count in sorted(unjudged.items())))
+    return part.verdict()
+
+
+def read_signoff_figures(path):
+    with open(path) as report:
+        figures = json.load(report).get("figures")
+    if not isinstance(figures, dict):
+        raise ValueError(f"{os.path.basename(path)} holds no figures")
+    return figures
+
+
+def check_signoff(slacks, report_path):
+    part = Part("sign-off agreement")
+    try:
+        figures = read_signoff_figures(report_path)
+        say(f"sign-off figures from {report_path}")
+    except (OSError, ValueError) as problem:
+        part.fault(f"the sign-off report can't be read: {problem}")
+        return part.verdict()
+
+    # Worst setup and hold slack of each mode and corner, against the same figure of sign-off
+    for mode in MODES:
+        for corner in CORNERS:
+            label = f"sdc {mode} {corner}"
+            for index, side in enumerate(("setup", "hold")):
+                key = f"{side}_slack_{mode}_{corner.upper()}_ns"
+                figure = figures.get(key)
+                if isinstance(figure, bool) or not isinstance(figure, (int, float)) or not math.isfinite(figure):
+                    part.fault(f"{label}: the sign-off report has no figure {key}")
+                    continue
+                if (mode, corner) not in slacks:
+                    part.fault(f"{label}: the flat reading gave no {side} slack to compare with {key}")
+                    continue
+                flat = slacks[(mode, corner)][index]
+                signoff = figure * 1000
+                difference = round(flat - signoff, 3) + 0.0
+                text = (f"{label}: {side} slack {flat:.3f} ps, sign-off {signoff:.3f} ps, "
+                        f"difference {difference:+.3f} ps")
+                if abs(difference) > SIGNOFF_TOLERANCE_PS:
+                    part.fault(f"{text}, more than {SIGNOFF_TOLERANCE_PS:g} ps")
+                else:
+                    say(text)
     return part.verdict()
 
 
@@ -646,6 +694,35 @@ def check_offsets(package, offsets_path):
     return part.verdict()
 
 
+def lef_body(path):
+    """Lines of a LEF without its comment lines, which name the commit and the tool"""
+    with open(path, errors="replace") as source:
+        return [line.rstrip("\n") for line in source if not line.startswith("#")]
+
+
+def check_abstract(package, reference):
+    part = Part("abstract")
+    try:
+        body = lef_body(os.path.join(package, "fup.lef"))
+        expected = lef_body(reference)
+    except OSError as problem:
+        part.fault(f"the abstracts can't be read: {problem}")
+        return part.verdict()
+    if not expected:
+        part.fault(f"{reference} holds no LEF")
+        return part.verdict()
+    say(f"fup.lef: {len(body)} lines against {len(expected)} of {reference}, comment lines aside")
+    differing = [index for index in range(max(len(body), len(expected)))
+                 if index >= len(body) or index >= len(expected) or body[index] != expected[index]]
+    if differing:
+        first = differing[0]
+        found = body[first].strip() if first < len(body) else "the end of the file"
+        wanted = expected[first].strip() if first < len(expected) else "the end of the file"
+        part.fault(f"fup.lef differs from {reference} on {len(differing)} lines, first at line {first + 1} of the "
+                   f"body: '{found}' where the reference has '{wanted}'")
+    return part.verdict()
+
+
 def check_manifest(package):
     part = Part("manifest")
     manifest_path = os.path.join(package, "MANIFEST.tsv")
@@ -686,6 +763,8 @@ def main():
     parser.add_argument("--package", required=True)
     parser.add_argument("--work", required=True)
     parser.add_argument("--offsets", required=True, help="the project's offset table")
+    parser.add_argument("--signoff-report", required=True, help="report.json of the sign-off run")
+    parser.add_argument("--reference-lef", required=True, help="the abstract that every package must keep")
     parser.add_argument("--libs-ss", required=True)
     parser.add_argument("--libs-tt", required=True)
     parser.add_argument("--libs-ff", required=True)
@@ -708,17 +787,20 @@ def main():
     # The constraint sessions take about a minute and start first. The harness sessions follow once
     # the views are read.
     results = []
+    slacks = {}
     with concurrent.futures.ThreadPoolExecutor(max_workers=args.sessions) as pool:
         try:
             sdc_sessions = start_sdc_sessions(args, package, pool)
             passed, libraries = check_pins(package)
             results.append(passed)
             harness_sessions = start_harness_sessions(args, libraries, pool)
-            results.append(check_constraints(sdc_sessions))
+            results.append(check_constraints(sdc_sessions, slacks))
             results.append(check_liberty(harness_sessions, libraries))
         except Exception as problem:
             say(f"FAIL the check stopped: {type(problem).__name__}: {problem}")
             results.append(False)
+    results.append(check_signoff(slacks, args.signoff_report))
+    results.append(check_abstract(package, args.reference_lef))
     results.append(check_offsets(package, args.offsets))
     results.append(check_manifest(package))
 

@@ -29,7 +29,7 @@ read_sdc -echo $sdc
 
 # Time the block
 puts "handoff_sdc: timing"
-set setup [sta::format_time [sta::worst_slack_cmd max] 1]
-set hold [sta::format_time [sta::worst_slack_cmd min] 1]
+set setup [sta::format_time [sta::worst_slack_cmd max] 3]
+set hold [sta::format_time [sta::worst_slack_cmd min] 3]
 puts "handoff_sdc: worst setup slack $setup ps, hold $hold ps"
 puts "handoff_sdc: done"

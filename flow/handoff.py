@@ -15,20 +15,26 @@ CONTENTS = [
     ("fup_lvs.v", "Gate-level netlist with every cell and the supply connections, for LVS", "flow/handoff.tcl"),
     ("fup.def", "Routed layout", "flow/eco.tcl"),
     ("fup.odb", "Routed layout database", "flow/eco.tcl"),
-    ("fup_ss.spef", "Parasitics, SS", "flow/handoff.tcl"),
-    ("fup_tt.spef", "Parasitics, TT", "flow/handoff.tcl"),
-    ("fup_ff.spef", "Parasitics, FF", "flow/handoff.tcl"),
+    ("fup_ss.spef", "Parasitics, SS", "flow/handoff_extract.tcl"),
+    ("fup_tt.spef", "Parasitics, TT", "flow/handoff_extract.tcl"),
+    ("fup_ff.spef", "Parasitics, FF", "flow/handoff_extract.tcl"),
     ("fup_func_ss.lib", "Timing view, func mode, SS", "flow/handoff.tcl"),
     ("fup_func_tt.lib", "Timing view, func mode, TT", "flow/handoff.tcl"),
     ("fup_func_ff.lib", "Timing view, func mode, FF", "flow/handoff.tcl"),
     ("fup_shift_ss.lib", "Timing view, shift mode (scan_en at 1), SS", "flow/handoff.tcl"),
     ("fup_shift_tt.lib", "Timing view, shift mode (scan_en at 1), TT", "flow/handoff.tcl"),
     ("fup_shift_ff.lib", "Timing view, shift mode (scan_en at 1), FF", "flow/handoff.tcl"),
-    ("fup_func.sdc", "Constraints of the func mode, standalone", "flow/handoff.tcl"),
-    ("fup_shift.sdc", "Constraints of the shift mode, standalone", "flow/handoff.tcl"),
+    ("fup_func_ss.sdc", "Constraints of the func mode, standalone, SS", "flow/handoff_sdc.tcl"),
+    ("fup_func_tt.sdc", "Constraints of the func mode, standalone, TT", "flow/handoff_sdc.tcl"),
+    ("fup_func_ff.sdc", "Constraints of the func mode, standalone, FF", "flow/handoff_sdc.tcl"),
+    ("fup_shift_ss.sdc", "Constraints of the shift mode, standalone, SS", "flow/handoff_sdc.tcl"),
+    ("fup_shift_tt.sdc", "Constraints of the shift mode, standalone, TT", "flow/handoff_sdc.tcl"),
+    ("fup_shift_ff.sdc", "Constraints of the shift mode, standalone, FF", "flow/handoff_sdc.tcl"),
     ("fup_offsets.tsv", "Offset groups with arrivals and offsets measured at SS, TT and FF", "checks/clock_tree.tcl"),
     ("fup_clocks.tsv", "Clock arrivals, skew and insertion delay per clock at SS, TT and FF", "checks/clock_tree.tcl"),
     ("fup_scan_chains.txt", "Scan chain map: order, length and polarity of each chain", "flow/chain_map.py"),
+    ("fup_spares.tsv", "Spare cells: cluster, kind, cell, place and orientation of each, for metal-only fixes",
+     "flow/spares.tcl"),
 ]
 
 COMMENT = {".lib": ("/* ", " */"), ".v": ("// ", ""), ".spef": ("// ", ""), ".lef": ("# ", ""),
@@ -60,14 +66,16 @@ view):
     set_timing_derate -cell_delay -late 1.0 [get_lib_cells fup_func_ss/fup]
 
 Wires outside the block keep your own derate. With the netlist and SPEF in flat
-timing, read fup_func.sdc or fup_shift.sdc, which set the same derates inside the
-block.
+timing, read the SDC of the mode and corner (fup_func_ss.sdc for func at SS), which
+sets the same derates inside the block.
 
 Corners and modes
 -----------------
 
 SS, TT and FF are the ASAP7 corners of the same names. The kit has one extraction
-rule set, so the three SPEF files hold the same parasitics. In func mode scan_en
+rule set, so the three SPEF files hold the same parasitics. The port budgets count
+from a register near the mean clock arrival, which differs by corner, so each corner
+has an SDC of its own. Read each corner's SPEF with its own SDC. In func mode scan_en
 is held at 0 and the scan ports are not timed. In shift mode scan_en is held at 1,
 every clock runs at 100 MHz and the scan ports are timed.
 """

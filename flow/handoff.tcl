@@ -13,9 +13,8 @@ read_lef $::env(TECH_LEF)
 foreach lef [concat $::env(CELL_LEF_FILES) $::env(MACRO_LEF_FILES)] {
   read_lef $lef
 }
-foreach lib [concat [string map [list _SS_ $::env(HANDOFF_LIB_TAG)] $::env(SS_LIB_FILES)] $::env(MACRO_LIB_FILES)] {
-  read_liberty $lib
-}
+source flow/handoff_libs.tcl
+read_handoff_libs
 read_db $flow_dir/eco.odb
 set ::clock_tree_built 1
 
@@ -41,21 +40,12 @@ if {$step eq "layout"} {
 set spef $package/fup_$corner.spef
 read_spef $spef
 
-# Write a mode's constraints as read on the routed tree
-# The port budgets take their reference pin from the clock arrivals, so the parasitics come
-# first.
-set mode $::env(HANDOFF_MODE)
-if {$step eq "sdc"} {
-  read_sdc constraints/fup_$mode.sdc
-  write_sdc $package/fup_$mode.sdc
-  exit
-}
-
 # Read the constraints without port drivers
 # A driving cell on the clock ports would be counted into every arc of the timing model, so
 # set_driving_cell is read as a no-op for the Liberty view. The derates stay in, so the view
 # carries the block's 5% OCV and 10% on the register files.
 proc set_driving_cell {args} {}
+set mode $::env(HANDOFF_MODE)
 read_sdc constraints/fup_$mode.sdc
 
 # Write the timing model

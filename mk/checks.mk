@@ -255,38 +255,58 @@ HANDOFF_CHECK_WORK ?= $(CHECKS_DIR)/handoff
 HANDOFF_SESSIONS ?= 6
 HANDOFF_TIMEOUT ?= 900
 HANDOFF_CHECK_THREADS ?= 4
+# The flat reading must agree with these figures within 1 ps
+HANDOFF_SIGNOFF_REPORT ?= $(SIGNOFF_RUN_DIR)/report.json
+# Chip integration places the abstract of release 1.0, so the package's must equal it
+HANDOFF_REFERENCE_LEF ?= releases/1.0/fup.lef
 
 .PHONY: check-handoff check-handoff-bad
 check-handoff:
 	@python3 checks/handoff.py --package $(HANDOFF_DIR) --work $(HANDOFF_CHECK_WORK) --offsets $(CHECK_OFFSETS) \
+	  --signoff-report $(HANDOFF_SIGNOFF_REPORT) --reference-lef $(HANDOFF_REFERENCE_LEF) \
 	  --libs-ss "$(CHECK_LIBS_SS)" --libs-tt "$(CHECK_LIBS_TT)" --libs-ff "$(CHECK_LIBS_FF)" \
 	  --timer "$(CHECK_TIMER)" --threads $(THREADS) --sessions $(HANDOFF_SESSIONS) \
 	  --timeout $(HANDOFF_TIMEOUT)
 
 # Damaged copies of the package
-# Each copy links every file of the package and replaces one: the LEF without lk_flit_last, and
-# the functional constraints with a budget on a port that does not exist.
+# Each copy links every file of the package and replaces one: the LEF without lk_flit_last, the
+# LEF with lk_flit_valid moved 0.144 um, and the functional constraints at SS with a budget
+# on a port that does not exist. A fourth case reads the package as it is against a sign-off
+# report whose func setup slack at SS is 2.6 ps higher, the gap that the package once had.
 HANDOFF_BAD = $(CHECKS_DIR)/handoff_bad
 HANDOFF_SOURCE = $(abspath $(HANDOFF_DIR))
 HANDOFF_DROP_PIN = HANDOFF_DIR=$(HANDOFF_BAD)/drop_pin HANDOFF_CHECK_WORK=$(HANDOFF_BAD)/drop_pin_work
+HANDOFF_PIN_MOVED = HANDOFF_DIR=$(HANDOFF_BAD)/pin_moved HANDOFF_CHECK_WORK=$(HANDOFF_BAD)/pin_moved_work
 HANDOFF_UNDEFINED_PORT = HANDOFF_DIR=$(HANDOFF_BAD)/undefined_port HANDOFF_CHECK_WORK=$(HANDOFF_BAD)/undefined_port_work
+HANDOFF_SIGNOFF_SHIFTED = HANDOFF_CHECK_WORK=$(HANDOFF_BAD)/signoff_shifted_work \
+  HANDOFF_SIGNOFF_REPORT=$(HANDOFF_BAD)/signoff_shifted/report.json
 
 check-handoff-bad:
 	@[ -d $(HANDOFF_SOURCE) ] || { echo "check-handoff-bad: there is no package in $(HANDOFF_SOURCE)"; exit 1; }
-	@for case in drop_pin undefined_port; do \
+	@for case in drop_pin pin_moved undefined_port; do \
 	  rm -rf $(HANDOFF_BAD)/$$case && mkdir -p $(HANDOFF_BAD)/$$case && \
 	  ln -s $(HANDOFF_SOURCE)/* $(HANDOFF_BAD)/$$case/ || exit 1; \
 	done
 	@rm $(HANDOFF_BAD)/drop_pin/fup.lef
 	@sed -f tests/cases/handoff_drop_pin.sed $(HANDOFF_SOURCE)/fup.lef > $(HANDOFF_BAD)/drop_pin/fup.lef
-	@rm $(HANDOFF_BAD)/undefined_port/fup_func.sdc
-	@sed -f tests/cases/handoff_undefined_port.sed $(HANDOFF_SOURCE)/fup_func.sdc \
-	  > $(HANDOFF_BAD)/undefined_port/fup_func.sdc
+	@rm $(HANDOFF_BAD)/pin_moved/fup.lef
+	@sed -f tests/cases/handoff_pin_moved.sed $(HANDOFF_SOURCE)/fup.lef > $(HANDOFF_BAD)/pin_moved/fup.lef
+	@rm $(HANDOFF_BAD)/undefined_port/fup_func_ss.sdc
+	@sed -f tests/cases/handoff_undefined_port.sed $(HANDOFF_SOURCE)/fup_func_ss.sdc \
+	  > $(HANDOFF_BAD)/undefined_port/fup_func_ss.sdc
+	@rm -rf $(HANDOFF_BAD)/signoff_shifted && mkdir -p $(HANDOFF_BAD)/signoff_shifted
+	@python3 tests/cases/handoff_signoff_shifted.py $(HANDOFF_SIGNOFF_REPORT) setup_slack_func_SS_ns 2.6 \
+	  $(HANDOFF_BAD)/signoff_shifted/report.json
 	@if cmp -s $(HANDOFF_SOURCE)/fup.lef $(HANDOFF_BAD)/drop_pin/fup.lef; then \
 	  echo "check-handoff-bad: pin lk_flit_last was not found, nothing was removed"; exit 1; \
 	fi
+	@if cmp -s $(HANDOFF_SOURCE)/fup.lef $(HANDOFF_BAD)/pin_moved/fup.lef; then \
+	  echo "check-handoff-bad: pin lk_flit_valid was not found, nothing was moved"; exit 1; \
+	fi
 	$(call expect_failure,handoff,$(HANDOFF_DROP_PIN),^handoff: FAIL pin lk_flit_last missing from fup.lef$$)
+	$(call expect_failure,handoff,$(HANDOFF_PIN_MOVED),^handoff: FAIL fup.lef differs from .* on 1 lines.*RECT +93.888 133.566 93.912 133.65)
 	$(call expect_failure,handoff,$(HANDOFF_UNDEFINED_PORT),^handoff: FAIL sdc func (ss|tt|ff): \[WARNING STA-0366\] port .lk_flit_pause. not found)
+	$(call expect_failure,handoff,$(HANDOFF_SIGNOFF_SHIFTED),^handoff: FAIL sdc func ss: setup slack .* more than 1 ps$$)
 
 # Full sign-off
 # The unit testbenches and the latency probe run first. The block is then rebuilt from the

@@ -8,8 +8,27 @@ export HANDOFF_DIR
 
 # Run one timer session of the package: $(1) log name, $(2) step, $(3) corner, $(4) Liberty tag, $(5) mode
 handoff_session = HANDOFF_STEP=$(2) HANDOFF_CORNER=$(3) HANDOFF_LIB_TAG=$(4) HANDOFF_MODE=$(5) \
+  HANDOFF_LIBERTY=$(HANDOFF_LIBERTY) \
   $(PNR) flow/handoff.tcl > $(HANDOFF_WORK)/$(1).log 2>&1 \
   || { tail -n 20 $(HANDOFF_WORK)/$(1).log; echo "handoff: $(1) FAILED"; exit 1; }
+
+# Clock gates as sign-off reads them
+# The kit's clock-gate cells give their GCLK arcs a condition, under which the timer passes no
+# clock edge when the test enable holds the gate open. In shift mode the registers behind the
+# gates would then drop out of the clock arrivals that pick each port budget's reference
+# register, and the shift views would leave those registers unclocked. Sign-off reads the cells
+# without the condition, and the package is written from such a copy of the kit's sequential
+# views, made at run time in the build folder.
+HANDOFF_LIBERTY = $(HANDOFF_WORK)/liberty
+HANDOFF_GATE_CONDITION = when : "(ENA) + (!ENA \* SE)";
+HANDOFF_SEQ_LIBS = $(foreach lib,$(SS_LIB_FILES) $(subst _SS_,_TT_,$(SS_LIB_FILES)) $(FF_LIB_FILES),\
+  $(if $(findstring _SEQ_,$(notdir $(lib))),$(lib)))
+
+# Write one mode's constraints at one corner in the open timer: $(1) corner, $(2) Liberty tag, $(3) mode
+handoff_sdc = ROUTED_DEF=$(ROUTED_DEF) HANDOFF_CORNER=$(1) HANDOFF_LIB_TAG=$(2) HANDOFF_MODE=$(3) \
+  HANDOFF_LIBERTY=$(HANDOFF_LIBERTY) \
+  $(CHECK_TIMER) flow/handoff_sdc.tcl > $(HANDOFF_WORK)/sdc_$(3)_$(1).log 2>&1 \
+  || { tail -n 20 $(HANDOFF_WORK)/sdc_$(3)_$(1).log; echo "handoff: sdc_$(3)_$(1) FAILED"; exit 1; }
 
 .PHONY: handoff
 handoff: gds
@@ -24,23 +43,32 @@ handoff: gds
 	cp $(HANDOFF_DIR)/fup_ss.spef $(HANDOFF_DIR)/fup_tt.spef
 	cp $(HANDOFF_DIR)/fup_ss.spef $(HANDOFF_DIR)/fup_ff.spef
 
-	@# Write both modes' timing views at each corner, side by side
+	@# Copy the sequential views without the clock gates' condition
+	@mkdir -p $(HANDOFF_LIBERTY)
+	@[ -n "$(strip $(HANDOFF_SEQ_LIBS))" ] || { echo "handoff: FAIL, no sequential views to copy"; exit 1; }
+	@for lib in $(HANDOFF_SEQ_LIBS); do \
+	  count=$$(grep -c '$(HANDOFF_GATE_CONDITION)' $$lib); \
+	  [ "$$count" -gt 0 ] || { echo "handoff: FAIL, $$lib has no clock-gate condition to take out"; exit 1; }; \
+	  grep -v '$(HANDOFF_GATE_CONDITION)' $$lib > $(HANDOFF_LIBERTY)/$$(basename $$lib); \
+	done
+	@echo "handoff: $(words $(HANDOFF_SEQ_LIBS)) sequential views copied without the clock-gate condition"
+
+	@# Write both modes' timing views and constraints at each corner, side by side
 	@pids=""; \
 	for entry in $(HANDOFF_CORNERS); do \
 	  corner=$${entry%%:*}; tag=$${entry#*:}; \
 	  for mode in func shift; do \
-	    ( $(call handoff_session,$${mode}_$$corner,model,$$corner,$$tag,$$mode) ) & pids="$$pids $$!"; \
+	    ( $(call handoff_session,$${mode}_$$corner,model,$$corner,$$tag,$$mode); \
+	      $(call handoff_sdc,$${corner},$${tag},$${mode}) ) & pids="$$pids $$!"; \
 	  done; \
 	done; \
 	failed=0; for pid in $$pids; do wait $$pid || failed=1; done; \
-	[ $$failed -eq 0 ] || { echo "handoff: FAIL, a timing view was not written"; exit 1; }
-	@echo "handoff: timing views written"
+	[ $$failed -eq 0 ] || { echo "handoff: FAIL, a timing view or constraint file was not written"; exit 1; }
+	@echo "handoff: timing views and constraints written"
 
-	@# Write both modes' constraints, the abstract and the netlists
-	@$(call handoff_session,sdc_func,sdc,ss,_SS_,func)
-	@$(call handoff_session,sdc_shift,sdc,ss,_SS_,shift)
+	@# Write the abstract and the netlists
 	@$(call handoff_session,layout,layout,ss,_SS_,func)
-	@echo "handoff: constraints, abstract and netlists written"
+	@echo "handoff: abstract and netlists written"
 
 	@# Copy the layout
 	cp $(ROUTED_GDS) $(HANDOFF_DIR)/fup.gds
@@ -50,6 +78,9 @@ handoff: gds
 	@# Measure the clock trees on the package's parasitics
 	@$(CHECKS_MAKE) check-clock-tree CLOCK_TREE_SPEF=$(HANDOFF_DIR)/fup_ss.spef CLOCK_TREE_DIR=$(HANDOFF_WORK)/clock_tree \
 	  CLOCK_TREE_MEASURED=$(HANDOFF_DIR)/fup_offsets.tsv CLOCK_TREE_CLOCKS_TABLE=$(HANDOFF_DIR)/fup_clocks.tsv
+
+	@# Copy the spare cells' positions
+	cp $(FLOW_DIR)/spare_sites.tsv $(HANDOFF_DIR)/fup_spares.tsv
 
 	@# Trace the scan chains through the netlist
 	python3 flow/chain_map.py --netlist $(HANDOFF_DIR)/fup.v --chains $(FLOW_DIR)/scan_chains.txt \
