@@ -10,11 +10,13 @@ that review and R12 to R14 from a second reading of the changed plan. R15
 records a change of the architecture's free-entry rule that the hazard tracker
 made as built, with the argument that it is safe. R16 to R27 come from a
 reading of the signed-off block (runs s05 to s08, layout r04) as chip
-integration would receive it.
+integration would receive it. R28 to R31 come from a reading of release 1.0
+(run s12) as a chip team would receive it for tape-out, with one rebuild of
+its documents-only successor.
 
 In the last column a lower-case name such as ``cases`` is a run of the
-top-level testbench (``+test=cases``), and p01 to r05, g02, g03 and s01 to
-s12 are layout and sign-off runs. The message model and the cycle model are the
+top-level testbench (``+test=cases``), and p01 to r06, g02, g03 and s01 to
+s13 are layout and sign-off runs. The message model and the cycle model are the
 Murphi models of the hazard rules, described in the document Hazard protocol
 models. Every fix is in the plan.
 R12 did not hold: the first whole sign-off run times the registers in question.
@@ -302,3 +304,44 @@ R12 did not hold: the first whole sign-off run times the registers in question.
      - The run record gives the routed length of the rr\_ nets by layer and a
        picture of the band, and the plan states what the layout does.
      - make rr-band; r05
+   * - R28
+     - The block had no spare cells. The controller places two copies, so a
+       functional fix found after tape-out would need new base layers for
+       both.
+     - Serious
+     - A planned population of 644 spare cells in 46 clusters (two scan
+       flip-flops, inverters and buffers of two drives, NAND2, NOR2, AOI21,
+       OAI21, XOR2, AO22 and two ties), placed by a stage of its own after
+       global placement, inputs tied, outputs open, flip-flops off the trees
+       and chains, and kept out of every repair. The abstract stays that of
+       release 1.0.
+     - make check-spares and check-spares-bad (CI on the placed design,
+       make signoff on the routed one); the package check's comparison with
+       the release 1.0 abstract; r06, s13
+   * - R29
+     - The package's flat reading gave func setup +36.4 ps at SS where
+       sign-off gave +33.8 ps, with the cause untraced.
+     - Moderate
+     - Two causes: the package's SPEF had no via resistance (3.2 ps), and
+       its SDC was written once, at SS, so the port budgets at TT and FF
+       counted from the SS reference registers. The extraction now sets the
+       kit's via resistance, and each mode and corner has its own SDC, written
+       with the clock-gate cells read as sign-off reads them. The flat
+       reading equals sign-off's worst setup and hold at every mode and
+       corner.
+     - make check-handoff (sign-off agreement within 1 ps at 12 figures) and
+       its shifted-report case; s13
+   * - R30
+     - The README and records named a tag v1.0 that the repository as
+       delivered does not hold.
+     - Minor
+     - Every release is named by its full commit, with the command that
+       rebuilds it. A tag is a convenience only.
+     - README, section Releases
+   * - R31
+     - Neither make signoff nor CI ran the unit testbenches or the latency
+       probe, and thread counts were not part of the stage digests.
+     - Moderate
+     - make ci and make signoff run make unit and make bench-probe, and
+       each layout stage's digest holds both thread counts.
+     - CI; release run s13

@@ -59,11 +59,12 @@ Clock arrivals
 ~~~~~~~~~~~~~~
 
 The table gives the arrival of each clock at the registers of its tree,
-measured from the clock pin on the routed tree with the package's parasitics
-(release run s12). The offset groups below are left out of the earliest, mean,
-latest and skew columns, and the insertion delay is that of the latest sink of
-any kind. Balance your tree against the mean, which is the timing reference of
-the port budgets. The same figures are in the package (fup_clocks.tsv).
+measured from the clock pin on the routed tree with the package's
+parasitics, which give the vias their resistance (layout r06 of release 1.1).
+The offset groups below are left out of the earliest, mean, latest and skew
+columns, and the insertion delay is that of the latest sink of any kind.
+Balance your tree against the mean, which is the timing reference of the port
+budgets. The same figures are in the package (fup_clocks.tsv).
 
 .. list-table::
    :header-rows: 1
@@ -79,75 +80,75 @@ the port budgets. The same figures are in the package (fup_clocks.tsv).
    * - lclk
      - SS
      - 8,496
-     - 193.7
-     - 201.3
-     - 214.8
-     - 21.1
-     - 214.8
+     - 194.4
+     - 207.1
+     - 217.3
+     - 22.9
+     - 217.3
    * - lclk
      - TT
      - 8,496
-     - 138.5
-     - 145.7
-     - 156.5
-     - 17.9
-     - 156.5
+     - 141.0
+     - 151.4
+     - 158.8
+     - 17.7
+     - 158.8
    * - lclk
      - FF
      - 8,496
-     - 107.7
-     - 114.9
-     - 124.5
-     - 16.7
-     - 124.5
+     - 110.6
+     - 120.6
+     - 128.1
+     - 17.5
+     - 128.1
    * - mclk
      - SS
      - 3,649
-     - 180.6
-     - 187.2
-     - 192.5
-     - 11.9
-     - 192.8
+     - 177.7
+     - 182.6
+     - 188.5
+     - 10.7
+     - 189.4
    * - mclk
      - TT
      - 3,649
-     - 131.6
-     - 135.3
-     - 139.5
-     - 7.9
-     - 139.5
+     - 129.4
+     - 133.4
+     - 139.9
+     - 10.5
+     - 139.9
    * - mclk
      - FF
      - 3,649
-     - 103.9
-     - 106.8
-     - 110.8
-     - 7.0
-     - 110.8
+     - 102.6
+     - 106.5
+     - 112.9
+     - 10.3
+     - 112.9
    * - hclk
      - SS
      - 465
-     - 88.1
-     - 89.5
-     - 91.1
-     - 3.0
-     - 91.1
+     - 93.0
+     - 94.3
+     - 95.4
+     - 2.5
+     - 95.4
    * - hclk
      - TT
      - 465
-     - 63.1
-     - 64.0
-     - 65.6
+     - 66.6
+     - 68.0
+     - 68.9
+     - 2.3
+     - 68.9
+   * - hclk
+     - FF
+     - 465
+     - 52.4
+     - 54.0
+     - 55.0
      - 2.6
-     - 65.6
-   * - hclk
-     - FF
-     - 465
-     - 49.2
-     - 50.4
-     - 52.0
-     - 2.8
-     - 52.0
+     - 55.0
 
 Offset groups
 ~~~~~~~~~~~~~
@@ -158,8 +159,9 @@ do not change the port budgets. You need them for flat timing and for any
 engineering change on the block, which must keep each group within 15 ps of
 its target at every corner. The offset is the clock's mean arrival less the
 group's mean arrival, so a group clocked early has a positive offset. The
-figures below were measured in release run s12. The package gives them with
-each group's pin query (fup_offsets.tsv).
+figures below were measured on layout r06 of release 1.1 with the package's
+parasitics. The package gives them with each group's pin query
+(fup_offsets.tsv).
 
 .. list-table::
    :header-rows: 1
@@ -174,30 +176,30 @@ each group's pin query (fup_offsets.tsv).
      - lclk
      - wclk and rclk of the eight flit-store macros
      - 21
-     - 26.3 / 19.5 / 15.4
-     - 175.0 / 126.1 / 99.6
+     - 27.2 / 20.4 / 15.5
+     - 180.0 / 131.0 / 105.1
    * - staging_write
      - lclk
      - wclk of the nine staging and enable macros
      - 20
-     - 23.6 / 17.9 / 14.1
-     - 177.6 / 127.8 / 100.8
+     - 23.9 / 19.3 / 15.9
+     - 183.3 / 132.2 / 104.8
    * - staging_read
      - mclk
      - rclk of the nine staging and enable macros
      - 0
-     - -1.5 / 1.6 / 3.5
-     - 188.7 / 133.7 / 103.3
+     - -3.0 / 0.5 / 2.3
+     - 185.6 / 132.8 / 104.3
    * - requests
      - lclk
      - The 130 request registers of the extractor
      - 20
-     - 26.4 / 20.7 / 16.8
-     - 174.9 / 125.0 / 98.1
+     - 25.6 / 21.2 / 18.1
+     - 181.5 / 130.2 / 102.6
 
 The offsets are built of clock buffers, so they shrink from SS to FF. Each
 target lies between the SS and FF values, and every group keeps at least
-8.6 ps inside its 15 ps window at every corner.
+8.8 ps inside its 15 ps window at every corner.
 
 Resets
 ------
@@ -417,7 +419,7 @@ so each step of a chain inverts, and no inverter lies between the steps. A
 chain of odd length therefore delivers the shifted data inverted at scan_out,
 and one of even length delivers it true.
 
-.. list-table:: Chains of release run s12
+.. list-table:: Chains of layouts r05 and r06 (releases 1.0 and 1.1)
    :header-rows: 1
 
    * - Chains
@@ -444,6 +446,34 @@ and one of even length delivers it true.
      - hclk
      - 461
      - Inverted
+
+Spare cells
+-----------
+
+The block holds 644 spare cells in 46 clusters for functional fixes made in
+metal alone, so that both copies of the block keep their base layers. Each
+cluster has two scan flip-flops (SDFHx1, the cell of the chains), INVx2,
+INVx4, BUFx2, BUFx4, NAND2x1, NOR2x1, AOI21x1, OAI21x1, XOR2x1, AO22x1 (the
+kit has no multiplexer) and one TIELO and one TIEHI cell, all of the regular
+threshold. The clusters lie over the logic on a 24 um lattice, twice as dense
+over the lclk request path and the hazard tracker, and none lies in a macro's
+halo. Every logic cell has a spare of each kind within 40 um (Manhattan); the
+plan gives the rule and the reasons.
+
+The spares have no pins and change neither the abstract nor the timing views.
+In the package netlists they appear as spare_NN_KIND (NN the cluster, KIND as
+listed in the positions table) with every input on the cluster's tie net
+spare_NN_lo or spare_NN_hi and every output open. The flip-flops' clock, data
+and scan pins are on spare_NN_lo, so they are on no clock tree and no chain.
+The positions table fup_spares.tsv gives each spare's cluster, kind, cell,
+place and orientation, as the spare stage placed it.
+
+A fix uses a spare by moving its inputs from the tie net to the fix's nets and
+connecting its output, then routing the changed nets again. A spare
+flip-flop's clock pin goes to the output net of the nearest leaf buffer of its
+clock, and its scan pins stay on the tie, so the new bit is not scanned. The
+fix is made and signed off on this release's routed database (fup.odb, or
+fup.def), and its package replaces this one, with the same abstract.
 
 Pins
 ----
@@ -609,8 +639,9 @@ Hand-off package
 ``make handoff`` builds the package from the routed database into
 build/handoff, and ``make check-handoff`` reads it back. ``make signoff``
 does both after the sign-off command, so the package of a release is the one
-that was signed off. Release 1.0 (commit ad4619e, tag v1.0) is the package
-of release run s12. The package has its own README.txt and a manifest
+that was signed off. Each release's package is that of its release run, and
+the README of the repository names each release by its commit (section
+Releases). The package has its own README.txt and a manifest
 (MANIFEST.tsv) with the commit and the SHA-256 of each file, and every text
 file names the script that wrote it.
 
@@ -625,7 +656,8 @@ file names the script that wrote it.
    * - fup.lef
      - Chip floorplan and routing. The abstract blocks M1 to M7 over the
        whole block, has the signal pins on M4 and M5 and the supply pins on
-       the M7 straps, and leaves M8 and M9 to your grid.
+       the M7 straps, and leaves M8 and M9 to your grid. It is the abstract
+       of release 1.0 line for line, which the package check compares.
    * - fup_func_ss.lib, fup_func_tt.lib, fup_func_ff.lib
      - Chip timing in functional use, with the block as one cell. scan_en
        is held at 0, and scan_in has no arcs. scan_out keeps its
@@ -641,16 +673,20 @@ file names the script that wrote it.
    * - fup_ss.spef, fup_tt.spef, fup_ff.spef
      - Flat timing, read for the block's instance path. The kit has one
        extraction rule set, so the three files hold the same parasitics.
-   * - fup_func.sdc, fup_shift.sdc
-     - The block's own constraints, written out in full, so they source
-       nothing. Use them for flat timing of the block and to check that your
-       chip constraints agree with its budgets.
+   * - fup_func_ss.sdc, fup_func_tt.sdc, fup_func_ff.sdc,
+       fup_shift_ss.sdc, fup_shift_tt.sdc, fup_shift_ff.sdc
+     - The block's own constraints at each corner, written out in full, so
+       they source nothing. Use them for flat timing of the block, each with
+       the SPEF of its corner, and to check that your chip constraints agree
+       with its budgets.
    * - fup.def, fup.odb
      - The routed layout, for engineering changes and checks on the block
    * - fup_clocks.tsv, fup_offsets.tsv
      - Clock arrivals and offset groups, as in the tables under Clocks
    * - fup_scan_chains.txt
      - The chain map described under Scan
+   * - fup_spares.tsv
+     - The spare cells' positions, described under Spare cells
 
 Each Liberty view is written with its corner alone loaded, because with
 several corners in one session the fast view would take the slow corner's
@@ -675,13 +711,101 @@ block's cell back to 1.0 with two commands, because the timer takes -early and
 The package check times every view in a harness with the block as one cell.
 There a chip derate of 5% moves an endpoint's slack by up to 21.7 ps at SS,
 and with the two commands above no slack moves (0.00 ps). Wires outside the
-block keep your derate. In flat timing, fup_func.sdc and fup_shift.sdc apply
-the same derates inside the block.
+block keep your derate. In flat timing, the SDC files apply the same derates
+inside the block.
 
 Flat timing with the netlist, SPEF and SDC is more exact than the Liberty
 views for hold across the boundary. Use it for the chip's sign-off where you
-can. The package check reads both SDCs on fup.v with each SPEF without an
-error or an unmatched object.
+can. Each port budget counts from the register nearest the mean arrival of
+its clock, and that register differs by corner, so you must read each
+corner's SPEF with the SDC of the same corner.
+
+The package check reads each SDC on fup.v with the SPEF of its corner. It
+fails on an error or an unmatched object, and on a worst setup or hold slack
+more than 1 ps from the figure of the sign-off run (its report.json, given
+with ``HANDOFF_SIGNOFF_REPORT``). A missing report or figure fails the check
+too.
+
+Release 1.0 was read flat up to 2.6 ps more optimistic than sign-off (func
+setup at SS 36.4 ps against 33.8 ps), for two reasons. Its SPEF had been
+extracted with no via resistance, because neither the technology LEF nor the
+extraction rules give one, while sign-off's extraction takes the kit's values
+(17.2 ohms a cut on V1 to V3, down to 6.3 ohms on V8 and V9). That alone made
+func setup at SS 3.2 ps optimistic. Its SDC had also been written once, at SS,
+so at TT and FF the port budgets counted from the SS reference registers,
+which put func setup at FF 2.5 ps pessimistic once the parasitics were right.
+The extraction now sets the kit's via resistance, and its SPEF equals
+sign-off's but for the date line. Each mode and corner has its own SDC,
+written with that corner's views and with the kit's clock-gate cells read as
+sign-off reads them: without the condition under which a gate held open by
+scan_en passes no clock edge. Every port budget then counts from the same
+register as in sign-off, at every mode and corner. The netlist without taps
+and fill moves none of the figures. The Liberty views are written from the
+same SPEF and clock-gate cells.
+
+The table gives the worst slack of the flat reading against the sign-off
+command's, on release 1.0 (run s12; the package read as delivered and as
+rebuilt from the same layout) and on release 1.1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Corner
+     - Setup, 1.0 package (ps)
+     - Setup, 1.0 rebuilt / sign-off (ps)
+     - Setup, 1.1 flat / sign-off (ps)
+     - Hold, 1.0 package (ps)
+     - Hold, 1.0 rebuilt / sign-off (ps)
+     - Hold, 1.1 flat / sign-off (ps)
+   * - func
+     - SS
+     - 36.4
+     - 33.757 / 33.757
+     - 25.619 / 25.619
+     - 28.4
+     - 28.220 / 28.220
+     - 29.748 / 29.748
+   * - func
+     - TT
+     - 191.7
+     - 190.074 / 190.074
+     - 202.039 / 202.039
+     - 17.1
+     - 17.215 / 17.215
+     - 17.665 / 17.665
+   * - func
+     - FF
+     - 273.4
+     - 272.088 / 272.088
+     - 281.302 / 281.302
+     - 10.5
+     - 10.389 / 10.389
+     - 9.074 / 9.074
+   * - shift
+     - SS
+     - 309.0
+     - 308.629 / 308.629
+     - 311.236 / 311.236
+     - 28.4
+     - 28.220 / 28.220
+     - 29.748 / 29.748
+   * - shift
+     - TT
+     - 366.5
+     - 366.141 / 366.141
+     - 368.261 / 368.261
+     - 17.1
+     - 17.215 / 17.215
+     - 17.665 / 17.665
+   * - shift
+     - FF
+     - 395.5
+     - 395.025 / 395.025
+     - 396.327 / 396.327
+     - 10.5
+     - 10.389 / 10.389
+     - 9.074 / 9.074
 
 Known limits
 ------------

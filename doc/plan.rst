@@ -1188,12 +1188,13 @@ them.
 On layout r06, 46 of the 51 points were kept (30 lattice, 16 region), which
 gives 644 spare cells, 1.1% of the 58,162 routed cells, and 85.2 um2. With
 them the netlist that placement starts from fills 52.34% of the core (51.98%
-without), inside the utilization window of 52% +/- 0.5 point that the
-floorplan check holds. The plan bounds the distance from any placed register
-or gate to the nearest spare of each kind at 40 um, measured between cell
-origins along the rows and columns (Manhattan), so that a fix's new wires
-stay short enough for the lower metal layers. The spare check measures it on
-the layout.
+without), inside the window of 52% +/- 0.5 point that the utilization check
+holds (the floorplan check in CI holds one point). The plan bounds the
+distance from any placed register or gate to the nearest spare of each kind
+at 40 um, measured between cell centres along the rows and columns
+(Manhattan), so that a fix's new wires stay short enough for the lower metal
+layers. The spare check measures it on the placed and the routed layout: on
+r06 the worst is 37.6 um, from a cell near the north-east corner.
 
 A metal-only fix is made on the routed database of this release, which
 ``make`` rebuilds from the committed RTL and scripts unchanged. The RTL change

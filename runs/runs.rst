@@ -311,7 +311,7 @@ run that decided something.
      - 57,409
      - 8,997
    * - s12
-     - make signoff of commit ad4619e (release 1.0, tag v1.0) from a clean clone with --release, the layout of r05, and the hand-off package
+     - make signoff of commit ad4619e (release 1.0) from a clean clone with --release, the layout of r05, and the hand-off package
      - whole sign-off at the release bars, both modes, SS, TT and FF, the project's checks and the package check, passed
      - +33.8 (setup, worst of all modes and corners)
      - 0
@@ -320,3 +320,13 @@ run that decided something.
      - 0 (drc and routing pass)
      - 57,409
      - 8,997
+   * - r06
+     - a031232: spare cells, 46 clusters of 14, after global placement
+     - ECO on extracted routes
+     - +18.7 / +275.9 / +300.5
+     - 0
+     - +10.9 (FF)
+     - 0 (12 edges over the adjusted capacity at global route)
+     - 0
+     - 58,162
+     - 9,118

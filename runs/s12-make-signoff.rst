@@ -1,7 +1,7 @@
 s12: release 1.0, make signoff at the release bars, passed
 ==========================================================
 
-`make signoff` rebuilt commit ad4619e, tagged v1.0, in a fresh clone beside
+`make signoff` rebuilt commit ad4619e (release 1.0) in a fresh clone beside
 the locked limits, with the sign-off command at version 1.6d. Since s11 only
 the documents and the package's own README text had changed. The target ran
 the command with ``--release``, so no item could be open, then the project's

@@ -9,9 +9,9 @@ read-return bus passes through on mclk, and AHB-Lite on hclk (250 MHz) carries
 configuration and counters. The block is one flat level, `fup`, in ASAP7, with
 17 register-file macros and about 50,000 standard cells.
 
-![Routed layout, run r05](doc/images/fup_routed.png)
+![Routed layout, run r06](doc/images/fup_routed.png)
 
-*Routed layout of run r05: the flit store is the row of eight macros under
+*Routed layout of run r06: the flit store is the row of eight macros under
 the north edge, the line and enable staging the row of nine above the south
 edge, and the read-return pass-through takes the east part of both edges.
 The data lanes of the link layer and the memory controller sit over and under
@@ -72,10 +72,15 @@ with coverage at 99.3% of lines and 98.8% of branches.
 
 ## Releases
 
+Each release is named by its commit, and rebuilt from a clean clone of that
+commit with `git checkout COMMIT` and `make signoff`, which runs every stage
+from the committed files and signs the result off. A tag, where one is made,
+is only a convenience and is not part of the repository as delivered.
+
 ### 1.0
 
-Release 1.0 is commit ad4619e, tagged `v1.0`. Run s12 rebuilt it with
-`make signoff` from a clean checkout: the sign-off command gave SIGNOFF PASS
+Release 1.0 is commit ad4619e14744df46886ef1b0b1c617eed795a231. Run s12
+rebuilt it with `make signoff` from a clean checkout: the sign-off command gave SIGNOFF PASS
 with 29 checks at its release bars (`--release`), every project check passed,
 and the hand-off package was built from the routed database and read back
 (record s12). The package is described in the integration notes, section
@@ -127,12 +132,13 @@ The test command is
     make ci
 
 which `.ci/run` calls on a clean clone. It runs the sign-off command's lock,
-design, bench and mutant checks, the formal proofs, the flow through
-detailed placement, an equivalence proof of the placed netlist against the
-RTL, the floorplan and scan check (and its bad inputs, a pin moved off its
-edge and one moved along it), and the sign-off
-command's early checks on the placed DEF. It takes about 7 minutes. Coverage joined these checks at
-the RTL freeze.
+design, bench, coverage and mutant checks, the unit testbenches, the latency
+probe, the formal proofs, the flow through detailed placement, an
+equivalence proof of the placed netlist against the RTL, the floorplan and
+scan check (and its bad inputs, a pin moved off its edge and one moved along
+it), the spare check on the placed design (and its bad inputs, a spare
+removed and a spare output connected), and the sign-off command's early
+checks on the placed DEF. It takes about 15 minutes.
 
 Other targets:
 
@@ -148,18 +154,20 @@ Other targets:
 | `make pin-plan` | writes the pin plan (`flow/pin_plan.tsv`) anew from the pins script, after a deliberate change of pins or macros |
 | `make route` | through detailed routing |
 | `make layout` | through the merged GDS |
-| `make handoff` | the hand-off package in `build/handoff/`: GDS, LEF, netlists, routed DEF and database, SPEF per corner, Liberty per mode and corner, standalone SDC per mode, measured offset and clock tables, scan chain map, manifest (about 5 minutes) |
-| `make check-handoff` | reads the package back: pins of LEF, netlist and Liberty, each SDC on the netlist with each SPEF, each Liberty view in a one-cell harness with the derate rule, offset and clock tables, manifest; `make check-handoff-bad` shows it failing on a missing pin and on an SDC that names a missing port, and `make chain-map-bad` the chain map failing on a broken chain |
+| `make handoff` | the hand-off package in `build/handoff/`: GDS, LEF, netlists, routed DEF and database, SPEF per corner, Liberty and standalone SDC per mode and corner, measured offset and clock tables, scan chain map, spare positions, manifest (about 6 minutes) |
+| `make check-handoff` | reads the package back: pins of LEF, netlist and Liberty, each SDC on the netlist with its corner's SPEF and its worst slacks against the sign-off report (within 1 ps), each Liberty view in a one-cell harness with the derate rule, the LEF against release 1.0's, offset and clock tables, manifest; `make check-handoff-bad` shows it failing on a missing pin, a moved pin, an SDC that names a missing port and a shifted sign-off report, and `make chain-map-bad` the chain map failing on a broken chain |
+| `make release-1.0-lef` | rebuilds release 1.0 from its commit in a work tree of its own and writes its abstract, `releases/1.0/fup.lef`, which the package check compares with |
 | `make pointer-spread` | the spread of each Gray pointer's bits at its first synchronizer stage on the routed layout, at SS, TT and FF, against the pointer's maximum delay; `make pointer-spread-bad` shows it failing on a bound below the spread |
 | `make rr-band` | the routed length of the read-return nets by layer and a picture of the band |
-| `make checks` | the project's own target checks: utilization, hold-buffer area (with the buffers by endpoint class), SLVT share, clock insertion, skew and offsets at every corner with a 5 ps margin, scan shift through every chain, four-state reset check |
+| `make checks` | the project's own target checks: utilization, hold-buffer area (with the buffers by endpoint class), SLVT share, spare cells (places, ties, open outputs, off chains and clocks, distance to each kind), clock insertion, skew and offsets at every corner with a 5 ps margin, scan shift through every chain, four-state reset check |
 | `make checks-bad` | each own check on its bad input, which it must fail |
 | `make pictures` | the layout pictures of the documents, from the routed and placed DEF |
-| `make signoff` | the block from a clean checkout through the whole sign-off at its release bars (`--release`), the worst paths of each mode, the project's own target checks, the pointer spread, the rr\_ band, and the hand-off package with its check, about 65 minutes; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
+| `make signoff` | the unit testbenches and the latency probe, then the block from a clean checkout through the whole sign-off at its release bars (`--release`), the worst paths of each mode, the project's own target checks, the pointer spread, the rr\_ band, and the hand-off package with its check, about 75 minutes; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
 
 The layout runs keep their checkpoints in `build/`, which may be a link to a
 folder outside the checkout. A stage runs again when the content of any of its
-inputs changes, the kit's views included, and stops if one can't be read.
+inputs or the thread counts (`THREADS`, `ROUTE_THREADS`, 8 by default)
+change, the kit's views included, and stops if an input can't be read.
 
 ## What you need
 
