@@ -60,7 +60,8 @@ Clock arrivals
 
 The table gives the arrival of each clock at the registers of its tree,
 measured from the clock pin on the routed tree with the package's
-parasitics, which give the vias their resistance (layout r06 of release 1.1).
+parasitics, which give the vias their resistance (release run s13, layout
+r06).
 The offset groups below are left out of the earliest, mean, latest and skew
 columns, and the insertion delay is that of the latest sink of any kind.
 Balance your tree against the mean, which is the timing reference of the port
@@ -159,8 +160,8 @@ do not change the port budgets. You need them for flat timing and for any
 engineering change on the block, which must keep each group within 15 ps of
 its target at every corner. The offset is the clock's mean arrival less the
 group's mean arrival, so a group clocked early has a positive offset. The
-figures below were measured on layout r06 of release 1.1 with the package's
-parasitics. The package gives them with each group's pin query
+figures below were measured in release run s13 (layout r06) with the
+package's parasitics. The package gives them with each group's pin query
 (fup_offsets.tsv).
 
 .. list-table::
@@ -409,7 +410,7 @@ not timed.
 In shift mode every port has 4.0 ns of input and output delay against the mean
 arrival of its clock, and the minimum delays are 0, as in func mode. Hold at
 the scan ports is the boundary risk of shift, so time it at FF with the shift
-view or with fup_shift.sdc in flat timing.
+view or with fup_shift_ff.sdc in flat timing.
 
 The chain map in the package (fup_scan_chains.txt) is traced through the
 package netlist, so it gives the chains exactly as delivered: for each chain
@@ -625,7 +626,7 @@ The block's static IR drop is held to 3% of the supply on each rail (21 mV at
 0.7 V), measured from those feed points. The drop of your grid down to the
 feed points adds to it, so your chip-level budget must leave the block its 3%.
 In the sustained write workload the block draws 144.2 mW at the typical
-corner, and the drop is 2.21% on each rail (release run s12). Both
+corner, and the drop is 2.22% on each rail (release run s13). Both
 figures are estimates, because the register files have typical-only Liberty.
 The analysis counts each macro at the power that Liberty gives in the
 workload, 7.85 mW for each flit-store macro and 6.35 mW for each staging or
@@ -709,7 +710,7 @@ block's cell back to 1.0 with two commands, because the timer takes -early and
    set_timing_derate -cell_delay -late 1.0 [get_lib_cells fup_func_ss/fup]
 
 The package check times every view in a harness with the block as one cell.
-There a chip derate of 5% moves an endpoint's slack by up to 21.7 ps at SS,
+There a chip derate of 5% moves an endpoint's slack by up to 22.6 ps at SS,
 and with the two commands above no slack moves (0.00 ps). Wires outside the
 block keep your derate. In flat timing, the SDC files apply the same derates
 inside the block.
@@ -745,7 +746,7 @@ same SPEF and clock-gate cells.
 
 The table gives the worst slack of the flat reading against the sign-off
 command's, on release 1.0 (run s12; the package read as delivered and as
-rebuilt from the same layout) and on release 1.1.
+rebuilt from the same layout) and on release 1.1 (run s13).
 
 .. list-table::
    :header-rows: 1
@@ -823,4 +824,8 @@ Known limits
   metal and vias to the cells' pins and extracts no device, and fup_lvs.v has
   not been compared by an LVS run of its own.
 * The sign-off command's DRC runs the kit's deck on a sample of the die (54 of
-  266 windows in s12), and the GDS has no layout inside the register files.
+  266 windows in s13), and the GDS has no layout inside the register files.
+* No metal-only fix has been made through the spares yet, so the way a fix
+  uses them (section Spare cells) has not been tried on this layout. The
+  farthest logic cell lies 37.6 um from a spare of one kind, 2.4 um inside
+  the plan's bound.

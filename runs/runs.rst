@@ -330,3 +330,13 @@ run that decided something.
      - 0
      - 58,162
      - 9,118
+   * - s13
+     - make signoff of commit 32ec7b1 (release 1.1) from a clean clone with --release, the layout of r06, and the hand-off package
+     - whole sign-off at the release bars, both modes, SS, TT and FF, the project's checks with the spare check, the unit testbenches, the latency probe and the package check, passed
+     - +25.6 (setup, worst of all modes and corners)
+     - 0
+     - +9.1
+     - 0
+     - 0 (drc and routing pass)
+     - 58,162
+     - 9,118

@@ -20,55 +20,58 @@ and `make pictures` copies it here.*
 
 ## Targets
 
-The figures below come from release run s12, in which `make signoff` rebuilt
-commit ad4619e (release 1.0) from a clean checkout through GDS and the
+The figures below come from release run s13, in which `make signoff` rebuilt
+commit 32ec7b1 (release 1.1) from a clean checkout through GDS and the
 hand-off package, and the sign-off command gave SIGNOFF PASS at its release
-bars, timing both modes at SS, TT and FF. Figures marked as estimates rest on the register
-files' typical-only Liberty. The [runs table](runs/runs.rst) lists every run.
+bars, timing both modes at SS, TT and FF. Figures marked as estimates rest on
+the register files' typical-only Liberty. The [runs table](runs/runs.rst)
+lists every run.
 
 | Target | Specification | Measured | Run | Status |
 |---|---|---|---|---|
-| Standard cells | about 50,000 | 46,187 synthesized, 57,409 routed (PENDING_LINES 40), taps aside | s12 | met |
-| Macros | 17 | 17 | s12 | met |
-| Die area (goal) | at most 25,000 um2 | 24,993 um2 (187.0 x 133.65 um, fixed) | s12 | met |
-| Floorplan utilization, cells and macros over the core | 52%, within a point | 51.98% (56.51% after routing, not a target) | s12 | met |
-| Aspect ratio, east-west to north-south | 1.4 | 1.399 | s12 | met |
-| Pins | every pin where the pin plan puts it | 2,372 pins, none moved (floorplan check) | r05 | met |
-| Setup slack at placement, SS, ideal clocks | lclk at least -47 ps, mclk -62 ps, hclk -200 ps | -23.6 / +303.4 / +865.3 ps | s12 | met |
-| Setup and hold at SS, TT and FF, func and shift, extracted, 5% OCV | 0 ps or better | setup +33.8 ps, hold +10.4 ps | s12 | met |
-| Router violations, DRC, LVS | none | 0, pass, pass | s12 | met |
-| Clock insertion delay, latest register | at most 350 ps | 215 / 193 / 91 ps at SS (lclk / mclk / hclk) | s12 | met |
-| Clock skew, offset groups aside, at SS, TT and FF | at most 80 ps | at most 21.1 / 11.9 / 3.0 ps | s12 | met |
-| Scheduled offsets on the routed tree at SS, TT and FF | within 15 ps of each target (21 / 20 / 0 / 20 ps), at least 5 ps inside | worst miss 6.4 ps, least margin 8.6 ps | s12 | met |
-| Gray pointer spread at the first synchronizer stage | under the 470 ps bound | at most 66.0 ps (SS) | s12 | met |
-| Hold-buffer area | under 10% of cell area | 4.64% | s12 | met |
-| SLVT share of cells | at most 25% | 1.84% | s12 | met |
-| Static IR drop per rail (estimate) | at most 3% | 2.21% on VDD and VSS, fed at every M7 strap crossing with M8 | s12 | met |
-| Scan shift through all 16 chains | every bit out as shifted in | 12,705 flip-flops, pass | s12 | met |
-| No control output unknown after reset, four states | none | none | s12 | met |
-| lclk beats per cycle, sustained writes | 1000 per mille | 1000 | s12 (workload run) | met |
-| mclk lines per cycle while lines are queued | 1000 per mille | 1000 | s12 (workload run) | met |
-| First line after the last beat, at the command FIFO write | at most 8 lclk cycles | 4 (workload and dense runs) | s12 | met |
-| Mutants caught | 26 of 30, 14 of 20 in control logic | 27 of 30, 18 of 20 | s12 | met |
-| Hand-off package read back | pins, constraints, views, offsets and manifest agree | 21 files, 5 of 5 parts pass, both damaged copies caught | s12 | met |
-| Power in the workload, TT (estimate) | no limit | 144.2 mW, of which macros 119.9 mW | s12 | reported |
+| Standard cells | about 50,000 | 46,187 synthesized, 58,162 routed with 644 spares (PENDING_LINES 40), taps aside | s13 | met |
+| Macros | 17 | 17 | s13 | met |
+| Die area (goal) | at most 25,000 um2 | 24,993 um2 (187.0 x 133.65 um, fixed) | s13 | met |
+| Floorplan utilization, cells and macros over the core, spares counted | 52%, within a point | 52.34% (57.02% after routing, not a target) | s13 | met |
+| Aspect ratio, east-west to north-south | 1.4 | 1.399 | s13 | met |
+| Pins | every pin where the pin plan puts it | 2,372 pins, none moved (floorplan check); abstract equal to release 1.0's | r06, s13 | met |
+| Setup slack at placement, SS, ideal clocks | lclk at least -47 ps, mclk -62 ps, hclk -200 ps | -23.6 / +303.8 / +864.1 ps | s13 | met |
+| Setup and hold at SS, TT and FF, func and shift, extracted, 5% OCV | 0 ps or better | setup +25.6 ps, hold +9.1 ps | s13 | met |
+| Router violations, DRC, LVS | none | 0, pass, pass | s13 | met |
+| Clock insertion delay, latest register | at most 350 ps | 217 / 189 / 95 ps at SS (lclk / mclk / hclk) | s13 | met |
+| Clock skew, offset groups aside, at SS, TT and FF | at most 80 ps | at most 22.9 / 10.7 / 2.6 ps | s13 | met |
+| Scheduled offsets on the routed tree at SS, TT and FF | within 15 ps of each target (21 / 20 / 0 / 20 ps), at least 5 ps inside | worst miss 6.2 ps, least margin 8.8 ps | s13 | met |
+| Gray pointer spread at the first synchronizer stage | under the 470 ps bound | at most 65.9 ps (SS) | s13 | met |
+| Hold-buffer area | under 10% of cell area | 4.37% (spares are not hold buffers) | s13 | met |
+| SLVT share of cells | at most 25% | 1.49% | s13 | met |
+| Spare cells (plan) | about 1% of routed cells, every kind within 40 um of every logic cell | 644 (1.1%) in 46 clusters, at most 37.6 um | s13 | met |
+| Static IR drop per rail (estimate) | at most 3% | 2.22% on VDD and VSS, fed at every M7 strap crossing with M8 | s13 | met |
+| Scan shift through all 16 chains | every bit out as shifted in | 12,705 flip-flops, pass | s13 | met |
+| No control output unknown after reset, four states | none | none | s13 | met |
+| lclk beats per cycle, sustained writes | 1000 per mille | 1000 | s13 (workload run) | met |
+| mclk lines per cycle while lines are queued | 1000 per mille | 1000 | s13 (workload run) | met |
+| First line after the last beat, at the command FIFO write | at most 8 lclk cycles | 4 (workload and dense runs, and the probe) | s13 | met |
+| Mutants caught | 26 of 30, 14 of 20 in control logic | 27 of 30, 18 of 20 | s13 | met |
+| Hand-off package read back | pins, constraints, views, offsets and manifest agree | 26 files, 7 of 7 parts pass, flat timing equal to sign-off's at 12 figures, four damaged inputs caught | s13 | met |
+| Power in the workload, TT (estimate) | no limit | 144.2 mW, of which macros 119.9 mW | s13 | reported |
 
 Scan is stitched into 16 chains (11 on lclk, 4 on mclk, 1 on hclk), and the
 placed netlist is proved equal to the RTL with scan_en held at 0. The pin row
-comes from the floorplan check of layout r05, which s12 rebuilt byte for byte.
+comes from the floorplan check of layout r06, which s13 rebuilt byte for byte.
 
 ## Status
 
-The block is **signed off**: in release run s12 the sign-off command gave
+The block is **signed off**: in release run s13 the sign-off command gave
 SIGNOFF PASS with 29 checks at its release bars, and every one of the
-project's own checks and the hand-off package check passed on the same
-layout. No item is open, so there is no `signoff/pending` file. The figures
-equal those of runs s09 to s11, and `runs/signoff.csv` records them.
+project's own checks, the unit testbenches, the latency probe and the
+hand-off package check passed on the same layout. No item is open, so there
+is no `signoff/pending` file.
 
 The RTL is frozen at commit 6a44e11: from then on an RTL change needs a
 reason from a report, a review or a failing test, named in its commit. Two
-such changes followed (review findings R19 and R25). The testbench passes,
-with coverage at 99.3% of lines and 98.8% of branches.
+such changes followed (review findings R19 and R25); release 1.1 changed no
+RTL. The testbench passes, with coverage at 99.3% of lines and 98.8% of
+branches.
 
 ## Releases
 
@@ -76,6 +79,49 @@ Each release is named by its commit, and rebuilt from a clean clone of that
 commit with `git checkout COMMIT` and `make signoff`, which runs every stage
 from the committed files and signs the result off. A tag, where one is made,
 is only a convenience and is not part of the repository as delivered.
+
+### 1.1
+
+Release 1.1 is commit 32ec7b17b2682b33b9b133e040c46d1932e551ca. Run s13
+rebuilt it with `make signoff` from a clean checkout: the sign-off command
+gave SIGNOFF PASS with 29 checks at its release bars, every project check
+passed, with the spare check, and the package was built and read back (record
+s13). The RTL, outline, pins and supply grid are those of 1.0.
+
+Changed from 1.0:
+
+- 644 spare cells in 46 clusters (design plan, section Spare cells), placed
+  by a stage of their own after global placement, fixed and out of every
+  repair, and checked by `make check-spares` in CI and in the release run
+  (R28). Utilization at the floorplan 51.98% to 52.34%, routed cells 57,409
+  to 58,162.
+- Timing moved with the new placement: setup +33.8 to +25.6 ps (the worst
+  path now inside the hazard tracker), hold +10.4 to +9.1 ps, hold buffers
+  4.64% to 4.37%, SLVT 1.84% to 1.49%. The clock and offset figures now use
+  the vias' resistance: insertion 214.8 to 217.3 ps (lclk, SS), worst offset
+  miss 6.4 to 6.2 ps, least margin 8.6 to 8.8 ps.
+- The package's flat timing equals sign-off's at every mode and corner (it
+  read 2.6 ps optimistic in 1.0): the SPEF has the vias' resistance, and each
+  mode and corner has its own SDC (R29). The package carries the spare
+  positions, and its LEF is checked against 1.0's, which it equals.
+- Releases are named by commit (R30). `make signoff` and CI run the unit
+  testbenches and the latency probe, and the thread counts are part of the
+  layout stages' digests (R31).
+
+Open items and weaknesses: those of 1.0 below, except that the unit
+testbenches and the probe now run in CI and in the release run, the thread
+counts are in the digests, and the package's flat reading agrees with
+sign-off. Added in 1.1:
+
+- No metal-only fix has been made through the spares yet, and no ECO script
+  for one exists. The farthest logic cell is 37.6 um from a spare of one kind,
+  2.4 um inside the plan's 40 um.
+- The worst setup path lies in the hazard tracker, where the spare clusters
+  are densest; it keeps +25.6 ps.
+- The pointer spread is still measured on the flow's own extraction, not on
+  the package's parasitics.
+- runs/signoff.csv holds the figures of s09; the record check found those of
+  s13 within its 2%.
 
 ### 1.0
 
@@ -162,7 +208,7 @@ Other targets:
 | `make checks` | the project's own target checks: utilization, hold-buffer area (with the buffers by endpoint class), SLVT share, spare cells (places, ties, open outputs, off chains and clocks, distance to each kind), clock insertion, skew and offsets at every corner with a 5 ps margin, scan shift through every chain, four-state reset check |
 | `make checks-bad` | each own check on its bad input, which it must fail |
 | `make pictures` | the layout pictures of the documents, from the routed and placed DEF |
-| `make signoff` | the unit testbenches and the latency probe, then the block from a clean checkout through the whole sign-off at its release bars (`--release`), the worst paths of each mode, the project's own target checks, the pointer spread, the rr\_ band, and the hand-off package with its check, about 75 minutes; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
+| `make signoff` | the unit testbenches and the latency probe, then the block from a clean checkout through the whole sign-off at its release bars (`--release`), the worst paths of each mode, the project's own target checks, the pointer spread, the rr\_ band, and the hand-off package with its check, about 65 minutes; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
 
 The layout runs keep their checkpoints in `build/`, which may be a link to a
 folder outside the checkout. A stage runs again when the content of any of its
