@@ -544,7 +544,7 @@ def read_signoff_figures(path):
     return figures
 
 
-def check_signoff(slacks, report_path):
+def check_signoff(slacks, report_path, package):
     part = Part("sign-off agreement")
     try:
         figures = read_signoff_figures(report_path)
@@ -552,6 +552,23 @@ def check_signoff(slacks, report_path):
     except (OSError, ValueError) as problem:
         part.fault(f"the sign-off report can't be read: {problem}")
         return part.verdict()
+
+    # The report must be of the package's layout: its routed DEF against fup.def without the header line
+    try:
+        with open(report_path) as report:
+            inputs = json.load(report).get("inputs") or {}
+        digests = [digest for name, digest in inputs.items() if name.endswith(".def")]
+        with open(os.path.join(package, "fup.def"), "rb") as layout:
+            text = layout.read()
+        body = text[text.index(b"\n") + 1:] if text.startswith(b"#") else text
+        if len(digests) != 1:
+            part.fault(f"the sign-off report names {len(digests)} DEF files among its inputs, not one")
+        elif hashlib.sha256(body).hexdigest() != digests[0]:
+            part.fault("the sign-off report is of another layout: its DEF differs from fup.def")
+        else:
+            say("the sign-off report is of the package's layout")
+    except (OSError, ValueError, AttributeError) as problem:
+        part.fault(f"the layout of the sign-off report can't be compared: {problem}")
 
     # Worst setup and hold slack of each mode and corner, against the same figure of sign-off
     for mode in MODES:
@@ -718,7 +735,8 @@ def check_abstract(package, reference):
         first = differing[0]
         found = body[first].strip() if first < len(body) else "the end of the file"
         wanted = expected[first].strip() if first < len(expected) else "the end of the file"
-        part.fault(f"fup.lef differs from {reference} on {len(differing)} lines, first at line {first + 1} of the "
+        lines = "line" if len(differing) == 1 else "lines"
+        part.fault(f"fup.lef differs from {reference} on {len(differing)} {lines}, first at line {first + 1} of the "
                    f"body: '{found}' where the reference has '{wanted}'")
     return part.verdict()
 
@@ -799,7 +817,7 @@ def main():
         except Exception as problem:
             say(f"FAIL the check stopped: {type(problem).__name__}: {problem}")
             results.append(False)
-    results.append(check_signoff(slacks, args.signoff_report))
+    results.append(check_signoff(slacks, args.signoff_report, package))
     results.append(check_abstract(package, args.reference_lef))
     results.append(check_offsets(package, args.offsets))
     results.append(check_manifest(package))

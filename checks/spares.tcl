@@ -83,7 +83,7 @@ if {[dict size $sites] == 0} {
 }
 puts "spares: $sites_file lists [dict size $sites] spares in [dict size $clusters] clusters"
 
-# Check the plan of each cluster
+# Check the mix of each cluster
 dict for {cluster listed} $clusters {
   foreach kind $kinds {
     if {$kind ni $listed} {
@@ -340,7 +340,7 @@ foreach inst [$block getInsts] {
     if {[dict exists $sites $name]} {
       dict lappend centres [lindex [dict get $sites $name] 1] $x $y
     }
-  } elseif {![regexp {^(DECAP|FILLER|TAPCELL)} [[$inst getMaster] getName]]} {
+  } else {
     lappend logic $name $x $y
   }
 }

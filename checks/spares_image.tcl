@@ -9,6 +9,9 @@ if {[catch {
 
   # Highlight the spares over the macros alone
   set count [select -type Inst -name spare_* -highlight 0]
+  if {$count == 0} {
+    error "no spare cell to draw"
+  }
   gui::clear_selections
   gui::set_display_controls "Instances/StdCells/*" visible false
   gui::set_display_controls "Instances/Physical/*" visible false

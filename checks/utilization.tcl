@@ -48,6 +48,9 @@ close $file
 if {[lindex [split [lindex $lines 0] "\t"] 2] ne "instance"} {
   error "$spare_file is not a spare positions table"
 }
+if {[llength $lines] < 2} {
+  error "$spare_file lists no spare cell"
+}
 foreach line [lrange $lines 1 end] {
   set fields [split $line "\t"]
   if {[llength $fields] != 10} {

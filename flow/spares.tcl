@@ -1,9 +1,5 @@
 # Spare cells
-# Clusters of unused cells, placed after global placement at the points that the plan's rule
-# gives, for functional fixes made in metal alone. Each cluster sits on two rows; every input is
-# tied to one of the cluster's two tie cells and every output is left open. The cells are fixed,
-# kept out of every repair, and named spare_<cluster>_<kind>. The flip-flops' clock pins are
-# tied low, so that no tree reaches them, and they join no scan chain.
+# Clusters named spare_<cluster>_<kind>, fixed, with inputs tied and outputs open.
 
 source flow/load.tcl
 load_stage scan_stitch
@@ -12,7 +8,7 @@ set block [ord::get_db_block]
 proc um {dbu} { ord::dbu_to_microns $dbu }
 proc dbu {um} { ord::microns_to_dbu $um }
 
-# Rule of the plan
+# Lattice pitch, clearance from macros, density window and share, and the dense region's units
 set pitch 24.0
 set clearance 1.5
 set window 8.0
@@ -185,7 +181,7 @@ proc nearest_spot {px py} {
   return $best
 }
 
-# Points of the plan
+# Lattice and region points
 # A lattice of the pitch, centred on the core, and the centres of its squares inside the region
 # of the request path. A point moves to the nearest legal spot, and is kept where placed cells
 # around it reach the share of the core's mean density.
@@ -288,7 +284,6 @@ check_supplies
 # dont_touch flip-flop; the tree stage marks them.
 protect_spares 0
 
-set core_area [um [expr {$core_x1 - $core_x0}]]
 puts [format "spares: %d clusters of %d cells, %d cells, %.1f um2, %.2f%% of the core" $cluster \
   [expr {[llength $mix] / 4}] $cells $area [expr {100 * $area / $core_um2}]]
 

@@ -205,7 +205,7 @@ check-spares:
 	  status=$$?; grep '^spares:' $(CHECKS_DIR)/spares_image.log; exit $$status)
 
 # Copies of the layout with spare_05_nand2 removed, and with the output of spare_05_buf2 driving
-# the input of a gate
+# the input of a gate, and the layout itself against a bound of 30 um, below its distances
 SPARES_BAD = $(CHECKS_DIR)/spares_bad
 SPARES_BAD_CASE = $(CHECK_TIMER) tests/cases/$(1).tcl > $(SPARES_BAD)/$(1).log 2>&1 || \
   { tail -n 5 $(SPARES_BAD)/$(1).log; echo "check-spares-bad: $(1) could not be written"; exit 1; }
@@ -218,6 +218,7 @@ check-spares-bad:
 	@$(call SPARES_BAD_CASE,spares_output_used)
 	$(call expect_failure,spares,SPARES_DEF=$(SPARES_BAD)/spares_removed.def SPARES_IMAGE=,^spares: FAIL spare_05_nand2 is missing from the layout$$)
 	$(call expect_failure,spares,SPARES_DEF=$(SPARES_BAD)/spares_output_used.def SPARES_IMAGE=,^spares: FAIL output spare_05_buf2/Y is connected to net spare_05_buf2_used with 1 other pin$$)
+	$(call expect_failure,spares,SPARES_DISTANCE_LIMIT=30 SPARES_IMAGE=,^spares: FAIL coverage .* above 30(\.0)? um)
 
 # Control outputs after reset, in four states
 XPROP_DIR ?= $(CHECKS_DIR)/xprop
@@ -271,8 +272,9 @@ check-handoff:
 # Damaged copies of the package
 # Each copy links every file of the package and replaces one: the LEF without lk_flit_last, the
 # LEF with lk_flit_valid moved 0.144 um, and the functional constraints at SS with a budget
-# on a port that does not exist. A fourth case reads the package as it is against a sign-off
-# report whose func setup slack at SS is 2.6 ps higher, the gap that the package once had.
+# on a port that does not exist. Two more cases read the package as it is against sign-off
+# reports: one whose func setup slack at SS is 2.6 ps higher, the gap that the package once had,
+# and one of another layout.
 HANDOFF_BAD = $(CHECKS_DIR)/handoff_bad
 HANDOFF_SOURCE = $(abspath $(HANDOFF_DIR))
 HANDOFF_DROP_PIN = HANDOFF_DIR=$(HANDOFF_BAD)/drop_pin HANDOFF_CHECK_WORK=$(HANDOFF_BAD)/drop_pin_work
@@ -280,6 +282,8 @@ HANDOFF_PIN_MOVED = HANDOFF_DIR=$(HANDOFF_BAD)/pin_moved HANDOFF_CHECK_WORK=$(HA
 HANDOFF_UNDEFINED_PORT = HANDOFF_DIR=$(HANDOFF_BAD)/undefined_port HANDOFF_CHECK_WORK=$(HANDOFF_BAD)/undefined_port_work
 HANDOFF_SIGNOFF_SHIFTED = HANDOFF_CHECK_WORK=$(HANDOFF_BAD)/signoff_shifted_work \
   HANDOFF_SIGNOFF_REPORT=$(HANDOFF_BAD)/signoff_shifted/report.json
+HANDOFF_SIGNOFF_OTHER = HANDOFF_CHECK_WORK=$(HANDOFF_BAD)/signoff_other_work \
+  HANDOFF_SIGNOFF_REPORT=$(HANDOFF_BAD)/signoff_other/report.json
 
 check-handoff-bad:
 	@[ -d $(HANDOFF_SOURCE) ] || { echo "check-handoff-bad: there is no package in $(HANDOFF_SOURCE)"; exit 1; }
@@ -297,6 +301,8 @@ check-handoff-bad:
 	@rm -rf $(HANDOFF_BAD)/signoff_shifted && mkdir -p $(HANDOFF_BAD)/signoff_shifted
 	@python3 tests/cases/handoff_signoff_shifted.py $(HANDOFF_SIGNOFF_REPORT) setup_slack_func_SS_ns 2.6 \
 	  $(HANDOFF_BAD)/signoff_shifted/report.json
+	@rm -rf $(HANDOFF_BAD)/signoff_other && mkdir -p $(HANDOFF_BAD)/signoff_other
+	@python3 tests/cases/handoff_signoff_other_layout.py $(HANDOFF_SIGNOFF_REPORT) $(HANDOFF_BAD)/signoff_other/report.json
 	@if cmp -s $(HANDOFF_SOURCE)/fup.lef $(HANDOFF_BAD)/drop_pin/fup.lef; then \
 	  echo "check-handoff-bad: pin lk_flit_last was not found, nothing was removed"; exit 1; \
 	fi
@@ -304,9 +310,10 @@ check-handoff-bad:
 	  echo "check-handoff-bad: pin lk_flit_valid was not found, nothing was moved"; exit 1; \
 	fi
 	$(call expect_failure,handoff,$(HANDOFF_DROP_PIN),^handoff: FAIL pin lk_flit_last missing from fup.lef$$)
-	$(call expect_failure,handoff,$(HANDOFF_PIN_MOVED),^handoff: FAIL fup.lef differs from .* on 1 lines.*RECT +93.888 133.566 93.912 133.65)
+	$(call expect_failure,handoff,$(HANDOFF_PIN_MOVED),^handoff: FAIL fup.lef differs from .* on 1 line,.*RECT +93.888 133.566 93.912 133.65)
 	$(call expect_failure,handoff,$(HANDOFF_UNDEFINED_PORT),^handoff: FAIL sdc func (ss|tt|ff): \[WARNING STA-0366\] port .lk_flit_pause. not found)
 	$(call expect_failure,handoff,$(HANDOFF_SIGNOFF_SHIFTED),^handoff: FAIL sdc func ss: setup slack .* more than 1 ps$$)
+	$(call expect_failure,handoff,$(HANDOFF_SIGNOFF_OTHER),^handoff: FAIL the sign-off report is of another layout)
 
 # Full sign-off
 # The unit testbenches and the latency probe run first. The block is then rebuilt from the
