@@ -15,10 +15,10 @@ integration would receive it. R28 to R31 come from a reading of release 1.0
 its documents-only successor.
 
 In the last column a lower-case name such as ``cases`` is a run of the
-top-level testbench (``+test=cases``), and p01 to r06, g02, g03 and s01 to
-s13 are layout and sign-off runs. The message model and the cycle model are the
-Murphi models of the hazard rules, described in the document Hazard protocol
-models. Every fix is in the plan.
+top-level testbench (``+test=cases``), and p01 to r06, g02, g03, k01, k02
+and s01 to s14 are layout, check and sign-off runs. The message model and the
+cycle model are the Murphi models of the hazard rules, described in the
+document Hazard protocol models. Every fix is in the plan.
 R12 did not hold: the first whole sign-off run times the registers in question.
 
 .. list-table::
@@ -315,29 +315,31 @@ R12 did not hold: the first whole sign-off run times the registers in question.
        global placement, inputs tied, outputs open, flip-flops off the trees
        and chains, and kept out of every repair. The abstract stays that of
        release 1.0.
-     - make check-spares and check-spares-bad (CI on the placed design,
-       make signoff on the routed one); the package check's comparison with
-       the release 1.0 abstract; r06, s13
+     - make check-spares (CI on the placed design, make signoff on the
+       routed one) and check-spares-bad (CI); the package check's comparison
+       with the release 1.0 abstract; r06, s13
    * - R29
      - The package's flat reading gave func setup +36.4 ps at SS where
        sign-off gave +33.8 ps, with the cause untraced.
      - Moderate
-     - Two causes: the package's SPEF had no via resistance (3.2 ps), and
-       its SDC was written once, at SS, so the port budgets at TT and FF
-       counted from the SS reference registers. The extraction now sets the
-       kit's via resistance, and each mode and corner has its own SDC, written
-       with the clock-gate cells read as sign-off reads them. The flat
-       reading equals sign-off's worst setup and hold at every mode and
-       corner.
-     - make check-handoff (sign-off agreement within 1 ps at 12 figures) and
-       its shifted-report case; s13
+     - Two causes: the package's SPEF had no via resistance (3.2 ps
+       optimistic at func SS), and its SDC was written once, at SS, on those
+       parasitics, so its budgets counted from the registers of the wrong
+       arrivals (0.6 ps pessimistic at SS) and at TT and FF from those of SS
+       (2.5 ps pessimistic at FF). The extraction now sets the kit's via
+       resistance, and each mode and corner has its own SDC, written with
+       the clock-gate cells read as sign-off reads them. The flat reading
+       equals sign-off's worst setup and hold at every mode and corner.
+     - make check-handoff (sign-off agreement within 1 ps at 12 figures, the
+       report of the package's own layout) and its shifted-report and
+       other-layout cases; k02; s13
    * - R30
-     - The README and records named a tag v1.0 that the repository as
-       delivered does not hold.
+     - The README and records named release 1.0 by a tag that the
+       repository as delivered does not hold.
      - Minor
      - Every release is named by its full commit, with the command that
        rebuilds it. A tag is a convenience only.
-     - README, section Releases
+     - Damavand-FUP (the README), section Releases
    * - R31
      - Neither make signoff nor CI ran the unit testbenches or the latency
        probe, and thread counts were not part of the stage digests.

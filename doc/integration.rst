@@ -458,8 +458,8 @@ INVx4, BUFx2, BUFx4, NAND2x1, NOR2x1, AOI21x1, OAI21x1, XOR2x1, AO22x1 (the
 kit has no multiplexer) and one TIELO and one TIEHI cell, all of the regular
 threshold. The clusters lie over the logic on a 24 um lattice, twice as dense
 over the lclk request path and the hazard tracker, and none lies in a macro's
-halo. Every logic cell has a spare of each kind within 40 um (Manhattan); the
-plan gives the rule and the reasons.
+halo. Every logic cell has a spare of each kind within 40 um (Manhattan). The
+design plan gives the rule and the reasons (section Spare cells).
 
 The spares have no pins and change neither the abstract nor the timing views.
 In the package netlists they appear as spare_NN_KIND (NN the cluster, KIND as
@@ -641,8 +641,8 @@ Hand-off package
 build/handoff, and ``make check-handoff`` reads it back. ``make signoff``
 does both after the sign-off command, so the package of a release is the one
 that was signed off. Each release's package is that of its release run, and
-the README of the repository names each release by its commit (section
-Releases). The package has its own README.txt and a manifest
+the README of the repository, Damavand-FUP, names each release by its
+commit (section Releases). The package has its own README.txt and a manifest
 (MANIFEST.tsv) with the commit and the SHA-256 of each file, and every text
 file names the script that wrote it.
 
@@ -733,14 +733,17 @@ extracted with no via resistance, because neither the technology LEF nor the
 extraction rules give one, while sign-off's extraction takes the kit's values
 (17.2 ohms a cut on V1 to V3, down to 6.3 ohms on V8 and V9). That alone made
 func setup at SS 3.2 ps optimistic. Its SDC had also been written once, at SS,
-so at TT and FF the port budgets counted from the SS reference registers,
-which put func setup at FF 2.5 ps pessimistic once the parasitics were right.
+on those parasitics, so its port budgets counted from the registers of the
+wrong arrivals, 0.6 ps pessimistic at SS, and at TT and FF from the SS
+reference registers, 2.5 ps pessimistic at func FF once the parasitics were
+right (run record k02).
 The extraction now sets the kit's via resistance, and its SPEF equals
 sign-off's but for the date line. Each mode and corner has its own SDC,
 written with that corner's views and with the kit's clock-gate cells read as
 sign-off reads them: without the condition under which a gate held open by
 scan_en passes no clock edge. Every port budget then counts from the same
-register as in sign-off, at every mode and corner. The netlist without taps
+register as in sign-off, at every mode and corner (compared on layout r06,
+run record k02). The netlist without taps
 and fill moves none of the figures. The Liberty views are written from the
 same SPEF and clock-gate cells.
 

@@ -1181,7 +1181,8 @@ corners free. The spare stage runs after global placement and stitching,
 places the kept points' clusters as fixed cells, and writes their positions
 table. Detailed placement then legalizes the logic around them. The spares
 are dont_touch from the start, and the flip-flops from the clock tree stage
-on, since the tree builder stops on a dont_touch flip-flop (see the tool notes).
+on, since the tree builder is documented to stop on a dont_touch flip-flop
+(Tools, section Spare cells).
 No repair, hold buffering or ECO step can therefore resize, move or remove
 them.
 
@@ -1196,17 +1197,17 @@ at 40 um, measured between cell centres along the rows and columns
 layers. The spare check measures it on the placed and the routed layout: on
 r06 the worst is 37.6 um, from a cell near the north-east corner.
 
-A metal-only fix is made on the routed database of this release, which
-``make`` rebuilds from the committed RTL and scripts unchanged. The RTL change
-stands as a patch in eco/, which the fix's make target applies to a copy of
-the RTL, and the fix itself is a script on the database: it moves the inputs
-of the spares it needs from their tie nets to the fix's nets, connects their
-outputs, removes the wires of every net whose pins changed and routes those
-nets again incrementally. The spares are already at their places, so no cell
-is added, moved or resized, and the sign-off configuration of the fix holds
-the base layers, the pins and the outline of this release's layout in its
-frozen table. The fix's own run records which spares it used; the unused ones
-stay tied.
+A metal-only fix will be made on the routed database of this release, which
+``make`` rebuilds from the committed RTL and scripts unchanged. None of its
+files exists yet. The RTL change will stand as a patch in eco/, which the
+fix's make target applies to a copy of the RTL, and the fix itself will be a
+script on the database: it moves the inputs of the spares it needs from their
+tie nets to the fix's nets, connects their outputs, removes the wires of
+every net whose pins changed and routes those nets again incrementally. The
+spares are already at their places, so no cell is added, moved or resized,
+and the fix's own sign-off configuration will hold the base layers, the pins
+and the outline of this release's layout in its frozen table. The fix's run
+record names the spares it used; the unused ones stay tied.
 
 Verification
 ------------

@@ -80,7 +80,10 @@ the region where the clusters are densest, after the tree and the repairs
 that follow it; the slack that sign-off grants stays positive at every mode
 and corner, so no fix followed.
 
-The project's checks passed on the routed layout: utilization 52.34%, hold
+The project's checks were run on this layout as they were written, the spare
+check at commit 004aeef and the clock check with the vias' resistance at
+ee8f019; release run s13 ran them all again from a clean clone and gave the
+same figures. They passed on the routed layout: utilization 52.34%, hold
 buffers 4.37%, SLVT 1.49%, scan shift through all 16 chains, the four-state
 reset check and the spare check (644 spares in place, tied and open, the
 worst distance to a spare of one kind 37.6 um against the plan's 40 um, from
@@ -89,4 +92,5 @@ set as sign-off sets it (see run s13), gave insertion delays of 217.3 /
 189.4 / 95.4 ps at SS, skew at most 22.9 ps, a worst offset miss of 6.2 ps
 and at least 8.8 ps inside each window. The floorplan check counted 12,705
 scan flip-flops on the chains and the 92 spare flip-flops on none, and the
-equivalence checker proved the placed netlist equal to the RTL.
+equivalence checker proved the placed netlist, spares included, equal to the
+RTL; both ran again in CI on commit 32ec7b1 and passed.

@@ -126,13 +126,13 @@ sign-off. Added in 1.1:
 ### 1.0
 
 Release 1.0 is commit ad4619e14744df46886ef1b0b1c617eed795a231. Run s12
-rebuilt it with `make signoff` from a clean checkout: the sign-off command gave SIGNOFF PASS
-with 29 checks at its release bars (`--release`), every project check passed,
-and the hand-off package was built from the routed database and read back
-(record s12). The package is described in the integration notes, section
+rebuilt it with `make signoff` from a clean checkout: the sign-off command
+gave SIGNOFF PASS with 29 checks at its release bars (`--release`), every
+check of `make checks` passed, and the hand-off package was built from the
+routed database and read back (record s12). The package is described in the integration notes, section
 Hand-off package.
 
-Closed in 1.0: every target in the table above, review findings R1 to R27
+Closed in 1.0: every target of the specification, review findings R1 to R27
 (the design review gives the test or run for each), and the hand-off package
 with its check. No item stands in `signoff/pending`.
 
