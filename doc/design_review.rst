@@ -317,7 +317,7 @@ R12 did not hold: the first whole sign-off run times the registers in question.
        release 1.0.
      - make check-spares (CI on the placed design, make signoff on the
        routed one) and check-spares-bad (CI); the package check's comparison
-       with the release 1.0 abstract; r06, s13
+       with the release 1.0 abstract; r06, s13, s14
    * - R29
      - The package's flat reading gave func setup +36.4 ps at SS where
        sign-off gave +33.8 ps, with the cause untraced.
@@ -332,7 +332,7 @@ R12 did not hold: the first whole sign-off run times the registers in question.
        equals sign-off's worst setup and hold at every mode and corner.
      - make check-handoff (sign-off agreement within 1 ps at 12 figures, the
        report of the package's own layout) and its shifted-report and
-       other-layout cases; k02; s13
+       other-layout cases; k02; s13, s14
    * - R30
      - The README and records named release 1.0 by a tag that the
        repository as delivered does not hold.
@@ -346,4 +346,4 @@ R12 did not hold: the first whole sign-off run times the registers in question.
      - Moderate
      - make ci and make signoff run make unit and make bench-probe, and
        each layout stage's digest holds both thread counts.
-     - CI; release run s13
+     - CI; release runs s13 and s14

@@ -60,8 +60,8 @@ Clock arrivals
 
 The table gives the arrival of each clock at the registers of its tree,
 measured from the clock pin on the routed tree with the package's
-parasitics, which give the vias their resistance (release run s13, layout
-r06).
+parasitics, which give the vias their resistance (release runs s13 and
+s14, layout r06).
 The offset groups below are left out of the earliest, mean, latest and skew
 columns, and the insertion delay is that of the latest sink of any kind.
 Balance your tree against the mean, which is the timing reference of the port
@@ -160,8 +160,8 @@ do not change the port budgets. You need them for flat timing and for any
 engineering change on the block, which must keep each group within 15 ps of
 its target at every corner. The offset is the clock's mean arrival less the
 group's mean arrival, so a group clocked early has a positive offset. The
-figures below were measured in release run s13 (layout r06) with the
-package's parasitics. The package gives them with each group's pin query
+figures below were measured in release runs s13 and s14 (layout r06) with
+the package's parasitics. The package gives them with each group's pin query
 (fup_offsets.tsv).
 
 .. list-table::
@@ -626,7 +626,7 @@ The block's static IR drop is held to 3% of the supply on each rail (21 mV at
 0.7 V), measured from those feed points. The drop of your grid down to the
 feed points adds to it, so your chip-level budget must leave the block its 3%.
 In the sustained write workload the block draws 144.2 mW at the typical
-corner, and the drop is 2.22% on each rail (release run s13). Both
+corner, and the drop is 2.22% on each rail (release run s14). Both
 figures are estimates, because the register files have typical-only Liberty.
 The analysis counts each macro at the power that Liberty gives in the
 workload, 7.85 mW for each flit-store macro and 6.35 mW for each staging or
@@ -724,7 +724,8 @@ corner's SPEF with the SDC of the same corner.
 The package check reads each SDC on fup.v with the SPEF of its corner. It
 fails on an error or an unmatched object, and on a worst setup or hold slack
 more than 1 ps from the figure of the sign-off run (its report.json, given
-with ``HANDOFF_SIGNOFF_REPORT``). A missing report or figure fails the check
+with ``HANDOFF_SIGNOFF_REPORT``), and on a report of another layout, whose
+routed DEF differs from fup.def. A missing report or figure fails the check
 too.
 
 Release 1.0 was read flat up to 2.6 ps more optimistic than sign-off (func
@@ -749,7 +750,7 @@ same SPEF and clock-gate cells.
 
 The table gives the worst slack of the flat reading against the sign-off
 command's, on release 1.0 (run s12; the package read as delivered and as
-rebuilt from the same layout) and on release 1.1 (run s13).
+rebuilt from the same layout) and on release 1.1 (runs s13 and s14).
 
 .. list-table::
    :header-rows: 1
@@ -827,7 +828,7 @@ Known limits
   metal and vias to the cells' pins and extracts no device, and fup_lvs.v has
   not been compared by an LVS run of its own.
 * The sign-off command's DRC runs the kit's deck on a sample of the die (54 of
-  266 windows in s13), and the GDS has no layout inside the register files.
+  266 windows in s14), and the GDS has no layout inside the register files.
 * No metal-only fix has been made through the spares yet, so the way a fix
   uses them (section Spare cells) has not been tried on this layout. The
   farthest logic cell lies 37.6 um from a spare of one kind, 2.4 um inside

@@ -340,3 +340,13 @@ run that decided something.
      - 0 (drc and routing pass)
      - 58,162
      - 9,118
+   * - s14
+     - make signoff of commit 96c9ceb (release 1.1) from a clean clone with --release, the layout of r06, and the hand-off package
+     - whole sign-off at the release bars, both modes, SS, TT and FF, the project's checks with the spare check, the unit testbenches, the latency probe and the package check with five damaged inputs, passed
+     - +25.6 (setup, worst of all modes and corners)
+     - 0
+     - +9.1
+     - 0
+     - 0 (drc and routing pass)
+     - 58,162
+     - 9,118

@@ -20,8 +20,8 @@ and `make pictures` copies it here.*
 
 ## Targets
 
-The figures below come from release run s13, in which `make signoff` rebuilt
-commit 32ec7b1 (release 1.1) from a clean checkout through GDS and the
+The figures below come from release run s14, in which `make signoff` rebuilt
+commit 96c9ceb (release 1.1) from a clean checkout through GDS and the
 hand-off package, and the sign-off command gave SIGNOFF PASS at its release
 bars, timing both modes at SS, TT and FF. Figures marked as estimates rest on
 the register files' typical-only Liberty. The [runs table](runs/runs.rst)
@@ -29,42 +29,46 @@ lists every run.
 
 | Target | Specification | Measured | Run | Status |
 |---|---|---|---|---|
-| Standard cells | about 50,000 | 46,187 synthesized, 58,162 routed with 644 spares (PENDING_LINES 40), taps aside | s13 | met |
-| Macros | 17 | 17 | s13 | met |
-| Die area (goal) | at most 25,000 um2 | 24,993 um2 (187.0 x 133.65 um, fixed) | s13 | met |
-| Floorplan utilization, cells and macros over the core, spares counted | 52%, within a point | 52.34% (57.02% after routing, not a target) | s13 | met |
-| Aspect ratio, east-west to north-south | 1.4 | 1.399 | s13 | met |
-| Pins | every pin where the pin plan puts it | 2,372 pins, none moved (floorplan check); abstract equal to release 1.0's | r06, s13 | met |
-| Setup slack at placement, SS, ideal clocks | lclk at least -47 ps, mclk -62 ps, hclk -200 ps | -23.6 / +303.8 / +864.1 ps | s13 | met |
-| Setup and hold at SS, TT and FF, func and shift, extracted, 5% OCV | 0 ps or better | setup +25.6 ps, hold +9.1 ps | s13 | met |
-| Router violations, DRC, LVS | none | 0, pass, pass | s13 | met |
-| Clock insertion delay, latest register | at most 350 ps | 217 / 189 / 95 ps at SS (lclk / mclk / hclk) | s13 | met |
-| Clock skew, offset groups aside, at SS, TT and FF | at most 80 ps | at most 22.9 / 10.7 / 2.6 ps | s13 | met |
-| Scheduled offsets on the routed tree at SS, TT and FF | within 15 ps of each target (21 / 20 / 0 / 20 ps), at least 5 ps inside | worst miss 6.2 ps, least margin 8.8 ps | s13 | met |
-| Gray pointer spread at the first synchronizer stage | under the 470 ps bound | at most 65.9 ps (SS) | s13 | met |
-| Hold-buffer area | under 10% of cell area | 4.37% (spares are not hold buffers) | s13 | met |
-| SLVT share of cells | at most 25% | 1.49% | s13 | met |
-| Spare cells (plan) | about 1% of routed cells, every kind within 40 um of every logic cell | 644 (1.1%) in 46 clusters, at most 37.6 um | s13 | met |
-| Static IR drop per rail (estimate) | at most 3% | 2.22% on VDD and VSS, fed at every M7 strap crossing with M8 | s13 | met |
-| Scan shift through all 16 chains | every bit out as shifted in | 12,705 flip-flops, pass | s13 | met |
-| No control output unknown after reset, four states | none | none | s13 | met |
-| lclk beats per cycle, sustained writes | 1000 per mille | 1000 | s13 (workload run) | met |
-| mclk lines per cycle while lines are queued | 1000 per mille | 1000 | s13 (workload run) | met |
-| First line after the last beat, at the command FIFO write | at most 8 lclk cycles | 4 (workload and dense runs, and the probe) | s13 | met |
-| Mutants caught | 26 of 30, 14 of 20 in control logic | 27 of 30, 18 of 20 | s13 | met |
-| Hand-off package read back | pins, constraints, views, offsets and manifest agree | 26 files, 7 of 7 parts pass, flat timing equal to sign-off's at 12 figures, four damaged inputs caught | s13 | met |
-| Power in the workload, TT (estimate) | no limit | 144.2 mW, of which macros 119.9 mW | s13 | reported |
+| Standard cells | about 50,000 | 46,187 synthesized, 58,162 routed with 644 spares (PENDING_LINES 40), taps aside | s14 | met |
+| Macros | 17 | 17 | s14 | met |
+| Die area (goal) | at most 25,000 um2 | 24,993 um2 (187.0 x 133.65 um, fixed) | s14 | met |
+| Floorplan utilization, cells and macros over the core, spares counted | 52%, within a point | 52.34% (57.02% after routing, not a target) | s14 | met |
+| Aspect ratio, east-west to north-south | 1.4 | 1.399 | s14 | met |
+| Pins | every pin where the pin plan puts it | 2,372 pins, none moved (floorplan check); abstract equal to release 1.0's | r06, s14 | met |
+| Setup slack at placement, SS, ideal clocks | lclk at least -47 ps, mclk -62 ps, hclk -200 ps | -23.6 / +303.8 / +864.1 ps | s14 | met |
+| Setup and hold at SS, TT and FF, func and shift, extracted, 5% OCV | 0 ps or better | setup +25.6 ps, hold +9.1 ps | s14 | met |
+| Router violations, DRC, LVS | none | 0, pass, pass | s14 | met |
+| Clock insertion delay, latest register | at most 350 ps | 217 / 189 / 95 ps at SS (lclk / mclk / hclk) | s14 | met |
+| Clock skew, offset groups aside, at SS, TT and FF | at most 80 ps | at most 22.9 / 10.7 / 2.6 ps | s14 | met |
+| Scheduled offsets on the routed tree at SS, TT and FF | within 15 ps of each target (21 / 20 / 0 / 20 ps), at least 5 ps inside | worst miss 6.2 ps, least margin 8.8 ps | s14 | met |
+| Gray pointer spread at the first synchronizer stage | under the 470 ps bound | at most 65.9 ps (SS) | s14 | met |
+| Hold-buffer area | under 10% of cell area | 4.37% (spares are not hold buffers) | s14 | met |
+| SLVT share of cells | at most 25% | 1.49% | s14 | met |
+| Spare cells (plan) | about 1% of routed cells, every kind within 40 um of every logic cell | 644 (1.1%) in 46 clusters, at most 37.6 um | s14 | met |
+| Static IR drop per rail (estimate) | at most 3% | 2.22% on VDD and VSS, fed at every M7 strap crossing with M8 | s14 | met |
+| Scan shift through all 16 chains | every bit out as shifted in | 12,705 flip-flops, pass | s14 | met |
+| No control output unknown after reset, four states | none | none | s14 | met |
+| lclk beats per cycle, sustained writes | 1000 per mille | 1000 | s14 (workload run) | met |
+| mclk lines per cycle while lines are queued | 1000 per mille | 1000 | s14 (workload run) | met |
+| First line after the last beat, at the command FIFO write | at most 8 lclk cycles | 4 (workload and dense runs, and the probe) | s14 | met |
+| Mutants caught | 26 of 30, 14 of 20 in control logic | 28 of 30 (27 in s13), 18 of 20 | s14 | met |
+| Hand-off package read back | pins, constraints, views, offsets and manifest agree | 26 files, 7 of 7 parts pass, flat timing equal to sign-off's at 12 figures, five damaged inputs caught | s14 | met |
+| Power in the workload, TT (estimate) | no limit | 144.2 mW, of which macros 119.9 mW | s14 | reported |
 
 Scan is stitched into 16 chains (11 on lclk, 4 on mclk, 1 on hclk), and the
 placed netlist is proved equal to the RTL with scan_en held at 0. The pin row
-comes from the floorplan check of layout r06, which s13 rebuilt byte for byte.
+comes from the floorplan check of layout r06, which s13 and s14 rebuilt byte
+for byte.
 
 ## Status
 
-The block is **signed off**: in release run s13 the sign-off command gave
-SIGNOFF PASS with 29 checks at its release bars, and every one of the
-project's own checks, the unit testbenches, the latency probe and the
-hand-off package check passed on the same layout. No item is open, so there
+The block is **signed off**: in release run s14 the sign-off command gave
+SIGNOFF PASS with 29 checks at its release bars, and every check of
+`make checks` (the spare check among them), the pointer spread, the unit
+testbenches, the latency probe and the hand-off package check with its
+damaged inputs passed on the same layout. The floorplan check, the spare
+check's bad inputs, the equivalence proof of the placed netlist and the
+formal proofs run in CI, which passed on the same commit. No item is open, so there
 is no `signoff/pending` file.
 
 The RTL is frozen at commit 6a44e11: from then on an RTL change needs a
@@ -82,11 +86,14 @@ is only a convenience and is not part of the repository as delivered.
 
 ### 1.1
 
-Release 1.1 is commit 32ec7b17b2682b33b9b133e040c46d1932e551ca. Run s13
+Release 1.1 is commit 96c9ceb8c4dc3c7d8a2cd7db006706cac41a48d9. Run s14
 rebuilt it with `make signoff` from a clean checkout: the sign-off command
-gave SIGNOFF PASS with 29 checks at its release bars, every project check
-passed, with the spare check, and the package was built and read back (record
-s13). The RTL, outline, pins and supply grid are those of 1.0.
+gave SIGNOFF PASS with 29 checks at its release bars, every check of
+`make checks` passed, with the spare check, and the package was built and
+read back with its damaged inputs caught (record s14). Run s13 had passed in
+the same way on commit 32ec7b1, the same layout, before a reading of the
+result hardened the package, spare and utilization checks. The RTL, outline,
+pins and supply grid are those of 1.0.
 
 Changed from 1.0:
 
@@ -120,8 +127,15 @@ sign-off. Added in 1.1:
   are densest; it keeps +25.6 ps.
 - The pointer spread is still measured on the flow's own extraction, not on
   the package's parasitics.
-- runs/signoff.csv holds the figures of s09; the record check found those of
-  s13 within its 2%.
+- runs/signoff.csv holds the figures of s09. The record check allows each
+  figure 2% (slack 2% of the lclk period, 18.8 ps), and s14's setup is 8.1 ps
+  below the recorded one.
+- The package check holds the flat reading to sign-off within the 1 ps
+  asked. A budget counted from another reference register moved slack by
+  0.7 ps once, which that tolerance would pass.
+- The sign-off command counted mutant 21 (carry_if_part, which the project's
+  own carry-mask proof shows equivalent) a survivor in s13 and proved it
+  equivalent in s14, so the figure was 27 and 28 of 30 on the same RTL.
 
 ### 1.0
 
