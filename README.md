@@ -127,6 +127,8 @@ sign-off. Added in 1.1:
   are densest; it keeps +25.6 ps.
 - The pointer spread is still measured on the flow's own extraction, not on
   the package's parasitics.
+- The package's copy of the kit's sequential views is checked only for
+  having lost some clock-gate condition lines, not for every clock-gate cell.
 - runs/signoff.csv holds the figures of s09. The record check allows each
   figure 2% (slack 2% of the lclk period, 18.8 ps), and s14's setup is 8.1 ps
   below the recorded one.
