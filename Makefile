@@ -8,6 +8,7 @@ include tools/tools.mk
 -include mk/checks.mk
 -include mk/handoff.mk
 -include mk/releases.mk
+-include mk/rmw.mk
 
 SIGNOFF_CONFIG = signoff/fup.toml
 SIGNOFF_OUT = build/signoff-runs
