@@ -65,3 +65,6 @@ if {[llength $unrouted] || $faults || $antennas || $violations} {
 if {[info exists ::env(ECO_NETLIST)]} {
   write_verilog $::env(ECO_NETLIST)
 }
+if {[info exists ::env(ECO_DB)]} {
+  write_db $::env(ECO_DB)
+}

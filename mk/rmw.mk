@@ -20,6 +20,7 @@ rmw: export ECO_REPORT_DIR = $(RMW_DIR)/reports
 rmw: export ECO_ROUTED_DEF = $(RMW_DIR)/rmw_scratch.def
 rmw: export ECO_SPLICED_DEF = $(RMW_DEF)
 rmw: export ECO_NETLIST = $(RMW_NETLIST)
+rmw: export ECO_DB = $(RMW_DIR)/fup_rmw.odb
 
 .PHONY: rmw rmw-gds rmw-layout
 rmw: eco
