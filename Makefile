@@ -13,16 +13,20 @@ include tools/tools.mk
 SIGNOFF_CONFIG = signoff/fup.toml
 SIGNOFF_OUT = build/signoff-runs
 
-.PHONY: ci check-function check-early lock
+.PHONY: ci check-function check-function-rmw check-early lock
 
 # Run the landing checks
 ci: check-function unit bench-probe formal place equivalence check-floorplan check-floorplan-bad check-spares-placed \
-  check-early
+  check-early check-function-rmw rmw-unit
 	@echo "ci: all landing checks passed"
 
 # Check lock, design and bench with the sign-off command
 check-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/function
+
+# Check the patched design and its testbench of release 1.2
+check-function-rmw: rmw-tree
+	signoff run signoff/fup_rmw.toml --only design,bench --out $(SIGNOFF_OUT)/rmw-function
 
 # Check constraints and taps on the placed design
 check-early: place

@@ -153,6 +153,9 @@ foreach clock $clocks {
     if {![dict exists $grouped [get_full_name $pin]]} {
       lappend plain $time
     }
+    if {[string match spare_* [get_full_name $pin]]} {
+      puts [format "clock_tree: %s %s sink %s at %.1f ps" $corner $clock [get_full_name $pin] $time]
+    }
   }
   dict set result clocks $clock [dict create plain $plain all $all]
   puts [format "clock_tree: %s %s, %d sinks, %d outside offset groups" $corner $clock [llength $all] [llength $plain]]

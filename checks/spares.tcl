@@ -12,6 +12,7 @@ set def_file [input_file SPARES_DEF]
 set sites_file [input_file SPARES_SITES]
 set chains_file [input_file SPARES_CHAINS]
 set limit [input SPARES_DISTANCE_LIMIT]
+set used_file [expr {[info exists ::env(SPARES_USED)] && $::env(SPARES_USED) ne "" ? [input_file SPARES_USED] : ""}]
 if {![string is double -strict $limit] || $limit <= 0} {
   stop "SPARES_DISTANCE_LIMIT is $limit, not a distance in um"
 }
@@ -82,6 +83,50 @@ if {[dict size $sites] == 0} {
   stop "$sites_file lists no spares"
 }
 puts "spares: $sites_file lists [dict size $sites] spares in [dict size $clusters] clusters"
+
+# Read the connection table of a fix
+# Each line puts one pin on one net. A spare that the table names is used, and every other one
+# must still be as placed.
+set planned {}
+if {$used_file ne ""} {
+  set file [open $used_file]
+  if {[gets $file] ne "instance\tpin\tnet\trole"} {
+    stop "$used_file does not begin with the header of a connection table"
+  }
+  set number 1
+  while {[gets $file line] >= 0} {
+    incr number
+    if {[string trim $line] eq ""} {
+      continue
+    }
+    set fields [split $line \t]
+    lassign $fields instance pin net
+    if {[llength $fields] != 4 || ![regexp {^\S+$} $instance] || ![regexp {^\S+$} $pin] || ![regexp {^\S+$} $net]} {
+      stop "$used_file:$number can't be read: $line"
+    }
+    if {[dict exists $planned $instance $pin]} {
+      stop "$used_file:$number lists $instance/$pin a second time"
+    }
+    if {[string match spare_* $instance] && ![dict exists $sites $instance]} {
+      stop "$used_file:$number names $instance, which $sites_file does not list"
+    }
+    dict set planned $instance $pin $net
+  }
+  close $file
+  set used [lmap instance [dict keys $planned] { expr {[string match spare_* $instance] ? $instance : [continue]} }]
+  if {![llength $used]} {
+    stop "$used_file uses no spare"
+  }
+  puts "spares: $used_file connects [llength $used] spares and [expr {[dict size $planned] - [llength $used]}] other cells"
+}
+
+# Look up the net that the table gives a pin
+proc planned_net {instance pin} {
+  if {[dict exists $::planned $instance $pin]} {
+    return [dict get $::planned $instance $pin]
+  }
+  return ""
+}
 
 # Check the mix of each cluster
 dict for {cluster listed} $clusters {
@@ -170,6 +215,32 @@ puts [format "spares: %-27s %5d %9.2f, %.2f%% of %.1f um2 of standard cells" tot
 puts "FIGURE spare_cells [llength $spares]"
 puts [format "FIGURE spare_area_pct %.2f" $share]
 
+# Count used and unused spares by kind
+if {$used_file ne ""} {
+  set used_count {}
+  set kind_count {}
+  foreach inst $spares {
+    set name [$inst getName]
+    if {![dict exists $sites $name]} {
+      continue
+    }
+    set kind [lindex [dict get $sites $name] 1]
+    dict incr kind_count $kind
+    dict incr used_count $kind [dict exists $planned $name]
+  }
+  puts [format "spares: %-6s %5s %6s" kind used unused]
+  foreach kind $kinds {
+    if {[dict exists $kind_count $kind]} {
+      set count [dict get $kind_count $kind]
+      set kind_used [dict get $used_count $kind]
+      puts [format "spares: %-6s %5d %6d" $kind $kind_used [expr {$count - $kind_used}]]
+    }
+  }
+  set total_used [tcl::mathop::+ {*}[dict values $used_count]]
+  puts [format "spares: %-6s %5d %6d" total $total_used [expr {[tcl::mathop::+ {*}[dict values $kind_count]] - $total_used}]]
+  puts "FIGURE spare_cells_used $total_used"
+}
+
 # Collect the clock nets
 # The placed design carries its clocks on nets of signal type, so the trees are followed from the
 # ports through buffers, inverters and clock gates, and every net on a clock pin of a cell that is
@@ -220,7 +291,8 @@ foreach inst [$block getInsts] {
 puts "spares: [dict size $clock_nets] clock nets from lclk, mclk and hclk"
 
 # Check the tie nets of each cluster
-# A tie net holds its own tie cell's output and the inputs of its own cluster's spares of that tie.
+# A tie net holds its own tie cell's output, the inputs of its own cluster's spares of that tie,
+# and the pins that a fix's table puts on it.
 dict for {cluster listed} $clusters {
   foreach tie {lo hi} {
     set net [$block findNet ${cluster}_$tie]
@@ -237,6 +309,8 @@ dict for {cluster listed} $clusters {
       set pin "$name/[[$iterm getMTerm] getName]"
       if {$name eq "${cluster}_tie$tie" && [$iterm isOutputSignal]} {
         set driven 1
+      } elseif {[planned_net $name [[$iterm getMTerm] getName]] eq "${cluster}_$tie"} {
+        continue
       } elseif {![regexp "^${cluster}_(.+)\$" $name -> kind] || $kind ni $kinds
           || [dict get $kind_tie $kind] ne $tie || ![$iterm isInputSignal]} {
         fault "net ${cluster}_$tie holds $pin, which is no input of its own cluster tied $tie"
@@ -250,6 +324,7 @@ dict for {cluster listed} $clusters {
 
 # Check the pins of each spare
 # Inputs are on their own cluster's tie net and outputs are left open, and no pin is on a clock.
+# A pin that the table lists must be on the table's net instead, which may be a clock leaf.
 foreach inst $spares {
   set name [$inst getName]
   if {![dict exists $sites $name]} {
@@ -257,6 +332,13 @@ foreach inst $spares {
   }
   lassign [dict get $sites $name] cluster kind
   set tie [dict get $kind_tie $kind]
+  if {[dict exists $planned $name]} {
+    foreach pin [dict keys [dict get $planned $name]] {
+      if {[$inst findITerm $pin] eq "NULL"} {
+        fault "the table lists $name/$pin, which a [[$inst getMaster] getName] does not have"
+      }
+    }
+  }
   foreach iterm [$inst getITerms] {
     set mterm [$iterm getMTerm]
     if {[$mterm getSigType] in {POWER GROUND}} {
@@ -264,8 +346,20 @@ foreach inst $spares {
     }
     set pin "$name/[$mterm getName]"
     set net [$iterm getNet]
-    if {$net ne "NULL" && [dict exists $clock_nets [$net getName]]} {
-      fault "$pin is on the clock net [$net getName]"
+    set net_name [expr {$net eq "NULL" ? "" : [$net getName]}]
+    set wanted [planned_net $name [$mterm getName]]
+    if {$wanted ne ""} {
+      if {$net_name eq ""} {
+        fault "used $pin is not connected, the table connects it to $wanted"
+      } elseif {$net_name ne $wanted && [regexp "^${cluster}_(lo|hi)\$" $net_name]} {
+        fault "used $pin is on its tie net $net_name, the table connects it to $wanted"
+      } elseif {$net_name ne $wanted} {
+        fault "used $pin is on net $net_name, the table connects it to $wanted"
+      }
+      continue
+    }
+    if {$net ne "NULL" && [dict exists $clock_nets $net_name]} {
+      fault "$pin is on the clock net $net_name"
     }
     if {$tie eq "-"} {
       continue
@@ -281,6 +375,28 @@ foreach inst $spares {
       if {$others > 0} {
         fault "output $pin is connected to net [$net getName] with $others other [expr {$others == 1 ? "pin" : "pins"}]"
       }
+    }
+  }
+}
+
+# Check the pins of other cells that the table moves
+dict for {name pins} $planned {
+  if {[string match spare_* $name]} {
+    continue
+  }
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    fault "the table lists $name, which is missing from the layout"
+    continue
+  }
+  dict for {pin wanted} $pins {
+    set iterm [$inst findITerm $pin]
+    if {$iterm eq "NULL"} {
+      fault "the table lists $name/$pin, which a [[$inst getMaster] getName] does not have"
+    } elseif {[$iterm getNet] eq "NULL"} {
+      fault "$name/$pin is not connected, the table connects it to $wanted"
+    } elseif {[[$iterm getNet] getName] ne $wanted} {
+      fault "$name/$pin is on net [[$iterm getNet] getName], the table connects it to $wanted"
     }
   }
 }
@@ -325,9 +441,12 @@ foreach entry $stitched {
 
 # Logic cells and spare centres
 # Registers and gates count, with the tie cells of synthesis. Spares, macros, taps, fillers and
-# decaps do not. Centres are kept doubled, in database units, to stay in integers.
+# decaps do not. Centres are kept doubled, in database units, to stay in integers. With a fix's
+# table, a second count takes the used spares as logic and only the unused ones as spares.
 set logic {}
+set logic_fix {}
 set centres {}
+set centres_unused {}
 foreach inst [$block getInsts] {
   if {[cell_kind $inst] ne "cell" || [$inst getPlacementStatus] in {NONE UNPLACED}} {
     continue
@@ -339,9 +458,15 @@ foreach inst [$block getInsts] {
   if {[string match spare_* $name]} {
     if {[dict exists $sites $name]} {
       dict lappend centres [lindex [dict get $sites $name] 1] $x $y
+      if {[dict exists $planned $name]} {
+        lappend logic_fix $name $x $y
+      } else {
+        dict lappend centres_unused [lindex [dict get $sites $name] 1] $x $y
+      }
     }
   } else {
     lappend logic $name $x $y
+    lappend logic_fix $name $x $y
   }
 }
 if {[llength $logic] == 0} {
@@ -423,5 +548,27 @@ foreach kind $kinds {
   }
 }
 puts [format "FIGURE spare_distance_um %.1f" $worst_all]
+
+# Coverage left for the next fix
+# The bound above is one of the placement, which a metal-only fix cannot change. After a fix the
+# spares it used are logic, and the unused ones cover the rest at these distances, which are
+# reported for the next fix's plan and not held to the bound.
+if {$used_file ne ""} {
+  set worst_unused 0.0
+  foreach kind $kinds {
+    if {![dict exists $centres_unused $kind]} {
+      fault "the layout holds no unused $kind spare"
+      continue
+    }
+    lassign [farthest $logic_fix [dict get $centres_unused $kind]] distance name x y
+    set distance [expr {$distance / (2.0 * $dbu_per_um)}]
+    set worst_unused [expr {max($worst_unused, $distance)}]
+    puts [format "spares: left for the next fix %-6s %2d unused, worst %5.1f um from %s at (%.1f, %.1f)%s" $kind \
+      [expr {[llength [dict get $centres_unused $kind]] / 2}] $distance $name \
+      [expr {$x / (2.0 * $dbu_per_um)}] [expr {$y / (2.0 * $dbu_per_um)}] \
+      [expr {$distance > $limit ? ", beyond $limit um" : ""}]]
+  }
+  puts [format "FIGURE spare_distance_unused_um %.1f" $worst_unused]
+}
 
 verdict spares $faults

@@ -14,11 +14,32 @@ integration would receive it. R28 to R31 come from a reading of release 1.0
 (run s12) as a chip team would receive it for tape-out, with one rebuild of
 its documents-only successor.
 
+R32 to R34 come from a review of the release 1.2 change (CTRL bit RMW_EN,
+command code 7 RMW and ID revision 0x02, made in metal only with the spare
+cells of release 1.1) before it was built. The change was read against the
+requirements, the interface specification, the spare-cell plan, the register
+block and burst builder RTL, and the sign-off command's notes on frozen
+layouts and ECOs. Nothing was run. The fix of R32 is in the RTL change of
+release 1.2 and the interface specification (section Registers), that of R33
+in the way the metal-only fix is routed, and that of R34 in the integration
+notes (section Resets).
+
+R35 and R36 come from a reading of release 1.1 (commit 96c9ceb, run s14) for
+its spare-cell plan, spare stage and check, the package's agreement with
+sign-off, and the run records. Commit 2210745, which differs from the release
+in documents only, was rebuilt once by ``make signoff`` from a clean
+checkout. The sign-off command gave SIGNOFF PASS with 29 checks at the
+release bars, the routed DEF was that of s14 byte for byte (MD5 beginning
+bfc905ae), and every own check, the spare check and the package check
+passed. Mutants were 27 of 30 that time, a figure that moves between runs, as
+the README (Damavand-FUP, section Releases) says.
+
 In the last column a lower-case name such as ``cases`` is a run of the
 top-level testbench (``+test=cases``), and p01 to r06, g02, g03, k01, k02
-and s01 to s14 are layout, check and sign-off runs. The message model and the
-cycle model are the Murphi models of the hazard rules, described in the
-document Hazard protocol models. Every fix is in the plan.
+and s01 to s15 are layout, check and sign-off runs, of which s15 is the
+release run of 1.2. The message model and the cycle model are the Murphi models of the
+hazard rules, described in the document Hazard protocol models. Every fix up
+to R31 is in the plan.
 R12 did not hold: the first whole sign-off run times the registers in question.
 
 .. list-table::
@@ -347,3 +368,57 @@ R12 did not hold: the first whole sign-off run times the registers in question.
      - make ci and make signoff run make unit and make bench-probe, and
        each layout stage's digest holds both thread counts.
      - CI; release runs s13 and s14
+   * - R32
+     - CTRL = 0x2, then an lrst_n pulse. The request-path reset cleared the
+       mclk copy of RMW_EN, and the copy took CTRL back through two
+       synchronizer stages one mclk edge after the burst builder classified
+       the first line write of the next flit, an RWDP. mc_cmd_kind was 5 on
+       a channel with no data mask.
+     - Serious
+     - A request-path reset does not clear the memory side's copy of
+       RMW_EN, which follows the hclk bit through its two-stage
+       synchronizer at all times. Only ahb_hresetn clears RMW_EN.
+     - rmw (RMW_EN set, lrst_n and mrst_n pulses, the first partial write
+       after each sent as RMW)
+   * - R33
+     - The planned metal-only fix removes and reroutes every net whose pins
+       change. That takes in the leaf net that a spare clock pin joins and
+       the tie nets, and the router also moves neighbouring wires and clock
+       trunks. The offsets keep 8.8 ps of margin in their windows and FF
+       hold +9.1 ps, and a metal-only fix can add or resize no buffer to
+       repair them.
+     - Serious
+     - The fix routes only its own nets, with every other net's wiring
+       held. A spare flip-flop's clock pin joins a leaf that drives no
+       offset group and keeps hold margin. Offsets, skew and hold are
+       measured on the fix at SS, TT and FF.
+     - The fix's frozen table with the held metal layers; clock check and
+       sign-off of the fix, s15
+   * - R34
+     - With RMW_EN set and traffic running, ahb_hresetn alone cleared CTRL
+       at one hclk edge. About two mclk cycles later every partial line went
+       out as WRM, until software wrote CTRL again.
+     - Moderate
+     - On a channel without a data mask, the fabric asserts ahb_hresetn
+       only while the request path is in reset or idle, and software writes
+       CTRL before the first write.
+     - Integration notes, section Resets; rmw (RMW_EN back at 0 after
+       ahb_hresetn)
+   * - R35
+     - The sign-off record (runs/signoff.csv) still held s09's figures, so
+       the record check held release 1.1 to a setup 8.1 ps better than its
+       own. Within the check's 2% (18.8 ps of slack) a later change could
+       lose most of the 25.6 ps margin unnoticed.
+     - Minor
+     - The record is renewed from each release run, and the README names
+       the run that it holds.
+     - Record check of the 1.2 release run, s15
+   * - R36
+     - ID_VALUE is a constant, which synthesis folds into the AHB read
+       multiplexer. A revision change made in metal only therefore costs
+       spare gates in the read path.
+     - Minor
+     - None in 1.2. Listed open for the next release with new base layers,
+       in which the revision byte gets tie cells of its own that a metal fix
+       only re-ties.
+     - Open items in the README (Damavand-FUP, section Releases)

@@ -234,7 +234,7 @@ in any order. Later each may be asserted alone at any time, with this effect:
    * - ahb_hresetn
      - Untouched
      - Untouched
-     - Registers return to their reset values
+     - Registers return to their reset values, RMW_EN = 0 among them
 
 The interface specification gives the exact behaviour in section Resets. For
 sequencing, note these points:
@@ -298,6 +298,22 @@ rest of the request path. Its credit is returned after mrst_n and written off
 after lrst_n. A command that the memory controller takes before the reset
 reaches mc_cmd_valid has been sent, and no command for a request that the reset
 dropped appears afterwards.
+
+CTRL.RMW_EN answers to ahb_hresetn alone. A request-path reset leaves it as it
+is, so with RMW_EN at 1 partial lines keep going out as RMW after lrst_n or
+mrst_n. One hclk edge of ahb_hresetn returns it to 0, and the memory side
+follows about two mclk cycles later (8 at most). On a channel without a data
+mask, built from x4 devices or with ECC over the whole burst, the memory
+controller must read, merge and write back every partial line, and a masked
+write corrupts memory. On such a channel:
+
+* the fabric must assert ahb_hresetn only while the request path is in reset
+  or idle,
+* your software must write CTRL with RMW_EN = 1 after every ahb_hresetn,
+  before the first write.
+
+Otherwise ahb_hresetn under traffic turns RMW_EN off, and every partial line
+goes out as WRM until software writes CTRL again.
 
 Port timing
 -----------
@@ -470,11 +486,13 @@ The positions table fup_spares.tsv gives each spare's cluster, kind, cell,
 place and orientation, as the spare stage placed it.
 
 A fix uses a spare by moving its inputs from the tie net to the fix's nets and
-connecting its output, then routing the changed nets again. A spare
-flip-flop's clock pin goes to the output net of the nearest leaf buffer of its
-clock, and its scan pins stay on the tie, so the new bit is not scanned. The
-fix is made and signed off on this release's routed database (fup.odb, or
-fup.def), and its package replaces this one, with the same abstract.
+connecting its output, then routing only the nets whose pins changed, with the
+wiring of every other net held. A spare flip-flop's clock pin goes to the
+output net of the nearest leaf buffer of its clock that drives no offset group
+and whose registers keep hold margin, and its scan pins stay on the tie, so
+the new bit is not scanned. The fix is made and signed off on this release's
+routed database (fup.odb, or fup.def), and its package replaces this one, with
+the same abstract.
 
 Pins
 ----
@@ -811,6 +829,27 @@ rebuilt from the same layout) and on release 1.1 (runs s13 and s14).
      - 10.5
      - 10.389 / 10.389
      - 9.074 / 9.074
+
+Changes in release 1.2
+----------------------
+
+Release 1.2 adds the read-modify-write command. It is made in metal alone on
+the layout of release 1.1, with that release's spare cells, so both copies
+keep their base layers. For the chip it changes the following:
+
+* Ports and pins do not change. The abstract (fup.lef) is that of release
+  1.0, as in release 1.1.
+* CTRL bit 1, RMW_EN, is new and is reset to 0 by ahb_hresetn. When it is 1,
+  a line write that would go out as WRM (code 5) goes out as RMW (code 7)
+  with the same tag, data and mask. mc_cmd_kind carries code 7 only after
+  software has set RMW_EN.
+* CMD_WRM counts WRM and RMW commands.
+* ID reads 0x46555002. Bits 7:0 are the revision.
+* On a channel without a data mask, ahb_hresetn and the first CTRL write
+  follow the rule given under Resets.
+
+The interface specification gives the exact behaviour in sections Memory
+controller port and Registers.
 
 Known limits
 ------------

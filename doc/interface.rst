@@ -8,6 +8,10 @@ testbench needs, including the outcome, or the freedom left, wherever two
 requests meet on one line or one resource. The internal structure is in the
 design plan.
 
+This document describes release 1.2, which adds a read-modify-write command
+(RMW) and its enable, CTRL bit RMW_EN, to release 1.1. Each place where
+release 1.1 differs says so.
+
 Clocks and resets
 -----------------
 
@@ -280,7 +284,7 @@ output holds its value. The block can send one command in every mclk cycle.
      - Line data, enables
    * - 5
      - WRM
-     - Any other line write (masked write)
+     - Any other line write (masked write), when CTRL.RMW_EN is 0
      - As WR
      - Line data, enables
    * - 6
@@ -288,9 +292,24 @@ output holds its value. The block can send one command in every mclk cycle.
      - A write merged into an earlier write's line write
      - The merged write's
      - Zero
+   * - 7
+     - RMW
+     - A line write that would go out as WRM, when CTRL.RMW_EN is 1. The
+       memory controller reads the line, merges the enabled bytes and
+       writes the line back whole.
+     - As WR
+     - Line data, enables
 
-Codes 0 and 7 are never sent. mc_wdata carries all 64 bytes of the line for
-every line write. Bytes whose enable is clear carry no defined value.
+Code 0 is never sent, and release 1.1 never sends code 7 either, because it
+has no RMW_EN. RMW_EN changes only the code. An RMW carries the tag, address,
+data and enables that the same line write would carry as WRM, and every other
+kind is sent as with RMW_EN at 0. mc_wdata carries all 64 bytes of
+the line for every line write. Bytes whose enable is clear carry no defined
+value.
+
+The kind of a command is fixed when the burst builder classifies it, ahead of
+the mc\_ output registers. A command held at the port with
+mc_cmd_ready low therefore keeps its code when CTRL changes.
 
 Line writes and merges
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -474,15 +493,18 @@ Registers
      - ID
      - RO
      - hclk
-     - 0x46555001
-     - Block identifier
+     - 0x46555002
+     - Block identifier. Bits 7:0 are the revision, 0x02 in release 1.2.
+       Release 1.1 reads 0x46555001.
    * - 0x004
      - CTRL
      - RW
      - mclk
      - 0x00000001
-     - Bit 0 BC8_EN: send half-line writes as WRC_LO or WRC_HI. Other bits
-       read 0.
+     - Bit 0 BC8_EN: send half-line writes as WRC_LO or WRC_HI. Bit 1
+       RMW_EN: send line writes that would go out as WRM as RMW. Other bits
+       read 0. In release 1.1 bit 1 reads 0, and a write to it has no
+       effect.
    * - 0x008
      - SNAP
      - RW
@@ -562,7 +584,8 @@ Registers
      - RO
      - mclk
      - 0
-     - WRM commands sent
+     - WRM and RMW commands sent. Release 1.1 counts WRM alone, since it
+       sends no RMW.
    * - 0x03C
      - CMD_CMP
      - RO
@@ -583,10 +606,20 @@ cycle and the mclk counters in one mclk cycle, so each group is consistent in
 itself. ahb_hresetn clears them. A snapshot takes at most 16 hclk cycles. A
 write to SNAP while BUSY is high starts no second snapshot.
 
-A CTRL write takes effect on the memory side within 8 mclk cycles. A command
-classified in that window may use either value. After a request-path reset on
-the memory side, the memory side takes CTRL from the register block again
-within 8 mclk cycles of the reset's end, and uses BC8_EN = 1 until then.
+A CTRL write takes effect on the memory side within 8 mclk cycles, for both
+bits. A command classified in that window may use either value. A read of CTRL
+whose address phase falls in the data phase of a CTRL write returns the value
+being written, for bit 1 as for bit 0.
+
+After a request-path reset on the memory side, the memory side takes BC8_EN
+from the register block again within 8 mclk cycles of the reset's end, and
+uses BC8_EN = 1 until then. A request-path reset does not clear the
+memory-side copy of RMW_EN, which follows the register bit at all times. When
+RMW_EN is 1, the first partial line write after an lrst_n or mrst_n pulse (one
+that would otherwise go out as WRM) therefore goes out as RMW, like every
+later one. Only ahb_hresetn clears RMW_EN. It takes the register bit to 0 at
+one hclk edge while it is low, and the memory side follows within 8 mclk
+cycles of that edge.
 
 Resets
 ------
@@ -624,7 +657,7 @@ Each reset alone does the following.
      - Not affected
      - The transfer ends. Registers return to their reset values, and a
        snapshot in progress is abandoned. CTRL returns to its reset value on
-       the memory side too
+       the memory side too, for RMW_EN within 8 mclk cycles
      
 A request-path reset lasts at least 8 cycles of each request-path clock,
 whatever the width of the pulse. While it lasts, lk_flit_ready and

@@ -365,7 +365,7 @@ What the models leave out
 
 * Byte enables and partial writes. A row or line holds the number of the
   last write applied, so the merging of enables and the choice among WR,
-  WRC_LO, WRC_HI and WRM are not checked.
+  WRC_LO, WRC_HI, WRM and RMW are not checked.
 * The first data slots of a write, which are staged one cycle after its
   lookup. Only the last data slot, which releases the line write, is
   modelled.

@@ -1197,17 +1197,201 @@ at 40 um, measured between cell centres along the rows and columns
 layers. The spare check measures it on the placed and the routed layout: on
 r06 the worst is 37.6 um, from a cell near the north-east corner.
 
-A metal-only fix will be made on the routed database of this release, which
-``make`` rebuilds from the committed RTL and scripts unchanged. None of its
-files exists yet. The RTL change will stand as a patch in eco/, which the
-fix's make target applies to a copy of the RTL, and the fix itself will be a
-script on the database: it moves the inputs of the spares it needs from their
-tie nets to the fix's nets, connects their outputs, removes the wires of
-every net whose pins changed and routes those nets again incrementally. The
-spares are already at their places, so no cell is added, moved or resized,
-and the fix's own sign-off configuration will hold the base layers, the pins
-and the outline of this release's layout in its frozen table. The fix's run
-record names the spares it used; the unused ones stay tied.
+A metal-only fix is made on the routed database of the release it changes,
+which ``make`` rebuilds from that release's RTL and scripts unchanged. The RTL
+change stands as a patch in eco/ that make applies to a copy of the committed
+tree, and the fix is a script on the database that moves spare pins and routes
+only the nets whose pins changed, with every other wire held. Section Metal-only
+fix of release 1.2 describes the first one.
+
+Metal-only fix of release 1.2
+-----------------------------
+
+Release 1.2 adds CTRL.RMW_EN and the command code RMW (7), as the interface
+specification describes. Release 1.1 is treated as taped out, so the change
+is made in metal only, with its spares, on the routed database of 1.1, which
+``make`` rebuilds from the unchanged RTL and scripts (routed DEF MD5
+bfc905ae...). The RTL, reference model and testbench change is eco/rmw.patch.
+``make rmw-tree`` copies the committed tree into build/rmw/tree and applies
+it there, and ``make rmw-synth`` synthesizes the patched RTL. The sign-off of
+the fix proves the changed layout equal to that netlist.
+
+Logic difference
+~~~~~~~~~~~~~~~~
+
+The patched RTL differs from 1.1 in one new register, its synchronizer and
+four next-state functions. Each change was placed by tracing, in the routed
+1.1 netlist, the cone of every register whose next state the patch changes,
+and cutting in where that netlist already carries the signals needed, so that
+the fewest spare gates are used. The names with underscores are the 1.1
+netlist's own:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 40 38
+
+   * - Change
+     - 1.1 netlist at the cut
+     - Fix
+   * - RMW_EN register (hclk), cleared by ahb_hresetn
+     - write_ctrl (_026457_ and its inverse _012652_), ahb_hresetn after its
+       port buffer (port_net14)
+     - spare flip-flop; AO22 selects hwdata[1] or the held bit, NAND2 and INV
+       clear it
+   * - RMW_EN synchronizer (mclk), no reset
+     - none
+     - two spare flip-flops of one cluster, the first's QN through an INV, as
+       1.1 builds u_sync_ctrl
+   * - Code bit 1 of a classified line
+     - code bits 2 and 0 of the classified line (_032236_, _032222_) and bit 1
+       inverted (_032234_), ahead of the buffers into the holding stage and
+       the output register
+     - NAND2 gives "not WRM", and AO22 sets bit 1 when RMW_EN is 1; its output
+       feeds the buffer rebuffer5973
+   * - CMD_WRM counts 5 and 7
+     - the counter's decode OR5 _062512_, whose input A is kind_last[1]
+     - input A moved to a low tie: no spare gate
+   * - Read data bit 1: ID bit 1, and RMW_EN on CTRL
+     - read value of bit 1, inverted (_026478_), word not 0 (_026468_) and the
+       CTRL decode terms (_026428_, _026407_)
+     - NOR2 decodes CTRL, OAI21 and AOI21 add the two terms, ahead of the
+       register's reset gate _059820_
+   * - Read data bit 0: ID bit 0 cleared
+     - the ID term is input E (word not 0) of AND5 _059810_
+     - input E moved to a high tie: no spare gate
+
+Spares used
+~~~~~~~~~~~
+
+The fix uses 16 of the 644 spares and two tie nets. The connection table
+eco/rmw_connections.tsv lists every pin it moves, with its role:
+
+=========  ======  ========  ===================================================
+Cluster    Kind    Cell      Role
+=========  ======  ========  ===================================================
+spare_01   sdff0   SDFHx1    RMW_EN, on hclk
+spare_01   inv2    INVx2     RMW_EN in true polarity (the cell has QN only)
+spare_01   ao22    AO22x1    write_ctrl ? hwdata[1] : RMW_EN (RMW_EN with a
+                             write forwarded, as CTRL bit 0 has it)
+spare_01   nand2   NAND2x1   clear by ahb_hresetn
+spare_01   inv4    INVx4     clear by ahb_hresetn, into the flip-flop's D
+spare_01   nor2    NOR2x1    CTRL word decode
+spare_01   oai21   OAI21x1   read data bit 1, ID word (its spare input A2 moved
+                             from the high to the low tie)
+spare_01   aoi21   AOI21x1   read data bit 1, CTRL word
+spare_12   buf4    BUFx4     RMW_EN repeater
+spare_25   buf4    BUFx4     RMW_EN repeater
+spare_32   buf4    BUFx4     RMW_EN repeater
+spare_36   sdff0   SDFHx1    synchronizer, first stage, on mclk
+spare_36   inv2    INVx2     synchronizer, between the stages
+spare_36   sdff1   SDFHx1    synchronizer, second stage
+spare_36   nand2   NAND2x1   line classified as WRM, inverted
+spare_36   ao22    AO22x1    code bit 1 with RMW, inverted
+spare_01   tiehi   TIEHIx1   input E of _059810_ (read data bit 0)
+spare_06   tielo   TIELOx1   input A of _062512_ (CMD_WRM)
+=========  ======  ========  ===================================================
+
+spare_01 sits beside the register block at the west edge (x = 21.5 um), and
+spare_36 beside the burst builder's classification at x = 141.5 um. RMW_EN
+crosses the 120 um between them as a static level, so it goes through the
+BUFx4 of three clusters on the way.
+
+Clock leaves
+~~~~~~~~~~~~
+
+A spare flip-flop's clock pin joins the net of a leaf buffer of its clock
+that drives no offset group, whose registers keep hold margin, and that is
+near the cluster:
+
+==================  =====================  =========================================
+Flip-flops          Leaf net               Registers on the leaf
+==================  =====================  =========================================
+spare_01_sdff0      clknet_leaf_13_hclk    20 register-block flip-flops, nearest 8 um
+spare_36_sdff0/1    clknet_leaf_105_mclk   24 burst-builder flip-flops, buffer 2.4 um
+                                           away
+==================  =====================  =========================================
+
+Hold at FF, measured by ``make rmw-leaf-hold`` on the flow's extraction of
+the fix, is the same in the func and shift modes, since the new flip-flops
+keep their scan enable tied low:
+
+==================================  ========  ======================================
+Registers                           1.1 (ps)  1.2 (ps)
+==================================  ========  ======================================
+clknet_leaf_105_mclk, 24 registers  21.6      20.0 (u_burst.hold_word[1][590], SI)
+clknet_leaf_13_hclk, 20 registers   20.8      19.0 (u_regs.snap_m[111], SI)
+spare_01_sdff0, into D                        16.6
+spare_36_sdff0, into D                        none timed (the hclk to mclk crossing)
+spare_36_sdff1, into D                        28.4
+==================================  ========  ======================================
+
+The two leaves lose under 2 ps of hold margin to their new pin and their new
+wiring. No offset group moves by more than 0.1 ps, and hclk's insertion rises
+by 0.1 to 0.2 ps at each corner.
+
+The two synchronizer stages are the two flip-flops of one cluster, 1.35 um
+apart, with no reset. The first stage's D takes RMW_EN after the repeaters
+and nothing else, and its QN feeds only the inverter into the second stage.
+The fix's sign-off lists spare_01_sdff0 as the source of this crossing. The
+new flip-flops keep their scan enable and scan input on the low tie, so they
+are on no chain and the 16 chains of 1.1 are unchanged.
+
+Nets and layers
+~~~~~~~~~~~~~~~
+
+The fix changes the pins of 38 nets: 16 new nets, 12 existing signal nets that
+gain or lose a pin, the two clock leaves, and the tie nets of the six clusters
+involved. Only those are routed again. The stage makes every other net's
+wiring special for the router's session, so that the router treats it as
+fixed and cannot move it, routes the 38 nets on M2 to M5, and copies their new
+wiring into the otherwise unchanged DEF, which the stage checks line by line.
+The routed lengths, against the 40 um spare bound, are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Nets
+     - Length (um)
+     - Against the bound
+   * - RMW_EN hops between clusters (rmw_ctrl, rmw_ctrl_r1, rmw_ctrl_r2,
+       rmw_ctrl_r3)
+     - 52.6, 49.4, 52.3, 27.8
+     - three above: the bound is a cell's distance to its nearest spare, and a
+       hop spans two lattice points (48 to 51 um between the clusters)
+   * - word not 0 (_026468_), rerouted with its 10 loads and the OAI21
+     - 49.0
+     - its 11 pins span the register block
+   * - taps in the register block (_026407_, _026428_, _026457_, _012652_,
+       _026478_, port_net14, ahb_hwdata[1], rmw_rdata1_n)
+     - 21.2 to 32.0
+     - inside
+   * - clock leaves (clknet_leaf_13_hclk, clknet_leaf_105_mclk), with all
+       their pins
+     - 26.0, 23.8
+     - inside
+   * - burst-builder taps, spare-to-spare nets and tie nets
+     - 0.1 to 22.6
+     - inside
+
+M1 to M5 and V1 to V4 change. The spare pins are on M1 and are reached
+through V1, the tie nets lose their M1 stubs, and the new wiring runs on M2 to
+M5 (100, 125, 284 and 89 um). M5 is needed because three of the rerouted nets
+had M5 segments in 1.1 and the long hops use its vertical tracks. V5 and every
+layer above it are held, with the longer signal routes on M6 and M7, and the
+fix's sign-off holds them in its frozen table. The power grid (rails on M1
+and M2, straps on M5 to M7) is left as it is on every layer, since the stage
+never routes a supply net. No cell is added, removed, moved or resized.
+
+The spare check of the fix finds every used spare connected as the table
+says and every other one still tied and open. The 40 um bound belongs to
+the placement, which the fix cannot change, and still holds (37.6 um). With
+the 16 used spares counted as logic, the unused ones leave a cell at the west
+edge (u_burst.count_cmp[27], at y = 67 um) 45.9 um from the nearest unused
+AO22, and 42 to 45 um from the nearest unused flip-flop, inverters, NAND2,
+NOR2, AOI21 and OAI21, since spare_01 was the only cluster within the bound
+there. A second fix in that corner will need longer wires, and the check
+reports these distances for its plan.
 
 Verification
 ------------

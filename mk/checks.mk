@@ -191,6 +191,8 @@ SPARES_DEF ?= $(CHECK_DEF)
 SPARES_SITES ?= $(FLOW_DIR)/spare_sites.tsv
 SPARES_CHAINS ?= $(CHECK_CHAINS)
 SPARES_IMAGE ?= $(CHECKS_DIR)/spares.png
+# Connection table of a metal-only fix, empty for a layout that uses no spare
+SPARES_USED ?=
 # The spares are highlighted by a selection, which only the viewer's own session (-gui) accepts.
 SPARES_VIEWER = QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -gui
 
@@ -199,14 +201,17 @@ check-spares: export SPARES_SITES := $(SPARES_SITES)
 check-spares: export SPARES_CHAINS := $(SPARES_CHAINS)
 check-spares: export SPARES_DISTANCE_LIMIT := $(SPARES_DISTANCE_LIMIT)
 check-spares: export SPARES_IMAGE := $(SPARES_IMAGE)
+check-spares: export SPARES_USED := $(SPARES_USED)
 check-spares:
 	$(call timer_check,spares,checks/spares.tcl)
 	$(if $(SPARES_IMAGE),@$(SPARES_VIEWER) checks/spares_image.tcl > $(CHECKS_DIR)/spares_image.log 2>&1; \
 	  status=$$?; grep '^spares:' $(CHECKS_DIR)/spares_image.log; exit $$status)
 
 # Copies of the layout with spare_05_nand2 removed, and with the output of spare_05_buf2 driving
-# the input of a gate, and the layout itself against a bound of 30 um, below its distances
+# the input of a gate, and the layout itself against a bound of 30 um, below its distances. A
+# layout with a fix adds a copy with input A of the used spare_01_nand2 back on its tie net.
 SPARES_BAD = $(CHECKS_DIR)/spares_bad
+SPARES_USED_TIED = ^spares: FAIL used spare_01_nand2/A is on its tie net spare_01_hi, the table connects it to port_net14$$
 SPARES_BAD_CASE = $(CHECK_TIMER) tests/cases/$(1).tcl > $(SPARES_BAD)/$(1).log 2>&1 || \
   { tail -n 5 $(SPARES_BAD)/$(1).log; echo "check-spares-bad: $(1) could not be written"; exit 1; }
 
@@ -219,6 +224,8 @@ check-spares-bad:
 	$(call expect_failure,spares,SPARES_DEF=$(SPARES_BAD)/spares_removed.def SPARES_IMAGE=,^spares: FAIL spare_05_nand2 is missing from the layout$$)
 	$(call expect_failure,spares,SPARES_DEF=$(SPARES_BAD)/spares_output_used.def SPARES_IMAGE=,^spares: FAIL output spare_05_buf2/Y is connected to net spare_05_buf2_used with 1 other pin$$)
 	$(call expect_failure,spares,SPARES_DISTANCE_LIMIT=30 SPARES_IMAGE=,^spares: FAIL coverage .* above 30(\.0)? um)
+	$(if $(SPARES_USED),@$(call SPARES_BAD_CASE,spares_used_tied))
+	$(if $(SPARES_USED),$(call expect_failure,spares,SPARES_DEF=$(SPARES_BAD)/spares_used_tied.def SPARES_IMAGE=,$(SPARES_USED_TIED)))
 
 # Control outputs after reset, in four states
 XPROP_DIR ?= $(CHECKS_DIR)/xprop
@@ -238,13 +245,16 @@ check-xprop:
 	fi
 
 # The link reset of the outstanding-flit count removed in a copy
+# The file is found among the checked RTL, which may be a patched copy of the tree.
+XPROP_LINK_IN = $(filter %rtl/fup_link_in.v,$(CHECK_RTL))
 XPROP_BAD = XPROP_DIR=$(CHECKS_DIR)/xprop_bad \
-  CHECK_RTL="$(subst rtl/fup_link_in.v,$(CHECKS_DIR)/xprop_bad/fup_link_in.v,$(CHECK_RTL))"
+  CHECK_RTL="$(patsubst $(XPROP_LINK_IN),$(CHECKS_DIR)/xprop_bad/fup_link_in.v,$(CHECK_RTL))"
 
 check-xprop-bad:
+	@[ $(words $(XPROP_LINK_IN)) -eq 1 ] || { echo "check-xprop-bad: no single fup_link_in.v among the RTL files"; exit 1; }
 	@mkdir -p $(CHECKS_DIR)/xprop_bad
-	@sed -f tests/cases/checks_xprop_no_reset.sed rtl/fup_link_in.v > $(CHECKS_DIR)/xprop_bad/fup_link_in.v
-	@if cmp -s rtl/fup_link_in.v $(CHECKS_DIR)/xprop_bad/fup_link_in.v; then \
+	@sed -f tests/cases/checks_xprop_no_reset.sed $(XPROP_LINK_IN) > $(CHECKS_DIR)/xprop_bad/fup_link_in.v
+	@if cmp -s $(XPROP_LINK_IN) $(CHECKS_DIR)/xprop_bad/fup_link_in.v; then \
 	  echo "check-xprop-bad: the reset line was not found, nothing was removed"; exit 1; \
 	fi
 	$(call expect_failure,xprop,$(XPROP_BAD),xprop: lk_credit_return is x)
@@ -338,7 +348,7 @@ signoff:
 	  echo "signoff: FAIL, the work tree differs from its last commit"; exit 1; \
 	fi
 	@echo "signoff: rebuilding $$(git rev-parse --short HEAD) from an empty build folder"
-	rm -rf $(FLOW_DIR) $(CHECKS_DIR) $(SIGNOFF_RUN_DIR)
+	rm -rf $(FLOW_DIR) $(CHECKS_DIR) $(SIGNOFF_RUN_DIR) $(RMW_DIR)
 	@mkdir -p $(CHECKS_DIR)
 	@failed=""; \
 	$(CHECKS_MAKE) unit || failed="$$failed unit"; \
@@ -364,5 +374,44 @@ signoff:
 	else \
 	  failed=" layout"; \
 	fi; \
+	$(CHECKS_MAKE) signoff-rmw || failed="$$failed release-1.2"; \
 	if [ -n "$$failed" ]; then echo "signoff: FAIL:$$failed"; exit 1; fi; \
-	echo "signoff: PASS"
+	echo "signoff: PASS, releases 1.1 and 1.2"
+
+# Sign-off of release 1.2, the metal-only change on the layout that the steps above rebuilt
+# The patched tree's unit benches run first. The change's layout is
+# then judged by the sign-off command with its own configuration, by the project's checks on
+# the changed layout, and through its own hand-off package.
+RMW_SIGNOFF_CONFIG = signoff/fup_rmw.toml
+RMW_SIGNOFF_RUN_DIR ?= $(SIGNOFF_OUT)/rmw-full
+
+.PHONY: signoff-rmw
+signoff-rmw:
+	@rm -rf $(RMW_SIGNOFF_RUN_DIR)
+	@mkdir -p $(RMW_DIR)
+	@failed=""; \
+	$(CHECKS_MAKE) rmw-unit || failed="$$failed rmw-unit"; \
+	if $(CHECKS_MAKE) rmw-layout rmw-synth; then \
+	  signoff run $(RMW_SIGNOFF_CONFIG) --release $(SIGNOFF_ARGS) --out $(RMW_SIGNOFF_RUN_DIR) 2>&1 \
+	    | tee $(RMW_DIR)/signoff.log; \
+	  verdict=$$(grep -E '^SIGNOFF [A-Z]+' $(RMW_DIR)/signoff.log | tail -n 1); \
+	  echo "signoff-rmw: the command gave '$$verdict'"; \
+	  echo "$$verdict" | grep -q -E '^SIGNOFF PASS( |$$)' || failed="$$failed sign-off"; \
+	  python3 flow/worst_paths.py $(RMW_SIGNOFF_RUN_DIR) > $(RMW_DIR)/worst_paths.txt \
+	    || failed="$$failed worst-paths"; \
+	  cat $(RMW_DIR)/worst_paths.txt; \
+	  $(CHECKS_MAKE) rmw-checks || failed="$$failed rmw-checks"; \
+	  $(CHECKS_MAKE) rmw-checks-bad || failed="$$failed rmw-checks-bad"; \
+	  $(CHECKS_MAKE) rmw-leaf-hold || failed="$$failed rmw-leaf-hold"; \
+	  $(CHECKS_MAKE) rmw-pointer-spread || failed="$$failed rmw-pointer-spread"; \
+	  if $(CHECKS_MAKE) rmw-handoff; then \
+	    $(CHECKS_MAKE) check-rmw-handoff THREADS=$(HANDOFF_CHECK_THREADS) || failed="$$failed check-rmw-handoff"; \
+	    $(CHECKS_MAKE) check-rmw-handoff-bad THREADS=$(HANDOFF_CHECK_THREADS) || failed="$$failed check-rmw-handoff-bad"; \
+	  else \
+	    failed="$$failed rmw-handoff"; \
+	  fi; \
+	else \
+	  failed=" rmw-layout"; \
+	fi; \
+	if [ -n "$$failed" ]; then echo "signoff-rmw: FAIL:$$failed"; exit 1; fi; \
+	echo "signoff-rmw: PASS"

@@ -71,3 +71,90 @@ rmw-unit: rmw-tree
 
 rmw-xprop: rmw-tree
 	$(RMW_TREE_MAKE) check-xprop check-xprop-bad
+
+# Own checks on the changed layout
+# Every check of `make checks` reads the fix's DEF, netlist and patched RTL, and the spare check
+# also reads the connection table. Utilization is judged on the floorplan of release 1.1, which
+# a change in metal does not move, and only the layout's figure is taken from the fix.
+RMW_CHECKS_DIR = $(RMW_DIR)/checks
+RMW_CHECK_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(RMW_DESIGN)"))["files"]))')
+RMW_CHECK_ARGS = CHECK_DEF=$(RMW_DEF) CHECK_NETLIST=$(RMW_NETLIST) CHECKS_DIR=$(RMW_CHECKS_DIR) \
+  CHECK_RTL="$(RMW_CHECK_RTL)" SPARES_USED=$(RMW_CONNECTIONS)
+
+# The bad inputs of utilization, hold buffers and SLVT share are a fixed DEF of their own, so
+# only the other checks' cases are run on the fix.
+RMW_CHECKS_BAD = spares clock-tree scan-shift xprop
+
+.PHONY: rmw-checks rmw-checks-bad rmw-extract rmw-leaf-hold rmw-leaf-hold-bad rmw-pointer-spread
+rmw-checks: rmw rmw-tree
+	@[ -n "$(strip $(RMW_CHECK_RTL))" ] || { echo "rmw-checks: $(RMW_DESIGN) lists no RTL"; exit 1; }
+	@echo "rmw-checks: $(RMW_DEF), $(words $(RMW_CHECK_RTL)) patched RTL files, results in $(RMW_CHECKS_DIR)"
+	@$(CHECKS_MAKE) checks $(RMW_CHECK_ARGS)
+
+rmw-checks-bad: rmw rmw-tree rmw-extract
+	@[ -n "$(strip $(RMW_CHECK_RTL))" ] || { echo "rmw-checks-bad: $(RMW_DESIGN) lists no RTL"; exit 1; }
+	@failed=""; \
+	for check in $(RMW_CHECKS_BAD); do \
+	  $(CHECKS_MAKE) check-$$check-bad $(RMW_CHECK_ARGS) || failed="$$failed $$check"; \
+	done; \
+	$(CHECKS_MAKE) rmw-leaf-hold-bad || failed="$$failed leaf-hold"; \
+	if [ -n "$$failed" ]; then echo "rmw-checks-bad: not caught:$$failed"; exit 1; fi; \
+	echo "rmw-checks-bad: every planted fault was caught"
+
+# Extraction of the changed layout
+RMW_SPEF = $(RMW_DIR)/fup_rmw.spef
+
+rmw-extract: export RMW_EXTRACT_DB = $(RMW_DIR)/fup_rmw.odb
+rmw-extract: export RMW_EXTRACT_SPEF = $(RMW_SPEF)
+rmw-extract: rmw
+	$(call flow_stage,rmw_extract,$(FLOW_DIR)/rmw.digest flow/rmw_extract.tcl $(RCX_RULES) $(FLOW_KIT),\
+	  $(PNR) flow/rmw_extract.tcl,$(RMW_SPEF))
+
+# Hold at FF on the clock leaves that the new flip-flops join
+# The leaves and flip-flops are the clock rows of the connection table. Both modes are timed,
+# each in a session of its own, with the routed wires.
+RMW_LEAF_NETS = $(shell awk -F'\t' '$$2 == "CLK" { print $$3 }' $(RMW_CONNECTIONS) | sort -u)
+RMW_LEAF_FLOPS = $(shell awk -F'\t' '$$2 == "CLK" { print $$1 }' $(RMW_CONNECTIONS))
+RMW_LEAF_MARGIN ?= 0
+RMW_LEAF_LOGS ?= $(RMW_DIR)/logs/leaf_hold
+
+rmw-leaf-hold: export LEAF_HOLD_DB = $(RMW_DIR)/fup_rmw.odb
+rmw-leaf-hold: export LEAF_HOLD_SPEF = $(RMW_SPEF)
+rmw-leaf-hold: export LEAF_HOLD_NETS = $(RMW_LEAF_NETS)
+rmw-leaf-hold: export LEAF_HOLD_FLOPS = $(RMW_LEAF_FLOPS)
+rmw-leaf-hold: export LEAF_HOLD_MARGIN = $(RMW_LEAF_MARGIN)
+rmw-leaf-hold: export LEAF_HOLD_CORNER = FF
+rmw-leaf-hold: rmw-extract
+	@[ -n "$(RMW_LEAF_NETS)" ] || { echo "rmw-leaf-hold: $(RMW_CONNECTIONS) puts no pin on a clock"; exit 1; }
+	@mkdir -p $(RMW_LEAF_LOGS)
+	@failed=""; \
+	for mode in func shift; do \
+	  log=$(RMW_LEAF_LOGS)/$$mode.log; \
+	  echo "rmw-leaf-hold: FF $$mode, log in $$log"; \
+	  LEAF_HOLD_MODE=$$mode LEAF_HOLD_SDC=constraints/fup_$$mode.sdc $(PNR) checks/leaf_hold.tcl > $$log 2>&1; \
+	  status=$$?; \
+	  grep '^leaf_hold:' $$log; \
+	  if [ $$status -ne 0 ]; then \
+	    grep -q "^leaf_hold: FF $$mode FAIL" $$log || { tail -n 5 $$log; echo "rmw-leaf-hold: $$mode did not finish"; }; \
+	    failed="$$failed $$mode"; \
+	  fi; \
+	done; \
+	if [ -n "$$failed" ]; then echo "rmw-leaf-hold: FAIL in$$failed"; exit 1; fi; \
+	echo "rmw-leaf-hold: PASS in func and shift"
+
+# The same report must fail when every leaf is held to 500 ps
+rmw-leaf-hold-bad:
+	@echo "rmw-leaf-hold-bad: every leaf held to 500 ps"
+	@if $(CHECKS_MAKE) rmw-leaf-hold RMW_LEAF_MARGIN=500 RMW_LEAF_LOGS=$(RMW_DIR)/logs/leaf_hold_bad \
+	    > $(RMW_DIR)/logs/leaf_hold_bad.log 2>&1; then \
+	  cat $(RMW_DIR)/logs/leaf_hold_bad.log; echo "rmw-leaf-hold-bad: the margin was not caught"; exit 1; \
+	fi
+	@caught=$$(grep -c '^leaf_hold: FAIL FF .*: hold on clknet_.* below 500 ps' $(RMW_DIR)/logs/leaf_hold_bad.log); \
+	echo "rmw-leaf-hold-bad: $$caught of $(words $(RMW_LEAF_NETS) $(RMW_LEAF_NETS)) leaves and modes caught"; \
+	[ $$caught -eq $(words $(RMW_LEAF_NETS) $(RMW_LEAF_NETS)) ]
+
+# Gray pointer spread on the changed layout
+rmw-pointer-spread: export POINTER_SPREAD_DB = $(RMW_DIR)/fup_rmw.odb
+rmw-pointer-spread: export POINTER_SPREAD_SPEF = $(RMW_SPEF)
+rmw-pointer-spread: rmw-extract
+	@$(CHECKS_MAKE) pointer-spread POINTER_SPREAD_LOGS=$(RMW_DIR)/logs/pointer_spread
