@@ -46,8 +46,10 @@ lock:
 # The flow draws them at 0.1 um a pixel, and the spare check its picture at 0.08 um a pixel. The
 # documents take them 1,000 pixels wide.
 .PHONY: pictures
-pictures: layout
+pictures: layout rmw-layout
 	convert $(FLOW_DIR)/fup_routed.png -resize 1000x -strip doc/images/fup_routed.png
 	convert $(FLOW_DIR)/fup_placed.png -resize 1000x -strip doc/images/fup_placed.png
 	$(MAKE) --no-print-directory check-spares
 	convert $(CHECKS_DIR)/spares.png -resize 1000x -strip doc/images/fup_spares.png
+	$(MAKE) --no-print-directory rmw-picture
+	convert $(RMW_PICTURE) -resize 1000x -strip doc/images/fup_rmw_change.png

@@ -158,3 +158,12 @@ rmw-pointer-spread: export POINTER_SPREAD_DB = $(RMW_DIR)/fup_rmw.odb
 rmw-pointer-spread: export POINTER_SPREAD_SPEF = $(RMW_SPEF)
 rmw-pointer-spread: rmw-extract
 	@$(CHECKS_MAKE) pointer-spread POINTER_SPREAD_LOGS=$(RMW_DIR)/logs/pointer_spread
+
+# Picture of the change: the rerouted nets and the used spares over the macros
+RMW_PICTURE = $(RMW_DIR)/fup_rmw_change.png
+
+.PHONY: rmw-picture
+rmw-picture: rmw
+	@RMW_IMAGE_DEF=$(RMW_DEF) RMW_IMAGE=$(RMW_PICTURE) RMW_IMAGE_NETS=$(RMW_DIR)/changed_nets.txt \
+	  QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -gui checks/rmw_image.tcl > $(RMW_DIR)/picture.log 2>&1; \
+	  status=$$?; grep '^rmw_image:' $(RMW_DIR)/picture.log; exit $$status
