@@ -544,7 +544,7 @@ def read_signoff_figures(path):
     return figures
 
 
-def check_signoff(slacks, report_path, package):
+def check_signoff(slacks, report_path, package, layout_name=None):
     part = Part("sign-off agreement")
     try:
         figures = read_signoff_figures(report_path)
@@ -554,14 +554,21 @@ def check_signoff(slacks, report_path, package):
         return part.verdict()
 
     # The report must be of the package's layout: its routed DEF against fup.def without the header line
+    # A change on an earlier layout is signed off with that layout as its frozen start, so its report
+    # lists two DEF files, and the routed one is then named.
     try:
         with open(report_path) as report:
             inputs = json.load(report).get("inputs") or {}
-        digests = [digest for name, digest in inputs.items() if name.endswith(".def")]
+        if layout_name:
+            digests = [digest for name, digest in inputs.items() if name == layout_name]
+        else:
+            digests = [digest for name, digest in inputs.items() if name.endswith(".def")]
         with open(os.path.join(package, "fup.def"), "rb") as layout:
             text = layout.read()
         body = text[text.index(b"\n") + 1:] if text.startswith(b"#") else text
-        if len(digests) != 1:
+        if layout_name and not digests:
+            part.fault(f"the sign-off report does not name {layout_name} among its inputs")
+        elif len(digests) != 1:
             part.fault(f"the sign-off report names {len(digests)} DEF files among its inputs, not one")
         elif hashlib.sha256(body).hexdigest() != digests[0]:
             part.fault("the sign-off report is of another layout: its DEF differs from fup.def")
@@ -783,6 +790,7 @@ def main():
     parser.add_argument("--offsets", required=True, help="the project's offset table")
     parser.add_argument("--signoff-report", required=True, help="report.json of the sign-off run")
     parser.add_argument("--reference-lef", required=True, help="the abstract that every package must keep")
+    parser.add_argument("--signoff-def", help="the routed DEF among the report's inputs, where it names several")
     parser.add_argument("--libs-ss", required=True)
     parser.add_argument("--libs-tt", required=True)
     parser.add_argument("--libs-ff", required=True)
@@ -817,7 +825,7 @@ def main():
         except Exception as problem:
             say(f"FAIL the check stopped: {type(problem).__name__}: {problem}")
             results.append(False)
-    results.append(check_signoff(slacks, args.signoff_report, package))
+    results.append(check_signoff(slacks, args.signoff_report, package, args.signoff_def))
     results.append(check_abstract(package, args.reference_lef))
     results.append(check_offsets(package, args.offsets))
     results.append(check_manifest(package))

@@ -664,6 +664,16 @@ commit (section Releases). The package has its own README.txt and a manifest
 (MANIFEST.tsv) with the commit and the SHA-256 of each file, and every text
 file names the script that wrote it.
 
+Release 1.2 is a metal-only change on the routed layout of release 1.1.
+``make rmw-handoff`` builds its package into build/rmw/handoff from the
+changed layout. It holds the files listed below, each extracted, timed or traced
+on the change. ``make check-rmw-handoff`` reads it back against a sign-off run
+of the change's own configuration (fup_rmw) with timing, given with
+``RMW_SIGNOFF_REPORT``. The package's README.txt and manifest name the release
+and the change. Its abstract is again that of release 1.0 line for line. Its
+spare positions table is that of release 1.1, so it still lists the spares
+that the change uses.
+
 .. list-table::
    :header-rows: 1
 

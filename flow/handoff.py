@@ -6,6 +6,7 @@ import hashlib
 import os
 import subprocess
 import sys
+import textwrap
 
 # File, what it holds, the script that wrote it
 CONTENTS = [
@@ -13,8 +14,8 @@ CONTENTS = [
     ("fup.lef", "Abstract with the fixed pins and obstructions", "flow/handoff.tcl"),
     ("fup.v", "Gate-level netlist with scan, without taps, fill and decaps", "flow/handoff.tcl"),
     ("fup_lvs.v", "Gate-level netlist with every cell and the supply connections, for LVS", "flow/handoff.tcl"),
-    ("fup.def", "Routed layout", "flow/eco.tcl"),
-    ("fup.odb", "Routed layout database", "flow/eco.tcl"),
+    ("fup.def", "Routed layout", "{def_script}"),
+    ("fup.odb", "Routed layout database", "{odb_script}"),
     ("fup_ss.spef", "Parasitics, SS", "flow/handoff_extract.tcl"),
     ("fup_tt.spef", "Parasitics, TT", "flow/handoff_extract.tcl"),
     ("fup_ff.spef", "Parasitics, FF", "flow/handoff_extract.tcl"),
@@ -40,14 +41,14 @@ CONTENTS = [
 COMMENT = {".lib": ("/* ", " */"), ".v": ("// ", ""), ".spef": ("// ", ""), ".lef": ("# ", ""),
            ".def": ("# ", ""), ".sdc": ("# ", ""), ".tsv": ("# ", "")}
 
-README = """Damavand-FUP hand-off package
-=============================
+README = """{title}
+{rule}
 
-This folder holds the views of one fup block, built by make handoff from the routed
+This folder holds the views of one fup block, built by make {target} from the routed
 database at commit {commit}. The integration notes of Damavand-FUP describe the block
 and tell you how to use each view (section Hand-off package). MANIFEST.tsv gives the
 checksum of every file.
-
+{release}
 Files
 -----
 
@@ -101,7 +102,18 @@ def stamp(path, line):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("package")
+    parser.add_argument("--target", default="handoff", help="make target that builds the package")
+    parser.add_argument("--def-script", default="flow/eco.tcl", help="script that wrote the routed DEF")
+    parser.add_argument("--odb-script", default="flow/eco.tcl", help="script that wrote the routed database")
+    parser.add_argument("--release", help="release number, for a package built on an earlier release's layout")
+    parser.add_argument("--change", help="what the release changes")
     args = parser.parse_args()
+    if args.release and not (args.change or "").strip():
+        print(f"handoff: FAIL, release {args.release} is given without its change")
+        sys.exit(1)
+    contents = [(name, what, script.format(def_script=args.def_script, odb_script=args.odb_script))
+                for name, what, script in CONTENTS]
+    origin = f"Damavand-FUP release {args.release} hand-off" if args.release else "Damavand-FUP hand-off"
 
     commit = subprocess.run(["git", "rev-parse", "HEAD"], capture_output=True, text=True).stdout.strip()
     changes = subprocess.run(["git", "status", "--porcelain"], capture_output=True, text=True).stdout.strip()
@@ -111,35 +123,44 @@ def main():
     state = "with uncommitted changes" if changes else "clean"
 
     # Mark each text file with its origin
-    missing = [name for name, _, _ in CONTENTS if not os.path.isfile(os.path.join(args.package, name))]
+    missing = [name for name, _, _ in contents if not os.path.isfile(os.path.join(args.package, name))]
     if missing:
         print(f"handoff: FAIL, the package lacks {', '.join(missing)}")
         sys.exit(1)
-    for name, what, script in CONTENTS:
+    for name, what, script in contents:
         if os.path.splitext(name)[1] in COMMENT:
             stamp(os.path.join(args.package, name),
-                  f"Damavand-FUP hand-off, {name}: {what}. Written by {script} (make handoff) "
+                  f"{origin}, {name}: {what}. Written by {script} (make {args.target}) "
                   f"at commit {commit}, work tree {state}.")
 
     # Write the notes
-    width = max(len(name) for name, _, _ in CONTENTS)
-    table = "\n".join(f"{name:<{width}}  {what}" for name, what, _ in CONTENTS)
+    width = max(len(name) for name, _, _ in contents)
+    table = "\n".join(f"{name:<{width}}  {what}" for name, what, _ in contents)
+    title = f"Damavand-FUP hand-off package, release {args.release}" if args.release \
+        else "Damavand-FUP hand-off package"
+    release = ""
+    if args.release:
+        release = "\n" + textwrap.fill(f"This is release {args.release}. {args.change.strip()}", width=84) + "\n"
     with open(os.path.join(args.package, "README.txt"), "w") as readme:
-        readme.write(README.format(commit=commit, table=table))
+        readme.write(README.format(title=title, rule="=" * len(title), target=args.target, commit=commit,
+                                   release=release, table=table))
 
     # Write the manifest
     rows = []
-    for name, _, script in CONTENTS + [("README.txt", "", "flow/handoff.py")]:
+    for name, _, script in contents + [("README.txt", "", "flow/handoff.py")]:
         path = os.path.join(args.package, name)
         rows.append("\t".join([name, str(os.path.getsize(path)), sha256(path), script]))
     with open(os.path.join(args.package, "MANIFEST.tsv"), "w") as manifest:
-        manifest.write("# Damavand-FUP hand-off package, written by flow/handoff.py (make handoff)\n")
+        manifest.write(f"# Damavand-FUP hand-off package, written by flow/handoff.py (make {args.target})\n")
+        if args.release:
+            manifest.write(f"# release {args.release}: {' '.join(args.change.split())}\n")
         manifest.write(f"# commit {commit}\n")
         manifest.write(f"# work tree {state}\n")
         manifest.write("file\tbytes\tsha256\tgenerator\n")
         manifest.write("\n".join(rows) + "\n")
-    print(f"handoff: {len(rows)} files listed in {os.path.join(args.package, 'MANIFEST.tsv')}, commit {commit[:12]}, "
-          f"work tree {state}")
+    release = f"release {args.release}, " if args.release else ""
+    print(f"handoff: {len(rows)} files listed in {os.path.join(args.package, 'MANIFEST.tsv')}, {release}"
+          f"commit {commit[:12]}, work tree {state}")
 
 
 if __name__ == "__main__":

@@ -1,6 +1,5 @@
 # Hand-off views
 
-set flow_dir $::env(FLOW_DIR)
 set package $::env(HANDOFF_DIR)
 set step $::env(HANDOFF_STEP)
 set corner $::env(HANDOFF_CORNER)
@@ -15,7 +14,7 @@ foreach lef [concat $::env(CELL_LEF_FILES) $::env(MACRO_LEF_FILES)] {
 }
 source flow/handoff_libs.tcl
 read_handoff_libs
-read_db $flow_dir/eco.odb
+read_db $::env(HANDOFF_ODB)
 set ::clock_tree_built 1
 
 # Write the abstract and both netlists
@@ -23,6 +22,47 @@ set ::clock_tree_built 1
 # out. The netlist for LVS keeps them, with the supply connections.
 if {$step eq "layout"} {
   write_abstract_lef -bloat_occupied_layers $package/fup.lef
+
+  # Move the supply pins after the signal pins
+  # The abstract lists pins in the database's terminal order. A database read back from DEF, as
+  # that of a metal-only change is, holds VDD and VSS first, where release 1.0's abstract, which
+  # chip integration places, has them last. Whole PIN groups are moved and every line is kept.
+  set file [open $package/fup.lef]
+  set lines [split [read -nonewline $file] "\n"]
+  close $file
+  set signals {}
+  set supplies {}
+  set tail {}
+  set pin ""
+  foreach line $lines {
+    if {$pin eq "" && [regexp {^\s*PIN\s+(\S+)\s*$} $line -> pin]} {
+      set group {}
+    }
+    if {$pin eq ""} {
+      lappend tail $line
+      continue
+    }
+    lappend group $line
+    if {[string trim $line] eq "END $pin"} {
+      if {[lsearch -regexp $group {^\s*USE\s+(POWER|GROUND)\s*;}] >= 0} {
+        lappend supplies {*}$group
+      } else {
+        lappend signals {*}$tail {*}$group
+        set tail {}
+      }
+      set pin ""
+    }
+  }
+  set ordered [concat $signals $supplies $tail]
+  if {$pin ne "" || [llength $ordered] != [llength $lines]} {
+    error "the PIN groups of $package/fup.lef can't be reordered"
+  }
+  if {$ordered ne $lines} {
+    set file [open $package/fup.lef w]
+    puts $file [join $ordered "\n"]
+    close $file
+    puts "handoff: supply pins of fup.lef moved after the signal pins"
+  }
   set physical {}
   foreach lib [[ord::get_db] getLibs] {
     foreach master [$lib getMasters] {

@@ -268,6 +268,8 @@ HANDOFF_TIMEOUT ?= 900
 HANDOFF_CHECK_THREADS ?= 4
 # The flat reading must agree with these figures within 1 ps
 HANDOFF_SIGNOFF_REPORT ?= $(SIGNOFF_RUN_DIR)/report.json
+# The routed DEF among the report's inputs, needed where the report lists a frozen start too
+HANDOFF_SIGNOFF_DEF ?=
 # Chip integration places the abstract of release 1.0, so the package's must equal it
 HANDOFF_REFERENCE_LEF ?= releases/1.0/fup.lef
 
@@ -275,6 +277,7 @@ HANDOFF_REFERENCE_LEF ?= releases/1.0/fup.lef
 check-handoff:
 	@python3 checks/handoff.py --package $(HANDOFF_DIR) --work $(HANDOFF_CHECK_WORK) --offsets $(CHECK_OFFSETS) \
 	  --signoff-report $(HANDOFF_SIGNOFF_REPORT) --reference-lef $(HANDOFF_REFERENCE_LEF) \
+	  $(if $(HANDOFF_SIGNOFF_DEF),--signoff-def $(HANDOFF_SIGNOFF_DEF)) \
 	  --libs-ss "$(CHECK_LIBS_SS)" --libs-tt "$(CHECK_LIBS_TT)" --libs-ff "$(CHECK_LIBS_FF)" \
 	  --timer "$(CHECK_TIMER)" --threads $(THREADS) --sessions $(HANDOFF_SESSIONS) \
 	  --timeout $(HANDOFF_TIMEOUT)
@@ -312,7 +315,8 @@ check-handoff-bad:
 	@python3 tests/cases/handoff_signoff_shifted.py $(HANDOFF_SIGNOFF_REPORT) setup_slack_func_SS_ns 2.6 \
 	  $(HANDOFF_BAD)/signoff_shifted/report.json
 	@rm -rf $(HANDOFF_BAD)/signoff_other && mkdir -p $(HANDOFF_BAD)/signoff_other
-	@python3 tests/cases/handoff_signoff_other_layout.py $(HANDOFF_SIGNOFF_REPORT) $(HANDOFF_BAD)/signoff_other/report.json
+	@python3 tests/cases/handoff_signoff_other_layout.py $(HANDOFF_SIGNOFF_REPORT) $(HANDOFF_BAD)/signoff_other/report.json \
+	  $(HANDOFF_SIGNOFF_DEF)
 	@if cmp -s $(HANDOFF_SOURCE)/fup.lef $(HANDOFF_BAD)/drop_pin/fup.lef; then \
 	  echo "check-handoff-bad: pin lk_flit_last was not found, nothing was removed"; exit 1; \
 	fi

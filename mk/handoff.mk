@@ -1,10 +1,23 @@
 # Hand-off package
 
 HANDOFF_DIR ?= build/handoff
-HANDOFF_WORK = $(FLOW_DIR)/handoff
+HANDOFF_WORK ?= $(FLOW_DIR)/handoff
 HANDOFF_CORNERS = ss:_SS_ tt:_TT_ ff:_FF_
 HANDOFF_LEF_FILES = $(CELL_LEF_FILES) $(MACRO_LEF_FILES)
-export HANDOFF_DIR
+
+# Routed layout of the package and the stage that writes it
+# A later release built on this layout sets these, and its release number and change, on a make
+# call of its own.
+HANDOFF_LAYOUT ?= gds
+HANDOFF_DEF ?= $(ROUTED_DEF)
+HANDOFF_GDS ?= $(ROUTED_GDS)
+HANDOFF_ODB ?= $(FLOW_DIR)/eco.odb
+HANDOFF_DEF_SCRIPT ?= flow/eco.tcl
+HANDOFF_ODB_SCRIPT ?= flow/eco.tcl
+HANDOFF_TARGET ?= handoff
+HANDOFF_RELEASE ?=
+HANDOFF_CHANGE ?=
+export HANDOFF_DIR HANDOFF_ODB
 
 # Run one timer session of the package: $(1) log name, $(2) step, $(3) corner, $(4) Liberty tag, $(5) mode
 handoff_session = HANDOFF_STEP=$(2) HANDOFF_CORNER=$(3) HANDOFF_LIB_TAG=$(4) HANDOFF_MODE=$(5) \
@@ -25,20 +38,20 @@ HANDOFF_SEQ_LIBS = $(foreach lib,$(SS_LIB_FILES) $(subst _SS_,_TT_,$(SS_LIB_FILE
   $(if $(findstring _SEQ_,$(notdir $(lib))),$(lib)))
 
 # Write one mode's constraints at one corner in the open timer: $(1) corner, $(2) Liberty tag, $(3) mode
-handoff_sdc = ROUTED_DEF=$(ROUTED_DEF) HANDOFF_CORNER=$(1) HANDOFF_LIB_TAG=$(2) HANDOFF_MODE=$(3) \
+handoff_sdc = ROUTED_DEF=$(HANDOFF_DEF) HANDOFF_CORNER=$(1) HANDOFF_LIB_TAG=$(2) HANDOFF_MODE=$(3) \
   HANDOFF_LIBERTY=$(HANDOFF_LIBERTY) \
   $(CHECK_TIMER) flow/handoff_sdc.tcl > $(HANDOFF_WORK)/sdc_$(3)_$(1).log 2>&1 \
   || { tail -n 20 $(HANDOFF_WORK)/sdc_$(3)_$(1).log; echo "handoff: sdc_$(3)_$(1) FAILED"; exit 1; }
 
 .PHONY: handoff
-handoff: gds
+handoff: $(HANDOFF_LAYOUT)
 	@rm -rf $(HANDOFF_DIR) $(HANDOFF_WORK)
 	@mkdir -p $(HANDOFF_DIR) $(HANDOFF_WORK)
 	@echo "handoff: building the package in $(HANDOFF_DIR), logs in $(HANDOFF_WORK)"
 
 	@# Extract the routed layout
 	@echo "handoff: extracting, log in $(HANDOFF_WORK)/extract.log"
-	@ROUTED_DEF=$(ROUTED_DEF) $(CHECK_TIMER) flow/handoff_extract.tcl > $(HANDOFF_WORK)/extract.log 2>&1 \
+	@ROUTED_DEF=$(HANDOFF_DEF) $(CHECK_TIMER) flow/handoff_extract.tcl > $(HANDOFF_WORK)/extract.log 2>&1 \
 	  || { tail -n 20 $(HANDOFF_WORK)/extract.log; echo "handoff: extraction FAILED"; exit 1; }
 	cp $(HANDOFF_DIR)/fup_ss.spef $(HANDOFF_DIR)/fup_tt.spef
 	cp $(HANDOFF_DIR)/fup_ss.spef $(HANDOFF_DIR)/fup_ff.spef
@@ -71,12 +84,12 @@ handoff: gds
 	@echo "handoff: abstract and netlists written"
 
 	@# Copy the layout
-	cp $(ROUTED_GDS) $(HANDOFF_DIR)/fup.gds
-	cp $(ROUTED_DEF) $(HANDOFF_DIR)/fup.def
-	cp $(FLOW_DIR)/eco.odb $(HANDOFF_DIR)/fup.odb
+	cp $(HANDOFF_GDS) $(HANDOFF_DIR)/fup.gds
+	cp $(HANDOFF_DEF) $(HANDOFF_DIR)/fup.def
+	cp $(HANDOFF_ODB) $(HANDOFF_DIR)/fup.odb
 
 	@# Measure the clock trees on the package's parasitics
-	@$(CHECKS_MAKE) check-clock-tree CLOCK_TREE_SPEF=$(HANDOFF_DIR)/fup_ss.spef CLOCK_TREE_DIR=$(HANDOFF_WORK)/clock_tree \
+	@$(CHECKS_MAKE) check-clock-tree CHECK_DEF=$(HANDOFF_DEF) CLOCK_TREE_SPEF=$(HANDOFF_DIR)/fup_ss.spef CLOCK_TREE_DIR=$(HANDOFF_WORK)/clock_tree \
 	  CLOCK_TREE_MEASURED=$(HANDOFF_DIR)/fup_offsets.tsv CLOCK_TREE_CLOCKS_TABLE=$(HANDOFF_DIR)/fup_clocks.tsv
 
 	@# Copy the spare cells' positions
@@ -87,7 +100,9 @@ handoff: gds
 	  --lef $(HANDOFF_LEF_FILES) --commit $$(git rev-parse HEAD) --out $(HANDOFF_DIR)/fup_scan_chains.txt
 
 	@# Mark the files and list them
-	python3 flow/handoff.py $(HANDOFF_DIR)
+	python3 flow/handoff.py $(HANDOFF_DIR) --target $(HANDOFF_TARGET) \
+	  --def-script $(HANDOFF_DEF_SCRIPT) --odb-script $(HANDOFF_ODB_SCRIPT) \
+	  $(if $(HANDOFF_RELEASE),--release $(HANDOFF_RELEASE) --change "$(HANDOFF_CHANGE)")
 	@echo "handoff: package written to $(HANDOFF_DIR)"
 
 # The chain map must stop on a chain that the netlist does not carry through

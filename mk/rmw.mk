@@ -9,6 +9,7 @@ RMW_LAYERS = M2-M5
 RMW_DEF = $(RMW_DIR)/fup_rmw.def
 RMW_NETLIST = $(RMW_DIR)/fup_rmw.v
 RMW_GDS = $(RMW_DIR)/fup_rmw.gds
+RMW_DB = $(RMW_DIR)/fup_rmw.odb
 RMW_SCRIPTS = flow/rmw_edit.tcl flow/held_route.tcl flow/def_splice.py flow/held_check.tcl
 
 rmw: export RMW_DIR := $(RMW_DIR)
@@ -20,7 +21,7 @@ rmw: export ECO_REPORT_DIR = $(RMW_DIR)/reports
 rmw: export ECO_ROUTED_DEF = $(RMW_DIR)/rmw_scratch.def
 rmw: export ECO_SPLICED_DEF = $(RMW_DEF)
 rmw: export ECO_NETLIST = $(RMW_NETLIST)
-rmw: export ECO_DB = $(RMW_DIR)/fup_rmw.odb
+rmw: export ECO_DB = $(RMW_DB)
 
 .PHONY: rmw rmw-gds rmw-layout
 rmw: eco
@@ -36,6 +37,40 @@ rmw-gds: rmw
 	  klayout -zz -r flow/gds.py -rd def_file=$(RMW_DEF) -rd gds_out=$(RMW_GDS),$(RMW_GDS))
 
 rmw-layout: rmw-gds
+
+# Hand-off package of release 1.2
+# The package of release 1.1 is built again from the changed layout, with its own extraction,
+# views, clock tables and chain map, in a folder of its own.
+RMW_RELEASE = 1.2
+RMW_CHANGE = A metal-only change on the routed layout of release 1.1 adds CTRL bit 1, RMW_EN. While it is set, \
+  a line write that release 1.1 sends as WRM (code 5) goes out as a read-modify-write command (code 7), \
+  counted with the WRM commands, and the ID register reads 0x46555002. The change is built from spare cells \
+  already in place, so no cell is added, removed, moved or resized, and the ports, pins and outline are those \
+  of release 1.1.
+RMW_HANDOFF_DIR = $(RMW_DIR)/handoff
+RMW_HANDOFF_WORK = $(RMW_DIR)/handoff-work
+
+.PHONY: rmw-handoff
+rmw-handoff:
+	@$(MAKE) --no-print-directory handoff HANDOFF_LAYOUT=rmw-layout HANDOFF_TARGET=rmw-handoff \
+	  HANDOFF_DIR=$(RMW_HANDOFF_DIR) HANDOFF_WORK=$(RMW_HANDOFF_WORK) \
+	  HANDOFF_DEF=$(RMW_DEF) HANDOFF_GDS=$(RMW_GDS) HANDOFF_ODB=$(RMW_DB) \
+	  HANDOFF_DEF_SCRIPT=flow/def_splice.py HANDOFF_ODB_SCRIPT=flow/held_check.tcl \
+	  HANDOFF_RELEASE=$(RMW_RELEASE) HANDOFF_CHANGE="$(strip $(RMW_CHANGE))"
+
+# Read the package back against a sign-off run of signoff/fup_rmw.toml with timing
+# Its report lists the layout of release 1.1 among its inputs as the frozen start, so the routed
+# DEF is named. The damaged copies are those of the package check of release 1.1.
+RMW_SIGNOFF_REPORT ?= build/signoff-runs/rmw-full/report.json
+RMW_HANDOFF_CHECK = CHECKS_DIR=$(RMW_DIR)/checks HANDOFF_DIR=$(RMW_HANDOFF_DIR) \
+  HANDOFF_SIGNOFF_REPORT=$(RMW_SIGNOFF_REPORT) HANDOFF_SIGNOFF_DEF=$(RMW_DEF)
+
+.PHONY: check-rmw-handoff check-rmw-handoff-bad
+check-rmw-handoff:
+	@$(MAKE) --no-print-directory check-handoff $(RMW_HANDOFF_CHECK)
+
+check-rmw-handoff-bad:
+	@$(MAKE) --no-print-directory check-handoff-bad $(RMW_HANDOFF_CHECK)
 
 # Patched copy of the committed tree
 # The RTL, model and testbench of release 1.2 exist only as eco/rmw.patch on a copy of the

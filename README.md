@@ -218,6 +218,8 @@ Other targets:
 | `make layout` | through the merged GDS |
 | `make handoff` | the hand-off package in `build/handoff/`: GDS, LEF, netlists, routed DEF and database, SPEF per corner, Liberty and standalone SDC per mode and corner, measured offset and clock tables, scan chain map, spare positions, manifest (about 6 minutes) |
 | `make check-handoff` | reads the package back: pins of LEF, netlist and Liberty, each SDC on the netlist with its corner's SPEF and its worst slacks against the sign-off report (within 1 ps), each Liberty view in a one-cell harness with the derate rule, the LEF against release 1.0's, offset and clock tables, manifest; `make check-handoff-bad` shows it failing on a missing pin, a moved pin, an SDC that names a missing port and a shifted sign-off report, and `make chain-map-bad` the chain map failing on a broken chain |
+| `make rmw-handoff` | the hand-off package of release 1.2 in `build/rmw/handoff/`, built as that of `make handoff` from the changed layout (`build/rmw/fup_rmw.def`, `.gds` and `.odb`), with its own extraction, views, clock tables and chain map, and a README and manifest that name the release and the change (about 6 minutes) |
+| `make check-rmw-handoff` | the package check on release 1.2's package, against the report of a sign-off run of `signoff/fup_rmw.toml` with slack, clocks, parasitics and corners (`RMW_SIGNOFF_REPORT`, by default `build/signoff-runs/rmw-full/report.json`); `make check-rmw-handoff-bad` shows it failing on the damaged inputs of `make check-handoff-bad` |
 | `make release-1.0-lef` | rebuilds release 1.0 from its commit in a work tree of its own and writes its abstract, `releases/1.0/fup.lef`, which the package check compares with |
 | `make pointer-spread` | the spread of each Gray pointer's bits at its first synchronizer stage on the routed layout, at SS, TT and FF, against the pointer's maximum delay; `make pointer-spread-bad` shows it failing on a bound below the spread |
 | `make rr-band` | the routed length of the read-return nets by layer and a picture of the band |
