@@ -1263,7 +1263,7 @@ netlist's own:
 Spares used
 ~~~~~~~~~~~
 
-The fix uses 16 of the 644 spares and two tie nets. The connection table
+The fix uses 17 of the 644 spares and two tie nets. The connection table
 eco/rmw_connections.tsv lists every pin it moves, with its role:
 
 =========  ======  ========  ===================================================
@@ -1271,6 +1271,7 @@ Cluster    Kind    Cell      Role
 =========  ======  ========  ===================================================
 spare_01   sdff0   SDFHx1    RMW_EN, on hclk
 spare_01   inv2    INVx2     RMW_EN in true polarity (the cell has QN only)
+spare_01   buf2    BUFx2     port buffer of ahb_hwdata[1], which 1.1 does not read
 spare_01   ao22    AO22x1    write_ctrl ? hwdata[1] : RMW_EN (RMW_EN with a
                              write forwarded, as CTRL bit 0 has it)
 spare_01   nand2   NAND2x1   clear by ahb_hresetn
@@ -1339,11 +1340,11 @@ are on no chain and the 16 chains of 1.1 are unchanged.
 Nets and layers
 ~~~~~~~~~~~~~~~
 
-The fix changes the pins of 38 nets: 16 new nets, 12 existing signal nets that
+The fix changes the pins of 39 nets: 17 new nets, 12 existing signal nets that
 gain or lose a pin, the two clock leaves, and the tie nets of the six clusters
 involved. Only those are routed again. The stage makes every other net's
 wiring special for the router's session, so that the router treats it as
-fixed and cannot move it, routes the 38 nets on M2 to M5, and copies their new
+fixed and cannot move it, routes the 39 nets on M2 to M5, and copies their new
 wiring into the otherwise unchanged DEF, which the stage checks line by line.
 The routed lengths, against the 40 um spare bound, are:
 
@@ -1360,10 +1361,10 @@ The routed lengths, against the 40 um spare bound, are:
      - three above: the bound is a cell's distance to its nearest spare, and a
        hop spans two lattice points (48 to 51 um between the clusters)
    * - word not 0 (_026468_), rerouted with its 10 loads and the OAI21
-     - 49.0
+     - 48.8
      - its 11 pins span the register block
    * - taps in the register block (_026407_, _026428_, _026457_, _012652_,
-       _026478_, port_net14, ahb_hwdata[1], rmw_rdata1_n)
+       _026478_, port_net14, ahb_hwdata[1] to its new buffer, rmw_rdata1_n)
      - 21.2 to 32.0
      - inside
    * - clock leaves (clknet_leaf_13_hclk, clknet_leaf_105_mclk), with all
@@ -1376,7 +1377,7 @@ The routed lengths, against the 40 um spare bound, are:
 
 M1 to M5 and V1 to V4 change. The spare pins are on M1 and are reached
 through V1, the tie nets lose their M1 stubs, and the new wiring runs on M2 to
-M5 (100, 125, 284 and 89 um). M5 is needed because three of the rerouted nets
+M5 (94, 121, 288 and 91 um). M5 is needed because three of the rerouted nets
 had M5 segments in 1.1 and the long hops use its vertical tracks. V5 and every
 layer above it are held, with the longer signal routes on M6 and M7, and the
 fix's sign-off holds them in its frozen table. The power grid (rails on M1
@@ -1386,7 +1387,7 @@ never routes a supply net. No cell is added, removed, moved or resized.
 The spare check of the fix finds every used spare connected as the table
 says and every other one still tied and open. The 40 um bound belongs to
 the placement, which the fix cannot change, and still holds (37.6 um). With
-the 16 used spares counted as logic, the unused ones leave a cell at the west
+the 17 used spares counted as logic, the unused ones leave a cell at the west
 edge (u_burst.count_cmp[27], at y = 67 um) 45.9 um from the nearest unused
 AO22, and 42 to 45 um from the nearest unused flip-flop, inverters, NAND2,
 NOR2, AOI21 and OAI21, since spare_01 was the only cluster within the bound

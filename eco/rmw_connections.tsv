@@ -5,7 +5,9 @@ spare_01_sdff0	QN	rmw_ctrl_n	CTRL.RMW_EN register, inverted output
 spare_01_inv2	A	rmw_ctrl_n	RMW_EN true polarity
 spare_01_inv2	Y	rmw_ctrl	RMW_EN true polarity
 spare_01_ao22	A1	_026457_	write_ctrl ? hwdata[1] : RMW_EN, select
-spare_01_ao22	A2	ahb_hwdata[1]	write_ctrl ? hwdata[1] : RMW_EN, write data
+spare_01_buf2	A	ahb_hwdata[1]	port buffer of ahb_hwdata[1]
+spare_01_buf2	Y	rmw_hwdata1	port buffer of ahb_hwdata[1]
+spare_01_ao22	A2	rmw_hwdata1	write_ctrl ? hwdata[1] : RMW_EN, write data
 spare_01_ao22	B1	_012652_	write_ctrl ? hwdata[1] : RMW_EN, inverted select
 spare_01_ao22	B2	rmw_ctrl	write_ctrl ? hwdata[1] : RMW_EN, held value
 spare_01_ao22	Y	rmw_ctrl_now	RMW_EN with a write forwarded
