@@ -1459,11 +1459,32 @@ is selected with ``+test=NAME``:
      - Every register, ERROR cases, IDLE and BUSY, back-to-back transfers,
        snapshots, BC8_EN changes
      - Register map and responses
+   * - rmw (release 1.2)
+     - Every command kind with CTRL 0 to 3, a CTRL write while a line write
+       is held at mc\_ with mc_cmd_ready low, six lrst_n and six mrst_n
+       pulses with RMW_EN set, ahb_hresetn with traffic running, CTRL and ID
+       reads
+     - RMW for exactly the lines that would go out as WRM, the held code
+       unchanged, the first partial write after each pulse sent as RMW,
+       WRM again within 8 mclk cycles of ahb_hresetn, CTRL bit 1 read back
+       and forwarded, ID 0x46555002, CMD_WRM counting WRM and RMW
    * - workload
      - Spaced flits of three full-line writes and the header-dense shapes,
        a backlog released at once, sustained full-line writes (three per
        flit, 300 flits) with mc_cmd_ready high
      - Throughput and first-line latency, activity for power
+
+The testbench of release 1.2 lives in eco/rmw.patch with the RTL change. It
+adds the rmw run and, in regs and hrst, CTRL bit 1 and the new ID. Since the
+sign-off command takes at most 12 runs, the patched list runs ready and
+malformed in one simulation (``+test=ready,malformed``), ready first, so that
+ready's stimulus is that of its own run. The review's R32 fault, the
+memory-side copy of RMW_EN cleared by a request-path reset, fails the rmw run
+through its lrst_n pulses only: after an mrst_n pulse the memory side leaves
+reset before the link side, and the synchronizer is full again before the
+first line reaches the classifier. A further register after the
+synchronizer, cleared by the request-path reset like BC8_EN's, would be
+refilled before the first line too, so no test at the ports can see it.
 
 The workload prints FIGURE lclk_beats_per_mille (over the sustained writes),
 FIGURE mclk_lines_per_mille (lines sent per mclk cycle from the backlog once

@@ -124,3 +124,19 @@ max = 0
 [[goal]]
 figure = "cells_moved"
 max = 0
+
+# Faults of the change, each planted in the patched tree's copy of the RTL
+[[fault]]
+name = "rmw_cleared_by_reset"
+build = "sed -i -f tests/faults/rmw_cleared_by_reset.sed build/rmw/tree/rtl/fup_regs.v"
+fails = "bench"
+
+[[fault]]
+name = "rmw_not_cleared"
+build = "sed -i -f tests/faults/rmw_not_cleared.sed build/rmw/tree/rtl/fup_regs.v"
+fails = "bench"
+
+[[fault]]
+name = "rmw_not_counted"
+build = "sed -i -f tests/faults/rmw_not_counted.sed build/rmw/tree/rtl/fup_burst.v"
+fails = "bench"
