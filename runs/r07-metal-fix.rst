@@ -2,7 +2,7 @@ r07: metal-only fix of release 1.2
 ==================================
 
 r07 is the layout of the release 1.2 change (design plan, section Metal-only
-fix of release 1.2), made by ``make rmw-layout`` at commit d70f9ad on the
+fix of release 1.2), made by ``make rmw-layout`` at commit 5c78a2b on the
 routed database of release 1.1, which the unchanged flow rebuilt with its
 routed DEF byte for byte that of r06 (MD5 bfc905ae...). The stage moved 54
 pins as eco/rmw_connections.tsv lists, which changed the pins of 39 nets, and
@@ -73,16 +73,19 @@ fix's sign-off configuration lists them.
      - none
      - 52.6, 49.4, 52.3, 27.8
 
-A first partial run of the fix's sign-off configuration on this layout
-(``--only design,structure,crossings,frozen,equiv,goals``) passed design,
-structure, equiv (the changed netlist against the patched RTL
-resynthesized), crossings (10 of 10, with the new synchronizer) and frozen
-(14 of 14: base layers, pins, pin order, outline and the held layers), with
-cells_added, cells_removed, cells_resized and cells_moved at 0 and
-nets_rerouted at 38. goals failed there only because that partial run
-measured no bench or area figure. A second partial run
-(``--only slack,clocks,parasitics,corners``) gave setup +25.6 ps (func, SS)
-and hold +9.1 ps (FF), as 1.1.
+Two partial runs of the fix's sign-off configuration on this layout passed
+every check they held. The first (``--only`` the logic, layout, decks and
+timing groups) passed 20 checks, among them equiv (the changed netlist
+against the patched RTL resynthesized), rtl, crossings (10 of 10, with the
+new synchronizer), frozen (14 of 14: base layers, pins, pin order, outline
+and the held layers), electrical (13 of 13), slack (42 of 42), clocks, drc
+and lvs, with antenna not applicable; cells_added, cells_removed,
+cells_resized and cells_moved were 0 and nets_rerouted 39. The second
+(``--only design,bench,faults,gatesim,power,ir``) passed the patched
+testbench on the RTL and, from four starts each, on the patched RTL
+resynthesized and on the changed netlist (gatesim 24 of 24), the three
+planted faults of the change (3 of 3), power and IR drop. Setup is +25.6 ps
+(func, SS) and hold +9.1 ps (FF), as in 1.1.
 
 The project's checks on the layout (``make rmw-checks``,
 ``make rmw-leaf-hold``, ``make rmw-pointer-spread``) passed: hold buffers
@@ -127,7 +130,11 @@ What failed on the way. The first connection table left the OAI21's unused
 input A2 on the cluster's high tie, which made the gate a plain NAND of
 word-not-0 and dropped the read value of bit 1 for every other word. The
 equivalence checker found the difference at ahb_hrdata[1], and a row moves
-A2 to the low tie. A first routing range of M1 to M4 left a ring of M1 wire
+A2 to the low tie. The first layout of the change drove the AO22
+straight from ahb_hwdata[1], which 1.1 does not read and so gave no port
+buffer, and the sign-off command's electrical check failed it (port_buffers:
+ahb_hwdata[1] meets logic with no buffer). spare_01_buf2 now buffers the
+port, and electrical passed 13 of 13. A first routing range of M1 to M4 left a ring of M1 wire
 on one tie net, so the range starts at M2. The unused spares leave 45.9 um
 at the west edge near y = 67 um, where spare_01 was the only cluster within
 40 um, beyond the plan's bound, which the placement itself still meets; the

@@ -350,3 +350,13 @@ run that decided something.
      - 0 (drc and routing pass)
      - 58,162
      - 9,118
+   * - r07
+     - 5c78a2b: release 1.2 change in metal only on the routed database of r06, 17 spares, 39 nets rerouted on M2 to M5
+     - change routed and checked, sign-off's logic, layout and timing groups
+     - +25.6 (setup, worst of all modes and corners)
+     - 0
+     - +9.1
+     - 0
+     - 0 (router and drc)
+     - 58,162 (none added, removed, resized or moved)
+     - 9,118
