@@ -179,6 +179,7 @@ rmw-leaf-hold: rmw-extract
 
 # The same report must fail when every leaf is held to 500 ps
 rmw-leaf-hold-bad:
+	@mkdir -p $(RMW_DIR)/logs
 	@echo "rmw-leaf-hold-bad: every leaf held to 500 ps"
 	@if $(CHECKS_MAKE) rmw-leaf-hold RMW_LEAF_MARGIN=500 RMW_LEAF_LOGS=$(RMW_DIR)/logs/leaf_hold_bad \
 	    > $(RMW_DIR)/logs/leaf_hold_bad.log 2>&1; then \
