@@ -35,9 +35,10 @@ passed. Mutants were 27 of 30 that time, a figure that moves between runs, as
 the README (Damavand-FUP, section Releases) says.
 
 In the last column a lower-case name such as ``cases`` is a run of the
-top-level testbench (``+test=cases``), and p01 to r06, g02, g03, k01, k02
+top-level testbench (``+test=cases``), and p01 to r07, g02, g03, k01 to k04
 and s01 to s15 are layout, check and sign-off runs, of which s15 is the
-release run of 1.2. The message model and the cycle model are the Murphi models of the
+first whole run of 1.2 (its sign-off passed, and its target failed on one
+bad-input case of the project's checks). The message model and the cycle model are the Murphi models of the
 hazard rules, described in the document Hazard protocol models. Every fix up
 to R31 is in the plan.
 R12 did not hold: the first whole sign-off run times the registers in question.
@@ -392,8 +393,8 @@ R12 did not hold: the first whole sign-off run times the registers in question.
        held. A spare flip-flop's clock pin joins a leaf that drives no
        offset group and keeps hold margin. Offsets, skew and hold are
        measured on the fix at SS, TT and FF.
-     - The fix's frozen table with the held metal layers; clock check and
-       sign-off of the fix, s15
+     - The fix's frozen table with the held metal layers; clock check, hold
+       of the clock leaves and sign-off of the fix, r07 and s15
    * - R34
      - With RMW_EN set and traffic running, ahb_hresetn alone cleared CTRL
        at one hclk edge. About two mclk cycles later every partial line went
@@ -410,9 +411,10 @@ R12 did not hold: the first whole sign-off run times the registers in question.
        own. Within the check's 2% (18.8 ps of slack) a later change could
        lose most of the 25.6 ps margin unnoticed.
      - Minor
-     - The record is renewed from each release run, and the README names
-       the run that it holds.
-     - Record check of the 1.2 release run, s15
+     - The record is renewed at each release from runs on the release's own
+       layouts (a run at the release bars may not write it), and the README
+       names the run that it holds.
+     - k04, which recorded 1.1 and 1.2; record check of both in s15
    * - R36
      - ID_VALUE is a constant, which synthesis folds into the AHB read
        multiplexer. A revision change made in metal only therefore costs

@@ -861,6 +861,37 @@ keep their base layers. For the chip it changes the following:
 The interface specification gives the exact behaviour in sections Memory
 controller port and Registers.
 
+The change adds three flip-flops to the clock trees, on leaves that carry no
+offset group: one on hclk and two on mclk. The clock arrivals and offsets of
+the tables above move by at most 0.2 ps. Measured on the package of release
+1.2 in run s15:
+
+===========  ======================  ======================  =================
+Clock        Registers, 1.1 / 1.2    Mean arrival SS (ps)    Skew SS / TT / FF
+                                     1.1 / 1.2               (ps), 1.2
+===========  ======================  ======================  =================
+lclk         8,496 / 8,496           207.1 / 207.1           22.9 / 17.7 / 17.5
+mclk         3,649 / 3,651           182.6 / 182.6           10.7 / 10.5 / 10.3
+hclk         465 / 466               94.3 / 94.5             2.2 / 2.5 / 2.7
+===========  ======================  ======================  =================
+
+The package's flat timing equals the sign-off command's on the change at
+every mode and corner, as it does on release 1.1:
+
+=====  ======  ===================================  ===================================
+Mode   Corner  Setup, 1.2 flat / sign-off (ps)      Hold, 1.2 flat / sign-off (ps)
+=====  ======  ===================================  ===================================
+func   SS      25.619 / 25.619                      29.689 / 29.689
+func   TT      201.948 / 201.948                    17.500 / 17.500
+func   FF      281.290 / 281.290                    9.083 / 9.083
+shift  SS      311.236 / 311.236                    29.689 / 29.689
+shift  TT      368.261 / 368.261                    17.500 / 17.500
+shift  FF      396.327 / 396.327                    9.083 / 9.083
+=====  ======  ===================================  ===================================
+
+The Liberty views of 1.2 time one more hclk input, ahb_hwdata[1], which
+release 1.1 does not read.
+
 Known limits
 ------------
 

@@ -1313,14 +1313,14 @@ spare_36_sdff0/1    clknet_leaf_105_mclk   24 burst-builder flip-flops, buffer 2
 ==================  =====================  =========================================
 
 Hold at FF, measured by ``make rmw-leaf-hold`` on the flow's extraction of
-the fix, is the same in the func and shift modes, since the new flip-flops
+the fix in run s15, is the same in the func and shift modes, since the new flip-flops
 keep their scan enable tied low:
 
 ==================================  ========  ======================================
 Registers                           1.1 (ps)  1.2 (ps)
 ==================================  ========  ======================================
 clknet_leaf_105_mclk, 24 registers  21.6      20.0 (u_burst.hold_word[1][590], SI)
-clknet_leaf_13_hclk, 20 registers   20.8      19.0 (u_regs.snap_m[111], SI)
+clknet_leaf_13_hclk, 20 registers   20.8      19.1 (u_regs.snap_m[111], SI)
 spare_01_sdff0, into D                        16.6
 spare_36_sdff0, into D                        none timed (the hclk to mclk crossing)
 spare_36_sdff1, into D                        28.4

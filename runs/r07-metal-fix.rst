@@ -91,14 +91,16 @@ The project's checks on the layout (``make rmw-checks``,
 ``make rmw-leaf-hold``, ``make rmw-pointer-spread``) passed: hold buffers
 4.37% and SLVT 1.49% as in 1.1, scan shift through the 16 chains, the
 four-state reset check on the patched RTL, and the spare check with the
-connection table. Release run s15 repeats them from a clean clone.
+connection table. They were first run on the layout before the port buffer
+was added; the figures below are those of run s15, which rebuilt this layout
+from a clean clone and ran them all again.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
      - r06 (1.1)
-     - r07 (1.2)
+     - r07 (1.2, in s15)
    * - hclk insertion at SS / TT / FF (ps)
      - 95.4 / 68.9 / 55.0
      - 95.5 / 69.1 / 55.2
@@ -110,7 +112,7 @@ connection table. Release run s15 repeats them from a clean clone.
      - unchanged; no group moves by more than 0.1 ps
    * - Hold at FF on clknet_leaf_105_mclk / clknet_leaf_13_hclk (ps)
      - 21.6 / 20.8
-     - 20.0 / 19.0
+     - 20.0 / 19.1
    * - Hold at FF into spare_01_sdff0 / spare_36_sdff1 (ps)
      - none
      - 16.6 / 28.4

@@ -360,3 +360,13 @@ run that decided something.
      - 0 (router and drc)
      - 58,162 (none added, removed, resized or moved)
      - 9,118
+   * - s15
+     - make signoff of commit d1a540e (release 1.2) from a clean clone with --release: release 1.1 as in s14, then the change of r07 with signoff/fup_rmw.toml, and both packages
+     - whole sign-off of 1.1 and of 1.2 at the release bars, both modes, SS, TT and FF, the project's checks on both layouts, the change's leaf hold and pointer spread, the unit testbenches of both trees, the latency probe and both package checks with five damaged inputs each, passed
+     - +25.6 (setup, worst of all modes and corners, both releases)
+     - 0
+     - +9.1
+     - 0
+     - 0 (drc and routing pass)
+     - 58,162
+     - 9,118

@@ -20,40 +20,48 @@ and `make pictures` copies it here.*
 
 ## Targets
 
-The figures below come from release run s14, in which `make signoff` rebuilt
-commit 96c9ceb (release 1.1) from a clean checkout through GDS and the
-hand-off package, and the sign-off command gave SIGNOFF PASS at its release
-bars, timing both modes at SS, TT and FF. Figures marked as estimates rest on
-the register files' typical-only Liberty. The [runs table](runs/runs.rst)
-lists every run.
+The figures below come from run s15, in which `make signoff` rebuilt commit
+d1a540e from a clean checkout: release 1.1 through GDS and its hand-off
+package, and the release 1.2 change on that layout, with its own sign-off
+configuration and package. The sign-off command gave SIGNOFF PASS at its
+release bars for both, timing both modes at SS, TT and FF, and every own
+check passed on both layouts. The target itself failed on one bad-input case
+of the change's clock-leaf hold check, which could not write its log in a
+fresh build folder. Commit c3bb78f fixes that, and the case then caught its
+fault on s15's build, but a clean `make signoff` of the fixed commit has not
+been run yet, so release 1.2 is not yet released (section Releases). The
+measured column gives 1.2, with 1.1's figure beside it where the change moved
+it. Figures marked as estimates rest on the register files' typical-only
+Liberty. The [runs table](runs/runs.rst) lists every run.
 
 | Target | Specification | Measured | Run | Status |
 |---|---|---|---|---|
-| Standard cells | about 50,000 | 46,187 synthesized, 58,162 routed with 644 spares (PENDING_LINES 40), taps aside | s14 | met |
-| Macros | 17 | 17 | s14 | met |
-| Die area (goal) | at most 25,000 um2 | 24,993 um2 (187.0 x 133.65 um, fixed) | s14 | met |
-| Floorplan utilization, cells and macros over the core, spares counted | 52%, within a point | 52.34% (57.02% after routing, not a target) | s14 | met |
-| Aspect ratio, east-west to north-south | 1.4 | 1.399 | s14 | met |
-| Pins | every pin where the pin plan puts it | 2,372 pins, none moved (floorplan check); abstract equal to release 1.0's | r06, s14 | met |
-| Setup slack at placement, SS, ideal clocks | lclk at least -47 ps, mclk -62 ps, hclk -200 ps | -23.6 / +303.8 / +864.1 ps | s14 | met |
-| Setup and hold at SS, TT and FF, func and shift, extracted, 5% OCV | 0 ps or better | setup +25.6 ps, hold +9.1 ps | s14 | met |
-| Router violations, DRC, LVS | none | 0, pass, pass | s14 | met |
-| Clock insertion delay, latest register | at most 350 ps | 217 / 189 / 95 ps at SS (lclk / mclk / hclk) | s14 | met |
-| Clock skew, offset groups aside, at SS, TT and FF | at most 80 ps | at most 22.9 / 10.7 / 2.6 ps | s14 | met |
-| Scheduled offsets on the routed tree at SS, TT and FF | within 15 ps of each target (21 / 20 / 0 / 20 ps), at least 5 ps inside | worst miss 6.2 ps, least margin 8.8 ps | s14 | met |
-| Gray pointer spread at the first synchronizer stage | under the 470 ps bound | at most 65.9 ps (SS) | s14 | met |
-| Hold-buffer area | under 10% of cell area | 4.37% (spares are not hold buffers) | s14 | met |
-| SLVT share of cells | at most 25% | 1.49% | s14 | met |
-| Spare cells (plan) | about 1% of routed cells, every kind within 40 um of every logic cell | 644 (1.1%) in 46 clusters, at most 37.6 um | s14 | met |
-| Static IR drop per rail (estimate) | at most 3% | 2.22% on VDD and VSS, fed at every M7 strap crossing with M8 | s14 | met |
-| Scan shift through all 16 chains | every bit out as shifted in | 12,705 flip-flops, pass | s14 | met |
-| No control output unknown after reset, four states | none | none | s14 | met |
-| lclk beats per cycle, sustained writes | 1000 per mille | 1000 | s14 (workload run) | met |
-| mclk lines per cycle while lines are queued | 1000 per mille | 1000 | s14 (workload run) | met |
-| First line after the last beat, at the command FIFO write | at most 8 lclk cycles | 4 (workload and dense runs, and the probe) | s14 | met |
-| Mutants caught | 26 of 30, 14 of 20 in control logic | 28 of 30 (27 in s13), 18 of 20 | s14 | met |
-| Hand-off package read back | pins, constraints, views, offsets and manifest agree | 26 files, 7 of 7 parts pass, flat timing equal to sign-off's at 12 figures, five damaged inputs caught | s14 | met |
-| Power in the workload, TT (estimate) | no limit | 144.2 mW, of which macros 119.9 mW | s14 | reported |
+| Standard cells | about 50,000 | 58,162 routed with 644 spares (PENDING_LINES 40), taps aside, none added by the change; 45,910 synthesized from the patched RTL (1.1: 46,187) | s15 | met |
+| Macros | 17 | 17 | s15 | met |
+| Die area (goal) | at most 25,000 um2 | 24,993 um2 (187.0 x 133.65 um, fixed) | s15 | met |
+| Floorplan utilization, cells and macros over the core, spares counted | 52%, within a point | 52.34% (57.02% after routing, not a target), unchanged by the change | s15 | met |
+| Aspect ratio, east-west to north-south | 1.4 | 1.399 | s15 | met |
+| Pins | every pin where the pin plan puts it | 2,372 pins, none moved (floorplan check, and the change's frozen pins and pin order); abstract equal to release 1.0's | r06, s15 | met |
+| Metal-only change of 1.2: cells added, removed, resized, moved | none | 0, 0, 0, 0 (frozen: base layers, pins, pin order, outline and V5 to M9 unchanged; 39 nets rerouted on M2 to M5) | s15 | met |
+| Setup slack at placement, SS, ideal clocks | lclk at least -47 ps, mclk -62 ps, hclk -200 ps | -23.6 / +303.8 / +864.1 ps (1.1's placement, which the change keeps) | s15 | met |
+| Setup and hold at SS, TT and FF, func and shift, extracted, 5% OCV | 0 ps or better | setup +25.6 ps, hold +9.1 ps | s15 | met |
+| Router violations, DRC, LVS | none | 0, pass, pass | s15 | met |
+| Clock insertion delay, latest register | at most 350 ps | 217 / 189 / 95.5 ps at SS (lclk / mclk / hclk; 1.1: 95.4) | s15 | met |
+| Clock skew, offset groups aside, at SS, TT and FF | at most 80 ps | at most 22.9 / 10.7 / 2.7 ps (1.1: 2.6) | s15 | met |
+| Scheduled offsets on the routed tree at SS, TT and FF | within 15 ps of each target (21 / 20 / 0 / 20 ps), at least 5 ps inside | worst miss 6.2 ps, least margin 8.8 ps (no group moved by more than 0.1 ps) | s15 | met |
+| Gray pointer spread at the first synchronizer stage | under the 470 ps bound | at most 66.4 ps at SS (1.1: 65.9; the change's database is read from DEF, which adds 0.5 to 0.8 ps to every pointer) | s15 | met |
+| Hold-buffer area | under 10% of cell area | 4.37% (spares are not hold buffers) | s15 | met |
+| SLVT share of cells | at most 25% | 1.49% | s15 | met |
+| Spare cells (plan) | about 1% of routed cells, every kind within 40 um of every logic cell | 644 (1.1%) in 46 clusters, at most 37.6 um; 17 used by the change, which leave the unused at most 45.9 um from a cell at the west edge (1.1: 37.6) | s15 | met, with the unused coverage reported |
+| Static IR drop per rail (estimate) | at most 3% | 2.22% on VDD and VSS, fed at every M7 strap crossing with M8 | s15 | met |
+| Scan shift through all 16 chains | every bit out as shifted in | 12,705 flip-flops, pass; the change's flip-flops are on no chain | s15 | met |
+| No control output unknown after reset, four states | none | none, on the patched RTL | s15 | met |
+| lclk beats per cycle, sustained writes | 1000 per mille | 1000 | s15 (workload run) | met |
+| mclk lines per cycle while lines are queued | 1000 per mille | 1000 | s15 (workload run) | met |
+| First line after the last beat, at the command FIFO write | at most 8 lclk cycles | 4 (workload and dense runs, and the probe) | s15 | met |
+| Mutants caught | 26 of 30, 14 of 20 in control logic | 27 of 30, 18 of 20 (1.1 the same in s15; 28 of 30 in s14) | s15 | met |
+| Hand-off package read back | pins, constraints, views, offsets and manifest agree | 1.2's package: 28 files, 7 of 7 parts pass, flat timing equal to sign-off's at 12 figures, LEF equal to 1.0's, five damaged inputs caught; 1.1's likewise | s15 | met |
+| Power in the workload, TT (estimate) | no limit | 144.2 mW, of which macros 119.9 mW | s15 | reported |
 
 Scan is stitched into 16 chains (11 on lclk, 4 on mclk, 1 on hclk), and the
 placed netlist is proved equal to the RTL with scan_en held at 0. The pin row
@@ -62,20 +70,34 @@ for byte.
 
 ## Status
 
-The block is **signed off**: in release run s14 the sign-off command gave
-SIGNOFF PASS with 29 checks at its release bars, and every check of
-`make checks` (the spare check among them), the pointer spread, the unit
-testbenches, the latency probe and the hand-off package check with its
-damaged inputs passed on the same layout. The floorplan check, the spare
-check's bad inputs, the equivalence proof of the placed netlist and the
-formal proofs run in CI, which passed on the same commit. No item is open, so there
-is no `signoff/pending` file.
+Release 1.1 is **signed off** (s14, and again in s15, where the sign-off
+command gave SIGNOFF PASS with 29 checks at its release bars on the same
+layout, with every own check and the package check passing).
+
+Release 1.2 is **not yet signed off as a release**. In s15 the sign-off
+command gave SIGNOFF PASS at its release bars for its configuration,
+`signoff/fup_rmw.toml` (31 checks, frozen, equiv and the change's planted
+faults among them), and every own check passed on the changed layout, with
+the unit testbenches of the patched tree, the clock leaves' hold, the pointer
+spread and the package check with its damaged inputs. `make signoff` still
+failed, because one bad-input case (the clock-leaf hold check held to 500 ps)
+could not write its log. The fix is commit c3bb78f, and the case caught its
+fault when run again on s15's build. The miss stands in `signoff/pending`
+until a clean `make signoff` of a commit with the fix passes. The floorplan
+check, the spare check's bad inputs, the equivalence proof of the placed
+netlist, the formal proofs and the patched design's testbench run in CI
+(`.ci/run`), which passed on clean clones of commits a8e3ff1 and c3bb78f. The
+sign-off record, `runs/signoff.csv`, holds the figures of run k04, which
+recorded both configurations on the layouts that s15 rebuilt, and s15's
+record check passed for both.
 
 The RTL is frozen at commit 6a44e11: from then on an RTL change needs a
 reason from a report, a review or a failing test, named in its commit. Two
-such changes followed (review findings R19 and R25); release 1.1 changed no
-RTL. The testbench passes, with coverage at 99.3% of lines and 98.8% of
-branches.
+such changes followed (review findings R19 and R25). Release 1.1 changed no
+RTL, and release 1.2 changes it only as `eco/rmw.patch`, which make applies to
+a copy of the committed tree, so that the committed RTL and scripts still
+rebuild release 1.1's database. The testbench passes on both, with coverage at
+99.3% of lines and 98.8% of branches.
 
 ## Releases
 
@@ -83,6 +105,82 @@ Each release is named by its commit, and rebuilt from a clean clone of that
 commit with `git checkout COMMIT` and `make signoff`, which runs every stage
 from the committed files and signs the result off. A tag, where one is made,
 is only a convenience and is not part of the repository as delivered.
+
+### 1.2 (not yet released)
+
+Release 1.2 will be the first commit with the fix of c3bb78f whose
+`make signoff` passes from a clean checkout. Run s15 of commit
+d1a540e1b5403abb2bed19536142500a87b21314 rebuilt the layout of release 1.1
+byte for byte (routed DEF MD5 bfc905ae...) with its sign-off, checks and
+package, and then made the change on that database, which the sign-off
+command passed at its release bars with its own configuration, every own
+check passing on the changed layout and its package read back. Only the
+bad-input case above failed (record s15). The changed layout (MD5
+72ff793c...) does not depend on c3bb78f.
+
+![Release 1.2 change, run r07](doc/images/fup_rmw_change.png)
+
+*The release 1.2 change (run r07): the 39 rerouted nets and the 17 spares they
+join, over the macros. The register block's spares are at the west edge, the
+repeaters run east, and the synchronizer and the code logic sit beside the
+burst builder at the south-east.*
+
+Changed from 1.1:
+
+- CTRL bit 1, RMW_EN: a line write that would go out as WRM (code 5) goes out
+  as RMW (code 7), CMD_WRM counts both, and ID reads 0x46555002
+  (interface specification, sections Memory controller port and Registers).
+  The memory side's copy of RMW_EN is not cleared by a request-path reset
+  (R32), and the integration notes give the rule for ahb_hresetn on a channel
+  without a data mask (R34).
+- Made in metal only with 1.1's spares (design plan, section Metal-only fix of
+  release 1.2): 17 spares rewired as `eco/rmw_connections.tsv` lists, 39 nets
+  routed on M2 to M5 with every other net's wiring held (R33), no cell added,
+  removed, moved or resized, and the base layers, pins, pin order, outline and
+  V5 to M9 unchanged (the frozen check of `signoff/fup_rmw.toml`).
+- The patched RTL, model and testbench are `eco/rmw.patch`. The sign-off of
+  the change proves the changed layout equal to the patched RTL
+  resynthesized, runs the patched testbench with its new run `rmw` on the RTL
+  and both netlists, lists the new synchronizer among the crossings, and
+  plants three faults of the change, each of which the testbench catches
+  (run record k03).
+- Hold at FF on the two clock leaves that the new flip-flops join fell by
+  under 2 ps (19.1 and 20.0 ps in s15), hclk's insertion rose by 0.1 ps, and setup,
+  hold, offsets and the other clocks did not move.
+- The package of 1.2 (`make rmw-handoff`) has 1.0's abstract and flat timing
+  equal to sign-off's at every mode and corner (integration notes, section
+  Changes in release 1.2).
+- The sign-off record is renewed at the release (R35).
+
+Open items and weaknesses, added in 1.2:
+
+- A clean `make signoff` of a commit with c3bb78f has not been run, so 1.2
+  has no release commit yet (`signoff/pending`).
+- The revision is not metal-programmable (R36): ID is a constant folded into
+  the AHB read multiplexer, so the change spent spare gates in the read path
+  on it. The next base-layer release should give the revision byte tie cells
+  of its own, which a metal fix only re-ties.
+- The unused spares leave a cell at the west edge, near y = 67 um, 45.9 um
+  from the nearest unused AO22 and 42 to 45 um from six other kinds, since the
+  change used most of the one cluster within 40 um there. The placement
+  itself still meets the bound (37.6 um).
+- Three of the RMW_EN repeater hops (49 to 53 um) and the rerouted word-not-0
+  net (48.8 um) are longer than the 40 um spare bound, which bounds a cell's
+  distance to its spare, not a net.
+- The sign-off command's default draw of mutants put none in the new logic.
+  One of six further draws did, and it was caught; the change's faults are
+  otherwise planted by hand (three in sign-off, eight in k03).
+- R32 is caught through lrst_n only: after an mrst_n pulse the synchronizer
+  is full again before the first line is classified. A register after the
+  synchronizer cleared by the request-path reset could not be seen at the
+  ports at all.
+- The package's spare table is 1.1's and does not mark the 17 spares the
+  change uses; the connection table lists them.
+- The package's abstract is written from a database read back from DEF, which
+  lists the supply pins first, and a text step puts them back in 1.0's order.
+- The changed database is read from DEF, which moves every Gray pointer's
+  measured spread by 0.5 to 0.8 ps against the flow's own database.
+- Carried from 1.1 and 1.0, below, except the record, which is now renewed.
 
 ### 1.1
 
@@ -200,7 +298,9 @@ equivalence proof of the placed netlist against the RTL, the floorplan and
 scan check (and its bad inputs, a pin moved off its edge and one moved along
 it), the spare check on the placed design (and its bad inputs, a spare
 removed and a spare output connected), and the sign-off command's early
-checks on the placed DEF. It takes about 15 minutes.
+checks on the placed DEF, and for release 1.2 the patched tree's design and
+testbench through the sign-off command and its unit testbenches. It takes
+about 20 minutes.
 
 Other targets:
 
@@ -226,7 +326,12 @@ Other targets:
 | `make checks` | the project's own target checks: utilization, hold-buffer area (with the buffers by endpoint class), SLVT share, spare cells (places, ties, open outputs, off chains and clocks, distance to each kind), clock insertion, skew and offsets at every corner with a 5 ps margin, scan shift through every chain, four-state reset check |
 | `make checks-bad` | each own check on its bad input, which it must fail |
 | `make pictures` | the layout pictures of the documents, from the routed and placed DEF |
-| `make signoff` | the unit testbenches and the latency probe, then the block from a clean checkout through the whole sign-off at its release bars (`--release`), the worst paths of each mode, the project's own target checks, the pointer spread, the rr\_ band, and the hand-off package with its check, about 65 minutes; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
+| `make signoff` | the unit testbenches and the latency probe, then release 1.1 from a clean checkout through the whole sign-off at its release bars (`--release`), the worst paths of each mode, the project's own target checks, the pointer spread, the rr\_ band, and the hand-off package with its check; then release 1.2: the patched tree's unit testbenches, the change, its whole sign-off at the release bars with `signoff/fup_rmw.toml`, the own checks on the changed layout and their bad inputs, the clock leaves' hold, the pointer spread, and its package with its check; about two hours |
+| `make rmw-tree`, `make rmw-synth` | the patched copy of the committed tree in `build/rmw/tree` (`eco/rmw.patch`), and its synthesis, which the sign-off of 1.2 proves the layout equal to |
+| `make rmw-layout` | the release 1.2 change on the routed database of 1.1: spare connections, routing of the changed nets with all other wiring held, check, netlist, database and GDS in `build/rmw` (about 30 seconds after 1.1's layout, and a minute of GDS merge) |
+| `make rmw-checks`, `make rmw-checks-bad` | every check of `make checks` on the changed layout and the patched RTL, with the spare check reading the connection table, and their bad inputs, among them a used spare left on its tie |
+| `make rmw-leaf-hold`, `make rmw-pointer-spread` | hold at FF in both modes on the clock leaves of the change's flip-flops, and the pointer spread on the changed layout, from its own extraction (`make rmw-extract`) |
+| `make rmw-picture` | the picture of the change's nets and spares |
 
 The layout runs keep their checkpoints in `build/`, which may be a link to a
 folder outside the checkout. A stage runs again when the content of any of its
