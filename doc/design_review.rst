@@ -36,9 +36,9 @@ the README (Damavand-FUP, section Releases) says.
 
 In the last column a lower-case name such as ``cases`` is a run of the
 top-level testbench (``+test=cases``), and p01 to r07, g02, g03, k01 to k04
-and s01 to s15 are layout, check and sign-off runs, of which s15 is the
+and s01 to s16 are layout, check and sign-off runs, of which s15 is the
 first whole run of 1.2 (its sign-off passed, and its target failed on one
-bad-input case of the project's checks). The message model and the cycle model are the Murphi models of the
+bad-input case of the project's checks) and s16 the release run of 1.2. The message model and the cycle model are the Murphi models of the
 hazard rules, described in the document Hazard protocol models. Every fix up
 to R31 is in the plan.
 R12 did not hold: the first whole sign-off run times the registers in question.
@@ -394,7 +394,7 @@ R12 did not hold: the first whole sign-off run times the registers in question.
        offset group and keeps hold margin. Offsets, skew and hold are
        measured on the fix at SS, TT and FF.
      - The fix's frozen table with the held metal layers; clock check, hold
-       of the clock leaves and sign-off of the fix, r07 and s15
+       of the clock leaves and sign-off of the fix, r07, s15 and s16
    * - R34
      - With RMW_EN set and traffic running, ahb_hresetn alone cleared CTRL
        at one hclk edge. About two mclk cycles later every partial line went
@@ -414,7 +414,7 @@ R12 did not hold: the first whole sign-off run times the registers in question.
      - The record is renewed at each release from runs on the release's own
        layouts (a run at the release bars may not write it), and the README
        names the run that it holds.
-     - k04, which recorded 1.1 and 1.2; record check of both in s15
+     - k04, which recorded 1.1 and 1.2; record check of both in s15 and s16
    * - R36
      - ID_VALUE is a constant, which synthesis folds into the AHB read
        multiplexer. A revision change made in metal only therefore costs

@@ -864,7 +864,7 @@ controller port and Registers.
 The change adds three flip-flops to the clock trees, on leaves that carry no
 offset group: one on hclk and two on mclk. The clock arrivals and offsets of
 the tables above move by at most 0.2 ps. Measured on the package of release
-1.2 in run s15:
+1.2 in run s16 (the same files, headers aside, as in run s15):
 
 ===========  ======================  ======================  =================
 Clock        Registers, 1.1 / 1.2    Mean arrival SS (ps)    Skew SS / TT / FF

@@ -1313,7 +1313,7 @@ spare_36_sdff0/1    clknet_leaf_105_mclk   24 burst-builder flip-flops, buffer 2
 ==================  =====================  =========================================
 
 Hold at FF, measured by ``make rmw-leaf-hold`` on the flow's extraction of
-the fix in run s15, is the same in the func and shift modes, since the new flip-flops
+the fix in runs s15 and s16, is the same in the func and shift modes, since the new flip-flops
 keep their scan enable tied low:
 
 ==================================  ========  ======================================

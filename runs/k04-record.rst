@@ -111,6 +111,7 @@ runs passed.
      - 498230
 
 Run s15 then rebuilt both layouts from a clean checkout and passed
-the record check of both configurations against these figures (record s15).
+the record check of both configurations against these figures (record s15),
+and so did run s16, the release run of 1.2 (record s16).
 The record is to be renewed in the same way at each release, from runs on the
 release's own layouts, and the README names the run it holds.

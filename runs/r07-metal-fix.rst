@@ -93,7 +93,7 @@ The project's checks on the layout (``make rmw-checks``,
 four-state reset check on the patched RTL, and the spare check with the
 connection table. They were first run on the layout before the port buffer
 was added; the figures below are those of run s15, which rebuilt this layout
-from a clean clone and ran them all again.
+from a clean clone and ran them all again, and which run s16 repeated.
 
 .. list-table::
    :header-rows: 1

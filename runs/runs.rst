@@ -362,7 +362,17 @@ run that decided something.
      - 9,118
    * - s15
      - make signoff of commit d1a540e (release 1.2) from a clean clone with --release: release 1.1 as in s14, then the change of r07 with signoff/fup_rmw.toml, and both packages
-     - whole sign-off of 1.1 and of 1.2 at the release bars, both modes, SS, TT and FF, the project's checks on both layouts, the change's leaf hold and pointer spread, the unit testbenches of both trees, the latency probe and both package checks with five damaged inputs each, passed
+     - whole sign-off of 1.1 and of 1.2 at the release bars, both modes, SS, TT and FF, the project's checks on both layouts, the change's leaf hold and pointer spread, the unit testbenches of both trees, the latency probe and both package checks with five damaged inputs each passed; the target failed on one bad-input case of the change's checks, which could not write its log
+     - +25.6 (setup, worst of all modes and corners, both releases)
+     - 0
+     - +9.1
+     - 0
+     - 0 (drc and routing pass)
+     - 58,162
+     - 9,118
+   * - s16
+     - make signoff of commit 2598072 (release 1.2) from a clean clone with --release: as s15, with the fix of c3bb78f
+     - whole sign-off of 1.1 and of 1.2 at the release bars, both modes, SS, TT and FF, the project's checks and their bad inputs on both layouts, the change's leaf hold and pointer spread, the unit testbenches of both trees, the latency probe and both package checks with five damaged inputs each, passed; every figure equal to s15's
      - +25.6 (setup, worst of all modes and corners, both releases)
      - 0
      - +9.1

@@ -95,7 +95,7 @@ both modes, and 16.6 ps into the new RMW_EN flip-flop. The worst pointer
 spread is 66.4 ps at SS (drain_wr_gray), against 65.9 ps on 1.1's own
 database.
 
-The package of 1.2 holds 28 files with a manifest of commit d1a540e, a clean
+The package of 1.2 holds 26 files listed in a manifest of commit d1a540e, a clean
 work tree, release 1.2 and the change. Its check passed in seven parts, its
 flat worst setup and hold equal the command's to 0.000 ps at every mode and
 corner, and its abstract equals release 1.0's line for line. The five

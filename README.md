@@ -20,48 +20,45 @@ and `make pictures` copies it here.*
 
 ## Targets
 
-The figures below come from run s15, in which `make signoff` rebuilt commit
-d1a540e from a clean checkout: release 1.1 through GDS and its hand-off
-package, and the release 1.2 change on that layout, with its own sign-off
-configuration and package. The sign-off command gave SIGNOFF PASS at its
-release bars for both, timing both modes at SS, TT and FF, and every own
-check passed on both layouts. The target itself failed on one bad-input case
-of the change's clock-leaf hold check, which could not write its log in a
-fresh build folder. Commit c3bb78f fixes that, and the case then caught its
-fault on s15's build, but a clean `make signoff` of the fixed commit has not
-been run yet, so release 1.2 is not yet released (section Releases). The
-measured column gives 1.2, with 1.1's figure beside it where the change moved
-it. Figures marked as estimates rest on the register files' typical-only
+The figures below come from run s16, in which `make signoff` rebuilt commit
+2598072, release 1.2, from a clean checkout: release 1.1 through GDS and its
+hand-off package, and the release 1.2 change on that layout, with its own
+sign-off configuration and package. The sign-off command gave SIGNOFF PASS at
+its release bars for both, timing both modes at SS, TT and FF, every own check
+and its bad inputs passed on both layouts, and the target passed. Every figure
+equals that of run s15, which rebuilt the same layouts from commit d1a540e.
+The measured column gives 1.2, with 1.1's figure beside it where the change
+moved it. Figures marked as estimates rest on the register files' typical-only
 Liberty. The [runs table](runs/runs.rst) lists every run.
 
 | Target | Specification | Measured | Run | Status |
 |---|---|---|---|---|
-| Standard cells | about 50,000 | 58,162 routed with 644 spares (PENDING_LINES 40), taps aside, none added by the change; 45,910 synthesized from the patched RTL (1.1: 46,187) | s15 | met |
-| Macros | 17 | 17 | s15 | met |
-| Die area (goal) | at most 25,000 um2 | 24,993 um2 (187.0 x 133.65 um, fixed) | s15 | met |
-| Floorplan utilization, cells and macros over the core, spares counted | 52%, within a point | 52.34% (57.02% after routing, not a target), unchanged by the change | s15 | met |
-| Aspect ratio, east-west to north-south | 1.4 | 1.399 | s15 | met |
-| Pins | every pin where the pin plan puts it | 2,372 pins, none moved (floorplan check, and the change's frozen pins and pin order); abstract equal to release 1.0's | r06, s15 | met |
-| Metal-only change of 1.2: cells added, removed, resized, moved | none | 0, 0, 0, 0 (frozen: base layers, pins, pin order, outline and V5 to M9 unchanged; 39 nets rerouted on M2 to M5) | s15 | met |
-| Setup slack at placement, SS, ideal clocks | lclk at least -47 ps, mclk -62 ps, hclk -200 ps | -23.6 / +303.8 / +864.1 ps (1.1's placement, which the change keeps) | s15 | met |
-| Setup and hold at SS, TT and FF, func and shift, extracted, 5% OCV | 0 ps or better | setup +25.6 ps, hold +9.1 ps | s15 | met |
-| Router violations, DRC, LVS | none | 0, pass, pass | s15 | met |
-| Clock insertion delay, latest register | at most 350 ps | 217 / 189 / 95.5 ps at SS (lclk / mclk / hclk; 1.1: 95.4) | s15 | met |
-| Clock skew, offset groups aside, at SS, TT and FF | at most 80 ps | at most 22.9 / 10.7 / 2.7 ps (1.1: 2.6) | s15 | met |
-| Scheduled offsets on the routed tree at SS, TT and FF | within 15 ps of each target (21 / 20 / 0 / 20 ps), at least 5 ps inside | worst miss 6.2 ps, least margin 8.8 ps (no group moved by more than 0.1 ps) | s15 | met |
-| Gray pointer spread at the first synchronizer stage | under the 470 ps bound | at most 66.4 ps at SS (1.1: 65.9; the change's database is read from DEF, which adds 0.5 to 0.8 ps to every pointer) | s15 | met |
-| Hold-buffer area | under 10% of cell area | 4.37% (spares are not hold buffers) | s15 | met |
-| SLVT share of cells | at most 25% | 1.49% | s15 | met |
-| Spare cells (plan) | about 1% of routed cells, every kind within 40 um of every logic cell | 644 (1.1%) in 46 clusters, at most 37.6 um; 17 used by the change, which leave the unused at most 45.9 um from a cell at the west edge (1.1: 37.6) | s15 | met, with the unused coverage reported |
-| Static IR drop per rail (estimate) | at most 3% | 2.22% on VDD and VSS, fed at every M7 strap crossing with M8 | s15 | met |
-| Scan shift through all 16 chains | every bit out as shifted in | 12,705 flip-flops, pass; the change's flip-flops are on no chain | s15 | met |
-| No control output unknown after reset, four states | none | none, on the patched RTL | s15 | met |
-| lclk beats per cycle, sustained writes | 1000 per mille | 1000 | s15 (workload run) | met |
-| mclk lines per cycle while lines are queued | 1000 per mille | 1000 | s15 (workload run) | met |
-| First line after the last beat, at the command FIFO write | at most 8 lclk cycles | 4 (workload and dense runs, and the probe) | s15 | met |
-| Mutants caught | 26 of 30, 14 of 20 in control logic | 27 of 30, 18 of 20 (1.1 the same in s15; 28 of 30 in s14) | s15 | met |
-| Hand-off package read back | pins, constraints, views, offsets and manifest agree | 1.2's package: 28 files, 7 of 7 parts pass, flat timing equal to sign-off's at 12 figures, LEF equal to 1.0's, five damaged inputs caught; 1.1's likewise | s15 | met |
-| Power in the workload, TT (estimate) | no limit | 144.2 mW, of which macros 119.9 mW | s15 | reported |
+| Standard cells | about 50,000 | 58,162 routed with 644 spares (PENDING_LINES 40), taps aside, none added by the change; 45,910 synthesized from the patched RTL (1.1: 46,187) | s16 | met |
+| Macros | 17 | 17 | s16 | met |
+| Die area (goal) | at most 25,000 um2 | 24,993 um2 (187.0 x 133.65 um, fixed) | s16 | met |
+| Floorplan utilization, cells and macros over the core, spares counted | 52%, within a point | 52.34% (57.02% after routing, not a target), unchanged by the change | s16 | met |
+| Aspect ratio, east-west to north-south | 1.4 | 1.399 | s16 | met |
+| Pins | every pin where the pin plan puts it | 2,372 pins, none moved (floorplan check, and the change's frozen pins and pin order); abstract equal to release 1.0's | r06, s16 | met |
+| Metal-only change of 1.2: cells added, removed, resized, moved | none | 0, 0, 0, 0 (frozen: base layers, pins, pin order, outline and V5 to M9 unchanged; 39 nets rerouted on M2 to M5) | s16 | met |
+| Setup slack at placement, SS, ideal clocks | lclk at least -47 ps, mclk -62 ps, hclk -200 ps | -23.6 / +303.8 / +864.1 ps (1.1's placement, which the change keeps) | s16 | met |
+| Setup and hold at SS, TT and FF, func and shift, extracted, 5% OCV | 0 ps or better | setup +25.6 ps, hold +9.1 ps | s16 | met |
+| Router violations, DRC, LVS | none | 0, pass, pass | s16 | met |
+| Clock insertion delay, latest register | at most 350 ps | 217 / 189 / 95.5 ps at SS (lclk / mclk / hclk; 1.1: 95.4) | s16 | met |
+| Clock skew, offset groups aside, at SS, TT and FF | at most 80 ps | at most 22.9 / 10.7 / 2.7 ps (1.1: 2.6) | s16 | met |
+| Scheduled offsets on the routed tree at SS, TT and FF | within 15 ps of each target (21 / 20 / 0 / 20 ps), at least 5 ps inside | worst miss 6.2 ps, least margin 8.8 ps (no group moved by more than 0.1 ps) | s16 | met |
+| Gray pointer spread at the first synchronizer stage | under the 470 ps bound | at most 66.4 ps at SS (1.1: 65.9; the change's database is read from DEF, which adds 0.5 to 0.8 ps to every pointer) | s16 | met |
+| Hold-buffer area | under 10% of cell area | 4.37% (spares are not hold buffers) | s16 | met |
+| SLVT share of cells | at most 25% | 1.49% | s16 | met |
+| Spare cells (plan) | about 1% of routed cells, every kind within 40 um of every logic cell | 644 (1.1%) in 46 clusters, at most 37.6 um; 17 used by the change, which leave the unused at most 45.9 um from a cell at the west edge (1.1: 37.6) | s16 | met, with the unused coverage reported |
+| Static IR drop per rail (estimate) | at most 3% | 2.22% on VDD and VSS, fed at every M7 strap crossing with M8 | s16 | met |
+| Scan shift through all 16 chains | every bit out as shifted in | 12,705 flip-flops, pass; the change's flip-flops are on no chain | s16 | met |
+| No control output unknown after reset, four states | none | none, on the patched RTL | s16 | met |
+| lclk beats per cycle, sustained writes | 1000 per mille | 1000 | s16 (workload run) | met |
+| mclk lines per cycle while lines are queued | 1000 per mille | 1000 | s16 (workload run) | met |
+| First line after the last beat, at the command FIFO write | at most 8 lclk cycles | 4 (workload and dense runs, and the probe) | s16 | met |
+| Mutants caught | 26 of 30, 14 of 20 in control logic | 27 of 30, 18 of 20 (1.1 the same in s15 and s16; 28 of 30 in s14) | s16 | met |
+| Hand-off package read back | pins, constraints, views, offsets and manifest agree | 1.2's package: 26 files in its manifest, 7 of 7 parts pass, flat timing equal to sign-off's at 12 figures, LEF equal to 1.0's, five damaged inputs caught; 1.1's likewise | s16 | met |
+| Power in the workload, TT (estimate) | no limit | 144.2 mW, of which macros 119.9 mW | s16 | reported |
 
 Scan is stitched into 16 chains (11 on lclk, 4 on mclk, 1 on hclk), and the
 placed netlist is proved equal to the RTL with scan_en held at 0. The pin row
@@ -70,26 +67,22 @@ for byte.
 
 ## Status
 
-Release 1.1 is **signed off** (s14, and again in s15, where the sign-off
-command gave SIGNOFF PASS with 29 checks at its release bars on the same
-layout, with every own check and the package check passing).
+Release 1.1 is **signed off** (s14, and again in s15 and s16, where the
+sign-off command gave SIGNOFF PASS with 29 checks at its release bars on the
+same layout, with every own check and the package check passing).
 
-Release 1.2 is **not yet signed off as a release**. In s15 the sign-off
-command gave SIGNOFF PASS at its release bars for its configuration,
-`signoff/fup_rmw.toml` (31 checks, frozen, equiv and the change's planted
-faults among them), and every own check passed on the changed layout, with
-the unit testbenches of the patched tree, the clock leaves' hold, the pointer
-spread and the package check with its damaged inputs. `make signoff` still
-failed, because one bad-input case (the clock-leaf hold check held to 500 ps)
-could not write its log. The fix is commit c3bb78f, and the case caught its
-fault when run again on s15's build. The miss stands in `signoff/pending`
-until a clean `make signoff` of a commit with the fix passes. The floorplan
-check, the spare check's bad inputs, the equivalence proof of the placed
-netlist, the formal proofs and the patched design's testbench run in CI
-(`.ci/run`), which passed on clean clones of commits a8e3ff1 and c3bb78f. The
-sign-off record, `runs/signoff.csv`, holds the figures of run k04, which
-recorded both configurations on the layouts that s15 rebuilt, and s15's
-record check passed for both.
+Release 1.2 is **signed off** (s16, commit 2598072). The sign-off command gave
+SIGNOFF PASS at its release bars for its configuration, `signoff/fup_rmw.toml`
+(31 checks, frozen, equiv and the change's planted faults among them), and
+every own check passed on the changed layout with its bad inputs, with the
+unit testbenches of the patched tree, the clock leaves' hold, the pointer
+spread and the package check with its damaged inputs. No item stands in
+`signoff/pending`. The floorplan check, the spare check's bad inputs, the
+equivalence proof of the placed netlist, the formal proofs and the patched
+design's testbench run in CI (`.ci/run`). The sign-off record,
+`runs/signoff.csv`, holds the figures of run k04, which recorded both
+configurations on the layouts that s15 and s16 rebuilt, and the record check
+of both passed in s15 and s16.
 
 The RTL is frozen at commit 6a44e11: from then on an RTL change needs a
 reason from a report, a review or a failing test, named in its commit. Two
@@ -106,17 +99,21 @@ commit with `git checkout COMMIT` and `make signoff`, which runs every stage
 from the committed files and signs the result off. A tag, where one is made,
 is only a convenience and is not part of the repository as delivered.
 
-### 1.2 (not yet released)
+### 1.2
 
-Release 1.2 will be the first commit with the fix of c3bb78f whose
-`make signoff` passes from a clean checkout. Run s15 of commit
-d1a540e1b5403abb2bed19536142500a87b21314 rebuilt the layout of release 1.1
-byte for byte (routed DEF MD5 bfc905ae...) with its sign-off, checks and
-package, and then made the change on that database, which the sign-off
-command passed at its release bars with its own configuration, every own
-check passing on the changed layout and its package read back. Only the
-bad-input case above failed (record s15). The changed layout (MD5
-72ff793c...) does not depend on c3bb78f.
+Release 1.2 is commit 2598072933561e6b1498df029cfee7bbae3a23c9, signed off
+by run s16 (record `runs/s16-make-signoff.rst`): `make signoff` from a clean
+checkout rebuilt the layout of release 1.1 byte for byte (routed DEF MD5
+bfc905ae...) with its sign-off, checks and package, then made the change on
+that database (changed DEF MD5 72ff793c...), which the sign-off command passed
+at its release bars with its own configuration, every own check and its bad
+inputs passing on the changed layout and its package read back. Run s15 of
+commit d1a540e had given the same layouts and figures, but one bad-input case
+of the change's checks could not write its log in a fresh build folder
+(fixed in c3bb78f). The release commit still holds that miss as a project row
+in `signoff/pending` and this README's account of s15; the commit that records
+s16 removes the row, which the sign-off command does not read as one of its
+own checks, and changes documents only.
 
 ![Release 1.2 change, run r07](doc/images/fup_rmw_change.png)
 
@@ -145,7 +142,7 @@ Changed from 1.1:
   plants three faults of the change, each of which the testbench catches
   (run record k03).
 - Hold at FF on the two clock leaves that the new flip-flops join fell by
-  under 2 ps (19.1 and 20.0 ps in s15), hclk's insertion rose by 0.1 ps, and setup,
+  under 2 ps (19.1 and 20.0 ps in s15 and s16), hclk's insertion rose by 0.1 ps, and setup,
   hold, offsets and the other clocks did not move.
 - The package of 1.2 (`make rmw-handoff`) has 1.0's abstract and flat timing
   equal to sign-off's at every mode and corner (integration notes, section
@@ -154,8 +151,6 @@ Changed from 1.1:
 
 Open items and weaknesses, added in 1.2:
 
-- A clean `make signoff` of a commit with c3bb78f has not been run, so 1.2
-  has no release commit yet (`signoff/pending`).
 - The revision is not metal-programmable (R36): ID is a constant folded into
   the AHB read multiplexer, so the change spent spare gates in the read path
   on it. The next base-layer release should give the revision byte tie cells
