@@ -29,6 +29,13 @@ set_design_rules -same_polarity
 read_rtl -top $top {*}$rtl_files
 read_sdc -read_dir /opt/signoff $sdc_file
 
+# Stop on constraints that lost a clock
+# A line of the SDC that fails is only a warning here, and a grade table that the reader refuses
+# leaves the design with no clocks at all.
+if {[llength [all_clocks]] != 3} {
+  error "synthesis: the constraints define [llength [all_clocks]] clocks, 3 expected"
+}
+
 synthesize -stages $out_dir/stages
 report_results
 report_cell_usage > $out_dir/cells.rpt
