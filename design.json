@@ -15,6 +15,7 @@
     "rtl/fup_cmd_cdc.v",
     "rtl/fup_burst.v",
     "rtl/fup_passthru.v",
+    "rtl/fup_revision.v",
     "rtl/fup_regs.v",
     "rtl/fup.v"
   ],
@@ -64,18 +65,18 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=slots",
-      "+test=malformed",
-      "+test=merge",
-      "+test=cases",
-      "+test=full",
-      "+test=ready",
-      "+test=dense",
-      "+test=lrst",
-      "+test=mrst",
-      "+test=hrst",
-      "+test=regs",
-      "+test=workload"
+      "+test=slots +mclk_ns=1.25 +hclk_ns=4.0 +id=46555003",
+      "+test=ready,malformed +mclk_ns=1.25 +hclk_ns=4.0 +id=46555003",
+      "+test=merge +mclk_ns=1.25 +hclk_ns=4.0 +id=46555003",
+      "+test=cases +mclk_ns=1.25 +hclk_ns=4.0 +id=46555003",
+      "+test=full +mclk_ns=1.25 +hclk_ns=4.0 +id=46555003",
+      "+test=dense +mclk_ns=1.25 +hclk_ns=4.0 +id=46555003",
+      "+test=lrst +mclk_ns=1.25 +hclk_ns=4.0 +id=46555003",
+      "+test=mrst +mclk_ns=1.25 +hclk_ns=4.0 +id=46555003",
+      "+test=hrst +mclk_ns=1.25 +hclk_ns=4.0 +id=46555003",
+      "+test=regs +mclk_ns=1.25 +hclk_ns=4.0 +id=46555003",
+      "+test=workload +mclk_ns=1.25 +hclk_ns=4.0 +id=46555003",
+      "+test=rmw +mclk_ns=1.25 +hclk_ns=4.0 +id=46555003"
     ]
   },
   "spec": "doc/interface.rst",

@@ -12,10 +12,13 @@ BENCH_MODELS := $(wildcard tb/models/*.v)
 BENCH_RTL ?= $(shell $(call BENCH_JSON,print(" ".join(bench["files"]))))
 BENCH_ALL := $(BENCH_RTL) $(BENCH_MODELS) $(BENCH_SOURCES)
 
+# Grade and ID that the design description gives every run: the first entry's plusargs after +test
+BENCH_GRADE_ARGS := $(shell $(call BENCH_JSON,print(" ".join(bench["bench"]["plusargs"][0].split()[1:]))))
+
 # Runs as design.json lists them, one plusargs entry a line; BENCH_TESTS=a,b runs +test=a and +test=b instead
 BENCH_TESTS ?=
 BENCH_LIST = $(call BENCH_JSON,wanted = [name for name in "$(BENCH_TESTS)".split(",") if name]; \
-  [print(args) for args in (["+test=" + name for name in wanted] or bench["bench"]["plusargs"])])
+  [print(args) for args in (["+test=" + name + " $(BENCH_GRADE_ARGS)" for name in wanted] or bench["bench"]["plusargs"])])
 
 # BENCH_SEED=N adds +seed=N to every run
 BENCH_SEED ?=
@@ -87,7 +90,7 @@ unit:
 	  echo "Running $$name"; \
 	  if verilator $(BENCH_VERILATOR_FLAGS) --top-module $$name --Mdir $(UNIT_DIR)/$$name -o $$name \
 	      $(BENCH_RTL) $(BENCH_MODELS) tests/unit/$$name.sv > $(UNIT_DIR)/$$name.build.log 2>&1; then \
-	    $(UNIT_DIR)/$$name/$$name > $$log 2>&1; status=$$?; \
+	    $(UNIT_DIR)/$$name/$$name $(BENCH_GRADE_ARGS) > $$log 2>&1; status=$$?; \
 	  else \
 	    echo "build failed, see $(UNIT_DIR)/$$name.build.log" > $$log; status=1; \
 	  fi; \
@@ -116,6 +119,7 @@ bench-probe: $(PROBE_DIR)/verilator/$(BENCH_TOP)
 	@passed=0; failed=0; \
 	for run in $(PROBE_RUNS) bad; do \
 	  if [ $$run = bad ]; then args="+test=dense +probe_skew=1"; else args="+$$run"; fi; \
+	  args="$$args $(BENCH_GRADE_ARGS)"; \
 	  log=$(PROBE_DIR)/logs/$$run.log; \
 	  echo "Running $$args with the probe"; \
 	  $(PROBE_DIR)/verilator/$(BENCH_TOP) +verilator+seed+1 $$args +period_ns=$(BENCH_PERIOD) > $$log 2>&1; \
@@ -129,3 +133,20 @@ bench-probe: $(PROBE_DIR)/verilator/$(BENCH_TOP)
 	done; \
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ] && [ $$passed -gt 0 ]
+
+# The RMW run must fail on a revision below 2
+# It runs on the probe's build of the testbench, which CI builds anyway, with an expected ID of
+# revision 0x01. The block still reads its own ID, so the ID comparison fails as well.
+.PHONY: bench-revision-bad
+bench-revision-bad: $(PROBE_DIR)/verilator/$(BENCH_TOP)
+	@mkdir -p $(PROBE_DIR)/logs
+	@echo "bench-revision-bad: +test=rmw with an expected ID of 0x46555001"
+	@log=$(PROBE_DIR)/logs/revision_bad.log; \
+	$(PROBE_DIR)/verilator/$(BENCH_TOP) +verilator+seed+1 +test=rmw $(filter-out +id=%,$(BENCH_GRADE_ARGS)) +id=46555001 \
+	  +period_ns=$(BENCH_PERIOD) > $$log 2>&1; \
+	if ! grep -q '^BENCH FAIL' $$log && grep -q '^BENCH PASS' $$log; then \
+	  echo "bench-revision-bad: the run passed with revision 0x01 (see $$log)"; exit 1; \
+	fi; \
+	grep -m 1 'ID revision 01 is below 2' $$log || { tail -n 5 $$log; \
+	  echo "bench-revision-bad: the run failed, but not on the revision"; exit 1; }
+	@echo "bench-revision-bad: revision 0x01 was caught, as it should be"

@@ -12,6 +12,7 @@ package fup_ref_pkg;
   localparam int CMD_WRC_HI = 4;
   localparam int CMD_WRM = 5;
   localparam int CMD_CMP = 6;
+  localparam int CMD_RMW = 7;
 
   // Slot kinds
   localparam int SLOT_EMPTY = 0;
@@ -25,6 +26,11 @@ package fup_ref_pkg;
   localparam int BC8_OFF = 0;
   localparam int BC8_ON = 1;
   localparam int BC8_EITHER = 2;
+
+  // CTRL.RMW_EN as the memory side may apply it
+  localparam int RMW_OFF = 0;
+  localparam int RMW_ON = 1;
+  localparam int RMW_EITHER = 2;
 
   typedef bit [127:0] slot_t;
   typedef bit [511:0] beat_t;
@@ -43,6 +49,7 @@ package fup_ref_pkg;
       CMD_WRC_HI: return "WRC_HI";
       CMD_WRM: return "WRM";
       CMD_CMP: return "CMP";
+      CMD_RMW: return "RMW";
       default: return $sformatf("code %0d", kind);
     endcase
   endfunction
@@ -115,6 +122,8 @@ package fup_ref_pkg;
     int writes_before;
     bit seen;
     bit lost;
+    realtime arrived;
+    realtime classified_by;
 
     function string describe();
       return $sformatf("%s tag %04h line %012h (flit %0d slot %0d epoch %0d)",
@@ -157,6 +166,9 @@ package fup_ref_pkg;
 
   class fup_ref;
     int bc8_mode;
+    int rmw_target;
+    realtime rmw_from[$];
+    int rmw_mode[$];
     int epoch;
     bit reset_open;
     realtime lost_deadline[int];
@@ -177,6 +189,9 @@ package fup_ref_pkg;
 
     function new();
       bc8_mode = BC8_ON;
+      rmw_target = 0;
+      rmw_from = '{0.0};
+      rmw_mode = '{RMW_OFF};
       epoch = 0;
       reset_open = 0;
       flit_total = 0;
@@ -190,6 +205,44 @@ package fup_ref_pkg;
       writes = 0;
       merges = 0;
       foreach (commands[k]) commands[k] = 0;
+    endfunction
+
+    // Record a change of RMW_EN in the register block at start, settled on the memory side at settled
+    // Both values are allowed from start on, so any segment that begins later is dropped.
+    function void rmw_change(bit value, realtime start, realtime settled);
+      if (value == rmw_target)
+        return;
+      rmw_target = value;
+      while (rmw_from.size() > 1 && rmw_from[$] >= start) begin
+        void'(rmw_from.pop_back());
+        void'(rmw_mode.pop_back());
+      end
+      rmw_from.push_back(start);
+      rmw_mode.push_back(RMW_EITHER);
+      rmw_from.push_back(settled);
+      rmw_mode.push_back(value ? RMW_ON : RMW_OFF);
+    endfunction
+
+    // RMW_EN values that a line classified between first and last may use, bit 0 for 0 and bit 1 for 1
+    function bit [1:0] rmw_values(realtime first, realtime last);
+      bit [1:0] values;
+      int mode;
+      values = '0;
+      foreach (rmw_from[i]) begin
+        if (i + 1 < rmw_from.size() && rmw_from[i + 1] <= first)
+          continue;
+        if (rmw_from[i] > last)
+          break;
+        mode = rmw_mode[i];
+        values |= mode == RMW_EITHER ? 2'b11 : mode == RMW_ON ? 2'b10 : 2'b01;
+      end
+      return values;
+    endfunction
+
+    // Mark a line that the burst builder has already classified
+    function void classified_before(bit [15:0] tag, realtime by);
+      if (by_tag.exists(tag))
+        by_tag[tag].classified_by = by;
     endfunction
 
     function fup_line line_of(int line_epoch, bit [45:0] addr);
@@ -261,6 +314,8 @@ package fup_ref_pkg;
         request.leader = 0;
         request.data = '0;
         request.enables = '0;
+        request.arrived = $realtime;
+        request.classified_by = 0;
         line = line_of(flit_epoch_in, request.addr);
 
         if (kind == SLOT_REQ) begin
@@ -320,9 +375,20 @@ package fup_ref_pkg;
           end
     endfunction
 
-    function bit kind_allowed(int kind, line_mask_t mask, output string expected);
+    // A masked line goes out as WRM or, with RMW_EN set, as RMW
+    function bit masked_allowed(int kind, bit [1:0] rmw, output string expected);
+      case (rmw)
+        2'b01: expected = "WRM";
+        2'b10: expected = "RMW";
+        default: expected = "WRM or RMW";
+      endcase
+      return (kind == CMD_WRM && rmw[0]) || (kind == CMD_RMW && rmw[1]);
+    endfunction
+
+    function bit kind_allowed(int kind, line_mask_t mask, bit [1:0] rmw, output string expected);
       bit half_low;
       bit half_high;
+      string masked;
       half_low = mask == MASK_LOW;
       half_high = mask == MASK_HIGH;
       if (mask == MASK_ALL) begin
@@ -330,19 +396,19 @@ package fup_ref_pkg;
         return kind == CMD_WR;
       end
       if (half_low || half_high) begin
+        void'(masked_allowed(kind, rmw, masked));
         case (bc8_mode)
           BC8_ON: expected = half_low ? "WRC_LO" : "WRC_HI";
-          BC8_OFF: expected = "WRM";
-          default: expected = half_low ? "WRC_LO or WRM" : "WRC_HI or WRM";
+          BC8_OFF: expected = masked;
+          default: expected = {half_low ? "WRC_LO or " : "WRC_HI or ", masked};
         endcase
-        if (kind == CMD_WRM)
-          return bc8_mode != BC8_ON;
+        if (kind == CMD_WRM || kind == CMD_RMW)
+          return bc8_mode != BC8_ON && masked_allowed(kind, rmw, masked);
         if (kind == (half_low ? CMD_WRC_LO : CMD_WRC_HI))
           return bc8_mode != BC8_OFF;
         return 0;
       end
-      expected = "WRM";
-      return kind == CMD_WRM;
+      return masked_allowed(kind, rmw, expected);
     endfunction
 
     // Judge one command taken at mc_
@@ -355,8 +421,9 @@ package fup_ref_pkg;
       line_mask_t expected_mask;
       string expected;
       string fault;
+      bit [1:0] rmw;
 
-      if (kind < CMD_RD || kind > CMD_CMP)
+      if (kind < CMD_RD || kind > CMD_RMW)
         return $sformatf("%s is never sent (tag %04h line %012h)", command_name(kind), tag, addr);
       if (!by_tag.exists(tag))
         return $sformatf("%s tag %04h line %012h matches no request that the link sent",
@@ -429,7 +496,8 @@ package fup_ref_pkg;
       if ((wdata & mask_bits(wmask)) != (group.data & mask_bits(group.mask)))
         return $sformatf("line write for %s carries wrong data in bytes %016h", request.describe(),
                          bytes_differ(wdata, group.data, group.mask));
-      if (!kind_allowed(kind, group.mask, expected))
+      rmw = rmw_values(request.arrived, request.classified_by > 0 ? request.classified_by : shown);
+      if (!kind_allowed(kind, group.mask, rmw, expected))
         return $sformatf("%s for %s with mask %016h, expected %s", command_name(kind),
                          request.describe(), group.mask, expected);
       return fault;

@@ -298,6 +298,7 @@ module fup #(
 
   // Burst builder
   wire        bc8_enable;
+  wire        rmw_enable;
   wire [31:0] cnt_rd;
   wire [31:0] cnt_wr;
   wire [31:0] cnt_wrc;
@@ -310,6 +311,7 @@ module fup #(
     .rst              (m_dp_rst),
     .rst_next         (m_dp_rst_next),
     .bc8_enable       (bc8_enable),
+    .rmw_enable       (rmw_enable),
     .cmd_valid        (m_cmd_valid),
     .cmd_kind         (m_cmd_kind),
     .cmd_addr         (m_cmd_addr),
@@ -380,7 +382,8 @@ module fup #(
     .m_cnt_wrm          (cnt_wrm),
     .m_cnt_cmp          (cnt_cmp),
     .m_cnt_ready_stalls (cnt_ready_stalls),
-    .m_bc8_enable       (bc8_enable)
+    .m_bc8_enable       (bc8_enable),
+    .m_rmw_enable       (rmw_enable)
   );
 
 endmodule

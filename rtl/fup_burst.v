@@ -5,6 +5,7 @@ module fup_burst (
   input rst,
   input rst_next,
   input bc8_enable,
+  input rmw_enable,
 
   input cmd_valid,
   input [1:0] cmd_kind,
@@ -49,6 +50,7 @@ module fup_burst (
   localparam [2:0] MC_WRC_HI = 3'd4;
   localparam [2:0] MC_WRM = 3'd5;
   localparam [2:0] MC_CMP = 3'd6;
+  localparam [2:0] MC_RMW = 3'd7;
 
   // word layout: kind, addr, tag, wmask, wdata
   localparam WORD_BITS = 3 + 46 + 16 + 64 + 512;
@@ -109,6 +111,8 @@ module fup_burst (
         read_code = MC_WRC_LO;
       else if (bc8_enable & enables_high)
         read_code = MC_WRC_HI;
+      else if (rmw_enable)
+        read_code = MC_RMW;
       else
         read_code = MC_WRM;
     end else if (read_cmp) begin
@@ -267,7 +271,7 @@ module fup_burst (
         count_wr <= count_wr + 32'd1;
       if (sent_last && (kind_last == MC_WRC_LO || kind_last == MC_WRC_HI))
         count_wrc <= count_wrc + 32'd1;
-      if (sent_last && kind_last == MC_WRM)
+      if (sent_last && (kind_last == MC_WRM || kind_last == MC_RMW))
         count_wrm <= count_wrm + 32'd1;
       if (sent_last && kind_last == MC_CMP)
         count_cmp <= count_cmp + 32'd1;

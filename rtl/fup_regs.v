@@ -38,10 +38,13 @@ module fup_regs (
   input [31:0] m_cnt_cmp,
   input [31:0] m_cnt_ready_stalls,
 
-  output m_bc8_enable
+  output m_bc8_enable,
+  output m_rmw_enable
 );
 
-  localparam [31:0] ID_VALUE = 32'h46555001;
+  // ID: product code 0x465550 and a revision byte from tie cells
+  localparam [23:0] ID_PRODUCT = 24'h465550;
+  localparam [7:0] ID_REVISION = 8'h03;
 
   // word offsets
   localparam [9:0] WORD_ID = 10'd0;
@@ -62,6 +65,7 @@ module fup_regs (
   reg write_ctrl;
   reg write_snap;
   reg ctrl_bc8;
+  reg ctrl_rmw;
 
   reg snap_req;
   reg snap_wait_l;
@@ -84,12 +88,18 @@ module fup_regs (
   wire h_l_ack;
   wire h_m_ack;
   wire m_ctrl_bc8;
+  wire m_ctrl_rmw;
+
+  wire [7:0] revision;
+
+  fup_revision #(.VALUE(ID_REVISION)) u_revision (.revision(revision));
 
   fup_sync u_sync_snap_l (.clk(lclk), .d(snap_req), .q(l_snap_req));
   fup_sync u_sync_snap_m (.clk(mclk), .d(snap_req), .q(m_snap_req));
   fup_sync u_sync_ack_l (.clk(hclk), .d(l_snap_seen), .q(h_l_ack));
   fup_sync u_sync_ack_m (.clk(hclk), .d(m_snap_seen), .q(h_m_ack));
   fup_sync u_sync_ctrl (.clk(mclk), .d(ctrl_bc8), .q(m_ctrl_bc8));
+  fup_sync u_sync_rmw (.clk(mclk), .d(ctrl_rmw), .q(m_ctrl_rmw));
 
   // address phase decode
   wire [9:0] word = ahb_haddr[11:2];
@@ -117,13 +127,14 @@ module fup_regs (
   // Forward a write in its data phase to a read in the same cycle, because
   // the register itself changes only at the end of that cycle.
   wire ctrl_now = write_ctrl ? ahb_hwdata[0] : ctrl_bc8;
+  wire rmw_now = write_ctrl ? ahb_hwdata[1] : ctrl_rmw;
   wire busy_now = snap_busy | write_snap;
 
   reg [31:0] read_value;
   always @(*) begin
     case (word)
-      WORD_ID: read_value = ID_VALUE;
-      WORD_CTRL: read_value = {31'd0, ctrl_now};
+      WORD_ID: read_value = {ID_PRODUCT, revision};
+      WORD_CTRL: read_value = {30'd0, rmw_now, ctrl_now};
       WORD_SNAP: read_value = {31'd0, busy_now};
       WORD_STATUS: read_value = {29'd0, busy_now, h_m_dp_rst, h_l_dp_rst};
       10'd4: read_value = snap_l[31:0];
@@ -182,6 +193,13 @@ module fup_regs (
       ctrl_bc8 <= 1'b1;
     else if (write_ctrl)
       ctrl_bc8 <= ahb_hwdata[0];
+  end
+
+  always @(posedge hclk) begin
+    if (h_rst)
+      ctrl_rmw <= 1'b0;
+    else if (write_ctrl)
+      ctrl_rmw <= ahb_hwdata[1];
   end
 
   // Take an acknowledge only while waiting for it. After ahb_hresetn the
@@ -260,5 +278,9 @@ module fup_regs (
   end
 
   assign m_bc8_enable = m_bc8;
+
+  // RMW_EN is not cleared by a request-path reset, so that the first partial
+  // line after one still goes out as RMW. Only ahb_hresetn clears it.
+  assign m_rmw_enable = m_ctrl_rmw;
 
 endmodule

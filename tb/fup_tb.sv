@@ -239,7 +239,9 @@ module fup_tb;
   localparam bit [11:0] REG_CMD_WRM = 12'h038;
   localparam bit [11:0] REG_CMD_CMP = 12'h03C;
   localparam bit [11:0] REG_READY_STALLS = 12'h040;
-  localparam bit [31:0] ID_VALUE = 32'h4655_5001;
+
+  // A change of CTRL.RMW_EN settles on the memory side within this many mclk cycles
+  localparam int RMW_SETTLE_CYCLES = 8;
 
   // Pattern of mc_cmd_ready
   localparam int READY_HIGH = 0;
@@ -340,6 +342,7 @@ module fup_tb;
   real lclk_period = 0.941;
   real mclk_period = 1.25;
   real hclk_period = 4.0;
+  bit [31:0] id_value;
   int errors = 0;
   bit finishing = 0;
   real watchdog_us = 100.0;
@@ -374,6 +377,8 @@ module fup_tb;
   initial begin : clocks
     real lclk_high;
     void'($value$plusargs("period_ns=%f", lclk_period));
+    void'($value$plusargs("mclk_ns=%f", mclk_period));
+    void'($value$plusargs("hclk_ns=%f", hclk_period));
     lclk_high = $floor(lclk_period * 500.0) / 1000.0;
     fork
       forever begin
@@ -478,6 +483,8 @@ module fup_tb;
   bit ready_level = 1;
   int ready_stalls = 0;
   int commands_taken = 0;
+  int kinds_taken[8] = '{default: 0};
+  int kind_of_tag[bit [15:0]];
   longint mclk_cycle = 0;
   realtime mclk_previous = 0;
   realtime shown_time = 0;
@@ -944,6 +951,8 @@ module fup_tb;
         $display("[%0.3f ns] %s tag %04h line %012h taken", $realtime, command_name(mc_cmd_kind), mc_cmd_tag,
                  mc_cmd_addr);
       commands_taken++;
+      kinds_taken[mc_cmd_kind]++;
+      kind_of_tag[mc_cmd_tag] = mc_cmd_kind;
       flit_number = model.by_tag.exists(mc_cmd_tag) ? model.by_tag[mc_cmd_tag].flit : -1;
       first = flit_number >= 0 && !model.first_command.exists(flit_number);
       fault = model.check_command(mc_cmd_kind, mc_cmd_addr, mc_cmd_tag, mc_wdata, mc_wmask, $realtime,
@@ -1009,6 +1018,10 @@ module fup_tb;
     transfer.error = error;
     transfer.rdata = ahb_hrdata;
     transfer.done_cycle = hclk_cycle;
+
+    // Follow RMW_EN through every CTRL write that took effect
+    if (transfer.select && transfer.trans[1] && transfer.write && transfer.addr == REG_CTRL && !error)
+      model.rmw_change(transfer.wdata[1], $realtime, $realtime + RMW_SETTLE_CYCLES * mclk_period);
   endfunction
 
   function automatic void ahb_abort(ahb_transfer transfer);
@@ -1107,6 +1120,8 @@ module fup_tb;
       fail($sformatf("ahb_hreadyout %b ahb_hresp %b after an hclk edge with ahb_hresetn low", ahb_hreadyout,
                      ahb_hresp));
     ahb_reset_sampled = !ahb_hresetn;
+    if (!ahb_hresetn)
+      model.rmw_change(0, $realtime, $realtime + RMW_SETTLE_CYCLES * mclk_period);
 
     if (!ahb_hresetn) begin
       if (ahb_reset_left > 0) begin
@@ -1271,7 +1286,8 @@ module fup_tb;
     compare_counter("CMD_WR", value[12], model.commands[CMD_WR], model.commands[CMD_WR]);
     compare_counter("CMD_WRC", value[13], model.commands[CMD_WRC_LO] + model.commands[CMD_WRC_HI],
                     model.commands[CMD_WRC_LO] + model.commands[CMD_WRC_HI]);
-    compare_counter("CMD_WRM", value[14], model.commands[CMD_WRM], model.commands[CMD_WRM]);
+    compare_counter("CMD_WRM", value[14], model.commands[CMD_WRM] + model.commands[CMD_RMW],
+                    model.commands[CMD_WRM] + model.commands[CMD_RMW]);
     compare_counter("CMD_CMP", value[15], model.commands[CMD_CMP], model.commands[CMD_CMP]);
     compare_counter("READY_STALLS", value[16], ready_stalls, ready_stalls);
     stalls_seen = value[10];
@@ -2321,7 +2337,7 @@ module fup_tb;
   task automatic registers_in_reset(string what);
     bit [31:0] status;
     bit error;
-    expect_read(REG_ID, ID_VALUE, $sformatf("ID during %s", what));
+    expect_read(REG_ID, id_value, $sformatf("ID during %s", what));
     reg_read(REG_STATUS, status, error);
     if (error || status[1:0] != 2'b11)
       fail($sformatf("STATUS during %s reads %08h (error %b), expected both paths in reset", what, status, error));
@@ -2514,7 +2530,7 @@ module fup_tb;
     if (second.error || second.rdata != ctrl)
       fail($sformatf("CTRL reads %08h after a write of %08h in the first cycle after ahb_hresetn", second.rdata,
                      ctrl));
-    if (third.error || third.rdata != ID_VALUE)
+    if (third.error || third.rdata != id_value)
       fail("ID read after ahb_hresetn failed");
   endtask
 
@@ -2527,7 +2543,9 @@ module fup_tb;
     make_pool(10);
     ready_mode = READY_RANDOM;
     ready_percent = 60;
-    set_bc8(0);
+
+    // Leave RMW_EN set for the first ahb_hresetn to clear under traffic
+    set_ctrl(2'b10);
     model.bc8_mode = BC8_EITHER;
     for (int i = 0; i < 40; i++)
       send(random_flit(3, 2, 2, 1, 10));
@@ -2588,7 +2606,7 @@ module fup_tb;
     bit [31:0] flits_before;
     bit error;
     note("reset values");
-    expect_read(REG_ID, ID_VALUE, "ID");
+    expect_read(REG_ID, id_value, "ID");
     expect_read(REG_CTRL, 32'h1, "CTRL");
     expect_read(REG_SNAP, 32'h0, "SNAP");
     expect_read(REG_STATUS, 32'h0, "STATUS");
@@ -2613,11 +2631,11 @@ module fup_tb;
     foreach (list[i])
       if (list[i].error)
         fail($sformatf("back-to-back transfer %0d got ERROR", i));
-    if (list[1].rdata != 32'h0)
+    if (list[1].rdata != 32'h2)
       fail($sformatf("CTRL reads %08h right after a write of FFFFFFFE", list[1].rdata));
-    if (list[3].rdata != 32'h1)
+    if (list[3].rdata != 32'h3)
       fail($sformatf("CTRL reads %08h right after a write of 3", list[3].rdata));
-    if (list[4].rdata != ID_VALUE || list[6].rdata != ID_VALUE)
+    if (list[4].rdata != id_value || list[6].rdata != id_value)
       fail("ID changed by a write");
     if (list[8].rdata != 32'h0)
       fail("STATUS changed by a write");
@@ -2641,8 +2659,8 @@ module fup_tb;
     list[6].trans = 2'b01;
     list.push_back(ahb_push(0, REG_CTRL, '0));
     foreach (list[i]) ahb_wait(list[i]);
-    if (list[3].error || list[3].rdata != 32'h1 || list[5].error || list[5].rdata != 32'h1
-        || list[7].error || list[7].rdata != 32'h1)
+    if (list[3].error || list[3].rdata != 32'h3 || list[5].error || list[5].rdata != 32'h3
+        || list[7].error || list[7].rdata != 32'h3)
       fail($sformatf("CTRL reads %08h, %08h, %08h after IDLE, BUSY and unselected writes of 0", list[3].rdata,
                      list[5].rdata, list[7].rdata));
 
@@ -2661,7 +2679,7 @@ module fup_tb;
     expect_error(0, 12'h080, 3'b010, "unmapped");
     expect_error(0, 12'h400, 3'b010, "unmapped");
     expect_error(1, 12'hFFC, 3'b010, "unmapped");
-    expect_read(REG_CTRL, 32'h1, "CTRL after refused writes");
+    expect_read(REG_CTRL, 32'h3, "CTRL after refused writes");
 
     note("ERROR followed at once by other transfers");
     list.delete();
@@ -2678,7 +2696,7 @@ module fup_tb;
     if (!list[0].error || list[1].error || !list[2].error || list[3].error || list[4].error || !list[5].error
         || list[6].error || list[7].error)
       fail("wrong responses in a mix of ERROR and OKAY transfers");
-    if (list[1].rdata != ID_VALUE || list[4].rdata != 32'h0 || list[7].rdata != 32'h1)
+    if (list[1].rdata != id_value || list[4].rdata != 32'h0 || list[7].rdata != 32'h1)
       fail($sformatf("wrong data around ERROR responses: ID %08h CTRL %08h %08h", list[1].rdata, list[4].rdata,
                      list[7].rdata));
 
@@ -2816,6 +2834,277 @@ module fup_tb;
     check_counters("after the workload");
   endtask
 
+  // RMW_EN runs
+
+  // Enables that leave a line write masked, whatever BC8_EN is
+  function automatic line_mask_t masked_enables();
+    line_mask_t mask;
+    do
+      mask = enables_of($urandom_range(EN_STYLES - 1));
+    while (mask == MASK_ALL || mask == MASK_LOW || mask == MASK_HIGH);
+    return mask;
+  endfunction
+
+  task automatic set_ctrl(bit [1:0] value);
+    expect_write(REG_CTRL, {30'd0, value}, "CTRL");
+    model.bc8_mode = BC8_EITHER;
+    mclk_cycles(12);
+    model.bc8_mode = value[0] ? BC8_ON : BC8_OFF;
+  endtask
+
+  // Send flits that give every command kind
+  task automatic send_every_kind();
+    tb_flit flit;
+    bit [45:0] line;
+    flit = new_flit();
+    flit.read(distinct_line(), new_tag());
+    flit.write(distinct_line(), new_tag(), random_line());
+    flit.partial(distinct_line(), new_tag(), MASK_LOW, random_line());
+    flit.read(distinct_line(), new_tag());
+    flit.read(distinct_line(), new_tag());
+    flit.read(distinct_line(), new_tag());
+    send(flit);
+
+    flit = new_flit();
+    flit.partial(distinct_line(), new_tag(), MASK_HIGH, random_line());
+    flit.partial(distinct_line(), new_tag(), masked_enables(), random_line());
+    flit.read(distinct_line(), new_tag());
+    send(flit);
+
+    // Merge a masked write into one with no enables
+    line = distinct_line();
+    flit = new_flit();
+    flit.partial(line, new_tag(), '0, random_line());
+    flit.partial(line, new_tag(), masked_enables(), random_line());
+    send(flit);
+
+    // Merge a half-line write into a full-line one
+    line = distinct_line();
+    flit = new_flit();
+    flit.write(line, new_tag(), random_line());
+    flit.partial(line, new_tag(), MASK_HIGH, random_line());
+    flit.read(line, new_tag());
+    send(flit);
+
+    flit = new_flit();
+    flit.partial(distinct_line(), new_tag(), MASK_ALL, random_line());
+    flit.partial(distinct_line(), new_tag(), '0, random_line());
+    send(flit);
+  endtask
+
+  task automatic every_kind(bit [1:0] ctrl);
+    int taken_before[8];
+    int seen[8];
+    string what;
+    what = $sformatf("every kind with BC8_EN %0d RMW_EN %0d", ctrl[0], ctrl[1]);
+    note(what);
+    set_ctrl(ctrl);
+    expect_read(REG_CTRL, {30'd0, ctrl}, "CTRL");
+    taken_before = kinds_taken;
+    ready_mode = READY_RANDOM;
+    ready_percent = 60;
+    repeat (3)
+      send_every_kind();
+    drain(what);
+    foreach (seen[k])
+      seen[k] = kinds_taken[k] - taken_before[k];
+    note($sformatf("RD %0d WR %0d WRC_LO %0d WRC_HI %0d WRM %0d CMP %0d RMW %0d", seen[CMD_RD], seen[CMD_WR],
+                   seen[CMD_WRC_LO], seen[CMD_WRC_HI], seen[CMD_WRM], seen[CMD_CMP], seen[CMD_RMW]));
+    if (seen[CMD_RD] == 0 || seen[CMD_WR] == 0 || seen[CMD_CMP] == 0)
+      fail($sformatf("%s: no RD, WR or CMP sent", what));
+    if ((seen[CMD_WRC_LO] > 0) != ctrl[0] || (seen[CMD_WRC_HI] > 0) != ctrl[0])
+      fail($sformatf("%s: %0d WRC_LO and %0d WRC_HI sent", what, seen[CMD_WRC_LO], seen[CMD_WRC_HI]));
+    if ((seen[CMD_WRM] > 0) == ctrl[1] || (seen[CMD_RMW] > 0) != ctrl[1])
+      fail($sformatf("%s: %0d WRM and %0d RMW sent", what, seen[CMD_WRM], seen[CMD_RMW]));
+  endtask
+
+  // Write CTRL while masked line writes wait at mc_ with mc_cmd_ready low
+  // Three line writes fill the mc_ registers and the two-command holding stage of the burst
+  // builder, so all three were classified before the write and keep the old kind.
+  task automatic held_across_ctrl(bit [1:0] from_ctrl, bit [1:0] to_ctrl);
+    tb_flit flit;
+    bit [15:0] tags[$];
+    bit [15:0] later[$];
+    bit [15:0] held_tag;
+    bit [2:0] held_kind;
+    string what;
+    what = $sformatf("CTRL %0d to %0d with a masked line write held at mc_", from_ctrl, to_ctrl);
+    note(what);
+    set_ctrl(from_ctrl);
+    ready_mode = READY_LOW;
+    for (int i = 0; i < 3; i++)
+      tags.push_back(new_tag());
+    flit = new_flit();
+    flit.partial(distinct_line(), tags[0], masked_enables(), random_line());
+    flit.partial(distinct_line(), tags[1], masked_enables(), random_line());
+    send(flit);
+    flit = new_flit();
+    flit.partial(distinct_line(), tags[2], masked_enables(), random_line());
+    send(flit);
+    while (link_active || link_queue.size() > 0)
+      @(posedge lclk);
+    mclk_cycles(40);
+    if (mc_cmd_valid !== 1'b1 || mc_cmd_ready !== 1'b0) begin
+      fail($sformatf("%s: no command waits at mc_", what));
+      return;
+    end
+    held_tag = mc_cmd_tag;
+    held_kind = mc_cmd_kind;
+    if (held_kind != (from_ctrl[1] ? CMD_RMW : CMD_WRM))
+      fail($sformatf("%s: %s held before the write", what, command_name(held_kind)));
+    foreach (tags[i])
+      model.classified_before(tags[i], $realtime);
+
+    // Lines that arrive after the window take the new kind
+    expect_write(REG_CTRL, {30'd0, to_ctrl}, "CTRL");
+    mclk_cycles(RMW_SETTLE_CYCLES + 4);
+    flit = new_flit();
+    for (int i = 0; i < 2; i++) begin
+      later.push_back(new_tag());
+      flit.partial(distinct_line(), later[i], masked_enables(), random_line());
+    end
+    send(flit);
+    while (link_active || link_queue.size() > 0)
+      @(posedge lclk);
+    mclk_cycles(20);
+    if (mc_cmd_valid !== 1'b1 || mc_cmd_tag != held_tag || mc_cmd_kind != held_kind)
+      fail($sformatf("%s: mc_ shows %s tag %04h (valid %b), held %s tag %04h", what, command_name(mc_cmd_kind),
+                     mc_cmd_tag, mc_cmd_valid, command_name(held_kind), held_tag));
+    ready_mode = READY_ALTERNATE;
+    drain(what);
+    foreach (tags[i])
+      if (!kind_of_tag.exists(tags[i]) || kind_of_tag[tags[i]] != held_kind)
+        fail($sformatf("%s: line write tag %04h classified before the write not sent as %s", what, tags[i],
+                       command_name(held_kind)));
+    foreach (later[i])
+      if (!kind_of_tag.exists(later[i]) || kind_of_tag[later[i]] != (to_ctrl[1] ? CMD_RMW : CMD_WRM))
+        fail($sformatf("%s: line write tag %04h sent after the window not as %s", what, later[i],
+                       to_ctrl[1] ? "RMW" : "WRM"));
+  endtask
+
+  // Pulse a request-path reset with RMW_EN set, the next flit waiting at the link
+  // The flit starts with a masked write and goes out as soon as lk_flit_ready rises.
+  task automatic first_after_reset(bit link, int k);
+    tb_flit flit;
+    bit [15:0] tag;
+    string what;
+    int waited;
+    tag = new_tag();
+    flit = new_flit();
+    flit.partial(distinct_line(), tag, masked_enables(), random_line());
+    flit.read(distinct_line(), new_tag());
+    flit.partial(distinct_line(), new_tag(), masked_enables(), random_line());
+    ready_mode = k % 3 == 2 ? READY_RANDOM : READY_HIGH;
+    pulse_random(link, k % 2 == 0, pulse_width(k, link ? lclk_period : mclk_period), what);
+    waited = 0;
+    while (lpath != PATH_LOW && waited < 100) begin
+      @(posedge lclk);
+      waited++;
+    end
+    send(flit);
+    wait_path_up(what);
+    after_reset(what);
+    drain(what);
+    if (!kind_of_tag.exists(tag))
+      fail($sformatf("%s: first masked line write (tag %04h) not sent", what, tag));
+    else if (kind_of_tag[tag] != CMD_RMW)
+      fail($sformatf("%s: first masked line write (tag %04h) sent as %s, expected RMW", what, tag,
+                     command_name(kind_of_tag[tag])));
+  endtask
+
+  // Assert ahb_hresetn for one hclk edge while masked lines flow with RMW_EN set
+  task automatic hresetn_with_traffic();
+    int rmw_before;
+    int wrm_before;
+    note("ahb_hresetn with masked line writes flowing and RMW_EN set");
+    set_ctrl(2'b11);
+    make_pool(16);
+    ready_mode = READY_RANDOM;
+    ready_percent = 85;
+    rmw_before = kinds_taken[CMD_RMW];
+    for (int i = 0; i < 40; i++)
+      send(random_flit(2, 1, 4, 1, 5));
+    lclk_cycles(200);
+    if (kinds_taken[CMD_RMW] == rmw_before)
+      fail("no RMW sent before ahb_hresetn");
+    wrm_before = kinds_taken[CMD_WRM];
+    ahb_reset_left = 1;
+    hclk_cycles(3);
+    while (!ahb_hresetn)
+      @(posedge hclk);
+    expect_read(REG_CTRL, 32'h1, "CTRL after ahb_hresetn");
+    drain("traffic across ahb_hresetn");
+    if (kinds_taken[CMD_WRM] == wrm_before)
+      fail("no WRM sent after ahb_hresetn");
+    note($sformatf("%0d WRM after ahb_hresetn", kinds_taken[CMD_WRM] - wrm_before));
+  endtask
+
+  task automatic run_rmw();
+    ahb_transfer list[$];
+    bit [31:0] expected[$];
+    note("ID and CTRL bit 1");
+    expect_read(REG_ID, id_value, "ID");
+    if (id_value[7:0] < 8'h02)
+      fail($sformatf("ID revision %02h is below 2, so RMW_EN does not exist", id_value[7:0]));
+    expect_read(REG_CTRL, 32'h1, "CTRL");
+
+    // Each read right behind a write takes the value forwarded from its data phase
+    list.push_back(ahb_push(1, REG_CTRL, 32'h2));
+    list.push_back(ahb_push(0, REG_CTRL, '0));
+    expected.push_back(32'h2);
+    list.push_back(ahb_push(0, REG_ID, '0));
+    list.push_back(ahb_push(0, REG_CTRL, '0));
+    expected.push_back(32'h2);
+    list.push_back(ahb_push(1, REG_CTRL, 32'hFFFF_FFFD));
+    list.push_back(ahb_push(0, REG_CTRL, '0));
+    expected.push_back(32'h1);
+    list.push_back(ahb_push(1, REG_CTRL, 32'h3));
+    list.push_back(ahb_push(0, REG_CTRL, '0));
+    expected.push_back(32'h3);
+    list.push_back(ahb_push(0, REG_CTRL, '0));
+    expected.push_back(32'h3);
+    list.push_back(ahb_push(1, REG_CTRL, 32'h1));
+    list.push_back(ahb_push(0, REG_CTRL, '0));
+    expected.push_back(32'h1);
+    foreach (list[i])
+      ahb_wait(list[i]);
+    foreach (list[i])
+      if (list[i].error)
+        fail($sformatf("CTRL transfer %0d got ERROR", i));
+    for (int i = 0, e = 0; i < list.size(); i++)
+      if (!list[i].write && list[i].addr == REG_CTRL) begin
+        if (list[i].rdata != expected[e])
+          fail($sformatf("CTRL read %0d reads %08h, expected %08h", e, list[i].rdata, expected[e]));
+        e++;
+      end
+    if (list[2].rdata != id_value)
+      fail($sformatf("ID reads %08h", list[2].rdata));
+
+    for (int ctrl = 0; ctrl < 4; ctrl++)
+      every_kind(ctrl[1:0]);
+    check_counters("after every kind");
+    if (model.commands[CMD_WRM] == 0 || model.commands[CMD_RMW] == 0)
+      fail("CMD_WRM was not checked with both WRM and RMW sent");
+
+    held_across_ctrl(2'b01, 2'b11);
+    held_across_ctrl(2'b11, 2'b01);
+    held_across_ctrl(2'b00, 2'b10);
+    held_across_ctrl(2'b10, 2'b00);
+    check_counters("after CTRL writes with commands held");
+
+    note("first masked line write after request-path resets with RMW_EN set");
+    set_ctrl(2'b11);
+    for (int k = 0; k < 6; k++)
+      first_after_reset(1, k);
+    for (int k = 0; k < 6; k++)
+      first_after_reset(0, k);
+    registers_after_reset("request-path resets", 32'h3);
+    check_counters("after request-path resets");
+
+    hresetn_with_traffic();
+    check_counters("after ahb_hresetn");
+  endtask
+
   // Run selection, reset and verdict
   initial begin : watchdog
     real limit;
@@ -2830,14 +3119,23 @@ module fup_tb;
 
   initial begin : main
     int seed;
+    string runs;
+    string names[$];
+    int start;
     seed = 1;
     trace = $test$plusargs("trace");
-    if (!$value$plusargs("test=%s", test_name))
-      test_name = "slots";
+    if (!$value$plusargs("test=%s", runs))
+      runs = "slots";
+    test_name = runs;
     if ($value$plusargs("seed=%d", seed))
       void'($urandom(seed));
-    $display("[0.000 ns] %s: lclk %0.3f ns, mclk %0.3f ns, hclk %0.3f ns", test_name, lclk_period, mclk_period,
-             hclk_period);
+    if (!$value$plusargs("id=%h", id_value)) begin
+      $display("ERROR: no expected ID given (+id=HEX)");
+      $display("BENCH FAIL");
+      $finish;
+    end
+    $display("[0.000 ns] %s: lclk %0.3f ns, mclk %0.3f ns, hclk %0.3f ns, ID %08h", test_name, lclk_period, mclk_period,
+             hclk_period, id_value);
 
     // Assert the resets with an edge, release them apart, the AHB one on its own
     #0.2;
@@ -2852,21 +3150,36 @@ module fup_tb;
       @(posedge hclk);
     note("out of reset");
 
-    case (test_name)
-      "slots": run_slots();
-      "malformed": run_malformed();
-      "merge": run_merge();
-      "cases": run_cases();
-      "full": run_full();
-      "ready": run_ready();
-      "dense": run_dense();
-      "lrst": run_lrst();
-      "mrst": run_mrst();
-      "hrst": run_hrst();
-      "regs": run_regs();
-      "workload": run_workload();
-      default: fail($sformatf("no run named %s", test_name));
-    endcase
+    // Split a list such as ready,malformed into runs that follow each other in one simulation
+    start = 0;
+    for (int i = 0; i <= runs.len(); i++)
+      if (i == runs.len() || runs[i] == ",") begin
+        names.push_back(runs.substr(start, i - 1));
+        start = i + 1;
+      end
+    foreach (names[i]) begin
+      test_name = names[i];
+      case (test_name)
+        "slots": run_slots();
+        "malformed": run_malformed();
+        "merge": run_merge();
+        "cases": run_cases();
+        "full": run_full();
+        "ready": run_ready();
+        "dense": run_dense();
+        "lrst": run_lrst();
+        "mrst": run_mrst();
+        "hrst": run_hrst();
+        "regs": run_regs();
+        "workload": run_workload();
+        "rmw": run_rmw();
+        default: fail($sformatf("no run named %s", test_name));
+      endcase
+      if (i + 1 < names.size()) begin
+        ready_mode = READY_HIGH;
+        drain($sformatf("end of %s", test_name));
+      end
+    end
 
     ready_mode = READY_HIGH;
     drain("end of run");

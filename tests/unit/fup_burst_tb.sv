@@ -70,6 +70,7 @@ module fup_burst_tb;
     .rst(rst),
     .rst_next(rst_next),
     .bc8_enable(bc8_enable),
+    .rmw_enable(1'b0),
     .cmd_valid(cmd_valid),
     .cmd_kind(cmd_kind),
     .cmd_addr(cmd_addr),

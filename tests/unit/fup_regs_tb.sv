@@ -21,7 +21,16 @@ module fup_regs_tb;
   localparam logic [11:0] ADDR_FLITS = 12'h010;
   localparam logic [11:0] ADDR_CMD_RD = 12'h02C;
   localparam logic [11:0] ADDR_READY_STALLS = 12'h040;
-  localparam logic [31:0] ID_VALUE = 32'h46555001;
+
+  // Expected ID, from the bench's design description
+  logic [31:0] id_value;
+  initial begin
+    if (!$value$plusargs("id=%h", id_value)) begin
+      $display("ERROR: no expected ID given (+id=HEX)");
+      $display("BENCH FAIL");
+      $finish;
+    end
+  end
 
   // counter model: every counter moves each cycle, each with its own slope
   localparam logic [31:0] L_OFFSET = 32'd1000003;
@@ -475,29 +484,29 @@ module fup_regs_tb;
     $display("fup_regs_tb: transfers in the first cycle after ahb_hresetn");
     add_write(ADDR_CTRL, 32'h0, 1'b0);
     add_read(ADDR_CTRL, 1'b0, 32'h0);
-    add_read(ADDR_ID, 1'b0, ID_VALUE);
+    add_read(ADDR_ID, 1'b0, id_value);
     run_transfers();
     wait_bc8(1'b0, 8, "CTRL write after reset");
     ahb_reset(2);
     add_read(ADDR_CTRL, 1'b0, 32'h1);
-    add_read(ADDR_ID, 1'b0, ID_VALUE);
+    add_read(ADDR_ID, 1'b0, id_value);
     run_transfers();
 
     $display("fup_regs_tb: back-to-back reads and writes");
     hclk_cycles(8);
-    add_read(ADDR_ID, 1'b0, ID_VALUE);
+    add_read(ADDR_ID, 1'b0, id_value);
     add_read(ADDR_CTRL, 1'b0, 32'h1);
     add_read(ADDR_SNAP, 1'b0, 32'h0);
     add_read(ADDR_STATUS, 1'b0, 32'h0);
     add_write(ADDR_CTRL, 32'hFFFF_FFFE, 1'b0);
-    add_read(ADDR_CTRL, 1'b0, 32'h0);
+    add_read(ADDR_CTRL, 1'b0, 32'h2);
     add_write(ADDR_CTRL, 32'h0000_0003, 1'b0);
     add_write(ADDR_CTRL, 32'h0000_0000, 1'b0);
     add_write(ADDR_CTRL, 32'h0000_0001, 1'b0);
     add_read(ADDR_CTRL, 1'b0, 32'h1);
     add_write(ADDR_CTRL, 32'h0, 1'b0);
     add_read(ADDR_CTRL, 1'b0, 32'h0);
-    add_read(ADDR_ID, 1'b0, ID_VALUE);
+    add_read(ADDR_ID, 1'b0, id_value);
     run_transfers();
     wait_bc8(1'b0, 8, "CTRL after a write burst");
     add_write(ADDR_CTRL, 32'h1, 1'b0);
@@ -556,7 +565,7 @@ module fup_regs_tb;
     add_write(ADDR_ID, 32'h0, 1'b0);
     add_write(ADDR_STATUS, 32'hFFFF_FFFF, 1'b0);
     add_write(ADDR_FLITS, 32'h1234_5678, 1'b0);
-    add_read(ADDR_ID, 1'b0, ID_VALUE);
+    add_read(ADDR_ID, 1'b0, id_value);
     add_read(ADDR_STATUS, 1'b0, 32'h0);
     add_read(ADDR_FLITS, 1'b0, 32'h0);
     add_read(ADDR_CTRL, 1'b0, 32'h1);
@@ -589,7 +598,7 @@ module fup_regs_tb;
     if (m_bc8_enable !== 1'b1)
       fail("m_bc8_enable not 1 during the mclk reset");
     hclk_cycles(4);
-    add_read(ADDR_ID, 1'b0, ID_VALUE);
+    add_read(ADDR_ID, 1'b0, id_value);
     add_read(ADDR_STATUS, 1'b0, 32'h2);
     add_read(ADDR_CTRL, 1'b1, '0);
     add_write(ADDR_CTRL, 32'h1, 1'b1);
