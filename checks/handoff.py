@@ -15,13 +15,10 @@ import sys
 import time
 
 HERE = os.path.dirname(os.path.abspath(__file__))
+ROOT = os.path.dirname(HERE)
 CORNERS = ("ss", "tt", "ff")
 MODES = ("func", "shift")
 CLOCKS = ("lclk", "mclk", "hclk")
-PERIODS = {
-    "func": {"lclk": 941, "mclk": 1250, "hclk": 4000},
-    "shift": {"lclk": 10000, "mclk": 10000, "hclk": 10000},
-}
 OFFSET_HEADER = ["group", "clock", "pins", "target_ps", "reason"] + \
     [f"{corner}_{figure}_ps" for corner in ("SS", "TT", "FF") for figure in ("arrival", "offset")]
 CLOCK_HEADER = ["clock", "corner", "sinks", "min_ps", "mean_ps", "max_ps", "skew_ps", "insertion_ps"]
@@ -63,6 +60,37 @@ class Part:
 def read_text(path):
     with open(path, errors="replace") as source:
         return source.read()
+
+
+# Clock periods of each mode, in ps, from the grade table as the constraints read it
+def read_periods():
+    environment = dict(os.environ)
+    if environment.get("FUP_GRADE_TABLE"):
+        environment["FUP_GRADE_TABLE"] = os.path.abspath(environment["FUP_GRADE_TABLE"])
+    command = ["tclsh", "constraints/grade.tcl"]
+    try:
+        result = subprocess.run(command, cwd=ROOT, env=environment, capture_output=True, text=True, timeout=60)
+    except (OSError, subprocess.SubprocessError) as problem:
+        raise ValueError(f"{' '.join(command)} did not run: {problem}")
+    if result.returncode != 0:
+        message = (result.stderr.strip() or result.stdout.strip()).splitlines()
+        raise ValueError(f"{' '.join(command)} exited {result.returncode}: {message[0] if message else 'no message'}")
+    grade = {}
+    for line in result.stdout.splitlines():
+        fields = line.split()
+        if len(fields) != 2:
+            raise ValueError(f"{' '.join(command)} printed the line '{line}', not a name and a value")
+        grade[fields[0]] = fields[1]
+    periods = {}
+    for mode in MODES:
+        for clock in CLOCKS:
+            name = f"{clock}_period" if mode == "func" else "shift_period"
+            if name not in grade:
+                raise ValueError(f"{' '.join(command)} gave no {name}")
+            if not is_number(grade[name]) or float(grade[name]) <= 0:
+                raise ValueError(f"{' '.join(command)} gave {name} {grade[name]}, not a positive number")
+            periods.setdefault(mode, {})[clock] = grade[name]
+    return grade.get("grade", "unnamed"), periods
 
 
 # LEF abstract
@@ -462,15 +490,15 @@ def check_pins(package):
     return part.verdict(), libraries
 
 
-def start_harness_sessions(args, libraries, pool):
+def start_harness_sessions(args, libraries, pool, periods):
     environment = dict(os.environ, THREADS=str(args.threads))
     sessions = {}
     for (mode, corner), liberty in libraries.items():
         stem = f"{mode}_{corner}"
         verilog_path, lef_path, budget_path = write_harness(liberty, args.work, stem)
-        periods = " ".join(f"{clock} {PERIODS[mode][clock]}" for clock in CLOCKS)
+        mode_periods = " ".join(f"{clock} {periods[mode][clock]}" for clock in CLOCKS)
         session_environment = dict(environment, HANDOFF_LIB=liberty.path, HANDOFF_LIB_NAME=liberty.library,
-                                   HANDOFF_MODE=mode, HANDOFF_PERIODS=periods, HANDOFF_HARNESS=verilog_path,
+                                   HANDOFF_MODE=mode, HANDOFF_PERIODS=mode_periods, HANDOFF_HARNESS=verilog_path,
                                    HANDOFF_HARNESS_LEF=lef_path, HANDOFF_BUDGETS=budget_path)
         sessions[(mode, corner)] = Session(pool, args.timer, os.path.join(HERE, "handoff_harness.tcl"),
                                            session_environment, os.path.join(args.work, f"harness_{stem}.log"),
@@ -808,6 +836,14 @@ def main():
         say(f"FAIL {package} is not a folder")
         say("FAIL")
         sys.exit(1)
+    try:
+        grade, periods = read_periods()
+    except ValueError as problem:
+        say(f"FAIL the grade table can't be read: {problem}")
+        say("FAIL")
+        sys.exit(1)
+    say(f"grade {grade}: periods " + ", ".join(
+        f"{mode} " + " ".join(f"{clock} {periods[mode][clock]}" for clock in CLOCKS) for mode in MODES) + " ps")
 
     # Run the timer beside the file checks
     # The constraint sessions take about a minute and start first. The harness sessions follow once
@@ -819,7 +855,7 @@ def main():
             sdc_sessions = start_sdc_sessions(args, package, pool)
             passed, libraries = check_pins(package)
             results.append(passed)
-            harness_sessions = start_harness_sessions(args, libraries, pool)
+            harness_sessions = start_harness_sessions(args, libraries, pool, periods)
             results.append(check_constraints(sdc_sessions, slacks))
             results.append(check_liberty(harness_sessions, libraries))
         except Exception as problem:

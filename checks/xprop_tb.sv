@@ -4,9 +4,6 @@
 
 module fup_xprop_tb;
 
-  localparam real LCLK_HALF = 0.4705;
-  localparam real MCLK_HALF = 0.625;
-  localparam real HCLK_HALF = 2.0;
   localparam int RESET_HCLK_CYCLES = 20;
   localparam int CHECK_LCLK_CYCLES = 2000;
   localparam int REPORT_LIMIT = 10;
@@ -32,15 +29,33 @@ module fup_xprop_tb;
   wire [15:0] scan_out;
   wire [31:0] ahb_hrdata;
 
+  // Take a half period in ns from a period in ps on the command line
+  function automatic real half_period(input string clock);
+    real period_ps;
+    if (!$value$plusargs({clock, "_ps=%f"}, period_ps) || period_ps <= 0.0) begin
+      $fatal(1, "xprop: +%s_ps gives no period", clock);
+    end
+    return period_ps / 2000.0;
+  endfunction
+
+  real lclk_half;
+  real mclk_half;
+  real hclk_half;
+
   // Clocks at their functional periods, out of phase
-  always #(LCLK_HALF) lclk = ~lclk;
   initial begin
-    #0.3;
-    forever #(MCLK_HALF) mclk = ~mclk;
+    lclk_half = half_period("lclk");
+    forever #(lclk_half) lclk = ~lclk;
   end
   initial begin
+    mclk_half = half_period("mclk");
+    #0.3;
+    forever #(mclk_half) mclk = ~mclk;
+  end
+  initial begin
+    hclk_half = half_period("hclk");
     #0.7;
-    forever #(HCLK_HALF) hclk = ~hclk;
+    forever #(hclk_half) hclk = ~hclk;
   end
 
   // Every other input idle

@@ -1,9 +1,11 @@
 # Functional mode
 
+source constraints/grade.tcl
+
 # Clocks
-create_clock -name lclk -period 941 [get_ports lclk]
-create_clock -name mclk -period 1250 [get_ports mclk]
-create_clock -name hclk -period 4000 [get_ports hclk]
+foreach clock {lclk mclk hclk} {
+  create_clock -name $clock -period $grade(${clock}_period) [get_ports $clock]
+}
 
 # Scan off
 # Functional use holds scan_en at 0, which keeps every scan flip-flop on its D input and every
@@ -16,37 +18,37 @@ source /opt/signoff/sdc.tcl
 
 # lclk: link layer, north edge
 set outside [at_mean_arrival lclk]
-set_input_delay {*}$outside -max 380 [get_ports lk_* -filter "direction == input"]
+set_input_delay {*}$outside -max $grade(lk_input) [get_ports lk_* -filter "direction == input"]
 set_input_delay {*}$outside -min 0 [get_ports lk_* -filter "direction == input"]
-set_output_delay {*}$outside -max 420 [get_ports lk_* -filter "direction == output"]
+set_output_delay {*}$outside -max $grade(lk_output) [get_ports lk_* -filter "direction == output"]
 set_output_delay {*}$outside -min 0 [get_ports lk_* -filter "direction == output"]
 
 # mclk: memory controller, south edge
 set outside [at_mean_arrival mclk]
-set_input_delay {*}$outside -max 500 [get_ports mc_* -filter "direction == input"]
+set_input_delay {*}$outside -max $grade(mc_input) [get_ports mc_* -filter "direction == input"]
 set_input_delay {*}$outside -min 0 [get_ports mc_* -filter "direction == input"]
-set_output_delay {*}$outside -max 500 [get_ports mc_* -filter "direction == output"]
+set_output_delay {*}$outside -max $grade(mc_output) [get_ports mc_* -filter "direction == output"]
 set_output_delay {*}$outside -min 0 [get_ports mc_* -filter "direction == output"]
 
 # mclk: read-return pass-through, south in and north out
-set_input_delay {*}$outside -max 625 [get_ports rr_in_data]
+set_input_delay {*}$outside -max $grade(rr_input) [get_ports rr_in_data]
 set_input_delay {*}$outside -min 0 [get_ports rr_in_data]
-set_output_delay {*}$outside -max 625 [get_ports rr_out_data]
+set_output_delay {*}$outside -max $grade(rr_output) [get_ports rr_out_data]
 set_output_delay {*}$outside -min 0 [get_ports rr_out_data]
 
 # hclk: AHB-Lite, west edge, with ahb_hresetn as a synchronous input
 set outside [at_mean_arrival hclk]
-set_input_delay {*}$outside -max 2000 [get_ports ahb_* -filter "direction == input"]
+set_input_delay {*}$outside -max $grade(ahb_input) [get_ports ahb_* -filter "direction == input"]
 set_input_delay {*}$outside -min 0 [get_ports ahb_* -filter "direction == input"]
-set_output_delay {*}$outside -max 2000 [get_ports ahb_* -filter "direction == output"]
+set_output_delay {*}$outside -max $grade(ahb_output) [get_ports ahb_* -filter "direction == output"]
 set_output_delay {*}$outside -min 0 [get_ports ahb_* -filter "direction == output"]
 
 # Scan ports, on the clock of their chain
 foreach {clock chains} $scan_chain_clock {
   set outside [at_mean_arrival $clock]
-  set_input_delay {*}$outside -max 4000 [scan_ports in $chains]
+  set_input_delay {*}$outside -max $grade(scan_input) [scan_ports in $chains]
   set_input_delay {*}$outside -min 0 [scan_ports in $chains]
-  set_output_delay {*}$outside -max 4000 [scan_ports out $chains]
+  set_output_delay {*}$outside -max $grade(scan_output) [scan_ports out $chains]
   set_output_delay {*}$outside -min 0 [scan_ports out $chains]
 }
 

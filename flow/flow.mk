@@ -4,7 +4,8 @@ FLOW_DIR ?= build/flow
 FLOW_TOP ?= $(shell python3 -c 'import json; print(json.load(open("design.json"))["top"])')
 FLOW_RTL ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 FLOW_SDC = constraints/fup_flow.sdc
-FLOW_SDC_PARTS = constraints/fup_common.sdc constraints/fup_scan_chains.sdc /opt/signoff/sdc.tcl
+FLOW_SDC_PARTS = constraints/fup_common.sdc constraints/fup_scan_chains.sdc constraints/grade.tcl constraints/grade.tsv \
+  /opt/signoff/sdc.tcl
 
 # Kit views: slow corner, three thresholds, typical-only register files
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7

@@ -232,9 +232,12 @@ XPROP_DIR ?= $(CHECKS_DIR)/xprop
 
 check-xprop:
 	@mkdir -p $(XPROP_DIR)
+	@tclsh constraints/grade.tcl > $(XPROP_DIR)/grade.txt || { echo "xprop: FAIL, the grade table can't be read"; exit 1; }
 	@printf '%s\n' $(CHECK_RTL) $(CHECK_MODELS) checks/xprop_tb.sv > $(XPROP_DIR)/files.f
 	@echo "xprop: $(words $(CHECK_RTL)) RTL files, log in $(XPROP_DIR)/sim.log"
-	@$(call sim_run,$(XPROP_DIR)/files.f,fup_xprop_tb,$(XPROP_DIR)/cache) > $(XPROP_DIR)/sim.log 2>&1; \
+	@periods=$$(awk '$$1 ~ /^[lmh]clk_period$$/ { printf "+%s_ps=%s ", substr($$1, 1, 4), $$2 }' $(XPROP_DIR)/grade.txt); \
+	echo "xprop: periods $$periods"; \
+	$(call sim_run,$(XPROP_DIR)/files.f,fup_xprop_tb,$(XPROP_DIR)/cache) $$periods > $(XPROP_DIR)/sim.log 2>&1; \
 	status=$$?; \
 	grep -E '^(xprop:|XPROP|ERROR)' $(XPROP_DIR)/sim.log; \
 	verdict=$$(grep -E '^XPROP (PASS|FAIL)$$' $(XPROP_DIR)/sim.log | tail -n 1); \
