@@ -12,9 +12,16 @@ set def_file [input_file SPARES_DEF]
 set sites_file [input_file SPARES_SITES]
 set chains_file [input_file SPARES_CHAINS]
 set limit [input SPARES_DISTANCE_LIMIT]
+set pair_limit [input SPARES_TIE_PAIR_LIMIT]
 set used_file [expr {[info exists ::env(SPARES_USED)] && $::env(SPARES_USED) ne "" ? [input_file SPARES_USED] : ""}]
-if {![string is double -strict $limit] || $limit <= 0} {
-  stop "SPARES_DISTANCE_LIMIT is $limit, not a distance in um"
+foreach {name value} [list SPARES_DISTANCE_LIMIT $limit SPARES_TIE_PAIR_LIMIT $pair_limit] {
+  if {![string is double -strict $value] || $value <= 0} {
+    stop "$name is $value, not a distance in um"
+  }
+}
+set fix_sites_file [input SPARES_FIX_SITES]
+if {![file isfile $fix_sites_file] || ![file readable $fix_sites_file]} {
+  stop "the table of fix sites $fix_sites_file can't be read"
 }
 puts "spares: reading $def_file"
 set block [read_layout $def_file]
@@ -58,6 +65,7 @@ if {[gets $file] ne $header} {
 }
 set sites {}
 set clusters {}
+set cluster_point {}
 set number 1
 while {[gets $file line] >= 0} {
   incr number
@@ -65,24 +73,63 @@ while {[gets $file line] >= 0} {
     continue
   }
   set fields [split $line \t]
-  lassign $fields cluster kind instance cell x y orient plan_x plan_y
+  lassign $fields cluster kind instance cell x y orient plan_x plan_y point
   if {[llength $fields] != 10 || ![regexp {^spare_\d\d$} $cluster] || $kind ni $kinds
       || $instance ne "${cluster}_$kind" || ![string is double -strict $x] || ![string is double -strict $y]
-      || ![dict exists $orients $orient]} {
+      || ![dict exists $orients $orient] || ![regexp {^\w+$} $point]} {
     stop "$sites_file:$number can't be read: $line"
   }
   if {[dict exists $sites $instance]} {
     stop "$sites_file:$number lists $instance a second time"
   }
+  if {[dict exists $cluster_point $cluster] && [dict get $cluster_point $cluster] ne $point} {
+    stop "$sites_file:$number puts $instance at a $point point, the rest of $cluster at a [dict get $cluster_point $cluster] point"
+  }
   dict set sites $instance [list $cluster $kind $cell [expr {round($x * $dbu_per_um)}] \
     [expr {round($y * $dbu_per_um)}] [dict get $orients $orient]]
   dict lappend clusters $cluster $kind
+  dict set cluster_point $cluster $point
 }
 close $file
 if {[dict size $sites] == 0} {
   stop "$sites_file lists no spares"
 }
 puts "spares: $sites_file lists [dict size $sites] spares in [dict size $clusters] clusters"
+set point_count {}
+dict for {cluster point} $cluster_point {
+  dict incr point_count $point
+}
+puts "spares: clusters by point: [join [lmap {point count} $point_count { list $count $point }] {, }]"
+
+# Read the table of likely fix sites
+# Columns after the first three are not read.
+set file [open $fix_sites_file]
+if {[lrange [regexp -all -inline {\S+} [gets $file]] 0 2] ne {site x_um y_um}} {
+  stop "$fix_sites_file does not begin with the header of a table of fix sites"
+}
+set fix_sites {}
+set number 1
+while {[gets $file line] >= 0} {
+  incr number
+  set fields [regexp -all -inline {\S+} $line]
+  if {![llength $fields]} {
+    continue
+  }
+  lassign $fields site x y
+  if {[llength $fields] < 3 || ![regexp {^\w+$} $site] || ![string is double -strict $x] || ![string is double -strict $y]} {
+    stop "$fix_sites_file:$number can't be read: $line"
+  }
+  if {[dict exists $fix_sites $site]} {
+    stop "$fix_sites_file:$number lists site $site a second time"
+  }
+  dict set fix_sites $site [list $x $y]
+}
+close $file
+if {![dict size $fix_sites]} {
+  stop "$fix_sites_file lists no fix site"
+}
+puts "spares: $fix_sites_file lists [dict size $fix_sites] fix [expr {[dict size $fix_sites] == 1 ? "site" : "sites"}]:\
+  [join [dict keys $fix_sites] {, }]"
 
 # Read the connection table of a fix
 # Each line puts one pin on one net. A spare that the table names is used, and every other one
@@ -401,6 +448,141 @@ dict for {name pins} $planned {
   }
 }
 
+# Check the revision ties
+# Every bit of the revision byte has a TIEHI (u_high) and a TIELO (u_low) of its own, and its net
+# is on exactly one of them, so that a metal fix can move it to the other. The flat names are
+# matched with . or / between levels, each escaped or not, and with the index as [i], \[i\] or _i_.
+set revision_pattern {^\\?u_regs\\?[./]u_revision\\?[./]g_bit(?:\\?\[(\d+)\\?\]|_(\d+)_?)\\?[./]u_(high|low)$}
+set revision_cells {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[regexp $revision_pattern $name -> index flat_index side]} {
+    set bit [scan [expr {$index ne "" ? $index : $flat_index}] %d]
+    if {[dict exists $revision_cells $bit $side]} {
+      fault "revision bit $bit has two u_$side ties, [[dict get $revision_cells $bit $side] getName] and $name"
+    }
+    dict set revision_cells $bit $side $inst
+  } elseif {[regexp {^\\?u_regs\\?[./]u_revision\\?[./]} $name]} {
+    fault "$name is in u_regs.u_revision but is no tie of a revision bit"
+  }
+}
+
+# Net, load count and other drivers on the output of a tie
+proc tie_output {inst pin} {
+  set iterm [$inst findITerm $pin]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+    return [list "" 0 {}]
+  }
+  set net [$iterm getNet]
+  set loads [llength [$net getBTerms]]
+  set drivers {}
+  foreach other [$net getITerms] {
+    if {$other eq $iterm} {
+      continue
+    }
+    if {[$other isInputSignal]} {
+      incr loads
+    } elseif {[$other isOutputSignal]} {
+      lappend drivers "[[$other getInst] getName]/[[$other getMTerm] getName]"
+    }
+  }
+  return [list [$net getName] $loads $drivers]
+}
+
+if {![dict size $revision_cells]} {
+  fault "the layout holds no revision ties u_regs.u_revision.g_bit\[0..7\].u_high and u_low"
+}
+dict for {bit pair} $revision_cells {
+  if {$bit > 7} {
+    foreach inst [dict values $pair] {
+      fault "[$inst getName] is a tie of bit $bit, beyond the byte's bits 0 to 7"
+    }
+  }
+}
+set pairs 0
+set revision 0
+set revision_known 1
+for {set bit 0} {$bit < 8 && [dict size $revision_cells]} {incr bit} {
+  set missing 0
+  foreach {side cell} {high TIEHIx1_ASAP7_75t_R low TIELOx1_ASAP7_75t_R} {
+    if {![dict exists $revision_cells $bit $side]} {
+      fault "revision bit $bit has no u_$side tie"
+      set missing 1
+      continue
+    }
+    set inst [dict get $revision_cells $bit $side]
+    if {[[$inst getMaster] getName] ne $cell} {
+      fault "[$inst getName] is a [[$inst getMaster] getName], not a $cell"
+    }
+  }
+  if {$missing} {
+    set revision_known 0
+    puts "spares: revision bit $bit has no complete pair"
+    continue
+  }
+  incr pairs
+  set high [dict get $revision_cells $bit high]
+  set low [dict get $revision_cells $bit low]
+
+  # Measure the pair's spacing
+  set high_box [$high getBBox]
+  set low_box [$low getBBox]
+  set apart [expr {(abs([$high_box xMin] + [$high_box xMax] - [$low_box xMin] - [$low_box xMax])
+    + abs([$high_box yMin] + [$high_box yMax] - [$low_box yMin] - [$low_box yMax])) / (2.0 * $dbu_per_um)}]
+  if {$apart > $pair_limit} {
+    fault [format "revision bit %d ties are %.2f um apart, above %s um" $bit $apart $pair_limit]
+  }
+
+  # Find the tie that holds the bit's net
+  lassign [tie_output $high H] high_net high_loads high_drivers
+  lassign [tie_output $low L] low_net low_loads low_drivers
+  set high_pin "[$high getName]/H"
+  set low_pin "[$low getName]/L"
+  if {$high_net ne "" && $high_net eq $low_net} {
+    fault "revision bit $bit has its net $high_net on both $high_pin and $low_pin"
+    set uses "both ties on net $high_net"
+    set high_drivers {}
+    set low_drivers {}
+  } elseif {$high_loads && $low_loads} {
+    fault "revision bit $bit drives loads from both ties, $high_loads on $high_net and $low_loads on $low_net"
+    set uses "both ties, on $high_net and $low_net"
+  } elseif {$high_loads || $low_loads} {
+    if {$high_loads} {
+      set revision [expr {$revision | 1 << $bit}]
+      set used [list TIEHI $high_pin $high_net $high_loads]
+      set other [list TIELO $low_net]
+    } else {
+      set used [list TIELO $low_pin $low_net $low_loads]
+      set other [list TIEHI $high_net]
+    }
+    lassign $used used_cell used_pin used_net used_loads
+    lassign $other other_cell other_net
+    set uses [format "%s %s on %s (%d %s), %s %s" $used_cell $used_pin $used_net $used_loads \
+      [expr {$used_loads == 1 ? "load" : "loads"}] $other_cell \
+      [expr {$other_net eq "" ? "unconnected" : "on $other_net without load"}]]
+  } else {
+    fault "revision bit $bit has no load on either tie"
+    set uses "no tie"
+  }
+  foreach {pin drivers} [list $high_pin $high_drivers $low_pin $low_drivers] {
+    foreach driver $drivers {
+      fault "revision bit $bit shares the net of $pin with the output $driver"
+    }
+  }
+  if {![string match TIE* $uses]} {
+    set revision_known 0
+  }
+  puts [format "spares: revision bit %d uses %s, pair %.2f um apart" $bit $uses $apart]
+}
+if {[dict size $revision_cells]} {
+  if {$pairs != 8} {
+    fault "u_regs.u_revision holds $pairs complete tie pairs, not 8"
+  }
+  if {$revision_known} {
+    puts [format "spares: revision 0x%02X from 8 tie pairs" $revision]
+  }
+}
+
 # Read the stitching list
 proc chain_complete {} {
   if {$::chains && $::listed - $::chain_start != $::length} {
@@ -447,6 +629,9 @@ set logic {}
 set logic_fix {}
 set centres {}
 set centres_unused {}
+set cluster_centres {}
+set cluster_cells {}
+set cluster_boxes {}
 foreach inst [$block getInsts] {
   if {[cell_kind $inst] ne "cell" || [$inst getPlacementStatus] in {NONE UNPLACED}} {
     continue
@@ -457,7 +642,17 @@ foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[string match spare_* $name]} {
     if {[dict exists $sites $name]} {
-      dict lappend centres [lindex [dict get $sites $name] 1] $x $y
+      lassign [dict get $sites $name] cluster kind
+      dict lappend centres $kind $x $y
+      dict set cluster_centres $cluster $kind [list $x $y]
+      dict lappend cluster_cells $cluster $name $x $y
+      set cluster_box [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      if {[dict exists $cluster_boxes $cluster]} {
+        lassign [dict get $cluster_boxes $cluster] x0 y0 x1 y1
+        set cluster_box [list [expr {min($x0, [$box xMin])}] [expr {min($y0, [$box yMin])}] \
+          [expr {max($x1, [$box xMax])}] [expr {max($y1, [$box yMax])}]]
+      }
+      dict set cluster_boxes $cluster $cluster_box
       if {[dict exists $planned $name]} {
         lappend logic_fix $name $x $y
       } else {
@@ -530,6 +725,7 @@ proc farthest {cells points} {
 
 # Measure the coverage of each kind
 set worst_all 0.0
+set worst_kind {}
 foreach kind $kinds {
   if {![dict exists $centres $kind]} {
     fault "the layout holds no $kind spare"
@@ -538,6 +734,7 @@ foreach kind $kinds {
   lassign [farthest $logic [dict get $centres $kind]] distance name x y
   set distance [expr {$distance / (2.0 * $dbu_per_um)}]
   set worst_all [expr {max($worst_all, $distance)}]
+  dict set worst_kind $kind $distance
   set line [format "%-6s %2d spares, worst %5.1f um from %s at (%.1f, %.1f)" $kind \
     [expr {[llength [dict get $centres $kind]] / 2}] $distance $name \
     [expr {$x / (2.0 * $dbu_per_um)}] [expr {$y / (2.0 * $dbu_per_um)}]]
@@ -548,6 +745,64 @@ foreach kind $kinds {
   }
 }
 puts [format "FIGURE spare_distance_um %.1f" $worst_all]
+
+# Coverage after a fix at each likely site
+# A fix there is taken to use up the cluster nearest the site, whose cells then count as logic,
+# and the other clusters must still cover every cell within the bound.
+set worst_fix 0.0
+dict for {site position} $fix_sites {
+  lassign $position site_x site_y
+  set nearest ""
+  foreach cluster [lsort [dict keys $cluster_boxes]] {
+    lassign [dict get $cluster_boxes $cluster] x0 y0 x1 y1
+    set distance [expr {(abs($x0 + $x1 - 2 * $site_x * $dbu_per_um) + abs($y0 + $y1 - 2 * $site_y * $dbu_per_um))
+      / (2.0 * $dbu_per_um)}]
+    if {$nearest eq "" || $distance < $nearest_distance} {
+      set nearest $cluster
+      set nearest_distance $distance
+    }
+  }
+  if {$nearest eq ""} {
+    stop "no placed cluster is left to take for fix site $site"
+  }
+  set logic_site [concat $logic [dict get $cluster_cells $nearest]]
+  set worst -1
+  set above {}
+  foreach kind $kinds {
+    set points {}
+    dict for {cluster kind_centres} $cluster_centres {
+      if {$cluster ne $nearest && [dict exists $kind_centres $kind]} {
+        lappend points {*}[dict get $kind_centres $kind]
+      }
+    }
+    if {![llength $points]} {
+      fault "fix site $site leaves no $kind spare once $nearest is used"
+      continue
+    }
+    lassign [farthest $logic_site $points] distance name x y
+    set distance [expr {$distance / (2.0 * $dbu_per_um)}]
+    if {$distance > $limit} {
+      lappend above $kind
+    }
+    if {$distance > $worst} {
+      set worst $distance
+      set worst_line [format "worst %s %.1f um from %s at (%.1f, %.1f), %.1f um before" $kind $distance $name \
+        [expr {$x / (2.0 * $dbu_per_um)}] [expr {$y / (2.0 * $dbu_per_um)}] [dict get $worst_kind $kind]]
+    }
+  }
+  if {$worst < 0} {
+    continue
+  }
+  set worst_fix [expr {max($worst_fix, $worst)}]
+  set line [format "fix site %s at (%.1f, %.1f) uses %s (%s point, %.1f um away), %s" $site $site_x $site_y \
+    $nearest [dict get $cluster_point $nearest] $nearest_distance $worst_line]
+  if {[llength $above]} {
+    fault "$line, above $limit um for [join $above {, }]"
+  } else {
+    puts "spares: $line"
+  }
+}
+puts [format "FIGURE spare_distance_fix_um %.1f" $worst_fix]
 
 # Coverage left for the next fix
 # The bound above is one of the placement, which a metal-only fix cannot change. After a fix the

@@ -74,6 +74,7 @@ foreach inst [$block getInsts] {
 set bins {}
 set dense_points {}
 set placed 0
+set cell_points {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock] || [$master getType] eq "CORE_WELLTAP"} {
@@ -81,6 +82,7 @@ foreach inst [$block getInsts] {
   }
   lassign [$inst getLocation] x y
   dict incr bins "[expr {int([um $x])}],[expr {int([um $y])}]"
+  lappend cell_points [um $x] [um $y]
   incr placed
   set unit [lindex [split [$inst getName] .] 0]
   if {$unit in $dense_units && [string match SDFH* [$master getName]]} {
@@ -204,6 +206,68 @@ for {set j 0} {$j < $y_count - 1} {incr j} {
     }
   }
 }
+
+# Sites of the likeliest fixes
+# The register block's AHB side and the burst builder's classification each get two clusters of
+# their own, half a pitch apart across the site, so that after a fix has used the nearest cluster
+# the next one is still close. A site is the median of its flip-flops.
+set fix_units {
+  regs  {u_regs.*}
+  burst {u_burst.read_kind* u_burst.out_kind* u_burst.kind_last*}
+}
+set fix_exclude {u_regs.l_hold* u_regs.m_hold* u_regs.u_sync_*}
+set fix_points {}
+foreach inst [$block getInsts] {
+  if {![string match SDFH* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set name [$inst getName]
+  set excluded 0
+  foreach pattern $fix_exclude {
+    if {[string match $pattern $name]} {
+      set excluded 1
+    }
+  }
+  if {$excluded} {
+    continue
+  }
+  foreach {site patterns} $fix_units {
+    foreach pattern $patterns {
+      if {[string match $pattern $name]} {
+        lassign [$inst getLocation] x y
+        dict lappend fix_points $site [list [um $x] [um $y]]
+        break
+      }
+    }
+  }
+}
+set fix_file [open $flow_dir/fix_sites.tsv w]
+puts $fix_file "site\tx_um\ty_um\tflops"
+foreach {site patterns} $fix_units {
+  if {![dict exists $fix_points $site]} {
+    error "spares: no flip-flops at the fix site $site"
+  }
+  set flops [dict get $fix_points $site]
+  set xs [lsort -real [lmap p $flops { lindex $p 0 }]]
+  set ys [lsort -real [lmap p $flops { lindex $p 1 }]]
+  set sx [lindex $xs [expr {[llength $xs] / 2}]]
+  set sy [lindex $ys [expr {[llength $ys] / 2}]]
+  puts $fix_file [format "%s\t%.3f\t%.3f\t%d" $site $sx $sy [llength $flops]]
+  puts [format "spares: fix site %s at %.1f %.1f um, median of %d flip-flops" $site $sx $sy [llength $flops]]
+  foreach dx [list [expr {-$pitch / 4}] [expr {$pitch / 4}]] {
+    lappend candidates [list [expr {$sx + $dx}] $sy $site]
+  }
+}
+close $fix_file
+
+# Keep each chosen spot clear of the clusters after it
+proc occupy {x y} {
+  for {set r 0} {$r < 2} {incr r} {
+    set row [expr {($y - $::core_y0) / $::row_height + $r}]
+    dict lappend ::fixed_by_row $row [list $x [expr {$x + $::cluster_width}]]
+  }
+}
+
 set points {}
 set dropped_macro 0
 set dropped_empty 0
@@ -217,14 +281,56 @@ foreach candidate $candidates {
   lassign $spot x y
   set cx [expr {[um $x] + [um $cluster_width] / 2}]
   set cy [expr {[um $y] + [um $row_height]}]
-  if {[cells_near $cx $cy] < $density_share * $mean_density} {
+  if {$kind in {base dense} && [cells_near $cx $cy] < $density_share * $mean_density} {
     incr dropped_empty
     continue
   }
+  occupy $x $y
   lappend points [list $y $x $px $py $kind]
 }
+
+# Fill gaps in coverage
+# The density filter can drop a point at the edge of the core that the cells there still need,
+# and repairs later add buffers beside them. A cluster goes to the nearest legal spot of the cell
+# farthest from every cluster centre, until every cell is within the reach, which keeps room
+# under the 40 um bound for the kinds' places inside a cluster and for cells added later.
+set reach 32.0
+set filled 0
+while 1 {
+  set centres [lmap point $points {
+    list [expr {[um [lindex $point 1]] + [um $cluster_width] / 2}] [expr {[um [lindex $point 0]] + [um $row_height]}]
+  }]
+  set farthest 0.0
+  foreach {x y} $cell_points {
+    set nearest 1e9
+    foreach centre $centres {
+      set d [expr {abs($x - [lindex $centre 0]) + abs($y - [lindex $centre 1])}]
+      if {$d < $nearest} {
+        set nearest $d
+      }
+    }
+    if {$nearest > $farthest} {
+      set farthest $nearest
+      set far_x $x
+      set far_y $y
+    }
+  }
+  if {$farthest <= $reach} {
+    break
+  }
+  set spot [nearest_spot $far_x $far_y]
+  if {$spot eq "" || $filled >= 10} {
+    error [format "spares: no cluster can reach the cell at %.1f %.1f um" $far_x $far_y]
+  }
+  lassign $spot x y
+  occupy $x $y
+  lappend points [list $y $x $far_x $far_y fill]
+  incr filled
+  puts [format "spares: fill point at %.1f %.1f um for a cell %.1f um from every cluster" $far_x $far_y $farthest]
+}
+puts [format "spares: every placed cell within %.1f um of a cluster centre, %d fill points" $farthest $filled]
 set points [lsort -integer -index 1 [lsort -integer -index 0 $points]]
-puts [format "spares: %d lattice points and %d region points, %d kept, %d without a legal spot,\
+puts [format "spares: %d lattice points and %d region and fix-site points, %d kept, %d without a legal spot,\
   %d over empty core" [expr {$x_count * $y_count}] [expr {[llength $candidates] - $x_count * $y_count}] \
   [llength $points] $dropped_macro $dropped_empty]
 
@@ -276,6 +382,75 @@ foreach point $points {
   incr cluster
 }
 close $sites
+
+# Revision tie cells
+# Each bit's TIEHI and TIELO go side by side, the eight pairs in one row at the nearest legal spot
+# to the loads of the bits' nets, fixed and out of every repair. A metal fix of the revision
+# then moves one connection between neighbours.
+set revision_cells {}
+foreach inst [$block getInsts] {
+  if {[regexp {^u_regs\.u_revision\.g_bit\\?\[(\d+)\\?\]\.u_(high|low)$} [$inst getName] -> bit level]} {
+    dict set revision_cells $bit $level $inst
+  }
+}
+if {[dict size $revision_cells] != 8} {
+  error "spares: [dict size $revision_cells] revision bits found, 8 expected"
+}
+set load_x 0.0
+set load_y 0.0
+set loads 0
+set row_cells {}
+foreach bit [lsort -integer [dict keys $revision_cells]] {
+  foreach level {high low} {
+    if {![dict exists $revision_cells $bit $level]} {
+      error "spares: revision bit $bit has no $level tie"
+    }
+    set inst [dict get $revision_cells $bit $level]
+    lappend row_cells $inst
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {[[$iterm getMTerm] getSigType] in {POWER GROUND} || $net eq "NULL"} {
+        continue
+      }
+      $net setDoNotTouch 1
+      foreach sink [$net getITerms] {
+        if {[$sink getInst] ne $inst} {
+          lassign [[$sink getInst] getLocation] x y
+          set load_x [expr {$load_x + [um $x]}]
+          set load_y [expr {$load_y + [um $y]}]
+          incr loads
+        }
+      }
+    }
+  }
+}
+if {$loads == 0} {
+  error "spares: the revision bits drive nothing"
+}
+set tie_width 0
+foreach inst $row_cells {
+  incr tie_width [[$inst getMaster] getWidth]
+}
+set saved_width $cluster_width
+set cluster_width $tie_width
+set spot [nearest_spot [expr {$load_x / $loads}] [expr {$load_y / $loads}]]
+set cluster_width $saved_width
+if {$spot eq ""} {
+  error "spares: no legal spot for the revision tie cells"
+}
+lassign $spot x y
+set row_index [expr {($y - $core_y0) / $row_height}]
+set orient [expr {$row_index % 2 ? "MX" : "R0"}]
+foreach inst $row_cells {
+  $inst setOrient $orient
+  $inst setLocation $x $y
+  $inst setPlacementStatus FIRM
+  $inst setDoNotTouch 1
+  incr x [[$inst getMaster] getWidth]
+}
+puts [format "spares: revision tie cells at %.3f %.3f um, %d loads around %.1f %.1f um" \
+  [um [lindex $spot 0]] [um $y] $loads [expr {$load_x / $loads}] [expr {$load_y / $loads}]]
+
 global_connect
 check_supplies
 

@@ -191,6 +191,10 @@ SPARES_DEF ?= $(CHECK_DEF)
 SPARES_SITES ?= $(FLOW_DIR)/spare_sites.tsv
 SPARES_CHAINS ?= $(CHECK_CHAINS)
 SPARES_IMAGE ?= $(CHECKS_DIR)/spares.png
+# Likely fix sites, each of which must leave the coverage within the bound without its nearest cluster
+SPARES_FIX_SITES ?= $(FLOW_DIR)/fix_sites.tsv
+# The flow abuts the two ties of each revision bit
+SPARES_TIE_PAIR_LIMIT = 2
 # Connection table of a metal-only fix, empty for a layout that uses no spare
 SPARES_USED ?=
 # The spares are highlighted by a selection, which only the viewer's own session (-gui) accepts.
@@ -200,6 +204,8 @@ check-spares: export SPARES_DEF := $(SPARES_DEF)
 check-spares: export SPARES_SITES := $(SPARES_SITES)
 check-spares: export SPARES_CHAINS := $(SPARES_CHAINS)
 check-spares: export SPARES_DISTANCE_LIMIT := $(SPARES_DISTANCE_LIMIT)
+check-spares: export SPARES_FIX_SITES := $(SPARES_FIX_SITES)
+check-spares: export SPARES_TIE_PAIR_LIMIT := $(SPARES_TIE_PAIR_LIMIT)
 check-spares: export SPARES_IMAGE := $(SPARES_IMAGE)
 check-spares: export SPARES_USED := $(SPARES_USED)
 check-spares:
@@ -207,23 +213,33 @@ check-spares:
 	$(if $(SPARES_IMAGE),@$(SPARES_VIEWER) checks/spares_image.tcl > $(CHECKS_DIR)/spares_image.log 2>&1; \
 	  status=$$?; grep '^spares:' $(CHECKS_DIR)/spares_image.log; exit $$status)
 
-# Copies of the layout with spare_05_nand2 removed, and with the output of spare_05_buf2 driving
-# the input of a gate, and the layout itself against a bound of 30 um, below its distances. A
-# layout with a fix adds a copy with input A of the used spare_01_nand2 back on its tie net.
+# Copies of the layout with spare_05_nand2 removed, with the output of spare_05_buf2 driving
+# the input of a gate, with both ties of revision bit 0 on the bit's net, and with the TIELO of
+# bit 1 moved 5 um from its TIEHI. The layout itself is run against a bound of 30 um, below its
+# distances, and with a single fix site on the cluster whose loss leaves cells farthest from the
+# rest. A layout with a fix adds a copy with input A of the used spare_01_nand2 back on its tie net.
 SPARES_BAD = $(CHECKS_DIR)/spares_bad
 SPARES_USED_TIED = ^spares: FAIL used spare_01_nand2/A is on its tie net spare_01_hi, the table connects it to port_net14$$
 SPARES_BAD_CASE = $(CHECK_TIMER) tests/cases/$(1).tcl > $(SPARES_BAD)/$(1).log 2>&1 || \
   { tail -n 5 $(SPARES_BAD)/$(1).log; echo "check-spares-bad: $(1) could not be written"; exit 1; }
 
 check-spares-bad: export SPARES_DEF := $(SPARES_DEF)
+check-spares-bad: export SPARES_SITES := $(SPARES_SITES)
 check-spares-bad: export SPARES_BAD_DIR = $(SPARES_BAD)
 check-spares-bad:
 	@mkdir -p $(SPARES_BAD)
 	@$(call SPARES_BAD_CASE,spares_removed)
 	@$(call SPARES_BAD_CASE,spares_output_used)
+	@$(call SPARES_BAD_CASE,revision_both_joined)
+	@$(call SPARES_BAD_CASE,revision_pair_apart)
+	@$(call SPARES_BAD_CASE,spares_fix_far)
+	@grep '^spares_fix_far:' $(SPARES_BAD)/spares_fix_far.log
 	$(call expect_failure,spares,SPARES_DEF=$(SPARES_BAD)/spares_removed.def SPARES_IMAGE=,^spares: FAIL spare_05_nand2 is missing from the layout$$)
 	$(call expect_failure,spares,SPARES_DEF=$(SPARES_BAD)/spares_output_used.def SPARES_IMAGE=,^spares: FAIL output spare_05_buf2/Y is connected to net spare_05_buf2_used with 1 other pin$$)
+	$(call expect_failure,spares,SPARES_DEF=$(SPARES_BAD)/revision_both_joined.def SPARES_IMAGE=,^spares: FAIL revision bit 0 has its net .* on both .*u_high/H and .*u_low/L$$)
+	$(call expect_failure,spares,SPARES_DEF=$(SPARES_BAD)/revision_pair_apart.def SPARES_IMAGE=,^spares: FAIL revision bit 1 ties are .* um apart, above $(SPARES_TIE_PAIR_LIMIT) um$$)
 	$(call expect_failure,spares,SPARES_DISTANCE_LIMIT=30 SPARES_IMAGE=,^spares: FAIL coverage .* above 30(\.0)? um)
+	$(call expect_failure,spares,SPARES_FIX_SITES=$(SPARES_BAD)/spares_fix_far.tsv SPARES_IMAGE=,^spares: FAIL fix site far at .* above $(SPARES_DISTANCE_LIMIT) um for )
 	$(if $(SPARES_USED),@$(call SPARES_BAD_CASE,spares_used_tied))
 	$(if $(SPARES_USED),$(call expect_failure,spares,SPARES_DEF=$(SPARES_BAD)/spares_used_tied.def SPARES_IMAGE=,$(SPARES_USED_TIED)))
 
