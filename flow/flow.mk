@@ -238,3 +238,10 @@ rr-band: eco
 	  || { cat $(FLOW_DIR)/rr_band.txt; exit 1; }
 	@cat $(FLOW_DIR)/rr_band.txt
 	convert $(FLOW_DIR)/rr_band.ppm -strip $(FLOW_DIR)/rr_band.png
+
+# Placed timing with ideal clocks behind each offset target
+.PHONY: offset-basis
+offset-basis: dpl
+	$(PNR) flow/offset_basis.tcl > $(FLOW_DIR)/logs/offset_basis.log 2>&1 \
+	  || { tail -n 20 $(FLOW_DIR)/logs/offset_basis.log; exit 1; }
+	@grep '^offset_basis:' $(FLOW_DIR)/logs/offset_basis.log | tee $(FLOW_DIR)/offset_basis.txt
