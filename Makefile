@@ -8,25 +8,22 @@ include tools/tools.mk
 -include mk/checks.mk
 -include mk/handoff.mk
 -include mk/releases.mk
--include mk/rmw.mk
+-include mk/grade.mk
 
+RELEASE = 2.0
 SIGNOFF_CONFIG = signoff/fup.toml
 SIGNOFF_OUT = build/signoff-runs
 
-.PHONY: ci check-function check-function-rmw check-early lock
+.PHONY: ci check-function check-early lock
 
 # Run the landing checks
-ci: check-function unit bench-probe formal place equivalence check-floorplan check-floorplan-bad check-spares-placed \
-  check-early check-function-rmw rmw-unit
+ci: check-grade check-grade-bad check-function unit bench-probe bench-revision-bad formal place equivalence check-floorplan \
+  check-floorplan-bad check-spares-placed check-early
 	@echo "ci: all landing checks passed"
 
 # Check lock, design and bench with the sign-off command
 check-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/function
-
-# Check the patched design and its testbench of release 1.2
-check-function-rmw: rmw-tree
-	signoff run signoff/fup_rmw.toml --only design,bench --out $(SIGNOFF_OUT)/rmw-function
 
 # Check constraints and taps on the placed design
 check-early: place
@@ -46,10 +43,8 @@ lock:
 # The flow draws them at 0.1 um a pixel, and the spare check its picture at 0.08 um a pixel. The
 # documents take them 1,000 pixels wide.
 .PHONY: pictures
-pictures: layout rmw-layout
+pictures: layout
 	convert $(FLOW_DIR)/fup_routed.png -resize 1000x -strip doc/images/fup_routed.png
 	convert $(FLOW_DIR)/fup_placed.png -resize 1000x -strip doc/images/fup_placed.png
 	$(MAKE) --no-print-directory check-spares
 	convert $(CHECKS_DIR)/spares.png -resize 1000x -strip doc/images/fup_spares.png
-	$(MAKE) --no-print-directory rmw-picture
-	convert $(RMW_PICTURE) -resize 1000x -strip doc/images/fup_rmw_change.png

@@ -105,7 +105,7 @@ def main():
     parser.add_argument("--target", default="handoff", help="make target that builds the package")
     parser.add_argument("--def-script", default="flow/eco.tcl", help="script that wrote the routed DEF")
     parser.add_argument("--odb-script", default="flow/eco.tcl", help="script that wrote the routed database")
-    parser.add_argument("--release", help="release number, for a package built on an earlier release's layout")
+    parser.add_argument("--release", help="release number of the package")
     parser.add_argument("--change", help="what the release changes")
     args = parser.parse_args()
     if args.release and not (args.change or "").strip():

@@ -349,9 +349,10 @@ check-handoff-bad:
 	$(call expect_failure,handoff,$(HANDOFF_SIGNOFF_OTHER),^handoff: FAIL the sign-off report is of another layout)
 
 # Full sign-off
-# The unit testbenches and the latency probe run first. The block is then rebuilt from the
-# committed sources through the layout, judged by the sign-off command at its release bars and
-# by the checks above, and the hand-off package is built and read back. The checks run even when
+# The unit testbenches, the latency probe and the grade table's checks run first. The block is
+# then rebuilt from the committed sources through the layout, judged by the sign-off command at
+# its release bars and by the checks above with their bad inputs, and the hand-off package is
+# built and read back. The checks run even when
 # the command fails, so that one run shows all that is left, and only SIGNOFF PASS with every
 # check passing passes.
 SIGNOFF_CONFIG ?= signoff/fup.toml
@@ -371,11 +372,14 @@ signoff:
 	  echo "signoff: FAIL, the work tree differs from its last commit"; exit 1; \
 	fi
 	@echo "signoff: rebuilding $$(git rev-parse --short HEAD) from an empty build folder"
-	rm -rf $(FLOW_DIR) $(CHECKS_DIR) $(SIGNOFF_RUN_DIR) $(RMW_DIR)
+	rm -rf $(FLOW_DIR) $(CHECKS_DIR) $(SIGNOFF_RUN_DIR)
 	@mkdir -p $(CHECKS_DIR)
 	@failed=""; \
 	$(CHECKS_MAKE) unit || failed="$$failed unit"; \
 	$(CHECKS_MAKE) bench-probe || failed="$$failed bench-probe"; \
+	$(CHECKS_MAKE) bench-revision-bad || failed="$$failed bench-revision-bad"; \
+	$(CHECKS_MAKE) check-grade || failed="$$failed check-grade"; \
+	$(CHECKS_MAKE) check-grade-bad || failed="$$failed check-grade-bad"; \
 	if $(CHECKS_MAKE) layout; then \
 	  signoff run $(SIGNOFF_CONFIG) --release $(SIGNOFF_ARGS) --out $(SIGNOFF_RUN_DIR) 2>&1 | tee $(CHECKS_DIR)/signoff.log; \
 	  verdict=$$(grep -E '^SIGNOFF [A-Z]+' $(CHECKS_DIR)/signoff.log | tail -n 1); \
@@ -385,7 +389,9 @@ signoff:
 	    || failed="$$failed worst-paths"; \
 	  cat $(CHECKS_DIR)/worst_paths.txt; \
 	  $(CHECKS_MAKE) checks || failed="$$failed checks"; \
+	  $(CHECKS_MAKE) checks-bad || failed="$$failed checks-bad"; \
 	  $(CHECKS_MAKE) pointer-spread || failed="$$failed pointer-spread"; \
+	  $(CHECKS_MAKE) pointer-spread-bad || failed="$$failed pointer-spread-bad"; \
 	  $(CHECKS_MAKE) rr-band || failed="$$failed rr-band"; \
 	  if $(CHECKS_MAKE) handoff; then \
 	    $(CHECKS_MAKE) check-handoff THREADS=$(HANDOFF_CHECK_THREADS) || failed="$$failed check-handoff"; \
@@ -397,44 +403,5 @@ signoff:
 	else \
 	  failed=" layout"; \
 	fi; \
-	$(CHECKS_MAKE) signoff-rmw || failed="$$failed release-1.2"; \
 	if [ -n "$$failed" ]; then echo "signoff: FAIL:$$failed"; exit 1; fi; \
-	echo "signoff: PASS, releases 1.1 and 1.2"
-
-# Sign-off of release 1.2, the metal-only change on the layout that the steps above rebuilt
-# The patched tree's unit benches run first. The change's layout is
-# then judged by the sign-off command with its own configuration, by the project's checks on
-# the changed layout, and through its own hand-off package.
-RMW_SIGNOFF_CONFIG = signoff/fup_rmw.toml
-RMW_SIGNOFF_RUN_DIR ?= $(SIGNOFF_OUT)/rmw-full
-
-.PHONY: signoff-rmw
-signoff-rmw:
-	@rm -rf $(RMW_SIGNOFF_RUN_DIR)
-	@mkdir -p $(RMW_DIR)
-	@failed=""; \
-	$(CHECKS_MAKE) rmw-unit || failed="$$failed rmw-unit"; \
-	if $(CHECKS_MAKE) rmw-layout rmw-synth; then \
-	  signoff run $(RMW_SIGNOFF_CONFIG) --release $(SIGNOFF_ARGS) --out $(RMW_SIGNOFF_RUN_DIR) 2>&1 \
-	    | tee $(RMW_DIR)/signoff.log; \
-	  verdict=$$(grep -E '^SIGNOFF [A-Z]+' $(RMW_DIR)/signoff.log | tail -n 1); \
-	  echo "signoff-rmw: the command gave '$$verdict'"; \
-	  echo "$$verdict" | grep -q -E '^SIGNOFF PASS( |$$)' || failed="$$failed sign-off"; \
-	  python3 flow/worst_paths.py $(RMW_SIGNOFF_RUN_DIR) > $(RMW_DIR)/worst_paths.txt \
-	    || failed="$$failed worst-paths"; \
-	  cat $(RMW_DIR)/worst_paths.txt; \
-	  $(CHECKS_MAKE) rmw-checks || failed="$$failed rmw-checks"; \
-	  $(CHECKS_MAKE) rmw-checks-bad || failed="$$failed rmw-checks-bad"; \
-	  $(CHECKS_MAKE) rmw-leaf-hold || failed="$$failed rmw-leaf-hold"; \
-	  $(CHECKS_MAKE) rmw-pointer-spread || failed="$$failed rmw-pointer-spread"; \
-	  if $(CHECKS_MAKE) rmw-handoff; then \
-	    $(CHECKS_MAKE) check-rmw-handoff THREADS=$(HANDOFF_CHECK_THREADS) || failed="$$failed check-rmw-handoff"; \
-	    $(CHECKS_MAKE) check-rmw-handoff-bad THREADS=$(HANDOFF_CHECK_THREADS) || failed="$$failed check-rmw-handoff-bad"; \
-	  else \
-	    failed="$$failed rmw-handoff"; \
-	  fi; \
-	else \
-	  failed=" rmw-layout"; \
-	fi; \
-	if [ -n "$$failed" ]; then echo "signoff-rmw: FAIL:$$failed"; exit 1; fi; \
-	echo "signoff-rmw: PASS"
+	echo "signoff: PASS, release $(RELEASE)"

@@ -15,8 +15,10 @@ HANDOFF_ODB ?= $(FLOW_DIR)/eco.odb
 HANDOFF_DEF_SCRIPT ?= flow/eco.tcl
 HANDOFF_ODB_SCRIPT ?= flow/eco.tcl
 HANDOFF_TARGET ?= handoff
-HANDOFF_RELEASE ?=
-HANDOFF_CHANGE ?=
+HANDOFF_RELEASE ?= $(RELEASE)
+HANDOFF_CHANGE ?= Release 2.0 is a new set of base layers. It carries the read-modify-write command of release 1.2 \
+  (CTRL bit 1, RMW_EN, and command code 7) in its RTL, and the ID register reads 0x46555003, with the revision \
+  byte driven by tie cells of its own. The outline, pins, pin order and supply grid are those of release 1.0.
 export HANDOFF_DIR HANDOFF_ODB
 
 # Run one timer session of the package: $(1) log name, $(2) step, $(3) corner, $(4) Liberty tag, $(5) mode

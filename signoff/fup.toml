@@ -62,6 +62,14 @@ scheme = "synchroniser"
 from = ["u_reset.l_stretch", "u_reset.m_stretch", "u_reset.l_dp_rst_q", "u_reset.m_dp_rst_q"]
 reason = "stretched and datapath resets passed between domains as levels that last at least eight cycles"
 
+# RMW_EN is one bit and a level. The burst builder reads it once, when it classifies a line, and
+# the interface lets a line classified within 8 mclk cycles of a CTRL write take either value, so
+# a first synchronizer stage that resolves late only moves a line's kind inside that window.
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.ctrl_rmw"]
+reason = "CTRL.RMW_EN, a one-bit level that the burst builder reads once per line at classification, where either value is allowed for 8 mclk cycles after a CTRL write"
+
 [[crossing]]
 scheme = "reset"
 from = ["lrst_n", "mrst_n"]
@@ -86,5 +94,5 @@ reason = "counter snapshots, held still until the synchronized acknowledge lets 
 # Inputs that the register map does not need
 [[allow]]
 what = "unread_input"
-names = ["ahb_htrans[0]", "ahb_hwdata[1]", "ahb_hwdata[2]", "ahb_hwdata[3]", "ahb_hwdata[4]", "ahb_hwdata[5]", "ahb_hwdata[6]", "ahb_hwdata[7]", "ahb_hwdata[8]", "ahb_hwdata[9]", "ahb_hwdata[10]", "ahb_hwdata[11]", "ahb_hwdata[12]", "ahb_hwdata[13]", "ahb_hwdata[14]", "ahb_hwdata[15]", "ahb_hwdata[16]", "ahb_hwdata[17]", "ahb_hwdata[18]", "ahb_hwdata[19]", "ahb_hwdata[20]", "ahb_hwdata[21]", "ahb_hwdata[22]", "ahb_hwdata[23]", "ahb_hwdata[24]", "ahb_hwdata[25]", "ahb_hwdata[26]", "ahb_hwdata[27]", "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]"]
-reason = "NONSEQ and SEQ differ only in htrans[0], and both start a transfer; CTRL has one writable bit and a SNAP write takes any value, so write data bits 31 to 1 carry nothing"
+names = ["ahb_htrans[0]", "ahb_hwdata[2]", "ahb_hwdata[3]", "ahb_hwdata[4]", "ahb_hwdata[5]", "ahb_hwdata[6]", "ahb_hwdata[7]", "ahb_hwdata[8]", "ahb_hwdata[9]", "ahb_hwdata[10]", "ahb_hwdata[11]", "ahb_hwdata[12]", "ahb_hwdata[13]", "ahb_hwdata[14]", "ahb_hwdata[15]", "ahb_hwdata[16]", "ahb_hwdata[17]", "ahb_hwdata[18]", "ahb_hwdata[19]", "ahb_hwdata[20]", "ahb_hwdata[21]", "ahb_hwdata[22]", "ahb_hwdata[23]", "ahb_hwdata[24]", "ahb_hwdata[25]", "ahb_hwdata[26]", "ahb_hwdata[27]", "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]"]
+reason = "NONSEQ and SEQ differ only in htrans[0], and both start a transfer; CTRL has two writable bits and a SNAP write takes any value, so write data bits 31 to 2 carry nothing"
