@@ -34,13 +34,40 @@ bfc905ae), and every own check, the spare check and the package check
 passed. Mutants were 27 of 30 that time, a figure that moves between runs, as
 the README (Damavand-FUP, section Releases) says.
 
+R37 to R40 come from a review of the plan for release 2.0 before it was
+built: the function of release 1.2 in the RTL, tie cells for the revision
+byte, the outline and pins of release 1.0, a testbench and constraints that
+take each clock's figures from one place, and a study of a faster grade. The
+plan was read against the requirements, the change of release 1.2 with its
+testbench, the unit testbenches, the common constraints, the pointer-spread
+and spare checks and the record of run s16. Nothing was run. The fix of R37
+is in the interface specification (section Revisions), the integration notes
+(section Resets), the rmw run and the unit testbenches, that of R38 in the
+grade table and the constraints and checks that read it, that of R39 in the
+plan, and that of R40 in the spare stage and the spare check (the plan,
+section Release 2.0).
+
+R41 and R42 come from a reading of release 1.2 (commit 2598072, run s16) for
+its fix design, connection table, metal-fix and held-route scripts, its
+sign-off configuration with the frozen table and planted faults, the hold of
+the clock leaves, the picture of the change and the run records. The
+testbench of release 1.2 was also run with its clock periods edited in a
+scratch copy, since it can't take them from outside. With lclk at 800 ps the
+workload gave 976 beats per mille with mclk at 1250 ps, and 1000 with mclk
+at 1000 ps. The fix of R41 is in the written reason for the RMW_EN crossing
+in the sign-off configuration of release 2.0, and that of R42 in the
+testbench and the bench's design description. Release 2.0 also makes the
+fix that R36 left open, tie cells of its own for the revision byte (the plan,
+section Release 2.0).
+
 In the last column a lower-case name such as ``cases`` is a run of the
-top-level testbench (``+test=cases``), and p01 to r07, g02, g03, k01 to k04
-and s01 to s16 are layout, check and sign-off runs, of which s15 is the
+top-level testbench (``+test=cases``), and p01 to r09, g02, g03, k01 to k06
+and s01 to s18 are layout, check and sign-off runs, of which s15 is the
 first whole run of 1.2 (its sign-off passed, and its target failed on one
-bad-input case of the project's checks) and s16 the release run of 1.2. The message model and the cycle model are the Murphi models of the
-hazard rules, described in the document Hazard protocol models. Every fix up
-to R31 is in the plan.
+bad-input case of the project's checks) and s16 the release run of 1.2. s17
+is the rebuild of release 1.2 by the past-release target, and s18 the release
+run of 2.0. The message model and the cycle model are the Murphi models of the hazard rules, described in the document
+Hazard protocol models. Every fix up to R31 is in the plan.
 R12 did not hold: the first whole sign-off run times the registers in question.
 
 .. list-table::
@@ -420,7 +447,90 @@ R12 did not hold: the first whole sign-off run times the registers in question.
        multiplexer. A revision change made in metal only therefore costs
        spare gates in the read path.
      - Minor
-     - None in 1.2. Listed open for the next release with new base layers,
-       in which the revision byte gets tie cells of its own that a metal fix
-       only re-ties.
-     - Open items in the README (Damavand-FUP, section Releases)
+     - None in 1.2, where it was listed open. Release 2.0 gives each
+       revision bit a TIEHI and a TIELO cell of its own, side by side, with
+       the bit's net joined to one of them, kept through synthesis and every
+       repair.
+     - make check-spares on release 2.0 (the revision pairs, and a bit
+       joined to both cells as its bad input), s18
+   * - R37
+     - The rmw run of release 1.2 failed unless ID bits 7:0 were 0x02, and
+       the unit testbench of fup_regs expected 0x46555002, so with
+       0x46555003 the testbench, the unit testbenches, CI and the release run
+       would all fail. Firmware written to the documents of 1.2 that tests
+       for revision 2 exactly would leave RMW_EN at 0 on 2.0, and on a
+       channel without a data mask every partial line would then go out as
+       WRM.
+     - Serious
+     - The interface specification and the integration notes state that
+       RMW_EN exists from revision 0x02 on and that software tests for a
+       revision of at least 2. The rmw run checks for at least 2 against the
+       ID that it takes from a plusarg, and the unit testbenches take the ID
+       from the bench's design description.
+     - rmw and the unit testbench of fup_regs on release 2.0, s18
+   * - R38
+     - The common constraints typed 941 ps as the bound on every clock
+       crossing and on the pin resets, and 470 ps on the Gray pointers, and
+       the package check repeated the periods of 941, 1,250 and 4,000 ps. At
+       an lclk period of 800 ps the pointer bound would exceed half the
+       shorter period and the general bound one lclk period, and the reset
+       bound would no longer keep both synchronizer releases inside one lclk
+       period. A grade table that carried only periods and budgets would not
+       show it.
+     - Serious
+     - One grade table, with one row for the mission's grade, gives every
+       clock period, uncertainty and port budget to the constraints, the
+       flow and the project's checks. The general crossing bound and the
+       reset bound are derived as one lclk period, and each Gray pointer's
+       bound as half the shorter period of its two clocks, never typed.
+       max_delay_ns stays in each grade's locked limits.
+     - make check-grade-bad (the grade reader on its bad tables); the
+       constraints read back by the sign-off command's sdc and constrained
+       checks in s18
+   * - R39
+     - The plan tried a second, faster grade inside release 2.0. The
+       requirements keep the repository to one design, with no comparison
+       study and no parameter sweep as a deliverable, and the trial's
+       workload run would add nothing, because the behaviour depends only on
+       the ratio of the clocks.
+     - Serious
+     - Dropped from 2.0. The faster grade is a job of its own, with its own
+       targets and its own trial.
+     - The plan, section Release 2.0
+   * - R40
+     - The fix of release 1.2 used 10 of the 14 cells of spare_01. After it,
+       a cell at the west edge lay 45.9 um from the nearest unused AO22 and
+       42 to 45 um from the nearest unused spare of six other kinds. Register
+       changes are the likeliest next fix, and the lattices of release 1.1
+       would build the same gap again.
+     - Moderate
+     - The cluster mix and the 40 um bound of release 1.1, with extra
+       clusters over the register block and the burst builder's
+       classification and utilization held at 52% within a point. The spare
+       check also reports the coverage with the nearest cluster at each of
+       those sites counted as used.
+     - make check-spares on release 2.0, s18
+   * - R41
+     - The written reason for the RMW_EN crossing in the sign-off
+       configuration of release 1.2 said that software writes RMW_EN before
+       traffic. The interface specification lets CTRL be written at any
+       time, with 8 mclk cycles to take effect, and the rmw run writes it
+       while a WRM is held at the port. The synchronizer is right either
+       way, but the reason was not.
+     - Minor
+     - The reason gives the real argument. RMW_EN is one bit and a level,
+       the kind of each line is chosen once, when the burst builder
+       classifies it, and either value is allowed inside the 8-mclk window.
+     - The sign-off configuration of release 2.0, s18
+   * - R42
+     - The testbench fixed mclk at 1.25 ns, hclk at 4 ns and the expected
+       ID, while the sign-off command's bench check needs the period of
+       every clock applied by some run. No other grade or revision could be
+       benched, and a locked testbench could not be edited to do so.
+     - Moderate
+     - The testbench takes the periods of mclk and hclk (+mclk_ns,
+       +hclk_ns) and the expected ID (+id) from plusargs, and lclk's from
+       +period_ns as before. The bench's design description passes the
+       mission's grade and the ID of release 2.0 to every run.
+     - The bench runs of release 2.0 through the sign-off command's bench
+       check, s18

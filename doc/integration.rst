@@ -315,6 +315,12 @@ write corrupts memory. On such a channel:
 Otherwise ahb_hresetn under traffic turns RMW_EN off, and every partial line
 goes out as WRM until software writes CTRL again.
 
+RMW_EN exists from revision 0x02 on (ID bits 7:0), and every later revision
+keeps it. Your software must therefore test for a revision of at least 2 before
+it relies on RMW_EN, never for 2 exactly. A test for 2 alone leaves RMW_EN at 0
+on release 2.0 (revision 0x03), with the same effect on a channel without a
+data mask as an ahb_hresetn under traffic.
+
 Port timing
 -----------
 
@@ -467,14 +473,16 @@ and one of even length delivers it true.
 Spare cells
 -----------
 
-The block holds 644 spare cells in 46 clusters for functional fixes made in
-metal alone, so that both copies of the block keep their base layers. Each
+The block holds 714 spare cells in 51 clusters for functional fixes made in
+metal alone, so that both copies of the block keep their base layers (644 in
+46 clusters in releases 1.1 and 1.2). Each
 cluster has two scan flip-flops (SDFHx1, the cell of the chains), INVx2,
 INVx4, BUFx2, BUFx4, NAND2x1, NOR2x1, AOI21x1, OAI21x1, XOR2x1, AO22x1 (the
 kit has no multiplexer) and one TIELO and one TIEHI cell, all of the regular
 threshold. The clusters lie over the logic on a 24 um lattice, twice as dense
-over the lclk request path and the hazard tracker, and none lies in a macro's
-halo. Every logic cell has a spare of each kind within 40 um (Manhattan). The
+over the lclk request path and the hazard tracker. Two more stand over the
+register block's AHB side and two over the burst builder's classification,
+and fill clusters cover the core's edges. None lies in a macro's halo. Every logic cell has a spare of each kind within 40 um (Manhattan). The
 design plan gives the rule and the reasons (section Spare cells).
 
 The spares have no pins and change neither the abstract nor the timing views.
@@ -664,8 +672,9 @@ commit (section Releases). The package has its own README.txt and a manifest
 (MANIFEST.tsv) with the commit and the SHA-256 of each file, and every text
 file names the script that wrote it.
 
-Release 1.2 is a metal-only change on the routed layout of release 1.1.
-``make rmw-handoff`` builds its package into build/rmw/handoff from the
+Release 1.2 is a metal-only change on the routed layout of release 1.1, made
+at commit 2598072 (section Changes in release 2.0 says how to rebuild it).
+There ``make rmw-handoff`` builds its package into build/rmw/handoff from the
 changed layout. It holds the files listed below, each extracted, timed or traced
 on the change. ``make check-rmw-handoff`` reads it back against a sign-off run
 of the change's own configuration (fup_rmw) with timing, given with
@@ -854,7 +863,8 @@ keep their base layers. For the chip it changes the following:
   with the same tag, data and mask. mc_cmd_kind carries code 7 only after
   software has set RMW_EN.
 * CMD_WRM counts WRM and RMW commands.
-* ID reads 0x46555002. Bits 7:0 are the revision.
+* ID reads 0x46555002. Bits 7:0 are the revision, which your software
+  tests as Resets describes.
 * On a channel without a data mask, ahb_hresetn and the first CTRL write
   follow the rule given under Resets.
 
@@ -892,6 +902,74 @@ shift  FF      396.327 / 396.327                    9.083 / 9.083
 The Liberty views of 1.2 time one more hclk input, ahb_hwdata[1], which
 release 1.1 does not read.
 
+Changes in release 2.0
+----------------------
+
+Release 2.0 is a new set of base layers. It builds the read-modify-write
+command of release 1.2 into the RTL, with the behaviour of 1.2 at every port
+and register but ID, and keeps the outline, pins, pin order and supply grid of
+release 1.0. Your chip therefore takes 2.0 in place of 1.2 with its floorplan,
+routing and grid unchanged. For the chip it changes the following:
+
+* Ports and pins do not change. The abstract (fup.lef) is that of release
+  1.0 line for line, which the package check compares.
+* ID reads 0x46555003 (revision 0x03). CTRL.RMW_EN, code 7 and CMD_WRM
+  behave as in release 1.2, and the rules under Resets for ahb_hresetn and
+  for the revision test apply unchanged.
+* The Liberty views carry the timing of the new layout.
+* The clock insertion delays and arrivals and the offset groups' figures
+  change. The tables under Clocks give those of releases 1.1 and 1.2. Those of
+  2.0 are in its package (fup_clocks.tsv and fup_offsets.tsv), and you must
+  balance your tree against them. The offset groups keep their targets and
+  their 15 ps window.
+* The spare positions table (fup_spares.tsv) is new. The clusters keep the
+  mix and the 40 um bound of release 1.1, and extra clusters stand over the
+  register block and the burst builder's classification, where a fix is
+  likeliest, and four fill clusters keep the core's edges covered. Release
+  2.0 has 714 spare cells in 51 clusters. Every logic cell lies within
+  31.8 um of a spare of each kind, and within 36.5 um when the nearest
+  cluster at the register block or at the classification is counted as used
+  by a fix (run s18).
+* The revision byte has tie cells of its own (u_regs.u_revision in the
+  netlists), one TIEHI and one TIELO for each of ID bits 7:0, side by side
+  near the register block's read multiplexer. A later metal fix changes a
+  revision bit by moving one connection, with no spare.
+* The scan chain map changes. CTRL.RMW_EN joins the hclk chain, whose length
+  grows by one, so its scan_out polarity can change. The RMW_EN synchronizer
+  adds two mclk flip-flops. Its second stage joins an mclk chain, and its
+  first stage, like that of every synchronizer, is on no chain. The table
+  under Scan is that of releases 1.0 and 1.1, so take every chain's length
+  and polarity from the package's chain map.
+* ``make handoff`` builds the package from the routed layout of 2.0, and
+  ``make signoff`` builds it and reads it back, as for releases 1.0 and 1.1.
+
+The package check holds the package's flat timing to the sign-off command's
+within 1 ps at every mode and corner, as for the earlier releases. On the
+layout of release 2.0 (run r09, read against sign-off run k06) it read:
+
+=====  ======  ===================================  ===================================
+Mode   Corner  Setup, 2.0 flat / sign-off (ps)      Hold, 2.0 flat / sign-off (ps)
+=====  ======  ===================================  ===================================
+func   SS      44.289 / 44.289                      29.274 / 29.274
+func   TT      198.296 / 198.296                    17.667 / 17.667
+func   FF      275.895 / 275.895                    11.147 / 11.147
+shift  SS      300.201 / 299.607                    29.274 / 29.274
+shift  TT      360.975 / 360.975                    17.667 / 17.667
+shift  FF      391.914 / 391.914                    11.147 / 11.147
+=====  ======  ===================================  ===================================
+
+The flat reading of shift setup at SS is 0.594 ps above sign-off's. Sign-off's
+worst shift path at SS runs from a command word into the read pointer's Gray
+register, and the flat reading's from that register to its synchronizer, 0.6
+ps later. The cause has not been traced, and the difference lies inside the
+check's 1 ps.
+
+The head of the repository holds the RTL of release 2.0 alone, so releases
+1.1 and 1.2 are rebuilt from their commit. ``make past-release
+PAST_RELEASE=1.2`` runs ``make signoff`` of commit 2598072 in a work tree
+under build/releases/1.2, which builds release 1.1, its sign-off and package,
+and then the change of release 1.2 with its own.
+
 Known limits
 ------------
 
@@ -909,7 +987,6 @@ Known limits
   not been compared by an LVS run of its own.
 * The sign-off command's DRC runs the kit's deck on a sample of the die (54 of
   266 windows in s14), and the GDS has no layout inside the register files.
-* No metal-only fix has been made through the spares yet, so the way a fix
-  uses them (section Spare cells) has not been tried on this layout. The
-  farthest logic cell lies 37.6 um from a spare of one kind, 2.4 um inside
-  the plan's bound.
+* Release 1.2 made one metal-only fix through the spares of release 1.1. No
+  fix has been made on the layout of release 2.0, whose farthest logic cell
+  lies 31.8 um from a spare of one kind, 8.2 um inside the plan's bound.

@@ -8,9 +8,10 @@ testbench needs, including the outcome, or the freedom left, wherever two
 requests meet on one line or one resource. The internal structure is in the
 design plan.
 
-This document describes release 1.2, which adds a read-modify-write command
-(RMW) and its enable, CTRL bit RMW_EN, to release 1.1. Each place where
-release 1.1 differs says so.
+This document describes release 2.0, whose base layers carry the
+read-modify-write command (RMW) and its enable, CTRL bit RMW_EN, which release
+1.2 added to release 1.1 in metal alone. Section Revisions gives what the
+earlier releases do differently.
 
 Clocks and resets
 -----------------
@@ -493,9 +494,9 @@ Registers
      - ID
      - RO
      - hclk
-     - 0x46555002
-     - Block identifier. Bits 7:0 are the revision, 0x02 in release 1.2.
-       Release 1.1 reads 0x46555001.
+     - 0x46555003
+     - Block identifier. Bits 7:0 are the revision, 0x03 in release 2.0
+       (section Revisions).
    * - 0x004
      - CTRL
      - RW
@@ -503,8 +504,7 @@ Registers
      - 0x00000001
      - Bit 0 BC8_EN: send half-line writes as WRC_LO or WRC_HI. Bit 1
        RMW_EN: send line writes that would go out as WRM as RMW. Other bits
-       read 0. In release 1.1 bit 1 reads 0, and a write to it has no
-       effect.
+       read 0. RMW_EN exists from revision 0x02 on.
    * - 0x008
      - SNAP
      - RW
@@ -584,8 +584,7 @@ Registers
      - RO
      - mclk
      - 0
-     - WRM and RMW commands sent. Release 1.1 counts WRM alone, since it
-       sends no RMW.
+     - WRM and RMW commands sent
    * - 0x03C
      - CMD_CMP
      - RO
@@ -620,6 +619,48 @@ that would otherwise go out as WRM) therefore goes out as RMW, like every
 later one. Only ahb_hresetn clears RMW_EN. It takes the register bit to 0 at
 one hclk edge while it is low, and the memory side follows within 8 mclk
 cycles of that edge.
+
+Revisions
+~~~~~~~~~
+
+ID bits 31:8 read 0x465550 in every release, and bits 7:0 give the revision.
+From release 2.0 on, each revision bit is driven by a tie cell of its own, so
+that a later fix made in metal alone can change the revision by moving one
+connection per bit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release
+     - ID
+     - CTRL bit 1
+     - Codes sent
+     - CMD_WRM counts
+   * - 1.0 and 1.1
+     - 0x46555001
+     - Reads 0, and a write to it has no effect
+     - 1 to 6
+     - WRM
+   * - 1.2
+     - 0x46555002
+     - RMW_EN
+     - 1 to 7
+     - WRM and RMW
+   * - 2.0
+     - 0x46555003
+     - RMW_EN
+     - 1 to 7
+     - WRM and RMW
+
+Releases 1.2 and 2.0 behave alike at every port and register but ID. Release
+1.2 builds RMW_EN and the RMW code from spare cells on the layout of release
+1.1, and release 2.0 builds them into its base layers.
+
+RMW_EN exists from revision 0x02 on, and every later revision keeps it.
+Software must therefore test for a revision of at least 0x02 before it relies
+on RMW_EN, never for 0x02 exactly. A test for 0x02 alone leaves RMW_EN at 0 on
+release 2.0, and on a channel without a data mask every partial line then goes
+out as WRM.
 
 Resets
 ------

@@ -1394,6 +1394,78 @@ NOR2, AOI21 and OAI21, since spare_01 was the only cluster within the bound
 there. A second fix in that corner will need longer wires, and the check
 reports these distances for its plan.
 
+Release 2.0
+-----------
+
+Release 2.0 is a new set of base layers. It builds the change of release 1.2
+into the RTL, with the same behaviour at the ports and registers, and keeps
+the outline, pins, pin order and supply grid of release 1.0, so the chip takes
+it in place of 1.2. It is the base of every later grade and derivative, and it
+adds three things for them. A faster grade is not part of it and will be
+planned as a job of its own (review finding R39).
+
+Revision tie cells
+~~~~~~~~~~~~~~~~~~
+
+In release 1.2 synthesis folded the revision byte into the AHB read
+multiplexer, so a revision change in metal would cost spare gates in the read
+path (R36). In 2.0 each of ID bits 7:0 has one TIEHI and one TIELO cell of its
+own (fup_revision, instance u_regs.u_revision), and the bit's net is joined to
+one of them. Synthesis keeps all 16 cells and does not fold the constant, and
+they are dont_touch in every repair, like the spares. The two cells of a bit
+stand side by side near the register block's read multiplexer, so a metal fix
+changes a revision bit by moving one connection, with no spare.
+
+Extra spare clusters
+~~~~~~~~~~~~~~~~~~~~
+
+The fix of 1.2 took 10 of the 14 cells of spare_01, the only cluster within
+the bound at the west edge, so the register block had spares for one fix only
+(R40). Fixes are likeliest in the register block and in the burst builder's
+classification, where the change of 1.2 went, and the lattices of 1.1 would
+build the same gap again. 2.0 keeps the cluster mix and the 40 um bound of
+release 1.1 and adds clusters over the register block and over the
+classification, with utilization still held at 52% within a point. The
+spare check measures the bound as before, and again with the nearest cluster
+at each of those sites counted as used, which gives the coverage left for a
+second fix there.
+
+Each site is the median place of its flip-flops after global placement: the
+register block's hclk registers (its lclk and mclk counter copies and its
+synchronizers aside) and the classification's kind registers. Two clusters go
+half a pitch apart across each site. The density filter of 1.1 then dropped a
+lattice point near the north-east corner, whose cells were 53 um from every
+cluster on the first layout of 2.0 (run r08). The stage now adds a fill
+cluster at the nearest legal spot to the cell farthest from every cluster
+centre until every placed cell lies within 32 um of one, which leaves room
+under the 40 um bound for the kinds' places inside a cluster and for buffers
+that repairs add later. Four fill clusters were added, and the layout has 51
+clusters (run r09).
+
+The revision tie cells go in one row of eight pairs at the nearest legal spot
+to the loads of the bits' nets, which the spare stage places and fixes with
+the clusters.
+
+Grade table
+~~~~~~~~~~~
+
+The clock figures stand in one grade table (constraints/grade.tsv, read by
+constraints/grade.tcl), with one row for the mission's grade: each clock's
+period and uncertainty and the port budgets. The constraints, the flow and the
+project's checks take them from it, and the reader fails on a bad table
+(``make check-grade-bad``). The bounds that follow from a period are derived,
+never typed (R38). The general crossing bound and the reset bound are one lclk
+period, which keeps both releases of a reset synchronizer inside one lclk
+period, and each Gray pointer's bound is half the shorter period of its two
+clocks. max_delay_ns stays in the locked limits, at 0.941 for this grade.
+
+The testbench takes the periods of mclk and hclk and the expected ID from
+plusargs (+mclk_ns, +hclk_ns and +id, with lclk's period from +period_ns as
+before), and the bench's design description passes the mission's grade and
+the ID of 2.0 to every run (R42). The rmw run checks for a revision of at
+least 2, and the unit testbenches take the ID from the same description
+(R37).
+
 Verification
 ------------
 

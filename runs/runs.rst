@@ -380,3 +380,33 @@ run that decided something.
      - 0 (drc and routing pass)
      - 58,162
      - 9,118
+   * - r08
+     - release 2.0 work tree: 1.2's function and the revision tie cells in the RTL, constraints from the grade table, two spare clusters at each fix site
+     - routed and ECO; sign-off command without --release (k05), stopped in its timing audit after every other group had passed; spare check failed (a cell 53.2 um from every spare)
+     - +14.5 (flow's timer, SS)
+     - 0
+     - +13.5
+     - 0
+     - 0
+     - 58,532
+     - 9,122
+   * - r09
+     - r08 with fill clusters in the spare stage (51 clusters, 714 spares); offset targets derived again from its placement
+     - routed, ECO, GDS; own checks, pointer spread, package and its check, equivalence, floorplan check and early checks passed; sign-off command's whole run k06 passed and recorded runs/signoff.csv
+     - +44.3 (setup, worst of all modes and corners)
+     - 0
+     - +11.1
+     - 3 gcell edges by 3 tracks after repair, all with free tracks
+     - 0 (drc and routing pass)
+     - 58,662
+     - 9,131
+   * - k07
+     - release 2.0 RTL, sign-off command's mutant check with --seed 7
+     - mutants only; 25 of 30 over all modules (bar 26) and 18 of 20 in control logic; the one mutant in RMW_EN's read path caught
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - not counted
+     - not counted

@@ -9,97 +9,156 @@ read-return bus passes through on mclk, and AHB-Lite on hclk (250 MHz) carries
 configuration and counters. The block is one flat level, `fup`, in ASAP7, with
 17 register-file macros and about 50,000 standard cells.
 
-![Routed layout, run r06](doc/images/fup_routed.png)
+![Routed layout, run r09](doc/images/fup_routed.png)
 
-*Routed layout of run r06: the flit store is the row of eight macros under
-the north edge, the line and enable staging the row of nine above the south
-edge, and the read-return pass-through takes the east part of both edges.
-The data lanes of the link layer and the memory controller sit over and under
-the macros that hold them. The flow draws the picture from the routed DEF,
-and `make pictures` copies it here.*
+*Routed layout of run r09, release 2.0: the flit store is the row of eight
+macros under the north edge, the line and enable staging the row of nine above
+the south edge, and the read-return pass-through takes the east part of both
+edges. The data lanes of the link layer and the memory controller sit over and
+under the macros that hold them. The flow draws the picture from the routed
+DEF, and `make pictures` copies it here.*
 
 ## Targets
 
-The figures below come from run s16, in which `make signoff` rebuilt commit
-2598072, release 1.2, from a clean checkout: release 1.1 through GDS and its
-hand-off package, and the release 1.2 change on that layout, with its own
-sign-off configuration and package. The sign-off command gave SIGNOFF PASS at
-its release bars for both, timing both modes at SS, TT and FF, every own check
-and its bad inputs passed on both layouts, and the target passed. Every figure
-equals that of run s15, which rebuilt the same layouts from commit d1a540e.
-The measured column gives 1.2, with 1.1's figure beside it where the change
-moved it. Figures marked as estimates rest on the register files' typical-only
-Liberty. The [runs table](runs/runs.rst) lists every run.
+The figures below are those of release 2.0, from its layout r09 and the
+sign-off command's whole run k06 on it, which gave SIGNOFF PASS with the
+figures that `runs/signoff.csv` now records. The release run rebuilds the
+same layout from a clean checkout (see Releases). Timing covers both modes at
+SS, TT and FF. Where a figure moved from release 1.2 (run s16), 1.2's follows
+it in parentheses. Figures marked as estimates rest on the register files'
+typical-only Liberty. The [runs table](runs/runs.rst) lists every run.
 
 | Target | Specification | Measured | Run | Status |
 |---|---|---|---|---|
-| Standard cells | about 50,000 | 58,162 routed with 644 spares (PENDING_LINES 40), taps aside, none added by the change; 45,910 synthesized from the patched RTL (1.1: 46,187) | s16 | met |
-| Macros | 17 | 17 | s16 | met |
-| Die area (goal) | at most 25,000 um2 | 24,993 um2 (187.0 x 133.65 um, fixed) | s16 | met |
-| Floorplan utilization, cells and macros over the core, spares counted | 52%, within a point | 52.34% (57.02% after routing, not a target), unchanged by the change | s16 | met |
-| Aspect ratio, east-west to north-south | 1.4 | 1.399 | s16 | met |
-| Pins | every pin where the pin plan puts it | 2,372 pins, none moved (floorplan check, and the change's frozen pins and pin order); abstract equal to release 1.0's | r06, s16 | met |
-| Metal-only change of 1.2: cells added, removed, resized, moved | none | 0, 0, 0, 0 (frozen: base layers, pins, pin order, outline and V5 to M9 unchanged; 39 nets rerouted on M2 to M5) | s16 | met |
-| Setup slack at placement, SS, ideal clocks | lclk at least -47 ps, mclk -62 ps, hclk -200 ps | -23.6 / +303.8 / +864.1 ps (1.1's placement, which the change keeps) | s16 | met |
-| Setup and hold at SS, TT and FF, func and shift, extracted, 5% OCV | 0 ps or better | setup +25.6 ps, hold +9.1 ps | s16 | met |
-| Router violations, DRC, LVS | none | 0, pass, pass | s16 | met |
-| Clock insertion delay, latest register | at most 350 ps | 217 / 189 / 95.5 ps at SS (lclk / mclk / hclk; 1.1: 95.4) | s16 | met |
-| Clock skew, offset groups aside, at SS, TT and FF | at most 80 ps | at most 22.9 / 10.7 / 2.7 ps (1.1: 2.6) | s16 | met |
-| Scheduled offsets on the routed tree at SS, TT and FF | within 15 ps of each target (21 / 20 / 0 / 20 ps), at least 5 ps inside | worst miss 6.2 ps, least margin 8.8 ps (no group moved by more than 0.1 ps) | s16 | met |
-| Gray pointer spread at the first synchronizer stage | under the 470 ps bound | at most 66.4 ps at SS (1.1: 65.9; the change's database is read from DEF, which adds 0.5 to 0.8 ps to every pointer) | s16 | met |
-| Hold-buffer area | under 10% of cell area | 4.37% (spares are not hold buffers) | s16 | met |
-| SLVT share of cells | at most 25% | 1.49% | s16 | met |
-| Spare cells (plan) | about 1% of routed cells, every kind within 40 um of every logic cell | 644 (1.1%) in 46 clusters, at most 37.6 um; 17 used by the change, which leave the unused at most 45.9 um from a cell at the west edge (1.1: 37.6) | s16 | met, with the unused coverage reported |
-| Static IR drop per rail (estimate) | at most 3% | 2.22% on VDD and VSS, fed at every M7 strap crossing with M8 | s16 | met |
-| Scan shift through all 16 chains | every bit out as shifted in | 12,705 flip-flops, pass; the change's flip-flops are on no chain | s16 | met |
-| No control output unknown after reset, four states | none | none, on the patched RTL | s16 | met |
-| lclk beats per cycle, sustained writes | 1000 per mille | 1000 | s16 (workload run) | met |
-| mclk lines per cycle while lines are queued | 1000 per mille | 1000 | s16 (workload run) | met |
-| First line after the last beat, at the command FIFO write | at most 8 lclk cycles | 4 (workload and dense runs, and the probe) | s16 | met |
-| Mutants caught | 26 of 30, 14 of 20 in control logic | 27 of 30, 18 of 20 (1.1 the same in s15 and s16; 28 of 30 in s14) | s16 | met |
-| Hand-off package read back | pins, constraints, views, offsets and manifest agree | 1.2's package: 26 files in its manifest, 7 of 7 parts pass, flat timing equal to sign-off's at 12 figures, LEF equal to 1.0's, five damaged inputs caught; 1.1's likewise | s16 | met |
-| Power in the workload, TT (estimate) | no limit | 144.2 mW, of which macros 119.9 mW | s16 | reported |
+| Standard cells | about 50,000 | 58,662 routed with 714 spares (PENDING_LINES 40), taps aside (58,162); 46,327 synthesized (45,910 from 1.2's patched RTL) | r09, k06 | met |
+| Macros | 17 | 17 | k06 | met |
+| Die area (goal) | at most 25,000 um2 | 24,993 um2 (187.0 x 133.65 um, 1.0's outline) | k06 | met |
+| Floorplan utilization, cells and macros over the core, spares counted | 52%, within a point | 52.48% (52.34%), 57.08% after routing, not a target | r09 | met |
+| Aspect ratio, east-west to north-south | 1.4 | 1.399 | r09 | met |
+| Pins | every pin where the pin plan puts it | 2,372 pins, none moved (floorplan check); abstract equal to release 1.0's (package check) | r09 | met |
+| Revision byte | bits 7:0 from tie cells of their own | 8 TIEHI/TIELO pairs, each bit's net on exactly one cell, the cells of a pair 0.16 um apart, revision 0x03 (spare check) | r09 | met |
+| Setup slack at placement, SS, ideal clocks | lclk at least -47 ps, mclk -62 ps, hclk -200 ps | -21.0 / +269.2 / +1065.0 ps (-23.6 / +303.8 / +864.1) | r09 | met |
+| Setup and hold at SS, TT and FF, func and shift, extracted, 5% OCV | 0 ps or better | setup +44.3 ps (+25.6), hold +11.1 ps (+9.1) | k06 | met |
+| Router violations, DRC, LVS | none | 0, pass, pass | k06 | met |
+| Clock insertion delay, latest register | at most 350 ps | 224.2 / 196.8 / 87.2 ps at SS (217 / 189 / 95.5) | r09 | met |
+| Clock skew, offset groups aside, at SS, TT and FF | at most 80 ps | at most 19.8 / 13.0 / 4.4 ps (22.9 / 10.7 / 2.7) | r09 | met |
+| Scheduled offsets on the routed tree at SS, TT and FF | within 15 ps of each target (21 / 20 / 0 / 20 ps), at least 5 ps inside | worst miss 8.2 ps, least margin 6.8 ps (6.2 and 8.8), targets derived again from r09's placement | r09 | met |
+| Gray pointer spread at the first synchronizer stage | under each pointer's bound, half the shorter period of its pair (470.5 ps) | at most 63.4 ps at SS (66.4) | r09 | met |
+| Hold-buffer area | under 10% of cell area | 5.14% (4.37%; spares are not hold buffers) | r09 | met |
+| SLVT share of cells | at most 25% | 3.52% (1.49%) | r09 | met |
+| Spare cells (plan) | about 1% of routed cells, every kind within 40 um of every logic cell, and with a fix at the register block or the classification | 714 (1.2%) in 51 clusters, at most 31.8 um (37.6 before 1.2's fix); 36.5 um with the nearest cluster at either fix site counted as used | r09 | met |
+| Static IR drop per rail (estimate) | at most 3% | 2.22% on VDD and VSS, fed at every M7 strap crossing with M8 | k06 | met |
+| Scan shift through all 16 chains | every bit out as shifted in | 12,707 flip-flops (12,705), pass | r09 | met |
+| No control output unknown after reset, four states | none | none | r09 | met |
+| lclk beats per cycle, sustained writes | 1000 per mille | 1000 | k06 (workload run) | met |
+| mclk lines per cycle while lines are queued | 1000 per mille | 1000 | k06 (workload run) | met |
+| First line after the last beat, at the command FIFO write | at most 8 lclk cycles | 4 (workload and dense runs, and the probe) | k06 | met |
+| Mutants caught, default draw | 26 of 30, 14 of 20 in control logic | 27 of 30, 18 of 20 | k06 | met |
+| Coverage of the RTL | 90% of lines and branches | 99.3% of lines, 98.8% of branches | k06 | met |
+| Hand-off package read back | pins, constraints, views, offsets and manifest agree | 26 files in its manifest, 7 of 7 parts pass, flat timing equal to sign-off's within 1 ps at 12 figures (0.6 ps on shift setup at SS, the rest equal), LEF equal to 1.0's | r09, k06 | met |
+| Power in the workload, TT (estimate) | no limit | 144.4 mW (144.2), of which macros 119.9 mW | k06 | reported |
 
 Scan is stitched into 16 chains (11 on lclk, 4 on mclk, 1 on hclk), and the
 placed netlist is proved equal to the RTL with scan_en held at 0. The pin row
-comes from the floorplan check of layout r06, which s13 and s14 rebuilt byte
-for byte.
+comes from the floorplan check of layout r09, which keeps every pin of 1.0.
 
 ## Status
 
-Release 1.1 is **signed off** (s14, and again in s15 and s16, where the
-sign-off command gave SIGNOFF PASS with 29 checks at its release bars on the
-same layout, with every own check and the package check passing).
+Release 2.0 is the head. Its layout r09 passed the sign-off command's whole
+run (k06, SIGNOFF PASS with 28 checks, the record being written in that run)
+and every own check with its bad inputs, and its package was built and read
+back. The release run, `make signoff` from a clean checkout at the release
+bars, is recorded under Releases. No item stands in `signoff/pending`.
 
-Release 1.2 is **signed off** (s16, commit 2598072). The sign-off command gave
-SIGNOFF PASS at its release bars for its configuration, `signoff/fup_rmw.toml`
-(31 checks, frozen, equiv and the change's planted faults among them), and
-every own check passed on the changed layout with its bad inputs, with the
-unit testbenches of the patched tree, the clock leaves' hold, the pointer
-spread and the package check with its damaged inputs. No item stands in
-`signoff/pending`. The floorplan check, the spare check's bad inputs, the
-equivalence proof of the placed netlist, the formal proofs and the patched
-design's testbench run in CI (`.ci/run`). The sign-off record,
-`runs/signoff.csv`, holds the figures of run k04, which recorded both
-configurations on the layouts that s15 and s16 rebuilt, and the record check
-of both passed in s15 and s16.
+Releases 1.1 and 1.2 are **signed off** (s16, commit 2598072), and `make
+past-release PAST_RELEASE=1.2` rebuilds both from that commit (run s17).
 
-The RTL is frozen at commit 6a44e11: from then on an RTL change needs a
+The RTL was frozen at commit 6a44e11: from then on an RTL change needs a
 reason from a report, a review or a failing test, named in its commit. Two
-such changes followed (review findings R19 and R25). Release 1.1 changed no
-RTL, and release 1.2 changes it only as `eco/rmw.patch`, which make applies to
-a copy of the committed tree, so that the committed RTL and scripts still
-rebuild release 1.1's database. The testbench passes on both, with coverage at
-99.3% of lines and 98.8% of branches.
+such changes followed in 1.0 (review findings R19 and R25). Release 2.0
+changes it by the function of release 1.2 (R32, R34) and the revision tie
+cells (R36, R37). The testbench passes on it, with coverage at 99.3% of lines
+and 98.8% of branches.
 
 ## Releases
 
 Each release is named by its commit, and rebuilt from a clean clone of that
 commit with `git checkout COMMIT` and `make signoff`, which runs every stage
 from the committed files and signs the result off. A tag, where one is made,
-is only a convenience and is not part of the repository as delivered.
+is only a convenience and is not part of the repository as delivered. The
+head holds the newest release alone: `make past-release PAST_RELEASE=1.2`
+rebuilds releases 1.1 and 1.2 from commit 2598072 in a work tree under
+`build/releases/1.2`, with that commit's `make signoff`.
+
+### 2.0
+
+Release 2.0 is a new set of base layers at the mission's grade (lclk 941 ps,
+mclk 1250 ps, hclk 4 ns, shift 10 ns), in 1.0's outline with 1.0's pins, pin
+order and supply grid, so that the chip takes it in place of 1.2. Its release
+run is recorded when it is made.
+
+Changed from 1.2:
+
+- The read-modify-write command is in the RTL, with the behaviour of 1.2 at
+  every port and register but ID: CTRL.RMW_EN, code 7, CMD_WRM counting WRM
+  and RMW, and RMW_EN's memory-side copy not cleared by a request-path reset
+  (R32). The patch of 1.2 is gone from the head.
+- ID reads 0x46555003. Each revision bit has a TIEHI and a TIELO of its own,
+  side by side, kept by synthesis and every repair, so that a metal fix
+  re-ties a bit with no spare (R36). RMW_EN exists from revision 0x02 on, and
+  software tests for a revision of at least 2 (R37, interface specification,
+  section Revisions).
+- One grade table (`constraints/grade.tsv`) gives each clock's period,
+  uncertainty and port budgets to the constraints, the flow and the project's
+  checks, and the crossing, reset and Gray pointer bounds are derived from it
+  (R38). The Gray bound is now exactly half of lclk, 470.5 ps.
+- The testbench takes mclk's and hclk's periods and the expected ID from
+  plusargs, which the bench's design description passes (R42). The rmw run
+  checks a revision of at least 2, and fails on 0x01 (`make
+  bench-revision-bad`).
+- Spares keep 1.1's mix and bound, with two clusters at the register block
+  and two at the classification (R40) and four fill clusters where the
+  density filter had left the north-east corner 53.2 um from every spare
+  (r08). The spare check reports the coverage with the nearest cluster at each
+  fix site counted as used, and checks the revision pairs.
+- The offset targets were derived again from r09's placement and stay at 21,
+  20, 0 and 20 ps. The RMW_EN crossing's written reason states the real
+  argument (R41).
+- Setup at SS rose to +44.3 ps and hold at FF to +11.1 ps. The hold buffers
+  (5.14%) and SLVT cells (3.52%) grew, and the least offset margin fell to
+  6.8 ps.
+
+Open items and weaknesses, added in 2.0:
+
+- The flat reading of the package times shift setup at SS 0.594 ps above
+  sign-off (300.201 against 299.607 ps). The package check allows 1 ps, and
+  releases 1.1 and 1.2 agreed exactly. The cause has not been traced.
+- The least offset margin is 6.8 ps (flit store at FF), against 8.8 ps in 1.1
+  and 1.2, so a metal fix has less room before a group leaves its window.
+- The fix sites are placed from the flip-flops of the register block and the
+  classification. A fix elsewhere has only the lattice, with coverage of
+  31.8 um.
+- Utilization at the floorplan is 52.48%, 0.02 points under the check's upper
+  edge, so more spare clusters would need cells or area to be found first.
+- The five survivors of the default mutant draw are those of 1.1 (design
+  plan, section Verification). The draw holds no mutant in the logic that 2.0
+  adds: its one on the CMD_WRM counter is on the increment, which 1.1 had.
+- A second draw of mutants (seed 7, run k07) caught 25 of 30 over all
+  modules, under the bar of 26 that the default draw meets, and 18 of 20 in
+  control logic. Its seven survivors lie in logic that 1.1 already had (the
+  extractor's stall counter, the staging writer's carry select, a snapshot
+  synchronizer, the hazard tracker's line-ready and release paths, the flit
+  counter, a pending count) and have no better test yet. Its one mutant in
+  the new logic, RMW_EN's read path, was caught.
+- Carried from 1.2 and earlier, below: macro timing, power and IR are
+  estimates, capture at speed is not timed, the lane order is not agreed, no
+  LVS deck, DRC on sample windows, no antenna rules in the kit's LEF.
 
 ### 1.2
+
+The files and targets that this section names (`eco/`,
+`signoff/fup_rmw.toml`, the `rmw-` targets) are those of commit 2598072, and
+`make past-release PAST_RELEASE=1.2` rebuilds the release from it.
 
 Release 1.2 is commit 2598072933561e6b1498df029cfee7bbae3a23c9, signed off
 by run s16 (record `runs/s16-make-signoff.rst`): `make signoff` from a clean
@@ -286,47 +345,45 @@ The test command is
 
     make ci
 
-which `.ci/run` calls on a clean clone. It runs the sign-off command's lock,
-design, bench, coverage and mutant checks, the unit testbenches, the latency
-probe, the formal proofs, the flow through detailed placement, an
-equivalence proof of the placed netlist against the RTL, the floorplan and
-scan check (and its bad inputs, a pin moved off its edge and one moved along
-it), the spare check on the placed design (and its bad inputs, a spare
-removed and a spare output connected), and the sign-off command's early
-checks on the placed DEF, and for release 1.2 the patched tree's design and
-testbench through the sign-off command and its unit testbenches. It takes
-about 20 minutes.
+which `.ci/run` calls on a clean clone. It runs the grade table's checks (the
+table read and held against the bench's design description, and the reader
+on its bad tables), the sign-off command's lock, design, bench, coverage and
+mutant checks, the unit testbenches, the latency probe, the RMW run on a
+revision below 2, which must fail, the formal proofs, the flow through
+detailed placement, an equivalence proof of the placed netlist against the
+RTL, the floorplan and scan check (and its bad inputs, a pin moved off its
+edge and one moved along it), the spare check on the placed design (and its
+bad inputs, among them a revision bit joined to both of its tie cells), and
+the sign-off command's early checks on the placed DEF. It takes about 20
+minutes.
 
 Other targets:
 
 | Target | What it does |
 |---|---|
+| `make check-grade`, `make check-grade-bad` | reads the grade table (`constraints/grade.tsv`) and holds the bench's design description to it, and shows the reader failing on a table with two rows, a missing column, a value that is not a number, a budget over its period, and a design description whose mclk differs from the table |
 | `make bench` | all testbench runs in Verilator |
 | `make bench-four-state` | the same runs in the four-state simulator |
 | `make bench-probe` | the dense and workload runs with a probe on the command FIFO's write enable, which must agree with the first-line figure, and a bad-input run that must fail |
+| `make bench-revision-bad` | the RMW run with an expected ID of revision 0x01, which must fail on the revision |
 | `make unit` | the unit testbenches of `tests/unit` in Verilator |
 | `make model` | both protocol models (Rumur, outside CI, about 4 minutes) |
 | `make formal` | the carry mask and command entry proofs (SymbiYosys, about 80 seconds), and their bad-input runs, which must fail |
 | `make place` | synthesis through detailed placement |
 | `make pin-plan` | writes the pin plan (`flow/pin_plan.tsv`) anew from the pins script, after a deliberate change of pins or macros |
+| `make offset-basis` | the placed timing with ideal clocks behind each offset target: hold at FF on the macros' write inputs, the read address and row read of the staging macros, and setup out of and into the request registers |
 | `make route` | through detailed routing |
 | `make layout` | through the merged GDS |
 | `make handoff` | the hand-off package in `build/handoff/`: GDS, LEF, netlists, routed DEF and database, SPEF per corner, Liberty and standalone SDC per mode and corner, measured offset and clock tables, scan chain map, spare positions, manifest (about 6 minutes) |
 | `make check-handoff` | reads the package back: pins of LEF, netlist and Liberty, each SDC on the netlist with its corner's SPEF and its worst slacks against the sign-off report (within 1 ps), each Liberty view in a one-cell harness with the derate rule, the LEF against release 1.0's, offset and clock tables, manifest; `make check-handoff-bad` shows it failing on a missing pin, a moved pin, an SDC that names a missing port and a shifted sign-off report, and `make chain-map-bad` the chain map failing on a broken chain |
-| `make rmw-handoff` | the hand-off package of release 1.2 in `build/rmw/handoff/`, built as that of `make handoff` from the changed layout (`build/rmw/fup_rmw.def`, `.gds` and `.odb`), with its own extraction, views, clock tables and chain map, and a README and manifest that name the release and the change (about 6 minutes) |
-| `make check-rmw-handoff` | the package check on release 1.2's package, against the report of a sign-off run of `signoff/fup_rmw.toml` with slack, clocks, parasitics and corners (`RMW_SIGNOFF_REPORT`, by default `build/signoff-runs/rmw-full/report.json`); `make check-rmw-handoff-bad` shows it failing on the damaged inputs of `make check-handoff-bad` |
 | `make release-1.0-lef` | rebuilds release 1.0 from its commit in a work tree of its own and writes its abstract, `releases/1.0/fup.lef`, which the package check compares with |
 | `make pointer-spread` | the spread of each Gray pointer's bits at its first synchronizer stage on the routed layout, at SS, TT and FF, against the pointer's maximum delay; `make pointer-spread-bad` shows it failing on a bound below the spread |
 | `make rr-band` | the routed length of the read-return nets by layer and a picture of the band |
 | `make checks` | the project's own target checks: utilization, hold-buffer area (with the buffers by endpoint class), SLVT share, spare cells (places, ties, open outputs, off chains and clocks, distance to each kind), clock insertion, skew and offsets at every corner with a 5 ps margin, scan shift through every chain, four-state reset check |
 | `make checks-bad` | each own check on its bad input, which it must fail |
 | `make pictures` | the layout pictures of the documents, from the routed and placed DEF |
-| `make signoff` | the unit testbenches and the latency probe, then release 1.1 from a clean checkout through the whole sign-off at its release bars (`--release`), the worst paths of each mode, the project's own target checks, the pointer spread, the rr\_ band, and the hand-off package with its check; then release 1.2: the patched tree's unit testbenches, the change, its whole sign-off at the release bars with `signoff/fup_rmw.toml`, the own checks on the changed layout and their bad inputs, the clock leaves' hold, the pointer spread, and its package with its check; about two hours |
-| `make rmw-tree`, `make rmw-synth` | the patched copy of the committed tree in `build/rmw/tree` (`eco/rmw.patch`), and its synthesis, which the sign-off of 1.2 proves the layout equal to |
-| `make rmw-layout` | the release 1.2 change on the routed database of 1.1: spare connections, routing of the changed nets with all other wiring held, check, netlist, database and GDS in `build/rmw` (about 30 seconds after 1.1's layout, and a minute of GDS merge) |
-| `make rmw-checks`, `make rmw-checks-bad` | every check of `make checks` on the changed layout and the patched RTL, with the spare check reading the connection table, and their bad inputs, among them a used spare left on its tie |
-| `make rmw-leaf-hold`, `make rmw-pointer-spread` | hold at FF in both modes on the clock leaves of the change's flip-flops, and the pointer spread on the changed layout, from its own extraction (`make rmw-extract`) |
-| `make rmw-picture` | the picture of the change's nets and spares |
+| `make signoff` | the unit testbenches, the latency probe, the RMW run on a revision below 2 and the grade table's checks, then the block from a clean checkout through the whole sign-off at its release bars (`--release`), the worst paths of each mode, the project's own target checks and their bad inputs, the pointer spread and its bad input, the rr\_ band, and the hand-off package with its check and its damaged inputs; about 80 minutes |
+| `make past-release PAST_RELEASE=1.2` | rebuilds a past release from its commit in a work tree of its own under `build/releases/`, with that commit's `make signoff` in a clean environment (releases 1.1 and 1.2 from commit 2598072, whose target rebuilds 1.1 and makes the change of 1.2 on it; about two hours), and keeps its log in `build/releases/RELEASE/signoff.log` |
 
 The layout runs keep their checkpoints in `build/`, which may be a link to a
 folder outside the checkout. A stage runs again when the content of any of its
