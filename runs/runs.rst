@@ -410,3 +410,23 @@ run that decided something.
      - not routed
      - not counted
      - not counted
+   * - s17
+     - make past-release PAST_RELEASE=1.2: make signoff of commit 2598072 in a work tree under build/releases/1.2
+     - whole sign-off of 1.1 and of 1.2 at the release bars, with every check of s16, passed in 166 minutes; both routed DEFs byte for byte those of s16
+     - +25.6 (setup, worst of all modes and corners, both releases)
+     - 0
+     - +9.1
+     - 0
+     - 0 (drc and routing pass)
+     - 58,162
+     - 9,118
+   * - s18
+     - make signoff of commit d117475 (release 2.0) from a clean clone with --release
+     - whole sign-off at the release bars, both modes, SS, TT and FF, the project's checks and their bad inputs, pointer spread, unit testbenches, probe, revision bad case, grade checks and the package check with five damaged inputs, passed; routed DEF byte for byte that of r09
+     - +44.3 (setup, worst of all modes and corners)
+     - 0
+     - +11.1
+     - 3 gcell edges by 3 tracks after repair, all with free tracks
+     - 0 (drc and routing pass)
+     - 58,662
+     - 9,131

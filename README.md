@@ -20,43 +20,45 @@ DEF, and `make pictures` copies it here.*
 
 ## Targets
 
-The figures below are those of release 2.0, from its layout r09 and the
-sign-off command's whole run k06 on it, which gave SIGNOFF PASS with the
-figures that `runs/signoff.csv` now records. The release run rebuilds the
-same layout from a clean checkout (see Releases). Timing covers both modes at
-SS, TT and FF. Where a figure moved from release 1.2 (run s16), 1.2's follows
-it in parentheses. Figures marked as estimates rest on the register files'
+The figures below come from run s18, in which `make signoff` rebuilt commit
+d117475, release 2.0, from a clean checkout: the layout byte for byte that of
+run r09 (routed DEF MD5 4bdd81f1...), the sign-off command's whole run at its
+release bars with SIGNOFF PASS, every own check and its bad inputs, and the
+package with its check. The sign-off figures equal those of run k06 on r09,
+which `runs/signoff.csv` records. Timing covers both modes at SS, TT and FF.
+Where a figure moved from release 1.2 (run s16), 1.2's follows it in
+parentheses. Figures marked as estimates rest on the register files'
 typical-only Liberty. The [runs table](runs/runs.rst) lists every run.
 
 | Target | Specification | Measured | Run | Status |
 |---|---|---|---|---|
-| Standard cells | about 50,000 | 58,662 routed with 714 spares (PENDING_LINES 40), taps aside (58,162); 46,327 synthesized (45,910 from 1.2's patched RTL) | r09, k06 | met |
-| Macros | 17 | 17 | k06 | met |
-| Die area (goal) | at most 25,000 um2 | 24,993 um2 (187.0 x 133.65 um, 1.0's outline) | k06 | met |
-| Floorplan utilization, cells and macros over the core, spares counted | 52%, within a point | 52.48% (52.34%), 57.08% after routing, not a target | r09 | met |
-| Aspect ratio, east-west to north-south | 1.4 | 1.399 | r09 | met |
-| Pins | every pin where the pin plan puts it | 2,372 pins, none moved (floorplan check); abstract equal to release 1.0's (package check) | r09 | met |
-| Revision byte | bits 7:0 from tie cells of their own | 8 TIEHI/TIELO pairs, each bit's net on exactly one cell, the cells of a pair 0.16 um apart, revision 0x03 (spare check) | r09 | met |
-| Setup slack at placement, SS, ideal clocks | lclk at least -47 ps, mclk -62 ps, hclk -200 ps | -21.0 / +269.2 / +1065.0 ps (-23.6 / +303.8 / +864.1) | r09 | met |
-| Setup and hold at SS, TT and FF, func and shift, extracted, 5% OCV | 0 ps or better | setup +44.3 ps (+25.6), hold +11.1 ps (+9.1) | k06 | met |
-| Router violations, DRC, LVS | none | 0, pass, pass | k06 | met |
-| Clock insertion delay, latest register | at most 350 ps | 224.2 / 196.8 / 87.2 ps at SS (217 / 189 / 95.5) | r09 | met |
-| Clock skew, offset groups aside, at SS, TT and FF | at most 80 ps | at most 19.8 / 13.0 / 4.4 ps (22.9 / 10.7 / 2.7) | r09 | met |
-| Scheduled offsets on the routed tree at SS, TT and FF | within 15 ps of each target (21 / 20 / 0 / 20 ps), at least 5 ps inside | worst miss 8.2 ps, least margin 6.8 ps (6.2 and 8.8), targets derived again from r09's placement | r09 | met |
-| Gray pointer spread at the first synchronizer stage | under each pointer's bound, half the shorter period of its pair (470.5 ps) | at most 63.4 ps at SS (66.4) | r09 | met |
-| Hold-buffer area | under 10% of cell area | 5.14% (4.37%; spares are not hold buffers) | r09 | met |
-| SLVT share of cells | at most 25% | 3.52% (1.49%) | r09 | met |
-| Spare cells (plan) | about 1% of routed cells, every kind within 40 um of every logic cell, and with a fix at the register block or the classification | 714 (1.2%) in 51 clusters, at most 31.8 um (37.6 before 1.2's fix); 36.5 um with the nearest cluster at either fix site counted as used | r09 | met |
-| Static IR drop per rail (estimate) | at most 3% | 2.22% on VDD and VSS, fed at every M7 strap crossing with M8 | k06 | met |
-| Scan shift through all 16 chains | every bit out as shifted in | 12,707 flip-flops (12,705), pass | r09 | met |
-| No control output unknown after reset, four states | none | none | r09 | met |
-| lclk beats per cycle, sustained writes | 1000 per mille | 1000 | k06 (workload run) | met |
-| mclk lines per cycle while lines are queued | 1000 per mille | 1000 | k06 (workload run) | met |
-| First line after the last beat, at the command FIFO write | at most 8 lclk cycles | 4 (workload and dense runs, and the probe) | k06 | met |
-| Mutants caught, default draw | 26 of 30, 14 of 20 in control logic | 27 of 30, 18 of 20 | k06 | met |
-| Coverage of the RTL | 90% of lines and branches | 99.3% of lines, 98.8% of branches | k06 | met |
-| Hand-off package read back | pins, constraints, views, offsets and manifest agree | 26 files in its manifest, 7 of 7 parts pass, flat timing equal to sign-off's within 1 ps at 12 figures (0.6 ps on shift setup at SS, the rest equal), LEF equal to 1.0's | r09, k06 | met |
-| Power in the workload, TT (estimate) | no limit | 144.4 mW (144.2), of which macros 119.9 mW | k06 | reported |
+| Standard cells | about 50,000 | 58,662 routed with 714 spares (PENDING_LINES 40), taps aside (58,162); 46,327 synthesized (45,910 from 1.2's patched RTL) | s18 | met |
+| Macros | 17 | 17 | s18 | met |
+| Die area (goal) | at most 25,000 um2 | 24,993 um2 (187.0 x 133.65 um, 1.0's outline) | s18 | met |
+| Floorplan utilization, cells and macros over the core, spares counted | 52%, within a point | 52.48% (52.34%), 57.08% after routing, not a target | s18 | met |
+| Aspect ratio, east-west to north-south | 1.4 | 1.399 | s18 | met |
+| Pins | every pin where the pin plan puts it | 2,372 pins, none moved (floorplan check); abstract equal to release 1.0's (package check) | s18 | met |
+| Revision byte | bits 7:0 from tie cells of their own | 8 TIEHI/TIELO pairs, each bit's net on exactly one cell, the cells of a pair 0.16 um apart, revision 0x03 (spare check) | s18 | met |
+| Setup slack at placement, SS, ideal clocks | lclk at least -47 ps, mclk -62 ps, hclk -200 ps | -21.0 / +269.2 / +1065.0 ps (-23.6 / +303.8 / +864.1) | s18 | met |
+| Setup and hold at SS, TT and FF, func and shift, extracted, 5% OCV | 0 ps or better | setup +44.3 ps (+25.6), hold +11.1 ps (+9.1) | s18 | met |
+| Router violations, DRC, LVS | none | 0, pass, pass | s18 | met |
+| Clock insertion delay, latest register | at most 350 ps | 224.2 / 196.8 / 87.2 ps at SS (217 / 189 / 95.5) | s18 | met |
+| Clock skew, offset groups aside, at SS, TT and FF | at most 80 ps | at most 19.8 / 13.0 / 4.4 ps (22.9 / 10.7 / 2.7) | s18 | met |
+| Scheduled offsets on the routed tree at SS, TT and FF | within 15 ps of each target (21 / 20 / 0 / 20 ps), at least 5 ps inside | worst miss 8.2 ps, least margin 6.8 ps (6.2 and 8.8), targets derived again from r09's placement | s18 | met |
+| Gray pointer spread at the first synchronizer stage | under each pointer's bound, half the shorter period of its pair (470.5 ps) | at most 63.4 ps at SS (66.4) | s18 | met |
+| Hold-buffer area | under 10% of cell area | 5.14% (4.37%; spares are not hold buffers) | s18 | met |
+| SLVT share of cells | at most 25% | 3.52% (1.49%) | s18 | met |
+| Spare cells (plan) | about 1% of routed cells, every kind within 40 um of every logic cell, and with a fix at the register block or the classification | 714 (1.2%) in 51 clusters, at most 31.8 um (37.6 before 1.2's fix); 36.5 um with the nearest cluster at either fix site counted as used | s18 | met |
+| Static IR drop per rail (estimate) | at most 3% | 2.22% on VDD and VSS, fed at every M7 strap crossing with M8 | s18 | met |
+| Scan shift through all 16 chains | every bit out as shifted in | 12,707 flip-flops (12,705), pass | s18 | met |
+| No control output unknown after reset, four states | none | none | s18 | met |
+| lclk beats per cycle, sustained writes | 1000 per mille | 1000 | s18 (workload run) | met |
+| mclk lines per cycle while lines are queued | 1000 per mille | 1000 | s18 (workload run) | met |
+| First line after the last beat, at the command FIFO write | at most 8 lclk cycles | 4 (workload and dense runs, and the probe) | s18 | met |
+| Mutants caught, default draw | 26 of 30, 14 of 20 in control logic | 27 of 30, 18 of 20 | s18 | met |
+| Coverage of the RTL | 90% of lines and branches | 99.3% of lines, 98.8% of branches | s18 | met |
+| Hand-off package read back | pins, constraints, views, offsets and manifest agree | 26 files in its manifest, 7 of 7 parts pass, flat timing equal to sign-off's within 1 ps at 12 figures (0.6 ps on shift setup at SS, the rest equal), LEF equal to 1.0's | s18 | met |
+| Power in the workload, TT (estimate) | no limit | 144.4 mW (144.2), of which macros 119.9 mW | s18 | reported |
 
 Scan is stitched into 16 chains (11 on lclk, 4 on mclk, 1 on hclk), and the
 placed netlist is proved equal to the RTL with scan_en held at 0. The pin row
@@ -64,11 +66,14 @@ comes from the floorplan check of layout r09, which keeps every pin of 1.0.
 
 ## Status
 
-Release 2.0 is the head. Its layout r09 passed the sign-off command's whole
-run (k06, SIGNOFF PASS with 28 checks, the record being written in that run)
-and every own check with its bad inputs, and its package was built and read
-back. The release run, `make signoff` from a clean checkout at the release
-bars, is recorded under Releases. No item stands in `signoff/pending`.
+Release 2.0 is **signed off** (s18, commit d117475). The sign-off command gave
+SIGNOFF PASS with 29 checks at its release bars, the record check among them
+against the figures of k06, and every own check passed with its bad inputs,
+with the unit testbenches, the latency probe, the RMW run on a revision below
+2, the grade table's checks, the pointer spread and the package check with its
+damaged inputs. No item stands in `signoff/pending`. The floorplan check, the
+spare check's bad inputs, the equivalence proof of the placed netlist, the
+formal proofs and the grade table's checks run in CI (`.ci/run`).
 
 Releases 1.1 and 1.2 are **signed off** (s16, commit 2598072), and `make
 past-release PAST_RELEASE=1.2` rebuilds both from that commit (run s17).
@@ -92,10 +97,15 @@ rebuilds releases 1.1 and 1.2 from commit 2598072 in a work tree under
 
 ### 2.0
 
-Release 2.0 is a new set of base layers at the mission's grade (lclk 941 ps,
-mclk 1250 ps, hclk 4 ns, shift 10 ns), in 1.0's outline with 1.0's pins, pin
-order and supply grid, so that the chip takes it in place of 1.2. Its release
-run is recorded when it is made.
+Release 2.0 is commit d117475ad1cde96f53524249efef89537093ff61, signed off by
+run s18 (record `runs/s18-make-signoff.rst`): `make signoff` from a clean
+checkout rebuilt layout r09 byte for byte (routed DEF MD5 4bdd81f1...), which
+the sign-off command passed at its release bars, with every own check and its
+bad inputs and the package read back, in 101 minutes. It is a new set of
+base layers at the mission's grade (lclk 941 ps, mclk 1250 ps, hclk 4 ns,
+shift 10 ns), in 1.0's outline with 1.0's pins, pin order and supply grid, so
+that the chip takes it in place of 1.2. The commit that records s18 changes
+documents only.
 
 Changed from 1.2:
 
@@ -354,8 +364,8 @@ detailed placement, an equivalence proof of the placed netlist against the
 RTL, the floorplan and scan check (and its bad inputs, a pin moved off its
 edge and one moved along it), the spare check on the placed design (and its
 bad inputs, among them a revision bit joined to both of its tie cells), and
-the sign-off command's early checks on the placed DEF. It takes about 20
-minutes.
+the sign-off command's early checks on the placed DEF. It took 34 minutes
+in the last local run, with two other runs on the machine.
 
 Other targets:
 
