@@ -1466,6 +1466,111 @@ the ID of 2.0 to every run (R42). The rmw run checks for a revision of at
 least 2, and the unit testbenches take the ID from the same description
 (R37).
 
+The testbench before a faster grade
+-----------------------------------
+
+The next grade changes the RTL and the layout under a testbench and reference
+model that are locked as they stand when that job starts. Before then the
+testbench is made as strong as it can be, in a step that changes no RTL and no
+layout, so that the lock does not freeze a weakness.
+
+A second draw of mutants on 2.0 (seed 7, run k07) left seven survivors, five
+of them in the core function: hazard-table entries 17, 33 and 36, pair 3 of
+the staging writer and the memory side's snapshot synchronizer. STALLS was
+never compared, so a stuck bit that shows at the first read still passed
+(R43). Each survivor of that draw, of two further draws (seeds 11 and 23) and
+of the default draw gets a test that catches it in one of the existing runs,
+or a written reason where no test within the bench's time can, such as a
+counter bit past 2^20 flits or a change that the command entry proof shows
+equivalent. Every counter check compares STALLS exactly, from the testbench's
+own count of link stall cycles. The bench keeps its 12 runs and stays under
+40 seconds.
+
+The testbench must not freeze an assumption about the RTL's latency either
+(R45). It infers the cycle in which a flit's first command was written into
+the command FIFO by counting mclk edges back from the first mc_cmd_valid of an
+idle crossing (pointer capture, second synchronizer stage, read stage, output
+load). The count comes from a plusarg (+crossing_edges=3) that the bench's
+design description passes to every run and that the interface specification
+states beside the bound at mc\_. The latency probe sees the write itself,
+confirms the inferred cycle for every measured flit, and fails on a wrong
+count. Any other figure of the bench that follows the RTL's pipeline depth
+rather than the specification is handled in the same way.
+
+The whole testbench also runs at the next grade's clocks (lclk 0.941 ns, mclk
+1.0 ns, hclk 4.0 ns) on 2.0's RTL, so that no assumption about the clock
+ratio is frozen, with every wait and the watchdog following the periods that
+the plusargs give. The bench's design description keeps the mission's grade.
+
+Release 2.1: the DDR5-8000 grade
+--------------------------------
+
+A DDR5-8000 channel runs its controller at 1.0 GHz. The link is unchanged, so
+lclk stays at 941 ps and only mclk rises, and one line out per mclk cycle
+becomes 64 GB/s. A stream of full-line writes brings 0.797 G lines/s, which
+the memory side then carries with 25% to spare.
+
+.. list-table:: Rows of the grade table
+   :header-rows: 1
+
+   * - Item
+     - ddr5_6400 (the mission's grade)
+     - ddr5_8000
+   * - lclk / mclk / hclk, func
+     - 941 / 1250 / 4000 ps
+     - 941 / 1000 / 4000 ps
+   * - Every clock, shift
+     - 10 ns
+     - 10 ns
+   * - Setup uncertainty lclk / mclk / hclk, hold
+     - 28 / 38 / 120 ps, 8 ps
+     - 28 / 38 / 120 ps, 8 ps
+   * - lk\_ in / out
+     - 380 / 420 ps
+     - 380 / 420 ps
+   * - mc\_ in / out
+     - 500 / 500 ps
+     - 400 / 400 ps
+   * - rr\_ in / out
+     - 625 / 625 ps
+     - 500 / 500 ps
+   * - ahb\_ in / out
+     - 2.0 ns
+     - 2.0 ns
+   * - Crossing and reset bound, Gray pointer bound
+     - 941 ps, 470.5 ps
+     - 941 ps, 470.5 ps
+   * - Staging and enable macro power
+     - 1.2 mW each
+     - 1.5 mW each
+   * - Throughput in / out
+     - 68 / 51.2 GB/s
+     - 68 / 64 GB/s
+
+One layout serves both grades. It is built and closed at the ddr5_8000 row,
+whose every setup budget is as tight as the mission's or tighter, and signed
+off twice: configuration fup at ddr5_6400 and configuration fup_8000 at
+ddr5_8000, whose bench runs the same 12 runs at +mclk_ns=1.0. Each
+configuration names its row of the grade table, the reader selects the row by
+name and refuses a missing or repeated one, and the grade check holds each
+design description to its own row (R46). Outline, pins, pin order, supply
+grid and abstract stay those of 1.0, spares follow the plan of 2.0, and the
+revision becomes 0x04.
+
+The memory side is the limit. At placement 2.0's mclk paths had +269 ps at
+1250 ps (SS, ideal clocks, with OCV), so about +19 ps at 1000 ps before the
+clock tree and routing. The paths at risk are the staging macros' row read
+into the classification and the command word (962 ps), mc_cmd_ready into the
+load enables of the 642 mc\_ output registers (562 ps), the output registers
+to the mc\_ pins, the 32-bit mclk counters and the read-return pass-through
+(R47). A long path is fixed in the RTL with a reason from placed timing. A
+registered stage between the crossing and the mc\_ outputs is allowed, since
+mc\_ is valid and ready and the first-line bound is measured at the
+crossing's write on lclk. Such a stage raises the bound at mc\_ by one mclk
+cycle, and the stated edge count and the probe follow it. The placement gate
+before routing is 5% of each period at SS with ideal clocks (lclk -47 ps,
+mclk -50 ps, hclk -200 ps).
+
 Verification
 ------------
 
