@@ -3,6 +3,7 @@
 
 import argparse
 import concurrent.futures
+import gzip
 import hashlib
 import json
 import math
@@ -402,10 +403,54 @@ class Session:
         return status, seconds, lines
 
 
-def start_sdc_sessions(args, package, pool):
+# Kit views with open clock gates
+# The kit's clock gates give their falling GCLK arc the condition below. With scan_en at 1 it is
+# always true, and the open timer then drops the unconditional arc beside it, which carries the
+# rising edge, so every register behind a gate launches and captures nothing in shift mode.
+# Sign-off reads the sequential views without this one condition, and so does the flat reading.
+GATE_CONDITION = 'when : "(ENA) + (!ENA * SE)";'
+
+
+def open_gate_views(libs, folder):
+    os.makedirs(folder, exist_ok=True)
+    views = []
+    for lib in libs:
+        if "_SEQ_" not in os.path.basename(lib):
+            views.append(lib)
+            continue
+        opener = gzip.open if lib.endswith(".gz") else open
+        with opener(lib, "rt", errors="replace") as source:
+            lines = source.readlines()
+
+        # Drop the condition from the combinational arcs alone
+        kept = []
+        group, arc_type, removed = "", "", 0
+        for line in lines:
+            text = line.strip()
+            header = re.match(r"(\w+)\s*\(.*\)\s*\{", text)
+            if header:
+                group, arc_type = header[1], ""
+            found = re.match(r"timing_type\s*:\s*(\w+)", text)
+            if found:
+                arc_type = found[1]
+            if text == GATE_CONDITION and group == "timing" and arc_type.startswith("combinational"):
+                removed += 1
+                continue
+            kept.append(line)
+        gates = sum("clock_gating_integrated_cell" in line for line in lines)
+        if gates == 0 or removed != gates:
+            raise ValueError(f"{os.path.basename(lib)} has {gates} clock-gate cells and {removed} "
+                             f"gate arcs under the condition, not one for each")
+        path = os.path.join(folder, os.path.basename(lib).removesuffix(".gz"))
+        with open(path, "w") as copy:
+            copy.writelines(kept)
+        views.append(path)
+    return views
+
+
+def start_sdc_sessions(args, package, pool, kit_libs):
     # Each mode's constraints are read with each corner's parasitics, one session each.
     environment = dict(os.environ, THREADS=str(args.threads))
-    kit_libs = {"ss": args.libs_ss, "tt": args.libs_tt, "ff": args.libs_ff}
     sessions = {}
     for mode in MODES:
         for corner in CORNERS:
@@ -416,7 +461,7 @@ def start_sdc_sessions(args, package, pool):
                 sessions[(mode, corner)] = missing
                 continue
             session_environment = dict(environment, HANDOFF_NETLIST=inputs[0], HANDOFF_SDC=inputs[1],
-                                       HANDOFF_SPEF=inputs[2], HANDOFF_LIBS=" ".join(kit_libs[corner].split()))
+                                       HANDOFF_SPEF=inputs[2], HANDOFF_LIBS=" ".join(kit_libs[corner]))
             sessions[(mode, corner)] = Session(pool, args.timer, os.path.join(HERE, "handoff_sdc.tcl"),
                                                session_environment,
                                                os.path.join(args.work, f"sdc_{mode}_{corner}.log"), args.timeout)
@@ -845,6 +890,17 @@ def main():
     say(f"grade {grade}: periods " + ", ".join(
         f"{mode} " + " ".join(f"{clock} {periods[mode][clock]}" for clock in CLOCKS) for mode in MODES) + " ps")
 
+    # Copy the kit's sequential views with open clock gates
+    try:
+        kit_libs = {corner: open_gate_views(getattr(args, f"libs_{corner}").split(), os.path.join(args.work, "liberty"))
+                    for corner in CORNERS}
+    except (OSError, ValueError) as problem:
+        say(f"FAIL the kit's sequential views can't be copied: {problem}")
+        say("FAIL")
+        sys.exit(1)
+    copies = sum(path.startswith(args.work) for libs in kit_libs.values() for path in libs)
+    say(f"{copies} sequential views of the kit copied without the clock-gate condition")
+
     # Run the timer beside the file checks
     # The constraint sessions take about a minute and start first. The harness sessions follow once
     # the views are read.
@@ -852,7 +908,7 @@ def main():
     slacks = {}
     with concurrent.futures.ThreadPoolExecutor(max_workers=args.sessions) as pool:
         try:
-            sdc_sessions = start_sdc_sessions(args, package, pool)
+            sdc_sessions = start_sdc_sessions(args, package, pool, kit_libs)
             passed, libraries = check_pins(package)
             results.append(passed)
             harness_sessions = start_harness_sessions(args, libraries, pool, periods)
