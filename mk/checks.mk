@@ -306,7 +306,8 @@ check-handoff:
 # LEF with lk_flit_valid moved 0.144 um, and the functional constraints at SS with a budget
 # on a port that does not exist. Two more cases read the package as it is against sign-off
 # reports: one whose func setup slack at SS is 2.6 ps higher, the gap that the package once had,
-# and one of another layout.
+# and one of another layout. The last reads the package with a sequential view of the kit whose
+# clock gates carry another condition, which the check must refuse to read as it is.
 HANDOFF_BAD = $(CHECKS_DIR)/handoff_bad
 HANDOFF_SOURCE = $(abspath $(HANDOFF_DIR))
 HANDOFF_DROP_PIN = HANDOFF_DIR=$(HANDOFF_BAD)/drop_pin HANDOFF_CHECK_WORK=$(HANDOFF_BAD)/drop_pin_work
@@ -316,6 +317,10 @@ HANDOFF_SIGNOFF_SHIFTED = HANDOFF_CHECK_WORK=$(HANDOFF_BAD)/signoff_shifted_work
   HANDOFF_SIGNOFF_REPORT=$(HANDOFF_BAD)/signoff_shifted/report.json
 HANDOFF_SIGNOFF_OTHER = HANDOFF_CHECK_WORK=$(HANDOFF_BAD)/signoff_other_work \
   HANDOFF_SIGNOFF_REPORT=$(HANDOFF_BAD)/signoff_other/report.json
+HANDOFF_SEQ_SS = $(firstword $(foreach lib,$(SS_LIB_FILES),$(if $(findstring _SEQ_,$(notdir $(lib))),$(lib))))
+HANDOFF_GATE_VIEW = $(HANDOFF_BAD)/gate_condition/$(notdir $(HANDOFF_SEQ_SS))
+HANDOFF_GATE_CONDITION_BAD = HANDOFF_CHECK_WORK=$(HANDOFF_BAD)/gate_condition_work \
+  CHECK_LIBS_SS="$(patsubst $(HANDOFF_SEQ_SS),$(HANDOFF_GATE_VIEW),$(CHECK_LIBS_SS))"
 
 check-handoff-bad:
 	@[ -d $(HANDOFF_SOURCE) ] || { echo "check-handoff-bad: there is no package in $(HANDOFF_SOURCE)"; exit 1; }
@@ -336,6 +341,11 @@ check-handoff-bad:
 	@rm -rf $(HANDOFF_BAD)/signoff_other && mkdir -p $(HANDOFF_BAD)/signoff_other
 	@python3 tests/cases/handoff_signoff_other_layout.py $(HANDOFF_SIGNOFF_REPORT) $(HANDOFF_BAD)/signoff_other/report.json \
 	  $(HANDOFF_SIGNOFF_DEF)
+	@rm -rf $(HANDOFF_BAD)/gate_condition && mkdir -p $(HANDOFF_BAD)/gate_condition
+	@sed -f tests/cases/handoff_gate_condition.sed $(HANDOFF_SEQ_SS) > $(HANDOFF_GATE_VIEW)
+	@if cmp -s $(HANDOFF_SEQ_SS) $(HANDOFF_GATE_VIEW); then \
+	  echo "check-handoff-bad: no clock-gate condition was found in $(HANDOFF_SEQ_SS), nothing was changed"; exit 1; \
+	fi
 	@if cmp -s $(HANDOFF_SOURCE)/fup.lef $(HANDOFF_BAD)/drop_pin/fup.lef; then \
 	  echo "check-handoff-bad: pin lk_flit_last was not found, nothing was removed"; exit 1; \
 	fi
@@ -347,6 +357,7 @@ check-handoff-bad:
 	$(call expect_failure,handoff,$(HANDOFF_UNDEFINED_PORT),^handoff: FAIL sdc func (ss|tt|ff): \[WARNING STA-0366\] port .lk_flit_pause. not found)
 	$(call expect_failure,handoff,$(HANDOFF_SIGNOFF_SHIFTED),^handoff: FAIL sdc func ss: setup slack .* more than 1 ps$$)
 	$(call expect_failure,handoff,$(HANDOFF_SIGNOFF_OTHER),^handoff: FAIL the sign-off report is of another layout)
+	$(call expect_failure,handoff,$(HANDOFF_GATE_CONDITION_BAD),^handoff: FAIL the kit.s sequential views can.t be copied: .* [0-9]+ clock-gate cells and 0 gate arcs)
 
 # Full sign-off
 # The unit testbenches, the latency probe and the grade table's checks run first. The block is
