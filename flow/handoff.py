@@ -79,6 +79,14 @@ from a register near the mean clock arrival, which differs by corner, so each co
 has an SDC of its own. Read each corner's SPEF with its own SDC. In func mode scan_en
 is held at 0 and the scan ports are not timed. In shift mode scan_en is held at 1,
 every clock runs at 100 MHz and the scan ports are timed.
+
+For flat timing in shift mode, take the condition (ENA) + (!ENA * SE) off the GCLK
+timing arc of each clock-gate cell (ICG*) in a copy of the kit's sequential views,
+and read that copy. With scan_en at 1 the condition always holds, and the open
+timer then drops the gate's unconditional arc, which carries the rising edge. With
+the views as shipped, every register behind a clock gate launches and captures
+nothing. Sign-off reads the cells without the condition, and the SDC files were
+written that way.
 """
 
 
