@@ -758,12 +758,24 @@ can. Each port budget counts from the register nearest the mean arrival of
 its clock, and that register differs by corner, so you must read each
 corner's SPEF with the SDC of the same corner.
 
-The package check reads each SDC on fup.v with the SPEF of its corner. It
-fails on an error or an unmatched object, and on a worst setup or hold slack
-more than 1 ps from the figure of the sign-off run (its report.json, given
-with ``HANDOFF_SIGNOFF_REPORT``), and on a report of another layout, whose
-routed DEF differs from fup.def. A missing report or figure fails the check
-too.
+For flat timing in shift mode, read a copy of the kit's sequential views in
+which the GCLK timing arc of each clock-gate cell (ICG*) has lost its
+condition ``(ENA) + (!ENA * SE)``. With scan_en at 1 the condition always
+holds, and the open timer then drops the gate's unconditional arc, which
+carries the rising edge. Read with the views as shipped, the 5,168 registers
+behind the block's 104 clock gates launch and capture nothing in shift mode,
+and 11,228 of the 29,311 setup endpoints at SS go untimed. Sign-off reads the
+cells without the condition, and the SDC files were written the same way.
+Func mode holds scan_en at 0 and needs no copy.
+
+The package check reads each SDC on fup.v with the SPEF of its corner and
+with such a copy of the kit's sequential views, which it makes in its work
+folder. It fails on an error or an unmatched object, and on a worst setup or
+hold slack more than 1 ps from the figure of the sign-off run (its
+report.json, given with ``HANDOFF_SIGNOFF_REPORT``), and on a report of
+another layout, whose routed DEF differs from fup.def. A missing report or
+figure fails the check too, and so does a sequential view whose clock gates
+do not carry the condition above.
 
 Release 1.0 was read flat up to 2.6 ps more optimistic than sign-off (func
 setup at SS 36.4 ps against 33.8 ps), for two reasons. Its SPEF had been
@@ -945,7 +957,8 @@ routing and grid unchanged. For the chip it changes the following:
 
 The package check holds the package's flat timing to the sign-off command's
 within 1 ps at every mode and corner, as for the earlier releases. On the
-layout of release 2.0 (run r09, read against sign-off run k06) it read:
+layout of release 2.0 (run r09), with the kit's clock gates read as above,
+it reads (run record k09):
 
 =====  ======  ===================================  ===================================
 Mode   Corner  Setup, 2.0 flat / sign-off (ps)      Hold, 2.0 flat / sign-off (ps)
@@ -953,16 +966,19 @@ Mode   Corner  Setup, 2.0 flat / sign-off (ps)      Hold, 2.0 flat / sign-off (p
 func   SS      44.289 / 44.289                      29.274 / 29.274
 func   TT      198.296 / 198.296                    17.667 / 17.667
 func   FF      275.895 / 275.895                    11.147 / 11.147
-shift  SS      300.201 / 299.607                    29.274 / 29.274
+shift  SS      299.607 / 299.607                    29.274 / 29.274
 shift  TT      360.975 / 360.975                    17.667 / 17.667
 shift  FF      391.914 / 391.914                    11.147 / 11.147
 =====  ======  ===================================  ===================================
 
-The flat reading of shift setup at SS is 0.594 ps above sign-off's. Sign-off's
-worst shift path at SS runs from a command word into the read pointer's Gray
-register, and the flat reading's from that register to its synchronizer, 0.6
-ps later. The cause has not been traced, and the difference lies inside the
-check's 1 ps.
+The check first read shift setup at SS 0.594 ps above sign-off (300.201
+against 299.607 ps), because it read the kit's sequential views as shipped.
+Sign-off's worst shift path at SS starts at a command word of the command
+FIFO, whose clock comes through the word's clock gate, and so it was not
+timed at all. The flat reading's worst path, from the read pointer's Gray
+register to its synchronizer, is sign-off's second. Releases 1.1 and 1.2
+agreed at all 12 figures, so none of their worst paths touches a gated
+register.
 
 The head of the repository holds the RTL of release 2.0 alone, so releases
 1.1 and 1.2 are rebuilt from their commit. ``make past-release
