@@ -95,6 +95,12 @@ shift  TT      360.975 / 360.975 / 360.975  17.667 / 17.667 / 17.667
 shift  FF      391.914 / 391.914 / 391.914  11.147 / 11.147 / 11.147
 =====  ======  ===========================  =========================
 
+After the fix, ``make handoff`` rebuilt the package from r09 with every
+layout stage up to date (routed DEF MD5 still 4bdd81f1...). ``make
+check-handoff`` then passed with the figures above, read against the report
+of a whole sign-off run of r09 that gave SIGNOFF PASS, and ``make
+check-handoff-bad`` caught all six planted faults.
+
 Not checked:
 
 * The check still compares worst slacks alone. With a third of the shift
@@ -106,3 +112,5 @@ Not checked:
   compared.
 * Only shift SS was swapped one ingredient at a time. The packages of
   releases 1.1 and 1.2 were not read again.
+* ``make signoff`` was not run, and the sign-off command was not run from
+  this work tree.
