@@ -605,6 +605,32 @@ cycle and the mclk counters in one mclk cycle, so each group is consistent in
 itself. ahb_hresetn clears them. A snapshot takes at most 16 hclk cycles. A
 write to SNAP while BUSY is high starts no second snapshot.
 
+STALLS adds one for each lclk cycle in which the lookup holds back a request
+that reaches it, whether one or both requests of the cycle wait. The requests
+of a beat reach the lookup in pairs in slot order, the first and second header
+of the beat together, then the third and fourth. A write header is always the
+last header of its beat, and slot 0 is not a request. The lookup holds a
+request back in these cases only:
+
+* The pair is a read and then a write to the same line. The write waits
+  exactly one cycle, also when the read goes on, unless a case below holds it
+  longer.
+* A write is to a line that has a read waiting behind an earlier line write.
+  The write waits until that read has gone to the memory side.
+* The block is short of room, because 40 lines are pending, or 15 requests
+  that were looked up still wait in the block for their turn to the memory
+  side. Both requests then wait.
+
+A line is pending from the arrival of a write to it until shortly after its
+line write has been sent, and a read to a pending line waits. You can
+therefore count STALLS from the flits alone over traffic that starts with the
+block idle (every credit returned and every command sent), in which no read
+goes to a line written since then, fewer than 40 writes arrive, and fewer than
+15 requests ever lack a command at mc\_. STALLS then adds exactly the number of
+read-write pairs of one line. In other traffic the wait depends on the
+crossing's timing, and STALLS lies between that number and the number of lclk
+cycles.
+
 A CTRL write takes effect on the memory side within 8 mclk cycles, for both
 bits. A command classified in that window may use either value. A read of CTRL
 whose address phase falls in the data phase of a CTRL write returns the value
