@@ -709,6 +709,7 @@ module fup_tb;
           model.end_reset();
           framing_count = 0;
           ready_stalls = 0;
+          restart_stall_count(0);
           flits_loose = link_active && link_beat > 0;
           ready_rise_cycle = lclk_cycle;
           first_offer_cycle = lclk_cycle + link_rearm;
@@ -765,6 +766,7 @@ module fup_tb;
 
           // The block may issue a request as soon as its slot arrives
           deliver(link_flit);
+          count_lookup_stalls(link_flit);
         end
         if (lk_flit_last != (link_beat == 3))
           framing_count++;
@@ -823,6 +825,87 @@ module fup_tb;
     if (lk_flit_ready === 1'b0)
       credit_ignore = 0;
   end
+
+  // Lookup stalls as the flits give them
+  // STALLS is exact while only the read-write pair rule can hold a request. Other holds wait
+  // on the crossing, so past them STALLS is only bounded until the block is next seen idle.
+  localparam int STALL_UNSENT_LIMIT = 14;
+  localparam int STALL_WRITE_LIMIT = 40;
+  bit [31:0] stall_base = 0;
+  longint stall_base_cycle = 0;
+  int stall_pairs = 0;
+  int stall_writes = 0;
+  bit stall_written[bit [45:0]];
+  bit stall_exact = 1;
+  string stall_reason = "";
+
+  function automatic void stall_inexact(string why);
+    if (stall_exact)
+      stall_reason = why;
+    stall_exact = 0;
+  endfunction
+
+  function automatic void restart_stall_count(bit [31:0] base);
+    stall_base = base;
+    stall_base_cycle = lclk_cycle;
+    stall_pairs = 0;
+    stall_writes = 0;
+    stall_written.delete();
+    stall_exact = 1;
+    stall_reason = "";
+  endfunction
+
+  function automatic int unsent_requests();
+    int sent;
+    sent = 0;
+    foreach (model.commands[k])
+      sent += model.commands[k];
+    return model.reads + model.writes - sent;
+  endfunction
+
+  // Count the read-write pairs of one line and mark what makes the count inexact
+  function automatic void count_lookup_stalls(tb_flit flit);
+    int heads[$];
+    int kind;
+    int first;
+    int second;
+    bit [45:0] addr;
+    if (flit.model_number < 0 || flit.epoch != model.epoch || model.reset_open)
+      return;
+
+    // Pair the first and second header of each beat, then the third and fourth
+    for (int b = 0; b < 4; b++) begin
+      heads.delete();
+      for (int s = 4 * b; s < 4 * b + 4; s++)
+        if (s > 0 && slot_kind(flit.slots[0], s) inside {SLOT_REQ, SLOT_RWD, SLOT_RWDP})
+          heads.push_back(s);
+      for (int p = 0; p + 1 < heads.size(); p += 2) begin
+        first = heads[p];
+        second = heads[p + 1];
+        if (slot_kind(flit.slots[0], first) == SLOT_REQ && slot_kind(flit.slots[0], second) != SLOT_REQ
+            && flit.slots[first][45:0] == flit.slots[second][45:0])
+          stall_pairs++;
+      end
+    end
+
+    // Reads behind pending writes and a table that may fill
+    for (int s = 1; s < 16; s++) begin
+      kind = slot_kind(flit.slots[0], s);
+      addr = flit.slots[s][45:0];
+      if (kind == SLOT_REQ && stall_written.exists(addr))
+        stall_inexact("a read of a line written since the block was last idle");
+      if (kind == SLOT_RWD || kind == SLOT_RWDP) begin
+        stall_written[addr] = 1;
+        stall_writes++;
+        if (stall_writes >= STALL_WRITE_LIMIT)
+          stall_inexact($sformatf("%0d writes since the block was last idle", STALL_WRITE_LIMIT));
+      end
+    end
+  endfunction
+
+  always @(posedge lclk)
+    if (lpath == PATH_RUN && unsent_requests() > STALL_UNSENT_LIMIT)
+      stall_inexact($sformatf("more than %0d requests without a command", STALL_UNSENT_LIMIT));
 
   function automatic bit next_ready();
     case (ready_mode)
@@ -1256,6 +1339,23 @@ module fup_tb;
                        : $sformatf("counter %s is %0d, expected %0d to %0d", name, seen, low, high));
   endfunction
 
+  // STALLS from the read-write pairs since the block was last idle
+  // A new base is taken only from a snapshot of an idle block, in which no request can still wait.
+  function automatic void check_stalls(bit [31:0] seen, bit fresh);
+    longint cycles;
+    cycles = lclk_cycle - stall_base_cycle;
+    if (stall_exact) begin
+      compare_counter("STALLS", seen, stall_base + stall_pairs, stall_base + stall_pairs);
+    end else begin
+      note($sformatf("STALLS bounded by %0d read-write pairs and %0d lclk cycles, not exact after %s", stall_pairs,
+                     cycles, stall_reason));
+      compare_counter("STALLS", seen, stall_base + stall_pairs, stall_base + stall_pairs + cycles);
+    end
+    if (fresh && lpath == PATH_RUN && !lpath_event && link_queue.size() == 0 && !link_active && credits == 32
+        && unsent_requests() == 0 && mc_cmd_valid !== 1'b1)
+      restart_stall_count(seen);
+  endfunction
+
   // Counter registers as the last snapshot left them
   task automatic read_counters(output bit [31:0] value[17]);
     ahb_transfer reads[$];
@@ -1290,6 +1390,7 @@ module fup_tb;
                     model.commands[CMD_WRM] + model.commands[CMD_RMW]);
     compare_counter("CMD_CMP", value[15], model.commands[CMD_CMP], model.commands[CMD_CMP]);
     compare_counter("READY_STALLS", value[16], ready_stalls, ready_stalls);
+    check_stalls(value[10], fresh);
     stalls_seen = value[10];
     note($sformatf("FLITS %0d MALFORMED %0d FRAMING %0d READS %0d WRITES %0d MERGES %0d STALLS %0d",
                    value[4], value[5], value[6], value[7], value[8], value[9], value[10]));
@@ -2060,7 +2161,79 @@ module fup_tb;
     end
   endtask
 
+  // Pairs of requests in one window, each flit sent once the commands before it are out
+  // Only the read and write of one line stall, for one cycle each, so STALLS gives the count.
+  task automatic lookup_stall_pairs();
+    tb_flit flit;
+    bit [45:0] line;
+    int pairs;
+    note("read-write pairs in one window, other pairs alongside");
+    pairs = stall_pairs;
+    ready_mode = READY_HIGH;
+    for (int variant = 0; variant < 8; variant++) begin
+      flit = new_flit();
+      line = distinct_line();
+      case (variant)
+        0: begin
+          flit.read(line, new_tag());
+          flit.read(line, new_tag());
+        end
+        1: begin
+          flit.read(line, new_tag());
+          flit.write(distinct_line(), new_tag(), random_line());
+        end
+        2: begin
+          flit.read(line, new_tag());
+          flit.write(line, new_tag(), random_line());
+        end
+        3: begin
+          flit.read(line, new_tag());
+          flit.partial(line, new_tag(), enables_of(EN_RANDOM), random_line());
+        end
+        4: begin
+          flit.skip(3);
+          flit.read(distinct_line(), new_tag());
+          flit.read(distinct_line(), new_tag());
+          flit.read(line, new_tag());
+          flit.write(line, new_tag(), random_line());
+        end
+        5: begin
+          flit.read(line, new_tag());
+          flit.read(distinct_line(), new_tag());
+          flit.skip(1);
+          flit.read(distinct_line(), new_tag());
+          flit.read(line, new_tag());
+          flit.read(distinct_line(), new_tag());
+          flit.write(line, new_tag(), random_line());
+        end
+        6: begin
+          flit.skip(2);
+          flit.read(line, new_tag());
+          flit.skip(1);
+          flit.write(line, new_tag(), random_line());
+        end
+        default: begin
+          flit.read(distinct_line(), new_tag());
+          flit.read(line, new_tag());
+          flit.read(line, new_tag());
+          flit.partial(distinct_line(), new_tag(), enables_of(EN_RANDOM), random_line());
+        end
+      endcase
+      send(flit);
+      while (link_queue.size() > 0 || link_active || unsent_requests() > 0)
+        @(posedge lclk);
+    end
+    note($sformatf("%0d read-write pairs of one line, STALLS %s", stall_pairs - pairs,
+                   stall_exact ? "exact" : $sformatf("not exact after %s", stall_reason)));
+    if (!stall_exact)
+      fail($sformatf("read-write pairs: STALLS cannot be counted after %s", stall_reason));
+  endtask
+
   task automatic run_cases();
+    lookup_stall_pairs();
+    drain("read-write pairs");
+    check_counters("after read-write pairs");
+
     note("W1 R1 W2 to one line in one flit");
     for (int delay = 0; delay < 14; delay++)
       case_write_read_write(delay, delay % 2);
