@@ -2481,6 +2481,31 @@ module fup_tb;
                      cycles));
   endtask
 
+  // Full-line writes right behind a flit of 15 reads
+  // The reads leave the extractor behind the link, so the writes' beats are read from the flit store.
+  task automatic writes_behind_reads();
+    tb_flit flit;
+    tb_flit writes[$];
+    longint cycles;
+    int per_mille;
+    note("full-line writes behind a flit of 15 reads, mc_cmd_ready high");
+    ready_mode = READY_HIGH;
+    dense_flit(0, flit);
+    send(flit);
+    for (int i = 0; i < 80; i++) begin
+      flit = three_writes();
+      writes.push_back(flit);
+      send(flit);
+    end
+    drain("writes behind reads", 20.0);
+    cycles = writes[$].last_beat_cycle - writes[0].first_beat_cycle + 1;
+    per_mille = int'(longint'(4 * writes.size()) * 1000 / cycles);
+    note($sformatf("writes behind reads: %0d beats in %0d lclk cycles", 4 * writes.size(), cycles));
+    if (per_mille < 1000)
+      fail($sformatf("writes behind reads: %0d beats took %0d lclk cycles, expected one beat per cycle",
+                     4 * writes.size(), cycles));
+  endtask
+
   task automatic run_dense();
     tb_flit flit;
     int cycles;
@@ -2502,6 +2527,7 @@ module fup_tb;
       send(flit);
     end
     drain("header-dense stream");
+    writes_behind_reads();
     check_counters("after header-dense flits");
   endtask
 
