@@ -2970,6 +2970,50 @@ module fup_tb;
     expect_read(REG_STATUS, 32'h0, "STATUS when idle");
   endtask
 
+  // Backlogs released at successive positions of the drain crossing
+  // Its pointers wrap every 32 line writes. Each backlog holds 33, so each release comes one
+  // line write later in the wrap than the one before.
+  task automatic backlogs_across_drain_wrap();
+    tb_flit flit;
+    int lines;
+    int per_mille;
+    note("backlogs of 33 line writes released at successive drain positions");
+    ready_mode = READY_HIGH;
+    lines = model.commands[CMD_WR] + model.commands[CMD_WRC_LO] + model.commands[CMD_WRC_HI]
+            + model.commands[CMD_WRM] + model.commands[CMD_RMW];
+
+    // Bring the line writes sent to 19 modulo 32
+    for (int i = 0; i < (19 - lines % 32 + 32) % 32; i++) begin
+      flit = new_flit();
+      flit.write(distinct_line(), new_tag(), random_line());
+      send(flit);
+    end
+    drain("line writes ahead of the backlogs");
+
+    for (int round = 0; round < 4; round++) begin
+      ready_mode = READY_LOW;
+      for (int i = 0; i < 11; i++)
+        send(three_writes());
+      while (link_queue.size() > 0 || link_active)
+        @(posedge lclk);
+      lclk_cycles(100);
+      @(posedge mclk);
+      rate_done = 0;
+      rate_cycles = 0;
+      rate_commands = 0;
+      rate_armed = 1;
+      ready_mode = READY_HIGH;
+      while (!rate_done)
+        @(posedge mclk);
+      per_mille = rate_cycles == 0 ? 0 : rate_commands * 1000 / rate_cycles;
+      note($sformatf("backlog %0d: %0d commands in %0d mclk cycles", round, rate_commands, rate_cycles));
+      if (per_mille < 1000 || rate_commands < 16)
+        fail($sformatf("backlog %0d: %0d commands in %0d mclk cycles after mc_cmd_ready rose, expected one per cycle for at least 16",
+                       round, rate_commands, rate_cycles));
+      drain($sformatf("backlog %0d", round));
+    end
+  endtask
+
   task automatic run_workload();
     tb_flit flit;
     tb_flit sustained[$];
@@ -3030,6 +3074,7 @@ module fup_tb;
     print_figure("lclk_beats_per_mille", per_mille);
     if (per_mille < 1000)
       fail($sformatf("%0d beats took %0d lclk cycles, expected one beat per cycle", 4 * sustained.size(), cycles));
+    backlogs_across_drain_wrap();
     check_counters("after the workload");
   endtask
 
