@@ -1496,10 +1496,12 @@ is selected with ``+test=NAME``:
        mc_cmd_ready high and once with drops that fill the flit store
      - Merged enables and data, CMP after its line write, read data order
    * - cases
-     - W1 R1 W2 to one line, one line written in consecutive flits with gaps
-       in lk_flit_valid, two writes to one line with a pause before the second
-       write's data, and the protocol model's counterexamples
-     - As each case states, and no merge across flits
+     - Read-write pairs of one line in one window beside pairs that must not
+       stall, W1 R1 W2 to one line, one line written in consecutive flits
+       with gaps in lk_flit_valid, two writes to one line with a pause before
+       the second write's data, and the protocol model's counterexamples
+     - STALLS exactly from reset, as each case states, and no merge across
+       flits
    * - full
      - Full table, full wait queue, read-only flits with mc_cmd_ready low for
        long stretches
@@ -1510,8 +1512,10 @@ is selected with ``+test=NAME``:
    * - dense
      - Seven header-dense flit shapes (15 reads, ten reads then a write, a
        write then ten reads, a write with its data in the last beat, four
-       reads in the last beat and others), alone and back to back
-     - First command written into the command FIFO within 8 lclk cycles
+       reads in the last beat and others), alone and back to back, and 80
+       flits of full-line writes right behind 15 reads
+     - First command written into the command FIFO within 8 lclk cycles, one
+       beat per lclk cycle for the writes read from the flit store
    * - lrst
      - lrst_n held in mid-traffic, and twelve pulses in mid-flit with commands
        waiting, from 100 ps to one lclk cycle wide, at random phases of lclk
@@ -1543,8 +1547,10 @@ is selected with ``+test=NAME``:
    * - workload
      - Spaced flits of three full-line writes and the header-dense shapes,
        a backlog released at once, sustained full-line writes (three per
-       flit, 300 flits) with mc_cmd_ready high
-     - Throughput and first-line latency, activity for power
+       flit, 300 flits) with mc_cmd_ready high, four backlogs of 33 line
+       writes released at successive positions of the drain pointers' wrap
+     - Throughput and first-line latency, activity for power, one command
+       per mclk cycle after each release
 
 The testbench of release 1.2 lives in eco/rmw.patch with the RTL change. It
 adds the rmw run and, in regs and hrst, CTRL bit 1 and the new ID. Since the
@@ -1557,6 +1563,14 @@ reset before the link side, and the synchronizer is full again before the
 first line reaches the classifier. A further register after the
 synchronizer, cleared by the request-path reset like BC8_EN's, would be
 refilled before the first line too, so no test at the ports can see it.
+
+Every counter check compares STALLS with the testbench's own count, which
+follows the rule in the Registers section of the interface specification. The
+count is exact from reset or from a snapshot of an idle block for as long as
+only the read-write pair can hold a request, and is otherwise held between the
+pairs and the lclk cycles. The cases run checks it exactly from reset. The
+other runs mostly reuse a small pool of lines, so most of their checks are
+bounds.
 
 The workload prints FIGURE lclk_beats_per_mille (over the sustained writes),
 FIGURE mclk_lines_per_mille (lines sent per mclk cycle from the backlog once
@@ -1637,12 +1651,28 @@ than the RTL does:
        next beat, so the first of the two is a read. The next carried data
        slot then belongs to a write whose header reloads the mask first.
    * - The extractor's read-ahead taken with no further window
-     - It moves a credit return by cycles, within the credit rules of the
-       interface specification.
+     - It costs one cycle for a beat of two windows that is read from the
+       flit store behind a backlog, which moves credit returns and commands
+       within the credit rules. Only beats with three or more headers have two
+       windows. A stream of full-line writes has one window a beat, and a
+       stream of reads is limited by mclk, so no throughput or latency bound
+       of the interface specification moves, and STALLS does not count a
+       cycle in which no request reaches the lookup.
    * - A SNAP write while BUSY starts a second snapshot
      - The counters are then copied after the second write, still before
        BUSY clears, and BUSY stays within 16 hclk cycles, which the
        specification allows.
+
+Draws with other seeds also leave mutants of the hazard tracker's free-entry
+count (a bit of the count stuck in the drain increment, or the low bit
+inverted when nothing is allocated). Both change the count only where it is
+near 0 or drifts upwards, and so change the lookup only when the table is full
+or one entry from full. The table cannot get there at 40 entries. An entry is
+held by a line write in the issue list (16 places) or in the command FIFO (16),
+and after the burst builder has read the line only until its drain has crossed
+back, about 6 ns. The lclk side sees a freed FIFO place about 3 ns after the
+pop, so at most three more entries are held, 35 in all. No run holds more than
+32.
 
 The carry mask proof (``make formal``, in CI) is a SymbiYosys run on the
 extractor with the hazard unit's two rules on take as its only assumptions:
