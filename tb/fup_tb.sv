@@ -2124,6 +2124,40 @@ module fup_tb;
     end
   endtask
 
+  // Hold an open line write at the head of the issue list, at each table entry in turn
+  // The flit pauses before its second write to the line, and mc_cmd_ready rises in the pause, so
+  // every line write ahead is sent first. The open line write must still wait for the merge.
+  task automatic case_open_line_at_every_entry();
+    tb_flit flit;
+    bit [45:0] line;
+    note("open line write at the head of the issue list at every table entry");
+    for (int held = 0; held <= 34; held++) begin
+      ready_mode = READY_LOW;
+      for (int left = held; left > 0; left -= 3) begin
+        flit = new_flit();
+        for (int w = 0; w < 3 && w < left; w++)
+          flit.write(distinct_line(), new_tag(), random_line());
+        send(flit);
+      end
+
+      // Send W1 A, then W2 A after a pause before beat 2
+      line = distinct_line();
+      flit = new_flit();
+      flit.write(line, new_tag(), random_line());
+      flit.skip(2);
+      flit.partial(line, new_tag(), enables_of(EN_RANDOM), random_line());
+      flit.pauses(0, 90, 0);
+      send(flit);
+
+      // Raise mc_cmd_ready once W1 A is looked up
+      while (link_flit != flit || link_beat < 2)
+        @(posedge lclk);
+      lclk_cycles(12);
+      ready_mode = READY_HIGH;
+      drain($sformatf("open line write behind %0d line writes", held));
+    end
+  endtask
+
   task automatic run_full();
     tb_flit flit;
     pool.delete();
@@ -2172,6 +2206,7 @@ module fup_tb;
     check_counters("after the full queues");
 
     case_every_entry();
+    case_open_line_at_every_entry();
     check_counters("after every table entry");
   endtask
 
