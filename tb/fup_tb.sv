@@ -2158,6 +2158,27 @@ module fup_tb;
     end
   endtask
 
+  // Read and write the lowest and the highest line
+  // A table entry that was never allocated holds its power-up line, often all zeros or all ones,
+  // and must not match a request.
+  task automatic case_corner_lines();
+    tb_flit flit;
+    bit [45:0] corners[2] = '{46'd0, {46{1'b1}}};
+    note("reads and writes of the lowest and the highest line");
+    ready_mode = READY_HIGH;
+    flit = new_flit();
+    foreach (corners[i]) begin
+      used_lines[corners[i]] = 1;
+      flit.read(corners[i], new_tag());
+    end
+    foreach (corners[i]) begin
+      flit.write(corners[i], new_tag(), random_line());
+      flit.read(corners[i], new_tag());
+    end
+    send(flit);
+    drain("lowest and highest line");
+  endtask
+
   task automatic run_full();
     tb_flit flit;
     pool.delete();
@@ -2207,6 +2228,7 @@ module fup_tb;
 
     case_every_entry();
     case_open_line_at_every_entry();
+    case_corner_lines();
     check_counters("after every table entry");
   endtask
 
