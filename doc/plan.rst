@@ -1502,7 +1502,8 @@ is selected with ``+test=NAME``:
      - As each case states, and no merge across flits
    * - full
      - Full table, full wait queue, read-only flits with mc_cmd_ready low for
-       long stretches
+       long stretches, an open line write at the head of the issue list at
+       every table entry that can be reached, the lowest and the highest line
      - No loss, no overflow, progress after each stall
    * - ready
      - mc_cmd_ready low for single cycles, alternating and sparse
@@ -1666,6 +1667,58 @@ between the copies, which is sound because a staging macro changes its output
 only on a read. A PDR run checks the port properties again from an all-zero
 start. On a burst builder that drains every command, the same run fails on
 drain_entry.
+
+Draws with other seeds put more mutants into the pending-line table. The full
+run catches two of them. It holds an open line write at the head of the issue
+list at every table entry it can reach, which fails a line write that leaves
+before its entry is closed. It also reads and writes the lowest and the
+highest line, which fails an entry left ISSUED from reset, because such an
+entry keeps its power-up line and a read of that line waits for ever. The
+others cannot be seen at the ports.
+
+An entry is in use from its allocation until its drain is taken on lclk, and
+the lowest free entry is always picked. At a lookup the issue list holds at
+most 14 line writes, because the lookup needs two free places. The lclk side
+counts at most 16 commands in the command FIFO. It sees a pop of the FIFO
+through the read pointer's synchronizer, while the entry of a popped line
+write returns through the burst builder's read stage and the drain FIFO, about
+one mclk cycle and one lclk cycle later. With lclk at 941 ps and mclk at 1250
+ps at most two pops fall in that gap, so at most two more entries are still in
+use. An allocation therefore finds at most 32 entries in use, and entries 33
+to 39 are never allocated. In all 12 runs, and in a stress of 420 flits of
+three full-line writes released after the link stalled under seven
+mc_cmd_ready patterns, entry 31 was the highest allocated. These figures come
+from a monitor in a copy of the RTL, which is not part of the testbench.
+
+.. list-table:: Table mutants that no run can catch
+   :header-rows: 1
+
+   * - Draw and mutant
+     - Change
+     - Why no run catches it
+   * - Seed 7, 100 and seed 11, 95
+     - Bit 1 of the pending count of entry 36 (38) stuck at 0
+     - The entry is never allocated.
+   * - Seed 11, 99
+     - Bit 1 of the incremented pending count of entry 34 inverted
+     - The entry is never allocated.
+   * - Seed 23, 10
+     - Clock of the line-address gate of entry 36 stuck at 0
+     - The entry is never allocated, so its line is never compared.
+   * - Seed 23, 14
+     - entry_closed[34] inverted
+     - Entry 34 is never open, so only its line-ready bit changes, and that
+       bit is read only for a line write of entry 34 at the head.
+   * - Seed 23, 15
+     - The counter test of line_ready stuck at 0 for entry 35
+     - The entry is never allocated.
+   * - Seed 23, 98
+     - Bit 1 of the pending count of entry 2, less the staged decrement,
+       stuck at 0
+     - That value is never 2 or 3. A count reaches 2 only in a lookup whose
+       window also carries the last DATA slot of the write before, and the
+       staging writer takes 1 off in the next cycle. The monitor above never
+       saw a count of 2 without that decrement.
 
 RTL freeze
 ----------
