@@ -2297,6 +2297,61 @@ module fup_tb;
     end
   endtask
 
+  // Hold an open line write at the head of the issue list, at each table entry in turn
+  // The flit pauses before its second write to the line, and mc_cmd_ready rises in the pause, so
+  // every line write ahead is sent first. The open line write must still wait for the merge.
+  task automatic case_open_line_at_every_entry();
+    tb_flit flit;
+    bit [45:0] line;
+    note("open line write at the head of the issue list at every table entry");
+    for (int held = 0; held <= 34; held++) begin
+      ready_mode = READY_LOW;
+      for (int left = held; left > 0; left -= 3) begin
+        flit = new_flit();
+        for (int w = 0; w < 3 && w < left; w++)
+          flit.write(distinct_line(), new_tag(), random_line());
+        send(flit);
+      end
+
+      // Send W1 A, then W2 A after a pause before beat 2
+      line = distinct_line();
+      flit = new_flit();
+      flit.write(line, new_tag(), random_line());
+      flit.skip(2);
+      flit.partial(line, new_tag(), enables_of(EN_RANDOM), random_line());
+      flit.pauses(0, 90, 0);
+      send(flit);
+
+      // Raise mc_cmd_ready once W1 A is looked up
+      while (link_flit != flit || link_beat < 2)
+        @(posedge lclk);
+      lclk_cycles(12);
+      ready_mode = READY_HIGH;
+      drain($sformatf("open line write behind %0d line writes", held));
+    end
+  endtask
+
+  // Read and write the lowest and the highest line
+  // A table entry that was never allocated holds its power-up line, often all zeros or all ones,
+  // and must not match a request.
+  task automatic case_corner_lines();
+    tb_flit flit;
+    bit [45:0] corners[2] = '{46'd0, {46{1'b1}}};
+    note("reads and writes of the lowest and the highest line");
+    ready_mode = READY_HIGH;
+    flit = new_flit();
+    foreach (corners[i]) begin
+      used_lines[corners[i]] = 1;
+      flit.read(corners[i], new_tag());
+    end
+    foreach (corners[i]) begin
+      flit.write(corners[i], new_tag(), random_line());
+      flit.read(corners[i], new_tag());
+    end
+    send(flit);
+    drain("lowest and highest line");
+  endtask
+
   task automatic run_full();
     tb_flit flit;
     pool.delete();
@@ -2345,6 +2400,8 @@ module fup_tb;
     check_counters("after the full queues");
 
     case_every_entry();
+    case_open_line_at_every_entry();
+    case_corner_lines();
     check_counters("after every table entry");
   endtask
 
