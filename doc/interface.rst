@@ -351,6 +351,12 @@ runs from the lclk edge at which the last beat transfers to the lclk edge that
 writes the command into the crossing's command FIFO. The command then appears
 at mc\_ at most 6 mclk cycles after that write.
 
+Verification also needs the depth of the crossing. From an idle crossing (no
+earlier command in it and mc_cmd_valid low), the mc\_ output registers load a
+command at the third mclk edge after the edge that captures its write pointer,
+which is the first mclk edge after the write. The testbench takes this depth
+as ``+crossing_edges=3``.
+
 With full-line writes in every flit (three per flit) and mc_cmd_ready held
 high, the block takes one beat in every lclk cycle, and sends one line in
 every mclk cycle while lines are queued for mclk.

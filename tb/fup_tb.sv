@@ -504,11 +504,15 @@ module fup_tb;
   int rr_count = 0;
 
   // Command FIFO writes as mc_ shows them
-  // From an idle crossing a command loads the mc_ output registers at the third mclk edge after
+  // From an idle crossing a command loads the mc_ output registers crossing_edges mclk edges after
   // the one that captured its write pointer. It was therefore written at one of the lclk edges
   // from the mclk edge before the capture up to the capture.
-  localparam int CROSSING_EDGES = 3;
-  localparam int IDLE_EDGES = 8;
+  // A command appears at mc_ at most MC_LATENCY_CYCLES mclk cycles after its write. With mc_
+  // idle for two edges more than that, every earlier command had left before this one was
+  // written, so the crossing was idle.
+  localparam int MC_LATENCY_CYCLES = 6;
+  localparam int IDLE_EDGES = MC_LATENCY_CYCLES + 2;
+  int crossing_edges = 0;
   localparam int EDGE_HISTORY = 64;
   realtime lclk_edges[EDGE_HISTORY];
   realtime mclk_edges[EDGE_HISTORY];
@@ -882,7 +886,7 @@ module fup_tb;
     realtime edge_time;
     first_tag[flit_number] = tag;
     first_after_idle[flit_number] = shown_after_idle;
-    capture = shown_cycle - CROSSING_EDGES;
+    capture = shown_cycle - crossing_edges;
     oldest = lclk_cycle < EDGE_HISTORY ? 1 : lclk_cycle - EDGE_HISTORY + 1;
     if (capture < 2 || mclk_cycle - capture + 1 >= EDGE_HISTORY)
       return;
@@ -3131,6 +3135,18 @@ module fup_tb;
       void'($urandom(seed));
     if (!$value$plusargs("id=%h", id_value)) begin
       $display("ERROR: no expected ID given (+id=HEX)");
+      $display("BENCH FAIL");
+      $finish;
+    end
+
+    // Take the crossing depth, which differs between builds of the block
+    if (!$value$plusargs("crossing_edges=%d", crossing_edges)) begin
+      $display("ERROR: no crossing depth given (+crossing_edges=N, mclk edges from the write pointer capture to the mc_ output load)");
+      $display("BENCH FAIL");
+      $finish;
+    end else if (crossing_edges < 1 || crossing_edges + 1 > MC_LATENCY_CYCLES) begin
+      $display("ERROR: +crossing_edges=%0d is outside 1 to %0d, the depths that meet the bound of %0d mclk cycles at mc_",
+               crossing_edges, MC_LATENCY_CYCLES - 1, MC_LATENCY_CYCLES);
       $display("BENCH FAIL");
       $finish;
     end
