@@ -1571,15 +1571,19 @@ shapes, each flit sent alone into an idle block. The testbench sees only the
 ports, so it finds the write from mc\_. From an idle crossing the command is
 loaded into the mc\_ output registers at the third mclk edge after the edge
 that captured its write pointer, and the write lies between that capture edge
-and the mclk edge before it. That window holds one or two lclk edges. The lclk
-side does not depend on mclk, so each shape is sent again at other phases of
-lclk against mclk (three flits at least, eight for the full-line writes) until
-one lclk cycle fits every flit. A shape that no single cycle fits, or that
-twelve flits leave undecided, fails the run, and so does a first command that
-mc\_ did not show from at least 8 idle mclk cycles. The workload also prints
-FIGURE first_command_port_mclk_cycles, the worst time from the last beat to
-the command at mc\_ in whole mclk cycles, and the dense run prints its own
-shapes' figure as FIGURE dense_first_line_lclk_cycles.
+and the mclk edge before it. That window holds one or two lclk edges. The
+testbench takes the three edges from ``+crossing_edges``, which the interface
+specification gives (section Latency and throughput), and a run without it
+fails. The lclk side does not depend on mclk, so each shape is sent again at
+other phases of lclk against mclk (three flits at least, eight for the
+full-line writes) until one lclk cycle fits every flit. A shape that no single
+cycle fits, or that twelve flits leave undecided, fails the run, and so does a
+first command that mc\_ did not show from at least 8 idle mclk cycles, two
+more than the bound of 6 at mc\_. The workload also prints FIGURE
+first_command_port_mclk_cycles, the worst time from the last beat to the
+command at mc\_ in whole mclk cycles, and every flit must show its first
+command within 8 lclk and 6 mclk cycles of its last beat. The dense run prints
+its own shapes' figure as FIGURE dense_first_line_lclk_cycles.
 
 ``make bench-probe`` checks this method against the block itself. It builds
 the testbench with a probe that reads the command FIFO's write enable and

@@ -2237,6 +2237,7 @@ module fup_tb;
   endtask
 
   // First-line latency
+  localparam int FIRST_LINE_LIMIT = 8;
   localparam int DENSE_SHAPES = 7;
   localparam int THREE_WRITES = DENSE_SHAPES;
   string latency_shapes[DENSE_SHAPES + 1] = '{"15 reads", "ten reads then a write", "a write then ten reads",
@@ -2284,6 +2285,9 @@ module fup_tb;
       span = model.first_command[number] - flit.last_beat_time;
       if (int'($ceil(span / mclk_period - 0.001)) > port_cycles)
         port_cycles = int'($ceil(span / mclk_period - 0.001));
+      if (span > FIRST_LINE_LIMIT * lclk_period + MC_LATENCY_CYCLES * mclk_period + 0.001)
+        fail($sformatf("%s: first command of flit %0d at mc_ %0.3f ns after the last beat, limit %0d lclk and %0d mclk cycles",
+                       latency_shapes[shape], flit.serial, span, FIRST_LINE_LIMIT, MC_LATENCY_CYCLES));
       note($sformatf("%s: first command at mc_ %0.3f ns after the last beat, written %0d to %0d lclk cycles after it",
                      latency_shapes[shape], span, earliest, latest));
       first_line_records.push_back('{first_tag[number], flit.last_beat_cycle, write_earliest[number],
