@@ -1590,7 +1590,8 @@ the testbench with a probe that reads the command FIFO's write enable and
 tag, and runs dense and workload. Every measured flit must be written inside
 the window that the testbench derived, and exactly the figure of its shape
 after the last beat. A run with the probe's cycle count moved by one must
-fail. The unit testbenches run with ``make unit``.
+fail, and so must a run with ``+crossing_edges`` one above or one below the
+specified depth. The unit testbenches run with ``make unit``.
 
 The hazard rules are model-checked in Murphi before fup_hazard is written, in
 a message model and a cycle model at the smallest sizes at which requests

@@ -101,10 +101,14 @@ unit:
 
 # First-line figure against the command FIFO writes seen inside the block
 # The probe is a second top that reads the write enable and the testbench's measured flits. A
-# run with the probe's cycles moved by one must fail.
+# run with the probe's cycles moved by one must fail, and so must a run with the crossing depth
+# one edge off either way.
 PROBE_DIR = $(BENCH_DIR)/probe
 PROBE_SOURCE = tests/unit/fup_first_line_probe.sv
 PROBE_RUNS = test=dense test=workload
+PROBE_EDGES := $(patsubst +crossing_edges=%,%,$(filter +crossing_edges=%,$(BENCH_GRADE_ARGS)))
+PROBE_GRADE_ARGS = $(filter-out +crossing_edges=%,$(BENCH_GRADE_ARGS))
+PROBE_BAD = skew edges_over edges_under
 
 $(PROBE_DIR)/verilator/$(BENCH_TOP): $(BENCH_ALL) $(PROBE_SOURCE) design.json mk/bench.mk
 	@mkdir -p $(PROBE_DIR)/verilator
@@ -116,18 +120,26 @@ $(PROBE_DIR)/verilator/$(BENCH_TOP): $(BENCH_ALL) $(PROBE_SOURCE) design.json mk
 .PHONY: bench-probe
 bench-probe: $(PROBE_DIR)/verilator/$(BENCH_TOP)
 	@mkdir -p $(PROBE_DIR)/logs
+	@[ -n "$(PROBE_EDGES)" ] || { echo "bench-probe: design.json gives no +crossing_edges"; exit 1; }
 	@passed=0; failed=0; \
-	for run in $(PROBE_RUNS) bad; do \
-	  if [ $$run = bad ]; then args="+test=dense +probe_skew=1"; else args="+$$run"; fi; \
-	  args="$$args $(BENCH_GRADE_ARGS)"; \
-	  log=$(PROBE_DIR)/logs/$$run.log; \
+	for run in $(PROBE_RUNS) $(PROBE_BAD); do \
+	  case $$run in \
+	    skew) args="+test=dense +probe_skew=1 +crossing_edges=$(PROBE_EDGES)"; bad="its cycles moved"; verdict='^PROBE FAIL';; \
+	    edges_over) args="+test=dense +crossing_edges=$$(($(PROBE_EDGES) + 1))"; bad="+crossing_edges one over"; verdict='^(PROBE|BENCH) FAIL';; \
+	    edges_under) args="+test=dense +crossing_edges=$$(($(PROBE_EDGES) - 1))"; bad="+crossing_edges one under"; verdict='^(PROBE|BENCH) FAIL';; \
+	    *) args="+$$run +crossing_edges=$(PROBE_EDGES)"; bad="";; \
+	  esac; \
+	  args="$$args $(PROBE_GRADE_ARGS)"; \
+	  log=$(PROBE_DIR)/logs/$$run$(if $(BENCH_MCLK_NS),-mclk-$(BENCH_MCLK_NS)).log; \
 	  echo "Running $$args with the probe"; \
 	  $(PROBE_DIR)/verilator/$(BENCH_TOP) +verilator+seed+1 $$args +period_ns=$(BENCH_PERIOD) > $$log 2>&1; \
 	  grep '^probe: [0-9]' $$log | sed 's/^/        /'; \
 	  if grep -q '^BENCH PASS' $$log && grep -q '^PROBE PASS' $$log; then outcome=pass; else outcome=fail; fi; \
-	  if [ $$run = bad ]; then \
-	    if [ $$outcome = fail ] && grep -q '^PROBE FAIL' $$log; then passed=$$((passed + 1)); echo "  PASS  probe fails with its cycles moved"; \
-	    else failed=$$((failed + 1)); echo "  FAIL  probe passes with its cycles moved (see $$log)"; fi; \
+	  if [ -n "$$bad" ]; then \
+	    seen=$$(grep -m 1 -E '^(ERROR|probe: tag)' $$log); \
+	    if [ $$outcome = fail ] && grep -q -E "$$verdict" $$log && [ -n "$$seen" ]; then \
+	      passed=$$((passed + 1)); echo "  PASS  probe run fails with $$bad: $$seen"; \
+	    else failed=$$((failed + 1)); echo "  FAIL  probe run passes with $$bad (see $$log)"; fi; \
 	  elif [ $$outcome = pass ]; then passed=$$((passed + 1)); echo "  PASS  $$run"; \
 	  else failed=$$((failed + 1)); echo "  FAIL  $$run (see $$log)"; fi; \
 	done; \
