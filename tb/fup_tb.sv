@@ -345,7 +345,7 @@ module fup_tb;
   bit [31:0] id_value;
   int errors = 0;
   bit finishing = 0;
-  real watchdog_us = 100.0;
+  real watchdog_us = 0.0;
   bit trace = 0;
 
   // Reporting
@@ -360,6 +360,11 @@ module fup_tb;
       $display("BENCH FAIL");
       $finish;
     end
+  endfunction
+
+  // Period of the slower request clock, the unit of every time limit
+  function automatic real slow_period();
+    return lclk_period > mclk_period ? lclk_period : mclk_period;
   endfunction
 
   function automatic void print_figure(string name, longint value);
@@ -1313,9 +1318,11 @@ module fup_tb;
   endtask
 
   // Wait until every flit is served and every credit is back
-  task automatic drain(string what, real limit_us = 10.0);
+  task automatic drain(string what, real limit_kilocycles = 10.0);
     realtime start;
+    real limit_us;
     start = $realtime;
+    limit_us = limit_kilocycles * slow_period();
     while (link_queue.size() != 0 || link_active || credits != 32 || model.pending() != 0
            || mc_cmd_valid === 1'b1) begin
       @(posedge lclk);
@@ -2342,6 +2349,24 @@ module fup_tb;
 
   // Reset runs
 
+  // Poll STATUS from the fall of a reset pin until both paths show the reset
+  // STATUS comes through a synchronizer of unstated depth, so the checks wait for it and not for a
+  // number of cycles.
+  task automatic wait_status_in_reset(string what);
+    bit [31:0] status;
+    bit error;
+    wait (!lrst_n || !mrst_n);
+    forever begin
+      reg_read(REG_STATUS, status, error);
+      if (!error && status[1:0] == 2'b11)
+        return;
+      if (lrst_n && mrst_n) begin
+        fail($sformatf("STATUS never showed both paths in reset during %s (last read %08h)", what, status));
+        return;
+      end
+    end
+  endtask
+
   task automatic registers_in_reset(string what);
     bit [31:0] status;
     bit error;
@@ -2402,9 +2427,9 @@ module fup_tb;
     make_pool(8);
     backlog(12);
     fork
-      pulse_lrst(0.3, 120.0 * lclk_period);
+      pulse_lrst(0.32 * lclk_period, 120.0 * lclk_period);
       begin
-        #(16.0 * lclk_period);
+        wait_status_in_reset("lrst_n");
         registers_in_reset("lrst_n");
       end
     join
@@ -2459,7 +2484,7 @@ module fup_tb;
     while (!(link_active && link_flit == flit && link_beat == 2))
       @(posedge lclk);
     lclk_cycles(2);
-    pulse_mrst(0.4, mclk_period);
+    pulse_mrst(0.32 * mclk_period, mclk_period);
 
     // Offer beat 2 while the block is in reset, or a while after it
     while (lpath != PATH_LOW)
@@ -2484,9 +2509,9 @@ module fup_tb;
     set_bc8(0);
     backlog(12);
     fork
-      pulse_mrst(0.2, 100.0 * mclk_period);
+      pulse_mrst(0.16 * mclk_period, 100.0 * mclk_period);
       begin
-        #(12.0 * mclk_period);
+        wait_status_in_reset("mrst_n");
         registers_in_reset("mrst_n");
       end
     join
@@ -3116,7 +3141,11 @@ module fup_tb;
   // Run selection, reset and verdict
   initial begin : watchdog
     real limit;
-    void'($value$plusargs("watchdog_us=%f", watchdog_us));
+
+    // Default to 100,000 cycles of the slower request clock, once the clocks know their periods
+    @(posedge lclk);
+    if (!$value$plusargs("watchdog_us=%f", watchdog_us))
+      watchdog_us = 100.0 * slow_period();
     limit = watchdog_us * 1000.0;
     #(limit);
     fail($sformatf("watchdog: run %s still going after %0.1f us", test_name, watchdog_us));
@@ -3163,7 +3192,7 @@ module fup_tb;
     mrst_n = 0;
     #(12.0 * lclk_period);
     mrst_n = 1;
-    #(3.3);
+    #(3.5 * lclk_period);
     lrst_n = 1;
     wait_path_up("first reset");
     while (!ahb_hresetn)
