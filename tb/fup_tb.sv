@@ -2952,8 +2952,8 @@ module fup_tb;
   endtask
 
   // Write CTRL while masked line writes wait at mc_ with mc_cmd_ready low
-  // Three line writes fill the mc_ registers and the two-command holding stage of the burst
-  // builder, so all three were classified before the write and keep the old kind.
+  // Only the line write held at mc_ is known to be classified before the write, so only it must
+  // keep the old kind. The model judges the two behind it by their arrival and the window.
   task automatic held_across_ctrl(bit [1:0] from_ctrl, bit [1:0] to_ctrl);
     tb_flit flit;
     bit [15:0] tags[$];
@@ -2976,7 +2976,10 @@ module fup_tb;
     send(flit);
     while (link_active || link_queue.size() > 0)
       @(posedge lclk);
-    mclk_cycles(40);
+
+    // Wait for the first line write at mc_
+    for (int waited = 0; waited < 40 && mc_cmd_valid !== 1'b1; waited++)
+      @(posedge mclk);
     if (mc_cmd_valid !== 1'b1 || mc_cmd_ready !== 1'b0) begin
       fail($sformatf("%s: no command waits at mc_", what));
       return;
@@ -2985,8 +2988,7 @@ module fup_tb;
     held_kind = mc_cmd_kind;
     if (held_kind != (from_ctrl[1] ? CMD_RMW : CMD_WRM))
       fail($sformatf("%s: %s held before the write", what, command_name(held_kind)));
-    foreach (tags[i])
-      model.classified_before(tags[i], $realtime);
+    model.classified_before(held_tag, $realtime);
 
     // Lines that arrive after the window take the new kind
     expect_write(REG_CTRL, {30'd0, to_ctrl}, "CTRL");
@@ -3005,10 +3007,12 @@ module fup_tb;
                      mc_cmd_tag, mc_cmd_valid, command_name(held_kind), held_tag));
     ready_mode = READY_ALTERNATE;
     drain(what);
+    if (!kind_of_tag.exists(held_tag) || kind_of_tag[held_tag] != held_kind)
+      fail($sformatf("%s: line write tag %04h held at mc_ across the write not sent as %s", what, held_tag,
+                     command_name(held_kind)));
     foreach (tags[i])
-      if (!kind_of_tag.exists(tags[i]) || kind_of_tag[tags[i]] != held_kind)
-        fail($sformatf("%s: line write tag %04h classified before the write not sent as %s", what, tags[i],
-                       command_name(held_kind)));
+      if (!kind_of_tag.exists(tags[i]))
+        fail($sformatf("%s: line write tag %04h not sent", what, tags[i]));
     foreach (later[i])
       if (!kind_of_tag.exists(later[i]) || kind_of_tag[later[i]] != (to_ctrl[1] ? CMD_RMW : CMD_WRM))
         fail($sformatf("%s: line write tag %04h sent after the window not as %s", what, later[i],
@@ -3049,15 +3053,20 @@ module fup_tb;
   task automatic hresetn_with_traffic();
     int rmw_before;
     int wrm_before;
+    int started_before;
     note("ahb_hresetn with masked line writes flowing and RMW_EN set");
     set_ctrl(2'b11);
     make_pool(16);
     ready_mode = READY_RANDOM;
     ready_percent = 85;
     rmw_before = kinds_taken[CMD_RMW];
+    started_before = flits_started;
     for (int i = 0; i < 40; i++)
       send(random_flit(2, 1, 4, 1, 5));
-    lclk_cycles(200);
+
+    // Reset halfway through the flits, so that lines still arrive after it at any mclk period
+    for (int waited = 0; waited < 4000 && flits_started - started_before < 20; waited++)
+      @(posedge lclk);
     if (kinds_taken[CMD_RMW] == rmw_before)
       fail("no RMW sent before ahb_hresetn");
     wrm_before = kinds_taken[CMD_WRM];
