@@ -12,13 +12,19 @@ BENCH_MODELS := $(wildcard tb/models/*.v)
 BENCH_RTL ?= $(shell $(call BENCH_JSON,print(" ".join(bench["files"]))))
 BENCH_ALL := $(BENCH_RTL) $(BENCH_MODELS) $(BENCH_SOURCES)
 
-# Grade and ID that the design description gives every run: the first entry's plusargs after +test
-BENCH_GRADE_ARGS := $(shell $(call BENCH_JSON,print(" ".join(bench["bench"]["plusargs"][0].split()[1:]))))
+# BENCH_MCLK_NS=N runs every bench with +mclk_ns=N in place of the design description's
+BENCH_MCLK_NS ?=
+BENCH_MCLK = $(if $(BENCH_MCLK_NS),sed 's/+mclk_ns=[^ ]*/+mclk_ns=$(BENCH_MCLK_NS)/',cat)
+
+# Grade, ID and crossing depth that the design description gives every run: the first entry's
+# plusargs after +test
+BENCH_GRADE_ARGS := $(shell $(call BENCH_JSON,print(" ".join(bench["bench"]["plusargs"][0].split()[1:]))) | $(BENCH_MCLK))
 
 # Runs as design.json lists them, one plusargs entry a line; BENCH_TESTS=a,b runs +test=a and +test=b instead
 BENCH_TESTS ?=
 BENCH_LIST = $(call BENCH_JSON,wanted = [name for name in "$(BENCH_TESTS)".split(",") if name]; \
-  [print(args) for args in (["+test=" + name + " $(BENCH_GRADE_ARGS)" for name in wanted] or bench["bench"]["plusargs"])])
+  [print(args) for args in (["+test=" + name + " $(BENCH_GRADE_ARGS)" for name in wanted] or bench["bench"]["plusargs"])]) \
+  | $(BENCH_MCLK)
 
 # BENCH_SEED=N adds +seed=N to every run
 BENCH_SEED ?=
@@ -43,7 +49,7 @@ $(BENCH_DIR)/verilator/$(BENCH_TOP): $(BENCH_ALL) design.json mk/bench.mk
 	  -o $(BENCH_TOP) $(BENCH_ALL) > $(BENCH_DIR)/verilator.log 2>&1 \
 	  || { tail -n 30 $(BENCH_DIR)/verilator.log; exit 1; }
 
-.PHONY: bench bench-four-state
+.PHONY: bench bench-four-state bench-ddr5-8000
 
 bench: $(BENCH_DIR)/verilator/$(BENCH_TOP)
 	@mkdir -p $(BENCH_DIR)/logs
@@ -59,6 +65,10 @@ bench: $(BENCH_DIR)/verilator/$(BENCH_TOP)
 	done < $(BENCH_DIR)/runs.txt; \
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ] && [ $$passed -gt 0 ]
+
+# The same runs at the DDR5-8000 grade, mclk 1.0 ns, with design.json left at the mission's grade
+bench-ddr5-8000:
+	@$(MAKE) --no-print-directory bench BENCH_MCLK_NS=1.0
 
 # The same runs in the four-state simulator
 bench-four-state: $(BENCH_ALL) design.json
