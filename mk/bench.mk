@@ -12,13 +12,19 @@ BENCH_MODELS := $(wildcard tb/models/*.v)
 BENCH_RTL ?= $(shell $(call BENCH_JSON,print(" ".join(bench["files"]))))
 BENCH_ALL := $(BENCH_RTL) $(BENCH_MODELS) $(BENCH_SOURCES)
 
-# Grade and ID that the design description gives every run: the first entry's plusargs after +test
-BENCH_GRADE_ARGS := $(shell $(call BENCH_JSON,print(" ".join(bench["bench"]["plusargs"][0].split()[1:]))))
+# BENCH_MCLK_NS=N runs every bench with +mclk_ns=N in place of the design description's
+BENCH_MCLK_NS ?=
+BENCH_MCLK = $(if $(BENCH_MCLK_NS),sed 's/+mclk_ns=[^ ]*/+mclk_ns=$(BENCH_MCLK_NS)/',cat)
+
+# Grade, ID and crossing depth that the design description gives every run: the first entry's
+# plusargs after +test
+BENCH_GRADE_ARGS := $(shell $(call BENCH_JSON,print(" ".join(bench["bench"]["plusargs"][0].split()[1:]))) | $(BENCH_MCLK))
 
 # Runs as design.json lists them, one plusargs entry a line; BENCH_TESTS=a,b runs +test=a and +test=b instead
 BENCH_TESTS ?=
 BENCH_LIST = $(call BENCH_JSON,wanted = [name for name in "$(BENCH_TESTS)".split(",") if name]; \
-  [print(args) for args in (["+test=" + name + " $(BENCH_GRADE_ARGS)" for name in wanted] or bench["bench"]["plusargs"])])
+  [print(args) for args in (["+test=" + name + " $(BENCH_GRADE_ARGS)" for name in wanted] or bench["bench"]["plusargs"])]) \
+  | $(BENCH_MCLK)
 
 # BENCH_SEED=N adds +seed=N to every run
 BENCH_SEED ?=
@@ -43,7 +49,7 @@ $(BENCH_DIR)/verilator/$(BENCH_TOP): $(BENCH_ALL) design.json mk/bench.mk
 	  -o $(BENCH_TOP) $(BENCH_ALL) > $(BENCH_DIR)/verilator.log 2>&1 \
 	  || { tail -n 30 $(BENCH_DIR)/verilator.log; exit 1; }
 
-.PHONY: bench bench-four-state
+.PHONY: bench bench-four-state bench-ddr5-8000
 
 bench: $(BENCH_DIR)/verilator/$(BENCH_TOP)
 	@mkdir -p $(BENCH_DIR)/logs
@@ -59,6 +65,10 @@ bench: $(BENCH_DIR)/verilator/$(BENCH_TOP)
 	done < $(BENCH_DIR)/runs.txt; \
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ] && [ $$passed -gt 0 ]
+
+# The same runs at the DDR5-8000 grade, mclk 1.0 ns, with design.json left at the mission's grade
+bench-ddr5-8000:
+	@$(MAKE) --no-print-directory bench BENCH_MCLK_NS=1.0
 
 # The same runs in the four-state simulator
 bench-four-state: $(BENCH_ALL) design.json
@@ -101,10 +111,14 @@ unit:
 
 # First-line figure against the command FIFO writes seen inside the block
 # The probe is a second top that reads the write enable and the testbench's measured flits. A
-# run with the probe's cycles moved by one must fail.
+# run with the probe's cycles moved by one must fail, and so must a run with the crossing depth
+# one edge off either way.
 PROBE_DIR = $(BENCH_DIR)/probe
 PROBE_SOURCE = tests/unit/fup_first_line_probe.sv
 PROBE_RUNS = test=dense test=workload
+PROBE_EDGES := $(patsubst +crossing_edges=%,%,$(filter +crossing_edges=%,$(BENCH_GRADE_ARGS)))
+PROBE_GRADE_ARGS = $(filter-out +crossing_edges=%,$(BENCH_GRADE_ARGS))
+PROBE_BAD = skew edges_over edges_under
 
 $(PROBE_DIR)/verilator/$(BENCH_TOP): $(BENCH_ALL) $(PROBE_SOURCE) design.json mk/bench.mk
 	@mkdir -p $(PROBE_DIR)/verilator
@@ -116,18 +130,26 @@ $(PROBE_DIR)/verilator/$(BENCH_TOP): $(BENCH_ALL) $(PROBE_SOURCE) design.json mk
 .PHONY: bench-probe
 bench-probe: $(PROBE_DIR)/verilator/$(BENCH_TOP)
 	@mkdir -p $(PROBE_DIR)/logs
+	@[ -n "$(PROBE_EDGES)" ] || { echo "bench-probe: design.json gives no +crossing_edges"; exit 1; }
 	@passed=0; failed=0; \
-	for run in $(PROBE_RUNS) bad; do \
-	  if [ $$run = bad ]; then args="+test=dense +probe_skew=1"; else args="+$$run"; fi; \
-	  args="$$args $(BENCH_GRADE_ARGS)"; \
-	  log=$(PROBE_DIR)/logs/$$run.log; \
+	for run in $(PROBE_RUNS) $(PROBE_BAD); do \
+	  case $$run in \
+	    skew) args="+test=dense +probe_skew=1 +crossing_edges=$(PROBE_EDGES)"; bad="its cycles moved"; verdict='^PROBE FAIL';; \
+	    edges_over) args="+test=dense +crossing_edges=$$(($(PROBE_EDGES) + 1))"; bad="+crossing_edges one over"; verdict='^(PROBE|BENCH) FAIL';; \
+	    edges_under) args="+test=dense +crossing_edges=$$(($(PROBE_EDGES) - 1))"; bad="+crossing_edges one under"; verdict='^(PROBE|BENCH) FAIL';; \
+	    *) args="+$$run +crossing_edges=$(PROBE_EDGES)"; bad="";; \
+	  esac; \
+	  args="$$args $(PROBE_GRADE_ARGS)"; \
+	  log=$(PROBE_DIR)/logs/$$run$(if $(BENCH_MCLK_NS),-mclk-$(BENCH_MCLK_NS)).log; \
 	  echo "Running $$args with the probe"; \
 	  $(PROBE_DIR)/verilator/$(BENCH_TOP) +verilator+seed+1 $$args +period_ns=$(BENCH_PERIOD) > $$log 2>&1; \
 	  grep '^probe: [0-9]' $$log | sed 's/^/        /'; \
 	  if grep -q '^BENCH PASS' $$log && grep -q '^PROBE PASS' $$log; then outcome=pass; else outcome=fail; fi; \
-	  if [ $$run = bad ]; then \
-	    if [ $$outcome = fail ] && grep -q '^PROBE FAIL' $$log; then passed=$$((passed + 1)); echo "  PASS  probe fails with its cycles moved"; \
-	    else failed=$$((failed + 1)); echo "  FAIL  probe passes with its cycles moved (see $$log)"; fi; \
+	  if [ -n "$$bad" ]; then \
+	    seen=$$(grep -m 1 -E '^(ERROR|probe: tag)' $$log); \
+	    if [ $$outcome = fail ] && grep -q -E "$$verdict" $$log && [ -n "$$seen" ]; then \
+	      passed=$$((passed + 1)); echo "  PASS  probe run fails with $$bad: $$seen"; \
+	    else failed=$$((failed + 1)); echo "  FAIL  probe run passes with $$bad (see $$log)"; fi; \
 	  elif [ $$outcome = pass ]; then passed=$$((passed + 1)); echo "  PASS  $$run"; \
 	  else failed=$$((failed + 1)); echo "  FAIL  $$run (see $$log)"; fi; \
 	done; \

@@ -345,7 +345,7 @@ module fup_tb;
   bit [31:0] id_value;
   int errors = 0;
   bit finishing = 0;
-  real watchdog_us = 100.0;
+  real watchdog_us = 0.0;
   bit trace = 0;
 
   // Reporting
@@ -360,6 +360,11 @@ module fup_tb;
       $display("BENCH FAIL");
       $finish;
     end
+  endfunction
+
+  // Period of the slower request clock, the unit of every time limit
+  function automatic real slow_period();
+    return lclk_period > mclk_period ? lclk_period : mclk_period;
   endfunction
 
   function automatic void print_figure(string name, longint value);
@@ -504,11 +509,15 @@ module fup_tb;
   int rr_count = 0;
 
   // Command FIFO writes as mc_ shows them
-  // From an idle crossing a command loads the mc_ output registers at the third mclk edge after
+  // From an idle crossing a command loads the mc_ output registers crossing_edges mclk edges after
   // the one that captured its write pointer. It was therefore written at one of the lclk edges
   // from the mclk edge before the capture up to the capture.
-  localparam int CROSSING_EDGES = 3;
-  localparam int IDLE_EDGES = 8;
+  // A command appears at mc_ at most MC_LATENCY_CYCLES mclk cycles after its write. With mc_
+  // idle for two edges more than that, every earlier command had left before this one was
+  // written, so the crossing was idle.
+  localparam int MC_LATENCY_CYCLES = 6;
+  localparam int IDLE_EDGES = MC_LATENCY_CYCLES + 2;
+  int crossing_edges = 0;
   localparam int EDGE_HISTORY = 64;
   realtime lclk_edges[EDGE_HISTORY];
   realtime mclk_edges[EDGE_HISTORY];
@@ -965,7 +974,7 @@ module fup_tb;
     realtime edge_time;
     first_tag[flit_number] = tag;
     first_after_idle[flit_number] = shown_after_idle;
-    capture = shown_cycle - CROSSING_EDGES;
+    capture = shown_cycle - crossing_edges;
     oldest = lclk_cycle < EDGE_HISTORY ? 1 : lclk_cycle - EDGE_HISTORY + 1;
     if (capture < 2 || mclk_cycle - capture + 1 >= EDGE_HISTORY)
       return;
@@ -1410,9 +1419,11 @@ module fup_tb;
   endtask
 
   // Wait until every flit is served and every credit is back
-  task automatic drain(string what, real limit_us = 10.0);
+  task automatic drain(string what, real limit_kilocycles = 10.0);
     realtime start;
+    real limit_us;
     start = $realtime;
+    limit_us = limit_kilocycles * slow_period();
     while (link_queue.size() != 0 || link_active || credits != 32 || model.pending() != 0
            || mc_cmd_valid === 1'b1) begin
       @(posedge lclk);
@@ -2463,6 +2474,7 @@ module fup_tb;
   endtask
 
   // First-line latency
+  localparam int FIRST_LINE_LIMIT = 8;
   localparam int DENSE_SHAPES = 7;
   localparam int THREE_WRITES = DENSE_SHAPES;
   string latency_shapes[DENSE_SHAPES + 1] = '{"15 reads", "ten reads then a write", "a write then ten reads",
@@ -2510,6 +2522,9 @@ module fup_tb;
       span = model.first_command[number] - flit.last_beat_time;
       if (int'($ceil(span / mclk_period - 0.001)) > port_cycles)
         port_cycles = int'($ceil(span / mclk_period - 0.001));
+      if (span > FIRST_LINE_LIMIT * lclk_period + MC_LATENCY_CYCLES * mclk_period + 0.001)
+        fail($sformatf("%s: first command of flit %0d at mc_ %0.3f ns after the last beat, limit %0d lclk and %0d mclk cycles",
+                       latency_shapes[shape], flit.serial, span, FIRST_LINE_LIMIT, MC_LATENCY_CYCLES));
       note($sformatf("%s: first command at mc_ %0.3f ns after the last beat, written %0d to %0d lclk cycles after it",
                      latency_shapes[shape], span, earliest, latest));
       first_line_records.push_back('{first_tag[number], flit.last_beat_cycle, write_earliest[number],
@@ -2590,6 +2605,24 @@ module fup_tb;
 
   // Reset runs
 
+  // Poll STATUS from the fall of a reset pin until both paths show the reset
+  // STATUS comes through a synchronizer of unstated depth, so the checks wait for it and not for a
+  // number of cycles.
+  task automatic wait_status_in_reset(string what);
+    bit [31:0] status;
+    bit error;
+    wait (!lrst_n || !mrst_n);
+    forever begin
+      reg_read(REG_STATUS, status, error);
+      if (!error && status[1:0] == 2'b11)
+        return;
+      if (lrst_n && mrst_n) begin
+        fail($sformatf("STATUS never showed both paths in reset during %s (last read %08h)", what, status));
+        return;
+      end
+    end
+  endtask
+
   task automatic registers_in_reset(string what);
     bit [31:0] status;
     bit error;
@@ -2650,9 +2683,9 @@ module fup_tb;
     make_pool(8);
     backlog(12);
     fork
-      pulse_lrst(0.3, 120.0 * lclk_period);
+      pulse_lrst(0.32 * lclk_period, 120.0 * lclk_period);
       begin
-        #(16.0 * lclk_period);
+        wait_status_in_reset("lrst_n");
         registers_in_reset("lrst_n");
       end
     join
@@ -2707,7 +2740,7 @@ module fup_tb;
     while (!(link_active && link_flit == flit && link_beat == 2))
       @(posedge lclk);
     lclk_cycles(2);
-    pulse_mrst(0.4, mclk_period);
+    pulse_mrst(0.32 * mclk_period, mclk_period);
 
     // Offer beat 2 while the block is in reset, or a while after it
     while (lpath != PATH_LOW)
@@ -2732,9 +2765,9 @@ module fup_tb;
     set_bc8(0);
     backlog(12);
     fork
-      pulse_mrst(0.2, 100.0 * mclk_period);
+      pulse_mrst(0.16 * mclk_period, 100.0 * mclk_period);
       begin
-        #(12.0 * mclk_period);
+        wait_status_in_reset("mrst_n");
         registers_in_reset("mrst_n");
       end
     join
@@ -3220,8 +3253,8 @@ module fup_tb;
   endtask
 
   // Write CTRL while masked line writes wait at mc_ with mc_cmd_ready low
-  // Three line writes fill the mc_ registers and the two-command holding stage of the burst
-  // builder, so all three were classified before the write and keep the old kind.
+  // Only the line write held at mc_ is known to be classified before the write, so only it must
+  // keep the old kind. The model judges the two behind it by their arrival and the window.
   task automatic held_across_ctrl(bit [1:0] from_ctrl, bit [1:0] to_ctrl);
     tb_flit flit;
     bit [15:0] tags[$];
@@ -3244,7 +3277,10 @@ module fup_tb;
     send(flit);
     while (link_active || link_queue.size() > 0)
       @(posedge lclk);
-    mclk_cycles(40);
+
+    // Wait for the first line write at mc_
+    for (int waited = 0; waited < 40 && mc_cmd_valid !== 1'b1; waited++)
+      @(posedge mclk);
     if (mc_cmd_valid !== 1'b1 || mc_cmd_ready !== 1'b0) begin
       fail($sformatf("%s: no command waits at mc_", what));
       return;
@@ -3253,8 +3289,7 @@ module fup_tb;
     held_kind = mc_cmd_kind;
     if (held_kind != (from_ctrl[1] ? CMD_RMW : CMD_WRM))
       fail($sformatf("%s: %s held before the write", what, command_name(held_kind)));
-    foreach (tags[i])
-      model.classified_before(tags[i], $realtime);
+    model.classified_before(held_tag, $realtime);
 
     // Lines that arrive after the window take the new kind
     expect_write(REG_CTRL, {30'd0, to_ctrl}, "CTRL");
@@ -3273,10 +3308,12 @@ module fup_tb;
                      mc_cmd_tag, mc_cmd_valid, command_name(held_kind), held_tag));
     ready_mode = READY_ALTERNATE;
     drain(what);
+    if (!kind_of_tag.exists(held_tag) || kind_of_tag[held_tag] != held_kind)
+      fail($sformatf("%s: line write tag %04h held at mc_ across the write not sent as %s", what, held_tag,
+                     command_name(held_kind)));
     foreach (tags[i])
-      if (!kind_of_tag.exists(tags[i]) || kind_of_tag[tags[i]] != held_kind)
-        fail($sformatf("%s: line write tag %04h classified before the write not sent as %s", what, tags[i],
-                       command_name(held_kind)));
+      if (!kind_of_tag.exists(tags[i]))
+        fail($sformatf("%s: line write tag %04h not sent", what, tags[i]));
     foreach (later[i])
       if (!kind_of_tag.exists(later[i]) || kind_of_tag[later[i]] != (to_ctrl[1] ? CMD_RMW : CMD_WRM))
         fail($sformatf("%s: line write tag %04h sent after the window not as %s", what, later[i],
@@ -3317,15 +3354,20 @@ module fup_tb;
   task automatic hresetn_with_traffic();
     int rmw_before;
     int wrm_before;
+    int started_before;
     note("ahb_hresetn with masked line writes flowing and RMW_EN set");
     set_ctrl(2'b11);
     make_pool(16);
     ready_mode = READY_RANDOM;
     ready_percent = 85;
     rmw_before = kinds_taken[CMD_RMW];
+    started_before = flits_started;
     for (int i = 0; i < 40; i++)
       send(random_flit(2, 1, 4, 1, 5));
-    lclk_cycles(200);
+
+    // Reset halfway through the flits, so that lines still arrive after it at any mclk period
+    for (int waited = 0; waited < 4000 && flits_started - started_before < 20; waited++)
+      @(posedge lclk);
     if (kinds_taken[CMD_RMW] == rmw_before)
       fail("no RMW sent before ahb_hresetn");
     wrm_before = kinds_taken[CMD_WRM];
@@ -3409,7 +3451,11 @@ module fup_tb;
   // Run selection, reset and verdict
   initial begin : watchdog
     real limit;
-    void'($value$plusargs("watchdog_us=%f", watchdog_us));
+
+    // Default to 100,000 cycles of the slower request clock, once the clocks know their periods
+    @(posedge lclk);
+    if (!$value$plusargs("watchdog_us=%f", watchdog_us))
+      watchdog_us = 100.0 * slow_period();
     limit = watchdog_us * 1000.0;
     #(limit);
     fail($sformatf("watchdog: run %s still going after %0.1f us", test_name, watchdog_us));
@@ -3435,6 +3481,18 @@ module fup_tb;
       $display("BENCH FAIL");
       $finish;
     end
+
+    // Take the crossing depth, which differs between builds of the block
+    if (!$value$plusargs("crossing_edges=%d", crossing_edges)) begin
+      $display("ERROR: no crossing depth given (+crossing_edges=N, mclk edges from the write pointer capture to the mc_ output load)");
+      $display("BENCH FAIL");
+      $finish;
+    end else if (crossing_edges < 1 || crossing_edges + 1 > MC_LATENCY_CYCLES) begin
+      $display("ERROR: +crossing_edges=%0d is outside 1 to %0d, the depths that meet the bound of %0d mclk cycles at mc_",
+               crossing_edges, MC_LATENCY_CYCLES - 1, MC_LATENCY_CYCLES);
+      $display("BENCH FAIL");
+      $finish;
+    end
     $display("[0.000 ns] %s: lclk %0.3f ns, mclk %0.3f ns, hclk %0.3f ns, ID %08h", test_name, lclk_period, mclk_period,
              hclk_period, id_value);
 
@@ -3444,7 +3502,7 @@ module fup_tb;
     mrst_n = 0;
     #(12.0 * lclk_period);
     mrst_n = 1;
-    #(3.3);
+    #(3.5 * lclk_period);
     lrst_n = 1;
     wait_path_up("first reset");
     while (!ahb_hresetn)
