@@ -60,13 +60,34 @@ testbench and the bench's design description. Release 2.0 also makes the
 fix that R36 left open, tie cells of its own for the revision byte (the plan,
 section Release 2.0).
 
+R43 and R44 come from a reading of release 2.0 (commit d117475, run s18) for
+the RTL fold of the read-modify-write change, the revision tie cells, the
+grade table and the constraints that read it, the spare and fill stages with
+their checks, the offset basis, the past-release target, the sign-off
+configuration and the run records r08, r09, k06, k07, s17 and s18. Commit
+0e66b6a, which adds only records since the release, was rebuilt once by
+``make signoff`` from a clean checkout. The fix of R43 is in the testbench and
+its reference model, that of R44 in the package check and the integration
+notes (section Hand-off package).
+
+R45 to R47 come from a review of the plan for the testbench before a faster
+grade and for release 2.1, the DDR5-8000 grade, read against the
+requirements, the draft limits of that grade, the testbench, the burst
+builder, the grade table and its reader, the constraints and the interface
+specification. Nothing was run for the review. A further claim, that a locked
+open-items list of the one row ``*`` would fail the lock check, was tried on a
+scratch copy and did not hold. The fix of R45 is in the testbench, its design
+description, the latency probe and the interface specification (section
+Latency and throughput). R46 is fixed by the plan (section Release 2.1) and
+built in that release, and R47 is a correction of the plan's figures.
+
 In the last column a lower-case name such as ``cases`` is a run of the
-top-level testbench (``+test=cases``), and p01 to r09, g02, g03, k01 to k06
-and s01 to s18 are layout, check and sign-off runs, of which s15 is the
+top-level testbench (``+test=cases``), and p01 to r09, g02, g03, k01 to k09
+and s01 to s19 are layout, check and sign-off runs, of which s15 is the
 first whole run of 1.2 (its sign-off passed, and its target failed on one
 bad-input case of the project's checks) and s16 the release run of 1.2. s17
-is the rebuild of release 1.2 by the past-release target, and s18 the release
-run of 2.0. The message model and the cycle model are the Murphi models of the hazard rules, described in the document
+is the rebuild of release 1.2 by the past-release target, s18 the release
+run of 2.0, and s19 the sign-off of the head with the stronger testbench. The message model and the cycle model are the Murphi models of the hazard rules, described in the document
 Hazard protocol models. Every fix up to R31 is in the plan.
 R12 did not hold: the first whole sign-off run times the registers in question.
 
@@ -534,3 +555,71 @@ R12 did not hold: the first whole sign-off run times the registers in question.
        mission's grade and the ID of release 2.0 to every run.
      - The bench runs of release 2.0 through the sign-off command's bench
        check, s18
+   * - R43
+     - A second draw of mutants on release 2.0 (run k07, seed 7) caught 25 of
+       30. Seven survivors passed all 12 runs, five of them in the core
+       function: hazard-table entries 17, 33 and 36, pair 3 of the staging
+       writer and the memory side's snapshot synchronizer. STALLS was never
+       compared, so a stuck bit of its counter passed although it shows at
+       the first read. The next grade locks this testbench while the RTL
+       changes under it.
+     - Serious
+     - Every survivor of the default draw and of seeds 7, 11 and 23 has a
+       test that catches it or a written reason why no test within the
+       bench's time can. Every counter check compares STALLS with the
+       testbench's own count, exactly where the rule of the interface
+       specification (section Registers) fixes it and within bounds
+       elsewhere.
+     - Mutant draws default, 7, 11 and 23 with their survivor table, k08
+   * - R44
+     - The package's flat timing read shift setup at SS 0.594 ps above
+       sign-off (300.201 against 299.607 ps), cause untraced. Releases 1.1
+       and 1.2 had agreed exactly, so something in the reading of 2.0
+       differed, and an unexplained difference hides the next one.
+     - Minor
+     - Traced to the package check, which read the kit's clock gates with
+       the condition under which the timer passes no edge through an open
+       gate in shift mode, so 5,168 gated registers were untimed. The check
+       now reads them as sign-off does, and the two readings agree at all 12
+       figures.
+     - make check-handoff and its new bad input (a view whose gates carry
+       another condition), k09
+   * - R45
+     - The testbench inferred the command FIFO's write cycle by counting
+       three mclk edges back from the first mc_cmd_valid. A registered stage
+       that the next grade may add into the burst builder would make the
+       dense and workload runs fail with "no single write cycle fits", or
+       read 5 cycles where the truth is 4. A run at mclk 1.0 ns on the RTL
+       of 2.0 cannot show this.
+     - Serious
+     - The count comes from +crossing_edges, which the bench's design
+       description passes to every run and the interface specification
+       states beside the bound at mc\_. The latency probe confirms the
+       inferred cycle for every measured flit, and fails with the count one
+       edge off either way. The other figures of the bench that followed
+       the pipeline depth are listed in k08 with what was done to each.
+     - make bench-probe with +crossing_edges=2 and 4; the 12 runs at mclk
+       1.25 and 1.0 ns, k08
+   * - R46
+     - The grade table could not feed two configurations. Its reader refuses
+       a table without exactly one row, the grade check holds the one row to
+       the design description, and both configurations read the same
+       constraint files, so either configuration fails its sdc check with
+       the other grade's row.
+     - Moderate
+     - Each configuration names its row, the reader selects the row by name
+       and refuses a missing or repeated grade, the flow builds at
+       ddr5_8000, and the grade check holds each design description to its
+       own row (the plan, section Release 2.1).
+     - Open: built and checked in release 2.1 (grade check with its bad
+       tables, sdc check of both configurations)
+   * - R47
+     - The plan's figures for the faster grade were wrong in three places.
+       The mclk floor of +19 ps was called a figure before OCV, which the
+       placement figure already holds. mc_cmd_ready was said to feed the
+       command FIFO's pop, which takes the registered ready, while it drives
+       642 load enables with 562 ps. The command word was given 562 ps, and
+       it has 962 ps.
+     - Minor
+     - Plan corrected.
+     - The plan, section Release 2.1
