@@ -95,7 +95,8 @@ module carry_mask_check (
   input  [1:0]   win_head_write,
   input  [3:0]   win_carried,
   input  [3:0]   win_data_slot,
-  input  [3:0]   win_be_slot
+  input  [3:0]   win_be_slot,
+  input  [7:0]   win_data_index
 );
 
   function automatic [3:0] lowest(input [3:0] bits);
@@ -169,6 +170,10 @@ module carry_mask_check (
   always @(posedge lclk) begin
     dirty <= take[0] ? (take[1] ? dirty_full : 1'b1) : dirty_hold;
   end
+
+  // Find data slots of index 3, which the staging writer's pair 3 takes
+  wire [3:0] last_data = {win_data_index[7:6] == 2'd3, win_data_index[5:4] == 2'd3,
+                          win_data_index[3:2] == 2'd3, win_data_index[1:0] == 2'd3} & win_data_slot;
 
   // Keep the roles of the whole flit
   reg        roles_loaded = 1'b0;
@@ -245,6 +250,9 @@ module carry_mask_check (
       mask_clean: assert (!(dirty && mask_read));
       no_pair_after_write: assert (!(win_head[1] && win_head_write[0]));
 
+      // Check that the last data slot of a write always follows its header's beat
+      last_data_carried: assert (!(|(last_data & ~win_carried)));
+
       // Check the window registers
       roles_first: assert (roles_loaded || (!window_live && rd_ptr[1:0] == 2'd0));
       window_empty: assert (window_good || (window_span == 4'd0 && window_carried == 4'd0
@@ -278,6 +286,7 @@ module carry_mask_check (
   always @* begin
     if (started && !rst) begin
       partial_take: cover (take == 2'b01);
+      last_data_read: cover (|last_data);
       read_after_partial: cover (partial_seen && mask_read);
       dirty_to_next_beat: cover (partial_seen && dirty && take == 2'b11 && dirty_full && !window_more && window_good);
     end

@@ -84,6 +84,22 @@ if [ "$code" != 2 ] || ! grep -q 'failed assertion .*mask_clean' "$build/carry_m
   failed=1
 fi
 
+# Prove by PDR that the last data slot of a write is always carried
+code=0
+run_task carry_mask last_data || code=$?
+if [ "$code" != 0 ]; then
+  echo "formal: FAIL, last_data did not pass"
+  failed=1
+fi
+
+# Expect a last data slot in its header's window on the bad extractor
+code=0
+run_task carry_mask last_data_bad || code=$?
+if [ "$code" != 2 ] || ! grep -q 'failed assertion .*last_data_carried' "$build/carry_mask_last_data_bad.log"; then
+  echo "formal: FAIL, last_data_bad did not hit last_data_carried"
+  failed=1
+fi
+
 # Prove the command entry miter by induction
 code=0
 run_task cmd_entry prove || code=$?
