@@ -2596,6 +2596,74 @@ module fup_tb;
     check_counters("at the end");
   endtask
 
+  // Time a snapshot from its SNAP write to the first read of BUSY low
+  // The reads follow the write back to back, and a second SNAP write can go in after the first
+  // reads_before of them. A read in the data phase of a SNAP write always shows BUSY. The reads
+  // go out in batches of six, and a later batch can start a cycle late, which only makes a
+  // time above six cycles coarser.
+  task automatic time_snapshot(int reads_before, bit second, output int cycles);
+    ahb_transfer start;
+    ahb_transfer other;
+    ahb_transfer polls[$];
+    start = ahb_push(1, REG_SNAP, $urandom);
+    for (int i = 0; i < reads_before; i++)
+      polls.push_back(ahb_push(0, REG_SNAP, '0));
+    if (second)
+      other = ahb_push(1, REG_SNAP, $urandom);
+    cycles = -1;
+    while (cycles < 0 && polls.size() < reads_before + 18) begin
+      for (int i = 0; i < 6; i++)
+        polls.push_back(ahb_push(0, REG_SNAP, '0));
+      ahb_wait(polls[$]);
+      foreach (polls[i])
+        if (cycles < 0 && !polls[i].error && !polls[i].rdata[0])
+          cycles = int'(polls[i].done_cycle - start.done_cycle);
+    end
+    if (start.error || (second && other.error))
+      fail("write of SNAP got ERROR");
+    foreach (polls[i])
+      if (polls[i].error)
+        fail("read of SNAP got ERROR");
+    if (cycles < 0)
+      fail("SNAP.BUSY still high 18 reads after the snapshot started");
+    else if (second && cycles <= reads_before)
+      fail($sformatf("SNAP.BUSY read low %0d hclk cycles after the write, before the second write went in", cycles));
+  endtask
+
+  // Check that a second SNAP write late in BUSY does not move the end of the snapshot
+  // Lone snapshots are timed first at several phases of lclk and mclk. The second write then
+  // takes effect in the last cycle in which every lone snapshot still read BUSY, and BUSY must
+  // read low no later than after the longest of them, plus one hclk cycle for the crossings.
+  task automatic snapshot_second_write();
+    int cycles;
+    int shortest;
+    int longest;
+    shortest = 1000;
+    longest = 0;
+    for (int i = 0; i < 3; i++) begin
+      hclk_cycles($urandom_range(1, 5));
+      time_snapshot(0, 0, cycles);
+      if (cycles < shortest)
+        shortest = cycles;
+      if (cycles > longest)
+        longest = cycles;
+    end
+    note($sformatf("lone snapshots read BUSY low %0d to %0d hclk cycles after the write", shortest, longest));
+    if (shortest < 3) begin
+      note("second SNAP write inside BUSY skipped: lone snapshots are too short to place it");
+      return;
+    end
+
+    // Place the second write behind shortest - 3 reads
+    for (int i = 0; i < 2; i++) begin
+      hclk_cycles($urandom_range(1, 5));
+      time_snapshot(shortest - 3, 1, cycles);
+      if (cycles > longest + 1)
+        fail($sformatf("SNAP.BUSY read low %0d hclk cycles after a snapshot with a second SNAP write %0d cycles behind, %0d at most alone: the second write started a snapshot",
+                       cycles, shortest - 2, longest));
+    end
+  endtask
+
   task automatic run_regs();
     ahb_transfer list[$];
     ahb_transfer transfer;
@@ -2767,6 +2835,8 @@ module fup_tb;
                        gap, transfer.done_cycle - snap_first.done_cycle - 1));
       check_counters($sformatf("from a snapshot with a second SNAP write %0d transfers behind", gap), 0);
     end
+    note("second SNAP write in the last cycle of BUSY");
+    snapshot_second_write();
     check_counters("after the second snapshot");
     expect_read(REG_STATUS, 32'h0, "STATUS when idle");
   endtask
