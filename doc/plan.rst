@@ -1529,8 +1529,9 @@ is selected with ``+test=NAME``:
        side
    * - regs
      - Every register, ERROR cases, IDLE and BUSY, back-to-back transfers,
-       snapshots, BC8_EN changes
-     - Register map and responses
+       snapshots, a second SNAP write late in BUSY, BC8_EN changes
+     - Register map and responses, BUSY after a second SNAP write no longer
+       than after a lone one
    * - rmw (release 1.2)
      - Every command kind with CTRL 0 to 3, a CTRL write while a line write
        is held at mc\_ with mc_cmd_ready low, six lrst_n and six mrst_n
@@ -1608,11 +1609,13 @@ not measure: utilization, insertion delay and skew per clock, the offsets on
 the routed tree, hold-buffer area, SLVT share (at most 25% of cells), the
 chains and the pin sides.
 
-The testbench catches 27 of the 30 mutants that sign-off draws over all
-modules and 18 of the 20 in control logic (two more are proved equivalent).
-Five survive, and none is a design fault. Two are proved equivalent by the
-proofs below, and the other three are places where the testbench sees less
-than the RTL does:
+The testbench catches 28 of the 30 mutants that sign-off draws over all
+modules and 19 of the 20 in control logic, and sign-off proves three more
+equivalent. Its proof of the carry mask mutant below can run out of time on
+a loaded machine, and the draw then keeps that mutant as a survivor and
+shows 27 of 30. Four mutants are left, and none is a design fault. Two are
+proved equivalent by the proofs below, and the other two are places where
+the testbench sees less than the RTL does:
 
 .. list-table:: Surviving mutants
    :header-rows: 1
@@ -1628,7 +1631,9 @@ than the RTL does:
      - Every second snapshot then copies the lclk counters one hclk cycle
        after the request. At the specified clocks the lclk side has taken its
        copy by then (three lclk cycles against one hclk cycle), so the values
-       agree. A run with lclk slower than hclk would show it, but the
+       agree. BUSY still falls with the mclk acknowledge, and the specification
+       does not say what the counter registers read while BUSY is high. A run
+       with three lclk cycles longer than one hclk cycle would show it, but the
        specification gives no such clock.
    * - One bit of the carried byte-enable mask set after a window is taken in
        part
@@ -1639,10 +1644,39 @@ than the RTL does:
    * - The extractor's read-ahead taken with no further window
      - It moves a credit return by cycles, within the credit rules of the
        interface specification.
-   * - A SNAP write while BUSY starts a second snapshot
-     - The counters are then copied after the second write, still before
-       BUSY clears, and BUSY stays within 16 hclk cycles, which the
-       specification allows.
+
+The draws with seeds 7 and 11 leave four more survivors in the register
+block, the link input and the staging writer. One is equivalent, and no run
+within the bench's time can catch the other three:
+
+.. list-table:: Survivors of other draws in the register block, link input and staging writer
+   :header-rows: 1
+
+   * - Mutant (seed)
+     - Why no run catches it
+   * - The second stage of the mclk synchronizer of the snapshot request
+       inverted (7)
+     - The mclk acknowledge then already has the phase of each new request,
+       so every snapshot copies the mclk counters one hclk cycle after the
+       request. The mclk side has taken its copy by then, at its third edge
+       after the request (3.75 ns at most against 4 ns), so the values agree
+       in every run that compares the mclk counters after a snapshot. BUSY
+       still falls with the lclk acknowledge. An mclk period above 1.33 ns
+       would show it, but the specification gives 1250 ps.
+   * - Pair 3 of the staging writer taking the carried entry for every data
+       slot (7)
+     - Equivalent, by the carry mask proof below. Pair 3 writes the data slot
+       of index 3, four slots behind an RWD header and five behind an RWDP
+       header, so always in a later beat than the header and ahead of any
+       header in its own beat. That slot is always carried.
+   * - FLITS bit 23 held at 0 (11)
+     - It shows only after 2^23 = 8,388,608 flits since the last request-path
+       reset. At one flit per four lclk cycles that is 33.6 million cycles,
+       or 31.6 ms of simulated time, about 400 times the 77 µs that all 12
+       runs simulate together.
+   * - FLITS bit 29 held at 0 (7)
+     - It shows only after 2^29 = 536,870,912 flits, or 2.02 s of simulated
+       time at the same rate.
 
 The carry mask proof (``make formal``, in CI) is a SymbiYosys run on the
 extractor with the hazard unit's two rules on take as its only assumptions:
@@ -1653,7 +1687,10 @@ by k-induction, and again by PDR, that the flag is never set while a carried
 data slot reads the mask, and that no second header shares a window with a
 write header. Cover traces reach a partial take and a later read of the mask.
 On an extractor whose RWD rule no longer asks for data slots, the same run
-fails on a mask read two cycles after a partial take.
+fails on a mask read two cycles after a partial take. A further PDR task
+shows that every data slot of index 3 in a window comes before the window's
+first header, so it is always carried and the staging writer's pair 3
+always takes the carried entry. It fails on the same bad extractor.
 
 The command entry proof is a second SymbiYosys run in ``make formal``. It
 compares two copies of the burst builder that share every input but the
