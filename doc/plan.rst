@@ -1740,7 +1740,10 @@ equivalent. Its proof of the carry mask mutant below can run out of time on
 a loaded machine, and the draw then keeps that mutant as a survivor and
 shows 27 of 30. Four mutants are left, and none is a design fault. Two are
 proved equivalent by the proofs below, and the other two are places where
-the testbench sees less than the RTL does:
+the testbench sees less than the RTL does. Three more draws, with seeds 7, 11
+and 23, catch 28, 30 and 27 of 30 over all modules and 18, 17 and 17 of 20 in
+control logic (run k08). Their survivors are explained after the default
+draw's.
 
 .. list-table:: Surviving mutants
    :header-rows: 1
@@ -1812,12 +1815,8 @@ Draws with other seeds also leave mutants of the hazard tracker's free-entry
 count (a bit of the count stuck in the drain increment, or the low bit
 inverted when nothing is allocated). Both change the count only where it is
 near 0 or drifts upwards, and so change the lookup only when the table is full
-or one entry from full. The table cannot get there at 40 entries. An entry is
-held by a line write in the issue list (16 places) or in the command FIFO (16),
-and after the burst builder has read the line only until its drain has crossed
-back, about 6 ns. The lclk side sees a freed FIFO place about 3 ns after the
-pop, so at most three more entries are held, 35 in all. No run holds more than
-32.
+or one entry from full. The table cannot get there at 40 entries, because an
+allocation finds at most 32 entries in use, as derived below.
 
 The carry mask proof (``make formal``, in CI) is a SymbiYosys run on the
 extractor with the hazard unit's two rules on take as its only assumptions:

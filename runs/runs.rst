@@ -430,3 +430,23 @@ run that decided something.
      - 0 (drc and routing pass)
      - 58,662
      - 9,131
+   * - k08
+     - release 2.0 RTL and layout, testbench and reference model strengthened (commit 8782be8)
+     - mutants only, four draws: default 27 of 30 and 19 of 20, seed 7 28 and 18, seed 11 30 and 17, seed 23 27 and 17; all 12 runs pass at mclk 1.25 and 1.0 ns
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - not counted
+     - not counted
+   * - k09
+     - package check of layout r09 with the kit's clock gates read as sign-off reads them
+     - package read back, 12 of 12 flat figures equal to sign-off's (shift setup at SS 299.607 ps, was 300.201)
+     - +44.3 (setup, sign-off's worst of all modes and corners)
+     - 0
+     - +11.1
+     - not routed again
+     - not routed again
+     - 58,662
+     - 9,131
