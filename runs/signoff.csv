@@ -15,7 +15,7 @@ fup,exceptions,9
 fup,hold_slack_ns,0.011147
 fup,max_delays_ns,1.4115
 fup,period_ns,0.941
-fup,power_mw,144.397
+fup,power_mw,144.118
 fup,setup_slack_ns,0.044289
 fup,synth_cells,46327
 fup,timed_endpoints,57390
