@@ -341,8 +341,9 @@ simulated time.
 Not checked
 -----------
 
-* Gate-level runs of the new tests come from the sign-off run of the head
-  (s19), not from this record.
+* Gate-level runs of the new tests are not part of this record. The sign-off
+  run of the head (s19) ran every run on both netlists from four starts, and
+  all passed.
 * The four draws were run once each. Mutant 21 of the default draw and
   mutant 5 of seed 7 depend on the sign-off command's proof time.
 * Mutants 5 (default) and 8 (seed 7) could be caught only with a rule for

@@ -450,3 +450,13 @@ run that decided something.
      - not routed again
      - 58,662
      - 9,131
+   * - s19
+     - make signoff of commit f5b6330 (the head: release 2.0's RTL and layout, testbench of k08, package check of k09) from a clean clone with --release
+     - whole sign-off at the release bars with every own check, pointer spread, unit testbenches, probe with three bad inputs, revision bad case, grade checks and the package check with six damaged inputs, passed in 73 minutes; routed DEF byte for byte that of r09
+     - +44.3 (setup, worst of all modes and corners)
+     - 0
+     - +11.1
+     - 3 gcell edges by 3 tracks after repair, all with free tracks
+     - 0 (drc and routing pass)
+     - 58,662
+     - 9,131

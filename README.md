@@ -25,7 +25,11 @@ d117475, release 2.0, from a clean checkout: the layout byte for byte that of
 run r09 (routed DEF MD5 4bdd81f1...), the sign-off command's whole run at its
 release bars with SIGNOFF PASS, every own check and its bad inputs, and the
 package with its check. The sign-off figures equal those of run k06 on r09,
-which `runs/signoff.csv` records. Timing covers both modes at SS, TT and FF.
+which `runs/signoff.csv` records, with its power figure renewed at the head.
+The mutant, coverage, power and package rows come
+from run s19, in which `make signoff` rebuilt commit f5b6330 of the head from a
+clean checkout: the same RTL and layout with the stronger testbench of run
+k08 and the package check of run k09. Timing covers both modes at SS, TT and FF.
 Where a figure moved from release 1.2 (run s16), 1.2's follows it in
 parentheses. Figures marked as estimates rest on the register files'
 typical-only Liberty. The [runs table](runs/runs.rst) lists every run.
@@ -55,16 +59,24 @@ typical-only Liberty. The [runs table](runs/runs.rst) lists every run.
 | lclk beats per cycle, sustained writes | 1000 per mille | 1000 | s18 (workload run) | met |
 | mclk lines per cycle while lines are queued | 1000 per mille | 1000 | s18 (workload run) | met |
 | First line after the last beat, at the command FIFO write | at most 8 lclk cycles | 4 (workload and dense runs, and the probe) | s18 | met |
-| Mutants caught, default draw | 26 of 30, 14 of 20 in control logic | 27 of 30, 18 of 20 | s18 | met |
-| Coverage of the RTL | 90% of lines and branches | 99.3% of lines, 98.8% of branches | s18 | met |
-| Hand-off package read back | pins, constraints, views, offsets and manifest agree | 26 files in its manifest, 7 of 7 parts pass, flat timing equal to sign-off's within 1 ps at 12 figures (0.6 ps on shift setup at SS, the rest equal), LEF equal to 1.0's | s18 | met |
-| Power in the workload, TT (estimate) | no limit | 144.4 mW (144.2), of which macros 119.9 mW | s18 | reported |
+| Mutants caught, default draw | 26 of 30, 14 of 20 in control logic | 27 of 30, 19 of 20 (27 of 30, 18 of 20 in s18); seeds 7, 11 and 23 catch 28, 30 and 27 of 30 and 18, 17 and 17 of 20 (k08) | s19 | met |
+| Coverage of the RTL | 90% of lines and branches | 99.3% of lines, 98.8% of branches (99.3% of lines, 98.8% of branches in s18) | s19 | met |
+| Hand-off package read back | pins, constraints, views, offsets and manifest agree | 26 files in its manifest, 7 of 7 parts pass, flat timing equal to sign-off's at all 12 figures (0.6 ps apart on shift setup at SS in s18, traced in k09), LEF equal to 1.0's | s19 | met |
+| Power in the workload, TT (estimate) | no limit | 144.1 mW at the head, whose workload run adds four backlogs (144.4 mW in s18, of which macros 119.9 mW, and 144.2 in 1.2) | s19 | reported |
 
 Scan is stitched into 16 chains (11 on lclk, 4 on mclk, 1 on hclk), and the
 placed netlist is proved equal to the RTL with scan_en held at 0. The pin row
 comes from the floorplan check of layout r09, which keeps every pin of 1.0.
 
 ## Status
+
+The head is **signed off** at commit f5b6330 (s19): `make signoff` from a clean
+checkout rebuilt layout r09 byte for byte and gave SIGNOFF PASS at the release
+bars with every own check. It holds the RTL and layout of release 2.0 with a
+stronger testbench, which passes on the same RTL (run k08), and a package
+check that reads the kit's clock gates as sign-off does (run k09). The commit
+that records s19 changes documents only. Release 2.0 stays commit d117475
+with its package.
 
 Release 2.0 is **signed off** (s18, commit d117475). The sign-off command gave
 SIGNOFF PASS with 29 checks at its release bars, the record check among them
@@ -94,6 +106,56 @@ is only a convenience and is not part of the repository as delivered. The
 head holds the newest release alone: `make past-release PAST_RELEASE=1.2`
 rebuilds releases 1.1 and 1.2 from commit 2598072 in a work tree under
 `build/releases/1.2`, with that commit's `make signoff`.
+
+### Head after 2.0
+
+The head changes no RTL and no layout. It prepares the testbench for the next
+grade, which will lock it while the RTL changes under it (design plan,
+section The testbench before a faster grade).
+
+- Every survivor of four mutant draws (default, seeds 7, 11 and 23) has a
+  test that catches it or a written reason (run k08, R43). The new tests join
+  existing runs, so the bench keeps 12 runs, about 1.2 s in all.
+- Every counter check compares STALLS, whose rule the interface specification
+  (section Registers) now gives in port terms.
+- The crossing's edge count comes from +crossing_edges, which the bench's
+  design description passes and the interface specification states beside the
+  bound at mc\_. The latency probe confirms the inferred write cycle and fails
+  with the count one edge off either way (R45). Other figures that followed
+  the pipeline depth now follow the specification or an observable event.
+- All 12 runs pass at mclk 1.25 ns and at the DDR5-8000 grade's 1.0 ns
+  (`make bench-ddr5-8000`), with both throughput figures at 1000 per mille
+  and the first line at 4 lclk cycles at each.
+- The package check reads the kit's clock gates without the condition under
+  which the timer passes no edge through an open gate in shift mode, as
+  sign-off does. Its flat reading now equals sign-off's at all 12 figures
+  (run k09, R44).
+
+Open items and weaknesses of the head:
+
+- 5 of the 29 counter checks compare STALLS exactly, and 24 hold it between
+  the counted read-write pairs and the lclk cycles. Most runs reuse a small
+  pool of lines, and a write's wait behind a read then depends on the
+  crossing's timing, which the testbench must not assume.
+- The hazard tracker's table has 40 entries, and at most 32 are ever in use
+  at the specified clocks, so mutants that touch only entries 33 to 39 can't
+  be seen at the ports. The bound rests on an argument on the clock periods
+  and a monitor in a scratch copy of the RTL, not on a proof.
+- Two survivors of the register block (the lclk snapshot acknowledge and the
+  mclk snapshot request synchronizer) could be caught only with a rule for
+  what the counter registers read while BUSY is high, which the interface
+  specification does not give.
+- The FLITS bits 23 and 29 need 2^23 and 2^29 flits, far beyond the bench's
+  time.
+- The catch of an entry left ISSUED from reset relies on that entry holding
+  the lowest or the highest line from its start state, as the bench's and
+  sign-off's starts give.
+- The rmw run now holds only the command at mc\_ to its old kind. The two
+  commands behind it are judged by the 8-mclk window of a CTRL write, which
+  is weaker than before.
+- The package check compares worst slacks alone, not the number of timed
+  endpoints, so a reading that drops paths could pass it again.
+- Carried from 2.0 below, except the package figure, which is traced.
 
 ### 2.0
 
@@ -142,7 +204,9 @@ Open items and weaknesses, added in 2.0:
 
 - The flat reading of the package times shift setup at SS 0.594 ps above
   sign-off (300.201 against 299.607 ps). The package check allows 1 ps, and
-  releases 1.1 and 1.2 agreed exactly. The cause has not been traced.
+  releases 1.1 and 1.2 agreed exactly. The cause was not traced at the
+  release. Run k09 traced it at the head to the package check's reading of
+  the kit's clock gates.
 - The least offset margin is 6.8 ps (flit store at FF), against 8.8 ps in 1.1
   and 1.2, so a metal fix has less room before a group leaves its window.
 - The fix sites are placed from the flip-flops of the register block and the
@@ -158,8 +222,9 @@ Open items and weaknesses, added in 2.0:
   control logic. Its seven survivors lie in logic that 1.1 already had (the
   extractor's stall counter, the staging writer's carry select, a snapshot
   synchronizer, the hazard tracker's line-ready and release paths, the flit
-  counter, a pending count) and have no better test yet. Its one mutant in
-  the new logic, RMW_EN's read path, was caught.
+  counter, a pending count) and had no better test at the release. Its one
+  mutant in the new logic, RMW_EN's read path, was caught. The head answers
+  each of them with a test or a written reason (run k08).
 - Carried from 1.2 and earlier, below: macro timing, power and IR are
   estimates, capture at speed is not timed, the lane order is not agreed, no
   LVS deck, DRC on sample windows, no antenna rules in the kit's LEF.
@@ -364,8 +429,9 @@ detailed placement, an equivalence proof of the placed netlist against the
 RTL, the floorplan and scan check (and its bad inputs, a pin moved off its
 edge and one moved along it), the spare check on the placed design (and its
 bad inputs, among them a revision bit joined to both of its tie cells), and
-the sign-off command's early checks on the placed DEF. It took 34 minutes
-in the last local run, with two other runs on the machine.
+the sign-off command's early checks on the placed DEF. It took 15 minutes
+in the last local run (commit 5222408), from a clean clone with an empty home
+folder.
 
 Other targets:
 
@@ -373,8 +439,9 @@ Other targets:
 |---|---|
 | `make check-grade`, `make check-grade-bad` | reads the grade table (`constraints/grade.tsv`) and holds the bench's design description to it, and shows the reader failing on a table with two rows, a missing column, a value that is not a number, a budget over its period, and a design description whose mclk differs from the table |
 | `make bench` | all testbench runs in Verilator |
+| `make bench-ddr5-8000` | the same runs with mclk at 1.0 ns, the DDR5-8000 grade's, with the design description left at the mission's grade (`BENCH_MCLK_NS=N` sets any mclk period) |
 | `make bench-four-state` | the same runs in the four-state simulator |
-| `make bench-probe` | the dense and workload runs with a probe on the command FIFO's write enable, which must agree with the first-line figure, and a bad-input run that must fail |
+| `make bench-probe` | the dense and workload runs with a probe on the command FIFO's write enable, which must agree with the write cycle that the testbench infers from mc\_ and with the first-line figure, and three bad-input runs that must fail: the probe's cycles moved by one, and the crossing's edge count one too high and one too low |
 | `make bench-revision-bad` | the RMW run with an expected ID of revision 0x01, which must fail on the revision |
 | `make unit` | the unit testbenches of `tests/unit` in Verilator |
 | `make model` | both protocol models (Rumur, outside CI, about 4 minutes) |
@@ -385,7 +452,7 @@ Other targets:
 | `make route` | through detailed routing |
 | `make layout` | through the merged GDS |
 | `make handoff` | the hand-off package in `build/handoff/`: GDS, LEF, netlists, routed DEF and database, SPEF per corner, Liberty and standalone SDC per mode and corner, measured offset and clock tables, scan chain map, spare positions, manifest (about 6 minutes) |
-| `make check-handoff` | reads the package back: pins of LEF, netlist and Liberty, each SDC on the netlist with its corner's SPEF and its worst slacks against the sign-off report (within 1 ps), each Liberty view in a one-cell harness with the derate rule, the LEF against release 1.0's, offset and clock tables, manifest; `make check-handoff-bad` shows it failing on a missing pin, a moved pin, an SDC that names a missing port and a shifted sign-off report, and `make chain-map-bad` the chain map failing on a broken chain |
+| `make check-handoff` | reads the package back: pins of LEF, netlist and Liberty, each SDC on the netlist with its corner's SPEF and the kit's clock gates read as sign-off reads them, and its worst slacks against the sign-off report (within 1 ps), each Liberty view in a one-cell harness with the derate rule, the LEF against release 1.0's, offset and clock tables, manifest; `make check-handoff-bad` shows it failing on a missing pin, a moved pin, an SDC that names a missing port, a shifted sign-off report and a kit view whose clock gates carry another condition, and `make chain-map-bad` the chain map failing on a broken chain |
 | `make release-1.0-lef` | rebuilds release 1.0 from its commit in a work tree of its own and writes its abstract, `releases/1.0/fup.lef`, which the package check compares with |
 | `make pointer-spread` | the spread of each Gray pointer's bits at its first synchronizer stage on the routed layout, at SS, TT and FF, against the pointer's maximum delay; `make pointer-spread-bad` shows it failing on a bound below the spread |
 | `make rr-band` | the routed length of the read-return nets by layer and a picture of the band |
