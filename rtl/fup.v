@@ -54,6 +54,7 @@ module fup #(
 
   // Resets
   wire l_link_rst;
+  wire l_link_rst_next;
   wire l_dp_rst;
   wire l_dp_rst_next;
   wire m_dp_rst;
@@ -71,6 +72,7 @@ module fup #(
     .mrst_n      (mrst_n),
     .ahb_hresetn (ahb_hresetn),
     .l_link_rst  (l_link_rst),
+    .l_link_rst_next (l_link_rst_next),
     .l_dp_rst    (l_dp_rst),
     .l_dp_rst_next (l_dp_rst_next),
     .m_dp_rst    (m_dp_rst),
@@ -96,6 +98,7 @@ module fup #(
   fup_link_in u_link_in (
     .lclk             (lclk),
     .link_rst         (l_link_rst),
+    .link_rst_next    (l_link_rst_next),
     .rst              (l_dp_rst),
     .rst_next         (l_dp_rst_next),
     .lk_flit_valid    (lk_flit_valid),

@@ -464,14 +464,21 @@ module fup_hazard #(
   end
 
   // Count merges
+  // The count follows the lookup by one cycle, as READS and WRITES do, so that a snapshot
+  // never holds a merged write that WRITES has not counted yet.
+  reg merge_step;
   reg [31:0] merges;
   wire [31:0] merges_one = merges + 32'd1;
 
   always @(posedge lclk) begin
     if (rst) begin
+      merge_step <= 1'b0;
       merges <= 32'd0;
-    end else if (merge) begin
-      merges <= merges_one;
+    end else begin
+      merge_step <= merge;
+      if (merge_step) begin
+        merges <= merges_one;
+      end
     end
   end
 

@@ -3,6 +3,7 @@
 module fup_link_in (
   input          lclk,
   input          link_rst,
+  input          link_rst_next,
   input          rst,
   input          rst_next,
   input          lk_flit_valid,
@@ -47,7 +48,7 @@ module fup_link_in (
   wire       flit_start = transfer & (position == 2'd0);
   wire       fourth_beat = position == 2'd3;
   wire [1:0] position_next = position + {1'b0, transfer};
-  wire       credit_now = (returns_due != 6'd0) & !rst & !link_rst;
+  wire       credit_now = (returns_due != 6'd0) & !rst & !link_rst & !link_rst_next;
   wire [5:0] outstanding_next = outstanding + {5'd0, flit_start} - {5'd0, credit_now};
   wire       done_counted = flit_done & !restart;
 
@@ -88,8 +89,10 @@ module fup_link_in (
   end
 
   // Drive the port
+  // The link reset's next state closes the port and stops credits at the edge where the
+  // link reset register takes the fall, since the link layer is already in reset then.
   always @(posedge lclk) begin
-    ready_q <= !(link_rst | rst | rst_next | restart);
+    ready_q <= !(link_rst_next | link_rst | rst | rst_next | restart);
     credit_q <= credit_now;
   end
 

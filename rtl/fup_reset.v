@@ -8,6 +8,7 @@ module fup_reset (
   input  mrst_n,
   input  ahb_hresetn,
   output l_link_rst,
+  output l_link_rst_next,
   output l_dp_rst,
   output l_dp_rst_next,
   output m_dp_rst,
@@ -138,9 +139,10 @@ module fup_reset (
   assign m_dp_rst = m_dp_rst_q;
 
   // Tell the port registers one cycle ahead
-  // lk_flit_ready and mc_cmd_valid are plain flip-flops, so they must fall at the edge
-  // where the datapath reset rises to accept no transfer in its first cycle.
+  // lk_flit_ready, lk_credit_return and mc_cmd_valid are plain flip-flops, so they must
+  // fall at the edge where their reset rises to act on no old state in its first cycle.
   assign l_dp_rst_next = l_dp_rst_d;
+  assign l_link_rst_next = l_local_rst;
   assign m_dp_rst_next = m_dp_rst_d;
 
   // Register the AHB reset on hclk
