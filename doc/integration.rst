@@ -244,7 +244,11 @@ sequencing, note these points:
   32 flit slots free and returns no credit for the flits that it drops.
 * mrst_n alone does not touch the link layer. The block returns each held
   credit afterwards, so the link layer must keep counting returns during and
-  after it.
+  after it. A second mrst_n cuts the train of returns, which goes on after it,
+  and one return can come in its first lclk cycle.
+* When lrst_n and mrst_n overlap, each keeps its own effect. No credit is
+  returned for a flit held when lrst_n falls, and the ports open once the
+  later reset ends.
 * Either reset puts both request paths in reset for at least 8 cycles of each
   clock, and they leave it within 16 lclk cycles of each other. lk_flit_ready
   and mc_cmd_valid fall no later than the edge where their request path
@@ -287,7 +291,7 @@ lk_flit_ready and mc_cmd_valid fall a few cycles after a reset input falls:
      - lk_flit_ready low at the latest
      - mc_cmd_valid low at the latest
    * - lrst_n falls
-     - 3 lclk cycles later
+     - 2 lclk cycles later
      - 6 mclk cycles later
    * - mrst_n falls
      - 7 lclk cycles later
@@ -390,17 +394,22 @@ lk_credit_return when every slot of the flit has left its store, at most one
 pulse per cycle. lk_flit_ready is low while the lclk request path is in reset
 and high in every other cycle, because the credits already bound the store.
 
-Because the block's link logic takes lrst_n one or two lclk edges after it
-falls, lk_flit_ready can still be high, and a credit pulse for a flit from
-before the reset can still come, in the first two lclk cycles after the fall.
-After lrst_n your link layer must therefore:
+The block's link logic takes lrst_n at the first or second lclk edge after it
+falls, and lk_flit_ready and lk_credit_return fall at that edge. At the first
+two lclk edges after the fall, lk_flit_ready can therefore still be high and a
+credit pulse for a flit from before the reset can still come. From the third
+edge lk_flit_ready is low until the request path leaves reset. After lrst_n
+your link layer must therefore:
 
-* start its first flit only once it has seen lk_flit_ready low and then high
-  again,
-* ignore lk_credit_return from the fall of lrst_n until it sees lk_flit_ready
+* ignore lk_flit_ready and lk_credit_return at the first two lclk edges after
+  the fall,
+* start its first flit only once it has seen lk_flit_ready high at the third
+  edge or later. It may offer that first beat while lk_flit_ready is still
   low.
 
-No pulse comes after that until the block has received a flit again. The rules
+No pulse comes after the second edge until the block has received a flit
+again. This holds also when lrst_n falls while lk_flit_ready is already low,
+for example during an earlier lrst_n or an mrst_n reset. The rules
 for lk_flit_last and for a malformed flit are in the interface specification,
 sections Link layer port and Well-formed flits.
 

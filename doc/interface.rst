@@ -42,7 +42,8 @@ Clocks and resets
      - AHB-Lite reset, active low, asserted and released synchronously to hclk
 
 Every clock must run while a reset is asserted and until both request paths
-have left reset. lrst_n and mrst_n take full effect at any phase of the clocks,
+have left reset. lclk and mclk must not stop. hclk may stop while the AHB-Lite
+bus is idle and SNAP reads BUSY low. lrst_n and mrst_n take full effect at any phase of the clocks,
 down to the shortest pulse that section Resets gives. ahb_hresetn takes full
 effect when it is low at one rising edge of hclk.
 
@@ -87,8 +88,8 @@ for framing. A transfer whose lk_flit_last differs from "this is the fourth
 beat" adds one to the FRAMING counter, and the flit is processed as counted.
 
 lk_flit_ready is high in every cycle in which the lclk request path is out of
-reset. It is low while that path is in reset and rises in the first cycle
-after the reset ends. The block never lowers lk_flit_ready for lack of space,
+reset, except after a fall of lrst_n (see Credits). It is low while that path
+is in reset and rises in the first cycle after the reset ends. The block never lowers lk_flit_ready for lack of space,
 because credits already bound the number of flits in the store.
 
 Credits
@@ -108,16 +109,21 @@ A credit is never returned for a flit that the block still holds, so the
 store (32 flits) never overflows.
 
 The link layer is reset by lrst_n together with the block, also by a pulse
-that holds no lclk edge. The block's link logic takes lrst_n one or two lclk
-edges after it falls (see Resets), so in the first two lclk cycles after the
-fall lk_flit_ready can still be high, and a credit pulse can still come for a
-flit received before the reset. After lrst_n the link layer must therefore
-start its first flit only once it has seen lk_flit_ready low and then high
-again, and it ignores lk_credit_return from the fall of lrst_n until it sees
-lk_flit_ready low. No pulse comes after that until the block has received a
-flit again. lk_flit_ready is low from the third lclk edge after lrst_n falls
-until the request path leaves reset, at least 8 lclk cycles later and no
-earlier than the 13th lclk edge after lrst_n rises.
+that holds no lclk edge. The block's link logic takes lrst_n at the first lclk
+edge after the fall, or at the second if the fall comes too close to the first
+(see Resets). lk_flit_ready and lk_credit_return fall at the edge that takes
+it. At the first lclk edge after the fall, and at the second when the fall is
+taken there, lk_flit_ready can therefore still be high and a credit pulse can
+still come, for a flit that lrst_n writes off. From the third lclk edge after
+the fall lk_flit_ready is low until the request path leaves reset, at least 8
+lclk cycles later and no earlier than the 13th lclk edge after lrst_n rises,
+and no credit pulse comes until the block has received a flit again.
+
+After lrst_n the link layer must therefore ignore lk_flit_ready and
+lk_credit_return at the first two lclk edges after the fall. It starts its
+first flit only once it has seen lk_flit_ready high at the third edge or
+later. It may offer that first beat while lk_flit_ready is still low, and the
+beat transfers at the first edge at which lk_flit_ready is high.
 
 Flit format
 -----------
@@ -310,7 +316,8 @@ value.
 
 The kind of a command is fixed when the burst builder classifies it, ahead of
 the mc\_ output registers. A command held at the port with
-mc_cmd_ready low therefore keeps its code when CTRL changes.
+mc_cmd_ready low therefore keeps its code when CTRL changes. At most two
+classified commands wait behind the mc\_ output registers.
 
 Line writes and merges
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -335,7 +342,8 @@ outcomes:
   before the line write of every later write to its line. Memory therefore
   returns exactly the data of the writes ahead of the read.
 * Line writes to one line are sent in request order.
-* A CMP is sent after its line write.
+* A CMP is sent after its line write. It is otherwise free against later
+  commands of its line.
 
 The order between two reads of one line with no write between them is free.
 The order between commands for different lines is free. Every request gives
@@ -530,7 +538,8 @@ Registers
      - RO
      - lclk
      - 0
-     - Flits received, malformed ones included
+     - Flits received, malformed ones included. The rest of a flit cut by
+       mrst_n is not counted.
    * - 0x014
      - MALFORMED
      - RO
@@ -624,11 +633,14 @@ request back in these cases only:
 * A write is to a line that has a read waiting behind an earlier line write.
   The write waits until that read has gone to the memory side.
 * The block is short of room, because 40 lines are pending, or 15 requests
-  that were looked up still wait in the block for their turn to the memory
-  side. Both requests then wait.
+  wait in the issue list (looked up, given a command and not yet written into
+  the crossing's 16-command FIFO), or 15 reads wait behind pending lines. Both
+  requests then wait.
 
-A line is pending from the arrival of a write to it until shortly after its
-line write has been sent, and a read to a pending line waits. You can
+A line is pending from the arrival of a write to it until shortly after the
+burst builder has read its line write's data, which can be up to two commands
+before that line write is sent at mc\_. A read to a pending line waits. A
+later read is queued behind the line write, so the order is kept. You can
 therefore count STALLS from the flits alone over traffic that starts with the
 block idle (every credit returned and every command sent), in which no read
 goes to a line written since then, fewer than 40 writes arrive, and fewer than
@@ -638,9 +650,9 @@ crossing's timing, and STALLS lies between that number and the number of lclk
 cycles.
 
 A CTRL write takes effect on the memory side within 8 mclk cycles, for both
-bits. A command classified in that window may use either value. A read of CTRL
-whose address phase falls in the data phase of a CTRL write returns the value
-being written, for bit 1 as for bit 0.
+bits. Each bit takes effect on its own. A command classified in that window
+may use either value. A read of CTRL whose address phase falls in the data
+phase of a CTRL write returns the value being written, for bit 1 as for bit 0.
 
 After a request-path reset on the memory side, the memory side takes BC8_EN
 from the register block again within 8 mclk cycles of the reset's end, and
@@ -650,7 +662,8 @@ RMW_EN is 1, the first partial line write after an lrst_n or mrst_n pulse (one
 that would otherwise go out as WRM) therefore goes out as RMW, like every
 later one. Only ahb_hresetn clears RMW_EN. It takes the register bit to 0 at
 one hclk edge while it is low, and the memory side follows within 8 mclk
-cycles of that edge.
+cycles of that edge. BC8_EN returns to 1 on the memory side within 8 mclk
+cycles of that edge too.
 
 Revisions
 ~~~~~~~~~
@@ -719,9 +732,11 @@ Each reset alone does the following.
      - As for lrst_n
      - Every flit that the block had started to receive and not returned
        is returned, one pulse per cycle, from the first cycle in which the
-       lclk request path is out of reset. Beats of a flit that was in
-       transfer when the reset came are taken and dropped through its fourth
-       beat, so the next flit is framed correctly
+       lclk request path is out of reset. A train of returns cut by a second
+       mrst_n goes on after it, and one pulse of it can come in the first
+       lclk cycle of that reset. Beats of a flit that was in transfer when
+       the reset came are taken and dropped through its fourth beat, so the
+       next flit is framed correctly
      - mc_cmd_valid falls, and the command is dropped
      - As for lrst_n
    * - ahb_hresetn
@@ -753,7 +768,7 @@ follows:
      - lk_flit_ready low at the latest
      - mc_cmd_valid low at the latest
    * - lrst_n falls
-     - 3 lclk cycles later
+     - 2 lclk cycles later
      - 6 mclk cycles later
    * - mrst_n falls
      - 7 lclk cycles later
@@ -766,5 +781,10 @@ command that the memory controller takes before the reset reaches
 mc_cmd_valid has been sent, and no command for a request that the reset
 dropped appears after the request path leaves reset. Both request paths leave
 reset within 16 lclk cycles of each other, and the requests that the block
-takes after the reset are served as from a fresh start. rr_out_data keeps
-following rr_in_data throughout.
+takes after the reset are served as from a fresh start. After mrst_n alone,
+lk_flit_ready rises by the 27th lclk edge after mrst_n rises. rr_out_data
+keeps following rr_in_data throughout.
+
+When lrst_n and mrst_n overlap, each keeps its own effect. No credit is
+returned for a flit that the block holds when lrst_n falls, and the ports open
+once the later reset ends.
