@@ -76,7 +76,8 @@
       "+test=hrst +mclk_ns=1.25 +hclk_ns=4.0 +id=46555003 +crossing_edges=3",
       "+test=regs +mclk_ns=1.25 +hclk_ns=4.0 +id=46555003 +crossing_edges=3",
       "+test=workload +mclk_ns=1.25 +hclk_ns=4.0 +id=46555003 +crossing_edges=3",
-      "+test=rmw +mclk_ns=1.25 +hclk_ns=4.0 +id=46555003 +crossing_edges=3"
+      "+test=rmw +mclk_ns=1.25 +hclk_ns=4.0 +id=46555003 +crossing_edges=3",
+      "+test=snapmerge +mclk_ns=1.25 +hclk_ns=4.0 +id=46555003 +crossing_edges=3"
     ]
   },
   "spec": "doc/interface.rst",

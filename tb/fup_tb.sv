@@ -3518,6 +3518,161 @@ module fup_tb;
     check_counters("after ahb_hresetn");
   endtask
 
+  // Snapshots while merged writes are looked up
+
+  // Request kinds in request order, as the snapmerge run builds them
+  localparam int ORDER_READ = 0;
+  localparam int ORDER_LINE_WRITE = 1;
+  localparam int ORDER_MERGED_WRITE = 2;
+  int order_kinds[$];
+
+  // Two or three writes to one new line, the two-write flits with reads of other lines around them
+  function automatic tb_flit merging_flit();
+    tb_flit flit;
+    bit [45:0] line;
+    int writes;
+    flit = new_flit();
+    line = distinct_line();
+    writes = $urandom_range(3) == 0 ? 2 : 3;
+    for (int w = 0; w < writes; w++) begin
+      if (writes == 2 && flit.room() >= 1 + 6 * (writes - w) && $urandom_range(1) == 0) begin
+        flit.read(distinct_line(), new_tag());
+        order_kinds.push_back(ORDER_READ);
+      end
+      if (writes == 2 && $urandom_range(1) == 0)
+        flit.partial(line, new_tag(), enables_of($urandom_range(EN_STYLES - 1)), random_line());
+      else
+        flit.write(line, new_tag(), random_line());
+      order_kinds.push_back(w == 0 ? ORDER_LINE_WRITE : ORDER_MERGED_WRITE);
+    end
+    while (writes == 2 && flit.room() > 0 && $urandom_range(2) != 0) begin
+      flit.read(distinct_line(), new_tag());
+      order_kinds.push_back(ORDER_READ);
+    end
+    return flit;
+  endfunction
+
+  task automatic read_lookup_counters(output bit [31:0] reads, output bit [31:0] writes, output bit [31:0] merges);
+    ahb_transfer transfers[3];
+    transfers[0] = ahb_push(0, REG_READS, '0);
+    transfers[1] = ahb_push(0, REG_WRITES, '0);
+    transfers[2] = ahb_push(0, REG_MERGES, '0);
+    foreach (transfers[i]) begin
+      ahb_wait(transfers[i]);
+      if (transfers[i].error)
+        fail($sformatf("read of counter %03h got ERROR", transfers[i].addr));
+    end
+    reads = transfers[0].rdata;
+    writes = transfers[1].rdata;
+    merges = transfers[2].rdata;
+  endtask
+
+  // Hold one snapshot against the request order
+  // The lookup takes requests in request order and the lclk counters are copied in one cycle, so
+  // the first WRITES writes must hold exactly MERGES merged writes. READS must cover the reads
+  // ahead of write WRITES and none past write WRITES + 1.
+  task automatic check_snapshot_order(int number, bit [31:0] base_reads, bit [31:0] base_writes,
+                                      bit [31:0] base_merges, output bit before_merge);
+    bit [31:0] reads;
+    bit [31:0] writes;
+    bit [31:0] merges;
+    int wanted;
+    int writes_seen;
+    int merged;
+    int reads_seen;
+    int reads_low;
+    int reads_high;
+    take_snapshot();
+    read_lookup_counters(reads, writes, merges);
+    reads -= base_reads;
+    writes -= base_writes;
+    merges -= base_merges;
+
+    // Walk the first WRITES writes
+    wanted = int'(writes);
+    writes_seen = 0;
+    merged = 0;
+    reads_seen = 0;
+    reads_low = 0;
+    reads_high = -1;
+    before_merge = 0;
+    foreach (order_kinds[i]) begin
+      if (order_kinds[i] == ORDER_READ) begin
+        reads_seen++;
+      end else if (writes_seen == wanted) begin
+        reads_high = reads_seen;
+        before_merge = order_kinds[i] == ORDER_MERGED_WRITE;
+        break;
+      end else begin
+        writes_seen++;
+        merged += order_kinds[i] == ORDER_MERGED_WRITE;
+        if (writes_seen == wanted)
+          reads_low = reads_seen;
+      end
+    end
+    if (reads_high < 0)
+      reads_high = reads_seen;
+
+    if (writes_seen < wanted) begin
+      fail($sformatf("snapshot %0d: WRITES %0d, but only %0d writes were sent", number, writes, writes_seen));
+      return;
+    end
+    if (merges > merged)
+      fail($sformatf("snapshot %0d: MERGES ahead of WRITES, MERGES %0d with WRITES %0d, whose writes hold %0d merged",
+                     number, merges, writes, merged));
+    else if (merges < merged)
+      fail($sformatf("snapshot %0d: MERGES behind WRITES, MERGES %0d with WRITES %0d, whose writes hold %0d merged",
+                     number, merges, writes, merged));
+    if (reads < reads_low || reads > reads_high)
+      fail($sformatf("snapshot %0d: READS %0d with WRITES %0d, expected %0d to %0d reads", number, reads, writes,
+                     reads_low, reads_high));
+  endtask
+
+  task automatic run_snapmerge();
+    bit [31:0] base_reads;
+    bit [31:0] base_writes;
+    bit [31:0] base_merges;
+    bit before_merge;
+    int snapshots;
+    int before_merges;
+    note("snapshots while merged writes are looked up");
+    ready_mode = READY_HIGH;
+    order_kinds.delete();
+    take_snapshot();
+    read_lookup_counters(base_reads, base_writes, base_merges);
+    snapshots = 0;
+    before_merges = 0;
+
+    // Sweep the SNAP write over the flits
+    // Each round starts the flits from an idle block a fraction of an lclk cycle after an hclk
+    // edge, and writes SNAP a whole number of hclk cycles later. The two clocks drift against each
+    // other, so the rounds also fall at every phase of lclk within one hclk cycle.
+    for (int eighth = 0; eighth < 8; eighth++) begin
+      for (int wait_cycles = 0; wait_cycles < 16; wait_cycles++) begin
+        link_hold = 1;
+        for (int i = 0; i < 28; i++)
+          send(merging_flit());
+        @(posedge hclk);
+        #(eighth * lclk_period / 8.0);
+        link_hold = 0;
+        hclk_cycles(wait_cycles);
+        check_snapshot_order(snapshots, base_reads, base_writes, base_merges, before_merge);
+        snapshots++;
+        before_merges += before_merge;
+        drain($sformatf("snapshot %0d hclk cycles into the flits, start %0d/8 lclk cycle after hclk", wait_cycles,
+                        eighth), 20.0);
+      end
+      note($sformatf("%0d snapshots so far, %0d of them between the writes of one merge", snapshots, before_merges));
+    end
+
+    // Make sure the sweep reached the merges
+    if (before_merges < snapshots / 4)
+      fail($sformatf("only %0d of %0d snapshots fell between the writes of one merge, expected a quarter at least",
+                     before_merges, snapshots));
+    check_snapshot_order(snapshots, base_reads, base_writes, base_merges, before_merge);
+    check_counters("after the snapshot sweep");
+  endtask
+
   // Run selection, reset and verdict
   initial begin : watchdog
     real limit;
@@ -3602,6 +3757,7 @@ module fup_tb;
         "regs": run_regs();
         "workload": run_workload();
         "rmw": run_rmw();
+        "snapmerge": run_snapmerge();
         default: fail($sformatf("no run named %s", test_name));
       endcase
       if (i + 1 < names.size()) begin
