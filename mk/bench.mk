@@ -70,6 +70,72 @@ bench: $(BENCH_DIR)/verilator/$(BENCH_TOP)
 bench-ddr5-8000:
 	@$(MAKE) --no-print-directory bench BENCH_MCLK_NS=1.0
 
+# Faults of release 2.0 that the testbench must catch
+# The bench is built against the RTL of release 2.0 as git holds it. Each entry of
+# RELEASE_2_0_FAULTS is a run and, after a colon, a line that the run's log must hold.
+RELEASE_2_0_COMMIT = d117475
+RELEASE_2_0_DIR = build/release-2.0
+RELEASE_2_0_FAULTS = snapmerge:'MERGES ahead of WRITES'
+RELEASE_2_0_FILES := $(shell $(call BENCH_JSON,print(" ".join(bench["files"]))))
+RELEASE_2_0_RTL = $(addprefix $(RELEASE_2_0_DIR)/rtl/,$(notdir $(RELEASE_2_0_FILES)))
+
+.PHONY: release-2.0-rtl bench-release-2.0 bench-release-2.0-bad
+
+# Extract the RTL, and leave a file untouched when git gives the same text, so that the bench
+# is not built again
+release-2.0-rtl:
+	@command -v git > /dev/null || { echo "release-2.0-rtl: git is not installed"; exit 1; }
+	@git cat-file -e '$(RELEASE_2_0_COMMIT)^{commit}' 2> /dev/null \
+	  || { echo "release-2.0-rtl: commit $(RELEASE_2_0_COMMIT) of release 2.0 is not in this repository"; exit 1; }
+	@[ -n "$(RELEASE_2_0_FILES)" ] || { echo "release-2.0-rtl: design.json lists no RTL file"; exit 1; }
+	@mkdir -p $(RELEASE_2_0_DIR)/rtl
+	@for file in $(RELEASE_2_0_FILES); do \
+	  target=$(RELEASE_2_0_DIR)/rtl/$$(basename $$file); \
+	  git show '$(RELEASE_2_0_COMMIT)':$$file > $$target.new \
+	    || { echo "release-2.0-rtl: $$file is not in commit $(RELEASE_2_0_COMMIT)"; rm -f $$target.new; exit 1; }; \
+	  if cmp -s $$target.new $$target; then rm $$target.new; else mv $$target.new $$target; fi; \
+	done
+	@echo "release-2.0-rtl: $(words $(RELEASE_2_0_FILES)) files of commit $(RELEASE_2_0_COMMIT) in $(RELEASE_2_0_DIR)/rtl"
+
+# Every listed run must fail against release 2.0 with its line in the log
+bench-release-2.0: release-2.0-rtl
+	@[ -n "$(strip $(RELEASE_2_0_FAULTS))" ] || { echo "bench-release-2.0: RELEASE_2_0_FAULTS lists no run"; exit 1; }
+	@$(MAKE) --no-print-directory $(RELEASE_2_0_DIR)/bench/verilator/$(BENCH_TOP) \
+	  BENCH_DIR=$(RELEASE_2_0_DIR)/bench BENCH_RTL="$(RELEASE_2_0_RTL)"
+	@mkdir -p $(RELEASE_2_0_DIR)/bench/logs
+	@passed=0; failed=0; \
+	for entry in $(RELEASE_2_0_FAULTS); do \
+	  name=$${entry%%:*}; message=$${entry#*:}; log=$(RELEASE_2_0_DIR)/bench/logs/$$name.log; start=$$(date +%s); \
+	  if [ -z "$$name" ] || [ "$$message" = "$$entry" ] || [ -z "$$message" ]; then \
+	    failed=$$((failed + 1)); echo "  FAIL  entry $$entry gives no run and line as run:'line'"; continue; \
+	  fi; \
+	  echo "Running $$name against release 2.0"; \
+	  $(RELEASE_2_0_DIR)/bench/verilator/$(BENCH_TOP) +verilator+seed+1 +test=$$name $(BENCH_GRADE_ARGS) \
+	    $(BENCH_SEED_ARG) +period_ns=$(BENCH_PERIOD) > $$log 2>&1; \
+	  seen=$$(grep -m 1 -F -- "$$message" $$log); \
+	  if ! grep -q '^BENCH FAIL' $$log; then \
+	    failed=$$((failed + 1)); echo "  FAIL  $$name does not end in BENCH FAIL on release 2.0 (see $$log)"; \
+	  elif [ -z "$$seen" ]; then \
+	    failed=$$((failed + 1)); echo "  FAIL  $$name fails on release 2.0, but not with '$$message' (see $$log)"; \
+	  else \
+	    passed=$$((passed + 1)); echo "  PASS  $$name caught the fault ($$(( $$(date +%s) - start )) s): $$seen"; \
+	  fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ] && [ $$passed -gt 0 ]
+
+# The check must fail when a listed run passes on release 2.0, as slots does
+bench-release-2.0-bad:
+	@mkdir -p $(RELEASE_2_0_DIR)
+	@echo "bench-release-2.0-bad: bench-release-2.0 with slots listed as well"
+	@if $(MAKE) --no-print-directory bench-release-2.0 \
+	    RELEASE_2_0_FAULTS="$(RELEASE_2_0_FAULTS) slots:'MERGES ahead of WRITES'" > $(RELEASE_2_0_DIR)/bad.log 2>&1; then \
+	  cat $(RELEASE_2_0_DIR)/bad.log; echo "bench-release-2.0-bad: the check passed with slots listed"; exit 1; \
+	fi; \
+	grep -m 1 '^  FAIL  slots does not end in BENCH FAIL on release 2.0' $(RELEASE_2_0_DIR)/bad.log \
+	  || { cat $(RELEASE_2_0_DIR)/bad.log; echo "bench-release-2.0-bad: the check failed, but not on slots"; exit 1; }
+	@echo "bench-release-2.0-bad: the check failed on slots, as it should"
+
 # The same runs in the four-state simulator
 bench-four-state: $(BENCH_ALL) design.json
 	@mkdir -p $(BENCH_DIR)/four-state/logs
