@@ -70,6 +70,24 @@ bench: $(BENCH_DIR)/verilator/$(BENCH_TOP)
 bench-ddr5-8000:
 	@$(MAKE) --no-print-directory bench BENCH_MCLK_NS=1.0
 
+# The pending-line table run, kept out of design.json while the block holds writes back early
+# The lookup must take TABLE_FILL_LINES writes to new lines with mc_cmd_ready low before it holds
+# one back.
+TABLE_FILL_LINES ?= 40
+
+.PHONY: bench-table-fill
+bench-table-fill: $(BENCH_DIR)/verilator/$(BENCH_TOP)
+	@mkdir -p $(BENCH_DIR)/logs
+	@passed=0; failed=0; name=tablefill; log=$(BENCH_DIR)/logs/tablefill.log; start=$$(date +%s); \
+	echo "Running tablefill with a table of $(TABLE_FILL_LINES) lines"; \
+	$(BENCH_DIR)/verilator/$(BENCH_TOP) +verilator+seed+1 +test=tablefill $(BENCH_GRADE_ARGS) $(BENCH_SEED_ARG) \
+	  +pending_lines=$(TABLE_FILL_LINES) +period_ns=$(BENCH_PERIOD) > $$log 2>&1; \
+	status=$$?; \
+	$(BENCH_VERDICT); \
+	grep '^ERROR' $$log | head -n 5 | sed 's/^/        /'; \
+	echo "$$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+
 # Faults of release 2.0 that the testbench must catch
 # The bench is built against the RTL of release 2.0 as git holds it. Each entry of
 # RELEASE_2_0_FAULTS is a run and, after a colon, a line that the run's log must hold.

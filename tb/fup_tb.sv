@@ -3673,6 +3673,67 @@ module fup_tb;
     check_counters("after the snapshot sweep");
   endtask
 
+  // Pending-line table filled with line writes held at mc_
+  // Each write is to a new line and mc_cmd_ready stays low, so the lookup must take writes until
+  // PENDING_LINES lines are pending before it holds one back.
+  task automatic run_tablefill();
+    bit [31:0] value[17];
+    bit [31:0] base_writes;
+    bit [31:0] writes;
+    bit [31:0] last_writes;
+    longint still_since;
+    longint start;
+    int pending_lines;
+    pending_lines = 40;
+    void'($value$plusargs("pending_lines=%d", pending_lines));
+    note($sformatf("45 line writes with mc_cmd_ready low, table of %0d lines", pending_lines));
+    take_snapshot();
+    read_counters(value);
+    base_writes = value[8];
+
+    // Hold mc_cmd_ready low, then send 15 flits back to back
+    ready_mode = READY_LOW;
+    mclk_cycles(4);
+    for (int i = 0; i < 15; i++)
+      send(three_writes());
+
+    // Wait until WRITES stops moving
+    start = lclk_cycle;
+    still_since = lclk_cycle;
+    last_writes = base_writes;
+    while (lclk_cycle - still_since < 1000) begin
+      lclk_cycles(50);
+      take_snapshot();
+      read_counters(value);
+      if (value[8] != last_writes) begin
+        last_writes = value[8];
+        still_since = lclk_cycle;
+      end
+      if (lclk_cycle - start > 20000) begin
+        fail($sformatf("WRITES still moving 20000 lclk cycles after the flits were sent (%0d)", value[8] - base_writes));
+        break;
+      end
+    end
+    writes = last_writes - base_writes;
+    note($sformatf("lookup stopped at WRITES %0d, %0d flits sent, %0d credits at the link", writes, flits_started,
+                   credits));
+
+    // Require a full table before the hold
+    take_snapshot();
+    read_counters(value);
+    if (value[8] - base_writes != writes)
+      fail($sformatf("WRITES moved from %0d to %0d after it had stood still for 1000 lclk cycles", writes,
+                     value[8] - base_writes));
+    if (writes < pending_lines)
+      fail($sformatf("lookup held requests back at WRITES %0d with mc_cmd_ready low, expected the table to fill to %0d lines first",
+                     writes, pending_lines));
+
+    // Release mc_cmd_ready and check every command
+    ready_mode = READY_HIGH;
+    drain("table fill", 20.0);
+    check_counters("after the table fill");
+  endtask
+
   // Run selection, reset and verdict
   initial begin : watchdog
     real limit;
@@ -3758,6 +3819,7 @@ module fup_tb;
         "workload": run_workload();
         "rmw": run_rmw();
         "snapmerge": run_snapmerge();
+        "tablefill": run_tablefill();
         default: fail($sformatf("no run named %s", test_name));
       endcase
       if (i + 1 < names.size()) begin
