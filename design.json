@@ -72,6 +72,7 @@
       "+test=full +mclk_ns=1.25 +hclk_ns=4.0 +id=46555003 +crossing_edges=3",
       "+test=dense +mclk_ns=1.25 +hclk_ns=4.0 +id=46555003 +crossing_edges=3",
       "+test=lrst +mclk_ns=1.25 +hclk_ns=4.0 +id=46555003 +crossing_edges=3",
+      "+test=linkreset +mclk_ns=1.25 +hclk_ns=4.0 +id=46555003 +crossing_edges=3",
       "+test=mrst +mclk_ns=1.25 +hclk_ns=4.0 +id=46555003 +crossing_edges=3",
       "+test=hrst +mclk_ns=1.25 +hclk_ns=4.0 +id=46555003 +crossing_edges=3",
       "+test=regs +mclk_ns=1.25 +hclk_ns=4.0 +id=46555003 +crossing_edges=3",

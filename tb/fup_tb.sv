@@ -590,8 +590,19 @@ module fup_tb;
   bit link_rearm = 0;
   bit link_seen_low = 0;
 
-  // A credit pulse for a flit from before lrst_n can still come until lk_flit_ready is seen low
-  bit credit_ignore = 0;
+  // The link ignores lk_flit_ready and lk_credit_return at the first two lclk edges after lrst_n falls
+  longint link_ignore_until = 0;
+
+  // Offer the first beat after lrst_n while lk_flit_ready is still low
+  bit offer_early = 0;
+
+  // The port is closed from the second lclk edge after lrst_n falls, or the third for a fall close to an edge
+  localparam real CLOSE_FALL_PERIODS = 0.125;
+  longint port_fall_cycle = -1;
+  longint port_closed_from = 0;
+  bit port_ready_closed = 0;
+  bit port_credit_closed = 0;
+  longint mrst_fall_cycle = -1;
 
   // Each bound counts the clock edges after the reset input falls, and the earliest bound wins
   function automatic void request_path_reset(string cause, int lclk_limit, int mclk_limit, bit link_reset);
@@ -618,8 +629,10 @@ module fup_tb;
   always @(negedge lrst_n) begin
     if (trace)
       $display("[%0.3f ns] lrst_n asserted", $realtime);
-    link_active = 0;
-    link_valid <= 0;
+    if (!(offer_early && link_active && link_beat == 0)) begin
+      link_active = 0;
+      link_valid <= 0;
+    end
     credits = 32;
     flits_started = 0;
     flits_done = 0;
@@ -627,7 +640,17 @@ module fup_tb;
     flits_cut = 0;
     link_rearm = 1;
     link_seen_low = 0;
-    credit_ignore = 1;
+    link_ignore_until = lclk_cycle + 2;
+
+    // Judge the port after every lrst_n but the power-on one, which finds the port unknown
+    if (lpath != PATH_START) begin
+      port_fall_cycle = lclk_cycle;
+      port_closed_from = lclk_cycle + 2;
+      if (lclk_period - ($realtime - lclk_edges[lclk_cycle % EDGE_HISTORY]) < CLOSE_FALL_PERIODS * lclk_period - 0.0015)
+        port_closed_from++;
+      port_ready_closed = 1;
+      port_credit_closed = 1;
+    end
     request_path_reset("lrst_n", 3, 6, 1);
   end
 
@@ -641,6 +664,7 @@ module fup_tb;
   always @(negedge mrst_n) begin
     if (trace)
       $display("[%0.3f ns] mrst_n asserted", $realtime);
+    mrst_fall_cycle = lclk_cycle;
     request_path_reset("mrst_n", 7, 4, 0);
   end
 
@@ -657,8 +681,32 @@ module fup_tb;
   endfunction
 
   always @(posedge lclk) begin : link_layer
+    bit ignoring;
+    bit port_open;
     lclk_cycle++;
     lclk_edges[lclk_cycle % EDGE_HISTORY] = $realtime;
+    ignoring = lclk_cycle <= link_ignore_until;
+
+    // Port closed after lrst_n until the request path leaves reset
+    // lk_flit_ready must be low at the first judged edge, so a later rise is the request path leaving
+    // reset, whose timing the path checks below judge. Credits stay off until a beat is taken again.
+    port_open = 0;
+    if (lclk_cycle >= port_closed_from && port_ready_closed && lk_flit_ready !== 1'b0) begin
+      port_ready_closed = 0;
+      port_open = lclk_cycle == port_closed_from || lk_flit_ready !== 1'b1;
+      if (port_open)
+        fail($sformatf("port open after lrst_n: lk_flit_ready is %b at lclk edge %0d after the fall, expected low",
+                       lk_flit_ready, lclk_cycle - port_fall_cycle));
+    end
+    if (lclk_cycle >= port_closed_from && port_credit_closed) begin
+      if (flits_started > 0) begin
+        port_credit_closed = 0;
+      end else if (lk_credit_return !== 1'b0) begin
+        port_credit_closed = 0;
+        fail($sformatf("port open after lrst_n: lk_credit_return is %b at lclk edge %0d after the fall, before a flit was received",
+                       lk_credit_return, lclk_cycle - port_fall_cycle));
+      end
+    end
 
     // Track the request path through lk_flit_ready
     if (lpath_event) begin
@@ -704,7 +752,8 @@ module fup_tb;
         end
       end
       default: begin
-        if (lk_flit_ready === 1'b1) begin
+        // A port left open after lrst_n is not the request path leaving reset
+        if (lk_flit_ready === 1'b1 && !port_open) begin
           if (!lrst_n || !mrst_n)
             fail("lk_flit_ready rose while a request-path reset is asserted");
           if (lpath_count < 8)
@@ -721,7 +770,7 @@ module fup_tb;
           restart_stall_count(0);
           flits_loose = link_active && link_beat > 0;
           ready_rise_cycle = lclk_cycle;
-          first_offer_cycle = lclk_cycle + link_rearm;
+          first_offer_cycle = lclk_cycle + (link_rearm && !offer_early);
           first_beat_after_reset = -1;
         end else begin
           lpath_count++;
@@ -735,7 +784,7 @@ module fup_tb;
     endcase
 
     // Rearm the link after lrst_n once lk_flit_ready was low and then high
-    if (link_rearm) begin
+    if (link_rearm && !ignoring) begin
       if (lk_flit_ready === 1'b0) begin
         link_seen_low = 1;
       end else if (lk_flit_ready === 1'b1 && link_seen_low) begin
@@ -746,8 +795,10 @@ module fup_tb;
 
     if (!lrst_n) begin
       // The link layer is reset with the block
-      link_active = 0;
-      link_valid <= 0;
+      if (!(offer_early && link_active && link_beat == 0)) begin
+        link_active = 0;
+        link_valid <= 0;
+      end
       credits = 32;
       flits_started = 0;
       flits_done = 0;
@@ -755,7 +806,7 @@ module fup_tb;
       flits_cut = 0;
     end else begin
       // Beat taken at this edge
-      if (lk_flit_valid === 1'b1 && lk_flit_ready === 1'b1) begin
+      if (lk_flit_valid === 1'b1 && lk_flit_ready === 1'b1 && !ignoring && !link_rearm) begin
         if (trace)
           $display("[%0.3f ns] beat %0d of flit %0d taken, %0d credits", $realtime, link_beat, link_flit.serial,
                    credits - (link_beat == 0));
@@ -791,7 +842,7 @@ module fup_tb;
       end
 
       // Credit returned at this edge
-      if (lk_credit_return === 1'b1 && credit_ignore) begin
+      if (lk_credit_return === 1'b1 && ignoring) begin
         if (trace)
           $display("[%0.3f ns] credit pulse ignored after lrst_n", $realtime);
       end else if (lk_credit_return === 1'b1) begin
@@ -800,6 +851,8 @@ module fup_tb;
         credits++;
         credits_back++;
         last_credit_cycle = lclk_cycle;
+        if (credits > 32)
+          fail($sformatf("the link holds %0d credits, more than 32", credits));
         if (credits_back > flits_started)
           fail($sformatf("credit returned with all credits at the link (%0d returned for %0d flits started)",
                          credits_back, flits_started));
@@ -811,11 +864,12 @@ module fup_tb;
       end
 
       // Next beat to offer, the first after lrst_n without its pause
-      if (!link_active && !link_hold && !link_rearm && link_queue.size() > 0 && credits > 0) begin
+      if (!link_active && !link_hold && (!link_rearm || (offer_early && !ignoring)) && link_queue.size() > 0
+          && credits > 0) begin
         link_flit = link_queue.pop_front();
         link_active = 1;
         link_beat = 0;
-        link_wait = lclk_cycle == link_rearm_cycle ? 0 : link_flit.pause[0];
+        link_wait = lclk_cycle == link_rearm_cycle || link_rearm ? 0 : link_flit.pause[0];
       end
       if (link_active && link_wait == 0) begin
         link_valid <= 1;
@@ -829,10 +883,6 @@ module fup_tb;
         lk_flit_last <= $urandom_range(1);
       end
     end
-
-    // Count credits again once lk_flit_ready was seen low after lrst_n
-    if (lk_flit_ready === 1'b0)
-      credit_ignore = 0;
   end
 
   // Lookup stalls as the flits give them
@@ -2707,6 +2757,189 @@ module fup_tb;
     registers_after_reset("lrst_n pulses", 32'h1);
   endtask
 
+  // Second reset pin at the end of a reset
+  // Each run pulses from an lclk edge at one mclk phase, so that its reset lasts exactly as long as
+  // the measured one. The second fall is placed in the cycle before the edge at which the measured
+  // reset ends.
+
+  // Offset of an lrst_n fall at quarter-cycle phase q, an eighth of a period clear of either edge
+  function automatic real fall_offset(int q);
+    return (0.125 + 0.25 * q) * lclk_period;
+  endfunction
+
+  // Find an lclk edge clear of mclk edges, from which pulse_mrst also falls clear of lclk edges
+  task automatic quiet_lclk_edge(output real phase);
+    real fall;
+    for (int waited = 0; waited < 200; waited++) begin
+      @(posedge lclk);
+      phase = $realtime - mclk_rise_at;
+      fall = 1.5 * mclk_period - phase;
+      fall = (fall - lclk_period * $floor(fall / lclk_period)) / lclk_period;
+      if (phase > 0.1 * mclk_period && phase < 0.9 * mclk_period && fall > 0.15 && fall < 0.85)
+        return;
+    end
+    fail("no lclk edge clear of mclk edges in 200 cycles");
+  endtask
+
+  // Wait for the next lclk edge at the same mclk phase
+  task automatic matching_lclk_edge(real phase, string what);
+    real seen;
+    for (int waited = 0; waited < 20000; waited++) begin
+      @(posedge lclk);
+      seen = $realtime - mclk_rise_at;
+      if (seen > phase - 0.0005 && seen < phase + 0.0005)
+        return;
+    end
+    fail($sformatf("%s: no lclk edge at an mclk phase of %0.3f ns in 20000 cycles", what, phase));
+  endtask
+
+  // Return between lclk edge number cycle and the next
+  task automatic wait_after_edge(longint cycle, string what);
+    if (lclk_cycle > cycle)
+      fail($sformatf("%s: lclk edge %0d passed before the pulse, now at %0d", what, cycle, lclk_cycle));
+    while (lclk_cycle < cycle)
+      @(negedge lclk);
+  endtask
+
+  // Compare a reset's length with the first measure of it
+  function automatic void same_length(string what, int edges[3], int m);
+    if (m > 0 && edges[m] != edges[0])
+      fail($sformatf("%s: lk_flit_ready rose at lclk edge %0d after the fall, %0d in the first measure", what,
+                     edges[m], edges[0]));
+  endfunction
+
+  // Hold flits in the store with mc_cmd_ready low, so that credits are due
+  // The command path absorbs a varying number of requests, so flits are sent in groups until
+  // enough stay in the store.
+  task automatic hold_flits(int due, string what);
+    ready_mode = READY_LOW;
+    for (int group = 0; group < 8 && 32 - credits < due; group++) begin
+      for (int f = 0; f < 4; f++)
+        send(random_flit(3, 2, 2, 0, 0));
+      for (int waited = 0; link_queue.size() > 0 || link_active; waited++) begin
+        @(posedge lclk);
+        if (waited == 4000) begin
+          fail($sformatf("%s: the link could not send 4 flits", what));
+          return;
+        end
+      end
+      lclk_cycles(40);
+    end
+    if (32 - credits < due)
+      fail($sformatf("%s: %0d credits due with mc_cmd_ready low, expected at least %0d", what, 32 - credits, due));
+    else
+      note($sformatf("%0d credits due with mc_cmd_ready low", 32 - credits));
+  endtask
+
+  // Serve new flits after the resets
+  task automatic traffic_after(string what);
+    ready_mode = READY_RANDOM;
+    ready_percent = 70;
+    for (int f = 0; f < 4; f++)
+      send(random_flit(3, 2, 2, 1, 5));
+    drain(what);
+  endtask
+
+  // A second lrst_n pulse in the last cycle of a first, the next flit's first beat on offer
+  // Two measures of the first reset, then the run with the second pulse.
+  task automatic second_lrst(int q);
+    string what;
+    real phase;
+    longint fall;
+    int edges[3];
+    what = $sformatf("second lrst_n at %0.3f of lclk", 0.125 + 0.25 * q);
+    note(what);
+    offer_early = 1;
+    ready_mode = READY_HIGH;
+    quiet_lclk_edge(phase);
+    for (int m = 0; m < 3; m++) begin
+      if (m > 0)
+        matching_lclk_edge(phase, what);
+      pulse_lrst(fall_offset(q), lclk_period);
+      fall = port_fall_cycle;
+      send(random_flit(3, 2, 2, 1, 0));
+
+      // Second pulse after edge fall + N - 2, so that the block takes it at the edge that would end the first reset
+      if (m == 2) begin
+        wait_after_edge(fall + edges[0] - 3, what);
+        pulse_lrst(fall_offset(q), SHORTEST_PULSE_NS);
+        if (port_fall_cycle != fall + edges[0] - 2)
+          fail($sformatf("%s: second lrst_n fell after lclk edge %0d of the first reset, meant %0d", what,
+                         port_fall_cycle - fall, edges[0] - 2));
+        wait_after_edge(fall + edges[0] - 1, what);
+        if (ready_rise_cycle > fall)
+          fail($sformatf("%s: the first reset ended before the second lrst_n", what));
+      end
+      wait_path_up(what);
+      edges[m] = ready_rise_cycle - (m == 2 ? port_fall_cycle : fall);
+      if (m < 2)
+        same_length(what, edges, m);
+      else
+        note($sformatf("first reset %0d lclk edges, second %0d", edges[0], edges[2]));
+
+      // The beat on offer goes at the first edge with lk_flit_ready high
+      after_reset(what);
+      if (first_beat_after_reset != ready_rise_cycle)
+        fail($sformatf("%s: first beat taken at lclk edge %0d, lk_flit_ready rose at %0d", what,
+                       first_beat_after_reset, ready_rise_cycle));
+      traffic_after(what);
+    end
+    offer_early = 0;
+  endtask
+
+  // lrst_n in the last cycle of an mrst_n reset, with credits due for flits in the store
+  task automatic lrst_after_mrst(int q);
+    string what;
+    real phase;
+    longint fall;
+    int edges[3];
+    what = $sformatf("lrst_n at %0.3f of lclk at the end of mrst_n", 0.125 + 0.25 * q);
+    note(what);
+    for (int m = 0; m < 3; m++) begin
+      hold_flits(4, what);
+      if (m == 0)
+        quiet_lclk_edge(phase);
+      else
+        matching_lclk_edge(phase, what);
+      pulse_mrst(0.5 * mclk_period, mclk_period);
+      fall = mrst_fall_cycle;
+
+      // lrst_n after edge fall + N - 2, so that the block takes it as the credit train would start
+      if (m == 2) begin
+        wait_after_edge(fall + edges[0] - 3, what);
+        pulse_lrst(fall_offset(q), lclk_period);
+        if (port_fall_cycle != fall + edges[0] - 2)
+          fail($sformatf("%s: lrst_n fell after lclk edge %0d of the mrst_n reset, meant %0d", what,
+                         port_fall_cycle - fall, edges[0] - 2));
+        wait_after_edge(fall + edges[0] - 1, what);
+        if (ready_rise_cycle > fall)
+          fail($sformatf("%s: the mrst_n reset ended before lrst_n", what));
+      end
+      wait_path_up(what);
+      edges[m] = ready_rise_cycle - (m == 2 ? port_fall_cycle : fall);
+      if (m < 2)
+        same_length(what, edges, m);
+      else
+        note($sformatf("mrst_n reset %0d lclk edges, lrst_n reset %0d", edges[0], edges[2]));
+      after_reset(what);
+      traffic_after(what);
+    end
+  endtask
+
+  task automatic run_linkreset();
+    note("second lrst_n in the last cycle of a first lrst_n reset");
+    make_pool(8);
+    for (int q = 0; q < 4; q++)
+      second_lrst(q);
+    check_counters("after the second lrst_n pulses");
+
+    note("lrst_n in the last cycle of an mrst_n reset");
+    make_pool(8);
+    for (int q = 0; q < 4; q++)
+      lrst_after_mrst(q);
+    check_counters("after lrst_n at the end of mrst_n");
+  endtask
+
   // mrst_n after beats 0 and 1 of a write flit whose later slots look like headers
   task automatic case_reset_between_beats(int pause);
     tb_flit flit;
@@ -3597,6 +3830,7 @@ module fup_tb;
         "ready": run_ready();
         "dense": run_dense();
         "lrst": run_lrst();
+        "linkreset": run_linkreset();
         "mrst": run_mrst();
         "hrst": run_hrst();
         "regs": run_regs();
