@@ -67,18 +67,16 @@
     "plusargs": [
       "+test=slots +mclk_ns=1.25 +hclk_ns=4.0 +id=46555003 +crossing_edges=3",
       "+test=ready,malformed +mclk_ns=1.25 +hclk_ns=4.0 +id=46555003 +crossing_edges=3",
-      "+test=merge +mclk_ns=1.25 +hclk_ns=4.0 +id=46555003 +crossing_edges=3",
+      "+test=merge,snapmerge +mclk_ns=1.25 +hclk_ns=4.0 +id=46555003 +crossing_edges=3",
       "+test=cases +mclk_ns=1.25 +hclk_ns=4.0 +id=46555003 +crossing_edges=3",
       "+test=full +mclk_ns=1.25 +hclk_ns=4.0 +id=46555003 +crossing_edges=3",
       "+test=dense +mclk_ns=1.25 +hclk_ns=4.0 +id=46555003 +crossing_edges=3",
-      "+test=lrst +mclk_ns=1.25 +hclk_ns=4.0 +id=46555003 +crossing_edges=3",
-      "+test=linkreset +mclk_ns=1.25 +hclk_ns=4.0 +id=46555003 +crossing_edges=3",
+      "+test=lrst,linkreset +mclk_ns=1.25 +hclk_ns=4.0 +id=46555003 +crossing_edges=3",
       "+test=mrst +mclk_ns=1.25 +hclk_ns=4.0 +id=46555003 +crossing_edges=3",
       "+test=hrst +mclk_ns=1.25 +hclk_ns=4.0 +id=46555003 +crossing_edges=3",
       "+test=regs +mclk_ns=1.25 +hclk_ns=4.0 +id=46555003 +crossing_edges=3",
       "+test=workload +mclk_ns=1.25 +hclk_ns=4.0 +id=46555003 +crossing_edges=3",
-      "+test=rmw +mclk_ns=1.25 +hclk_ns=4.0 +id=46555003 +crossing_edges=3",
-      "+test=snapmerge +mclk_ns=1.25 +hclk_ns=4.0 +id=46555003 +crossing_edges=3"
+      "+test=rmw +mclk_ns=1.25 +hclk_ns=4.0 +id=46555003 +crossing_edges=3"
     ]
   },
   "spec": "doc/interface.rst",

@@ -93,7 +93,7 @@ bench-table-fill: $(BENCH_DIR)/verilator/$(BENCH_TOP)
 # RELEASE_2_0_FAULTS is a run and, after a colon, a line that the run's log must hold.
 RELEASE_2_0_COMMIT = d117475
 RELEASE_2_0_DIR = build/release-2.0
-RELEASE_2_0_FAULTS = snapmerge:'MERGES ahead of WRITES'
+RELEASE_2_0_FAULTS = linkreset:'port open after lrst_n' snapmerge:'MERGES ahead of WRITES'
 RELEASE_2_0_FILES := $(shell $(call BENCH_JSON,print(" ".join(bench["files"]))))
 RELEASE_2_0_RTL = $(addprefix $(RELEASE_2_0_DIR)/rtl/,$(notdir $(RELEASE_2_0_FILES)))
 

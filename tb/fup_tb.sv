@@ -651,7 +651,7 @@ module fup_tb;
       port_ready_closed = 1;
       port_credit_closed = 1;
     end
-    request_path_reset("lrst_n", 3, 6, 1);
+    request_path_reset("lrst_n", 2, 6, 1);
   end
 
   always @(posedge lrst_n or posedge mrst_n)
