@@ -81,6 +81,13 @@ description, the latency probe and the interface specification (section
 Latency and throughput). R46 is fixed by the plan (section Release 2.1) and
 built in that release, and R47 is a correction of the plan's figures.
 
+R48 to R50 are faults of the RTL of release 2.0 that cases worked at the
+ports showed in simulation: a second lrst_n at the end of a first one, an
+lrst_n at the end of an mrst_n reset, writes to new lines with mc_cmd_ready
+held low, and snapshots taken while merged writes are looked up. The fixes of
+R48 and R50 are in the RTL, laid out as run r10, and in the interface
+specification (sections Credits and Resets). R49 stays open (run p07).
+
 In the last column a lower-case name such as ``cases`` is a run of the
 top-level testbench (``+test=cases``), and p01 to r09, g02, g03, k01 to k09
 and s01 to s19 are layout, check and sign-off runs, of which s15 is the
@@ -623,3 +630,37 @@ R12 did not hold: the first whole sign-off run times the registers in question.
      - Minor
      - Plan corrected.
      - The plan, section Release 2.1
+   * - R48
+     - lk_flit_ready and lk_credit_return were loaded from the registered link
+       reset, so for one lclk cycle after the block took an lrst_n fall both
+       acted on the old state. A second lrst_n in the last cycle of a first
+       reset let a beat transfer into link logic in reset, and every later
+       flit was framed from the wrong beats. An lrst_n at the end of an mrst_n
+       reset let one credit of the mrst_n train through, and the link layer
+       held 33 credits.
+     - Serious
+     - The synchronized lrst_n enters the next state of both port registers.
+       The Credits section gives the window as built: both outputs can act on
+       the old state only at the first two lclk edges after the fall, which
+       the link layer ignores, also when lk_flit_ready is already low.
+     - linkreset run (fails on the RTL of release 2.0), make
+       bench-release-2.0, r10
+   * - R49
+     - The pending-line table never fills. Every line write waits in the
+       issue list, held at 15, or in the 16-command FIFO, so at most 32 of
+       the 40 entries are ever in use, and with mc_cmd_ready low the lookup
+       holds every request after 34 writes.
+     - Moderate
+     - Open. An issue list of 25 places lets the table fill, but adds
+       334 um2 of cells and takes the floorplan to about 53.8%, beyond the
+       outline's one point from 52%. Holding 52% needs a die of about
+       26,000 um2, over the goal of 25,000 um2 (the plan, section Table
+       depth).
+     - tablefill run, make bench-table-fill (fails), p07
+   * - R50
+     - MERGES counted a merged write at its lookup, one lclk cycle before
+       WRITES, so a snapshot could hold it in MERGES and not in WRITES.
+     - Minor
+     - The merge passes through a step register, as reads and writes do.
+     - snapmerge run (fails on the RTL of release 2.0), make
+       bench-release-2.0, r10

@@ -83,10 +83,11 @@ which leaves room for the input buffering to narrow the pulse.
 The synchronized reset rises between clock edges. A register that samples it
 close to an edge can settle either way, but the reset is still high at the next
 edge, so every register takes it by the second edge after the fall. The timer
-does not follow a set pin to the flip-flop's output, so the rise is not timed,
-and it reaches only the stretch registers and one link reset register of
+does not follow a set pin to the flip-flop's output, so the rise is not timed.
+It reaches only the stretch registers and the link reset register of
 fup_reset, through a few gates (at most 270 ps at SS in the synthesized
-netlist). The link-side logic of fup_link_in takes the registered copy.
+netlist), and the two port registers of fup_link_in (at most 256 ps at SS in
+layout r10). The rest of the link-side logic takes the registered copy.
 
 The latest cycles at which lk_flit_ready and mc_cmd_valid fall after each reset
 input, and the earliest at which lk_flit_ready rises after lrst_n, are given in
@@ -95,8 +96,8 @@ second edge at which a domain takes its own reset, and for the other domain
 from the crossing's wire bound of one lclk period and a two-stage synchronizer
 that may miss one edge:
 
-* lrst_n: the link reset register rises by the second lclk edge, so
-  lk_flit_ready falls by the third. The stretched reset leaves by the second
+* lrst_n: the link reset register and lk_flit_ready's register both take the
+  synchronized reset, so lk_flit_ready falls by the second lclk edge. The stretched reset leaves by the second
   lclk edge (1,882 ps after the fall) and reaches the mclk synchronizer 941 ps
   later, by 2,823 ps. The fourth mclk edge takes it at the latest, the second
   stage follows at the fifth, and mc_cmd_valid falls at the sixth.
@@ -108,6 +109,13 @@ that may miss one edge:
   lrst_n rises, the stretch register falls 8 edges later, and the delay,
   datapath reset and port registers add one edge each. lk_flit_ready therefore
   rises at the 13th lclk edge, or at the 14th if the release misses the first.
+* Release of mrst_n: the second stage releases at the second mclk edge after
+  mrst_n rises, or the third, and the stretch register falls 8 edges later, by
+  the 11th mclk edge (13,750 ps). The fall reaches the lclk synchronizer 941 ps
+  later, by 14,691 ps, which the 16th lclk edge takes at the latest, or the
+  17th if it misses. The second stage follows at the 18th, the hold of 8
+  cycles ends with the datapath reset at the 26th, and lk_flit_ready rises at
+  the 27th lclk edge at the latest.
 
 Link reset
 ~~~~~~~~~~
@@ -116,16 +124,18 @@ The synchronized lrst_n is registered once more on lclk, and that link reset
 clears the link-side state of fup_link_in, which nothing else resets: the beat
 position, the count of flits held (started and not yet returned), the count of
 credit returns due and the discard flag. The synchronized lrst_n also starts
-the lclk request-path reset described below. lk_flit_ready falls one cycle
-after the link reset rises, and a restart flag keeps the port closed until the
-request-path reset has arrived. Completions in that interval are ignored,
+the lclk request-path reset described below. lk_flit_ready and
+lk_credit_return take the synchronized lrst_n into their next state, so both
+fall at the edge where the link reset rises and act on no state from before
+the reset. A restart flag keeps the port closed until the request-path reset
+has arrived. Completions in that interval are ignored,
 because the link reset has already written off those flits.
 
 The link layer is reset together with the block and starts again with 32
 credits, and no credit is returned for the flits that were lost. Because the
 link reset rises only at the first or second lclk edge after lrst_n falls, the
-link layer follows the start-up rules of the interface specification, section
-Credits.
+link layer ignores both outputs at those two edges and then follows the
+start-up rules of the interface specification, section Credits.
 
 Memory reset
 ~~~~~~~~~~~~
@@ -579,7 +589,7 @@ Flip-flops
 ~~~~~~~~~~
 
 The counts below are those of the placed netlist at PENDING_LINES = 40. They
-are the 12,705 scan flip-flops of the chains, the 31 first stages of the
+are the 12,708 scan flip-flops of the chains, the 32 first stages of the
 synchronizers, which stay plain flip-flops, and the four stages of the two
 reset synchronizers, which have an asynchronous set. Counters are 32 bits.
 
@@ -598,8 +608,8 @@ reset synchronizers, which have an asynchronous set. Counters are 32 bits.
      - 947
    * - fup_hazard
      - Table 40 x 52 (2,080), issue list 16 x 70 (1,120), wait queue
-       16 x 103 (1,648), MERGES
-     - 4,923
+       16 x 103 (1,648), MERGES and its step register
+     - 4,924
    * - fup_stage_write
      - Staging register (512 data, 64 enables), carried write context
      - 747
@@ -614,15 +624,15 @@ reset synchronizers, which have an asynchronous set. Counters are 32 bits.
      - 1,088
    * - fup_regs
      - Snapshot registers, lclk and mclk holding registers, response
-     - 885
+     - 888
    * - fup_reset
      - Synchronizers, stretches, holds and the link reset register
      - 36
    * - Total
      -
-     - 12,740
+     - 12,744
 
-The lclk domain holds 8,626 of these, mclk 3,649 and hclk 465. The table and
+The lclk domain holds 8,627 of these, mclk 3,651 and hclk 466. The table and
 the wait masks grow by 52 and 16 flip-flops for each entry above 40.
 
 Cell area and core
@@ -672,8 +682,19 @@ An entry is held from its lookup until its drain returns. At full rate that is
 about 10 lclk cycles: two to release, five mclk edges (about five lclk cycles)
 to reach mc\_, and three lclk cycles for the drain to cross back. At 0.75 line
 writes per lclk cycle this keeps about 8 entries busy. The rest of the table
-absorbs stretches of low mc_cmd_ready, and 40 entries hold the lines of 13
-flits of full-line writes.
+absorbs stretches of low mc_cmd_ready, but only as far as the queues behind
+the lookup allow. Each line write waits in the issue list, which the room test
+holds at 15 requests, or in the 16-command FIFO until the burst builder reads
+its data, so at most 32 entries are ever in use (section Verification) and 8
+of the 40 never serve. With mc_cmd_ready low from an idle block and writes to
+new lines, the lookup takes 34 writes and then holds every request.
+
+A table that fills needs room for 24 line writes in the issue list, 9 more
+places of 70 bits. Synthesized, that adds 334 um2 of cells at the floorplan,
+and takes the floorplan's utilization from 52.35% to about 53.8% on the
+present outline, more than the one point from 52% that the outline allows.
+Held at 52%, the die would need about 26,000 um2, over the 25,000 um2 goal
+(run p07). The table therefore stays larger than the queues can fill.
 
 Hold buffers
 ~~~~~~~~~~~~
@@ -1628,6 +1649,14 @@ is selected with ``+test=NAME``:
        and of mclk
      - Reset latencies, ERROR during the reset, 32 credits afresh, no command
        for a dropped request, traffic afterwards
+   * - linkreset
+     - At falls an eighth, three eighths, five eighths and seven eighths of
+       an lclk period after an edge: a second lrst_n in the last cycle of a
+       first one with the first beat on offer, and an lrst_n in the last
+       cycle of an mrst_n reset with credits due
+     - lk_flit_ready low and no credit pulse from the second lclk edge after
+       every lrst_n fall (every run), the first beat taken where
+       lk_flit_ready rises, framing, commands, at most 32 credits
    * - mrst
      - mrst_n the same way, with pulses up to one mclk cycle, also between
        beats 1 and 2 of a write flit
@@ -1642,6 +1671,12 @@ is selected with ``+test=NAME``:
        snapshots, a second SNAP write late in BUSY, BC8_EN changes
      - Register map and responses, BUSY after a second SNAP write no longer
        than after a lone one
+   * - snapmerge
+     - 128 rounds of 28 flits with two or three writes to one line, and a
+       SNAP write swept over eight phases of the flits and 16 hclk delays
+     - In every snapshot, MERGES equal to the merged writes among the first
+       WRITES writes, READS within its bounds, a quarter of the snapshots
+       between two writes of one merge
    * - rmw (release 1.2)
      - Every command kind with CTRL 0 to 3, a CTRL write while a line write
        is held at mc\_ with mc_cmd_ready low, six lrst_n and six mrst_n
@@ -1670,6 +1705,13 @@ reset before the link side, and the synchronizer is full again before the
 first line reaches the classifier. A further register after the
 synchronizer, cleared by the request-path reset like BC8_EN's, would be
 refilled before the first line too, so no test at the ports can see it.
+
+For the same limit, linkreset runs after lrst and snapmerge after merge in one
+simulation each. Both fail on the RTL of release 2.0 (``make
+bench-release-2.0``, R48 and R50). The tablefill run holds mc_cmd_ready low
+under writes to 45 new lines and asks the lookup to take PENDING_LINES writes
+before it holds one back. It stays out of the list because it fails on the
+RTL (R49, ``make bench-table-fill``).
 
 Every counter check compares STALLS with the testbench's own count, which
 follows the rule in the Registers section of the interface specification. The

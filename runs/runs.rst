@@ -460,3 +460,23 @@ run that decided something.
      - 0 (drc and routing pass)
      - 58,662
      - 9,131
+   * - p07
+     - an issue list of 25 places (and of 32) in a scratch copy of the head's RTL, so that the pending-line table can fill
+     - synthesis and floorplan only; 53.50% of the core by the synthesized netlist (52.09% at the head), beyond the outline's one point once spares are counted; not built
+     - missed by 18 (synthesis estimate)
+     - not timed
+     - not timed
+     - not placed
+     - not placed
+     - 47,954 synthesized
+     - 8,288 at the floorplan
+   * - r10
+     - commit 6348247: lk_flit_ready and lk_credit_return take the synchronized lrst_n, MERGES counts from a step register
+     - routed, ECO, GDS; own checks passed; sign-off command's logic, layout, decks and timing groups passed
+     - -92.9 at detailed placement with ideal clocks; +27.3 (setup, worst of all modes and corners)
+     - 0
+     - +12.1
+     - 1 gcell edge by 1 track after repair, with free tracks
+     - 0 (drc and routing pass)
+     - 58,282
+     - 9,163
