@@ -7,16 +7,16 @@ fup,bench_mclk_lines_per_mille,1000
 fup,bench_mclk_window_commands,129
 fup,bench_workload_end_ns,3976
 fup,bench_workload_start_ns,2786
-fup,cell_area_um2,9131.34
+fup,cell_area_um2,9162.66
 fup,core_area_um2,23626.3
 fup,die_area_um2,24992.8
 fup,excepted_endpoints,2616
 fup,exceptions,9
-fup,hold_slack_ns,0.011147
+fup,hold_slack_ns,0.012136
 fup,max_delays_ns,1.4115
 fup,period_ns,0.941
-fup,power_mw,144.118
-fup,setup_slack_ns,0.044289
-fup,synth_cells,46327
-fup,timed_endpoints,57390
-fup,wire_length_um,496850
+fup,power_mw,144.145
+fup,setup_slack_ns,0.027254
+fup,synth_cells,46126
+fup,timed_endpoints,57394
+fup,wire_length_um,511255
