@@ -950,7 +950,9 @@ routing and grid unchanged. For the chip it changes the following:
   2.0 has 714 spare cells in 51 clusters. Every logic cell lies within
   31.8 um of a spare of each kind, and within 36.5 um when the nearest
   cluster at the register block or at the classification is counted as used
-  by a fix (run s18).
+  by a fix (run s18). The head's layout (run r10) has 728 spare cells in 52
+  clusters, within 33.2 um, and 34.0 um with a fix site's nearest cluster
+  used.
 * The revision byte has tie cells of its own (u_regs.u_revision in the
   netlists), one TIEHI and one TIELO for each of ID bits 7:0, side by side
   near the register block's read multiplexer. A later metal fix changes a
@@ -961,7 +963,7 @@ routing and grid unchanged. For the chip it changes the following:
   first stage, like that of every synchronizer, is on no chain. The table
   under Scan is that of releases 1.0 and 1.1, so take every chain's length
   and polarity from the package's chain map.
-* ``make handoff`` builds the package from the routed layout of 2.0, and
+* ``make handoff`` builds the package from the head's routed layout, and
   ``make signoff`` builds it and reads it back, as for releases 1.0 and 1.1.
 
 The package check holds the package's flat timing to the sign-off command's
@@ -987,9 +989,12 @@ FIFO, whose clock comes through the word's clock gate, and so it was not
 timed at all. The flat reading's worst path, from the read pointer's Gray
 register to its synchronizer, is sign-off's second. Releases 1.1 and 1.2
 agreed at all 12 figures, so none of their worst paths touches a gated
-register.
+register. On the head's layout (run r10) the flat reading equals sign-off's
+at all 12 figures too, with func setup at SS of 27.254 ps and hold at FF of
+12.136 ps (run record k10).
 
-The head of the repository holds the RTL of release 2.0 alone, so releases
+The head of the repository holds the RTL of release 2.0, with the two fixes
+that the interface specification gives in section Revisions, so releases
 1.1 and 1.2 are rebuilt from their commit. ``make past-release
 PAST_RELEASE=1.2`` runs ``make signoff`` of commit 2598072 in a work tree
 under build/releases/1.2, which builds release 1.1, its sign-off and package,

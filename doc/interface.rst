@@ -8,7 +8,8 @@ testbench needs, including the outcome, or the freedom left, wherever two
 requests meet on one line or one resource. The internal structure is in the
 design plan.
 
-This document describes release 2.0, whose base layers carry the
+This document describes release 2.0 with two fixes at the ports, at the link
+port after lrst_n and in the MERGES counter. Its base layers carry the
 read-modify-write command (RMW) and its enable, CTRL bit RMW_EN, which release
 1.2 added to release 1.1 in metal alone. Section Revisions gives what the
 earlier releases do differently.
@@ -700,6 +701,15 @@ connection per bit.
 Releases 1.2 and 2.0 behave alike at every port and register but ID. Release
 1.2 builds RMW_EN and the RMW code from spare cells on the layout of release
 1.1, and release 2.0 builds them into its base layers.
+
+Release 2.0 as first built (commit d117475) differs from this document at two
+points, and reads the same ID. After lrst_n its lk_flit_ready and
+lk_credit_return can still act on the state before the reset up to the
+second lclk edge after the one that takes the fall, one edge later than
+section Credits gives, also when lk_flit_ready was already low. A link layer
+that ignores only the first two edges can then start a flit into link logic
+in reset, or take one credit too many. In a snapshot its MERGES can count a
+merged write that WRITES does not count yet.
 
 RMW_EN exists from revision 0x02 on, and every later revision keeps it.
 Software must therefore test for a revision of at least 0x02 before it relies

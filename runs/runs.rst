@@ -472,8 +472,18 @@ run that decided something.
      - 8,288 at the floorplan
    * - r10
      - commit 6348247: lk_flit_ready and lk_credit_return take the synchronized lrst_n, MERGES counts from a step register
-     - routed, ECO, GDS; own checks passed; sign-off command's logic, layout, decks and timing groups passed
+     - routed, ECO, GDS; own checks passed; sign-off command's logic, layout, decks and timing groups passed, then its whole run k10
      - -92.9 at detailed placement with ideal clocks; +27.3 (setup, worst of all modes and corners)
+     - 0
+     - +12.1
+     - 1 gcell edge by 1 track after repair, with free tracks
+     - 0 (drc and routing pass)
+     - 58,282
+     - 9,163
+   * - k10
+     - layout r10 with the testbench of commit 44e533f, sign-off command's whole run with --record
+     - SIGNOFF PASS (28 checks), 21 figures written to runs/signoff.csv; package built and read back, 12 of 12 flat figures equal to sign-off's
+     - +27.3 (setup, worst of all modes and corners)
      - 0
      - +12.1
      - 1 gcell edge by 1 track after repair, with free tracks
