@@ -89,12 +89,13 @@ R48 and R50 are in the RTL, laid out as run r10, and in the interface
 specification (sections Credits and Resets). R49 stays open (run p07).
 
 In the last column a lower-case name such as ``cases`` is a run of the
-top-level testbench (``+test=cases``), and p01 to r09, g02, g03, k01 to k09
-and s01 to s19 are layout, check and sign-off runs, of which s15 is the
+top-level testbench (``+test=cases``), and p01 to r10, g02, g03, k01 to k10
+and s01 to s20 are layout, check and sign-off runs, of which s15 is the
 first whole run of 1.2 (its sign-off passed, and its target failed on one
 bad-input case of the project's checks) and s16 the release run of 1.2. s17
 is the rebuild of release 1.2 by the past-release target, s18 the release
-run of 2.0, and s19 the sign-off of the head with the stronger testbench. The message model and the cycle model are the Murphi models of the hazard rules, described in the document
+run of 2.0, s19 the sign-off of the head with the stronger testbench, and s20
+the sign-off of the head with the fixes of R48 and R50. The message model and the cycle model are the Murphi models of the hazard rules, described in the document
 Hazard protocol models. Every fix up to R31 is in the plan.
 R12 did not hold: the first whole sign-off run times the registers in question.
 

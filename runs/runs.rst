@@ -490,3 +490,13 @@ run that decided something.
      - 0 (drc and routing pass)
      - 58,282
      - 9,163
+   * - s20
+     - make signoff of commit bb7956a (the head: RTL with the fixes of R48 and R50, testbench with linkreset and snapmerge, record of k10) from a clean clone with --release
+     - whole sign-off at the release bars with every own check, pointer spread, unit testbenches, probe with three bad inputs, revision bad case, bench against release 2.0's RTL with its bad input, grade checks and the package check with six damaged inputs, passed in 87 minutes; routed DEF byte for byte that of r10
+     - +27.3 (setup, worst of all modes and corners)
+     - 0
+     - +12.1
+     - 1 gcell edge by 1 track after repair, with free tracks
+     - 0 (drc and routing pass)
+     - 58,282
+     - 9,163

@@ -20,62 +20,64 @@ DEF, and `make pictures` copies it here.*
 
 ## Targets
 
-The figures below come from run s18, in which `make signoff` rebuilt commit
-d117475, release 2.0, from a clean checkout: the layout byte for byte that of
-run r09 (routed DEF MD5 4bdd81f1...), the sign-off command's whole run at its
-release bars with SIGNOFF PASS, every own check and its bad inputs, and the
-package with its check. The sign-off figures equal those of run k06 on r09,
-which `runs/signoff.csv` records, with its power figure renewed at the head.
-The mutant, coverage, power and package rows come
-from run s19, in which `make signoff` rebuilt commit f5b6330 of the head from a
-clean checkout: the same RTL and layout with the stronger testbench of run
-k08 and the package check of run k09. Timing covers both modes at SS, TT and FF.
-Where a figure moved from release 1.2 (run s16), 1.2's follows it in
-parentheses. Figures marked as estimates rest on the register files'
-typical-only Liberty. The [runs table](runs/runs.rst) lists every run.
+The figures below come from run s20, in which `make signoff` rebuilt commit
+bb7956a from a clean checkout: layout r10 of the fixed RTL byte for byte
+(routed DEF MD5 8ed1d1c4...), the sign-off command's whole run at its release
+bars with SIGNOFF PASS, every own check and its bad inputs, the bench against
+the RTL of release 2.0, and the package with its check. The sign-off figures
+equal those of run k10 on r10, which `runs/signoff.csv` records. Timing covers
+both modes at SS, TT and FF. Where a figure moved from release 2.0 (run s18),
+2.0's follows it in parentheses. Figures marked as estimates rest on the
+register files' typical-only Liberty. The [runs table](runs/runs.rst) lists
+every run.
 
 | Target | Specification | Measured | Run | Status |
 |---|---|---|---|---|
-| Standard cells | about 50,000 | 58,662 routed with 714 spares (PENDING_LINES 40), taps aside (58,162); 46,327 synthesized (45,910 from 1.2's patched RTL) | s18 | met |
-| Macros | 17 | 17 | s18 | met |
-| Die area (goal) | at most 25,000 um2 | 24,993 um2 (187.0 x 133.65 um, 1.0's outline) | s18 | met |
-| Floorplan utilization, cells and macros over the core, spares counted | 52%, within a point | 52.48% (52.34%), 57.08% after routing, not a target | s18 | met |
-| Aspect ratio, east-west to north-south | 1.4 | 1.399 | s18 | met |
-| Pins | every pin where the pin plan puts it | 2,372 pins, none moved (floorplan check); abstract equal to release 1.0's (package check) | s18 | met |
-| Revision byte | bits 7:0 from tie cells of their own | 8 TIEHI/TIELO pairs, each bit's net on exactly one cell, the cells of a pair 0.16 um apart, revision 0x03 (spare check) | s18 | met |
-| Setup slack at placement, SS, ideal clocks | lclk at least -47 ps, mclk -62 ps, hclk -200 ps | -21.0 / +269.2 / +1065.0 ps (-23.6 / +303.8 / +864.1) | s18 | met |
-| Setup and hold at SS, TT and FF, func and shift, extracted, 5% OCV | 0 ps or better | setup +44.3 ps (+25.6), hold +11.1 ps (+9.1) | s18 | met |
-| Router violations, DRC, LVS | none | 0, pass, pass | s18 | met |
-| Clock insertion delay, latest register | at most 350 ps | 224.2 / 196.8 / 87.2 ps at SS (217 / 189 / 95.5) | s18 | met |
-| Clock skew, offset groups aside, at SS, TT and FF | at most 80 ps | at most 19.8 / 13.0 / 4.4 ps (22.9 / 10.7 / 2.7) | s18 | met |
-| Scheduled offsets on the routed tree at SS, TT and FF | within 15 ps of each target (21 / 20 / 0 / 20 ps), at least 5 ps inside | worst miss 8.2 ps, least margin 6.8 ps (6.2 and 8.8), targets derived again from r09's placement | s18 | met |
-| Gray pointer spread at the first synchronizer stage | under each pointer's bound, half the shorter period of its pair (470.5 ps) | at most 63.4 ps at SS (66.4) | s18 | met |
-| Hold-buffer area | under 10% of cell area | 5.14% (4.37%; spares are not hold buffers) | s18 | met |
-| SLVT share of cells | at most 25% | 3.52% (1.49%) | s18 | met |
-| Spare cells (plan) | about 1% of routed cells, every kind within 40 um of every logic cell, and with a fix at the register block or the classification | 714 (1.2%) in 51 clusters, at most 31.8 um (37.6 before 1.2's fix); 36.5 um with the nearest cluster at either fix site counted as used | s18 | met |
-| Static IR drop per rail (estimate) | at most 3% | 2.22% on VDD and VSS, fed at every M7 strap crossing with M8 | s18 | met |
-| Scan shift through all 16 chains | every bit out as shifted in | 12,707 flip-flops (12,705), pass | s18 | met |
-| No control output unknown after reset, four states | none | none | s18 | met |
-| lclk beats per cycle, sustained writes | 1000 per mille | 1000 | s18 (workload run) | met |
-| mclk lines per cycle while lines are queued | 1000 per mille | 1000 | s18 (workload run) | met |
-| First line after the last beat, at the command FIFO write | at most 8 lclk cycles | 4 (workload and dense runs, and the probe) | s18 | met |
-| Mutants caught, default draw | 26 of 30, 14 of 20 in control logic | 27 of 30, 19 of 20 (27 of 30, 18 of 20 in s18); seeds 7, 11 and 23 catch 28, 30 and 27 of 30 and 18, 17 and 17 of 20 (k08) | s19 | met |
-| Coverage of the RTL | 90% of lines and branches | 99.3% of lines, 98.8% of branches (99.3% of lines, 98.8% of branches in s18) | s19 | met |
-| Hand-off package read back | pins, constraints, views, offsets and manifest agree | 26 files in its manifest, 7 of 7 parts pass, flat timing equal to sign-off's at all 12 figures (0.6 ps apart on shift setup at SS in s18, traced in k09), LEF equal to 1.0's | s19 | met |
-| Power in the workload, TT (estimate) | no limit | 144.1 mW at the head, whose workload run adds four backlogs (144.4 mW in s18, of which macros 119.9 mW, and 144.2 in 1.2) | s19 | reported |
+| Standard cells | about 50,000 | 58,282 routed with 728 spares (PENDING_LINES 40), taps aside (58,662); 46,126 synthesized (46,327) | s20 | met |
+| Macros | 17 | 17 | s20 | met |
+| Die area (goal) | at most 25,000 um2 | 24,993 um2 (187.0 x 133.65 um, 1.0's outline) | s20 | met |
+| Floorplan utilization, cells and macros over the core, spares counted | 52%, within a point | 52.35% (52.48%), 57.21% after routing, not a target | s20 | met |
+| Aspect ratio, east-west to north-south | 1.4 | 1.399 | s20 | met |
+| Pins | every pin where the pin plan puts it | 2,372 pins, none moved (floorplan check); abstract equal to release 1.0's (package check) | s20 | met |
+| Revision byte | bits 7:0 from tie cells of their own | 8 TIEHI/TIELO pairs, each bit's net on exactly one cell, the cells of a pair 0.16 um apart, revision 0x03 (spare check) | s20 | met |
+| Setup slack at placement, SS, ideal clocks | lclk at least -47 ps, mclk -62 ps, hclk -200 ps | -92.9 / +314.1 / +1109.1 ps (-21.0 / +269.2 / +1065.0), closed by the tree and ECO stages (r10) | s20 | missed on lclk |
+| Setup and hold at SS, TT and FF, func and shift, extracted, 5% OCV | 0 ps or better | setup +27.3 ps (+44.3), hold +12.1 ps (+11.1) | s20 | met |
+| Router violations, DRC, LVS | none | 0, pass, pass | s20 | met |
+| Clock insertion delay, latest register | at most 350 ps | 218.9 / 194.3 / 87.2 ps at SS (224.2 / 196.8 / 87.2) | s20 | met |
+| Clock skew, offset groups aside, at SS, TT and FF | at most 80 ps | at most 20.4 / 10.1 / 2.4 ps (19.8 / 13.0 / 4.4) | s20 | met |
+| Scheduled offsets on the routed tree at SS, TT and FF | within 15 ps of each target (21 / 20 / 0 / 20 ps), at least 5 ps inside | worst miss 7.8 ps, least margin 7.2 ps (8.2 and 6.8), targets from r09's placement | s20 | met |
+| Gray pointer spread at the first synchronizer stage | under each pointer's bound, half the shorter period of its pair (470.5 ps) | at most 75.0 ps at SS (63.4) | s20 | met |
+| Hold-buffer area | under 10% of cell area | 4.48% (5.14%; spares are not hold buffers) | s20 | met |
+| SLVT share of cells | at most 25% | 1.62% (3.52%) | s20 | met |
+| Spare cells (plan) | about 1% of routed cells, every kind within 40 um of every logic cell, and with a fix at the register block or the classification | 728 (1.25%) in 52 clusters, at most 33.2 um (31.8); 34.0 um with the nearest cluster at either fix site counted as used (36.5) | s20 | met |
+| Static IR drop per rail (estimate) | at most 3% | 2.21% on VDD and VSS, fed at every M7 strap crossing with M8 | s20 | met |
+| Scan shift through all 16 chains | every bit out as shifted in | 12,708 flip-flops (12,707), pass | s20 | met |
+| No control output unknown after reset, four states | none | none | s20 | met |
+| lclk beats per cycle, sustained writes | 1000 per mille | 1000 | s20 (workload run) | met |
+| mclk lines per cycle while lines are queued | 1000 per mille | 1000 | s20 (workload run) | met |
+| First line after the last beat, at the command FIFO write | at most 8 lclk cycles | 4 (workload and dense runs, and the probe) | s20 | met |
+| Pending-line count | 40 to 64 entries that serve | 40 entries, of which at most 32 are ever in use (R49, tablefill run fails) | p07 | missed |
+| Mutants caught, default draw | 26 of 30, 14 of 20 in control logic | 27 of 30, 19 of 20 (27 of 30, 18 of 20 in s18); seeds 7 and 11 catch 28 and 30 of 30 and 18 and 17 of 20 | s20 | met |
+| Coverage of the RTL | 90% of lines and branches | 99.3% of lines, 98.8% of branches | s20 | met |
+| Hand-off package read back | pins, constraints, views, offsets and manifest agree | 26 files in its manifest, 7 of 7 parts pass, flat timing equal to sign-off's at all 12 figures, LEF equal to 1.0's | s20 | met |
+| Power in the workload, TT (estimate) | no limit | 144.1 mW (144.4 in s18, of which macros 119.9 mW) | s20 | reported |
 
 Scan is stitched into 16 chains (11 on lclk, 4 on mclk, 1 on hclk), and the
 placed netlist is proved equal to the RTL with scan_en held at 0. The pin row
-comes from the floorplan check of layout r09, which keeps every pin of 1.0.
+comes from the floorplan check of layout r10, which keeps every pin of 1.0.
 
 ## Status
 
-The head is **signed off** at commit f5b6330 (s19): `make signoff` from a clean
-checkout rebuilt layout r09 byte for byte and gave SIGNOFF PASS at the release
-bars with every own check. It holds the RTL and layout of release 2.0 with a
-stronger testbench, which passes on the same RTL (run k08), and a package
-check that reads the kit's clock gates as sign-off does (run k09). The commit
-that records s19 changes documents only. Release 2.0 stays commit d117475
+The head is **signed off** at commit bb7956a (s20): `make signoff` from a
+clean checkout rebuilt layout r10 and gave SIGNOFF PASS at the release bars
+with every own check and its bad inputs. It holds the RTL of release 2.0 with
+two fixes at the ports (R48, R50), laid out again from synthesis, and the
+tests that show both faults on the RTL of 2.0. Two targets are missed and
+stand as the project's own rows in `signoff/pending`, which the sign-off
+command does not read as its checks: the pending-line table, of which 8 of 40
+entries never serve (R49, `make bench-table-fill` fails), and the lclk setup
+slack at placement, which the later stages closed. The commits that record
+s20 change documents and that list only. Release 2.0 stays commit d117475
 with its package.
 
 Release 2.0 is **signed off** (s18, commit d117475). The sign-off command gave
@@ -94,8 +96,9 @@ The RTL was frozen at commit 6a44e11: from then on an RTL change needs a
 reason from a report, a review or a failing test, named in its commit. Two
 such changes followed in 1.0 (review findings R19 and R25). Release 2.0
 changes it by the function of release 1.2 (R32, R34) and the revision tie
-cells (R36, R37). The testbench passes on it, with coverage at 99.3% of lines
-and 98.8% of branches.
+cells (R36, R37), and the head by the link port's reset and the MERGES count
+(R48, R50), each with a test that fails without it. The testbench passes on
+it, with coverage at 99.3% of lines and 98.8% of branches.
 
 ## Releases
 
@@ -109,38 +112,69 @@ rebuilds releases 1.1 and 1.2 from commit 2598072 in a work tree under
 
 ### Head after 2.0
 
-The head changes no RTL and no layout. It prepares the testbench for the next
-grade, which will lock it while the RTL changes under it (design plan,
-section The testbench before a faster grade).
+The head changes the RTL of release 2.0 in two places and lays the block out
+again (run r10), with the outline, pins, supply grid and offset targets of
+2.0.
 
-- Every survivor of four mutant draws (default, seeds 7, 11 and 23) has a
-  test that catches it or a written reason (run k08, R43). The new tests join
-  existing runs, so the bench keeps 12 runs, about 1.2 s in all.
-- Every counter check compares STALLS, whose rule the interface specification
-  (section Registers) now gives in port terms.
-- The crossing's edge count comes from +crossing_edges, which the bench's
-  design description passes and the interface specification states beside the
-  bound at mc\_. The latency probe confirms the inferred write cycle and fails
-  with the count one edge off either way (R45). Other figures that followed
-  the pipeline depth now follow the specification or an observable event.
-- All 12 runs pass at mclk 1.25 ns and at the DDR5-8000 grade's 1.0 ns
-  (`make bench-ddr5-8000`), with both throughput figures at 1000 per mille
-  and the first line at 4 lclk cycles at each.
-- The package check reads the kit's clock gates without the condition under
-  which the timer passes no edge through an open gate in shift mode, as
-  sign-off does. Its flat reading now equals sign-off's at all 12 figures
-  (run k09, R44).
+- lk_flit_ready and lk_credit_return take the synchronized lrst_n into their
+  next state, so both fall at the edge that takes an lrst_n fall (R48). The
+  interface specification (section Credits) and the integration notes give
+  the start-up window as built: the link layer ignores both outputs at the
+  first two lclk edges after the fall, also when lk_flit_ready is already
+  low. lk_flit_ready falls by the second lclk edge after lrst_n.
+- MERGES counts from a step register one lclk cycle after the lookup, as
+  READS and WRITES do, so a snapshot never holds a merged write that WRITES
+  has not counted yet (R50).
+- The testbench checks both at the ports. linkreset (with lrst) holds
+  lk_flit_ready low and lk_credit_return quiet from the second lclk edge
+  after every lrst_n fall, and works both cases at four phases of the fall.
+  snapmerge (with merge) holds every snapshot's MERGES to its WRITES. Both
+  fail on the RTL of release 2.0 (`make bench-release-2.0`, also in `make
+  signoff`). The bench keeps 12 runs, and all pass at mclk 1.25 and 1.0 ns.
+- The interface specification settles eleven more points and corrects one
+  (when a line stops being pending): stopping clocks, credits after lrst_n,
+  overlapping lrst_n and mrst_n, a credit train cut by a second mrst_n, the
+  latest lclk edge of lk_flit_ready after mrst_n, FLITS after mrst_n, the
+  commands behind the mc\_ registers, the CTRL bits, BC8_EN after
+  ahb_hresetn, the names in the room rule, and a CMP against later commands.
 
 Open items and weaknesses of the head:
 
+- The pending-line table still never fills (R49). Every line write waits in
+  the issue list, which the room test holds at 15, or in the 16-command FIFO,
+  so at most 32 of the 40 entries are in use, and with mc_cmd_ready low the
+  lookup holds every request after 34 writes. The tablefill run fails on it
+  (`make bench-table-fill`). An issue list of 25 places lets the table fill,
+  but takes the floorplan's utilization to about 53.8%, beyond one point
+  from 52% on the present outline, and holding 52% would need a die of about
+  26,000 um2, over the goal of 25,000 um2 (run p07). It needs a decision on
+  the outline or on the table size before it can be built.
+- Setup at detailed placement with ideal clocks is -92.9 ps on lclk (the
+  lookup loop into the issue list's tail pointer), beyond the plan's gate of
+  -47 ps. The flow ran through to GDS in one call, and the tree stage and
+  the ECO stage closed the loop: setup at sign-off is +27.3 ps, on another
+  path (run r10).
+- The offset targets are those that r09's placement gave. On r10's placement
+  the paths into the request registers are the short side (-31.7 ps with
+  ideal clocks), so the 20 ps early clock of that group no longer balances
+  them, although every corner meets setup and hold with it. The offset
+  table's reasons still quote r09.
+- ID still reads 0x46555003, as release 2.0 does, so software can't tell the
+  fixed block from 2.0 by its revision (interface specification, section
+  Revisions).
+- On the RTL of release 2.0 the bench's link layer, which ignores the first
+  two edges, sees neither the extra beat nor the 33rd credit. Only the port
+  rule catches the fault.
+- The snapmerge run cannot see in which cycle the copy lands. It requires a
+  quarter of its snapshots to fall between two writes of one merge, which
+  makes the catch likely but does not prove that the critical cycle was hit.
 - 5 of the 29 counter checks compare STALLS exactly, and 24 hold it between
   the counted read-write pairs and the lclk cycles. Most runs reuse a small
   pool of lines, and a write's wait behind a read then depends on the
   crossing's timing, which the testbench must not assume.
-- The hazard tracker's table has 40 entries, and at most 32 are ever in use
-  at the specified clocks, so mutants that touch only entries 33 to 39 can't
-  be seen at the ports. The bound rests on an argument on the clock periods
-  and a monitor in a scratch copy of the RTL, not on a proof.
+- Mutants that touch only the table entries beyond the 32 in use can't be
+  seen at the ports (R49). The bound of 32 rests on an argument on the clock
+  periods and a monitor in a scratch copy of the RTL, not on a proof.
 - Two survivors of the register block (the lclk snapshot acknowledge and the
   mclk snapshot request synchronizer) could be caught only with a rule for
   what the counter registers read while BUSY is high, which the interface
@@ -150,12 +184,18 @@ Open items and weaknesses of the head:
 - The catch of an entry left ISSUED from reset relies on that entry holding
   the lowest or the highest line from its start state, as the bench's and
   sign-off's starts give.
-- The rmw run now holds only the command at mc\_ to its old kind. The two
-  commands behind it are judged by the 8-mclk window of a CTRL write, which
-  is weaker than before.
+- The rmw run holds only the command at mc\_ to its old kind. The two
+  commands behind it are judged by the 8-mclk window of a CTRL write.
 - The package check compares worst slacks alone, not the number of timed
   endpoints, so a reading that drops paths could pass it again.
+- Mutant draws with seeds 7 and 11 on the head's sources caught 28 and 30 of
+  30, 18 and 17 of 20 (run s20), as on the RTL of 2.0. The draw with seed 23
+  was not run again.
 - Carried from 2.0 below, except the package figure, which is traced.
+
+The scripts and patches of the metal-only fix of release 1.2 are not needed
+by this layout. They stand in commit 2598072, whose `make signoff` runs them
+(`make past-release PAST_RELEASE=1.2`).
 
 ### 2.0
 
@@ -429,9 +469,9 @@ detailed placement, an equivalence proof of the placed netlist against the
 RTL, the floorplan and scan check (and its bad inputs, a pin moved off its
 edge and one moved along it), the spare check on the placed design (and its
 bad inputs, among them a revision bit joined to both of its tie cells), and
-the sign-off command's early checks on the placed DEF. It took 15 minutes
-in the last local run (commit 5222408), from a clean clone with an empty home
-folder.
+the sign-off command's early checks on the placed DEF. It took 21 minutes
+in the last local run (commit bb7956a), from a clean clone with an empty home
+folder, while a `make signoff` ran beside it.
 
 Other targets:
 
@@ -443,6 +483,8 @@ Other targets:
 | `make bench-four-state` | the same runs in the four-state simulator |
 | `make bench-probe` | the dense and workload runs with a probe on the command FIFO's write enable, which must agree with the write cycle that the testbench infers from mc\_ and with the first-line figure, and three bad-input runs that must fail: the probe's cycles moved by one, and the crossing's edge count one too high and one too low |
 | `make bench-revision-bad` | the RMW run with an expected ID of revision 0x01, which must fail on the revision |
+| `make bench-release-2.0` | builds the bench against the RTL of release 2.0 (commit d117475, taken from git) and requires linkreset and snapmerge to fail on it, each with its own message; `make bench-release-2.0-bad` shows the check failing when a run that passes there (slots) is listed |
+| `make bench-table-fill` | the tablefill run, which asks the pending-line table to fill with mc_cmd_ready low; it fails on the head's RTL (R49) and is in neither CI nor `make signoff` |
 | `make unit` | the unit testbenches of `tests/unit` in Verilator |
 | `make model` | both protocol models (Rumur, outside CI, about 4 minutes) |
 | `make formal` | the carry mask and command entry proofs (SymbiYosys, about 80 seconds), and their bad-input runs, which must fail |
@@ -459,7 +501,7 @@ Other targets:
 | `make checks` | the project's own target checks: utilization, hold-buffer area (with the buffers by endpoint class), SLVT share, spare cells (places, ties, open outputs, off chains and clocks, distance to each kind), clock insertion, skew and offsets at every corner with a 5 ps margin, scan shift through every chain, four-state reset check |
 | `make checks-bad` | each own check on its bad input, which it must fail |
 | `make pictures` | the layout pictures of the documents, from the routed and placed DEF |
-| `make signoff` | the unit testbenches, the latency probe, the RMW run on a revision below 2 and the grade table's checks, then the block from a clean checkout through the whole sign-off at its release bars (`--release`), the worst paths of each mode, the project's own target checks and their bad inputs, the pointer spread and its bad input, the rr\_ band, and the hand-off package with its check and its damaged inputs; about 80 minutes |
+| `make signoff` | the unit testbenches, the latency probe, the RMW run on a revision below 2, the bench against the RTL of release 2.0 with its bad input and the grade table's checks, then the block from a clean checkout through the whole sign-off at its release bars (`--release`), the worst paths of each mode, the project's own target checks and their bad inputs, the pointer spread and its bad input, the rr\_ band, and the hand-off package with its check and its damaged inputs; about 90 minutes |
 | `make past-release PAST_RELEASE=1.2` | rebuilds a past release from its commit in a work tree of its own under `build/releases/`, with that commit's `make signoff` in a clean environment (releases 1.1 and 1.2 from commit 2598072, whose target rebuilds 1.1 and makes the change of 1.2 on it; about two hours), and keeps its log in `build/releases/RELEASE/signoff.log` |
 
 The layout runs keep their checkpoints in `build/`, which may be a link to a
