@@ -131,6 +131,10 @@ again (run r10), with the outline, pins, supply grid and offset targets of
   snapmerge (with merge) holds every snapshot's MERGES to its WRITES. Both
   fail on the RTL of release 2.0 (`make bench-release-2.0`, also in `make
   signoff`). The bench keeps 12 runs, and all pass at mclk 1.25 and 1.0 ns.
+- The testbench keeps what run k08 added before the faster grade (a test or
+  a written reason for every survivor of four mutant draws, STALLS in every
+  counter check, the crossing's edge count from +crossing_edges), and the
+  package check reads the kit's clock gates as sign-off does (run k09).
 - The interface specification settles eleven more points and corrects one
   (when a line stops being pending): stopping clocks, credits after lrst_n,
   overlapping lrst_n and mrst_n, a credit train cut by a second mrst_n, the
