@@ -473,9 +473,10 @@ detailed placement, an equivalence proof of the placed netlist against the
 RTL, the floorplan and scan check (and its bad inputs, a pin moved off its
 edge and one moved along it), the spare check on the placed design (and its
 bad inputs, among them a revision bit joined to both of its tie cells), and
-the sign-off command's early checks on the placed DEF. It took 21 minutes
-in the last local run (commit bb7956a), from a clean clone with an empty home
-folder, while a `make signoff` ran beside it.
+the sign-off command's early checks on the placed DEF. It took 27 minutes
+in the last local run (commit e2b01fc), from a clean clone with an empty home
+folder, and 21 minutes on commit bb7956a, over the 20 minutes it aims at.
+Most of it goes to the Verilator builds of the testbench and the probe.
 
 Other targets:
 
