@@ -31,7 +31,19 @@ module fup_hazard #(
   localparam ENTRIES = PENDING_LINES;
   localparam SLOTS = 16;
   localparam REQUEST = 62;
-  localparam WORD = 70;
+
+  // Issue list
+  // A record holds a kind, an entry and a tag. A line write takes its address from its table
+  // entry, which holds the line until the record leaves. A read or a CMP also takes a place in
+  // the address list, which holds its address in the same order. The records have room for
+  // every line write of a full table that the 16-command FIFO does not hold, and one place more
+  // for the second request of a pair.
+  localparam CMD_FIFO = 16;
+  localparam RECORDS = ENTRIES - CMD_FIFO + 1;
+  localparam RECORD = 24;
+  localparam ADDRESSES = 16;
+  localparam RECORD_BITS = $clog2(RECORDS);
+  localparam ADDRESS_BITS = $clog2(ADDRESSES);
 
   localparam [1:0] KIND_RD = 2'd0;
   localparam [1:0] KIND_LINE = 2'd1;
@@ -68,7 +80,9 @@ module fup_hazard #(
   reg [ENTRIES-1:0] entry_open;
   reg [ENTRIES-1:0] entry_closed;
   reg [ENTRIES-1:0] entry_issued;
+  reg [ENTRIES-1:0] entry_newest;
   reg [ENTRIES-1:0] drain_hot;
+  reg [5:0] drain_index;
   reg drain_any;
   reg [6:0] free_count;
   reg lookup_room;
@@ -100,6 +114,7 @@ module fup_hazard #(
   wire [ENTRIES-1:0] line_ready;
   wire [ENTRIES-1:0] pending_wrap;
   wire [ENTRIES-1:0] release_hot;
+  wire [46*ENTRIES-1:0] entry_lines;
 
   wire [ENTRIES-1:0] merge_hit0 = hit0 & entry_mergeable;
   wire [ENTRIES-1:0] merge_hit1 = hit1 & entry_mergeable;
@@ -155,7 +170,7 @@ module fup_hazard #(
   wire wait0 = accept_read0 & pending0;
   wire wait1 = accept_read1 & pending1;
 
-  // Build the issue-list words
+  // Build the issue-list records
   wire command0 = accept0 & ~wait0;
   wire command1 = accept1 & ~wait1;
   wire [5:0] free_entry = encode(first_free);
@@ -163,8 +178,22 @@ module fup_hazard #(
   wire [5:0] entry1 = merge_any1 ? encode(merge_hit1) : free_entry;
   wire [1:0] kind0 = read0 ? KIND_RD : (merge_any0 ? KIND_CMP : KIND_LINE);
   wire [1:0] kind1 = read1 ? KIND_RD : (merge_any1 ? KIND_CMP : KIND_LINE);
-  wire [WORD-1:0] word0 = {kind0, entry0, addr0, tag0};
-  wire [WORD-1:0] word1 = {kind1, entry1, addr1, tag1};
+  wire [RECORD-1:0] record0 = {kind0, entry0, tag0};
+  wire [RECORD-1:0] record1 = {kind1, entry1, tag1};
+
+  // Reads and CMPs that give a command carry their address in the address list
+  wire address0 = command0 & (read0 | merge_any0);
+  wire address1 = command1 & (read1 | merge_any1);
+
+  // Mark the newest entry of each line
+  // Line writes of one line leave in request order, and the burst builder returns their
+  // entries in the order it takes them, so the newest entry of a line drains last. A read of
+  // a pending line waits for that one entry.
+  wire [ENTRIES-1:0] newest_hit0 = hit0 & entry_newest;
+  wire [ENTRIES-1:0] newest_hit1 = hit1 & entry_newest;
+  wire [ENTRIES-1:0] newest_next = allocate | (entry_newest & ~({ENTRIES{alloc0}} & hit0) & ~({ENTRIES{alloc1}} & hit1));
+  wire [5:0] wait_entry0 = encode(newest_hit0);
+  wire [5:0] wait_entry1 = encode(newest_hit1);
 
   assign res_entry = {entry1, entry0};
   assign res_alloc = {~merge_any1, ~merge_any0};
@@ -187,6 +216,7 @@ module fup_hazard #(
       line <= alloc_addr;
     end
 
+    assign entry_lines[46*index +: 46] = line;
     assign hit0[index] = entry_active[index] & (line == addr0);
     assign hit1[index] = entry_active[index] & (line == addr1);
 
@@ -213,41 +243,73 @@ module fup_hazard #(
   end
 
   // Issue list
-  // The words at the tail are loaded for every accepted pair, also for a
-  // request that gave no command. Such a word lies past the new tail and is
-  // overwritten before the tail reaches it.
-  reg [3:0] issue_head;
-  reg [3:0] issue_tail;
-  reg [4:0] issue_count;
-  wire [WORD*SLOTS-1:0] issue_words;
+  // The records at the tail are loaded for every accepted pair, also for a
+  // request that gave no command. Such a record lies past the new tail and is
+  // overwritten before the tail reaches it. The address list is loaded the same way.
+  reg [RECORD_BITS-1:0] issue_head;
+  reg [RECORD_BITS-1:0] issue_tail;
+  reg [RECORD_BITS:0] issue_count;
+  wire [RECORD*RECORDS-1:0] issue_records;
 
-  wire [SLOTS-1:0] tail_hot = {{(SLOTS-1){1'b0}}, 1'b1} << issue_tail;
-  wire [SLOTS-1:0] tail_next_hot = {tail_hot[SLOTS-2:0], tail_hot[SLOTS-1]};
-  wire [WORD-1:0] first_word = command0 ? word0 : word1;
+  wire [RECORD_BITS-1:0] tail_plus_one = (issue_tail == RECORDS - 1) ? {RECORD_BITS{1'b0}} : issue_tail + 1'b1;
+  wire [RECORD-1:0] first_record = command0 ? record0 : record1;
 
-  for (slot = 0; slot < SLOTS; slot = slot + 1) begin : issue
-    wire word_clock;
-    reg [WORD-1:0] word;
-    wire load = (tail_hot[slot] & (accept0 | accept1)) | (tail_next_hot[slot] & accept0 & accept1);
+  for (slot = 0; slot < RECORDS; slot = slot + 1) begin : issue
+    wire record_clock;
+    reg [RECORD-1:0] record;
+    wire at_tail = (issue_tail == slot);
+    wire after_tail = (tail_plus_one == slot);
+    wire load = (at_tail & (accept0 | accept1)) | (after_tail & accept0 & accept1);
 
-    fup_clock_gate u_word_gate (
+    fup_clock_gate u_record_gate (
       .clk(lclk),
       .enable(load),
       .test_enable(scan_en),
-      .gclk(word_clock)
+      .gclk(record_clock)
     );
 
-    always @(posedge word_clock) begin
-      word <= tail_hot[slot] ? first_word : word1;
+    always @(posedge record_clock) begin
+      record <= at_tail ? first_record : record1;
     end
 
-    assign issue_words[WORD*slot +: WORD] = word;
+    assign issue_records[RECORD*slot +: RECORD] = record;
+  end
+
+  // Address list
+  reg [ADDRESS_BITS-1:0] address_head;
+  reg [ADDRESS_BITS-1:0] address_tail;
+  reg [ADDRESS_BITS:0] address_count;
+  wire [46*ADDRESSES-1:0] address_words;
+
+  wire [ADDRESS_BITS-1:0] address_tail_plus_one = address_tail + 1'b1;
+  wire [45:0] first_address = address0 ? addr0 : addr1;
+
+  for (slot = 0; slot < ADDRESSES; slot = slot + 1) begin : address
+    wire address_clock;
+    reg [45:0] word;
+    wire at_tail = (address_tail == slot);
+    wire after_tail = (address_tail_plus_one == slot);
+    wire load = (at_tail & (accept0 | accept1)) | (after_tail & accept0 & accept1);
+
+    fup_clock_gate u_address_gate (
+      .clk(lclk),
+      .enable(load),
+      .test_enable(scan_en),
+      .gclk(address_clock)
+    );
+
+    always @(posedge address_clock) begin
+      word <= at_tail ? first_address : addr1;
+    end
+
+    assign address_words[46*slot +: 46] = word;
   end
 
   // Release the head when complete
-  wire [WORD-1:0] head_word = issue_words[WORD*issue_head +: WORD];
-  wire [1:0] head_kind = head_word[69:68];
-  wire [5:0] head_entry = head_word[67:62];
+  wire [RECORD-1:0] head_record = issue_records[RECORD*issue_head +: RECORD];
+  wire [1:0] head_kind = head_record[23:22];
+  wire [5:0] head_entry = head_record[21:16];
+  wire [15:0] head_tag = head_record[15:0];
   wire head_is_line = (head_kind == KIND_LINE);
 
   // Decode the head entry
@@ -260,9 +322,17 @@ module fup_hazard #(
   end
 
   wire head_line_ready = |(line_ready & head_hot);
-  wire head_ready = (issue_count != 5'd0) & (~head_is_line | head_line_ready);
+  wire head_ready = (issue_count != {(RECORD_BITS+1){1'b0}}) & (~head_is_line | head_line_ready);
+
+  // Select the head's address: a line write's from its entry, any other from the address list
+  wire [45:0] head_line = entry_lines[46*head_entry +: 46];
+
+  wire [45:0] head_address = address_words[46*address_head +: 46];
+  wire [45:0] head_addr = head_is_line ? head_line : head_address;
 
   // Read wait queue
+  // A read of a pending line keeps the index of the newest entry of its line and waits until
+  // that entry drains.
   reg [SLOTS-1:0] queue_valid;
   wire [SLOTS-1:0] queue_ready;
   reg [4:0] queue_count;
@@ -280,7 +350,8 @@ module fup_hazard #(
   for (slot = 0; slot < SLOTS; slot = slot + 1) begin : queue
     wire request_clock;
     reg [REQUEST-1:0] request;
-    reg [ENTRIES-1:0] mask;
+    reg [5:0] wait_entry;
+    reg waiting;
     reg ready;
     wire join_here = (wait0 & queue_first[slot]) | (wait1 & queue_second[slot]);
     wire load = (read0 & queue_first[slot]) | (read1 & queue_second[slot]);
@@ -295,16 +366,17 @@ module fup_hazard #(
 
     always @(posedge request_clock) begin
       request <= queue_first[slot] ? {addr0, tag0} : {addr1, tag1};
+      wait_entry <= queue_first[slot] ? wait_entry0 : wait_entry1;
     end
 
-    // Clear drained entries from the mask
-    wire [ENTRIES-1:0] mask_kept = mask & ~drain_hot;
+    // Stop waiting when the entry drains
+    wire waiting_kept = waiting & ~(drain_any & (drain_index == wait_entry));
 
     always @(posedge lclk) begin
       if (load) begin
-        mask <= queue_first[slot] ? hit0 : hit1;
+        waiting <= queue_first[slot] ? pending0 : pending1;
       end else begin
-        mask <= mask_kept;
+        waiting <= waiting_kept;
       end
     end
 
@@ -312,7 +384,7 @@ module fup_hazard #(
       if (rst) begin
         ready <= 1'b0;
       end else begin
-        ready <= ~join_here & ~|mask_kept;
+        ready <= ~join_here & ~waiting_kept;
       end
     end
 
@@ -338,12 +410,13 @@ module fup_hazard #(
   wire queue_leave = ~cmd_full & leave_any;
   wire issue_pop = ~cmd_full & ~leave_any & head_ready;
   wire issue_release = issue_pop & head_is_line;
+  wire address_pop = issue_pop & ~head_is_line;
 
   assign cmd_push = ~cmd_full & (leave_any | head_ready);
   assign cmd_kind = leave_any ? KIND_RD : head_kind;
   assign cmd_entry = leave_any ? 6'd0 : head_entry;
-  assign cmd_addr = leave_any ? leave_request[61:16] : head_word[61:16];
-  assign cmd_tag = leave_any ? leave_request[15:0] : head_word[15:0];
+  assign cmd_addr = leave_any ? leave_request[61:16] : head_addr;
+  assign cmd_tag = leave_any ? leave_request[15:0] : head_tag;
 
   assign release_hot = {ENTRIES{issue_release}} & head_hot;
 
@@ -357,10 +430,12 @@ module fup_hazard #(
       entry_open <= {ENTRIES{1'b0}};
       entry_closed <= {ENTRIES{1'b0}};
       entry_issued <= {ENTRIES{1'b0}};
+      entry_newest <= {ENTRIES{1'b0}};
     end else begin
       entry_open <= open_next;
       entry_closed <= closed_next;
       entry_issued <= issued_next;
+      entry_newest <= newest_next;
     end
   end
 
@@ -381,36 +456,80 @@ module fup_hazard #(
     end
   end
 
+  always @(posedge lclk) begin
+    drain_index <= drain_entry;
+  end
+
   // Move the issue-list pointers
+  // Each room test keeps two places for the next pair.
   wire issue_append_one = command0 ^ command1;
   wire issue_append_two = command0 & command1;
-  wire [1:0] issue_appends = {issue_append_two, issue_append_one};
-  wire [4:0] issue_base = issue_count - {4'd0, issue_pop};
-  reg [4:0] issue_count_next;
+  wire [RECORD_BITS:0] issue_base = issue_count - {{RECORD_BITS{1'b0}}, issue_pop};
+  wire [RECORD_BITS-1:0] head_plus_one = (issue_head == RECORDS - 1) ? {RECORD_BITS{1'b0}} : issue_head + 1'b1;
+  wire [RECORD_BITS-1:0] tail_plus_two = (tail_plus_one == RECORDS - 1) ? {RECORD_BITS{1'b0}} : tail_plus_one + 1'b1;
+  reg [RECORD_BITS:0] issue_count_next;
   reg issue_room_next;
 
   always @* begin
     if (issue_append_two) begin
-      issue_count_next = issue_base + 5'd2;
-      issue_room_next = (issue_base <= 5'd12);
+      issue_count_next = issue_base + 2'd2;
+      issue_room_next = (issue_base <= RECORDS - 4);
     end else if (issue_append_one) begin
-      issue_count_next = issue_base + 5'd1;
-      issue_room_next = (issue_base <= 5'd13);
+      issue_count_next = issue_base + 2'd1;
+      issue_room_next = (issue_base <= RECORDS - 3);
     end else begin
       issue_count_next = issue_base;
-      issue_room_next = (issue_base <= 5'd14);
+      issue_room_next = (issue_base <= RECORDS - 2);
     end
   end
 
   always @(posedge lclk) begin
     if (rst) begin
-      issue_head <= 4'd0;
-      issue_tail <= 4'd0;
-      issue_count <= 5'd0;
+      issue_head <= {RECORD_BITS{1'b0}};
+      issue_tail <= {RECORD_BITS{1'b0}};
+      issue_count <= {(RECORD_BITS+1){1'b0}};
     end else begin
-      issue_head <= issue_head + {3'd0, issue_pop};
-      issue_tail <= issue_tail + {2'd0, issue_appends};
+      if (issue_pop) begin
+        issue_head <= head_plus_one;
+      end
+      if (issue_append_two) begin
+        issue_tail <= tail_plus_two;
+      end else if (issue_append_one) begin
+        issue_tail <= tail_plus_one;
+      end
       issue_count <= issue_count_next;
+    end
+  end
+
+  // Move the address-list pointers
+  wire address_append_one = address0 ^ address1;
+  wire address_append_two = address0 & address1;
+  wire [ADDRESS_BITS:0] address_base = address_count - {{ADDRESS_BITS{1'b0}}, address_pop};
+  reg [ADDRESS_BITS:0] address_count_next;
+  reg address_room_next;
+
+  always @* begin
+    if (address_append_two) begin
+      address_count_next = address_base + 2'd2;
+      address_room_next = (address_base <= ADDRESSES - 4);
+    end else if (address_append_one) begin
+      address_count_next = address_base + 2'd1;
+      address_room_next = (address_base <= ADDRESSES - 3);
+    end else begin
+      address_count_next = address_base;
+      address_room_next = (address_base <= ADDRESSES - 2);
+    end
+  end
+
+  always @(posedge lclk) begin
+    if (rst) begin
+      address_head <= {ADDRESS_BITS{1'b0}};
+      address_tail <= {ADDRESS_BITS{1'b0}};
+      address_count <= {(ADDRESS_BITS+1){1'b0}};
+    end else begin
+      address_head <= address_head + {{(ADDRESS_BITS-1){1'b0}}, address_pop};
+      address_tail <= address_tail + {{(ADDRESS_BITS-2){1'b0}}, address_append_two, address_append_one};
+      address_count <= address_count_next;
     end
   end
 
@@ -448,7 +567,7 @@ module fup_hazard #(
   // Count free entries
   // Every room test is prepared for each possible lookup outcome, which only
   // selects the result. The pair needs one free entry and two places in the
-  // issue list and in the wait queue.
+  // issue list, in the address list and in the wait queue.
   wire [6:0] free_base = free_count + {6'd0, drain_any};
   wire [6:0] free_count_next = alloc ? (free_base - 7'd1) : free_base;
   wire free_room_next = alloc ? (free_base >= 7'd2) : (free_base != 7'd0);
@@ -459,7 +578,7 @@ module fup_hazard #(
       lookup_room <= 1'b1;
     end else begin
       free_count <= free_count_next;
-      lookup_room <= free_room_next & issue_room_next & queue_room_next;
+      lookup_room <= free_room_next & issue_room_next & address_room_next & queue_room_next;
     end
   end
 
@@ -486,7 +605,8 @@ module fup_hazard #(
 
   // Check invariants in simulation
   reg last_write_seen;
-  wire [5:0] issue_total = {1'b0, issue_count} + {4'd0, issue_appends};
+  wire [7:0] issue_total = issue_count + command0 + command1;
+  wire [5:0] address_total = address_count + address0 + address1;
   wire [5:0] queue_total = {1'b0, queue_count} + {4'd0, wait0} + {4'd0, wait1};
 
   always @(posedge lclk) begin
@@ -501,7 +621,9 @@ module fup_hazard #(
     if (!rst) begin
       open_outlives_flit: assert (!last_write_seen || (entry_mergeable == {ENTRIES{1'b0}}));
       pending_wraps: assert (pending_wrap == {ENTRIES{1'b0}});
-      issue_overflow: assert (issue_total <= 6'd16);
+      issue_overflow: assert (issue_total <= RECORDS);
+      address_overflow: assert (address_total <= ADDRESSES);
+      address_missing: assert (!address_pop || address_count != 0);
       queue_overflow: assert (queue_total <= 6'd16);
       queue_slot_missing: assert ((!wait0 || queue_first != {SLOTS{1'b0}}) && (!wait1 || queue_second != {SLOTS{1'b0}}));
       drain_not_issued: assert ((drain_hot & ~entry_issued) == {ENTRIES{1'b0}});
