@@ -86,10 +86,12 @@ ports showed in simulation: a second lrst_n at the end of a first one, an
 lrst_n at the end of an mrst_n reset, writes to new lines with mc_cmd_ready
 held low, and snapshots taken while merged writes are looked up. The fixes of
 R48 and R50 are in the RTL, laid out as run r10, and in the interface
-specification (sections Credits and Resets). R49 stays open (run p07).
+specification (sections Credits and Resets). The fix of R49 is in the hazard
+tracker, laid out as run r11, and in the interface specification (section
+Registers).
 
 In the last column a lower-case name such as ``cases`` is a run of the
-top-level testbench (``+test=cases``), and p01 to r10, g02, g03, k01 to k10
+top-level testbench (``+test=cases``), and p01 to r11, g02, g03, k01 to k10
 and s01 to s20 are layout, check and sign-off runs, of which s15 is the
 first whole run of 1.2 (its sign-off passed, and its target failed on one
 bad-input case of the project's checks) and s16 the release run of 1.2. s17
@@ -647,17 +649,22 @@ R12 did not hold: the first whole sign-off run times the registers in question.
      - linkreset run (fails on the RTL of release 2.0), make
        bench-release-2.0, r10
    * - R49
-     - The pending-line table never fills. Every line write waits in the
-       issue list, held at 15, or in the 16-command FIFO, so at most 32 of
-       the 40 entries are ever in use, and with mc_cmd_ready low the lookup
-       holds every request after 34 writes.
+     - The pending-line table never filled. Every line write waited in the
+       issue list, which the room test held at 15 requests, or in the
+       16-command FIFO, so with mc_cmd_ready low the lookup held every
+       request after 34 writes to new lines, with 31 of the 40 entries in
+       use.
      - Moderate
-     - Open. An issue list of 25 places lets the table fill, but adds
-       334 um2 of cells and takes the floorplan to about 53.8%, beyond the
-       outline's one point from 52%. Holding 52% needs a die of about
-       26,000 um2, over the goal of 25,000 um2 (the plan, section Table
-       depth).
-     - tablefill run, make bench-table-fill (fails), p07
+     - The issue list keeps a 24-bit record of kind, entry and tag in each
+       of its PENDING_LINES - 15 places, and a line write takes its address
+       from its table entry. Reads and CMPs keep their addresses in a
+       16-place list in the same order. A waiting read keeps the index of
+       the newest entry of its line in place of a mask, which pays for most
+       of the records. The floorplan is at 52.37% (the plan, sections Hazard
+       tracking and Table depth).
+     - tablefill run at 40 entries in the listed runs (fails on the RTL of
+       release 2.0, make bench-release-2.0) and at 64 in its own build
+       (make bench-table-fill-64), p07, r11
    * - R50
      - MERGES counted a merged write at its lookup, one lclk cycle before
        WRITES, so a snapshot could hold it in MERGES and not in WRITES.

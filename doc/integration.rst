@@ -993,7 +993,7 @@ register. On the head's layout (run r10) the flat reading equals sign-off's
 at all 12 figures too, with func setup at SS of 27.254 ps and hold at FF of
 12.136 ps (run record k10).
 
-The head of the repository holds the RTL of release 2.0, with the two fixes
+The head of the repository holds the RTL of release 2.0, with the three fixes
 that the interface specification gives in section Revisions, so releases
 1.1 and 1.2 are rebuilt from their commit. ``make past-release
 PAST_RELEASE=1.2`` runs ``make signoff`` of commit 2598072 in a work tree

@@ -8,8 +8,9 @@ testbench needs, including the outcome, or the freedom left, wherever two
 requests meet on one line or one resource. The internal structure is in the
 design plan.
 
-This document describes release 2.0 with two fixes at the ports, at the link
-port after lrst_n and in the MERGES counter. Its base layers carry the
+This document describes release 2.0 with three fixes at the ports: at the
+link port after lrst_n, in the MERGES counter, and in the room that the lookup
+needs before it holds a request back. Its base layers carry the
 read-modify-write command (RMW) and its enable, CTRL bit RMW_EN, which release
 1.2 added to release 1.1 in metal alone. Section Revisions gives what the
 earlier releases do differently.
@@ -633,10 +634,10 @@ request back in these cases only:
   longer.
 * A write is to a line that has a read waiting behind an earlier line write.
   The write waits until that read has gone to the memory side.
-* The block is short of room, because 40 lines are pending, or 15 requests
+* The block is short of room, because 40 lines are pending, or 24 requests
   wait in the issue list (looked up, given a command and not yet written into
-  the crossing's 16-command FIFO), or 15 reads wait behind pending lines. Both
-  requests then wait.
+  the crossing's 16-command FIFO), or 15 of those waiting requests are reads
+  and CMPs, or 15 reads wait behind pending lines. Both requests then wait.
 
 A line is pending from the arrival of a write to it until shortly after the
 burst builder has read its line write's data, which can be up to two commands
@@ -644,11 +645,11 @@ before that line write is sent at mc\_. A read to a pending line waits. A
 later read is queued behind the line write, so the order is kept. You can
 therefore count STALLS from the flits alone over traffic that starts with the
 block idle (every credit returned and every command sent), in which no read
-goes to a line written since then, fewer than 40 writes arrive, and fewer than
-15 requests ever lack a command at mc\_. STALLS then adds exactly the number of
-read-write pairs of one line. In other traffic the wait depends on the
-crossing's timing, and STALLS lies between that number and the number of lclk
-cycles.
+goes to a line written since then, fewer than 40 writes arrive, fewer than 24
+requests ever lack a command at mc\_, and fewer than 15 of those are reads or
+writes sent as CMP. STALLS then adds exactly the number of read-write pairs of
+one line. In other traffic the wait depends on the crossing's timing, and
+STALLS lies between that number and the number of lclk cycles.
 
 A CTRL write takes effect on the memory side within 8 mclk cycles, for both
 bits. Each bit takes effect on its own. A command classified in that window
@@ -702,14 +703,17 @@ Releases 1.2 and 2.0 behave alike at every port and register but ID. Release
 1.2 builds RMW_EN and the RMW code from spare cells on the layout of release
 1.1, and release 2.0 builds them into its base layers.
 
-Release 2.0 as first built (commit d117475) differs from this document at two
+Release 2.0 as first built (commit d117475) differs from this document at three
 points, and reads the same ID. After lrst_n its lk_flit_ready and
 lk_credit_return can still act on the state before the reset up to the
 second lclk edge after the one that takes the fall, one edge later than
 section Credits gives, also when lk_flit_ready was already low. A link layer
 that ignores only the first two edges can then start a flit into link logic
 in reset, or take one credit too many. In a snapshot its MERGES can count a
-merged write that WRITES does not count yet.
+merged write that WRITES does not count yet. Its lookup holds both requests
+back once 15 requests wait in its issue list, whatever their kind, so with
+mc_cmd_ready low its table of 40 lines never fills and STALLS counts cycles
+that section Registers does not.
 
 RMW_EN exists from revision 0x02 on, and every later revision keeps it.
 Software must therefore test for a revision of at least 0x02 before it relies

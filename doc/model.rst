@@ -2,7 +2,8 @@ Hazard protocol models
 ======================
 
 The pending-line protocol of the hazard tracker (fup_hazard) is checked with
-two Murphi models, which follow its rules as built. The message model
+two Murphi models, which follow its rules as built except at the two points
+under Open points. The message model
 (model/fup_messages.m) treats every unit as an independent agent that
 exchanges messages, so it explores every order in which lookups, staging,
 releases, commands and drains can happen. The cycle model
@@ -66,7 +67,8 @@ window. The memory side (command sending and the drain push) is a separate
 rule, so it runs at any rate against lclk, and the drain FIFO can be popped in
 any lclk cycle.
 
-The model has the stalls and bypasses of the design and no others:
+The model has the stalls and bypasses of the design and no others, except
+the room test of the address list (see Open points):
 
 * A window is looked up only with at least one FREE entry, two free wait-queue
   places and two free issue-list places, all from registered counts. This
@@ -81,8 +83,9 @@ The model has the stalls and bypasses of the design and no others:
   are still staged, and the next window starts at the second header.
 * Drains are registered. An entry popped in cycle c no longer hits a lookup
   in c+1, is freed at the end of c+1 and can be allocated from c+2.
-* A waiting read is released from its registered mask. When the pop in cycle
-  c empties its mask, it leaves the queue in c+2.
+* A waiting read is released from its registered mask, where the design
+  holds the index of one entry (see Open points). When the pop in cycle c
+  empties its mask, it leaves the queue in c+2.
 
 Windows follow the slot layout of the interface specification. A write
 header and its four data slots never fit into one beat, so the last data slot
@@ -118,7 +121,8 @@ Sizes
    * - Issue list places
      - 4
      - 4
-     - 16
+     - PENDING_LINES - 15 records (25 to 49), and 16 places in the address
+       list for reads and CMPs
    * - Command FIFO, drain FIFO
      - 2, 2
      - 2, 2
@@ -282,8 +286,9 @@ Issue list too short for one flit
    commands stalls the extractor, together with in-order release, needs an
    issue list of at least two places more than the commands that one flit
    can queue ahead of its last write header. A flit can carry a first write,
-   at most five reads and its last write, so the design needs 8 places and
-   has 16.
+   at most five reads and its last write, so the design needs 8 records and
+   has at least 25. The address list, which the model does not hold, needs 7
+   places for the five reads and has 16.
 
 Table too small for three writes in one flit
    Cycle model with two entries and three writes per flit. One flit carries
@@ -320,9 +325,10 @@ Rules the models settled
   lookup and the decrement of the staging writer in the same cycle are added
   together. Applied one after the other, a third merged write would overflow
   a counter of that width for an instant.
-* A waiting read is released from its registered mask. A copy of the cycle
-  model that releases it in the cycle in which its last entry is freed, one
-  cycle earlier, also passed (353,806 states).
+* A waiting read is released from registered state, in the cycle after the
+  drain of the last entry that it waits on. A copy of the cycle model that
+  releases it in the cycle in which that entry is freed, one cycle earlier,
+  also passed (353,806 states).
 * The write stall compares against the registered wait queue, which still
   holds a read that leaves in the same cycle.
 
@@ -379,3 +385,25 @@ What the models leave out
   the oldest ready read.
 * Runs longer than six requests (messages) or five requests (cycle), more
   than two lines, and flits of more than three requests or two writes.
+
+Open points
+-----------
+
+The design differs from the models at two points, and the models have not
+been changed or run for them. Their argument does not cover the design at
+these points:
+
+* The design keeps two lists in the same order. Every command in the issue
+  list takes a record, and reads and CMPs also take a place in the address
+  list. The room test holds a pair when either list is short of two places.
+  The models hold one issue list, which stands for the records. The address
+  list's room test and the order between the two lists are not modelled, and
+  the argument that the address list cannot deadlock the lookup rests only on
+  the slot count in the design plan (section Stalls).
+* A waiting read keeps the index of the newest entry of its line and waits
+  until that one entry drains. The models keep a mask of every entry that the
+  read hit and release it when the mask is empty. The two agree only while
+  the entries of one line drain in request order. The models check that line
+  writes of one line are sent in request order (property Order), and their
+  drain FIFO keeps the order of sending, but no model checks the index
+  scheme itself.

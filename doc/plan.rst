@@ -234,7 +234,8 @@ and fup_reset_sync.
    * - fup_hazard
      - lclk
      - Pending-line table (PENDING_LINES entries), one-cycle lookup, merge or
-       allocate, one free-entry pick, 16-entry issue list, 16-entry wait queue
+       allocate, one free-entry pick, issue list of PENDING_LINES - 15
+       records with a 16-entry address list, 16-entry wait queue
    * - fup_stage_write
      - lclk write, mclk read
      - Writes line data into eight staging macros with the byte enables as
@@ -355,9 +356,10 @@ Hazard tracking
 ---------------
 
 Each entry of the pending-line table holds a state (FREE, OPEN or ISSUED), a
-closed bit, the line address and a two-bit pending-data counter. The counter
-holds the number of writes looked up for the entry whose last DATA slot is not
-staged yet. It never exceeds 2, because a flit carries at most three writes and
+closed bit, the line address, a two-bit pending-data counter and a newest bit,
+which marks the entry allocated last for its line. The counter holds the
+number of writes looked up for the entry whose last DATA slot is not staged
+yet. It never exceeds 2, because a flit carries at most three writes and
 the first write's data is staged before the third write's header can be looked
 up. The increment of a lookup and the decrement of the staging writer in the
 same cycle are applied together.
@@ -370,7 +372,8 @@ same cycle are applied together.
      - Effect
    * - A write finds no OPEN, unclosed entry for its line
      - FREE
-     - OPEN, counter 1, a line write is appended to the issue list
+     - OPEN, counter 1, newest bit set and cleared on the line's other
+       entries, a line write is appended to the issue list
    * - A write finds an OPEN, unclosed entry for its line
      - OPEN
      - Counter plus 1, a CMP with the write's tag is appended
@@ -385,8 +388,8 @@ same cycle are applied together.
      - ISSUED
    * - The drain FIFO returns the entry
      - ISSUED
-     - FREE at the end of the cycle after the pop, and its bit clears in
-       every wait mask
+     - FREE at the end of the cycle after the pop, and every read that waits
+       on it stops waiting
 
 The lookup takes one lclk cycle. Both requests of the cycle are compared with
 every entry that is not FREE and with each other. The merge-or-allocate choice
@@ -398,18 +401,26 @@ the registered state in parallel with the compares. The rules are these:
 * Only writes of the flit that allocated an OPEN entry merge into it. OPEN
   entries always belong to the flit being looked up, because the last write
   header of a flit closes all OPEN entries, and the RTL asserts this.
-* A read to a line with any OPEN or ISSUED entry joins the wait queue with a
-  mask of those entries and closes the OPEN ones it hits. A read to no pending
-  line is appended to the issue list.
+* A read to a line with any OPEN or ISSUED entry joins the wait queue with the
+  index of the newest of those entries and closes the OPEN ones it hits. A
+  read to no pending line is appended to the issue list.
 * The issue list holds line writes, CMPs and reads in slot order. Each leaves
   for the command FIFO as soon as it is complete and everything ahead of it has
   left. A read or CMP is complete after its lookup. A line write is complete
   only when its entry is closed and the last DATA slot of every write merged
   into it is staged, that is when the counter is 0.
-* A waiting read is released from its registered mask, so it leaves in the
-  cycle after the drain that emptied the mask. It goes straight into the
-  command FIFO, ahead of any issue-list release in that cycle. The order
-  between waiting reads is free.
+* Each request in the issue list has a 24-bit record of kind, entry and tag. A
+  line write takes its address from its table entry, which keeps the line until
+  the record leaves. A read or CMP also takes a place in the 16-place address
+  list, which holds the addresses in the same order and gives up its head when
+  a record other than a line write leaves.
+* A waiting read is released by the registered drain of the entry that it
+  holds, so it leaves in the cycle after that drain. Line writes of one line
+  leave in request order, and the command FIFO, the burst builder and the
+  drain FIFO keep that order, so the newest entry of a line drains after every
+  other entry of that line. The read goes straight into the command FIFO,
+  ahead of any issue-list release in that cycle. The order between waiting
+  reads is free.
 * Drains are registered. A lookup in the cycle after the pop already treats
   the entry as free, so a read does not wait on it, but the entry can be
   allocated only from the cycle after that.
@@ -423,8 +434,9 @@ Stalls
 
 The extractor is stalled (take is 0 for a request) in these cases:
 
-* The registered counts show no FREE entry, fewer than two free wait-queue
-  places or fewer than two free issue-list places. Both requests then wait.
+* The registered counts show no FREE entry, or fewer than two free places in
+  the records, in the address list or in the wait queue. Both requests then
+  wait.
 * A write's line has a read in the registered wait queue. The write is looked
   up again in the cycle after that read has entered the command FIFO, not
   earlier, so that it cannot overtake the read.
@@ -447,14 +459,16 @@ a write to line B, a write to line A, a read of line A and a later write to
 line A in one flit. Three writes and a read take at least 5 + 5 + 1 + 5 = 16
 slots, and a flit has 15, so the case cannot occur.
 
-Two sizes must hold for the last write header to be looked up at all, and the
-cycle model deadlocked when either was too small (Hazard protocol models,
-section Counterexamples):
+Three sizes must hold for the last write header to be looked up at all. The
+cycle model deadlocked when the issue list or the table was too small (Hazard
+protocol models, section Counterexamples):
 
-* The issue list needs two places more than the commands that one flit can
-  queue behind its first line write and ahead of its last write header. That
-  is the line write and at most five reads, so 8 places are needed and 16 are
-  built.
+* The records need two places more than the commands that one flit can queue
+  behind its first line write and ahead of its last write header. That is the
+  line write and at most five reads, so 8 records are needed and at least 25
+  are built.
+* The address list needs two places more than the reads and CMPs among those
+  commands, at most five, so 7 places are needed and 16 are built.
 * The table needs at least three entries, one more than the OPEN entries that
   one flit can hold ahead of its last write header. PENDING_LINES is at least
   40.
@@ -588,10 +602,12 @@ Sizes and margins
 Flip-flops
 ~~~~~~~~~~
 
-The counts below are those of the placed netlist at PENDING_LINES = 40. They
-are the 12,708 scan flip-flops of the chains, the 32 first stages of the
-synchronizers, which stay plain flip-flops, and the four stages of the two
-reset synchronizers, which have an asynchronous set. Counters are 32 bits.
+The counts below are those of the placed netlist of run r10 at PENDING_LINES =
+40, with the hazard tracker's 251 lower, as its own synthesis at 40 entries
+gives for the present RTL (run p07). They are the 12,457 scan flip-flops of
+the chains, the 32 first stages of the synchronizers, which stay plain
+flip-flops, and the four stages of the two reset synchronizers, which have an
+asynchronous set. Counters are 32 bits.
 
 .. list-table::
    :header-rows: 1
@@ -607,9 +623,10 @@ reset synchronizers, which have an asynchronous set. Counters are 32 bits.
        counters
      - 947
    * - fup_hazard
-     - Table 40 x 52 (2,080), issue list 16 x 70 (1,120), wait queue
-       16 x 103 (1,648), MERGES and its step register
-     - 4,924
+     - Table 40 x 52 (2,080) and 40 newest bits, issue-list records 25 x 24
+       (600), address list 16 x 46 (736), wait queue 16 x 62 (992) and
+       16 x 7 (112) for the entry index, MERGES and its step register
+     - 4,673
    * - fup_stage_write
      - Staging register (512 data, 64 enables), carried write context
      - 747
@@ -630,10 +647,11 @@ reset synchronizers, which have an asynchronous set. Counters are 32 bits.
      - 36
    * - Total
      -
-     - 12,744
+     - 12,493
 
-The lclk domain holds 8,627 of these, mclk 3,651 and hclk 466. The table and
-the wait masks grow by 52 and 16 flip-flops for each entry above 40.
+The lclk domain holds 8,376 of these, mclk 3,651 and hclk 466. For each entry
+above 40, the table grows by 53 flip-flops and the issue list by one record
+of 24.
 
 Cell area and core
 ~~~~~~~~~~~~~~~~~~
@@ -682,19 +700,21 @@ An entry is held from its lookup until its drain returns. At full rate that is
 about 10 lclk cycles: two to release, five mclk edges (about five lclk cycles)
 to reach mc\_, and three lclk cycles for the drain to cross back. At 0.75 line
 writes per lclk cycle this keeps about 8 entries busy. The rest of the table
-absorbs stretches of low mc_cmd_ready, but only as far as the queues behind
-the lookup allow. Each line write waits in the issue list, which the room test
-holds at 15 requests, or in the 16-command FIFO until the burst builder reads
-its data, so at most 32 entries are ever in use (section Verification) and 8
-of the 40 never serve. With mc_cmd_ready low from an idle block and writes to
-new lines, the lookup takes 34 writes and then holds every request.
+absorbs stretches of low mc_cmd_ready. While mc_cmd_ready is low, each line
+write waits in the issue list or in the 16-command FIFO until the burst
+builder has read its data. For the table to fill, the issue list must hold
+the line writes of every entry that the FIFO does not, PENDING_LINES - 16, and
+one more place for the second request of a pair. It therefore has
+PENDING_LINES - 15 records, 25 at 40 entries and 49 at 64, and the table and
+the records run out together. Section Verification gives the stop that the
+tablefill run measures.
 
-A table that fills needs room for 24 line writes in the issue list, 9 more
-places of 70 bits. Synthesized, that adds 334 um2 of cells at the floorplan,
-and takes the floorplan's utilization from 52.35% to about 53.8% on the
-present outline, more than the one point from 52% that the outline allows.
-Held at 52%, the die would need about 26,000 um2, over the 25,000 um2 goal
-(run p07). The table therefore stays larger than the queues can fill.
+A record needs no address, because a line write takes it from its table entry.
+Only reads and CMPs keep theirs, in the address list. A waiting read keeps the
+6-bit index of the newest entry of its line instead of a mask of the table,
+which pays for most of the records. Synthesized alone at 40 entries, the
+hazard tracker has 3,167.5 um2 of cells (run p07), and the floorplan's
+utilization is 52.37% (run r11), inside the outline's point from 52%.
 
 Hold buffers
 ~~~~~~~~~~~~
@@ -985,10 +1005,10 @@ and skew within 80 ps, apart from the endpoint groups below, which get a
 scheduled offset. Each offset has a target of at most 150 ps, and the routed
 tree must meet it within 15 ps. No port register is in an offset group,
 because port budgets count from the mean arrival at the port registers. The
-104 clock gates (fup_clock_gate) serve the wide register banks that load
-rarely: the table entries' line addresses, the issue-list and wait-queue words
-and the FIFO words. The mc\_ output registers and the pass-through have no
-clock gate.
+129 clock gates (fup_clock_gate) at PENDING_LINES = 40 serve the wide
+register banks that load rarely: the table entries' line addresses, the
+issue-list records, the address list, the wait-queue requests and the FIFO
+words. The mc\_ output registers and the pass-through have no clock gate.
 
 The tree builder would put the macros on a separate macro tree, clocked well
 before the registers. Every macro clock pin therefore belongs to a group, and
@@ -1677,6 +1697,12 @@ is selected with ``+test=NAME``:
      - In every snapshot, MERGES equal to the merged writes among the first
        WRITES writes, READS within its bounds, a quarter of the snapshots
        between two writes of one merge
+   * - tablefill
+     - Flits of three full-line writes to new lines with mc_cmd_ready low,
+       three writes more than the table holds and 15 flits at least, then
+       mc_cmd_ready high
+     - PENDING_LINES writes taken before the lookup holds one back, every
+       command after the release
    * - rmw (release 1.2)
      - Every command kind with CTRL 0 to 3, a CTRL write while a line write
        is held at mc\_ with mc_cmd_ready low, six lrst_n and six mrst_n
@@ -1706,12 +1732,21 @@ first line reaches the classifier. A further register after the
 synchronizer, cleared by the request-path reset like BC8_EN's, would be
 refilled before the first line too, so no test at the ports can see it.
 
-For the same limit, linkreset runs after lrst and snapmerge after merge in one
-simulation each. Both fail on the RTL of release 2.0 (``make
-bench-release-2.0``, R48 and R50). The tablefill run holds mc_cmd_ready low
-under writes to 45 new lines and asks the lookup to take PENDING_LINES writes
-before it holds one back. It stays out of the list because it fails on the
-RTL (R49, ``make bench-table-fill``).
+For the same limit, linkreset runs after lrst, and snapmerge and tablefill
+after merge, in one simulation each. ``make bench-release-2.0`` requires all
+three to fail on the RTL of release 2.0 (R48 to R50). At 40 entries tablefill
+sends 15 flits and the lookup stops at WRITES 43, with 24 line writes in the
+issue list, 16 in the command FIFO and 3 read by the burst builder, which has
+returned their entries. All 40 lines are then pending, and the table and the
+issue list hold the lookup at the same time. The log of the tablefill run
+(``make bench-table-fill`` and the merge simulation) shows::
+
+   tablefill: lookup stopped at WRITES 43, 15 of 15 flits sent, 31 credits at the link
+
+``make bench-table-fill-64`` builds the testbench in a folder of its own on a
+copy of the RTL with PENDING_LINES at 64 and runs tablefill there with 23
+flits, where the table fills to 64 lines. It runs in CI and in the sign-off
+command.
 
 Every counter check compares STALLS with the testbench's own count, which
 follows the rule in the Registers section of the interface specification. The
@@ -1758,8 +1793,9 @@ specified depth. The unit testbenches run with ``make unit``.
 
 The hazard rules are model-checked in Murphi before fup_hazard is written, in
 a message model and a cycle model at the smallest sizes at which requests
-collide. The sizes, the properties and what the models leave out are given in
-the document Hazard protocol models. Because the models' flits are shorter
+collide. The sizes, the properties, what the models leave out and the two
+points of the design that they do not follow are given in the document Hazard
+protocol models. Because the models' flits are shorter
 than the four requests of the deadlock case above, the argument against that
 case rests on the slot count, not on the models. Each counterexample is
 replayed in the cases run. fup_hazard also has a unit testbench of its own,
@@ -1857,8 +1893,10 @@ Draws with other seeds also leave mutants of the hazard tracker's free-entry
 count (a bit of the count stuck in the drain increment, or the low bit
 inverted when nothing is allocated). Both change the count only where it is
 near 0 or drifts upwards, and so change the lookup only when the table is full
-or one entry from full. The table cannot get there at 40 entries, because an
-allocation finds at most 32 entries in use, as derived below.
+or one entry from full. The tablefill run brings the table there, but the
+draws of run k08 were made on the hazard tracker before its issue-list
+records and have not been repeated, so whether the runs catch these two now
+is not known.
 
 The carry mask proof (``make formal``, in CI) is a SymbiYosys run on the
 extractor with the hazard unit's two rules on take as its only assumptions:
@@ -1892,51 +1930,46 @@ list at every table entry it can reach, which fails a line write that leaves
 before its entry is closed. It also reads and writes the lowest and the
 highest line, which fails an entry left ISSUED from reset, because such an
 entry keeps its power-up line and a read of that line waits for ever. The
-others cannot be seen at the ports.
+runs of k08 missed the others.
 
-An entry is in use from its allocation until its drain is taken on lclk, and
-the lowest free entry is always picked. At a lookup the issue list holds at
-most 14 line writes, because the lookup needs two free places. The lclk side
-counts at most 16 commands in the command FIFO. It sees a pop of the FIFO
-through the read pointer's synchronizer, while the entry of a popped line
-write returns through the burst builder's read stage and the drain FIFO, about
-one mclk cycle and one lclk cycle later. With lclk at 941 ps and mclk at 1250
-ps at most two pops fall in that gap, so at most two more entries are still in
-use. An allocation therefore finds at most 32 entries in use, and entries 33
-to 39 are never allocated. In all 12 runs, and in a stress of 420 flits of
-three full-line writes released after the link stalled under seven
-mc_cmd_ready patterns, entry 31 was the highest allocated. These figures come
-from a monitor in a copy of the RTL, which is not part of the testbench.
+The lowest free entry is always picked, and every entry can be allocated,
+because the records have a place for the line write of every entry that the
+command FIFO does not hold (section Table depth).
 
-.. list-table:: Table mutants that no run can catch
+.. list-table:: Table mutants that the runs of k08 missed
    :header-rows: 1
 
    * - Draw and mutant
      - Change
-     - Why no run catches it
+     - Why the runs missed it
    * - Seed 7, 100 and seed 11, 95
      - Bit 1 of the pending count of entry 36 (38) stuck at 0
-     - The entry is never allocated.
+     - The entry was not allocated.
    * - Seed 11, 99
      - Bit 1 of the incremented pending count of entry 34 inverted
-     - The entry is never allocated.
+     - The entry was not allocated.
    * - Seed 23, 10
      - Clock of the line-address gate of entry 36 stuck at 0
-     - The entry is never allocated, so its line is never compared.
+     - The entry was not allocated, so its line was not compared.
    * - Seed 23, 14
      - entry_closed[34] inverted
-     - Entry 34 is never open, so only its line-ready bit changes, and that
+     - Entry 34 was never open, so only its line-ready bit changed, and that
        bit is read only for a line write of entry 34 at the head.
    * - Seed 23, 15
      - The counter test of line_ready stuck at 0 for entry 35
-     - The entry is never allocated.
+     - The entry was not allocated.
    * - Seed 23, 98
      - Bit 1 of the pending count of entry 2, less the staged decrement,
        stuck at 0
      - That value is never 2 or 3. A count reaches 2 only in a lookup whose
        window also carries the last DATA slot of the write before, and the
-       staging writer takes 1 off in the next cycle. The monitor above never
-       saw a count of 2 without that decrement.
+       staging writer takes 1 off in the next cycle. A monitor in a copy of
+       the RTL, which is not part of the testbench, never saw a count of 2
+       without that decrement in the 12 runs.
+
+The tablefill run allocates entries 34 to 38, but the draws have not been
+repeated on the present RTL, so it is not known whether it catches the
+mutants of the first five rows. The last one cannot be seen at the ports.
 
 RTL freeze
 ----------
