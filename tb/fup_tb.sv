@@ -3917,17 +3917,32 @@ module fup_tb;
     longint still_since;
     longint start;
     int pending_lines;
-    pending_lines = 40;
-    void'($value$plusargs("pending_lines=%d", pending_lines));
-    note($sformatf("45 line writes with mc_cmd_ready low, table of %0d lines", pending_lines));
+    int flits;
+    int base_flits;
+
+    // Table size of the build, or +pending_lines to state it
+    pending_lines = dut.PENDING_LINES;
+    if ($value$plusargs("pending_lines=%d", pending_lines) && pending_lines != dut.PENDING_LINES)
+      fail($sformatf("+pending_lines=%0d, but the block is built with a table of %0d lines", pending_lines,
+                     dut.PENDING_LINES));
+
+    // Offer three writes more than the table holds, in 15 flits at least
+    flits = (pending_lines + 3 + 2) / 3;
+    if (flits < 15)
+      flits = 15;
+    note($sformatf("%0d line writes in %0d flits with mc_cmd_ready low, table of %0d lines", 3 * flits, flits,
+                   pending_lines));
     take_snapshot();
     read_counters(value);
     base_writes = value[8];
+    base_flits = flits_started;
 
-    // Hold mc_cmd_ready low, then send 15 flits back to back
+    // Hold mc_cmd_ready low, then queue the flits back to back
+    // The link sends a queued flit only when it holds a credit, and the test goes on at once, so
+    // WRITES is watched even when the block keeps flits waiting at the link.
     ready_mode = READY_LOW;
     mclk_cycles(4);
-    for (int i = 0; i < 15; i++)
+    for (int i = 0; i < flits; i++)
       send(three_writes());
 
     // Wait until WRITES stops moving
@@ -3948,8 +3963,8 @@ module fup_tb;
       end
     end
     writes = last_writes - base_writes;
-    note($sformatf("lookup stopped at WRITES %0d, %0d flits sent, %0d credits at the link", writes, flits_started,
-                   credits));
+    note($sformatf("lookup stopped at WRITES %0d, %0d of %0d flits sent, %0d credits at the link", writes,
+                   flits_started - base_flits, flits, credits));
 
     // Require a full table before the hold
     take_snapshot();
