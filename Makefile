@@ -17,8 +17,8 @@ SIGNOFF_OUT = build/signoff-runs
 .PHONY: ci check-function check-early lock
 
 # Run the landing checks
-ci: check-grade check-grade-bad check-function unit bench-probe bench-revision-bad formal place equivalence check-floorplan \
-  check-floorplan-bad check-spares-placed check-early
+ci: check-grade check-grade-bad check-function unit bench-probe bench-revision-bad bench-table-fill-64 \
+  formal place equivalence check-floorplan check-floorplan-bad check-spares-placed check-early
 	@echo "ci: all landing checks passed"
 
 # Check lock, design and bench with the sign-off command

@@ -67,7 +67,7 @@
     "plusargs": [
       "+test=slots +mclk_ns=1.25 +hclk_ns=4.0 +id=46555003 +crossing_edges=3",
       "+test=ready,malformed +mclk_ns=1.25 +hclk_ns=4.0 +id=46555003 +crossing_edges=3",
-      "+test=merge,snapmerge +mclk_ns=1.25 +hclk_ns=4.0 +id=46555003 +crossing_edges=3",
+      "+test=merge,snapmerge,tablefill +mclk_ns=1.25 +hclk_ns=4.0 +id=46555003 +crossing_edges=3",
       "+test=cases +mclk_ns=1.25 +hclk_ns=4.0 +id=46555003 +crossing_edges=3",
       "+test=full +mclk_ns=1.25 +hclk_ns=4.0 +id=46555003 +crossing_edges=3",
       "+test=dense +mclk_ns=1.25 +hclk_ns=4.0 +id=46555003 +crossing_edges=3",

@@ -70,9 +70,9 @@ bench: $(BENCH_DIR)/verilator/$(BENCH_TOP)
 bench-ddr5-8000:
 	@$(MAKE) --no-print-directory bench BENCH_MCLK_NS=1.0
 
-# The pending-line table run, kept out of design.json while the block holds writes back early
+# The pending-line table run at one table size
 # The lookup must take TABLE_FILL_LINES writes to new lines with mc_cmd_ready low before it holds
-# one back.
+# one back. The run fails when the block was built with a table of another size.
 TABLE_FILL_LINES ?= 40
 
 .PHONY: bench-table-fill
@@ -84,16 +84,59 @@ bench-table-fill: $(BENCH_DIR)/verilator/$(BENCH_TOP)
 	  +pending_lines=$(TABLE_FILL_LINES) +period_ns=$(BENCH_PERIOD) > $$log 2>&1; \
 	status=$$?; \
 	$(BENCH_VERDICT); \
+	grep -E 'tablefill: (lookup stopped|[0-9]+ line writes)' $$log | sed 's/^/        /'; \
 	grep '^ERROR' $$log | head -n 5 | sed 's/^/        /'; \
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
+
+# The same run with a table of 64 lines
+# The bench is built in its own folder against a copy of the RTL in which only the
+# PENDING_LINES default of fup.v differs. TABLE_FILL_64_SOURCE=FILES copies other RTL, such as
+# release 2.0's, with TABLE_FILL_64_DIR set apart.
+TABLE_FILL_64_LINES = 64
+TABLE_FILL_64_DIR ?= build/table-fill-64
+TABLE_FILL_64_SOURCE ?= $(shell $(call BENCH_JSON,print(" ".join(bench["files"]))))
+TABLE_FILL_64_RTL = $(addprefix $(TABLE_FILL_64_DIR)/rtl/,$(notdir $(TABLE_FILL_64_SOURCE)))
+TABLE_FILL_64_DEFAULT = ^\(  parameter PENDING_LINES = \)[0-9][0-9]*$$
+
+.PHONY: table-fill-64-rtl bench-table-fill-64
+
+# Copy the RTL and set the default, and leave a file untouched when its text is the same, so
+# that the bench is not built again
+table-fill-64-rtl:
+	@[ -n "$(strip $(TABLE_FILL_64_SOURCE))" ] || { echo "table-fill-64-rtl: no RTL file given"; exit 1; }
+	@mkdir -p $(TABLE_FILL_64_DIR)/rtl
+	@for file in $(TABLE_FILL_64_SOURCE); do \
+	  target=$(TABLE_FILL_64_DIR)/rtl/$$(basename $$file); \
+	  cp $$file $$target.new || { rm -f $$target.new; exit 1; }; \
+	  if [ $$(basename $$file) = fup.v ]; then \
+	    count=$$(grep -c '$(TABLE_FILL_64_DEFAULT)' $$file); \
+	    if [ "$$count" != 1 ]; then \
+	      echo "table-fill-64-rtl: $$file holds $$count PENDING_LINES default lines, expected exactly one"; \
+	      rm -f $$target.new; exit 1; \
+	    fi; \
+	    sed 's/$(TABLE_FILL_64_DEFAULT)/\1$(TABLE_FILL_64_LINES)/' $$file > $$target.new; \
+	    changed=$$(diff $$file $$target.new | grep -c '^>'); \
+	    if [ "$$changed" != 1 ] || ! grep -q '^  parameter PENDING_LINES = $(TABLE_FILL_64_LINES)$$' $$target.new; then \
+	      echo "table-fill-64-rtl: setting PENDING_LINES to $(TABLE_FILL_64_LINES) changed $$changed lines of $$file"; \
+	      rm -f $$target.new; exit 1; \
+	    fi; \
+	  fi; \
+	  if cmp -s $$target.new $$target; then rm $$target.new; else mv $$target.new $$target; fi; \
+	done
+	@grep -H '^  parameter PENDING_LINES' $(TABLE_FILL_64_DIR)/rtl/fup.v
+
+bench-table-fill-64: table-fill-64-rtl
+	@$(MAKE) --no-print-directory bench-table-fill BENCH_DIR=$(TABLE_FILL_64_DIR)/bench \
+	  BENCH_RTL="$(TABLE_FILL_64_RTL)" TABLE_FILL_LINES=$(TABLE_FILL_64_LINES)
 
 # Faults of release 2.0 that the testbench must catch
 # The bench is built against the RTL of release 2.0 as git holds it. Each entry of
 # RELEASE_2_0_FAULTS is a run and, after a colon, a line that the run's log must hold.
 RELEASE_2_0_COMMIT = d117475
 RELEASE_2_0_DIR = build/release-2.0
-RELEASE_2_0_FAULTS = linkreset:'port open after lrst_n' snapmerge:'MERGES ahead of WRITES'
+RELEASE_2_0_FAULTS = linkreset:'port open after lrst_n' snapmerge:'MERGES ahead of WRITES' \
+  tablefill:'expected the table to fill'
 RELEASE_2_0_FILES := $(shell $(call BENCH_JSON,print(" ".join(bench["files"]))))
 RELEASE_2_0_RTL = $(addprefix $(RELEASE_2_0_DIR)/rtl/,$(notdir $(RELEASE_2_0_FILES)))
 

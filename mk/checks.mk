@@ -360,8 +360,8 @@ check-handoff-bad:
 	$(call expect_failure,handoff,$(HANDOFF_GATE_CONDITION_BAD),^handoff: FAIL the kit.s sequential views can.t be copied: .* [0-9]+ clock-gate cells and 0 gate arcs)
 
 # Full sign-off
-# The unit testbenches, the latency probe, the bench against release 2.0's RTL and the grade
-# table's checks run first. The block is
+# The unit testbenches, the latency probe, the bench against release 2.0's RTL, the table fill
+# at 64 lines and the grade table's checks run first. The block is
 # then rebuilt from the committed sources through the layout, judged by the sign-off command at
 # its release bars and by the checks above with their bad inputs, and the hand-off package is
 # built and read back. The checks run even when
@@ -392,6 +392,7 @@ signoff:
 	$(CHECKS_MAKE) bench-revision-bad || failed="$$failed bench-revision-bad"; \
 	$(CHECKS_MAKE) bench-release-2.0 || failed="$$failed bench-release-2.0"; \
 	$(CHECKS_MAKE) bench-release-2.0-bad || failed="$$failed bench-release-2.0-bad"; \
+	$(CHECKS_MAKE) bench-table-fill-64 || failed="$$failed bench-table-fill-64"; \
 	$(CHECKS_MAKE) check-grade || failed="$$failed check-grade"; \
 	$(CHECKS_MAKE) check-grade-bad || failed="$$failed check-grade-bad"; \
 	if $(CHECKS_MAKE) layout; then \
