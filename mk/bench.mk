@@ -72,7 +72,7 @@ bench-ddr5-8000:
 
 # The pending-line table run at one table size
 # The lookup must take TABLE_FILL_LINES writes to new lines with mc_cmd_ready low before it holds
-# one back. The run fails when the block was built with a table of another size.
+# one back. +pending_lines must name the size that the block was built with.
 TABLE_FILL_LINES ?= 40
 
 .PHONY: bench-table-fill
@@ -126,9 +126,12 @@ table-fill-64-rtl:
 	done
 	@grep -H '^  parameter PENDING_LINES' $(TABLE_FILL_64_DIR)/rtl/fup.v
 
+# The build compiles its C++ without optimization, which takes about 80 s in place of 12 minutes;
+# the one run it serves takes a few seconds either way.
 bench-table-fill-64: table-fill-64-rtl
 	@$(MAKE) --no-print-directory bench-table-fill BENCH_DIR=$(TABLE_FILL_64_DIR)/bench \
-	  BENCH_RTL="$(TABLE_FILL_64_RTL)" TABLE_FILL_LINES=$(TABLE_FILL_64_LINES)
+	  BENCH_RTL="$(TABLE_FILL_64_RTL)" TABLE_FILL_LINES=$(TABLE_FILL_64_LINES) \
+	  BENCH_VERILATOR_FLAGS="$(BENCH_VERILATOR_FLAGS) -MAKEFLAGS OPT_FAST=-O0"
 
 # Faults of release 2.0 that the testbench must catch
 # The bench is built against the RTL of release 2.0 as git holds it. Each entry of

@@ -3920,11 +3920,10 @@ module fup_tb;
     int flits;
     int base_flits;
 
-    // Table size of the build, or +pending_lines to state it
-    pending_lines = dut.PENDING_LINES;
-    if ($value$plusargs("pending_lines=%d", pending_lines) && pending_lines != dut.PENDING_LINES)
-      fail($sformatf("+pending_lines=%0d, but the block is built with a table of %0d lines", pending_lines,
-                     dut.PENDING_LINES));
+    // Take the table size, 40 as built unless +pending_lines names another
+    // The bench also runs on the netlist, where the block has no parameters to read.
+    pending_lines = 40;
+    void'($value$plusargs("pending_lines=%d", pending_lines));
 
     // Offer three writes more than the table holds, in 15 flits at least
     flits = (pending_lines + 3 + 2) / 3;
