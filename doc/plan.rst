@@ -602,9 +602,8 @@ Sizes and margins
 Flip-flops
 ~~~~~~~~~~
 
-The counts below are those of the placed netlist of run r10 at PENDING_LINES =
-40, with the hazard tracker's 251 lower, as its own synthesis at 40 entries
-gives for the present RTL (run p07). They are the 12,457 scan flip-flops of
+The counts below are those of the placed netlist of run r11 at PENDING_LINES =
+40. They are the 12,457 scan flip-flops of
 the chains, the 32 first stages of the synchronizers, which stay plain
 flip-flops, and the four stages of the two reset synchronizers, which have an
 asynchronous set. Counters are 32 bits.
@@ -713,7 +712,7 @@ A record needs no address, because a line write takes it from its table entry.
 Only reads and CMPs keep theirs, in the address list. A waiting read keeps the
 6-bit index of the newest entry of its line instead of a mask of the table,
 which pays for most of the records. Synthesized alone at 40 entries, the
-hazard tracker has 3,167.5 um2 of cells (run p07), and the floorplan's
+hazard tracker has 3,167.5 um2 of cells (run r11), and the floorplan's
 utilization is 52.37% (run r11), inside the outline's point from 52%.
 
 Hold buffers
