@@ -500,3 +500,23 @@ run that decided something.
      - 0 (drc and routing pass)
      - 58,282
      - 9,163
+   * - r11
+     - commit cbf3893: issue-list records of kind, entry and tag (PENDING_LINES - 15 of them), a 16-place address list for reads and CMPs, and the newest entry's index in the wait queue, so that the pending-line table fills
+     - routed, ECO, GDS; own checks and the equivalence proof passed; sign-off command's whole run k11
+     - -123.6 at detailed placement with ideal clocks; +27.8 (setup, worst of all modes and corners)
+     - 0
+     - +9.4
+     - 3 gcell edges by 3 tracks after repair, with free tracks
+     - 0 (drc and routing pass)
+     - 58,206
+     - 9,074
+   * - k11
+     - layout r11 with the testbench of release 2.0's fixes, sign-off command's whole run with --record
+     - SIGNOFF PASS (28 checks), 21 figures written to runs/signoff.csv
+     - +27.8 (setup, worst of all modes and corners)
+     - 0
+     - +9.4
+     - 3 gcell edges by 3 tracks after repair, with free tracks
+     - 0 (drc and routing pass)
+     - 58,206
+     - 9,074
