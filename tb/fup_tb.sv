@@ -2358,6 +2358,84 @@ module fup_tb;
     end
   endtask
 
+  // Merges, second line writes and reads of one line at the top of the table
+  // With mc_cmd_ready low the entries below are held by line writes, so the lookup allocates where
+  // only a nearly full table reaches. The burst builder still takes three line writes and returns
+  // their entries, so a line lands at the count of held line writes less three. A read that waits
+  // on the wrong entry of its line either goes ahead of the second line write or never leaves,
+  // and the drain or the order check fails.
+  task automatic hold_entries(int count);
+    tb_flit flit;
+    for (int held = 0; held < count; held += 3) begin
+      flit = new_flit();
+      for (int w = held; w < count && w < held + 3; w++)
+        flit.write(distinct_line(), new_tag(), random_line());
+      send(flit);
+    end
+  endtask
+
+  task automatic case_top_entries();
+    tb_flit flit;
+    bit [45:0] line;
+    note("merges at the top of the table");
+    for (int held = 20; held <= 42; held++)
+      for (int second = 6; second <= 7; second++) begin
+        lclk_cycles(30);
+        ready_mode = READY_LOW;
+        hold_entries(held);
+        line = distinct_line();
+        flit = new_flit();
+        flit.write(line, new_tag(), random_line());
+        flit.skip(second - flit.next_slot);
+        flit.partial(line, new_tag(), enables_of(EN_RANDOM), random_line());
+        send(flit);
+        lclk_cycles(40);
+        ready_mode = held % 2 ? READY_HIGH : READY_ALTERNATE;
+        drain($sformatf("merge behind %0d line writes, later header in slot %0d", held, second));
+      end
+
+    note("second line write and read of one line at the top of the table");
+    for (int held = 16; held <= 38; held++) begin
+      lclk_cycles(30);
+      ready_mode = READY_LOW;
+      hold_entries(held);
+      line = distinct_line();
+      flit = new_flit();
+      flit.write(line, new_tag(), random_line());
+      send(flit);
+      hold_entries(3);
+      flit = new_flit();
+      flit.write(line, new_tag(), random_line());
+      flit.read(line, new_tag());
+      send(flit);
+      lclk_cycles(60);
+      ready_mode = held % 2 ? READY_ALTERNATE : READY_HIGH;
+      drain($sformatf("line written twice behind %0d line writes, then read", held));
+    end
+
+    // Merge in the window of the earlier write's last DATA slot, with the line write at the head
+    // The later write's header lands in the beat that ends the earlier write's data, and its own
+    // data follows after a pause. mc_cmd_ready rises in the pause before that beat, so every line
+    // write ahead is sent first, and the line write must wait for the later write's data.
+    note("merge in the last data beat of the earlier write, line write at the head, at every table entry");
+    for (int held = 0; held <= 42; held++) begin
+      lclk_cycles(30);
+      ready_mode = READY_LOW;
+      hold_entries(held);
+      line = distinct_line();
+      flit = new_flit();
+      flit.write(line, new_tag(), random_line());
+      flit.partial(line, new_tag(), enables_of(EN_RANDOM), random_line());
+      flit.pauses(120, 90, 0);
+      send(flit);
+      while (link_flit != flit || link_beat < 1)
+        @(posedge lclk);
+      lclk_cycles(12);
+      ready_mode = READY_HIGH;
+      drain($sformatf("late merge behind %0d line writes with its line write at the head", held));
+    end
+  endtask
+
   // Hold an open line write at the head of the issue list, at each table entry in turn
   // The flit pauses before its second write to the line, and mc_cmd_ready rises in the pause, so
   // every line write ahead is sent first. The open line write must still wait for the merge.
@@ -2461,6 +2539,7 @@ module fup_tb;
     check_counters("after the full queues");
 
     case_every_entry();
+    case_top_entries();
     case_open_line_at_every_entry();
     case_corner_lines();
     check_counters("after every table entry");
