@@ -2417,23 +2417,26 @@ module fup_tb;
     // The later write's header lands in the beat that ends the earlier write's data, and its own
     // data follows after a pause. mc_cmd_ready rises in the pause before that beat, so every line
     // write ahead is sent first, and the line write must wait for the later write's data.
+    // The first pause takes two lengths, so that the merge meets each entry one cycle apart.
     note("merge in the last data beat of the earlier write, line write at the head, at every table entry");
-    for (int held = 0; held <= 42; held++) begin
-      lclk_cycles(30);
-      ready_mode = READY_LOW;
-      hold_entries(held);
-      line = distinct_line();
-      flit = new_flit();
-      flit.write(line, new_tag(), random_line());
-      flit.partial(line, new_tag(), enables_of(EN_RANDOM), random_line());
-      flit.pauses(120, 90, 0);
-      send(flit);
-      while (link_flit != flit || link_beat < 1)
-        @(posedge lclk);
-      lclk_cycles(12);
-      ready_mode = READY_HIGH;
-      drain($sformatf("late merge behind %0d line writes with its line write at the head", held));
-    end
+    for (int held = 0; held <= 42; held++)
+      for (int pause = 120; pause <= 121; pause++) begin
+        lclk_cycles(30);
+        ready_mode = READY_LOW;
+        hold_entries(held);
+        line = distinct_line();
+        flit = new_flit();
+        flit.write(line, new_tag(), random_line());
+        flit.partial(line, new_tag(), enables_of(EN_RANDOM), random_line());
+        flit.pauses(pause, 90, 0);
+        send(flit);
+        while (link_flit != flit || link_beat < 1)
+          @(posedge lclk);
+        lclk_cycles(12);
+        ready_mode = READY_HIGH;
+        drain($sformatf("late merge behind %0d line writes after a pause of %0d cycles, line write at the head",
+                        held, pause));
+      end
   endtask
 
   // Hold an open line write at the head of the issue list, at each table entry in turn
