@@ -771,9 +771,11 @@ For flat timing in shift mode, read a copy of the kit's sequential views in
 which the GCLK timing arc of each clock-gate cell (ICG*) has lost its
 condition ``(ENA) + (!ENA * SE)``. With scan_en at 1 the condition always
 holds, and the open timer then drops the gate's unconditional arc, which
-carries the rising edge. Read with the views as shipped, the 5,168 registers
-behind the block's 104 clock gates launch and capture nothing in shift mode,
-and 11,228 of the 29,311 setup endpoints at SS go untimed. Sign-off reads the
+carries the rising edge. Read with the views as shipped, the registers behind
+the block's clock gates launch and capture nothing in shift mode. In release
+2.0 those were 5,168 registers behind 104 gates, and 11,228 of the 29,311
+setup endpoints at SS went untimed (run record k09). The head has 129 gates
+over 5,480 registers, as its RTL gives. Sign-off reads the
 cells without the condition, and the SDC files were written the same way.
 Func mode holds scan_en at 0 and needs no copy.
 
@@ -950,8 +952,8 @@ routing and grid unchanged. For the chip it changes the following:
   2.0 has 714 spare cells in 51 clusters. Every logic cell lies within
   31.8 um of a spare of each kind, and within 36.5 um when the nearest
   cluster at the register block or at the classification is counted as used
-  by a fix (run s18). The head's layout (run r10) has 728 spare cells in 52
-  clusters, within 33.2 um, and 34.0 um with a fix site's nearest cluster
+  by a fix (run s18). The head's layout (run r11) has 714 spare cells in 51
+  clusters, within 31.8 um, and 32.8 um with a fix site's nearest cluster
   used.
 * The revision byte has tie cells of its own (u_regs.u_revision in the
   netlists), one TIEHI and one TIELO for each of ID bits 7:0, side by side

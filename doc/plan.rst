@@ -1649,8 +1649,9 @@ is selected with ``+test=NAME``:
        flits
    * - full
      - Full table, full wait queue, read-only flits with mc_cmd_ready low for
-       long stretches, an open line write at the head of the issue list at
-       every table entry that can be reached, the lowest and the highest line
+       long stretches, merges, second line writes and late merges at the top
+       of a nearly full table, an open line write at the head of the issue
+       list at every table entry, the lowest and the highest line
      - No loss, no overflow, progress after each stall
    * - ready
      - mc_cmd_ready low for single cycles, alternating and sparse
@@ -1817,10 +1818,10 @@ equivalent. Its proof of the carry mask mutant below can run out of time on
 a loaded machine, and the draw then keeps that mutant as a survivor and
 shows 27 of 30. Four mutants are left, and none is a design fault. Two are
 proved equivalent by the proofs below, and the other two are places where
-the testbench sees less than the RTL does. Three more draws, with seeds 7, 11
-and 23, catch 28, 30 and 27 of 30 over all modules and 18, 17 and 17 of 20 in
-control logic (run k08). Their survivors are explained after the default
-draw's.
+the testbench sees less than the RTL does (run k11). Three more draws, with
+seeds 7, 11 and 23, catch 28, 30 and 30 of 30 over all modules and 19, 18 and
+19 of 20 in control logic (run k12). Their survivors are explained after the
+default draw's.
 
 .. list-table:: Surviving mutants
    :header-rows: 1
@@ -1856,8 +1857,9 @@ draw's.
        cycle in which no request reaches the lookup.
 
 The draws with seeds 7 and 11 leave four more survivors in the register
-block, the link input and the staging writer. One is equivalent, and no run
-within the bench's time can catch the other three:
+block, the link input and the staging writer, and one in the issue list. Two
+are equivalent, and no run within the bench's time can catch the other
+three:
 
 .. list-table:: Survivors of other draws in the register block, link input and staging writer
    :header-rows: 1
@@ -1887,15 +1889,18 @@ within the bench's time can catch the other three:
    * - FLITS bit 29 held at 0 (7)
      - It shows only after 2^29 = 536,870,912 flits, or 2.02 s of simulated
        time at the same rate.
+   * - The place after the tail of the issue list loaded for the second
+       request alone (11)
+     - Equivalent. The second request is taken alone only when no first
+       request is offered, and the room test keeps two places free ahead of
+       every pair, so the record lands on a free place past the new tail,
+       which the next append overwrites before the head reaches it.
 
-Draws with other seeds also leave mutants of the hazard tracker's free-entry
-count (a bit of the count stuck in the drain increment, or the low bit
-inverted when nothing is allocated). Both change the count only where it is
-near 0 or drifts upwards, and so change the lookup only when the table is full
-or one entry from full. The tablefill run brings the table there, but the
-draws of run k08 were made on the hazard tracker before its issue-list
-records and have not been repeated, so whether the runs catch these two now
-is not known.
+On the hazard tracker before its issue-list records, the draw with seed 23
+also left two mutants of the free-entry count (run k08), which change the
+lookup only when the table is full or one entry from full. On the present
+RTL the same seeds draw four other mutants of that count, and the full and
+workload runs catch every one (run k12).
 
 The carry mask proof (``make formal``, in CI) is a SymbiYosys run on the
 extractor with the hazard unit's two rules on take as its only assumptions:
@@ -1923,41 +1928,38 @@ only on a read. A PDR run checks the port properties again from an all-zero
 start. On a burst builder that drains every command, the same run fails on
 drain_entry.
 
-Draws with other seeds put more mutants into the pending-line table. The full
-run catches two of them. It holds an open line write at the head of the issue
-list at every table entry it can reach, which fails a line write that leaves
-before its entry is closed. It also reads and writes the lowest and the
+The full run also holds the table nearly full with line writes while
+mc_cmd_ready is low and then works its top entries. It merges a partial write
+into a line there, writes one line twice four entries apart and reads it,
+and merges a partial write in the beat of the earlier write's last DATA slot,
+with the merge's own data after a pause and the line write at the head of
+the issue list once mc_cmd_ready rises. That last case fails a line that
+reads ready while a count of 2 is taken for 0, which lasts one cycle, and it
+runs after two pause lengths, so that an entry whose state flips every cycle
+is met on both phases. It also holds an open line write at the head of the
+issue list at every table entry, and reads and writes the lowest and the
 highest line, which fails an entry left ISSUED from reset, because such an
-entry keeps its power-up line and a read of that line waits for ever. The
-runs of k08 missed the others.
+entry keeps its power-up line and a read of that line waits for ever.
 
 The lowest free entry is always picked, and every entry can be allocated,
 because the records have a place for the line write of every entry that the
-command FIFO does not hold (section Table depth).
+command FIFO does not hold (section Table depth). The burst builder takes
+three line writes and returns their entries while mc_cmd_ready is low, so
+the full run holds up to 42 line writes to reach entry 39.
 
-.. list-table:: Table mutants that the runs of k08 missed
+The draws of run k08, on the hazard tracker before its records, left six
+mutants in the table, five of them in entries that the table did not reach
+then. On the present RTL the draws of run k12 caught every mutant of the
+table's top entries after the runs above were added. One mutant of the table
+is left:
+
+.. list-table:: Table mutant that no run catches
    :header-rows: 1
 
    * - Draw and mutant
      - Change
-     - Why the runs missed it
-   * - Seed 7, 100 and seed 11, 95
-     - Bit 1 of the pending count of entry 36 (38) stuck at 0
-     - The entry was not allocated.
-   * - Seed 11, 99
-     - Bit 1 of the incremented pending count of entry 34 inverted
-     - The entry was not allocated.
-   * - Seed 23, 10
-     - Clock of the line-address gate of entry 36 stuck at 0
-     - The entry was not allocated, so its line was not compared.
-   * - Seed 23, 14
-     - entry_closed[34] inverted
-     - Entry 34 was never open, so only its line-ready bit changed, and that
-       bit is read only for a line write of entry 34 at the head.
-   * - Seed 23, 15
-     - The counter test of line_ready stuck at 0 for entry 35
-     - The entry was not allocated.
-   * - Seed 23, 98
+     - Why no run catches it
+   * - Seed 23, 99
      - Bit 1 of the pending count of entry 2, less the staged decrement,
        stuck at 0
      - That value is never 2 or 3. A count reaches 2 only in a lookup whose
@@ -1965,10 +1967,6 @@ command FIFO does not hold (section Table depth).
        staging writer takes 1 off in the next cycle. A monitor in a copy of
        the RTL, which is not part of the testbench, never saw a count of 2
        without that decrement in the 12 runs.
-
-The tablefill run allocates entries 34 to 38, but the draws have not been
-repeated on the present RTL, so it is not known whether it catches the
-mutants of the first five rows. The last one cannot be seen at the ports.
 
 RTL freeze
 ----------
