@@ -520,3 +520,13 @@ run that decided something.
      - 0 (drc and routing pass)
      - 58,206
      - 9,074
+   * - k12
+     - commit cbf3893's RTL with the testbenches of commits 4afb565, 8678421 and d0aa763, the sign-off command's mutant check alone with seeds 7, 11 and 23
+     - three rounds of draws; the last catches 28, 30 and 30 of 30 and 19, 18 and 19 of 20, with a proof or a written reason for every survivor
+     - not a layout run
+     - not a layout run
+     - not a layout run
+     - not a layout run
+     - not a layout run
+     - not a layout run
+     - not a layout run
