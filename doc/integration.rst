@@ -991,9 +991,9 @@ FIFO, whose clock comes through the word's clock gate, and so it was not
 timed at all. The flat reading's worst path, from the read pointer's Gray
 register to its synchronizer, is sign-off's second. Releases 1.1 and 1.2
 agreed at all 12 figures, so none of their worst paths touches a gated
-register. On the head's layout (run r10) the flat reading equals sign-off's
-at all 12 figures too, with func setup at SS of 27.254 ps and hold at FF of
-12.136 ps (run record k10).
+register. On the head's layout (run r11) the flat reading equals sign-off's
+at all 12 figures too, with func setup at SS of 27.780 ps and hold at FF of
+9.361 ps (run record s23).
 
 The head of the repository holds the RTL of release 2.0, with the three fixes
 that the interface specification gives in section Revisions, so releases

@@ -530,3 +530,13 @@ run that decided something.
      - not a layout run
      - not a layout run
      - not a layout run
+   * - s23
+     - make signoff of commit d0aa763 (the head: RTL with the issue-list records of R49, testbench with tablefill at 40 and 64 lines and the runs at the top of the table, record of k11) from a clean clone with --release
+     - whole sign-off at the release bars with every own check, pointer spread, unit testbenches, probe with three bad inputs, revision bad case, bench against release 2.0's RTL (three faults) with its bad input, table fill at 64 lines, grade checks and the package check with six damaged inputs, passed in 104 minutes; routed DEF byte for byte that of r11
+     - +27.8 (setup, worst of all modes and corners)
+     - 0
+     - +9.4
+     - 3 gcell edges by 3 tracks after repair, with free tracks
+     - 0 (drc and routing pass)
+     - 58,206
+     - 9,074

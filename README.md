@@ -9,9 +9,9 @@ read-return bus passes through on mclk, and AHB-Lite on hclk (250 MHz) carries
 configuration and counters. The block is one flat level, `fup`, in ASAP7, with
 17 register-file macros and about 50,000 standard cells.
 
-![Routed layout, run r09](doc/images/fup_routed.png)
+![Routed layout, run r11](doc/images/fup_routed.png)
 
-*Routed layout of run r09, release 2.0: the flit store is the row of eight
+*Routed layout of run r11, the head: the flit store is the row of eight
 macros under the north edge, the line and enable staging the row of nine above
 the south edge, and the read-return pass-through takes the east part of both
 edges. The data lanes of the link layer and the memory controller sit over and
@@ -20,12 +20,13 @@ DEF, and `make pictures` copies it here.*
 
 ## Targets
 
-The figures below come from run s20, in which `make signoff` rebuilt commit
-bb7956a from a clean checkout: layout r10 of the fixed RTL byte for byte
-(routed DEF MD5 8ed1d1c4...), the sign-off command's whole run at its release
+The figures below come from run s23, in which `make signoff` rebuilt commit
+d0aa763 from a clean checkout: layout r11 of the head's RTL byte for byte
+(routed DEF MD5 e10a09ea...), the sign-off command's whole run at its release
 bars with SIGNOFF PASS, every own check and its bad inputs, the bench against
-the RTL of release 2.0, and the package with its check. The sign-off figures
-equal those of run k10 on r10, which `runs/signoff.csv` records. Timing covers
+the RTL of release 2.0, the table fill at 64 lines, and the package with its
+check. The sign-off figures equal those of run k11 on r11, which
+`runs/signoff.csv` records. Timing covers
 both modes at SS, TT and FF. Where a figure moved from release 2.0 (run s18),
 2.0's follows it in parentheses. Figures marked as estimates rest on the
 register files' typical-only Liberty. The [runs table](runs/runs.rst) lists
@@ -33,52 +34,51 @@ every run.
 
 | Target | Specification | Measured | Run | Status |
 |---|---|---|---|---|
-| Standard cells | about 50,000 | 58,282 routed with 728 spares (PENDING_LINES 40), taps aside (58,662); 46,126 synthesized (46,327) | s20 | met |
-| Macros | 17 | 17 | s20 | met |
-| Die area (goal) | at most 25,000 um2 | 24,993 um2 (187.0 x 133.65 um, 1.0's outline) | s20 | met |
-| Floorplan utilization, cells and macros over the core, spares counted | 52%, within a point | 52.35% (52.48%), 57.21% after routing, not a target | s20 | met |
-| Aspect ratio, east-west to north-south | 1.4 | 1.399 | s20 | met |
-| Pins | every pin where the pin plan puts it | 2,372 pins, none moved (floorplan check); abstract equal to release 1.0's (package check) | s20 | met |
-| Revision byte | bits 7:0 from tie cells of their own | 8 TIEHI/TIELO pairs, each bit's net on exactly one cell, the cells of a pair 0.16 um apart, revision 0x03 (spare check) | s20 | met |
-| Setup slack at placement, SS, ideal clocks | lclk at least -47 ps, mclk -62 ps, hclk -200 ps | -92.9 / +314.1 / +1109.1 ps (-21.0 / +269.2 / +1065.0), closed by the tree and ECO stages (r10) | s20 | missed on lclk |
-| Setup and hold at SS, TT and FF, func and shift, extracted, 5% OCV | 0 ps or better | setup +27.3 ps (+44.3), hold +12.1 ps (+11.1) | s20 | met |
-| Router violations, DRC, LVS | none | 0, pass, pass | s20 | met |
-| Clock insertion delay, latest register | at most 350 ps | 218.9 / 194.3 / 87.2 ps at SS (224.2 / 196.8 / 87.2) | s20 | met |
-| Clock skew, offset groups aside, at SS, TT and FF | at most 80 ps | at most 20.4 / 10.1 / 2.4 ps (19.8 / 13.0 / 4.4) | s20 | met |
-| Scheduled offsets on the routed tree at SS, TT and FF | within 15 ps of each target (21 / 20 / 0 / 20 ps), at least 5 ps inside | worst miss 7.8 ps, least margin 7.2 ps (8.2 and 6.8), targets from r09's placement | s20 | met |
-| Gray pointer spread at the first synchronizer stage | under each pointer's bound, half the shorter period of its pair (470.5 ps) | at most 75.0 ps at SS (63.4) | s20 | met |
-| Hold-buffer area | under 10% of cell area | 4.48% (5.14%; spares are not hold buffers) | s20 | met |
-| SLVT share of cells | at most 25% | 1.62% (3.52%) | s20 | met |
-| Spare cells (plan) | about 1% of routed cells, every kind within 40 um of every logic cell, and with a fix at the register block or the classification | 728 (1.25%) in 52 clusters, at most 33.2 um (31.8); 34.0 um with the nearest cluster at either fix site counted as used (36.5) | s20 | met |
-| Static IR drop per rail (estimate) | at most 3% | 2.21% on VDD and VSS, fed at every M7 strap crossing with M8 | s20 | met |
-| Scan shift through all 16 chains | every bit out as shifted in | 12,708 flip-flops (12,707), pass | s20 | met |
-| No control output unknown after reset, four states | none | none | s20 | met |
-| lclk beats per cycle, sustained writes | 1000 per mille | 1000 | s20 (workload run) | met |
-| mclk lines per cycle while lines are queued | 1000 per mille | 1000 | s20 (workload run) | met |
-| First line after the last beat, at the command FIFO write | at most 8 lclk cycles | 4 (workload and dense runs, and the probe) | s20 | met |
-| Pending-line count | 40 to 64 entries that serve | 40 entries, of which at most 32 are ever in use (R49, tablefill run fails) | p07 | missed |
-| Mutants caught, default draw | 26 of 30, 14 of 20 in control logic | 27 of 30, 19 of 20 (27 of 30, 18 of 20 in s18); seeds 7 and 11 catch 28 and 30 of 30 and 18 and 17 of 20 | s20 | met |
-| Coverage of the RTL | 90% of lines and branches | 99.3% of lines, 98.8% of branches | s20 | met |
-| Hand-off package read back | pins, constraints, views, offsets and manifest agree | 26 files in its manifest, 7 of 7 parts pass, flat timing equal to sign-off's at all 12 figures, LEF equal to 1.0's | s20 | met |
-| Power in the workload, TT (estimate) | no limit | 144.1 mW (144.4 in s18, of which macros 119.9 mW) | s20 | reported |
+| Standard cells | about 50,000 | 58,206 routed with 714 spares (PENDING_LINES 40), taps aside (58,662); 46,583 synthesized (46,327) | s23 | met |
+| Macros | 17 | 17 | s23 | met |
+| Die area (goal) | at most 25,000 um2 | 24,993 um2 (187.0 x 133.65 um, 1.0's outline) | s23 | met |
+| Floorplan utilization, cells and macros over the core, spares counted | 52%, within a point | 52.37% (52.48%), 56.83% after routing, not a target | s23 | met |
+| Aspect ratio, east-west to north-south | 1.4 | 1.399 | s23 | met |
+| Pins | every pin where the pin plan puts it | 2,372 pins, none moved (floorplan check); abstract equal to release 1.0's (package check) | s23 | met |
+| Revision byte | bits 7:0 from tie cells of their own | 8 TIEHI/TIELO pairs, each bit's net on exactly one cell, the cells of a pair 0.16 um apart, revision 0x03 (spare check) | s23 | met |
+| Setup slack at placement, SS, ideal clocks | lclk at least -47 ps, mclk -62 ps, hclk -200 ps | -123.6 / +311.7 / +1102.2 ps (-21.0 / +269.2 / +1065.0), closed by the tree and ECO stages (r11) | s23 | missed on lclk |
+| Setup and hold at SS, TT and FF, func and shift, extracted, 5% OCV | 0 ps or better | setup +27.8 ps (+44.3), hold +9.4 ps (+11.1) | s23 | met |
+| Router violations, DRC, LVS | none | 0, pass, pass | s23 | met |
+| Clock insertion delay, latest register | at most 350 ps | 212.7 / 194.3 / 86.7 ps at SS (224.2 / 196.8 / 87.2) | s23 | met |
+| Clock skew, offset groups aside, at SS, TT and FF | at most 80 ps | at most 22.8 / 17.2 / 4.0 ps (19.8 / 13.0 / 4.4) | s23 | met |
+| Scheduled offsets on the routed tree at SS, TT and FF | within 15 ps of each target (21 / 20 / 0 / 20 ps), at least 5 ps inside | worst miss 7.3 ps, least margin 7.7 ps (8.2 and 6.8), targets from r09's placement | s23 | met |
+| Gray pointer spread at the first synchronizer stage | under each pointer's bound, half the shorter period of its pair (470.5 ps) | at most 67.6 ps at SS (63.4) | s23 | met |
+| Hold-buffer area | under 10% of cell area | 4.43% (5.14%; spares are not hold buffers) | s23 | met |
+| SLVT share of cells | at most 25% | 2.54% (3.52%) | s23 | met |
+| Spare cells (plan) | about 1% of routed cells, every kind within 40 um of every logic cell, and with a fix at the register block or the classification | 714 (1.23%) in 51 clusters, at most 31.8 um (31.8); 32.8 um with the nearest cluster at either fix site counted as used (36.5) | s23 | met |
+| Static IR drop per rail (estimate) | at most 3% | 2.21% on VDD and VSS, fed at every M7 strap crossing with M8 | s23 | met |
+| Scan shift through all 16 chains | every bit out as shifted in | 12,457 flip-flops (12,707), pass | s23 | met |
+| No control output unknown after reset, four states | none | none | s23 | met |
+| lclk beats per cycle, sustained writes | 1000 per mille | 1000 | s23 (workload run) | met |
+| mclk lines per cycle while lines are queued | 1000 per mille | 1000 | s23 (workload run) | met |
+| First line after the last beat, at the command FIFO write | at most 8 lclk cycles | 4 (workload and dense runs, and the probe) | s23 | met |
+| Pending-line count | 40 to 64 entries that serve | 40 entries, all in use before the lookup holds a write with mc_cmd_ready low (tablefill: WRITES 43), and 64 of 64 in a build with PENDING_LINES 64 (WRITES 67); release 2.0 holds at WRITES 34 | s23 | met |
+| Mutants caught, default draw | 26 of 30, 14 of 20 in control logic | 27 of 30, 19 of 20 (27 of 30, 18 of 20 in s18), every mutant of the new issue-list records and address list caught; seeds 7, 11 and 23 catch 28, 30 and 30 of 30 and 19, 18 and 19 of 20 (k12) | s23 | met |
+| Coverage of the RTL | 90% of lines and branches | 99.4% of lines, 98.9% of branches | s23 | met |
+| Hand-off package read back | pins, constraints, views, offsets and manifest agree | 26 files in its manifest, 7 of 7 parts pass, flat timing equal to sign-off's at all 12 figures, LEF equal to 1.0's | s23 | met |
+| Power in the workload, TT (estimate) | no limit | 143.1 mW (144.4 in s18, of which macros 119.9 mW) | s23 | reported |
 
 Scan is stitched into 16 chains (11 on lclk, 4 on mclk, 1 on hclk), and the
 placed netlist is proved equal to the RTL with scan_en held at 0. The pin row
-comes from the floorplan check of layout r10, which keeps every pin of 1.0.
+comes from the floorplan check of layout r11, which keeps every pin of 1.0.
 
 ## Status
 
-The head is **signed off** at commit bb7956a (s20): `make signoff` from a
-clean checkout rebuilt layout r10 and gave SIGNOFF PASS at the release bars
+The head is **signed off** at commit d0aa763 (s23): `make signoff` from a
+clean checkout rebuilt layout r11 and gave SIGNOFF PASS at the release bars
 with every own check and its bad inputs. It holds the RTL of release 2.0 with
-two fixes at the ports (R48, R50), laid out again from synthesis, and the
-tests that show both faults on the RTL of 2.0. Two targets are missed and
-stand as the project's own rows in `signoff/pending`, which the sign-off
-command does not read as its checks: the pending-line table, of which 8 of 40
-entries never serve (R49, `make bench-table-fill` fails), and the lclk setup
-slack at placement, which the later stages closed. The commits that record
-s20 change documents and that list only. Release 2.0 stays commit d117475
-with its package.
+two fixes at the ports (R48, R50) and an issue list that lets the
+pending-line table fill (R49), laid out again from synthesis, and the tests
+that show the three faults on the RTL of 2.0. One target of the project's
+own is missed and stands in `signoff/pending`, which the sign-off command
+does not read as its checks: the lclk setup slack at placement, which the
+later stages close. The commits that record s23 change documents only.
+Release 2.0 stays commit d117475 with its package.
 
 Release 2.0 is **signed off** (s18, commit d117475). The sign-off command gave
 SIGNOFF PASS with 29 checks at its release bars, the record check among them
@@ -96,9 +96,10 @@ The RTL was frozen at commit 6a44e11: from then on an RTL change needs a
 reason from a report, a review or a failing test, named in its commit. Two
 such changes followed in 1.0 (review findings R19 and R25). Release 2.0
 changes it by the function of release 1.2 (R32, R34) and the revision tie
-cells (R36, R37), and the head by the link port's reset and the MERGES count
-(R48, R50), each with a test that fails without it. The testbench passes on
-it, with coverage at 99.3% of lines and 98.8% of branches.
+cells (R36, R37), and the head by the link port's reset, the MERGES count
+and the issue list (R48, R50, R49), each with a test that fails without it.
+The testbench passes on it, with coverage at 99.4% of lines and 98.9% of
+branches.
 
 ## Releases
 
@@ -112,9 +113,9 @@ rebuilds releases 1.1 and 1.2 from commit 2598072 in a work tree under
 
 ### Head after 2.0
 
-The head changes the RTL of release 2.0 in two places and lays the block out
-again (run r10), with the outline, pins, supply grid and offset targets of
-2.0.
+The head changes the RTL of release 2.0 in three places and lays the block
+out again (run r11), with the outline, pins, supply grid and offset targets
+of 2.0.
 
 - lk_flit_ready and lk_credit_return take the synchronized lrst_n into their
   next state, so both fall at the edge that takes an lrst_n fall (R48). The
@@ -125,12 +126,29 @@ again (run r10), with the outline, pins, supply grid and offset targets of
 - MERGES counts from a step register one lclk cycle after the lookup, as
   READS and WRITES do, so a snapshot never holds a merged write that WRITES
   has not counted yet (R50).
-- The testbench checks both at the ports. linkreset (with lrst) holds
+- The pending-line table fills before the lookup holds a write back (R49).
+  The issue list keeps a 24-bit record of kind, entry and tag in each of its
+  PENDING_LINES - 15 places, and a line write takes its address from its
+  table entry. Reads and CMPs keep their addresses in a 16-place list in the
+  same order, so they keep the room they had in 2.0. A read of a pending
+  line waits on the index of the newest entry of its line in place of a mask
+  of the table, which pays for the records: the floorplan is at 52.37%
+  (52.35% before the change, run r11). With mc_cmd_ready low the lookup now
+  holds at 40 pending lines (WRITES 43), where 2.0 held at 31 (WRITES 34).
+  The room rule of the interface specification (section Registers) gives
+  the limits as built.
+- The testbench checks all three at the ports. linkreset (with lrst) holds
   lk_flit_ready low and lk_credit_return quiet from the second lclk edge
   after every lrst_n fall, and works both cases at four phases of the fall.
-  snapmerge (with merge) holds every snapshot's MERGES to its WRITES. Both
-  fail on the RTL of release 2.0 (`make bench-release-2.0`, also in `make
-  signoff`). The bench keeps 12 runs, and all pass at mclk 1.25 and 1.0 ns.
+  snapmerge (with merge) holds every snapshot's MERGES to its WRITES.
+  tablefill (with merge and snapmerge) requires the table to fill with
+  mc_cmd_ready low, at 40 lines in the listed runs and at 64 in a build of
+  its own (`make bench-table-fill-64`). All three fail on the RTL of release
+  2.0 (`make bench-release-2.0`, also in `make signoff`). The full run also
+  works the top entries of a nearly full table (a merge, a line written
+  twice and read, and a late merge with its line write at the head of the
+  issue list), which the seeded mutant draws on the records asked for (run
+  k12). The bench keeps 12 runs, and all pass at mclk 1.25 and 1.0 ns.
 - The testbench keeps what run k08 added before the faster grade (a test or
   a written reason for every survivor of four mutant draws, STALLS in every
   counter check, the crossing's edge count from +crossing_edges), and the
@@ -144,28 +162,33 @@ again (run r10), with the outline, pins, supply grid and offset targets of
 
 Open items and weaknesses of the head:
 
-- The pending-line table still never fills (R49). Every line write waits in
-  the issue list, which the room test holds at 15, or in the 16-command FIFO,
-  so at most 32 of the 40 entries are in use, and with mc_cmd_ready low the
-  lookup holds every request after 34 writes. The tablefill run fails on it
-  (`make bench-table-fill`). An issue list of 25 places lets the table fill,
-  but takes the floorplan's utilization to about 53.8%, beyond one point
-  from 52% on the present outline, and holding 52% would need a die of about
-  26,000 um2, over the goal of 25,000 um2 (run p07). It needs a decision on
-  the outline or on the table size before it can be built.
-- Setup at detailed placement with ideal clocks is -92.9 ps on lclk (the
-  lookup loop into the issue list's tail pointer), beyond the plan's gate of
-  -47 ps. The flow ran through to GDS in one call, and the tree stage and
-  the ECO stage closed the loop: setup at sign-off is +27.3 ps, on another
-  path (run r10).
-- The offset targets are those that r09's placement gave. On r10's placement
-  the paths into the request registers are the short side (-31.7 ps with
-  ideal clocks), so the 20 ps early clock of that group no longer balances
-  them, although every corner meets setup and hold with it. The offset
-  table's reasons still quote r09.
+- Setup at detailed placement with ideal clocks is -123.6 ps on lclk (the
+  lookup loop from a table entry through the compares into lookup_room),
+  beyond the plan's gate of -47 ps (-92.9 ps at r10). The flow runs through
+  to GDS in one call, and the tree stage and the ECO stage closed the loop:
+  setup at sign-off is +27.8 ps, on another path (run r11).
+- The offset targets are those that r09's placement gave. On r11's placement
+  the paths into the request registers read -51.9 ps and the paths out of
+  them +19.7 ps with ideal clocks, so the 20 ps early clock of that group no
+  longer follows from the placement, although every corner meets setup and
+  hold with it. The offset table's reasons still quote r09.
 - ID still reads 0x46555003, as release 2.0 does, so software can't tell the
   fixed block from 2.0 by its revision (interface specification, section
   Revisions).
+- The tablefill run requires WRITES to reach the table size. It does not
+  require the hold to come at exactly the size plus the three line writes
+  that the burst builder has taken, although both builds stop there (43 and
+  67). The 64-line build runs tablefill alone, compiled without C++
+  optimization; the other runs see 64 entries only in the hazard unit
+  testbench.
+- The hazard protocol models cover neither the address list nor the
+  newest-entry index of the wait queue (Hazard protocol models, section Open
+  points). The order argument for the index (the newest entry of a line
+  drains last) rests on the in-order issue list, command FIFO and drain
+  queue, and on the testbenches, not on a proof.
+- The testbench holds STALLS exact only while at most 14 requests lack a
+  command, the bound of 2.0's issue list, which is stricter than the room
+  rule now needs.
 - On the RTL of release 2.0 the bench's link layer, which ignores the first
   two edges, sees neither the extra beat nor the 33rd credit. Only the port
   rule catches the fault.
@@ -176,9 +199,6 @@ Open items and weaknesses of the head:
   the counted read-write pairs and the lclk cycles. Most runs reuse a small
   pool of lines, and a write's wait behind a read then depends on the
   crossing's timing, which the testbench must not assume.
-- Mutants that touch only the table entries beyond the 32 in use can't be
-  seen at the ports (R49). The bound of 32 rests on an argument on the clock
-  periods and a monitor in a scratch copy of the RTL, not on a proof.
 - Two survivors of the register block (the lclk snapshot acknowledge and the
   mclk snapshot request synchronizer) could be caught only with a rule for
   what the counter registers read while BUSY is high, which the interface
@@ -192,9 +212,13 @@ Open items and weaknesses of the head:
   commands behind it are judged by the 8-mclk window of a CTRL write.
 - The package check compares worst slacks alone, not the number of timed
   endpoints, so a reading that drops paths could pass it again.
-- Mutant draws with seeds 7 and 11 on the head's sources caught 28 and 30 of
-  30, 18 and 17 of 20 (run s20), as on the RTL of 2.0. The draw with seed 23
-  was not run again.
+- Mutant draws with seeds 7, 11 and 23 on the head's sources catch 28, 30
+  and 30 of 30 and 19, 18 and 19 of 20 (run k12), once the full run works
+  the top entries of a nearly full table. Each survivor has a proof or a
+  written reason (design plan, section Verification). Two of those reasons
+  (the pending count less its decrement, and the register block's snapshot
+  synchronizer) rest on a monitor in a scratch copy of the RTL or on the
+  clock periods, not on a proof.
 - Carried from 2.0 below, except the package figure, which is traced.
 
 The scripts and patches of the metal-only fix of release 1.2 are not needed
@@ -468,15 +492,16 @@ which `.ci/run` calls on a clean clone. It runs the grade table's checks (the
 table read and held against the bench's design description, and the reader
 on its bad tables), the sign-off command's lock, design, bench, coverage and
 mutant checks, the unit testbenches, the latency probe, the RMW run on a
-revision below 2, which must fail, the formal proofs, the flow through
+revision below 2, which must fail, the table fill at 64 lines, the formal
+proofs, the flow through
 detailed placement, an equivalence proof of the placed netlist against the
 RTL, the floorplan and scan check (and its bad inputs, a pin moved off its
 edge and one moved along it), the spare check on the placed design (and its
 bad inputs, among them a revision bit joined to both of its tie cells), and
-the sign-off command's early checks on the placed DEF. It took 27 minutes
-in the last local run (commit e2b01fc), from a clean clone with an empty home
-folder, and 21 minutes on commit bb7956a, over the 20 minutes it aims at.
-Most of it goes to the Verilator builds of the testbench and the probe.
+the sign-off command's early checks on the placed DEF. It took 24 minutes
+in the last local run (commit d0aa763), from a clean clone with an empty
+home folder, over the 20 minutes it aims at. Most of it goes to the Verilator
+builds of the testbench and the probe.
 
 Other targets:
 
@@ -488,8 +513,9 @@ Other targets:
 | `make bench-four-state` | the same runs in the four-state simulator |
 | `make bench-probe` | the dense and workload runs with a probe on the command FIFO's write enable, which must agree with the write cycle that the testbench infers from mc\_ and with the first-line figure, and three bad-input runs that must fail: the probe's cycles moved by one, and the crossing's edge count one too high and one too low |
 | `make bench-revision-bad` | the RMW run with an expected ID of revision 0x01, which must fail on the revision |
-| `make bench-release-2.0` | builds the bench against the RTL of release 2.0 (commit d117475, taken from git) and requires linkreset and snapmerge to fail on it, each with its own message; `make bench-release-2.0-bad` shows the check failing when a run that passes there (slots) is listed |
-| `make bench-table-fill` | the tablefill run, which asks the pending-line table to fill with mc_cmd_ready low; it fails on the head's RTL (R49) and is in neither CI nor `make signoff` |
+| `make bench-release-2.0` | builds the bench against the RTL of release 2.0 (commit d117475, taken from git) and requires linkreset, snapmerge and tablefill to fail on it, each with its own message; `make bench-release-2.0-bad` shows the check failing when a run that passes there (slots) is listed |
+| `make bench-table-fill` | the tablefill run alone, which requires the pending-line table to fill with mc_cmd_ready low (`TABLE_FILL_LINES`, 40 as built) |
+| `make bench-table-fill-64` | tablefill at 64 lines, on a bench built in a folder of its own against a copy of the RTL whose PENDING_LINES default is 64, compiled without C++ optimization (about 80 seconds) |
 | `make unit` | the unit testbenches of `tests/unit` in Verilator |
 | `make model` | both protocol models (Rumur, outside CI, about 4 minutes) |
 | `make formal` | the carry mask and command entry proofs (SymbiYosys, about 80 seconds), and their bad-input runs, which must fail |
@@ -506,7 +532,7 @@ Other targets:
 | `make checks` | the project's own target checks: utilization, hold-buffer area (with the buffers by endpoint class), SLVT share, spare cells (places, ties, open outputs, off chains and clocks, distance to each kind), clock insertion, skew and offsets at every corner with a 5 ps margin, scan shift through every chain, four-state reset check |
 | `make checks-bad` | each own check on its bad input, which it must fail |
 | `make pictures` | the layout pictures of the documents, from the routed and placed DEF |
-| `make signoff` | the unit testbenches, the latency probe, the RMW run on a revision below 2, the bench against the RTL of release 2.0 with its bad input and the grade table's checks, then the block from a clean checkout through the whole sign-off at its release bars (`--release`), the worst paths of each mode, the project's own target checks and their bad inputs, the pointer spread and its bad input, the rr\_ band, and the hand-off package with its check and its damaged inputs; about 90 minutes |
+| `make signoff` | the unit testbenches, the latency probe, the RMW run on a revision below 2, the bench against the RTL of release 2.0 with its bad input, the table fill at 64 lines and the grade table's checks, then the block from a clean checkout through the whole sign-off at its release bars (`--release`), the worst paths of each mode, the project's own target checks and their bad inputs, the pointer spread and its bad input, the rr\_ band, and the hand-off package with its check and its damaged inputs; about 105 minutes |
 | `make past-release PAST_RELEASE=1.2` | rebuilds a past release from its commit in a work tree of its own under `build/releases/`, with that commit's `make signoff` in a clean environment (releases 1.1 and 1.2 from commit 2598072, whose target rebuilds 1.1 and makes the change of 1.2 on it; about two hours), and keeps its log in `build/releases/RELEASE/signoff.log` |
 
 The layout runs keep their checkpoints in `build/`, which may be a link to a
