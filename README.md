@@ -498,9 +498,10 @@ detailed placement, an equivalence proof of the placed netlist against the
 RTL, the floorplan and scan check (and its bad inputs, a pin moved off its
 edge and one moved along it), the spare check on the placed design (and its
 bad inputs, among them a revision bit joined to both of its tie cells), and
-the sign-off command's early checks on the placed DEF. It took 24 minutes
-in the last local run (commit d0aa763), from a clean clone with an empty
-home folder, over the 20 minutes it aims at. Most of it goes to the Verilator
+the sign-off command's early checks on the placed DEF. It took 27 minutes
+in the last local run (commit fc96a68) and 24 minutes on commit d0aa763,
+each from a clean clone with an empty home folder, over the 20 minutes it
+aims at. Most of it goes to the Verilator
 builds of the testbench and the probe.
 
 Other targets:
